@@ -1,0 +1,467 @@
+Coherence directory slice specification
+=======================================
+
+The directory slice is one of the 16 address-interleaved slices of a node controller that joins four-socket nodes into
+one coherent system. It tracks which of the node's four sockets hold lines whose home is in another node. A local read
+of a line that is already shared inside the node is answered by a forward to one socket that holds it. Everything else
+goes over the remote link to the line's home, through a proxy that also back-invalidates local copies when the
+directory evicts a line or a remote home snoops it.
+
+The slice is built in ASAP7 at 1.0 GHz as three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Instances
+     - Cells (estimate)
+   * - ``dir_bank``
+     - one directory bank with its four SRAMs
+     - 4 (``u_bank0`` to ``u_bank3``)
+     - 21,000
+   * - ``dir_engine``
+     - transient-transaction table and remote-request proxy
+     - 1 (``u_engine``)
+     - 20,000
+   * - ``dir_slice``
+     - ports, message crossbar, register port and CSRs
+     - top
+     - 12,000 of its own
+
+The ports, message formats, credit rules and registers are in *Directory slice interface*. This document describes the
+behaviour behind them.
+
+Addresses
+---------
+
+A line address is physical address bits 40 to 6 (35 bits). Line address bits 3:0 select the slice, bits 5:4 the bank,
+bits 13:6 the set and bits 34:14 are the tag. A message whose slice field is not ``CONFIG.slice_id`` is counted and
+dropped at the ingress port.
+
+Directory bank
+--------------
+
+Each bank holds 256 sets of 4 ways. A way is 30 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way bits
+     - Field
+   * - 29:9
+     - tag
+   * - 8:6
+     - state
+   * - 5:2
+     - sharer vector, bit ``k`` for socket ``k``
+   * - 1:0
+     - forwarder, the socket that answers the next forwarded read
+
+Way ``w`` of a set sits in bits ``30w+29`` to ``30w``. The 120 bits of a set are protected by eight SEC-DED check bits
+in bits 127:120, built like the message code of *Directory slice interface*, section *Message format*, over 120 data
+bits. A set is stored across two ``fakeregfile_128x64`` SRAMs side by side (bits 63:0 and 127:64). Sets 0 to 127 are
+in one pair and sets 128 to 255 in the other.
+
+.. list-table:: Way states
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - ``INV``
+     - The way is free
+   * - 1
+     - ``SHD``
+     - The node holds the line shared; the sharers hold it read-only and the forwarder is one of them
+   * - 2
+     - ``EXC``
+     - The node holds the line exclusive; exactly one socket (the only bit of the sharer vector, and the forwarder)
+       owns it
+   * - 3
+     - ``PND``
+     - The way is reserved for a transaction in flight (a read of a new line, or an upgrade of a shared line, whose
+       sharers stay listed until the fill)
+
+Codes 4 to 7 are never written, and a way read with one of them is taken as ``INV``.
+
+After reset each bank writes every set as four ``INV`` ways with correct check bits, 128 cycles with both SRAM pairs
+written together. Lookups start after that, and requests wait in the queues until then.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+Each bank has three 8-entry request queues, one for each source (local fabric, remote link, proxy replay), and issues
+one lookup a cycle from their heads by round robin. A lookup is issued only when the bank's 8-entry output queue has
+room for it, counting the lookups already in the pipeline, so the pipeline never stalls. A remote snoop is issued only
+when a table index is held for it (section *Table indices*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - What is registered
+   * - B0
+     - queue
+     - the request at the bank's input
+   * - B1
+     - issue
+     - arbitration winner; the SRAM samples the read address; the line address goes to the engine
+   * - B2
+     - read
+     - raw SRAM set and its syndrome
+   * - B3
+     - correct
+     - corrected set, tag matches, same-set forward selects, the table match and the local window compare
+   * - B4
+     - update
+     - new set, the message in the output queue, table allocations and retires
+   * - B5
+     - write
+     - the SRAM samples the encoded new set
+
+The update stage is the same-set loop. Its input set is the corrected set from B3, unless a lookup up to four cycles
+older wrote the same set, in which case it is that lookup's new set. An SRAM read sampled on the edge of a write to the
+same word returns the old word, so a lookup issued five cycles after another reads its result from the SRAM, and the
+four lookups in between take it from the forward path. The forward selects are computed in B3 from the set indices in
+flight, so that the loop is a register, a multiplexer with registered selects, the tag compare and the next-state
+logic, and a register.
+
+A single-bit error in a set is corrected in B3 and counted (``err_ce``). The update stage always writes the set back,
+so the error is scrubbed. A set with a double-bit error is counted (``err_ue``), sets ``STATUS.fatal``, and is taken as
+four ``INV`` ways, which the update stage writes back with correct check bits. The lookup then proceeds on that set.
+The directory has lost track of the sockets that held those lines, which is why the error is fatal.
+
+Requests
+~~~~~~~~
+
+In the tables below ``s`` is the requesting socket, ``V`` the sharer vector and ``F`` the forwarder of the way that
+matches the line. A line is busy when the table holds an entry for it (section *Table and proxy*). Every local request
+to a busy line is answered with ``RETRY`` and changes nothing.
+
+.. list-table:: Local requests to a line that is not busy
+   :header-rows: 1
+
+   * - Request
+     - Way
+     - Outcome
+   * - ``RD_SHD``
+     - ``SHD``, ``s`` not in ``V``
+     - ``FORWARD`` to ``F`` (aux[2] = 0); ``V`` gains ``s``; ``F`` becomes ``s``
+   * - ``RD_SHD``
+     - ``SHD``, ``s`` in ``V``
+     - ``GRANT`` shared; no change
+   * - ``RD_SHD``, ``RD_OWN``, ``UPGRADE``
+     - ``EXC`` owned by ``t`` other than ``s``
+     - ``FORWARD`` to ``t`` with aux[2] = 1; the way becomes ``EXC`` owned by ``s``
+   * - ``RD_SHD``, ``RD_OWN``, ``UPGRADE``
+     - ``EXC`` owned by ``s``
+     - ``GRANT`` exclusive; no change
+   * - ``RD_OWN``, ``UPGRADE``
+     - ``SHD``
+     - Upgrade: the way becomes ``PND`` keeping ``V`` and ``F``, an upgrade entry is allocated, and ``CMD_READ``
+       (ownership) goes to the proxy with the invalidate mask ``V`` without ``s``
+   * - ``RD_SHD``, ``RD_OWN``, ``UPGRADE``
+     - no way matches
+     - Miss, below
+   * - ``EVICT``
+     - no way matches, or ``s`` not in ``V``
+     - ``GRANT`` eviction complete; no change
+   * - ``EVICT``
+     - ``SHD`` with ``s`` and other sharers in ``V``
+     - ``s`` leaves ``V``; if ``F`` was ``s`` it becomes the lowest-numbered remaining sharer; ``GRANT`` eviction
+       complete
+   * - ``EVICT``
+     - ``SHD`` or ``EXC`` with ``V`` = {``s``}
+     - The way becomes ``INV``, an evict entry is allocated and ``CMD_LOCAL_EVICT`` goes to the proxy. The socket's
+       ``GRANT`` (eviction complete) follows the home's ``EVICT_ACK``.
+
+A miss takes the lowest-numbered ``INV`` way of the set. It becomes ``PND`` with the new tag, one read entry is
+allocated and ``CMD_READ`` goes to the proxy. When the set has no ``INV`` way, the victim is the lowest-numbered way in
+a stable state (``SHD`` or ``EXC``). It is given to the new line at once as ``PND``, two entries are allocated (the read
+of the new line and the eviction of the victim), and one ``CMD_READ_EVICT`` carries both to the proxy. The requester
+is not retried, and gets its ``GRANT`` after the fill. A ``PND`` way is never a victim, so a line cannot be evicted
+twice. A set whose four ways are all ``PND`` answers with ``RETRY``, and so does a lookup that needs more table indices
+than it may take.
+
+The fill decides the final state, whatever was asked: ``FILL_SHD`` gives ``SHD`` with ``V`` = ``F`` = ``s`` and a shared
+grant, ``FILL_EXC`` gives ``EXC`` owned by ``s`` and an exclusive grant.
+
+.. list-table:: Remote snoops to a line that is not busy
+   :header-rows: 1
+
+   * - Snoop
+     - Way
+     - Outcome
+   * - either
+     - no way matches
+     - ``SNP_ACK`` with aux[0] = 0
+   * - ``SNP_SHD``
+     - ``SHD``
+     - ``SNP_ACK`` with aux[0] = 1; no change
+   * - ``SNP_INV``
+     - ``SHD``
+     - The way becomes ``INV``, a snoop entry is allocated and ``CMD_SNOOP`` goes to the proxy with the mask ``V``
+   * - either
+     - ``EXC``
+     - As above, with the mask {owner}. A shared snoop also takes the line from the owner, because no downgrade
+       message exists.
+
+A snoop entry's replay (``RP_SNOOP``) sends ``SNP_ACK`` with aux[0] = 1 once every socket in the mask has acknowledged
+its back-invalidate.
+
+Snoops against transactions in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A remote snoop is never retried, because the home may be waiting for its answer before it serves our own request for
+the line. A snoop to a busy line is handled against the entry that makes it busy. The table returns the entry's index,
+kind and mark with the match. The mark is set when the entry's fill arrives at the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Mark
+     - Snoop
+     - Outcome
+   * - read of a new line
+     - 0
+     - either
+     - ``SNP_ACK`` with aux[0] = 0 at once. The node holds no copy, and the home will serve our read later.
+   * - upgrade
+     - 0
+     - ``SNP_SHD``
+     - ``SNP_ACK`` with aux[0] = 1 at once. Shared copies may stay.
+   * - upgrade
+     - 0
+     - ``SNP_INV``
+     - ``CMD_MERGE``: the proxy back-invalidates every socket in the way's ``V``, the requester included, sends
+       ``SNP_ACK`` with aux[0] = 1, and goes on with the upgrade. The fill then grants the requester as a new owner.
+   * - read or upgrade
+     - 1
+     - either
+     - ``CMD_DEFER``: the fill has arrived, so the home sent the snoop after it. The bank keeps the entry past the
+       fill's replay, and the proxy replays the snoop (``RP_SNP_INV`` or ``RP_SNP_SHD``) right after the fill's replay.
+       The snoop is then performed on the installed line as in the table above, reusing the entry as its snoop entry if
+       it needs back-invalidates, or retiring it otherwise.
+   * - eviction
+     - 
+     - either
+     - ``CMD_MERGE``: the proxy sends ``SNP_ACK`` with aux[0] = 1 once the eviction's back-invalidates are acknowledged,
+       and goes on with the link evict.
+   * - snoop
+     - 
+     - either
+     - ``CMD_MERGE`` as for an eviction. The home serves one transaction per line at a time, so this is a protocol error
+       of the home; it is counted in ``UNEXPECTED_COUNT`` and answered all the same.
+
+The mark is exact for a snoop that follows the fill on ``rl_in``. A response goes from the port register (edge 0)
+through one spine register (edge 1) to the engine's input register (edge 2) and sets the mark at edge 3, a fixed
+latency, because the engine accepts a response every cycle. A request sampled one edge later goes through the crossbar
+register and the bank's queue, and is compared with the table no earlier than the cycle after edge 4.
+
+A snoop and a fill that are issued from one bank's queues in either order are exact too, because the bank's local
+window (section *Table indices*) shows each lookup the retires and allocations of the four lookups ahead of it.
+
+Replays
+~~~~~~~
+
+A replay carries its entry index. It is never retried, its table compare ignores its own entry, and its update stage
+retires the entry, except a fill replay whose entry has a deferred snoop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replay
+     - Outcome
+   * - ``RP_FILL_SHD``, ``RP_FILL_EXC``
+     - The ``PND`` way with the line's tag gets the fill's state with ``V`` = ``F`` = ``s``; ``GRANT`` to the requester.
+       If no ``PND`` way holds the tag (an uncorrectable set lost it), ``RETRY`` to the requester.
+   * - ``RP_EVICT``
+     - No directory change; ``GRANT`` eviction complete to the socket when aux[6] is set
+   * - ``RP_SNOOP``
+     - No directory change; ``SNP_ACK`` with aux[0] = 1
+   * - ``RP_SNP_INV``, ``RP_SNP_SHD``
+     - The deferred snoop, performed as a remote snoop to a line that is not busy
+
+Table and proxy
+---------------
+
+The transient-transaction table has ``TABLE_DEPTH`` entries (32, within the accepted 24 to 40). An entry holds the line
+address, its kind (read, upgrade, eviction or snoop), the requester (node, socket, tag), the sockets still to be
+back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line address is compared with all entries on
+the bank's own table port, and the hit (with index, kind and mark) is registered in the bank at B3.
+
+Table indices
+~~~~~~~~~~~~~
+
+A bank allocates entries in its update stage from indices that the engine granted it beforehand, so allocation needs no
+round trip. The engine grants one free index a cycle to each bank that holds fewer than four. A bank needs one index
+for a read, an upgrade, a local eviction or a snoop, and two for a miss with a victim.
+
+Remote snoops must always find an index, or two nodes whose tables are full of reads of each other's shared lines would
+wait for each other for ever. So each bank keeps one index for snoops. A remote snoop is issued from its queue only
+when the bank holds more indices than there are snoops in B1 to B4. A local lookup may allocate ``n`` indices only if
+the bank then still holds more indices than there are snoops in B1 to B3. Replays need no new index: a deferred snoop
+reuses its own entry.
+
+An allocation or retire reaches the engine's compare two cycles after the update stage, so the bank also compares each
+lookup with its own allocations, retires and deferred snoops of the last four cycles. For the lookup right behind, that
+compare is made in the update stage next to the tag compare. The busy check is therefore exact from the cycle of
+allocation.
+
+Proxy
+~~~~~
+
+The proxy takes one bank command a cycle and records it in its entries. For each entry it sends the back-invalidates
+one at a time in ascending socket order, each waiting for its ``INV_ACK``, then the link request, and when the answer
+arrives it queues the entry's replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Sequence
+   * - read
+     - ``LINK_READ``; on the fill, mark and replay the fill
+   * - upgrade
+     - back-invalidate the mask, ``LINK_READ`` with ownership; on the fill, mark and replay the fill
+   * - eviction of a victim
+     - back-invalidate the victim's sharers, ``LINK_EVICT``; on ``EVICT_ACK``, ``RP_EVICT``
+   * - local eviction
+     - ``LINK_EVICT``; on ``EVICT_ACK``, ``RP_EVICT`` with the socket to answer
+   * - snoop
+     - back-invalidate the mask; ``RP_SNOOP``
+
+Replays to one bank leave in the order in which their causes completed, so a fill's replay always goes before the
+replay of a snoop deferred on it. A response that no entry waits for (wrong index, wrong line, or an entry in another
+step) is dropped and counted in ``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for
+good, which is why that error is fatal.
+
+Message order
+~~~~~~~~~~~~~
+
+Messages caused by one bank's lookups leave each egress port in lookup order. The bank's output queue is one in-order
+queue for all sinks. A bank sends a message to a sink only with a credit from the crossbar, and the ``lf_out`` credit
+comes back only when the message has entered the egress port's queue, whose order is then fixed. A command to the
+proxy that can cause back-invalidates (``CMD_READ`` with a mask, ``CMD_READ_EVICT``, ``CMD_SNOOP`` and ``CMD_MERGE``)
+waits at the head of the bank's queue until all the bank's ``lf_out`` credits are back. A back-invalidate therefore
+never overtakes a forward or grant that an older lookup of the same bank sent.
+
+Crossbar and ports
+------------------
+
+The request side registers each source's message once for the bank that its address selects, and holds 8 credits for
+each bank's queue of that source. Requests from ``lf_in`` and ``rl_in`` pass through an 8-entry ingress buffer, which
+returns the port's credits and passes a message straight through when it is empty. Responses bypass the buffer and go
+to the proxy with a fixed latency. The response side merges, for each sink, the four banks' messages into one a cycle
+by round robin, from a two-entry buffer for each bank. The proxy's messages join each egress port's queue, which takes
+messages in arrival order (a bank's message first when both arrive together).
+
+.. list-table:: Latency without contention
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - What
+   * - 0
+     - port
+     - ingress port register
+   * - 1
+     - spine
+     - check, class split and crossbar register for the addressed bank
+   * - 2 to 6
+     - bank
+     - B0 to B4
+   * - 7
+     - spine
+     - sink merge register
+   * - 8
+     - port
+     - egress port register, check bits generated before it
+
+The receiver samples the response on edge 9, so the latency is 9 cycles against the limit of 10, the same for every
+bank because every bank's path has the same registers.
+
+Throughput
+----------
+
+Peak throughput is three lookups a cycle, one from each source, in different banks. Every replay is caused by a
+response on an ingress port, so two lookups a cycle is also the ceiling of any long run. The sustained workload is
+therefore forwarded local reads on ``lf_in`` at one a cycle, and on ``rl_in`` a mix of snoops of lines without local
+sharers and fills at one a cycle, with the lines spread over the four banks. The fills answer misses that the workload
+makes on ``lf_in`` at the same rate. It is counted after a warm-up, and must reach 200 lookups in 100 cycles.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 1.0 ns (10 ns in shift)
+     - everything but the register port
+   * - register port
+     - ``reg_clk``
+     - 10 ns
+     - four-phase slave, asynchronous to ``clk``
+
+Resets
+~~~~~~
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a two-flop reset synchronizer in each
+domain. Every other flop has a synchronous reset. The core reset leaves the synchronizer, passes one register in the
+top, and then one more register, in the top for its own logic and inside each partition for the partition's, so every
+part of the slice leaves reset on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 64 ``clk`` cycles, with ``clk`` running
+     - Clears the whole core: queues, pipelines, table, proxy, crossbar, ports, CSRs and counters; the banks clear
+       their SRAMs afterwards. The partners must be reset with it. The register side withholds ``reg_ack`` while it
+       sees the core in reset. An access that the master has not seen acknowledged is performed after the core leaves
+       reset and acknowledged then.
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` cycles, with both clocks running
+     - Clears the register side: ``reg_ack`` and ``reg_irq`` fall and the request to the core is withdrawn. An access
+       that the core has already performed stays performed. The register side takes no new request until the core has
+       withdrawn its acknowledge.
+   * - both
+     - the longer of the two
+     - Both of the above
+
+The 64 cycles cover the reset synchronizer and two distribution registers (4 cycles) and three ``reg_clk`` edges for the
+register side to see the core's reset through its synchronizer (30 ns), with margin. ``reg_rst_n`` needs two
+``reg_clk`` edges for its synchronizer and two more to clear the register side.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register side captures address, direction and data when ``reg_req`` rises and holds them, then raises a request
+level to the core. The core synchronizes it with two flops, performs the access in one cycle, loads the read data into
+a register that has no reset, and raises an acknowledge level. The register side synchronizes that with two flops, takes
+the read data (which is stable by then) and raises ``reg_ack``. The request level falls after ``reg_req`` falls, and
+``reg_ack`` falls once the core's acknowledge is seen low. Because the core's read data register has no reset, an
+acknowledged read never returns partly cleared data. ``reg_irq`` is the core's interrupt level through a two-flop
+synchronizer.
+
+Test
+~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, every
+clock gate is open through its test enable and the reset synchronizers pass their reset pin straight through. All
+flops but the reset synchronizers are on scan chains of about 1,000 flops, each inside one partition and one clock
+domain: four chains in each bank, four in the engine, four in the top's core domain and one in its register domain.
+Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behind wrappers.
