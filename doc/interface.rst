@@ -254,7 +254,8 @@ Check bits
 An ingress port corrects a single-bit error (counted in ``LF_CE_COUNT`` or ``RL_CE_COUNT``) and processes the corrected
 message. A message with a double-bit error is dropped, counted in ``LF_DROP_COUNT`` or ``RL_DROP_COUNT``, and sets
 ``STATUS.fatal``, because it may have been a response whose table entry can now never complete. Its credit is
-returned, as for a request. Egress messages carry check bits generated from their payload.
+returned, as for a request. A message dropped as illegal or misrouted returns a credit unless its opcode is one of that
+port's response opcodes. Egress messages carry check bits generated from their payload.
 
 Credits
 -------
@@ -290,8 +291,8 @@ whatever else it holds, so that a response can always pass blocked requests.
 A credit is a one-cycle pulse of ``*_credit``. A sender may send a credited message only while its counter is above
 zero, and decrements the counter when it sends. The slice's counters for ``lf_out`` and ``rl_out`` start at zero after
 ``rst_n`` and count up to at most 15, so a partner may hold at most 15 entries. After ``rst_n`` is released, the slice
-returns 8 credits on each of ``lf_in_credit`` and ``rl_in_credit``, one a cycle, starting on the fifth cycle after the
-first ``clk`` edge that samples ``rst_n`` high. Partners must be reset with ``rst_n`` and must start their own counters
+returns 8 credits on each of ``lf_in_credit`` and ``rl_in_credit``, one a cycle. Counting as edge 0 the first ``clk``
+edge that samples ``rst_n`` high, the partner samples the credits on edges 5 to 12. Partners must be reset with ``rst_n`` and must start their own counters
 at zero; the same holds the other way round.
 
 The slice sends at most one message a cycle on each egress port. On ``rl_out``, a response waiting in the egress port
@@ -383,8 +384,9 @@ for a write, and acknowledged then.
      - ``INJECT``
      - RW
      - 0
-     - [0] arm a single-bit error, [1] arm a double-bit error, [5:4] bank. The bank inverts bit 0 (single) or bits 0
-       and 1 (double) of the next encoded set it writes. Bits 1:0 read 0 once the bank has taken the error.
+     - [0] arm a single-bit error, [1] arm a double-bit error (wins when both are set), [5:4] bank. The write sends
+       a one-shot arming to that bank, which inverts bit 0 (single) or bits 0 and 1 (double) of the next encoded set
+       it writes. Bits 1:0 always read 0; bits 5:4 read back.
    * - 0x014
      - ``OCCUPANCY``
      - RO
@@ -457,8 +459,12 @@ for a write, and acknowledged then.
      - 0
      - [31:0] ``FORWARD`` messages sent, wrapping
 
-RW0 registers are cleared by any write. RW1C bits are cleared by writing 1. Counters count at most one event a cycle for
-each source, and events from several banks in one cycle are all counted.
+RW0 registers are cleared by any write. RW1C bits are cleared by writing 1. Counters count every event, including
+several in one cycle (two misrouted messages, or retries and forwards from four banks). A write to a counter wins over
+an event in the same cycle. An error event in the same cycle as a write that clears ``STATUS`` or ``FATAL_CAUSE`` wins,
+so no error is lost. ``FATAL_CAUSE`` is cleared together with ``STATUS.fatal``. ``STATUS.dropped`` is set by illegal and
+misrouted messages and by unexpected responses; a double-bit error sets only ``fatal``. 16-bit counters saturate and
+32-bit counters wrap.
 
 Partition ports
 ---------------

@@ -449,11 +449,15 @@ register side to see the core's reset through its synchronizer (30 ns), with mar
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The register side captures address, direction and data when ``reg_req`` rises and holds them, then raises a request
-level to the core. The core synchronizes it with two flops, performs the access in one cycle, loads the read data into
-a register that has no reset, and raises an acknowledge level. The register side synchronizes that with two flops, takes
-the read data (which is stable by then) and raises ``reg_ack``. The request level falls after ``reg_req`` falls, and
-``reg_ack`` falls once the core's acknowledge is seen low. Because the core's read data register has no reset, an
+The register side captures address, direction and data when it samples ``reg_req`` high and holds them in registers
+without reset, then raises a request level to the core. The core synchronizes it with two flops, copies the held
+fields into its own registers, performs the access on the next cycle, loads the read data into a register that has no
+reset, and raises an acknowledge level. The register side synchronizes that with two flops, takes the read data (which
+is stable by then), raises ``reg_ack`` and drops the request level at once. This keeps a core reset that arrives after
+the acknowledge from performing the access twice. ``reg_ack`` falls once ``reg_req`` is low and the core's acknowledge
+is seen low. With the core running at 1 GHz, ``reg_ack`` rises on the third ``reg_clk`` edge after the edge that
+samples ``reg_req`` high and falls on the second edge after the edge that samples it low. A ``reg_req`` that is still
+high after ``reg_rst_n`` is taken as a new request. Because the core's read data register has no reset, an
 acknowledged read never returns partly cleared data. ``reg_irq`` is the core's interrupt level through a two-flop
 synchronizer.
 
@@ -465,3 +469,82 @@ clock gate is open through its test enable and the reset synchronizers pass thei
 flops but the reset synchronizers are on scan chains of about 1,000 flops, each inside one partition and one clock
 domain: four chains in each bank, four in the engine, four in the top's core domain and one in its register domain.
 Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behind wrappers.
+
+Floorplan
+---------
+
+The die is 210 um wide and 220 um tall (aspect 1.05, against the limit of 1.25). The four banks sit in the corners,
+mirrored so that each one's port edge faces a horizontal spine through the middle of the die. The spine holds the
+engine at its centre, the local fabric port logic with the register port and CSRs at the west end and the remote link
+port logic at the east end. The crossbar's per-bank registers sit in the two 10 um strips between the spine and the
+bank rows, next to the banks' pins and the engine's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Size (um)
+     - Place and orientation
+   * - ``u_bank0``
+     - 100 x 74
+     - south-west, R0
+   * - ``u_bank1``
+     - 100 x 74
+     - south-east, MY
+   * - ``u_bank2``
+     - 100 x 74
+     - north-west, MX
+   * - ``u_bank3``
+     - 100 x 74
+     - north-east, R180
+   * - ``u_engine``
+     - 90 x 52
+     - centre of the spine
+   * - channels
+     - 10
+     - between each bank row and the spine, and between the two banks of a row
+
+The sizes add up exactly: 100 + 10 + 100 = 210 um across, and 74 + 10 + 52 + 10 + 74 = 220 um up. The spine row is
+72 um tall with its strips, and leaves 60 um on each side of the engine for the port logic, about 8,600 um2 for the
+top's 12,000 cells, which need about 1,800 um2 of cell area.
+
+Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
+signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The
+outer two face the row's ends and the inner two face each other across a 15 um gap, so each SRAM's pins have a channel
+of their own, which also holds the hold buffers that the SRAM inputs need. The row is about 64 x 33.6 um and leaves
+40 um of logic depth between it and the port edge, where the read, correct and update stages are placed. The table
+port pins are on the north edge at the end nearest the engine, and the crossbar pins next to them.
+
+Partitions route on M1 to M5 with their supply pins on M5. The top routes signals on M1 to M7 and crosses the
+partitions on M6 and M7. M8 and M9 carry the top's power mesh, which reaches the partitions' M5 pins through M6 and M7.
+The static drop limit of 3% is shared out as 1% inside each partition and 2% at the top, with each SRAM counted at
+3 mW.
+
+Timing budgets
+--------------
+
+Setup is met at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, and hold at SS and FF with 8 ps. The SRAM has
+only a typical view and is derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input and output delay
+     - Left inside the slice
+   * - local fabric, west
+     - ``lf_*``
+     - 450 ps
+     - 550 ps, less 30 ps of uncertainty
+   * - remote link, east
+     - ``rl_*``
+     - 650 ps
+     - 350 ps, less 30 ps of uncertainty, so the port registers sit within 15 um of their pins
+   * - register port, south
+     - ``reg_*``
+     - 4 ns (40% of 10 ns)
+     - 6 ns
+
+The remote link's register is the first flop, and the path from it to the farthest bank (about 150 um) has a whole
+cycle, because the correction and the crossbar register share edge 1.
