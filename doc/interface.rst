@@ -245,8 +245,9 @@ dropped the same way. Inbound ``aux`` is ignored.
      - response
      - node and tag = the snoop's, addr, aux[0] = 1 when the node held the line when the snoop was performed
 
-Code 11 (``LINK_RETRY``) is reserved on ``rl_out`` and never sent, because a remote snoop is never retried. The node
-field of every message to the local fabric is ``CONFIG.node_id``, except ``FORWARD``, which carries the requester's.
+Code 11 (``LINK_RETRY``) is reserved on ``rl_out`` and never sent, because a remote snoop is never retried. ``GRANT``,
+``RETRY`` and ``FORWARD`` carry the node field of the request they answer, and ``BACK_INV`` carries
+``CONFIG.node_id``.
 
 Check bits
 ~~~~~~~~~~

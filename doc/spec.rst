@@ -84,7 +84,11 @@ in one pair and sets 128 to 255 in the other.
      - The way is reserved for a transaction in flight (a read of a new line, or an upgrade of a shared line, whose
        sharers stay listed until the fill)
 
-Codes 4 to 7 are never written, and a way read with one of them is taken as ``INV``.
+Codes 4 to 7 are never written, and a way read with one of them is taken as ``INV``. A ``PND`` way whose line is not
+busy can only follow an uncorrectable error; a local request to it is answered with ``RETRY`` and a snoop with
+``SNP_ACK`` (aux[0] = 0). A request with an opcode that its queue does not expect cannot reach a bank, because the
+ingress ports drop it; a bank answers one with ``RETRY`` (local), as ``SNP_INV`` (remote) or by retiring its entry
+(replay).
 
 After reset each bank writes every set as four ``INV`` ways with correct check bits, 128 cycles with both SRAM pairs
 written together. Lookups start after that, and requests wait in the queues until then.
@@ -129,7 +133,8 @@ four lookups in between take it from the forward path. The forward selects are c
 flight, so that the loop is a register, a multiplexer with registered selects, the tag compare and the next-state
 logic, and a register.
 
-A single-bit error in a set is corrected in B3 and counted (``err_ce``). The update stage always writes the set back,
+A single-bit error in a set read from the SRAM is corrected in B3 and counted (``err_ce``). A set taken from the
+forward path is not checked again, because the older lookup already counted its error. The update stage always writes the set back,
 so the error is scrubbed. A set with a double-bit error is counted (``err_ue``), sets ``STATUS.fatal``, and is taken as
 four ``INV`` ways, which the update stage writes back with correct check bits. The lookup then proceeds on that set.
 The directory has lost track of the sockets that held those lines, which is why the error is fatal.
@@ -268,8 +273,8 @@ window (section *Table indices*) shows each lookup the retires and allocations o
 Replays
 ~~~~~~~
 
-A replay carries its entry index. It is never retried, its table compare ignores its own entry, and its update stage
-retires the entry, except a fill replay whose entry has a deferred snoop.
+A replay carries its entry index. It is never retried, it ignores the table match (the only entry that can hold its
+line is its own), and its update stage retires the entry, except a fill replay whose entry has a deferred snoop.
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +308,14 @@ for a read, an upgrade, a local eviction or a snoop, and two for a miss with a v
 
 Remote snoops must always find an index, or two nodes whose tables are full of reads of each other's shared lines would
 wait for each other for ever. So each bank keeps one index for snoops. A remote snoop is issued from its queue only
-when the bank holds more indices than there are snoops in B1 to B4. A local lookup may allocate ``n`` indices only if
-the bank then still holds more indices than there are snoops in B1 to B3. Replays need no new index: a deferred snoop
-reuses its own entry.
+when the bank holds more indices (after those taken by lookups in their update stage) than there are snoops issued and
+not yet past their update stage. A local lookup in its update stage may take ``n`` indices only if the bank then still
+holds more indices than there are snoops behind it in the pipeline. Replays need no new index: a deferred snoop reuses
+its own entry.
+
+A line whose fill replay kept its entry for a deferred snoop sits in a stable way while its entry is still busy. Such a
+way must not be a victim, so while any deferred snoop is recorded in the bank, a miss that would need a victim is
+answered with ``RETRY``. The window lasts only until the deferred snoop's replay.
 
 An allocation or retire reaches the engine's compare two cycles after the update stage, so the bank also compares each
 lookup with its own allocations, retires and deferred snoops of the last four cycles. For the lookup right behind, that
@@ -417,7 +427,9 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a two-flop reset synchronizer in each
-domain. Every other flop has a synchronous reset. The core reset leaves the synchronizer, passes one register in the
+domain. Every other flop that has a reset has a synchronous one, because ASAP7 has no scan flop with an asynchronous
+reset. Valids, pointers, counters and state are reset. Wide data registers (queue entries, the set pipeline, message
+registers) have none, because a reset valid qualifies them. The core reset leaves the synchronizer, passes one register in the
 top, and then one more register, in the top for its own logic and inside each partition for the partition's, so every
 part of the slice leaves reset on the same edge.
 
