@@ -1,0 +1,182 @@
+// Bank commands. The command is registered at the input and applied to its entries on the next edge. A merge or a
+// deferral is checked against the entry it names: a merge whose entry no longer holds the line (its replay has
+// already been sent, or the entry was retired) is answered at once from the command's own fields, and a merge or
+// deferral that the entry cannot take is dropped and counted.
+module dir_engine_command
+  import dir_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                                    clk,
+  input  logic                                    reset_n,
+  input  logic                                    command_valid,
+  input  logic [CMD_BITS-1:0]                     command_msg,
+
+  // entry state
+  input  logic [ENTRIES-1:0]                      entry_valid,
+  input  logic [ENTRIES-1:0][1:0]                 entry_bank,
+  input  logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr,
+  input  logic [ENTRIES-1:0]                      merge_live,
+  input  logic [ENTRIES-1:0]                      snoop_free,
+  input  logic [ENTRIES-1:0]                      defer_ready,
+  input  logic [ENTRIES-1:0]                      is_snoop,
+
+  // entry writes
+  output logic [ENTRIES-1:0]                      init,
+  output logic [ENTRIES-1:0]                      init_victim,
+  output logic [ENTRIES-1:0]                      merge,
+  output logic [ENTRIES-1:0]                      defer,
+  output logic [3:0]                              opcode,
+  output logic [5:0]                              node,
+  output logic [1:0]                              socket,
+  output logic [9:0]                              tag,
+  output logic [2:0]                              aux,
+  output logic [3:0]                              inv_mask,
+  output logic [3:0]                              victim_mask,
+
+  // slice of the commands' lines
+  output logic [3:0]                              slice,
+
+  // answer to a merge that came too late
+  output logic                                    direct_ack_request,
+  output logic [MSG_BITS-1:0]                     direct_ack_payload,
+  input  logic                                    direct_ack_grant,
+
+  // replay list touch and dropped commands
+  output logic                                    touch_valid,
+  output logic [INDEX_BITS-1:0]                   touch_index,
+  output logic                                    unexpected
+);
+
+  logic                       valid_q;
+  logic [CMD_VIC_TAG_LSB-1:0] msg_q;
+  logic [INDEX_BITS-1:0]      entry_a;
+  logic [INDEX_BITS-1:0]      entry_b;
+  logic [ENTRIES-1:0]         select_a;
+  logic [ENTRIES-1:0]         select_b;
+  logic [LOCAL_ADDR_BITS+1:0] line_a;
+  logic [LOCAL_ADDR_BITS+1:0] line_command;
+  logic                       valid_a;
+  logic                       live_a;
+  logic                       free_a;
+  logic                       ready_a;
+  logic                       snoop_a;
+  logic                       starts;
+  logic                       is_merge;
+  logic                       is_defer;
+  logic                       merge_in;
+  logic                       merge_late;
+  logic                       defer_in;
+  logic                       direct_take;
+
+  logic                       direct_valid;
+  logic [5:0]                 direct_node;
+  logic [9:0]                 direct_tag;
+  logic [LOCAL_ADDR_BITS+1:0] direct_line;
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= command_valid;
+    end
+  end
+
+  // The victim tag is not needed, because the victim's entry already holds its line.
+  always_ff @(posedge clk) begin
+    msg_q <= command_msg[CMD_VIC_TAG_LSB-1:0];
+  end
+
+  // fields
+  assign opcode = msg_q[OPCODE_LSB+:4];
+  assign node = msg_q[NODE_LSB+:6];
+  assign socket = msg_q[SOCKET_LSB+:2];
+  assign tag = msg_q[TAG_LSB+:10];
+  assign aux = msg_q[AUX_LSB+:3];
+  assign inv_mask = msg_q[CMD_INV_MASK_LSB+:4];
+  assign victim_mask = msg_q[CMD_VIC_MASK_LSB+:4];
+  assign entry_a = msg_q[CMD_ENTRY_A_LSB+:INDEX_BITS];
+  assign entry_b = msg_q[CMD_ENTRY_B_LSB+:INDEX_BITS];
+  assign line_command = msg_q[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2];
+
+  // state of entry A
+  always_comb begin
+    line_a = '0;
+    valid_a = 1'b0;
+    live_a = 1'b0;
+    free_a = 1'b0;
+    ready_a = 1'b0;
+    snoop_a = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      select_a[i] = entry_a == INDEX_BITS'(i);
+      select_b[i] = entry_b == INDEX_BITS'(i);
+      line_a = line_a | ({entry_addr[i], entry_bank[i]} & {(LOCAL_ADDR_BITS+2){select_a[i]}});
+      valid_a = valid_a | (entry_valid[i] & select_a[i]);
+      live_a = live_a | (merge_live[i] & select_a[i]);
+      free_a = free_a | (snoop_free[i] & select_a[i]);
+      ready_a = ready_a | (defer_ready[i] & select_a[i]);
+      snoop_a = snoop_a | (is_snoop[i] & select_a[i]);
+    end
+  end
+
+  // decisions
+  assign starts = valid_q & ((opcode == CMD_READ) | (opcode == CMD_READ_EVICT) | (opcode == CMD_LOCAL_EVICT) |
+                             (opcode == CMD_SNOOP));
+  assign is_merge = valid_q & (opcode == CMD_MERGE);
+  assign is_defer = valid_q & (opcode == CMD_DEFER);
+  assign merge_late = ~valid_a | (line_a != line_command) | ~live_a;
+  assign merge_in = is_merge & ~merge_late & free_a;
+  assign direct_take = is_merge & merge_late & ~direct_valid;
+  assign defer_in = is_defer & valid_a & (line_a == line_command) & ready_a & free_a;
+
+  // A merge into a snoop entry is a protocol error of the home. It is counted and answered all the same.
+  assign unexpected = (is_merge & ~merge_in & ~direct_take) | (merge_in & snoop_a) | (is_defer & ~defer_in);
+
+  // entry writes
+  assign init = select_a & {ENTRIES{starts}};
+  assign init_victim = select_b & {ENTRIES{starts & (opcode == CMD_READ_EVICT)}};
+  assign merge = select_a & {ENTRIES{merge_in}};
+  assign defer = select_a & {ENTRIES{defer_in}};
+
+  assign touch_valid = starts | merge_in | defer_in;
+  assign touch_index = entry_a;
+
+  // slice, the same for every command of this slice
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slice <= '0;
+    end else if (valid_q) begin
+      slice <= msg_q[ADDR_LSB+LINE_SLICE_LSB+:4];
+    end
+  end
+
+  // late merge answer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      direct_valid <= 1'b0;
+    end else if (direct_take) begin
+      direct_valid <= 1'b1;
+    end else if (direct_ack_grant) begin
+      direct_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_take) begin
+      direct_node <= node;
+      direct_tag <= tag;
+      direct_line <= line_command;
+    end
+  end
+
+  assign direct_ack_request = direct_valid;
+
+  always_comb begin
+    direct_ack_payload = '0;
+    direct_ack_payload[NODE_LSB+:6] = direct_node;
+    direct_ack_payload[TAG_LSB+:10] = direct_tag;
+    direct_ack_payload[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2] = direct_line;
+  end
+
+endmodule

@@ -1,0 +1,385 @@
+// Proxy sequencer of one table entry. A bank command starts the sequence: back-invalidates one at a time in ascending
+// socket order, each waiting for its INV_ACK, then the link request, and the replay once the response is in. A merged
+// snoop adds sockets to invalidate and its own SNP_ACK ahead of the link request. A deferred snoop adds a second replay,
+// which the replay list sends right after the fill's replay when both are due.
+module dir_engine_entry
+  import dir_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       scan_mode,
+
+  // table
+  input  logic [LOCAL_ADDR_BITS-1:0] line_addr,
+  input  logic [1:0]                 line_bank,
+  input  logic                       retire,
+
+  // bank command
+  input  logic                       command_init,
+  input  logic                       command_victim,
+  input  logic                       command_merge,
+  input  logic                       command_defer,
+  input  logic [3:0]                 command_opcode,
+  input  logic [5:0]                 command_node,
+  input  logic [1:0]                 command_socket,
+  input  logic [9:0]                 command_tag,
+  input  logic [2:0]                 command_aux,
+  input  logic [3:0]                 command_inv_mask,
+  input  logic [3:0]                 command_victim_mask,
+
+  // responses
+  input  logic                       fill_accept,
+  input  logic                       fill_exclusive,
+  input  logic                       evict_ack_accept,
+  input  logic                       inv_ack_accept,
+
+  // grants of the output channels
+  input  logic                       inv_grant,
+  input  logic                       link_grant,
+  input  logic                       ack_grant,
+  input  logic                       replay_issue,
+
+  // checks of responses and commands
+  output logic                       waits_fill,
+  output logic                       waits_evict_ack,
+  output logic                       waits_inv_ack,
+  output logic [1:0]                 inv_socket,
+  output logic                       merge_live,
+  output logic                       snoop_free,
+  output logic                       defer_ready,
+  output logic                       is_snoop,
+
+  // requests and messages
+  output logic                       inv_request,
+  output logic [MSG_BITS-1:0]        inv_payload,
+  output logic                       link_request,
+  output logic [MSG_BITS-1:0]        link_payload,
+  output logic                       ack_request,
+  output logic [MSG_BITS-1:0]        ack_payload,
+  output logic                       replay_wanted,
+  output logic                       replay_stays,
+  output logic [MSG_BITS-1:0]        replay_payload
+);
+
+  localparam logic [1:0] ROLE_READ   = 2'd0;
+  localparam logic [1:0] ROLE_VICTIM = 2'd1;
+  localparam logic [1:0] ROLE_LOCAL  = 2'd2;
+  localparam logic [1:0] ROLE_SNOOP  = 2'd3;
+
+  localparam logic [INDEX_BITS-1:0] OWN_INDEX = INDEX_BITS'(INDEX);
+
+  // sequence state
+  logic       seen;
+  logic [3:0] inv_mask;
+  logic       inv_out;
+  logic       link_todo;
+  logic       response_wait;
+  logic       response_done;
+  logic       exclusive;
+  logic       ack_todo;
+  logic       defer;
+  logic       replayed;
+  logic       defer_replayed;
+
+  logic       seen_d;
+  logic [3:0] inv_mask_d;
+  logic       inv_out_d;
+  logic [1:0] inv_socket_d;
+  logic       link_todo_d;
+  logic       response_wait_d;
+  logic       response_done_d;
+  logic       exclusive_d;
+  logic       ack_todo_d;
+  logic       defer_d;
+  logic       replayed_d;
+  logic       defer_replayed_d;
+
+  // requester, written by the starting command
+  logic [1:0] role;
+  logic       flag;
+  logic [5:0] node;
+  logic [1:0] socket;
+  logic [9:0] tag;
+  logic [1:0] role_new;
+  logic       flag_new;
+  logic       command_clk;
+
+  // merged or deferred snoop
+  logic [5:0] snoop_node;
+  logic [9:0] snoop_tag;
+  logic       snoop_shared;
+  logic       snoop_clk;
+
+  logic [3:0]                 lowest;
+  logic [1:0]                 lowest_socket;
+  logic                       quiet;
+  logic [LOCAL_ADDR_BITS+5:0] line;
+  logic                       fill_replay;
+
+  // next back-invalidate
+  assign lowest = inv_mask & ~(inv_mask - 4'd1);
+  assign lowest_socket = {lowest[3] | lowest[2], lowest[3] | lowest[1]};
+  assign quiet = (inv_mask == 4'd0) & ~inv_out;
+
+  // starting command
+  always_comb begin
+    role_new = ROLE_READ;
+    flag_new = command_aux[0];
+    if (command_victim) begin
+      role_new = ROLE_VICTIM;
+      flag_new = command_aux[1];
+    end else if (command_opcode == CMD_LOCAL_EVICT) begin
+      role_new = ROLE_LOCAL;
+      flag_new = command_aux[1];
+    end else if (command_opcode == CMD_SNOOP) begin
+      role_new = ROLE_SNOOP;
+    end
+  end
+
+  // sequence
+  always_comb begin
+    seen_d = seen;
+    inv_mask_d = inv_mask;
+    inv_out_d = inv_out;
+    inv_socket_d = inv_socket;
+    link_todo_d = link_todo;
+    response_wait_d = response_wait;
+    response_done_d = response_done;
+    exclusive_d = exclusive;
+    ack_todo_d = ack_todo;
+    defer_d = defer;
+    replayed_d = replayed;
+    defer_replayed_d = defer_replayed;
+
+    if (command_init) begin
+      seen_d = 1'b1;
+      inv_mask_d = '0;
+      if (command_victim) begin
+        inv_mask_d = command_victim_mask;
+      end else if (command_opcode != CMD_LOCAL_EVICT) begin
+        inv_mask_d = command_inv_mask;
+      end
+      inv_out_d = 1'b0;
+      link_todo_d = command_victim | (command_opcode != CMD_SNOOP);
+      response_wait_d = 1'b0;
+      response_done_d = 1'b0;
+      ack_todo_d = 1'b0;
+      defer_d = 1'b0;
+      replayed_d = 1'b0;
+      defer_replayed_d = 1'b0;
+    end
+
+    if (inv_grant) begin
+      inv_mask_d = inv_mask_d & ~lowest;
+      inv_out_d = 1'b1;
+      inv_socket_d = lowest_socket;
+    end
+
+    if (inv_ack_accept) begin
+      inv_out_d = 1'b0;
+    end
+
+    if (command_merge) begin
+      inv_mask_d = inv_mask_d | command_inv_mask;
+      ack_todo_d = 1'b1;
+    end
+
+    if (ack_grant) begin
+      ack_todo_d = 1'b0;
+    end
+
+    if (command_defer) begin
+      defer_d = 1'b1;
+    end
+
+    if (link_grant) begin
+      link_todo_d = 1'b0;
+      response_wait_d = 1'b1;
+    end
+
+    if (fill_accept | evict_ack_accept) begin
+      response_wait_d = 1'b0;
+      response_done_d = 1'b1;
+    end
+
+    if (fill_accept) begin
+      exclusive_d = fill_exclusive;
+    end
+
+    if (replay_issue & replayed) begin
+      defer_replayed_d = 1'b1;
+    end
+
+    if (replay_issue) begin
+      replayed_d = 1'b1;
+    end
+
+    if (retire) begin
+      seen_d = 1'b0;
+      inv_mask_d = '0;
+      inv_out_d = 1'b0;
+      link_todo_d = 1'b0;
+      response_wait_d = 1'b0;
+      response_done_d = 1'b0;
+      ack_todo_d = 1'b0;
+      defer_d = 1'b0;
+      replayed_d = 1'b0;
+      defer_replayed_d = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seen <= 1'b0;
+      inv_mask <= '0;
+      inv_out <= 1'b0;
+      inv_socket <= '0;
+      link_todo <= 1'b0;
+      response_wait <= 1'b0;
+      response_done <= 1'b0;
+      exclusive <= 1'b0;
+      ack_todo <= 1'b0;
+      defer <= 1'b0;
+      replayed <= 1'b0;
+      defer_replayed <= 1'b0;
+    end else begin
+      seen <= seen_d;
+      inv_mask <= inv_mask_d;
+      inv_out <= inv_out_d;
+      inv_socket <= inv_socket_d;
+      link_todo <= link_todo_d;
+      response_wait <= response_wait_d;
+      response_done <= response_done_d;
+      exclusive <= exclusive_d;
+      ack_todo <= ack_todo_d;
+      defer <= defer_d;
+      replayed <= replayed_d;
+      defer_replayed <= defer_replayed_d;
+    end
+  end
+
+  // requester fields, clocked only by the starting command
+  dir_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_init),
+    .test_enable (scan_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    role <= role_new;
+    flag <= flag_new;
+    node <= command_node;
+    socket <= command_socket;
+    tag <= command_tag;
+  end
+
+  // snoop fields, clocked only by a merge or a deferral
+  dir_clock_gate u_snoop_gate (
+    .clk         (clk),
+    .enable      (command_merge | command_defer),
+    .test_enable (scan_mode),
+    .gated_clk   (snoop_clk)
+  );
+
+  always_ff @(posedge snoop_clk) begin
+    snoop_node <= command_node;
+    snoop_tag <= command_tag;
+    snoop_shared <= command_aux[2];
+  end
+
+  // response and command checks
+  assign waits_fill = seen & (role == ROLE_READ) & response_wait;
+  assign waits_evict_ack = seen & ((role == ROLE_VICTIM) | (role == ROLE_LOCAL)) & response_wait;
+  assign waits_inv_ack = seen & inv_out;
+  assign merge_live = seen & ~replayed;
+  assign snoop_free = ~ack_todo & ~defer;
+  assign defer_ready = seen & (role == ROLE_READ) & response_done & ~defer;
+  assign is_snoop = role == ROLE_SNOOP;
+
+  // line address without the slice, which the channels add
+  assign line = {line_addr, line_bank, 4'd0};
+
+  // back-invalidate
+  assign inv_request = seen & (inv_mask != 4'd0) & ~inv_out;
+
+  always_comb begin
+    inv_payload = '0;
+    inv_payload[SOCKET_LSB+:2] = lowest_socket;
+    inv_payload[TAG_LSB+:10] = 10'(OWN_INDEX);
+    inv_payload[ADDR_LSB+:35] = line;
+  end
+
+  // link request
+  assign link_request = seen & link_todo & quiet & ~ack_todo;
+
+  always_comb begin
+    link_payload = '0;
+    link_payload[OPCODE_LSB] = role != ROLE_READ;
+    link_payload[SOCKET_LSB+:2] = socket & {2{role == ROLE_READ}};
+    link_payload[TAG_LSB+:10] = 10'(OWN_INDEX);
+    link_payload[ADDR_LSB+:35] = line;
+    link_payload[AUX_LSB] = flag;
+  end
+
+  // snoop acknowledge of a merged snoop
+  assign ack_request = seen & ack_todo & quiet;
+
+  always_comb begin
+    ack_payload = '0;
+    ack_payload[NODE_LSB+:6] = snoop_node;
+    ack_payload[TAG_LSB+:10] = snoop_tag;
+    ack_payload[ADDR_LSB+:35] = line;
+  end
+
+  // replay
+  assign fill_replay = (role == ROLE_READ) & ~replayed;
+  assign replay_stays = fill_replay & defer;
+
+  always_comb begin
+    replay_wanted = 1'b0;
+    if (seen & quiet & ~ack_todo) begin
+      case (role)
+        ROLE_READ:   replay_wanted = response_done & (~replayed | (defer & ~defer_replayed));
+        ROLE_SNOOP:  replay_wanted = ~replayed;
+        default:     replay_wanted = response_done & ~replayed;
+      endcase
+    end
+  end
+
+  always_comb begin
+    replay_payload = '0;
+    replay_payload[ADDR_LSB+:35] = line;
+    replay_payload[AUX_LSB+:INDEX_BITS] = OWN_INDEX;
+    case (role)
+      ROLE_READ: begin
+        if (fill_replay) begin
+          replay_payload[OPCODE_LSB+:4] = exclusive ? OP_RP_FILL_EXC : OP_RP_FILL_SHD;
+          replay_payload[SOCKET_LSB+:2] = socket;
+          replay_payload[TAG_LSB+:10] = tag;
+        end else begin
+          replay_payload[OPCODE_LSB+:4] = snoop_shared ? OP_RP_SNP_SHD : OP_RP_SNP_INV;
+          replay_payload[NODE_LSB+:6] = snoop_node;
+          replay_payload[TAG_LSB+:10] = snoop_tag;
+        end
+      end
+      ROLE_VICTIM: begin
+        replay_payload[OPCODE_LSB+:4] = OP_RP_EVICT;
+      end
+      ROLE_LOCAL: begin
+        replay_payload[OPCODE_LSB+:4] = OP_RP_EVICT;
+        replay_payload[SOCKET_LSB+:2] = socket;
+        replay_payload[TAG_LSB+:10] = tag;
+        replay_payload[AUX_LSB+6] = 1'b1;
+      end
+      default: begin
+        replay_payload[OPCODE_LSB+:4] = OP_RP_SNOOP;
+        replay_payload[NODE_LSB+:6] = node;
+        replay_payload[TAG_LSB+:10] = tag;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// Table entry array with the banks' lookup compare. Allocations and retires from the banks' update registers are
+// registered here and written on the next edge, so a lookup sees them two cycles after the bank's B4. An allocation
+// to an entry already in use is a snoop replay changing its own entry's kind and takes no granted index. The mark is
+// set when the entry's fill is accepted and cleared by any allocation.
+module dir_engine_table
+  import dir_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                                    clk,
+  input  logic                                    reset_n,
+  input  logic                                    scan_mode,
+
+  // bank table ports
+  input  logic [3:0]                              lookup_valid,
+  input  logic [3:0][LOCAL_ADDR_BITS-1:0]         lookup_addr,
+  output logic [3:0]                              match_hit,
+  output logic [3:0][INDEX_BITS-1:0]              match_index,
+  output logic [3:0][1:0]                         match_kind,
+  output logic [3:0]                              match_mark,
+  input  logic [3:0]                              alloc0_valid,
+  input  logic [3:0][INDEX_BITS-1:0]              alloc0_index,
+  input  logic [3:0][1:0]                         alloc0_kind,
+  input  logic [3:0][LOCAL_ADDR_BITS-1:0]         alloc0_addr,
+  input  logic [3:0]                              alloc1_valid,
+  input  logic [3:0][INDEX_BITS-1:0]              alloc1_index,
+  input  logic [3:0][LOCAL_ADDR_BITS-1:0]         alloc1_addr,
+  input  logic [3:0]                              retire_valid,
+  input  logic [3:0][INDEX_BITS-1:0]              retire_index,
+
+  // fills accepted by the proxy
+  input  logic [ENTRIES-1:0]                      fill_mark,
+
+  // entry state
+  output logic [ENTRIES-1:0]                      entry_valid,
+  output logic [ENTRIES-1:0][1:0]                 entry_bank,
+  output logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr,
+  output logic [ENTRIES-1:0]                      entry_written,
+  output logic [ENTRIES-1:0]                      entry_retired,
+  output logic [3:0][1:0]                         consumed
+);
+
+  logic [3:0]                       alloc0_valid_q;
+  logic [3:0][INDEX_BITS-1:0]       alloc0_index_q;
+  logic [3:0][1:0]                  alloc0_kind_q;
+  logic [3:0][LOCAL_ADDR_BITS-1:0]  alloc0_addr_q;
+  logic [3:0]                       alloc1_valid_q;
+  logic [3:0][INDEX_BITS-1:0]       alloc1_index_q;
+  logic [3:0][LOCAL_ADDR_BITS-1:0]  alloc1_addr_q;
+  logic [3:0]                       retire_valid_q;
+  logic [3:0][INDEX_BITS-1:0]       retire_index_q;
+
+  logic [ENTRIES-1:0][1:0]          entry_kind;
+  logic [ENTRIES-1:0]               entry_mark;
+
+  // input registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      alloc0_valid_q <= '0;
+      alloc1_valid_q <= '0;
+      retire_valid_q <= '0;
+    end else begin
+      alloc0_valid_q <= alloc0_valid;
+      alloc1_valid_q <= alloc1_valid;
+      retire_valid_q <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc0_index_q <= alloc0_index;
+    alloc0_kind_q <= alloc0_kind;
+    alloc0_addr_q <= alloc0_addr;
+    alloc1_index_q <= alloc1_index;
+    alloc1_addr_q <= alloc1_addr;
+    retire_index_q <= retire_index;
+  end
+
+  // granted indices used, per bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic in_use;
+      in_use = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        in_use = in_use | (entry_valid[i] & (alloc0_index_q[b] == INDEX_BITS'(i)));
+      end
+      consumed[b] = {1'b0, alloc0_valid_q[b] & ~in_use} + {1'b0, alloc1_valid_q[b]};
+    end
+  end
+
+  // entries
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [3:0]                 write0;
+    logic [3:0]                 write1;
+    logic [3:0]                 retire;
+    logic                       write;
+    logic [1:0]                 bank_new;
+    logic [1:0]                 kind_new;
+    logic [LOCAL_ADDR_BITS-1:0] addr_new;
+    logic                       entry_clk;
+    logic [1:0]                 bank;
+    logic [1:0]                 kind;
+    logic [LOCAL_ADDR_BITS-1:0] addr;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign write0[b] = alloc0_valid_q[b] & (alloc0_index_q[b] == INDEX_BITS'(i));
+      assign write1[b] = alloc1_valid_q[b] & (alloc1_index_q[b] == INDEX_BITS'(i));
+      assign retire[b] = retire_valid_q[b] & (retire_index_q[b] == INDEX_BITS'(i));
+    end
+
+    assign write = |{write0, write1};
+    assign entry_written[i] = write;
+    assign entry_retired[i] = |retire;
+
+    // Granted indices are unique, so at most one bank writes an entry in a cycle.
+    always_comb begin
+      bank_new = '0;
+      kind_new = '0;
+      addr_new = '0;
+      for (int b = 0; b < 4; b++) begin
+        bank_new = bank_new | (2'(b) & {2{write0[b] | write1[b]}});
+        kind_new = kind_new | (alloc0_kind_q[b] & {2{write0[b]}}) | (KIND_EVICT & {2{write1[b]}});
+        addr_new = addr_new | (alloc0_addr_q[b] & {LOCAL_ADDR_BITS{write0[b]}});
+        addr_new = addr_new | (alloc1_addr_q[b] & {LOCAL_ADDR_BITS{write1[b]}});
+      end
+    end
+
+    // state
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        entry_valid[i] <= 1'b0;
+        entry_mark[i] <= 1'b0;
+      end else if (write) begin
+        entry_valid[i] <= 1'b1;
+        entry_mark[i] <= 1'b0;
+      end else if (|retire) begin
+        entry_valid[i] <= 1'b0;
+        entry_mark[i] <= 1'b0;
+      end else if (fill_mark[i]) begin
+        entry_mark[i] <= 1'b1;
+      end
+    end
+
+    // address and kind, clocked only when written
+    dir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bank <= bank_new;
+      kind <= kind_new;
+      addr <= addr_new;
+    end
+
+    assign entry_bank[i] = bank;
+    assign entry_kind[i] = kind;
+    assign entry_addr[i] = addr;
+  end
+
+  // lookups
+  dir_engine_match #(.ENTRIES(ENTRIES)) u_match (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .lookup_valid (lookup_valid),
+    .lookup_addr  (lookup_addr),
+    .entry_valid  (entry_valid),
+    .entry_bank   (entry_bank),
+    .entry_addr   (entry_addr),
+    .entry_kind   (entry_kind),
+    .entry_mark   (entry_mark),
+    .hit          (match_hit),
+    .index        (match_index),
+    .kind         (match_kind),
+    .mark         (match_mark)
+  );
+
+endmodule
