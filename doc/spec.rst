@@ -345,6 +345,12 @@ arrives it queues the entry's replay.
    * - snoop
      - back-invalidate the mask; ``RP_SNOOP``
 
+A ``CMD_MERGE`` can wait at the head of its bank's queue for ``lf_out`` credits. If its entry has meanwhile sent its
+last replay, retired or been reused for another line, the proxy answers the snoop at once with ``SNP_ACK`` (aux[0] =
+1) from the command's own node, tag and address. A merged ``SNP_ACK`` goes before the entry's link request when that has
+not been sent yet, and the entry's replay waits until the back-invalidates and the ``SNP_ACK`` are done. Messages from
+the proxy carry the slice bits of ``CONFIG.slice_id``.
+
 Replays to one bank leave in the order in which their causes completed, so a fill's replay always goes before the
 replay of a snoop deferred on it. A response that no entry waits for (wrong index, wrong line, or an entry in another
 step) is dropped and counted in ``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for
