@@ -212,7 +212,7 @@ dropped the same way. Inbound ``aux`` is ignored.
      - ``FORWARD``
      - ``lf_out``
      - ordered
-     - socket = forwarding socket, tag and node = the requester's, aux[1:0] = requester socket, aux[2] = 1 when the
+     - socket = forwarding socket, tag = the requester's, aux[1:0] = requester socket, aux[2] = 1 when the
        forwarding socket must give up its copy (the requester becomes the only holder)
    * - 2
      - ``BACK_INV``
@@ -245,9 +245,9 @@ dropped the same way. Inbound ``aux`` is ignored.
      - response
      - node and tag = the snoop's, addr, aux[0] = 1 when the node held the line when the snoop was performed
 
-Code 11 (``LINK_RETRY``) is reserved on ``rl_out`` and never sent, because a remote snoop is never retried. ``GRANT``,
-``RETRY`` and ``FORWARD`` carry the node field of the request they answer, and ``BACK_INV`` carries
-``CONFIG.node_id``.
+Code 11 (``LINK_RETRY``) is reserved on ``rl_out`` and never sent, because a remote snoop is never retried. Every message on
+``lf_out`` carries ``CONFIG.node_id`` in its node field, because every requester on the local fabric is in this
+node.
 
 Check bits
 ~~~~~~~~~~
@@ -261,7 +261,9 @@ port's response opcodes. Egress messages carry check bits generated from their p
 Credits
 -------
 
-Each channel direction has a credit loop for requests. Responses (``INV_ACK``, ``FILL_SHD``, ``FILL_EXC``,
+Each channel direction has a credit loop for requests. On an ingress port every message whose opcode is not one of
+that port's response opcodes takes a credit, illegal ones included, and the slice returns it when it drops or forwards
+the message. Responses (``INV_ACK``, ``FILL_SHD``, ``FILL_EXC``,
 ``EVICT_ACK`` inbound, and ``SNP_ACK`` outbound) take no credit: the receiver must accept one response every cycle
 whatever else it holds, so that a response can always pass blocked requests.
 

@@ -401,6 +401,12 @@ messages in arrival order (a bank's message first when both arrive together).
 The receiver samples the response on edge 9, so the latency is 9 cycles against the limit of 10, the same for every
 bank because every bank's path has the same registers.
 
+Each bank holds two credits for each sink, and a credit comes back four cycles after the message leaves the bank. A
+bank therefore sends at most two messages to one sink in any four cycles, and a third back-to-back lookup whose answer
+goes to the same sink waits in the bank's output queue (by two cycles for the third of a burst). Lookups keep issuing
+one a cycle meanwhile. The four banks together can send one message a cycle to each sink, which the sustained workload
+needs, because its lines are spread over the banks.
+
 Throughput
 ----------
 

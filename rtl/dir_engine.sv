@@ -57,6 +57,7 @@ module dir_engine
 
   // configuration and status
   input  logic [5:0]                   csr_node_id,
+  input  logic [3:0]                   csr_slice_id,
   output logic [INDEX_BITS-1:0]        csr_occupancy,
   output logic                         err_unexpected,
 
@@ -71,6 +72,7 @@ module dir_engine
 
   logic                                    reset_n;
   logic [5:0]                              node_id;
+  logic [3:0]                              slice_id;
 
   logic [ENTRIES-1:0]                      entry_valid;
   logic [ENTRIES-1:0][1:0]                 entry_bank;
@@ -90,7 +92,6 @@ module dir_engine
   logic [2:0]                              command_aux;
   logic [3:0]                              command_inv_mask;
   logic [3:0]                              command_victim_mask;
-  logic [3:0]                              slice;
   logic                                    direct_ack_request;
   logic [MSG_BITS-1:0]                     direct_ack_payload;
   logic                                    command_touch_valid;
@@ -131,8 +132,9 @@ module dir_engine
   logic [ENTRIES-1:0][MSG_BITS-1:0]        replay_payload;
   logic [ENTRIES-1:0]                      replay_issue;
 
+  logic                                    ack_sent;
+  logic [INDEX_BITS-1:0]                   ack_sent_index;
   logic                                    ack_touch_valid;
-  logic [INDEX_BITS-1:0]                   ack_touch_index;
   logic [MSG_BITS-1:0]                     inv_common;
   logic [MSG_BITS-1:0]                     link_common;
   logic [MSG_BITS-1:0]                     ack_common;
@@ -146,8 +148,10 @@ module dir_engine
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       node_id <= '0;
+      slice_id <= '0;
     end else begin
       node_id <= csr_node_id;
+      slice_id <= csr_slice_id;
     end
   end
 
@@ -221,7 +225,6 @@ module dir_engine
     .aux                (command_aux),
     .inv_mask           (command_inv_mask),
     .victim_mask        (command_victim_mask),
-    .slice              (slice),
     .direct_ack_request (direct_ack_request),
     .direct_ack_payload (direct_ack_payload),
     .direct_ack_grant   (ack_grant[ENTRIES]),
@@ -315,20 +318,20 @@ module dir_engine
     inv_common = '0;
     inv_common[OPCODE_LSB+:4] = OP_BACK_INV;
     inv_common[NODE_LSB+:6] = node_id;
-    inv_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice;
+    inv_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
 
     link_common = '0;
     link_common[OPCODE_LSB+:4] = OP_LINK_READ;
     link_common[NODE_LSB+:6] = node_id;
-    link_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice;
+    link_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
 
     ack_common = '0;
     ack_common[OPCODE_LSB+:4] = OP_SNP_ACK;
-    ack_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice;
+    ack_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
     ack_common[AUX_LSB] = 1'b1;
 
     replay_common = '0;
-    replay_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice;
+    replay_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
   end
 
   // back-invalidates to the local fabric
@@ -336,15 +339,17 @@ module dir_engine
     .REQUESTERS (ENTRIES),
     .CREDITS    (2)
   ) u_inv_sender (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .request (inv_request),
-    .payload (inv_payload),
-    .common  (inv_common),
-    .credit  (prx_lf_out_credit),
-    .grant   (inv_grant),
-    .valid   (prx_lf_out_valid),
-    .message (prx_lf_out_msg)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .request    (inv_request),
+    .payload    (inv_payload),
+    .common     (inv_common),
+    .credit     (prx_lf_out_credit),
+    .grant      (inv_grant),
+    .sent       (),
+    .sent_index (),
+    .valid      (prx_lf_out_valid),
+    .message    (prx_lf_out_msg)
   );
 
   // link reads and link evicts
@@ -352,15 +357,17 @@ module dir_engine
     .REQUESTERS (ENTRIES),
     .CREDITS    (2)
   ) u_link_sender (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .request (link_request),
-    .payload (link_payload),
-    .common  (link_common),
-    .credit  (prx_rl_req_credit),
-    .grant   (link_grant),
-    .valid   (prx_rl_req_valid),
-    .message (prx_rl_req_msg)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .request    (link_request),
+    .payload    (link_payload),
+    .common     (link_common),
+    .credit     (prx_rl_req_credit),
+    .grant      (link_grant),
+    .sent       (),
+    .sent_index (),
+    .valid      (prx_rl_req_valid),
+    .message    (prx_rl_req_msg)
   );
 
   // snoop acks of merged snoops, the late-merge answer last
@@ -368,40 +375,39 @@ module dir_engine
     .REQUESTERS (ENTRIES + 1),
     .CREDITS    (2)
   ) u_ack_sender (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .request ({direct_ack_request, ack_request}),
-    .payload ({direct_ack_payload, ack_payload}),
-    .common  (ack_common),
-    .credit  (prx_rl_ack_credit),
-    .grant   (ack_grant),
-    .valid   (prx_rl_ack_valid),
-    .message (prx_rl_ack_msg)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .request    ({direct_ack_request, ack_request}),
+    .payload    ({direct_ack_payload, ack_payload}),
+    .common     (ack_common),
+    .credit     (prx_rl_ack_credit),
+    .grant      (ack_grant),
+    .sent       (ack_sent),
+    .sent_index (ack_sent_index),
+    .valid      (prx_rl_ack_valid),
+    .message    (prx_rl_ack_msg)
   );
 
-  always_comb begin
-    ack_touch_valid = |ack_grant[ENTRIES-1:0];
-    ack_touch_index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      ack_touch_index = ack_touch_index | (INDEX_BITS'(i) & {INDEX_BITS{ack_grant[i]}});
-    end
-  end
+  // the late-merge answer touches no entry
+  assign ack_touch_valid = ack_sent & (ack_sent_index != INDEX_BITS'(ENTRIES));
 
   // replays
   dir_engine_replay #(.ENTRIES(ENTRIES)) u_replay (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .wanted      (replay_wanted),
-    .stays       (replay_stays),
-    .entry_bank  (entry_bank),
-    .payload     (replay_payload),
-    .common      (replay_common),
-    .touch_valid ({ack_touch_valid, command_touch_valid, lf_touch_valid, rl_touch_valid}),
-    .touch_index ({ack_touch_index, command_touch_index, lf_touch_index, rl_touch_index}),
-    .credit      (prx_rp_credit),
-    .issue       (replay_issue),
-    .valid       (prx_rp_valid),
-    .message     (prx_rp_msg)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .wanted          (replay_wanted),
+    .stays           (replay_stays),
+    .entry_bank      (entry_bank),
+    .payload         (replay_payload),
+    .common          (replay_common),
+    .touch_valid     ({command_touch_valid, lf_touch_valid, rl_touch_valid}),
+    .touch_index     ({command_touch_index, lf_touch_index, rl_touch_index}),
+    .ack_touch_valid (ack_touch_valid),
+    .ack_touch_index (ack_sent_index),
+    .credit          (prx_rp_credit),
+    .issue           (replay_issue),
+    .valid           (prx_rp_valid),
+    .message         (prx_rp_msg)
   );
 
   // scan chains are stitched after synthesis

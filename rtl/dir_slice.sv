@@ -341,6 +341,7 @@ module dir_slice
     .proxy_valid  (prx_lf_out_valid),
     .proxy_msg    (prx_lf_out_msg),
     .proxy_credit (prx_lf_out_credit),
+    .node_id      (node_id),
     .out_valid    (lf_out_valid),
     .out_msg      (lf_out_msg),
     .out_credit   (lf_out_credit)
@@ -680,6 +681,7 @@ module dir_slice
     .prx_rp_msg        (prx_rp_msg),
     .prx_rp_credit     (req_rp_credit),
     .csr_node_id       (node_id),
+    .csr_slice_id      (slice_id),
     .csr_occupancy     (engine_occupancy),
     .err_unexpected    (engine_unexpected),
     .scan_en           (scan_en),

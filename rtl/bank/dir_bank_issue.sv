@@ -40,7 +40,7 @@ module dir_bank_issue
   // round robin, starting after the last winner
   always_comb begin
     grant = 3'b000;
-    unique case (1'b1)
+    case (1'b1)
       last[0]: begin
         grant[1] = eligible[1];
         grant[2] = eligible[2] && !eligible[1];

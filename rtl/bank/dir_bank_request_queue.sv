@@ -1,7 +1,7 @@
 // Request queue of one source. A message is registered at the bank's input and
 // written to the tail entry on the next edge, unless the issue stage takes it
 // straight from the input register because the queue is empty. A credit goes
-// back to the crossbar for every message issued.
+// back to the crossbar for every message issued, and for every entry after reset.
 module dir_bank_request_queue
   import dir_pkg::*;
 (
@@ -86,11 +86,19 @@ module dir_bank_request_queue
   end
 
   // credit
+  // After reset the queue's depth is owed to the crossbar and paid one a cycle, like any freed entry.
+  logic [3:0] owed;
+  logic [3:0] owed_next;
+
+  assign owed_next = owed + 4'(take);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      owed <= 4'(QUEUE_DEPTH);
       credit <= 1'b0;
     end else begin
-      credit <= take;
+      owed <= owed_next - 4'(owed_next != 4'd0);
+      credit <= owed_next != 4'd0;
     end
   end
 

@@ -1,7 +1,7 @@
-// Bank commands. The command is registered at the input and applied to its entries on the next edge. A merge or a
-// deferral is checked against the entry it names: a merge whose entry no longer holds the line (its replay has
-// already been sent, or the entry was retired) is answered at once from the command's own fields, and a merge or
-// deferral that the entry cannot take is dropped and counted.
+// Bank commands. The command is registered at the input, its entry's line is compared on the next cycle, and it is
+// applied to its entries on the edge after that. A merge or a deferral is checked against the entry it names: a merge
+// whose entry no longer holds the line (its replay has already been sent, or the entry was retired) is answered at
+// once from the command's own fields, and a merge or deferral that the entry cannot take is dropped and counted.
 module dir_engine_command
   import dir_pkg::*;
 #(
@@ -34,9 +34,6 @@ module dir_engine_command
   output logic [3:0]                              inv_mask,
   output logic [3:0]                              victim_mask,
 
-  // slice of the commands' lines
-  output logic [3:0]                              slice,
-
   // answer to a merge that came too late
   output logic                                    direct_ack_request,
   output logic [MSG_BITS-1:0]                     direct_ack_payload,
@@ -50,11 +47,17 @@ module dir_engine_command
 
   logic                       valid_q;
   logic [CMD_VIC_TAG_LSB-1:0] msg_q;
+  logic [ENTRIES-1:0]         check_select;
+  logic [LOCAL_ADDR_BITS+1:0] check_line;
+  logic [LOCAL_ADDR_BITS+1:0] entry_line;
+  logic                       entry_held;
+
+  logic                       valid_apply;
+  logic                       held;
   logic [INDEX_BITS-1:0]      entry_a;
   logic [INDEX_BITS-1:0]      entry_b;
   logic [ENTRIES-1:0]         select_a;
   logic [ENTRIES-1:0]         select_b;
-  logic [LOCAL_ADDR_BITS+1:0] line_a;
   logic [LOCAL_ADDR_BITS+1:0] line_command;
   logic                       valid_a;
   logic                       live_a;
@@ -88,21 +91,44 @@ module dir_engine_command
     msg_q <= command_msg[CMD_VIC_TAG_LSB-1:0];
   end
 
-  // fields
-  assign opcode = msg_q[OPCODE_LSB+:4];
-  assign node = msg_q[NODE_LSB+:6];
-  assign socket = msg_q[SOCKET_LSB+:2];
-  assign tag = msg_q[TAG_LSB+:10];
-  assign aux = msg_q[AUX_LSB+:3];
-  assign inv_mask = msg_q[CMD_INV_MASK_LSB+:4];
-  assign victim_mask = msg_q[CMD_VIC_MASK_LSB+:4];
-  assign entry_a = msg_q[CMD_ENTRY_A_LSB+:INDEX_BITS];
-  assign entry_b = msg_q[CMD_ENTRY_B_LSB+:INDEX_BITS];
-  assign line_command = msg_q[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2];
+  // line check of entry A
+  always_comb begin
+    check_line = '0;
+    entry_held = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      check_select[i] = msg_q[CMD_ENTRY_A_LSB+:INDEX_BITS] == INDEX_BITS'(i);
+      check_line = check_line | ({entry_addr[i], entry_bank[i]} & {(LOCAL_ADDR_BITS+2){check_select[i]}});
+      entry_held = entry_held | (entry_valid[i] & check_select[i]);
+    end
+  end
+
+  // An entry that is valid on both edges has kept its line in between, because a retired entry is granted again only
+  // several cycles later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_apply <= 1'b0;
+    end else begin
+      valid_apply <= valid_q;
+    end
+  end
+
+  // fields for the apply cycle
+  always_ff @(posedge clk) begin
+    held <= entry_held & (check_line == msg_q[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2]);
+    opcode <= msg_q[OPCODE_LSB+:4];
+    node <= msg_q[NODE_LSB+:6];
+    socket <= msg_q[SOCKET_LSB+:2];
+    tag <= msg_q[TAG_LSB+:10];
+    aux <= msg_q[AUX_LSB+:3];
+    line_command <= msg_q[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2];
+    entry_a <= msg_q[CMD_ENTRY_A_LSB+:INDEX_BITS];
+    entry_b <= msg_q[CMD_ENTRY_B_LSB+:INDEX_BITS];
+    inv_mask <= msg_q[CMD_INV_MASK_LSB+:4];
+    victim_mask <= msg_q[CMD_VIC_MASK_LSB+:4];
+  end
 
   // state of entry A
   always_comb begin
-    line_a = '0;
     valid_a = 1'b0;
     live_a = 1'b0;
     free_a = 1'b0;
@@ -111,7 +137,6 @@ module dir_engine_command
     for (int i = 0; i < ENTRIES; i++) begin
       select_a[i] = entry_a == INDEX_BITS'(i);
       select_b[i] = entry_b == INDEX_BITS'(i);
-      line_a = line_a | ({entry_addr[i], entry_bank[i]} & {(LOCAL_ADDR_BITS+2){select_a[i]}});
       valid_a = valid_a | (entry_valid[i] & select_a[i]);
       live_a = live_a | (merge_live[i] & select_a[i]);
       free_a = free_a | (snoop_free[i] & select_a[i]);
@@ -121,14 +146,14 @@ module dir_engine_command
   end
 
   // decisions
-  assign starts = valid_q & ((opcode == CMD_READ) | (opcode == CMD_READ_EVICT) | (opcode == CMD_LOCAL_EVICT) |
-                             (opcode == CMD_SNOOP));
-  assign is_merge = valid_q & (opcode == CMD_MERGE);
-  assign is_defer = valid_q & (opcode == CMD_DEFER);
-  assign merge_late = ~valid_a | (line_a != line_command) | ~live_a;
+  assign starts = valid_apply & ((opcode == CMD_READ) | (opcode == CMD_READ_EVICT) | (opcode == CMD_LOCAL_EVICT) |
+                                 (opcode == CMD_SNOOP));
+  assign is_merge = valid_apply & (opcode == CMD_MERGE);
+  assign is_defer = valid_apply & (opcode == CMD_DEFER);
+  assign merge_late = ~(valid_a & held) | ~live_a;
   assign merge_in = is_merge & ~merge_late & free_a;
   assign direct_take = is_merge & merge_late & ~direct_valid;
-  assign defer_in = is_defer & valid_a & (line_a == line_command) & ready_a & free_a;
+  assign defer_in = is_defer & valid_a & held & ready_a & free_a;
 
   // A merge into a snoop entry is a protocol error of the home. It is counted and answered all the same.
   assign unexpected = (is_merge & ~merge_in & ~direct_take) | (merge_in & snoop_a) | (is_defer & ~defer_in);
@@ -141,15 +166,6 @@ module dir_engine_command
 
   assign touch_valid = starts | merge_in | defer_in;
   assign touch_index = entry_a;
-
-  // slice, the same for every command of this slice
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slice <= '0;
-    end else if (valid_q) begin
-      slice <= msg_q[ADDR_LSB+LINE_SLICE_LSB+:4];
-    end
-  end
 
   // late merge answer
   always_ff @(posedge clk) begin

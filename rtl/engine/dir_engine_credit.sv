@@ -1,4 +1,4 @@
-// Credit counter of one channel, full after reset
+// Credit counter of one channel, empty after reset until the receiver returns its depth
 module dir_engine_credit #(
   parameter int DEPTH = 2
 ) (
@@ -20,7 +20,7 @@ module dir_engine_credit #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_q <= 1'b0;
-      count <= WIDTH'(DEPTH);
+      count <= '0;
     end else begin
       credit_q <= credit;
       count <= count + WIDTH'(credit_q) - WIDTH'(take);

@@ -302,12 +302,13 @@ module dir_engine_entry
   // line address without the slice, which the channels add
   assign line = {line_addr, line_bank, 4'd0};
 
+  // Messages are formed on the cycle after their grant, from the state that the grant left.
   // back-invalidate
   assign inv_request = seen & (inv_mask != 4'd0) & ~inv_out;
 
   always_comb begin
     inv_payload = '0;
-    inv_payload[SOCKET_LSB+:2] = lowest_socket;
+    inv_payload[SOCKET_LSB+:2] = inv_socket;
     inv_payload[TAG_LSB+:10] = 10'(OWN_INDEX);
     inv_payload[ADDR_LSB+:35] = line;
   end
@@ -355,7 +356,7 @@ module dir_engine_entry
     replay_payload[AUX_LSB+:INDEX_BITS] = OWN_INDEX;
     case (role)
       ROLE_READ: begin
-        if (fill_replay) begin
+        if (~defer_replayed) begin
           replay_payload[OPCODE_LSB+:4] = exclusive ? OP_RP_FILL_EXC : OP_RP_FILL_SHD;
           replay_payload[SOCKET_LSB+:2] = socket;
           replay_payload[TAG_LSB+:10] = tag;

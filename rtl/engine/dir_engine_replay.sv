@@ -2,8 +2,8 @@
 // ready. The four sources that can make an entry ready (a link response, an INV_ACK, a bank command and a sent
 // SNP_ACK) name the entry they touched. On the next cycle every touched entry that has become ready is picked, and on
 // the cycle after it is appended to its bank's list, in that source order. A fill's entry that has a deferred snoop
-// stays at the head after the fill's replay, so the snoop's replay is the bank's next one. One replay a cycle leaves,
-// by round robin over the banks that hold a replay credit.
+// stays at the head after the fill's replay, so the snoop's replay is the bank's next one. One replay a cycle is
+// chosen, by round robin over the banks that hold a replay credit, and its message is registered on the next edge.
 module dir_engine_replay
   import dir_pkg::*;
 #(
@@ -16,14 +16,18 @@ module dir_engine_replay
   input  logic [ENTRIES-1:0][1:0]             entry_bank,
   input  logic [ENTRIES-1:0][MSG_BITS-1:0]    payload,
   input  logic [MSG_BITS-1:0]                 common,
-  input  logic [3:0]                          touch_valid,
-  input  logic [3:0][INDEX_BITS-1:0]          touch_index,
+  input  logic [2:0]                          touch_valid,
+  input  logic [2:0][INDEX_BITS-1:0]          touch_index,
+  input  logic                                ack_touch_valid,
+  input  logic [INDEX_BITS-1:0]               ack_touch_index,
   input  logic [3:0]                          credit,
   output logic [ENTRIES-1:0]                  issue,
   output logic                                valid,
   output logic [MSG_BITS-1:0]                 message
 );
 
+  logic [2:0]                         input_valid_q;
+  logic [2:0][INDEX_BITS-1:0]         input_index_q;
   logic [3:0]                         touch_valid_q;
   logic [3:0][INDEX_BITS-1:0]         touch_index_q;
   logic [ENTRIES-1:0]                 fresh;
@@ -55,20 +59,26 @@ module dir_engine_replay
   logic [3:0]                         win;
   logic [3:0]                         pop;
   logic [3:0]                         single;
+  logic [INDEX_BITS-1:0]              issue_index;
+  logic                               chosen;
+  logic [INDEX_BITS-1:0]              chosen_index;
   logic [MSG_BITS-1:0]                selected;
 
-  // touches of the previous cycle
+  // Touches of the previous cycle. The SNP_ACK sender already registers the index that it granted.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      touch_valid_q <= '0;
+      input_valid_q <= '0;
     end else begin
-      touch_valid_q <= touch_valid;
+      input_valid_q <= touch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    touch_index_q <= touch_index;
+    input_index_q <= touch_index;
   end
+
+  assign touch_valid_q = {ack_touch_valid, input_valid_q};
+  assign touch_index_q = {ack_touch_index, input_index_q};
 
   // touched entries that became ready, each once
   assign fresh = wanted & ~queued;
@@ -185,12 +195,36 @@ module dir_engine_replay
     .grant   (win)
   );
 
-  // replay of the winning head
+  // winning head
+  always_comb begin
+    issue_index = '0;
+    for (int b = 0; b < 4; b++) begin
+      issue_index = issue_index | (head[b] & {INDEX_BITS{win[b]}});
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      issue[i] = |(win & {head_select[3][i], head_select[2][i], head_select[1][i], head_select[0][i]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      chosen <= 1'b0;
+    end else begin
+      chosen <= |win;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|win) begin
+      chosen_index <= issue_index;
+    end
+  end
+
+  // The entry has already marked the replay as sent, and its payload is formed accordingly.
   always_comb begin
     selected = common;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue[i] = |(win & {head_select[3][i], head_select[2][i], head_select[1][i], head_select[0][i]});
-      selected = selected | (payload[i] & {MSG_BITS{issue[i]}});
+      selected = selected | (payload[i] & {MSG_BITS{chosen_index == INDEX_BITS'(i)}});
     end
   end
 
@@ -251,8 +285,8 @@ module dir_engine_replay
       valid <= 1'b0;
       message <= '0;
     end else begin
-      valid <= |win;
-      if (|win) begin
+      valid <= chosen;
+      if (chosen) begin
         message <= selected;
       end
     end

@@ -19,6 +19,9 @@ module dir_lf_egress
   input  logic [MSG_BITS-1:0]  proxy_msg,
   output logic                 proxy_credit,
 
+  // configuration
+  input  logic [5:0]           node_id,
+
   // pins
   output logic                 out_valid,
   output logic [CHAN_BITS-1:0] out_msg,
@@ -34,6 +37,7 @@ module dir_lf_egress
   logic [3:0]            partner_credits;
   logic [4:0]            partner_credits_next;
   logic [1:0]            initial_credits;
+  logic [MSG_BITS-1:0]   out_payload;
   logic [CHECK_BITS-1:0] check;
   logic                  out_clk;
 
@@ -90,10 +94,13 @@ module dir_lf_egress
   end
 
   // port register
+  // Every message to the local fabric names this node, because the banks and the proxy do not carry it.
+  assign out_payload = {head_msg[MSG_BITS-1:NODE_LSB+6], node_id, head_msg[NODE_LSB-1:0]};
+
   dir_secded_enc #(
     .DATA_BITS (MSG_BITS)
   ) u_encode (
-    .data  (head_msg),
+    .data  (out_payload),
     .check (check)
   );
 
@@ -113,7 +120,7 @@ module dir_lf_egress
   );
 
   always_ff @(posedge out_clk) begin
-    out_msg <= {check, head_msg};
+    out_msg <= {check, out_payload};
   end
 
 endmodule
