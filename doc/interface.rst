@@ -97,8 +97,9 @@ synchronous to ``reg_clk``, which is asynchronous to ``clk``.
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 25, 25
-     - Scan chains: 4 in each bank, 4 in the engine, 4 in the top's ``clk`` domain and 1 in its ``reg_clk`` domain
+     - 27, 27
+     - Scan chains: bits 4b+3 to 4b in bank ``b``, 19 to 16 in the engine, 25 to 20 in the top's ``clk`` domain and
+       26 in its ``reg_clk`` domain
 
 Message format
 --------------

@@ -4,7 +4,7 @@
 module dir_engine
   import dir_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 32,
+  parameter int TABLE_DEPTH = DEFAULT_TABLE_DEPTH,
   parameter int SCAN_CHAINS = 4
 ) (
   input  logic                         clk,

@@ -2,8 +2,7 @@
 module dir_slice
   import dir_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 32,
-  parameter int SCAN_CHAINS = 25
+  parameter int SCAN_CHAINS = 27
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -435,9 +434,7 @@ module dir_slice
   );
 
   // banks
-  dir_bank #(
-    .TABLE_DEPTH (TABLE_DEPTH)
-  ) u_bank0 (
+  dir_bank u_bank0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .req_lf_valid      (req_lf_valid[0]),
@@ -486,9 +483,7 @@ module dir_slice
     .scan_out          (scan_out[3:0])
   );
 
-  dir_bank #(
-    .TABLE_DEPTH (TABLE_DEPTH)
-  ) u_bank1 (
+  dir_bank u_bank1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .req_lf_valid      (req_lf_valid[1]),
@@ -537,9 +532,7 @@ module dir_slice
     .scan_out          (scan_out[7:4])
   );
 
-  dir_bank #(
-    .TABLE_DEPTH (TABLE_DEPTH)
-  ) u_bank2 (
+  dir_bank u_bank2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .req_lf_valid      (req_lf_valid[2]),
@@ -588,9 +581,7 @@ module dir_slice
     .scan_out          (scan_out[11:8])
   );
 
-  dir_bank #(
-    .TABLE_DEPTH (TABLE_DEPTH)
-  ) u_bank3 (
+  dir_bank u_bank3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .req_lf_valid      (req_lf_valid[3]),
@@ -640,9 +631,7 @@ module dir_slice
   );
 
   // engine
-  dir_engine #(
-    .TABLE_DEPTH (TABLE_DEPTH)
-  ) u_engine (
+  dir_engine u_engine (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .tbl_lookup_valid  (tbl_lookup_valid),
@@ -691,6 +680,6 @@ module dir_slice
   );
 
   // The flow stitches the top's own chains, in the core and register port domains.
-  assign scan_out[24:20] = 5'd0;
+  assign scan_out[26:20] = 7'd0;
 
 endmodule

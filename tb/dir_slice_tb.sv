@@ -15,7 +15,6 @@ module dir_slice_tb;
   typedef struct {
     bit [63:0] m;
     bit [71:0] flip;
-    bit        credited;
     int        effect;
     bit        exact;
     bit        gated;
@@ -36,8 +35,8 @@ module dir_slice_tb;
   real reg_phase_ns = 0.37;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   // ports
   logic        lf_in_valid = 1'b0;
@@ -61,8 +60,8 @@ module dir_slice_tb;
   logic        reg_irq;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [24:0] scan_in = '0;
-  logic [24:0] scan_out;
+  logic [26:0] scan_in = '0;
+  logic [26:0] scan_out;
 
   dir_slice dut (
     .clk           (clk),
@@ -225,7 +224,6 @@ module dir_slice_tb;
     send_t o;
     o.m = payload(op, model.node_id, 2'(s), tag, line, 0);
     o.flip = '0;
-    o.credited = 1;
     o.effect = E_NORMAL;
     o.exact = default_exact;
     o.gated = default_gated;
@@ -237,7 +235,6 @@ module dir_slice_tb;
     send_t o;
     o.m = payload(shared ? OP_SNP_SHD : OP_SNP_INV, node, 0, tag, line, 0);
     o.flip = '0;
-    o.credited = 1;
     o.effect = E_NORMAL;
     o.exact = default_exact;
     o.gated = default_gated;
@@ -249,7 +246,6 @@ module dir_slice_tb;
     send_t o;
     o.m = payload(op, (op == OP_INV_ACK) ? model.node_id : 6'd0, 2'(s), tag, line, 0);
     o.flip = '0;
-    o.credited = 0;
     o.effect = E_NORMAL;
     o.exact = 0;
     o.gated = default_gated;
@@ -261,9 +257,12 @@ module dir_slice_tb;
     return $countones(flip);
   endfunction
 
-  // the slice returns a credit for every message it drops for a double-bit error, so the partner counts one
-  function automatic bit takes_credit(send_t o);
-    return o.credited || flips(o.flip) >= 2;
+  // Every message but the port's own responses takes a credit, illegal ones included. The slice also returns a
+  // credit for every message that it drops for a double-bit error, so the partner counts one for those.
+  function automatic bit takes_credit(send_t o, bit rl_port);
+    bit [3:0] op = f_op(o.m);
+    bit response = rl_port ? (op == OP_FILL_SHD || op == OP_FILL_EXC || op == OP_EVICT_ACK) : (op == OP_INV_ACK);
+    return !response || flips(o.flip) >= 2;
   endfunction
 
   // what the slice does with a message, told to the model on the cycle that it is driven
@@ -570,10 +569,10 @@ module dir_slice_tb;
       int chosen = -1;
       bit from_requests = 0;
       foreach (lf_rsp_q[k]) begin
-        if (chosen < 0 && lf_rsp_q[k].at <= cyc && (!takes_credit(lf_rsp_q[k]) || lf_credits > 0)) chosen = k;
+        if (chosen < 0 && lf_rsp_q[k].at <= cyc && (!takes_credit(lf_rsp_q[k], 0) || lf_credits > 0)) chosen = k;
       end
       if (chosen < 0 && lf_req_q.size() > 0 && lf_req_q[0].at <= cyc && !lf_hold_requests &&
-          (!takes_credit(lf_req_q[0]) || lf_credits > 0)) begin
+          (!takes_credit(lf_req_q[0], 0) || lf_credits > 0)) begin
         chosen = 0;
         from_requests = 1;
       end
@@ -581,7 +580,7 @@ module dir_slice_tb;
         send_t o = from_requests ? lf_req_q[0] : lf_rsp_q[chosen];
         if (from_requests) void'(lf_req_q.pop_front());
         else lf_rsp_q.delete(chosen);
-        if (takes_credit(o)) lf_credits--;
+        if (takes_credit(o, 0)) lf_credits--;
         lf_in_valid <= 1'b1;
         lf_in_msg <= encode64(o.m) ^ o.flip;
         sent(o, 0);
@@ -595,7 +594,7 @@ module dir_slice_tb;
     begin
       bit have = 0;
       send_t o;
-      if (rl_rsp_q.size() > 0 && rl_rsp_q[0].at <= cyc && (!takes_credit(rl_rsp_q[0]) || rl_credits > 0)) begin
+      if (rl_rsp_q.size() > 0 && rl_rsp_q[0].at <= cyc && (!takes_credit(rl_rsp_q[0], 1) || rl_credits > 0)) begin
         o = rl_rsp_q.pop_front();
         have = 1;
       end
@@ -611,12 +610,12 @@ module dir_slice_tb;
         end
       end
       if (!have && rl_req_q.size() > 0 && rl_req_q[0].at <= cyc && !rl_hold_requests &&
-          (!takes_credit(rl_req_q[0]) || rl_credits > 0)) begin
+          (!takes_credit(rl_req_q[0], 1) || rl_credits > 0)) begin
         o = rl_req_q.pop_front();
         have = 1;
       end
       if (have) begin
-        if (takes_credit(o)) rl_credits--;
+        if (takes_credit(o, 1)) rl_credits--;
         rl_in_valid <= 1'b1;
         rl_in_msg <= encode64(o.m) ^ o.flip;
         sent(o, 1);
@@ -1993,6 +1992,7 @@ module dir_slice_tb;
         for (int we = 0; we < 2; we++) begin
           realtime assert_time;
           realtime release_time;
+          realtime ack_time;
           reg_write(REG_CONFIG, preset);
           fork
             reg_op(we[0], REG_CONFIG, written, data, aborted);
@@ -2013,11 +2013,13 @@ module dir_slice_tb;
               release_time = $realtime;
             end
           join
+          // the read below acknowledges again, so the time of this access's acknowledge is kept first
+          ack_time = reg_ack_time;
           if (mode != 1) wait_clear();
           reg_read(REG_CONFIG, value);
           if (mode == 0) begin
             // rst_n alone: the access is either finished before the register side sees the reset, or redone after it
-            bit after = (reg_ack_time >= release_time);
+            bit after = (ack_time >= release_time);
             if (aborted) fail("access aborted without reg_rst_n");
             if (we == 0 && data != (after ? 32'h0 : preset))
               fail($sformatf("read acknowledged %0s the core reset (offset %0d) returned %h", after ? "after" : "before the end of", k, data));
@@ -2031,7 +2033,7 @@ module dir_slice_tb;
             if (we == 0 && value != preset) fail($sformatf("CONFIG %h after a read cut by reg_rst_n", value));
           end else begin
             if (value != 0) fail($sformatf("CONFIG %h after both resets", value));
-            if (!aborted && we == 0 && reg_ack_time < assert_time && data != preset)
+            if (!aborted && we == 0 && ack_time < assert_time && data != preset)
               fail($sformatf("read finished before both resets returned %h", data));
           end
           model.config_value = value;
@@ -2062,7 +2064,9 @@ module dir_slice_tb;
       end
     join_none
 
-    // both resets at their minimum lengths from the start
+    // both resets at their minimum lengths from the start; they fall after time 0, so that their asynchronous
+    // assertion is an edge whatever state the flops start in
+    #(period_ns * 0.1);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reset_partners();

@@ -1,0 +1,47 @@
+# Directory slice: models, benches, flow and sign-off
+
+LEVELS := dir_bank dir_engine dir_slice
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all model bench early check reset-x signoff ci ci-bench ci-flow clean
+all: bench
+
+include flow/flow.mk
+-include murphi/model.mk
+
+# Bench, lock and design at every level
+bench:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_$$level || exit 1; \
+	done
+
+# Early constraint runs on the placed partitions and the synthesized top
+early: flow-early-dir_bank flow-early-dir_engine flow-early-synth-dir_slice
+
+# Own checks of the placed partitions
+check: flow-check-dir_bank flow-check-dir_engine
+
+# Every level rebuilt and judged in full
+signoff: flow-place-dir_bank flow-place-dir_engine flow-place-dir_slice
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level; \
+	done
+
+# Four-state reset check in Icarus
+reset-x:
+	sh tb/reset_x.sh
+
+# The test command: benches, the bank through global placement with its checks, early runs
+ci: ci-bench ci-flow reset-x
+	@echo "ci: PASS"
+
+ci-bench:
+	@$(MAKE) --no-print-directory bench
+
+ci-flow:
+	@$(MAKE) --no-print-directory flow-ci
+	@$(MAKE) --no-print-directory flow-check-dir_bank
+	@$(MAKE) --no-print-directory -j 2 flow-early-dir_bank flow-early-synth-dir_engine flow-early-synth-dir_slice
+
+clean:
+	rm -rf build/flow build/signoff build/signoff_early

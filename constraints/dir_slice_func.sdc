@@ -1,0 +1,85 @@
+# Directory slice, functional mode
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test pins
+# test_mode opens every clock gate and bypasses the reset synchronizers, and scan_en selects the
+# scan inputs, so both stay low in this mode.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so it gets twice the derate of the other cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Local fabric, west
+set lf_inputs [get_ports {lf_in_valid lf_in_msg[*] lf_out_credit}]
+set lf_outputs [get_ports {lf_in_credit lf_out_valid lf_out_msg[*]}]
+set_input_delay {*}$core -max 450 $lf_inputs
+set_input_delay {*}$core -min 0 $lf_inputs
+set_output_delay {*}$core -max 450 $lf_outputs
+set_output_delay {*}$core -min 0 $lf_outputs
+
+# Remote link, east
+set rl_inputs [get_ports {rl_in_valid rl_in_msg[*] rl_out_credit}]
+set rl_outputs [get_ports {rl_in_credit rl_out_valid rl_out_msg[*]}]
+set_input_delay {*}$core -max 650 $rl_inputs
+set_input_delay {*}$core -min 0 $rl_inputs
+set_output_delay {*}$core -max 650 $rl_outputs
+set_output_delay {*}$core -min 0 $rl_outputs
+
+# Register port, south
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_input_delay {*}$register -max 4000 $reg_inputs
+set_input_delay {*}$register -min 0 $reg_inputs
+set_output_delay {*}$register -max 4000 $reg_outputs
+set_output_delay {*}$register -min 0 $reg_outputs
+
+# Scan, south
+# Chains 0 to 23 run on clk, and chain 24 is the register port's own, on reg_clk.
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 400 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 400 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[24]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[24]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[24]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[24]}]
+
+# Resets
+# Both resets are asserted asynchronously and released through two-flop synchronizers,
+# so their pins are only bounded to one core period, with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Register-port crossing
+# Request and acknowledge cross through two-flop synchronizers while address and data are held,
+# so every path between the clocks is bounded to one core period instead of being timed, with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,85 @@
+# Directory slice, scan shift mode
+
+# Clocks
+# Both clocks come from the tester at the shift rate.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test pins
+# Shift holds test_mode and scan_en high, which opens every clock gate and selects the scan inputs.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so it gets twice the derate of the other cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Functional ports
+# They keep their functional budgets, which lie far inside the shift period.
+set lf_inputs [get_ports {lf_in_valid lf_in_msg[*] lf_out_credit}]
+set lf_outputs [get_ports {lf_in_credit lf_out_valid lf_out_msg[*]}]
+set_input_delay {*}$core -max 450 $lf_inputs
+set_input_delay {*}$core -min 0 $lf_inputs
+set_output_delay {*}$core -max 450 $lf_outputs
+set_output_delay {*}$core -min 0 $lf_outputs
+
+set rl_inputs [get_ports {rl_in_valid rl_in_msg[*] rl_out_credit}]
+set rl_outputs [get_ports {rl_in_credit rl_out_valid rl_out_msg[*]}]
+set_input_delay {*}$core -max 650 $rl_inputs
+set_input_delay {*}$core -min 0 $rl_inputs
+set_output_delay {*}$core -max 650 $rl_outputs
+set_output_delay {*}$core -min 0 $rl_outputs
+
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_input_delay {*}$register -max 4000 $reg_inputs
+set_input_delay {*}$register -min 0 $reg_inputs
+set_output_delay {*}$register -max 4000 $reg_outputs
+set_output_delay {*}$register -min 0 $reg_outputs
+
+# Resets
+# With test_mode high the resets bypass their synchronizers, so the tester drives them as plain inputs.
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$register -max 4000 [get_ports reg_rst_n]
+set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
+
+# Scan chains
+# Chains 0 to 23 run on clk, and chain 24 is the register port's own, on reg_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 4000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 4000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[24]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[24]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[24]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[24]}]
+
+# Register-port crossing
+# The functional paths between the clocks still cross through synchronizers in this mode,
+# so they keep the functional bound of one core period, with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,100 @@
+{
+  "top": "dir_engine",
+  "files": [
+    "rtl/dir_pkg.sv",
+    "rtl/bank/dir_bank_correct.sv",
+    "rtl/bank/dir_bank_defer_record.sv",
+    "rtl/bank/dir_bank_forward.sv",
+    "rtl/bank/dir_bank_index_pool.sv",
+    "rtl/bank/dir_bank_issue.sv",
+    "rtl/bank/dir_bank_output_queue.sv",
+    "rtl/bank/dir_bank_read.sv",
+    "rtl/bank/dir_bank_request_queue.sv",
+    "rtl/bank/dir_bank_storage.sv",
+    "rtl/bank/dir_bank_update.sv",
+    "rtl/bank/dir_bank_way_match.sv",
+    "rtl/bank/dir_bank_way_select.sv",
+    "rtl/bank/dir_bank_window.sv",
+    "rtl/bank/dir_bank_write.sv",
+    "rtl/dir_bank.sv",
+    "rtl/dir_clock_gate.sv",
+    "rtl/dir_engine.sv",
+    "rtl/dir_reset_sync.sv",
+    "rtl/dir_secded_dec.sv",
+    "rtl/dir_secded_enc.sv",
+    "rtl/dir_slice.sv",
+    "rtl/dir_sram_128x64.sv",
+    "rtl/dir_sync2.sv",
+    "rtl/engine/dir_engine_arbiter.sv",
+    "rtl/engine/dir_engine_command.sv",
+    "rtl/engine/dir_engine_credit.sv",
+    "rtl/engine/dir_engine_entry.sv",
+    "rtl/engine/dir_engine_first_one.sv",
+    "rtl/engine/dir_engine_grant.sv",
+    "rtl/engine/dir_engine_match.sv",
+    "rtl/engine/dir_engine_occupancy.sv",
+    "rtl/engine/dir_engine_replay.sv",
+    "rtl/engine/dir_engine_response.sv",
+    "rtl/engine/dir_engine_sender.sv",
+    "rtl/engine/dir_engine_table.sv",
+    "rtl/engine/dir_engine_unexpected.sv",
+    "rtl/top/dir_arrival_queue.sv",
+    "rtl/top/dir_csr.sv",
+    "rtl/top/dir_event_counter.sv",
+    "rtl/top/dir_ingress_buffer.sv",
+    "rtl/top/dir_ingress_port.sv",
+    "rtl/top/dir_lf_egress.sv",
+    "rtl/top/dir_pass_queue.sv",
+    "rtl/top/dir_reg_core.sv",
+    "rtl/top/dir_reg_port.sv",
+    "rtl/top/dir_replay_router.sv",
+    "rtl/top/dir_request_crossbar.sv",
+    "rtl/top/dir_reset_tree.sv",
+    "rtl/top/dir_response_merge.sv",
+    "rtl/top/dir_rl_egress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dir_slice_tb",
+    "files": [
+      "tb/dir_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_engine"
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dir_engine/config.mk",
+    "sdc": [
+      "constraints/dir_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second reading of the plan added DR15 to DR18. Each
+row gives the failing case, its severity, the fix now in the specification, and the bench run or model-checking run
+that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A fill's replay is a lookup. It matched its own table entry and was retried for ever, and nothing told the
+       engine that the replay had updated the directory, so entries never retired and the table filled after
+       ``TABLE_DEPTH`` misses.
+     - serious
+     - Replays carry their entry index, are never retried, ignore their own entry in the compare and retire it from
+       their update stage. The bank's local window also covers its recent retires.
+     - bench ``test=same_set`` (reads 1 to 4 cycles after a fill replay, occupancy 0 at the end of every run)
+   * - DR2
+     - A miss in a full set needed two messages, a retry to the requester and an eviction order to the proxy, where a
+       lookup may send one.
+     - serious
+     - The victim way goes to the new line at once as ``PND``, two entries are allocated, and one ``CMD_READ_EVICT``
+       carries both. The requester is not retried.
+     - bench ``test=evict``
+   * - DR3
+     - After ``rst_n`` alone the partner kept its 8 credits and received 8 more, and our own sender restarted at 0
+       with nothing to give it credits. Inside the slice, credits from the top reached banks that were still in
+       reset.
+     - serious
+     - Both ends of every credit channel leave reset together. The port partners are reset with ``rst_n``, and the
+       reset reaches the top and the partitions through the same number of registers.
+     - bench ``test=reset`` (partners reset with ``rst_n``, credits counted on both sides, a message on the first credit)
+   * - DR4
+     - Socket 0 upgrades X and the link read waits at a home that serves one transaction per line. The home snoops us
+       for another node's read-own, the snoop is retried because X is busy, and both sides wait for ever.
+     - serious
+     - Remote snoops are never retried. A snoop to a busy line is handled against the entry in flight, as the
+       specification's table of snoops against transactions in flight states.
+     - bench ``test=snoop`` (snoop invalidate against an upgrade in flight)
+   * - DR5
+     - A retried miss in a full set started a new eviction at each attempt, so one request evicted four live lines
+       and used four entries.
+     - serious
+     - Follows from DR2: the requester is not retried, and a ``PND`` way is never a victim.
+     - bench ``test=evict`` (repeated misses into one full set, each victim back-invalidated once)
+   * - DR6
+     - ``rst_n`` during a register read cleared the read data under an acknowledge that was still crossing to
+       ``reg_clk``.
+     - serious
+     - The register side sees the core's reset through a synchronizer and withholds ``reg_ack``, and the core's read
+       data register has no reset. The specification states the outcome of either reset in each cycle of an access.
+     - bench ``test=reset_crossing`` (either reset and both in each of 12 ``reg_clk`` cycles of a read and a write)
+   * - DR7
+     - A forward to socket 1 waited at ``lf_out`` for credit while a later snoop's back-invalidate to socket 1 came
+       through the proxy and left first, so the socket got a forward for a line it had dropped.
+     - serious
+     - One in-order output queue per bank, egress queues that keep arrival order, and ``lf_out`` credits that return
+       only when a message has entered the egress queue (see DR18).
+     - bench ``test=ordering``
+   * - DR8
+     - All 211 signal pins of the SRAM are on one 33.6 um edge on M4, so a row of upright SRAMs cannot face its pins
+       to the logic, and turning them makes the row 134 um wide and breaks the aspect limit.
+     - serious
+     - SRAMs upright (R0 or MY) in two back-to-back pairs, the inner two facing each other across a 15 um gap, a row
+       of about 64 x 33.6 um along the bank's outer edge.
+     - floorplan check ``make flow-check-dir_bank`` in CI, and the placed bank run in runs/
+   * - DR9
+     - Counted pin to pin the latency is 9 cycles, not 8, so one cycle is spare, not two.
+     - minor
+     - Latency stated as 9. Both buffers pass a message straight through when empty. At most one wire stage may be
+       added, on every bank's path alike.
+     - bench ``test=latency`` (``latency_max_cycles``, ``latency_spread_cycles``)
+   * - DR10
+     - Every replay needs an ingress response, so two lookups a cycle is also the ceiling and the sustained figure has
+       no margin.
+     - minor
+     - The sustained workload is defined in the specification and counted after warm-up.
+     - bench ``test=workload`` (``lookups_per_100_cycles``)
+   * - DR11
+     - A response dropped for a double-bit error leaves its entry busy for good.
+     - minor
+     - Every double-bit error at an ingress port sets ``STATUS.fatal`` and raises ``reg_irq`` when enabled.
+     - bench ``test=errors`` (double-bit error on a fill)
+   * - DR12
+     - The lookup right behind an allocation could miss it in the registered table hit.
+     - minor
+     - The bank compares that lookup with the allocation in its update stage, next to the tag compare.
+     - bench ``test=same_set`` (lookups right behind a fresh allocation)
+   * - DR13
+     - The register port, CSRs and the proxy's crossbar registers had no room in the middle of the spine, which the
+       engine fills.
+     - minor
+     - Crossbar registers in the 10 um strips beside the spine, register port and CSRs at its west end.
+     - the top floorplan and its placed run in runs/
+   * - DR14
+     - ``TABLE_DEPTH`` moves the total by only about 2%, while placement adds scan, hold and repair buffers, so sizing
+       on the synthesized count misses the placed target.
+     - minor
+     - Sized on the placed count, from the growth measured on the first placed bank.
+     - cell counts at synthesis and placement in runs/
+   * - DR15
+     - The home sends a fill exclusive for our read-own of X and, one cycle later, a snoop invalidate of X. The snoop
+       reaches the bank before the fill's replay, finds X pending with no local copy and is acknowledged, and then the
+       replay grants X to our socket while the home has given it to another node.
+     - serious
+     - The engine marks an entry when its fill arrives and returns the mark with the match. A snoop that finds a marked
+       entry is deferred and replayed right after the fill's replay. Other snoops to a pending read are answered at
+       once, because waiting for the fill deadlocks when the home snoops before serving us.
+     - bench ``test=snoop`` (fill exclusive followed one cycle later by a snoop invalidate)
+   * - DR16
+     - Both nodes' tables are full of read-owns of lines that the other node shares. Each home snoop needs a new entry
+       to invalidate local copies and none is free, so neither node answers and no fill can come.
+     - serious
+     - Each bank keeps one table index for snoops. A snoop is issued only when the bank holds more indices than snoops
+       in flight, and local lookups may not take the last one.
+     - bench ``test=deadlock`` (a full table with snoops still served)
+   * - DR17
+     - Requests and responses shared buffers and credits, so a full ``rl_in`` buffer of snoops blocked the home's fill,
+       while our snoop acknowledges waited for ``rl_out`` credit behind our own link reads.
+     - serious
+     - Responses take no credit in either direction and the receiver accepts one every cycle. The proxy always accepts
+       responses and bank commands. ``lf_out`` stays one ordered class.
+     - bench ``test=deadlock`` (request credits used up both ways while responses pass)
+   * - DR18
+     - With ``lf_out`` stalled, bank 0's grant of X waited in the crossbar merge while its next lookup evicted X, and
+       the proxy's back-invalidate reached the egress queue first. The socket acknowledged without a copy and then got
+       the grant, holding a line the directory had dropped.
+     - serious
+     - ``lf_out`` credits return to a bank only when its message enters the egress queue, and a command that can
+       cause back-invalidates waits in the bank until all its ``lf_out`` credits are back.
+     - bench ``test=ordering`` (a back-invalidate behind a grant held in the crossbar)

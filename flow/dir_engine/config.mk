@@ -1,0 +1,12 @@
+export DESIGN_NAME = dir_engine
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Outline and grid
+export CORE_UTILIZATION_TARGET = 56
+export BLOCK_WIDTH = 133.4
+export BLOCK_HEIGHT = 78.9
+export MAX_ROUTING_LAYER = M5
+export SUPPLY_PIN_LAYER = M5
+export SCAN_MAX_LENGTH = 1250
+export SCAN_OWN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+export PLACE_DENSITY = 0.68

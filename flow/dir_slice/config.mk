@@ -1,0 +1,15 @@
+export DESIGN_NAME = dir_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Partitions stand as hardened blocks, read from their own views.
+export SYNTH_BLACKBOXES = dir_bank dir_engine
+export PARTITIONS = dir_bank dir_engine
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# Outline and grid
+export MAX_ROUTING_LAYER = M7
+export SUPPLY_PIN_LAYER = M9
+export SCAN_MAX_LENGTH = 1250
+export SCAN_OWN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:reg_clk
+export PLACE_DENSITY = 0.60

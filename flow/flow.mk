@@ -1,0 +1,132 @@
+# Physical design flow: synthesis by OpenROAD-flow-scripts, then the project's own stages
+#
+#   make flow-synth-LEVEL      netlist, build/flow/LEVEL/1_synth.v
+#   make flow-floorplan-LEVEL  outline, macros, pins, taps and scan flops, 2_floorplan.odb
+#   make flow-place-LEVEL      power grid and placement, 3_pdn.odb, 4_1_global.odb and 4_place.odb
+#   make flow-views-LEVEL      abstract and timing views of a placed partition
+#   make flow-check-LEVEL      floorplan and scan targets on the placed database
+#   make flow-early-LEVEL      signoff's early run on the placed database
+#   make flow-ci               the bank through global placement, with its checks
+#
+# Every stage is redone when the content of its inputs changes, never for a date alone.
+# FLOW_HOLD_SYNTH=1 keeps the netlists in hand while the RTL is being edited.
+
+FLOW_LEVELS := dir_bank dir_engine dir_slice
+FLOW_PARTITIONS := dir_bank dir_engine
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 4
+FLOW_PYTHON ?= python3
+
+# The platform sets its own list, so ours goes on make's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_THREADS)
+flow_orfs_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+flow_vars = $(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl
+flow_rtl = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# One of the own stages in OpenROAD, with its log: level, script, log name, more environment
+flow_openroad = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && \
+  $(4) FLOW_VARS=$(CURDIR)/$(call flow_vars,$(1)) FLOW_DIR=$(CURDIR)/flow \
+  FLOW_LEVEL_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1) \
+  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(2) \
+  > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
+
+# A key holds the hash of a stage's inputs and is rewritten only when that changes.
+flow_key = mkdir -p $(@D) && { sha256sum $(filter-out FLOW_FORCE,$^); echo '$(1)'; } | sha256sum > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FLOW_FORCE
+FLOW_FORCE:
+
+FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
+FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/views/$(partition).lef)
+
+define flow_level
+
+# Synthesis
+$(FLOW_BUILD)/$(1)/1_synth.key: $(call flow_rtl,$(1)) designs/$(1).json flow/$(1)/config.mk flow/common.mk flow/scripts/strip_parameters.py constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FLOW_FORCE
+	@$$(call flow_key,$(FLOW_DONT_USE))
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(if $(FLOW_HOLD_SYNTH),,$(FLOW_BUILD)/$(1)/1_synth.key)
+	$$(call flow_orfs,$(1)) clean_synth
+	$$(call flow_orfs,$(1)) vars
+	$$(call flow_orfs,$(1)) $(CURDIR)/$(call flow_orfs_results,$(1))/1_2_yosys.v
+	mkdir -p $(FLOW_BUILD)/$(1)/reports
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
+	cp $(call flow_orfs_results,$(1))/1_2_yosys.v $$@.new
+	$(if $(filter dir_slice,$(1)),$(FLOW_PYTHON) flow/scripts/strip_parameters.py $$@.new $(FLOW_PARTITIONS))
+	mv $$@.new $$@
+
+# Floorplan: outline, macros, pins, taps and scan flops
+$(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v flow/$(1)/config.mk $(FLOW_SETTINGS) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc \
+    flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/utilization.tcl \
+    $(wildcard flow/$(1)/*.tcl) $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.key
+	@$$(call flow_openroad,$(1),flow/scripts/floorplan.tcl,2_floorplan)
+	@cat $(FLOW_BUILD)/$(1)/reports/outline.txt
+
+# Power grid
+$(FLOW_BUILD)/$(1)/3_pdn.key: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/scripts/pdn_$(if $(filter dir_slice,$(1)),top,partition).tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.key
+	@$$(call flow_openroad,$(1),flow/scripts/pdn_$(if $(filter dir_slice,$(1)),top,partition).tcl,3_pdn)
+
+# Global placement and scan stitching
+$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.key
+	@$$(call flow_openroad,$(1),flow/scripts/global_place.tcl,4_1_global)
+
+# Electrical repair and legal placement
+$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb flow/scripts/place.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key
+	@$$(call flow_openroad,$(1),flow/scripts/place.tcl,4_place)
+	@cat $(FLOW_BUILD)/$(1)/reports/place_slack.txt
+
+# Views of the placed partition, one corner a session
+$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/views.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow VIEW_SOURCE=4_place)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=4_place)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=4_place)
+
+.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-place-$(1) flow-views-$(1) flow-check-$(1) flow-early-$(1)
+flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
+flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
+flow-place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+flow-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+
+flow-check-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/4_place.odb)
+	@grep -E "^(scan chain|utilization|floorplan check)" $(FLOW_BUILD)/$(1)/logs/check_floorplan.log
+
+flow-early-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+	signoff run signoff/$(1).toml --early $(FLOW_BUILD)/$(1)/4_place.odb --out build/signoff_early/$(1) -j $(FLOW_THREADS)
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Synthesized netlists for an early run on a level that is not placed
+.PHONY: flow-early-synth-%
+flow-early-synth-%: $(FLOW_BUILD)/%/1_synth.v
+	signoff run signoff/$*.toml --early $(FLOW_BUILD)/$*/1_synth.v --out build/signoff_early/$* -j $(FLOW_THREADS)
+
+# CI: the bank through global placement, which fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply
+.PHONY: flow-ci
+flow-ci: $(FLOW_BUILD)/dir_bank/4_1_global.odb
+	@$(call flow_openroad,dir_bank,flow/scripts/ci.tcl,ci)
+	@grep -E "^ci:" $(FLOW_BUILD)/dir_bank/logs/ci.log

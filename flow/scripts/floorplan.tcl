@@ -1,0 +1,50 @@
+# Outline, macros, pins, taps and scan flops
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_stage $build/1_synth.v
+
+# Outline
+# The die snaps to the placement grid, and the core keeps a margin for the partition's supply ring.
+# A level with an outline script of its own derives the outline there instead.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set level_dir $::env(FLOW_DIR)/$level
+if {[file exists $level_dir/outline.tcl]} {
+  source $level_dir/outline.tcl
+} else {
+  set width [expr {round($::env(BLOCK_WIDTH) / $site_width) * $site_width}]
+  set height [expr {round($::env(BLOCK_HEIGHT) / $row_height) * $row_height}]
+  set margin [expr {8 * $row_height}]
+}
+initialize_floorplan \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Macros and pins
+if {[file exists $level_dir/macros.tcl]} {
+  source $level_dir/macros.tcl
+}
+source $level_dir/pins.tcl
+
+# Taps
+source $::env(TAPCELL_TCL)
+
+# Scan flops
+source $::env(FLOW_DIR)/scripts/scan_swap.tcl
+
+# Outline report
+source $::env(FLOW_DIR)/scripts/utilization.tcl
+set report [open $build/reports/outline.txt w]
+puts $report [outline_report]
+close $report
+puts [outline_report]
+
+save_stage 2_floorplan

@@ -1,0 +1,42 @@
+# Port buffers, global placement and scan stitching
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_stage $build/3_pdn.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Port buffers
+# buffer_ports leaves out inputs under case analysis, and insert_buffer crashes on a flat
+# block, so every input that still drives anything but one buffer gets one by hand.
+buffer_ports
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads] || [llength [get_clocks -quiet [$bterm getName]]]} {
+    continue
+  }
+  set first_load [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first_load getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master [$bterm getName]_input_buffer]
+  set buffered [odb::dbNet_create [ord::get_db_block] [$bterm getName]_buffered]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+}
+global_connect
+
+# Global placement
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Scan chains
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+
+save_stage 4_1_global

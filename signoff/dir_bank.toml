@@ -1,0 +1,59 @@
+include = "signoff/dir_bank.limits.toml"
+design = "designs/dir_bank.json"
+
+[files]
+synth = "build/flow/dir_bank/1_synth.v"
+odb = "build/flow/dir_bank/6_final.odb"
+gds = "build/flow/dir_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# Partition budgets, a first estimate until flat timing gives them
+[[timing.port]]
+name = ["tbl_lookup_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# Shift mode: the scan ports at 40% of the shift period, the rest at their functional estimates
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"

@@ -1,0 +1,55 @@
+include = "signoff/dir_engine.limits.toml"
+design = "designs/dir_engine.json"
+
+[files]
+synth = "build/flow/dir_engine/1_synth.v"
+odb = "build/flow/dir_engine/6_final.odb"
+gds = "build/flow/dir_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_engine_shift.sdc"]
+
+# Partition budgets, a first estimate until flat timing gives them
+[[timing.port]]
+name = ["tbl_lookup_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# Shift mode: the scan ports at 40% of the shift period, the rest at their functional estimates
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
