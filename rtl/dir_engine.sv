@@ -98,6 +98,7 @@ module dir_engine
   logic [INDEX_BITS-1:0]                   command_touch_index;
   logic                                    command_unexpected;
 
+  logic [ENTRIES-1:0]                      fill_offer;
   logic [ENTRIES-1:0]                      fill_accept;
   logic                                    fill_exclusive;
   logic [ENTRIES-1:0]                      evict_ack_accept;
@@ -246,6 +247,7 @@ module dir_engine
     .waits_evict_ack  (waits_evict_ack),
     .waits_inv_ack    (waits_inv_ack),
     .inv_socket       (inv_socket),
+    .fill_offer       (fill_offer),
     .fill_accept      (fill_accept),
     .fill_exclusive   (fill_exclusive),
     .evict_ack_accept (evict_ack_accept),
@@ -285,6 +287,7 @@ module dir_engine
       .command_aux         (command_aux),
       .command_inv_mask    (command_inv_mask),
       .command_victim_mask (command_victim_mask),
+      .fill_offer          (fill_offer[i]),
       .fill_accept         (fill_accept[i]),
       .fill_exclusive      (fill_exclusive),
       .evict_ack_accept    (evict_ack_accept[i]),

@@ -30,6 +30,7 @@ module dir_engine_entry
   input  logic [3:0]                 command_victim_mask,
 
   // responses
+  input  logic                       fill_offer,
   input  logic                       fill_accept,
   input  logic                       fill_exclusive,
   input  logic                       evict_ack_accept,
@@ -103,6 +104,8 @@ module dir_engine_entry
   logic [1:0] socket;
   logic [9:0] tag;
   logic [1:0] role_new;
+  logic [1:0] role_d;
+  logic       wanted_d;
   logic       flag_new;
   logic       command_clk;
 
@@ -204,7 +207,7 @@ module dir_engine_entry
       response_done_d = 1'b1;
     end
 
-    if (fill_accept) begin
+    if (fill_offer) begin
       exclusive_d = fill_exclusive;
     end
 
@@ -230,8 +233,23 @@ module dir_engine_entry
     end
   end
 
+  // Replay readiness is registered from the next state, so that the replay choice starts from a flop.
+  assign role_d = command_init ? role_new : role;
+
+  always_comb begin
+    wanted_d = 1'b0;
+    if (seen_d & (inv_mask_d == 4'd0) & ~inv_out_d & ~ack_todo_d) begin
+      case (role_d)
+        ROLE_READ:   wanted_d = response_done_d & (~replayed_d | (defer_d & ~defer_replayed_d));
+        ROLE_SNOOP:  wanted_d = ~replayed_d;
+        default:     wanted_d = response_done_d & ~replayed_d;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      replay_wanted <= 1'b0;
       seen <= 1'b0;
       inv_mask <= '0;
       inv_out <= 1'b0;
@@ -245,6 +263,7 @@ module dir_engine_entry
       replayed <= 1'b0;
       defer_replayed <= 1'b0;
     end else begin
+      replay_wanted <= wanted_d;
       seen <= seen_d;
       inv_mask <= inv_mask_d;
       inv_out <= inv_out_d;
@@ -302,8 +321,9 @@ module dir_engine_entry
   // line address without the slice, which the channels add
   assign line = {line_addr, line_bank, 4'd0};
 
-  // Messages are formed on the cycle after their grant, from the state that the grant left.
-  // back-invalidate
+  // The channels form a message on the cycle after its grant, from the state that the grant left. So the
+  // back-invalidate names the socket already recorded as invalidated, and the replay tells a deferred snoop from
+  // its fill by the flag that the snoop's own replay sets.
   assign inv_request = seen & (inv_mask != 4'd0) & ~inv_out;
 
   always_comb begin
@@ -339,16 +359,6 @@ module dir_engine_entry
   assign fill_replay = (role == ROLE_READ) & ~replayed;
   assign replay_stays = fill_replay & defer;
 
-  always_comb begin
-    replay_wanted = 1'b0;
-    if (seen & quiet & ~ack_todo) begin
-      case (role)
-        ROLE_READ:   replay_wanted = response_done & (~replayed | (defer & ~defer_replayed));
-        ROLE_SNOOP:  replay_wanted = ~replayed;
-        default:     replay_wanted = response_done & ~replayed;
-      endcase
-    end
-  end
 
   always_comb begin
     replay_payload = '0;

@@ -20,6 +20,7 @@ module dir_engine_grant
   logic [ENTRIES-1:0]             reserved;
   logic [3:0][2:0]                held;
   logic [1:0]                     rotation;
+  logic [3:0]                     empty;
   logic [3:0]                     wants;
   logic [3:0][SUBSET-1:0]         subset_free;
   logic [3:0][SUBSET-1:0]         subset_pick;
@@ -30,9 +31,11 @@ module dir_engine_grant
   logic [3:0][INDEX_BITS-1:0]     bank_index;
   logic [ENTRIES-1:0]             granted;
 
-  // banks below four held indices
+  // Banks below four held indices, but only those that hold none while any bank holds none. A bank whose reserved
+  // index went to a snoop would otherwise lose every freed index to the other banks and leave its next snoop waiting.
   for (genvar b = 0; b < 4; b++) begin : g_wants
-    assign wants[b] = ~held[b][2];
+    assign empty[b] = held[b] == 3'd0;
+    assign wants[b] = ~held[b][2] & (empty[b] | ~|empty);
   end
 
   // lowest free index of each subset

@@ -6,7 +6,6 @@ module dir_engine_match
   parameter int ENTRIES = 32
 ) (
   input  logic                                    clk,
-  input  logic                                    reset_n,
   input  logic [3:0]                              lookup_valid,
   input  logic [3:0][LOCAL_ADDR_BITS-1:0]         lookup_addr,
   input  logic [ENTRIES-1:0]                      entry_valid,
@@ -20,11 +19,12 @@ module dir_engine_match
   output logic [3:0]                              mark
 );
 
-  logic [ENTRIES-1:0]       match;
-  logic [3:0]               port_hit;
+  logic [ENTRIES-1:0]         match;
+  logic [ENTRIES-1:0][3:0]    owner;
+  logic [3:0]                 port_hit;
   logic [3:0][INDEX_BITS-1:0] port_index;
-  logic [3:0][1:0]          port_kind;
-  logic [3:0]               port_mark;
+  logic [3:0][1:0]            port_kind;
+  logic [3:0]                 port_mark;
 
   // compare with the lookup of the entry's own bank
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -35,12 +35,13 @@ module dir_engine_match
       own_valid = 1'b0;
       own_addr = '0;
       for (int b = 0; b < 4; b++) begin
-        own_valid = own_valid | (lookup_valid[b] & (entry_bank[i] == 2'(b)));
-        own_addr = own_addr | (lookup_addr[b] & {LOCAL_ADDR_BITS{entry_bank[i] == 2'(b)}});
+        owner[i][b] = entry_valid[i] & (entry_bank[i] == 2'(b));
+        own_valid = own_valid | (lookup_valid[b] & owner[i][b]);
+        own_addr = own_addr | (lookup_addr[b] & {LOCAL_ADDR_BITS{owner[i][b]}});
       end
     end
 
-    assign match[i] = entry_valid[i] & own_valid & (entry_addr[i] == own_addr);
+    assign match[i] = own_valid & (entry_addr[i] == own_addr);
   end
 
   // An address is held by one entry at most, so the fields of the matching entry are simply ORed together.
@@ -52,7 +53,7 @@ module dir_engine_match
       port_mark[b] = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         logic own;
-        own = match[i] & (entry_bank[i] == 2'(b));
+        own = match[i] & owner[i][b];
         port_hit[b] = port_hit[b] | own;
         port_index[b] = port_index[b] | (INDEX_BITS'(i) & {INDEX_BITS{own}});
         port_kind[b] = port_kind[b] | (entry_kind[i] & {2{own}});
@@ -61,19 +62,13 @@ module dir_engine_match
     end
   end
 
-  // result registers
+  // The result registers have no reset, because the entries are cleared by reset and no lookup is valid then, so
+  // they are cleared on the first edge. This keeps the reset gate off the compare path.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hit <= '0;
-      index <= '0;
-      kind <= '0;
-      mark <= '0;
-    end else begin
-      hit <= port_hit;
-      index <= port_index;
-      kind <= port_kind;
-      mark <= port_mark;
-    end
+    hit <= port_hit;
+    index <= port_index;
+    kind <= port_kind;
+    mark <= port_mark;
   end
 
 endmodule

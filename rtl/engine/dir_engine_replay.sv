@@ -215,9 +215,7 @@ module dir_engine_replay
   end
 
   always_ff @(posedge clk) begin
-    if (|win) begin
-      chosen_index <= issue_index;
-    end
+    chosen_index <= issue_index;
   end
 
   // The entry has already marked the replay as sent, and its payload is formed accordingly.

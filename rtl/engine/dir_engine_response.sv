@@ -22,6 +22,7 @@ module dir_engine_response
   input  logic [ENTRIES-1:0][1:0]                 inv_socket,
 
   // accepted responses
+  output logic [ENTRIES-1:0]                      fill_offer,
   output logic [ENTRIES-1:0]                      fill_accept,
   output logic                                    fill_exclusive,
   output logic [ENTRIES-1:0]                      evict_ack_accept,
@@ -49,8 +50,8 @@ module dir_engine_response
   logic [ENTRIES-1:0]         rl_select;
 
   logic [LOCAL_ADDR_BITS+1:0] rl_line;
-  logic [LOCAL_ADDR_BITS+1:0] lf_line;
   logic                       rl_line_ok;
+  logic [LOCAL_ADDR_BITS+1:0] lf_line;
   logic                       lf_line_ok;
   logic [ENTRIES-1:0]         lf_socket_ok;
   logic                       rl_ok;
@@ -98,8 +99,12 @@ module dir_engine_response
   assign rl_line_ok = rl_valid_q & (rl_line == rl_addr);
   assign lf_line_ok = lf_valid_q & lf_inv_ack_q & (lf_line == lf_addr);
 
+  // The line compare is the late signal, so the fill kind is offered to the entry without it. The entry keeps the
+  // kind only while it waits for its fill, and a later accepted fill writes it again.
+  assign fill_offer = rl_select & waits_fill & {ENTRIES{rl_fill_q}};
+
   // remote link: fills and evict acks
-  assign fill_accept = rl_select & waits_fill & {ENTRIES{rl_fill_q & rl_line_ok}};
+  assign fill_accept = fill_offer & {ENTRIES{rl_line_ok}};
   assign evict_ack_accept = rl_select & waits_evict_ack & {ENTRIES{rl_evict_ack_q & rl_line_ok}};
   assign fill_exclusive = rl_exclusive_q;
   assign rl_ok = |(fill_accept | evict_ack_accept);

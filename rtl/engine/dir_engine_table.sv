@@ -1,7 +1,8 @@
 // Table entry array with the banks' lookup compare. Allocations and retires from the banks' update registers are
 // registered here and written on the next edge, so a lookup sees them two cycles after the bank's B4. An allocation
 // to an entry already in use is a snoop replay changing its own entry's kind and takes no granted index. The mark is
-// set when the entry's fill is accepted and cleared by any allocation.
+// set when the entry's fill is accepted and cleared by any allocation. The second allocation of a lookup is always
+// the victim of the same set, so only its tag is taken, and both entries share the first allocation's set bits.
 module dir_engine_table
   import dir_pkg::*;
 #(
@@ -40,13 +41,16 @@ module dir_engine_table
   output logic [3:0][1:0]                         consumed
 );
 
+  localparam int SET_BITS = LINE_TAG_LSB - LINE_SET_LSB;
+  localparam int TAG_BITS = LOCAL_ADDR_BITS - SET_BITS;
+
   logic [3:0]                       alloc0_valid_q;
   logic [3:0][INDEX_BITS-1:0]       alloc0_index_q;
   logic [3:0][1:0]                  alloc0_kind_q;
   logic [3:0][LOCAL_ADDR_BITS-1:0]  alloc0_addr_q;
   logic [3:0]                       alloc1_valid_q;
   logic [3:0][INDEX_BITS-1:0]       alloc1_index_q;
-  logic [3:0][LOCAL_ADDR_BITS-1:0]  alloc1_addr_q;
+  logic [3:0][TAG_BITS-1:0]         alloc1_tag_q;
   logic [3:0]                       retire_valid_q;
   logic [3:0][INDEX_BITS-1:0]       retire_index_q;
 
@@ -71,7 +75,9 @@ module dir_engine_table
     alloc0_kind_q <= alloc0_kind;
     alloc0_addr_q <= alloc0_addr;
     alloc1_index_q <= alloc1_index;
-    alloc1_addr_q <= alloc1_addr;
+    for (int b = 0; b < 4; b++) begin
+      alloc1_tag_q[b] <= alloc1_addr[b][SET_BITS+:TAG_BITS];
+    end
     retire_index_q <= retire_index;
   end
 
@@ -119,8 +125,11 @@ module dir_engine_table
       for (int b = 0; b < 4; b++) begin
         bank_new = bank_new | (2'(b) & {2{write0[b] | write1[b]}});
         kind_new = kind_new | (alloc0_kind_q[b] & {2{write0[b]}}) | (KIND_EVICT & {2{write1[b]}});
-        addr_new = addr_new | (alloc0_addr_q[b] & {LOCAL_ADDR_BITS{write0[b]}});
-        addr_new = addr_new | (alloc1_addr_q[b] & {LOCAL_ADDR_BITS{write1[b]}});
+        addr_new[SET_BITS-1:0] = addr_new[SET_BITS-1:0] |
+                                 (alloc0_addr_q[b][SET_BITS-1:0] & {SET_BITS{write0[b] | write1[b]}});
+        addr_new[SET_BITS+:TAG_BITS] = addr_new[SET_BITS+:TAG_BITS] |
+                                       (alloc0_addr_q[b][SET_BITS+:TAG_BITS] & {TAG_BITS{write0[b]}}) |
+                                       (alloc1_tag_q[b] & {TAG_BITS{write1[b]}});
       end
     end
 
@@ -162,7 +171,6 @@ module dir_engine_table
   // lookups
   dir_engine_match #(.ENTRIES(ENTRIES)) u_match (
     .clk          (clk),
-    .reset_n      (reset_n),
     .lookup_valid (lookup_valid),
     .lookup_addr  (lookup_addr),
     .entry_valid  (entry_valid),

@@ -6,12 +6,22 @@ module dir_engine_unexpected (
   output logic       pulse
 );
 
+  logic [2:0] events_q;
   logic [3:0] pending;
   logic [4:0] total;
   logic       drain;
 
+  // The events come late in their cycle, so they are counted one cycle later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      events_q <= '0;
+    end else begin
+      events_q <= events;
+    end
+  end
+
   assign drain = pending != 4'd0;
-  assign total = 5'(pending) + 5'(events[0]) + 5'(events[1]) + 5'(events[2]) - 5'(drain);
+  assign total = 5'(pending) + 5'(events_q[0]) + 5'(events_q[1]) + 5'(events_q[2]) - 5'(drain);
 
   // Saturates at 15, far above any burst that a working bank or home can cause.
   always_ff @(posedge clk) begin

@@ -70,7 +70,7 @@ module dir_engine_unit_tb
     .prx_rl_req_valid (prx_rl_req_valid), .prx_rl_req_msg (prx_rl_req_msg), .prx_rl_req_credit (prx_rl_req_credit),
     .prx_rl_ack_valid (prx_rl_ack_valid), .prx_rl_ack_msg (prx_rl_ack_msg), .prx_rl_ack_credit (prx_rl_ack_credit),
     .prx_rp_valid (prx_rp_valid), .prx_rp_msg (prx_rp_msg), .prx_rp_credit (prx_rp_credit),
-    .csr_node_id (NODE), .csr_occupancy (csr_occupancy), .err_unexpected (err_unexpected),
+    .csr_node_id (NODE), .csr_slice_id (SLICE), .csr_occupancy (csr_occupancy), .err_unexpected (err_unexpected),
     .scan_en (1'b0), .scan_mode (1'b0), .scan_in (4'b0), .scan_out (scan_out)
   );
 
@@ -129,16 +129,18 @@ module dir_engine_unit_tb
     end
   end
 
-  // output channels with credit return
+  // Output channels with credit return. The engine starts with no credits, so each receiver owes its whole depth after
+  // reset, and returns it once the engine's own reset register has let go.
   typedef logic [63:0] message_t;
   message_t lf_out_q[$];
   message_t rl_req_q[$];
   message_t rl_ack_q[$];
   message_t rp_q[4][$];
-  int lf_out_owed = 0;
-  int rl_req_owed = 0;
-  int rl_ack_owed = 0;
-  int rp_owed[4] = '{0, 0, 0, 0};
+  int lf_out_owed = 2;
+  int rl_req_owed = 2;
+  int rl_ack_owed = 2;
+  int rp_owed[4] = '{8, 8, 8, 8};
+  int since_reset = 0;
   bit hold_lf_out = 0;
   bit hold_rl_req = 0;
   bit hold_rl_ack = 0;
@@ -150,7 +152,8 @@ module dir_engine_unit_tb
     prx_rl_req_credit <= 1'b0;
     prx_rl_ack_credit <= 1'b0;
     prx_rp_credit <= '0;
-    if (rst_n) begin
+    since_reset <= rst_n ? since_reset + 1 : 0;
+    if (rst_n && since_reset >= 2) begin
       if (prx_lf_out_valid) begin
         lf_out_q.push_back(prx_lf_out_msg);
         lf_out_owed++;
