@@ -598,6 +598,10 @@ The ``tbl_*`` ports are the four banks' ports side by side, bank ``b`` in the ``
      - in
      - 6
      - ``CONFIG.node_id``
+   * - ``csr_slice_id``
+     - in
+     - 4
+     - ``CONFIG.slice_id``, the slice bits of every line address that the engine sends
    * - ``csr_occupancy``
      - out
      - 6

@@ -291,6 +291,7 @@ package dir_ref_pkg;
     bit        invalidated;
     longint    seq;
     longint    at_edge;
+    int        wait_cycles;
     bit        exact;
     motion_t   motion;
   endclass
@@ -302,6 +303,7 @@ package dir_ref_pkg;
     bit        aux0;
     txn_rec    rec;
     longint    at_edge;
+    int        wait_cycles;
     bit        exact;
     motion_t   motion;
   endclass
@@ -321,16 +323,21 @@ package dir_ref_pkg;
     bit [7:0] sock [bit [34:0]];
     int perm [bit [34:0]];
     bit lost [bit [34:0]];
+    longint evict_seq [bit [36:0]];
+    longint fill_at [bit [34:0]];
 
     int held [BANKS];
     int pool;
+
+    // each bank's output queue, as edges at which its messages leave, counted from the edge that samples the request
+    longint out_last [BANKS];
+    longint out_sink [BANKS][3][2];
 
     // registers
     bit [31:0] config_value;
     bit [2:0]  status;
     bit [2:0]  irq_enable;
     bit [2:0]  fatal_cause;
-    bit [1:0]  inject_arm;
     bit [1:0]  inject_bank;
     bit [15:0] bank_ce [BANKS];
     bit [15:0] bank_ue [BANKS];
@@ -363,6 +370,8 @@ package dir_ref_pkg;
           for (int w = 0; w < WAYS; w++) dir[b][s][w] = '0;
         end
         held[b] = BANK_INDICES;
+        out_last[b] = -100;
+        for (int k = 0; k < 3; k++) out_sink[b][k] = '{-100, -100};
         bank_ce[b] = 0;
         bank_ue[b] = 0;
         bank_err[b] = 0;
@@ -382,13 +391,14 @@ package dir_ref_pkg;
       sock.delete();
       perm.delete();
       lost.delete();
+      evict_seq.delete();
+      fill_at.delete();
       config_value = 0;
       node_id = 0;
       slice_id = 0;
       status = 0;
       irq_enable = 0;
       fatal_cause = 0;
-      inject_arm = 0;
       inject_bank = 0;
       lf_ce = 0;
       lf_drop = 0;
@@ -472,6 +482,33 @@ package dir_ref_pkg;
 
     function int occupancy();
       return recs.num();
+    endfunction
+
+    // A bank's messages leave in lookup order, one a cycle, and each takes one of the two credits of its sink, which is
+    // back four cycles after the message left. A command that can cause back-invalidates also waits for both local
+    // fabric credits. Returns how many cycles the message of a lookup sampled at at_edge waits in the queue.
+    function int queue_wait(int bank, int sink, bit back_invalidate, longint at_edge);
+      longint leave = at_edge;
+      if (leave < out_last[bank] + 1) leave = out_last[bank] + 1;
+      if (leave < out_sink[bank][sink][0] + 4) leave = out_sink[bank][sink][0] + 4;
+      if (back_invalidate && leave < out_sink[bank][0][1] + 4) leave = out_sink[bank][0][1] + 4;
+      out_sink[bank][sink][0] = out_sink[bank][sink][1];
+      out_sink[bank][sink][1] = leave;
+      out_last[bank] = leave;
+      return int'(leave - at_edge);
+    endfunction
+
+    function int decision_wait(decision_t d, bit [3:0] op, bit [1:0] s, bit [34:0] line, longint at_edge);
+      int b = bank_of(line);
+      case (d.kind)
+        D_LOCAL_EVICT, D_MISS: return queue_wait(b, 2, 0, at_edge);
+        D_MISS_EVICT: return queue_wait(b, 2, 1, at_edge);
+        D_UPGRADE: begin
+          way_t way = dir[b][set_of(line)][d.way];
+          return queue_wait(b, 2, (way.sharers & ~(4'(1 << s))) != 0, at_edge);
+        end
+        default: return queue_wait(b, 0, 0, at_edge);
+      endcase
     endfunction
 
     // directory lookups
@@ -671,10 +708,10 @@ package dir_ref_pkg;
       if (lfx.exists(key)) fail($sformatf("bench reused socket %0d tag %0d", s, tag));
       seq++;
       bank_lookups[b]++;
-      note_inject(b);
       token = hold(line, gated);
       d = decide_local(op, s, line);
       e = new;
+      e.wait_cycles = decision_wait(d, op, s, line, at_edge);
       e.op = op;
       e.sock = s;
       e.tag = tag;
@@ -684,7 +721,10 @@ package dir_ref_pkg;
       e.motion = token;
       e.seq = seq;
       e.prior = socket_state(line, s);
-      if (op == OP_EVICT) set_socket(line, s, SK_I);
+      if (op == OP_EVICT) begin
+        set_socket(line, s, SK_I);
+        evict_seq[{s, line}] = seq;
+      end
       if (d.kind == D_LAZY) begin
         e.kind = X_LAZY;
         e.rec = recs[line];
@@ -711,7 +751,6 @@ package dir_ref_pkg;
       if (snx.exists(key)) fail($sformatf("bench reused snoop node %0d tag %0d", node, tag));
       seq++;
       bank_lookups[b]++;
-      note_inject(b);
       token = hold(line, gated);
       e = new;
       e.line = line;
@@ -732,14 +771,18 @@ package dir_ref_pkg;
           e.rec = rec;
           e.exact = 0;
           e.aux0 = 1;
+          e.wait_cycles = queue_wait(b, 2, 0, at_edge);
           snx[key] = e;
           return;
         end
         if (rec.kind == K_READ) begin
           e.aux0 = 0;
+          e.wait_cycles = queue_wait(b, 1, 0, at_edge);
         end else if (rec.kind == K_UPGRADE && shared) begin
           e.aux0 = 1;
+          e.wait_cycles = queue_wait(b, 1, 0, at_edge);
         end else begin
+          e.wait_cycles = queue_wait(b, 2, 1, at_edge);
           if (rec.kind == K_UPGRADE) begin
             way_t way;
             w = find_way(line);
@@ -764,13 +807,16 @@ package dir_ref_pkg;
       w = find_way(line);
       if (w < 0) begin
         e.aux0 = 0;
+        e.wait_cycles = queue_wait(b, 1, 0, at_edge);
       end else begin
         way_t way = dir[b][st][w];
         if (way.state == ST_PND) fail($sformatf("model: pending way without an entry, line %h", line));
         if (way.state == ST_SHD && shared) begin
           e.aux0 = 1;
+          e.wait_cycles = queue_wait(b, 1, 0, at_edge);
         end else begin
           txn_rec rec = new_rec(K_SNOOP, line);
+          e.wait_cycles = queue_wait(b, 2, 1, at_edge);
           rec.snp_node = node;
           rec.snp_tag = tag;
           rec.snp_shared = shared;
@@ -803,7 +849,6 @@ package dir_ref_pkg;
         if (rec.kind == K_SNOOP) begin
           rec.phase = PH_REPLAY;
           bank_lookups[rec.bank]++;
-          note_inject(rec.bank);
         end else begin
           rec.phase = PH_LINK;
         end
@@ -822,8 +867,8 @@ package dir_ref_pkg;
       rec.fill_excl = excl;
       rec.phase = PH_REPLAY;
       bank_lookups[rec.bank]++;
-      note_inject(rec.bank);
       perm[line] = excl ? 2 : 1;
+      fill_at[line] = now + 1;
       e = new;
       e.kind = X_FILL;
       e.rec = rec;
@@ -844,7 +889,6 @@ package dir_ref_pkg;
       rec = recs[line];
       if (!(rec.kind == K_VICTIM || rec.kind == K_LOCAL_EVICT) || rec.phase != PH_WAIT || rec.index != tag) return 0;
       bank_lookups[rec.bank]++;
-      note_inject(rec.bank);
       if (rec.kind == K_LOCAL_EVICT) begin
         lf_exp e = new;
         rec.phase = PH_REPLAY;
@@ -902,25 +946,32 @@ package dir_ref_pkg;
       return sock.exists(line);
     endfunction
 
+    // A socket that sent EVICT after its read drops the read's data when it arrives, as the directory has dropped it.
+    function bit evicted_since(bit [1:0] s, bit [34:0] line, lf_exp e);
+      return e != null && evict_seq.exists({s, line}) && evict_seq[{s, line}] > e.seq;
+    endfunction
+
     function void apply_lf_effects(bit [63:0] m, lf_exp e);
       bit [34:0] line = f_addr(m);
+      bit [1:0] requester = 2'(f_aux(m) & 7'h03);
       case (f_op(m))
         OP_GRANT: begin
-          if (f_aux(m) == GRANT_SHARED) begin
-            if (socket_state(line, f_sock(m)) != SK_E) set_socket(line, f_sock(m), SK_S);
-          end else if (f_aux(m) == GRANT_EXCLUSIVE) begin
-            set_socket(line, f_sock(m), SK_E);
+          if (!evicted_since(f_sock(m), line, e)) begin
+            if (f_aux(m) == GRANT_SHARED && socket_state(line, f_sock(m)) != SK_E) set_socket(line, f_sock(m), SK_S);
+            if (f_aux(m) == GRANT_EXCLUSIVE) set_socket(line, f_sock(m), SK_E);
           end
         end
         OP_FORWARD: begin
           if (f_aux(m) & 7'h04) begin
             set_socket(line, f_sock(m), SK_I);
-            set_socket(line, f_aux(m) & 7'h03, SK_E);
-          end else begin
-            set_socket(line, f_aux(m) & 7'h03, SK_S);
+            if (!evicted_since(requester, line, e)) set_socket(line, requester, SK_E);
+          end else if (!evicted_since(requester, line, e)) begin
+            set_socket(line, requester, SK_S);
           end
         end
         OP_RETRY: begin
+          if (e != null && e.op == OP_EVICT && evict_seq.exists({e.sock, line}) && evict_seq[{e.sock, line}] == e.seq)
+            evict_seq.delete({e.sock, line});
           if (e != null && e.op == OP_EVICT && e.prior != SK_I && !e.invalidated) set_socket(line, e.sock, e.prior);
         end
         default: ;
@@ -959,7 +1010,6 @@ package dir_ref_pkg;
       snp_exp e = snx[key];
       seq++;
       bank_lookups[b]++;
-      note_inject(b);
       rec.deferred = 0;
       if (w < 0 || (dir[b][st][w].state == ST_SHD && rec.defer_shared)) begin
         e.kind = S_DIRECT;
@@ -1027,8 +1077,8 @@ package dir_ref_pkg;
           endcase
           if (m != expected) fail($sformatf("lf_out: got %s, expected %s", show(m), show(expected)));
           if (e.exact) begin
-            if (now - e.at_edge != LATENCY)
-              fail($sformatf("lf_out: latency %0d cycles for %s, expected %0d", now - e.at_edge, show(m), LATENCY));
+            if (now - e.at_edge != LATENCY + e.wait_cycles)
+              fail($sformatf("lf_out: latency %0d cycles for %s, expected %0d", now - e.at_edge, show(m), LATENCY + e.wait_cycles));
             exact_latency_seen++;
           end
           if (e.kind == X_DIRECT) begin
@@ -1134,8 +1184,8 @@ package dir_ref_pkg;
             retire(e.rec);
           end
           if (e.exact) begin
-            if (now - e.at_edge != LATENCY)
-              fail($sformatf("rl_out: latency %0d cycles for %s, expected %0d", now - e.at_edge, show(m), LATENCY));
+            if (now - e.at_edge != LATENCY + e.wait_cycles)
+              fail($sformatf("rl_out: latency %0d cycles for %s, expected %0d", now - e.at_edge, show(m), LATENCY + e.wait_cycles));
             exact_latency_seen++;
           end
           if (e.kind == S_DIRECT && e.rec == null) begin
@@ -1149,7 +1199,8 @@ package dir_ref_pkg;
                 if (socket_state(e.line, k) == SK_E) fail($sformatf("snoop shared of %h acknowledged while socket %0d owns it", e.line, k));
             end
           end
-          if (perm.exists(e.line)) begin
+          // a fill that the home sent after the snoop keeps the permission that it gave
+          if (perm.exists(e.line) && !(fill_at.exists(e.line) && fill_at[e.line] > e.at_edge)) begin
             if (!e.shared) perm[e.line] = 0;
             else if (perm[e.line] > 1) perm[e.line] = 1;
           end
@@ -1162,23 +1213,6 @@ package dir_ref_pkg;
     endfunction
 
     // error events
-    bit [1:0] inject_pending;
-    int       inject_pending_bank;
-
-    function void arm_inject(int bank, bit [1:0] kind);
-      inject_arm = kind;
-      inject_bank = 2'(bank);
-      inject_pending = kind;
-      inject_pending_bank = bank;
-    endfunction
-
-    function void note_inject(int bank);
-      if (inject_pending != 0 && inject_pending_bank == bank) begin
-        inject_pending = 0;
-        inject_arm = 0;
-      end
-    endfunction
-
     function void bank_error(int bank, int set, bit uncorrectable);
       bank_err[bank] = {uncorrectable, 8'(set)};
       if (uncorrectable) begin
@@ -1231,7 +1265,7 @@ package dir_ref_pkg;
         REG_CONFIG:      return config_value;
         REG_STATUS:      return 32'(status);
         REG_IRQ_ENABLE:  return 32'(irq_enable);
-        REG_INJECT:      return {26'b0, inject_bank, 2'b00, inject_arm};
+        REG_INJECT:      return {26'b0, inject_bank, 4'b0000};
         REG_OCCUPANCY:   return 32'(occupancy());
         REG_FATAL_CAUSE: return 32'(fatal_cause);
         REG_LF_CE:       return 32'(lf_ce);
@@ -1269,7 +1303,7 @@ package dir_ref_pkg;
           if (data[0]) fatal_cause = 0;
         end
         REG_IRQ_ENABLE: irq_enable = data[2:0];
-        REG_INJECT: arm_inject(int'(data[5:4]), data[1:0]);
+        REG_INJECT:      inject_bank = data[5:4];
         REG_LF_CE:       lf_ce = 0;
         REG_LF_DROP:     lf_drop = 0;
         REG_RL_CE:       rl_ce = 0;

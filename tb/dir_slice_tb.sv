@@ -130,6 +130,7 @@ module dir_slice_tb;
   int rl_release;
   bit lf_hold_requests;
   bit rl_hold_requests;
+  bit rl_pace;
   int lf_free_min = 0;
   int lf_free_max = 0;
   int rl_free_min = 0;
@@ -309,6 +310,12 @@ module dir_slice_tb;
     end
   endfunction
 
+  // a link read that reaches rl_out no earlier than a gap made now
+  function automatic bit link_reads_due();
+    foreach (model.recs[line]) if (model.recs[line].phase == PH_LINK && model.recs[line].created <= cyc - 5) return 1;
+    return 0;
+  endfunction
+
   // the home may answer a link request once it holds no snoop of the line and the set is still
   function automatic bit home_may_answer(service_t s);
     if (s.at > cyc) return 0;
@@ -329,6 +336,7 @@ module dir_slice_tb;
   bit [34:0] miss_lines [$];
   int work_miss_next;
   int work_phase;
+  int work_miss_due;
   int work_snoop_set;
   bit [34:0] pool_lines [$];
   int alloc_last [4];
@@ -344,13 +352,16 @@ module dir_slice_tb;
   function automatic void gen_workload();
     if (lf_req_q.size() < 2) begin
       work_phase++;
-      if (work_phase % 4 == 0 && work_miss_next < miss_lines.size()) begin
+      // A miss is due every fourth request. It waits while the table has no room to spare, so that the banks keep
+      // their indices, and goes at the next chance after that.
+      if (work_phase % 4 == 0) work_miss_due++;
+      if (work_miss_due > 0 && work_miss_next < miss_lines.size() && model.recs.num() < 12 &&
+          model.set_quiet(miss_lines[work_miss_next])) begin
         bit [34:0] line = miss_lines[work_miss_next];
-        if (model.set_quiet(line)) begin
-          int s = work_miss_next % 4;
-          lf_req_q.push_back(request_msg((work_miss_next % 2) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
-          work_miss_next++;
-        end
+        int s = work_miss_next % 4;
+        lf_req_q.push_back(request_msg((work_miss_next % 2) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
+        work_miss_next++;
+        work_miss_due--;
       end else begin
         for (int tries = 0; tries < 8; tries++) begin
           bit [34:0] line = work_lines[$urandom_range(work_lines.size() - 1)];
@@ -388,6 +399,13 @@ module dir_slice_tb;
     endcase
   endfunction
 
+  // A request still waiting in the other port's queue may reach its bank in the same cycle, and the bank takes its
+  // queues in a free order, so the generators keep to sets that the other port has nothing queued for.
+  function automatic bit queued_for_set(send_t q[$], bit [34:0] line);
+    foreach (q[k]) if (set_key(f_addr(q[k].m)) == set_key(line)) return 1;
+    return 0;
+  endfunction
+
   function automatic void gen_random();
     if (lf_req_q.size() == 0 && $urandom_range(99) < random_lf_pct && pool_lines.size() > 0) begin
       bit [34:0] line = pool_lines[$urandom_range(pool_lines.size() - 1)];
@@ -398,7 +416,7 @@ module dir_slice_tb;
       if (state == SK_S) op = (roll < 30) ? OP_UPGRADE : (roll < 70) ? OP_EVICT : (roll < 80) ? OP_RD_SHD : OP_RD_OWN;
       else if (state == SK_E) op = (roll < 50) ? OP_EVICT : (roll < 75) ? OP_RD_SHD : OP_RD_OWN;
       else op = (roll < 55) ? OP_RD_SHD : (roll < 85) ? OP_RD_OWN : (roll < 92) ? OP_UPGRADE : OP_EVICT;
-      if (model.set_quiet(line) && model.line_stable(line) && !model.lost.exists(line)) begin
+      if (model.set_quiet(line) && model.line_stable(line) && !model.lost.exists(line) && !queued_for_set(rl_req_q, line)) begin
         int need = model.would_allocate(op, 2'(s), line);
         int b = bank_of(line);
         if (need == 0 || (model.recs.num() + need <= random_live_max && cyc - alloc_last[b] > 12)) begin
@@ -411,7 +429,7 @@ module dir_slice_tb;
       bit [34:0] line = pool_lines[$urandom_range(pool_lines.size() - 1)];
       int b = bank_of(line);
       bit allocates = !model.recs.exists(line) && model.find_way(line) >= 0;
-      if (snoop_allowed(line) && !model.lost.exists(line) &&
+      if (snoop_allowed(line) && !model.lost.exists(line) && !queued_for_set(lf_req_q, line) &&
           (!allocates || (model.recs.num() + 1 <= random_live_max && cyc - alloc_last[b] > 12))) begin
         if (allocates) alloc_last[b] = int'(cyc);
         rl_req_q.push_back(snoop_msg($urandom_range(99) < 40, line, other_node(), next_snoop_tag));
@@ -591,14 +609,19 @@ module dir_slice_tb;
     end
 
     // remote link ingress: explicit responses, then the home's answers, then snoops
+    // A snoop ack waiting on rl_out goes before a link read, so under a snoop every cycle no link read would leave.
+    // While pacing, one rl_in cycle in four is kept for the home's fills and the others for snoops, which gives the
+    // workload's misses one rl_out cycle in four for their link reads. A kept cycle takes a snoop when no link read
+    // is on its way.
     begin
       bit have = 0;
+      bit fill_slot = (cyc % 4 == 0);
       send_t o;
       if (rl_rsp_q.size() > 0 && rl_rsp_q[0].at <= cyc && (!takes_credit(rl_rsp_q[0], 1) || rl_credits > 0)) begin
         o = rl_rsp_q.pop_front();
         have = 1;
       end
-      if (!have) begin
+      if (!have && (!rl_pace || fill_slot)) begin
         int chosen = -1;
         foreach (home_q[k]) begin
           if (chosen < 0 && home_may_answer(home_q[k])) chosen = k;
@@ -610,7 +633,7 @@ module dir_slice_tb;
         end
       end
       if (!have && rl_req_q.size() > 0 && rl_req_q[0].at <= cyc && !rl_hold_requests &&
-          (!takes_credit(rl_req_q[0], 1) || rl_credits > 0)) begin
+          (!takes_credit(rl_req_q[0], 1) || rl_credits > 0) && !(rl_pace && fill_slot && link_reads_due())) begin
         o = rl_req_q.pop_front();
         have = 1;
       end
@@ -1067,6 +1090,7 @@ module dir_slice_tb;
     home_max = 0;
     home_excl_pct = 50;
     gen_mode = GEN_WORKLOAD;
+    rl_pace = 1;
     tick(400);
     measuring = 1;
     start = cyc;
@@ -1074,6 +1098,7 @@ module dir_slice_tb;
     measuring = 0;
     window_cycles = cyc - start;
     gen_mode = GEN_NONE;
+    rl_pace = 0;
     $display("workload window %0d cycles: %0d lookup messages accepted, %0d answers sent", window_cycles, ingress_count, egress_count);
     $display("FIGURE lookups_per_100_cycles %0d", egress_count * 100 / window_cycles);
     $display("FIGURE lookups_accepted_per_100_cycles %0d", ingress_count * 100 / window_cycles);
@@ -1860,9 +1885,11 @@ module dir_slice_tb;
     snoop_now(0, shared_lines[2]);
     tick(30);
     lf_withhold = 1;
+    // as many snoops as evicts: the snoops behind the blocked grants fill the bank's queues, its output queue and the
+    // ingress buffer, which takes more than thirty
     for (int k = 0; k < 60; k++) begin
       local_now(OP_EVICT, k % 4, mk(0, 16 + k / 4, 21'h200 + k));
-      if (k < 30) snoop_now(k % 2, mk(0, 100 + k, 21'h100000));
+      snoop_now(k % 2, mk(0, 100 + k, 21'h100000));
     end
     tick(120);
     if (lf_credits != 0 || rl_credits != 0) fail($sformatf("credits lf %0d rl %0d left with every port blocked", lf_credits, rl_credits));

@@ -37,7 +37,7 @@ module dir_bank_index_pool
   logic [2:0]                       snoops_behind;
   logic [2:0]                       held_next;
   logic [2:0]                       snoops_next;
-  logic [2:0][1:0]                  allowed_next;
+  logic [5:0]                       allowed_next;
 
   // grant input register
   always_ff @(posedge clk) begin
@@ -80,7 +80,7 @@ module dir_bank_index_pool
 
   for (genvar t = 0; t < 3; t++) begin : g_taken
     for (genvar f = 0; f < 2; f++) begin : g_issued
-      assign allowed_next[t][f] = held_next > snoops_next + 3'(t) + 3'(f);
+      assign allowed_next[2 * t + f] = held_next > snoops_next + 3'(t) + 3'(f);
     end
   end
 
@@ -88,7 +88,7 @@ module dir_bank_index_pool
     if (!reset_n) begin
       snoop_allowed <= 1'b0;
     end else begin
-      snoop_allowed <= allowed_next[take][snoop_issue];
+      snoop_allowed <= allowed_next[{take, snoop_issue}];
     end
   end
 

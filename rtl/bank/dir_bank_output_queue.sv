@@ -71,7 +71,9 @@ module dir_bank_output_queue
   logic                    returned_lookup;
   logic                    output_clk;
 
-  assign incoming = '{sink: message_sink, back_invalidate: message_back_invalidate, msg: message};
+  assign incoming.sink            = message_sink;
+  assign incoming.back_invalidate = message_back_invalidate;
+  assign incoming.msg             = message;
 
   // credit input registers
   always_ff @(posedge clk) begin
@@ -88,8 +90,10 @@ module dir_bank_output_queue
   assign tail_now  = pushed ? tail + 3'd1 : tail;
   assign count_now = count + {3'd0, pushed};
 
+  // A credit from the crossbar counts in the cycle after it arrives, so that
+  // the loop through the merge register takes four cycles.
   for (genvar s = 0; s < 3; s++) begin : g_credit_now
-    assign credits_now[s] = credits[s] - {1'b0, spent_last[s]};
+    assign credits_now[s] = credits[s] - {1'b0, spent_last[s]} + {1'b0, credit_in[s]};
   end
 
   // entries
@@ -170,7 +174,7 @@ module dir_bank_output_queue
       if (!reset_n) begin
         credits[s] <= 2'd0;
       end else begin
-        credits[s] <= credits_now[s] + {1'b0, credit_in[s]};
+        credits[s] <= credits_now[s];
       end
     end
   end

@@ -56,28 +56,34 @@ module dir_bank_window
   assign alloc0[0]    = alloc0_valid;
   assign alloc1[0]    = alloc1_valid;
   assign retire[0]    = retire_valid;
-  assign operation[0] = '{
-    line:         update_line,
-    alloc0_index: alloc0_index,
-    alloc0_kind:  alloc0_kind,
-    alloc1_index: alloc1_index,
-    victim_tag:   victim_tag,
-    retire_index: retire_index
-  };
+  assign operation[0].line         = update_line;
+  assign operation[0].alloc0_index = alloc0_index;
+  assign operation[0].alloc0_kind  = alloc0_kind;
+  assign operation[0].alloc1_index = alloc1_index;
+  assign operation[0].victim_tag   = victim_tag;
+  assign operation[0].retire_index = retire_index;
 
   // third and fourth lookups ahead
   for (genvar d = 1; d < 3; d++) begin : g_delay
+    logic alloc0_held;
+    logic alloc1_held;
+    logic retire_held;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        alloc0[d] <= 1'b0;
-        alloc1[d] <= 1'b0;
-        retire[d] <= 1'b0;
+        alloc0_held <= 1'b0;
+        alloc1_held <= 1'b0;
+        retire_held <= 1'b0;
       end else begin
-        alloc0[d] <= alloc0[d-1];
-        alloc1[d] <= alloc1[d-1];
-        retire[d] <= retire[d-1];
+        alloc0_held <= alloc0[d-1];
+        alloc1_held <= alloc1[d-1];
+        retire_held <= retire[d-1];
       end
     end
+
+    assign alloc0[d] = alloc0_held;
+    assign alloc1[d] = alloc1_held;
+    assign retire[d] = retire_held;
 
     dir_clock_gate u_gate (
       .clk         (clk),
