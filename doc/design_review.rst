@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
-cases through it and reported the faults that they could show. A second reading of the plan added DR15 to DR18. Each
+cases through it and reported the faults that they could show. A second reading of the plan added DR15 to DR18, and
+the model-checking runs of *Model checking of the directory protocol* added DR19 and DR20. Each
 row gives the failing case, its severity, the fix now in the specification, and the bench run or model-checking run
 that covers it. Bench runs are named by their plusargs.
 
@@ -22,14 +23,14 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - Replays carry their entry index, are never retried, ignore their own entry in the compare and retire it from
        their update stage. The bank's local window also covers its recent retires.
-     - bench ``test=same_set`` (reads 1 to 4 cycles after a fill replay, occupancy 0 at the end of every run)
+     - bench ``test=same_set`` (reads 1 to 4 cycles after a fill replay, occupancy 0 at the end of every run); model run ``pipeline``
    * - DR2
      - A miss in a full set needed two messages, a retry to the requester and an eviction order to the proxy, where a
        lookup may send one.
      - serious
      - The victim way goes to the new line at once as ``PND``, two entries are allocated, and one ``CMD_READ_EVICT``
        carries both. The requester is not retried.
-     - bench ``test=evict``
+     - bench ``test=evict``; model run ``message``
    * - DR3
      - After ``rst_n`` alone the partner kept its 8 credits and received 8 more, and our own sender restarted at 0
        with nothing to give it credits. Inside the slice, credits from the top reached banks that were still in
@@ -44,13 +45,13 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - Remote snoops are never retried. A snoop to a busy line is handled against the entry in flight, as the
        specification's table of snoops against transactions in flight states.
-     - bench ``test=snoop`` (snoop invalidate against an upgrade in flight)
+     - bench ``test=snoop`` (snoop invalidate against an upgrade in flight); model run ``message``
    * - DR5
      - A retried miss in a full set started a new eviction at each attempt, so one request evicted four live lines
        and used four entries.
      - serious
      - Follows from DR2: the requester is not retried, and a ``PND`` way is never a victim.
-     - bench ``test=evict`` (repeated misses into one full set, each victim back-invalidated once)
+     - bench ``test=evict`` (repeated misses into one full set, each victim back-invalidated once); model run ``pipeline``
    * - DR6
      - ``rst_n`` during a register read cleared the read data under an acknowledge that was still crossing to
        ``reg_clk``.
@@ -93,7 +94,7 @@ that covers it. Bench runs are named by their plusargs.
      - The lookup right behind an allocation could miss it in the registered table hit.
      - minor
      - The bank compares that lookup with the allocation in its update stage, next to the tag compare.
-     - bench ``test=same_set`` (lookups right behind a fresh allocation)
+     - bench ``test=same_set`` (lookups right behind a fresh allocation); model run ``pipeline``
    * - DR13
      - The register port, CSRs and the proxy's crossbar registers had no room in the middle of the spine, which the
        engine fills.
@@ -114,7 +115,7 @@ that covers it. Bench runs are named by their plusargs.
      - The engine marks an entry when its fill arrives and returns the mark with the match. A snoop that finds a marked
        entry is deferred and replayed right after the fill's replay. Other snoops to a pending read are answered at
        once, because waiting for the fill deadlocks when the home snoops before serving us.
-     - bench ``test=snoop`` (fill exclusive followed one cycle later by a snoop invalidate)
+     - bench ``test=snoop`` (fill exclusive followed one cycle later by a snoop invalidate); model run ``message``
    * - DR16
      - Both nodes' tables are full of read-owns of lines that the other node shares. Each home snoop needs a new entry
        to invalidate local copies and none is free, so neither node answers and no fill can come.
@@ -137,3 +138,20 @@ that covers it. Bench runs are named by their plusargs.
      - ``lf_out`` credits return to a bank only when its message enters the egress queue, and a command that can
        cause back-invalidates waits in the bank until all its ``lf_out`` credits are back.
      - bench ``test=ordering`` (a back-invalidate behind a grant held in the crossbar)
+   * - DR19
+     - A socket that had dropped its copy answered a back-invalidate at once while a migratory ``FORWARD`` to it was
+       still under way. The snoop's acknowledge let the home give the line to another node, and then the forwarded
+       data arrived, leaving two writers.
+     - serious
+     - A rule for the sockets in *Directory slice interface*, section *Requests that meet*: a socket without a copy
+       answers a ``BACK_INV`` only after its outstanding read of the line is answered.
+     - model runs ``message`` and ``fault_back_inv`` (the rule switched off reproduces the fault); the bench's
+       socket model does not yet hold back its answers, which is listed as open
+   * - DR20
+     - A home that may snoop a node it no longer lists can merge a snoop into an eviction after its ``EVICT_ACK``, and
+       the slice then answers with an old version.
+     - serious for such a home
+     - None in the design. The specification requires an exact home, which the model shows safe without the rule.
+       The rule that would serve an inexact home is checked in the model.
+     - model runs ``message`` (exact home), ``message_one_line`` and ``fault_given_up`` (inexact home with and without
+       the rule)

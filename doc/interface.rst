@@ -299,8 +299,11 @@ returns 8 credits on each of ``lf_in_credit`` and ``rl_in_credit``, one a cycle.
 edge that samples ``rst_n`` high, the partner samples the credits on edges 5 to 12. Partners must be reset with ``rst_n`` and must start their own counters
 at zero; the same holds the other way round.
 
-The slice sends at most one message a cycle on each egress port. On ``rl_out``, a response waiting in the egress port
-goes before a request, and the order between the two classes is otherwise free.
+The slice sends at most one message a cycle on each egress port. On ``rl_out``, when a response and a request that
+has a partner credit both wait in the egress port, the two classes take turns, so a home that snoops every cycle
+still gets our link requests. A response needs no credit, so it always leaves within two cycles of reaching the head
+of its queue. A request never leaves ahead of a proxy ``SNP_ACK`` that reached the port before it, which keeps a
+merged ``SNP_ACK`` ahead of its entry's link request. The order between the two classes is otherwise free.
 
 Ordering
 --------
@@ -335,6 +338,11 @@ Requests that meet
    * - An ``EVICT`` from a socket that is being back-invalidated for the line
      - The line is busy, so the evict gets ``RETRY``. The socket must answer every ``BACK_INV`` with ``INV_ACK``,
        whatever its state.
+   * - A ``BACK_INV`` to a socket that holds no copy but has a read of the line outstanding
+     - The socket answers only after its read has been answered (by ``GRANT``, ``RETRY`` or the data of a
+       ``FORWARD``), and keeps taking later messages meanwhile, because the answer can be queued behind the
+       ``BACK_INV``. Otherwise a forward's data can reach a socket after the snoop that revoked it. A socket that
+       holds a copy answers at once.
    * - Two register accesses
      - One at a time, by the four-phase handshake.
    * - A register write and traffic that updates the same counter

@@ -221,7 +221,9 @@ Snoops against transactions in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A remote snoop is never retried, because the home may be waiting for its answer before it serves our own request for
-the line. A snoop to a busy line is handled against the entry that makes it busy. The table returns the entry's index,
+the line. The slice assumes an exact home directory: the home serves one transaction per line at a time and snoops a
+node only while it lists the node as a holder. A home that may also snoop a node that has already given the line up
+needs the further rule of *Model checking of the directory protocol* (fault 2), which the slice does not have. A snoop to a busy line is handled against the entry that makes it busy. The table returns the entry's index,
 kind and mark with the match. The mark is set when the entry's fill arrives at the engine.
 
 .. list-table::
