@@ -3,7 +3,7 @@
 LEVELS := dir_bank dir_engine dir_slice
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench early check reset-x signoff ci ci-bench ci-flow clean
+.PHONY: all model bench early check images reset-x signoff ci ci-bench ci-flow clean
 all: bench
 
 include flow/flow.mk
@@ -20,6 +20,9 @@ early: flow-early-dir_bank flow-early-dir_engine flow-early-synth-dir_slice
 
 # Own checks of the placed partitions
 check: flow-check-dir_bank flow-check-dir_engine
+
+# Pictures of the placed levels, and the bank's congestion estimate
+images: flow-image-dir_bank flow-image-dir_engine flow-image-dir_slice
 
 # Every level rebuilt and judged in full
 signoff: flow-place-dir_bank flow-place-dir_engine flow-place-dir_slice

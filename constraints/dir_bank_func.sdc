@@ -28,8 +28,9 @@ set core [at_mean_arrival clk]
 
 # Partition ports
 # A first estimate until flat timing gives the budgets: every port is registered on both sides,
-# so the outside gets half the period. The engine compares the lookup address behind its pin,
-# so the bank's lookup outputs leave it four fifths of the period.
+# so the outside gets half the period.
+# The lookup address leaves the bank from its B1 register, but the engine compares it behind its
+# pin, so the engine gets 550 ps of the cycle and the bank keeps 450 ps to its pin.
 set table_outputs [get_ports tbl_lookup_*]
 set other_outputs {}
 foreach port [all_outputs] {
@@ -41,5 +42,5 @@ set_input_delay {*}$core -max 500 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 500 $other_outputs
 set_output_delay {*}$core -min 0 $other_outputs
-set_output_delay {*}$core -max 800 $table_outputs
+set_output_delay {*}$core -max 550 $table_outputs
 set_output_delay {*}$core -min 0 $table_outputs

@@ -24,9 +24,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Partition ports
-# A first estimate until flat timing gives the budgets: every other port is registered on both sides,
-# so the outside gets half the period. The lookup addresses feed the table compare straight from
-# the pins, so only the bank's clock-to-output and the channel are counted outside.
+# A first estimate until flat timing gives the budgets: every other port is registered on both
+# sides, so the outside gets half the period.
+# The lookup address comes from the bank's B1 register and the table compares it right behind the
+# pin, so the bank keeps 450 ps to its pin and the engine gets the other 550 ps.
 set table_inputs [get_ports tbl_lookup_*]
 set other_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -34,7 +35,7 @@ foreach port [all_inputs -no_clocks] {
     lappend other_inputs $port
   }
 }
-set_input_delay {*}$core -max 200 $table_inputs
+set_input_delay {*}$core -max 450 $table_inputs
 set_input_delay {*}$core -min 0 $table_inputs
 set_input_delay {*}$core -max 500 $other_inputs
 set_input_delay {*}$core -min 0 $other_inputs

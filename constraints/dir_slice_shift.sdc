@@ -12,6 +12,39 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Constant partition outputs
+# The partitions tie these outputs low, so their timing views have no arcs for them. Each is held
+# at 0 here so that the top's registers and partition inputs behind them count as constant.
+set bank_constants {}
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  foreach bit {3 4 5 6 105 106 107 108 109 110 111} {
+    lappend bank_constants [get_pins "$bank/rsp_msg\[$bit\]"]
+  }
+}
+# No bank message uses aux bits 6:3, and command bits 111:105 are zero in the command format.
+set_case_analysis 0 $bank_constants
+
+set index_constants {}
+foreach bank {0 1 2 3} {
+  set bit [expr {6 * $bank + 5}]
+  lappend index_constants [get_pins "u_engine/tbl_match_index\[$bit\] u_engine/tbl_grant_index\[$bit\]"]
+}
+# Entry indices are six bits wide for tables of up to 40 entries, so bit 5 stays 0 with 32.
+set_case_analysis 0 $index_constants
+
+proc engine_pins {port bits} {
+  return [get_pins [lmap bit $bits { string cat "u_engine/$port\[$bit\]" }]]
+}
+# Back-invalidates carry opcode 2 and no aux, and their tag is the entry index, so tag bits 51:48
+# stay 0 above the index and bit 47 is index bit 5.
+set_case_analysis 0 [engine_pins prx_lf_out_msg {63 62 60 51 50 49 48 47 6 5 4 3 2 1 0}]
+# Link reads and evicts carry opcode 8 or 9, the entry index as their tag, and only aux bit 0.
+set_case_analysis 0 [engine_pins prx_rl_req_msg {62 61 51 50 49 48 47 6 5 4 3 2 1}]
+# Snoop acks carry opcode 10, no socket, and only aux bit 0.
+set_case_analysis 0 [engine_pins prx_rl_ack_msg {62 60 53 52 6 5 4 3 2 1}]
+# Replay opcodes end at 6, and aux bit 5 is entry index bit 5.
+set_case_analysis 0 [engine_pins prx_rp_msg {63 5}]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -60,10 +93,10 @@ set_input_delay {*}$register -max 4000 [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
 # Scan chains
-# Chains 0 to 23 run on clk, and chain 24 is the register port's own, on reg_clk.
+# Chains 0 to 25 run on clk, and chain 26 is the register port's own, on reg_clk.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < 26} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -71,10 +104,10 @@ set_input_delay {*}$core -max 4000 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 4000 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$register -max 4000 [get_ports {scan_in[24]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[24]}]
-set_output_delay {*}$register -max 4000 [get_ports {scan_out[24]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[24]}]
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[26]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[26]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[26]}]
 
 # Register-port crossing
 # The functional paths between the clocks still cross through synchronizers in this mode,

@@ -69,6 +69,7 @@
   "bench": {
     "top": "dir_slice_tb",
     "files": [
+      "model/dir_ref_pkg.sv",
       "tb/dir_slice_tb.sv"
     ],
     "inc": [],

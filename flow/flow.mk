@@ -3,7 +3,9 @@
 #   make flow-synth-LEVEL      netlist, build/flow/LEVEL/1_synth.v
 #   make flow-floorplan-LEVEL  outline, macros, pins, taps and scan flops, 2_floorplan.odb
 #   make flow-place-LEVEL      power grid and placement, 3_pdn.odb, 4_1_global.odb and 4_place.odb
+#   make flow-cts-LEVEL        clock tree and timing repair, 5_cts.odb
 #   make flow-views-LEVEL      abstract and timing views of a placed partition
+#   make flow-image-LEVEL      picture of the placed level, and the bank's congestion estimate
 #   make flow-check-LEVEL      floorplan and scan targets on the placed database
 #   make flow-early-LEVEL      signoff's early run on the placed database
 #   make flow-ci               the bank through global placement, with its checks
@@ -16,6 +18,8 @@ FLOW_PARTITIONS := dir_bank dir_engine
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 4
 FLOW_PYTHON ?= python3
+FLOW_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+FLOW_IMAGE_WIDTH := 800
 
 # The platform sets its own list, so ours goes on make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -43,7 +47,8 @@ flow_key = mkdir -p $(@D) && { sha256sum $(filter-out FLOW_FORCE,$^); echo '$(1)
 FLOW_FORCE:
 
 FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
-FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/views/$(partition).lef)
+FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib
+FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_FILES),$(FLOW_BUILD)/$(partition)/views/$(partition)$(view)))
 
 define flow_level
 
@@ -86,12 +91,20 @@ $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.key
 	@$$(call flow_openroad,$(1),flow/scripts/global_place.tcl,4_1_global)
 
 # Electrical repair and legal placement
-$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb flow/scripts/place.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb flow/scripts/place.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key
 	@$$(call flow_openroad,$(1),flow/scripts/place.tcl,4_place)
 	@cat $(FLOW_BUILD)/$(1)/reports/place_slack.txt
+
+# Clock tree and timing repair
+$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/cts.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
+	@$$(call flow_openroad,$(1),flow/scripts/cts.tcl,5_cts)
+	@cat $(FLOW_BUILD)/$(1)/reports/cts_slack.txt
 
 # Views of the placed partition, one corner a session
 $(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/views.tcl FLOW_FORCE
@@ -102,15 +115,32 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
 	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=4_place)
 	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=4_place)
 
-.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-place-$(1) flow-views-$(1) flow-check-$(1) flow-early-$(1)
+# The timing views come with the abstract.
+$(foreach view,_slow.lib _typical.lib _fast.lib,$(FLOW_BUILD)/$(1)/views/$(1)$(view)): $(FLOW_BUILD)/$(1)/views/$(1).lef
+	@:
+
+# Picture of the placed level, and for the bank the RUDY congestion estimate, which needs the GUI
+$(FLOW_BUILD)/$(1)/image.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/layout_image.tcl flow/scripts/layout_image.py FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/reports/$(1)_placed.png: $(FLOW_BUILD)/$(1)/image.key
+	@$$(call flow_openroad,$(1),-gui -no_settings flow/scripts/layout_image.tcl,layout_image,QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/4_place.odb IMAGE_SHAPES=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports/shapes.txt \
+	  $(if $(filter dir_bank,$(1)),IMAGE_RUDY=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports/rudy.csv))
+	$(FLOW_KLAYOUT_PYTHON) flow/scripts/layout_image.py $(FLOW_BUILD)/$(1)/reports/shapes.txt $$@ $(FLOW_IMAGE_WIDTH) \
+	  $(if $(filter dir_bank,$(1)),$(FLOW_BUILD)/$(1)/reports/rudy.csv $(FLOW_BUILD)/$(1)/reports/$(1)_rudy.png)
+
+.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-place-$(1) flow-cts-$(1) flow-views-$(1) flow-image-$(1) flow-check-$(1) flow-early-$(1)
 flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
 flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
 flow-place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+flow-cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
 flow-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+flow-image-$(1): $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png
 
 flow-check-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
 	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/4_place.odb)
-	@grep -E "^(scan chain|utilization|floorplan check)" $(FLOW_BUILD)/$(1)/logs/check_floorplan.log
+	@grep -E "^(scan chain|utilization|vt mix|floorplan check)" $(FLOW_BUILD)/$(1)/logs/check_floorplan.log
 
 flow-early-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
 	signoff run signoff/$(1).toml --early $(FLOW_BUILD)/$(1)/4_place.odb --out build/signoff_early/$(1) -j $(FLOW_THREADS)

@@ -60,6 +60,26 @@ if {[info exists ::env(CORE_UTILIZATION_TARGET)]} {
   }
 }
 
+# Threshold voltage mix of the standard cells, taps aside
+set vt_counts {L 0 R 0 SL 0}
+set logic_cells 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+    continue
+  }
+  dict incr vt_counts $flavor
+  incr logic_cells
+}
+if {$logic_cells} {
+  set shares [dict map {flavor count} $vt_counts {expr {100.0 * $count / $logic_cells}}]
+  puts [format "vt mix LVT %.1f %%, RVT %.1f %%, SLVT %.1f %% of %d cells" \
+    [dict get $shares L] [dict get $shares R] [dict get $shares SL] $logic_cells]
+  if {[dict get $shares SL] > 35.0} {
+    fail [format "SLVT is %.1f %% of the cells, over 35 %%" [dict get $shares SL]]
+  }
+}
+
 # Macros: inside the core, apart from each other, orientation, and keep-outs clear of cells
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
@@ -244,13 +264,48 @@ proc next_on_chain {net scan_out} {
   return ""
 }
 
+# Clock port behind a flop's clock pin, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 set on_chain {}
+set own_chains {}
 foreach entry $::env(SCAN_OWN_CHAINS) {
   lassign [split $entry :] index clock
+  lappend own_chains $index
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "scan chain $index has no scan_in\[$index\] or scan_out\[$index\] port"
+    continue
+  }
   set length 0
   set reached 0
+  set foreign 0
   set net [$scan_in getNet]
   while {$net ne "NULL"} {
     set next [next_on_chain $net $scan_out]
@@ -263,6 +318,9 @@ foreach entry $::env(SCAN_OWN_CHAINS) {
     }
     incr length
     dict set on_chain [$next getName] 1
+    if {[clock_root $next] ne $clock} {
+      incr foreign
+    }
     set net [[$next findITerm QN] getNet]
   }
   if {!$reached} {
@@ -271,6 +329,8 @@ foreach entry $::env(SCAN_OWN_CHAINS) {
     fail "scan chain $index holds no flop"
   } elseif {$length > $::env(SCAN_MAX_LENGTH)} {
     fail "scan chain $index holds $length flops, over $::env(SCAN_MAX_LENGTH)"
+  } elseif {$foreign} {
+    fail "scan chain $index holds $foreign flops that are not clocked from $clock"
   } else {
     puts "scan chain $index: $length flops on $clock"
   }
@@ -284,6 +344,63 @@ foreach inst $cells {
 }
 if {$off_chain} {
   fail "$off_chain flops are on no scan chain"
+}
+
+# Partition chains
+# Every other scan port pair must reach the scan pins of the same bit on one partition, through
+# any buffers that the flow put on the way.
+proc partition_pin {net direction} {
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] && [string match scan_* [[$iterm getMTerm] getName]]} {
+        return "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      if {![regexp {^(BUF|HB)} [$master getName]]} {
+        continue
+      }
+      if {$direction eq "in" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {$direction eq "out" && [[$iterm getMTerm] getName] eq "Y"} {
+        lappend frontier [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    incr scan_ports
+  }
+}
+for {set index 0} {$index < $scan_ports} {incr index} {
+  if {$index in $own_chains} {
+    continue
+  }
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_out eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_out getNet] eq "NULL"} {
+    fail "scan chain $index is neither an own chain nor wired to a partition"
+    continue
+  }
+  set entry [partition_pin [$scan_in getNet] in]
+  set exit [partition_pin [$scan_out getNet] out]
+  regexp {^(.*)/scan_in(.*)$} $entry -> entry_inst entry_bit
+  regexp {^(.*)/scan_out(.*)$} $exit -> exit_inst exit_bit
+  if {$entry eq "" || $exit eq "" || $entry_inst ne $exit_inst || $entry_bit ne $exit_bit} {
+    fail "scan chain $index runs from $entry to $exit, not through one partition chain"
+  } else {
+    puts "scan chain $index: through $entry_inst chain $entry_bit"
+  }
 }
 
 if {[llength $failures]} {

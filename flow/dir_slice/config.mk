@@ -11,5 +11,5 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export MAX_ROUTING_LAYER = M7
 export SUPPLY_PIN_LAYER = M9
 export SCAN_MAX_LENGTH = 1250
-export SCAN_OWN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:reg_clk
+export SCAN_OWN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:clk 25:clk 26:reg_clk
 export PLACE_DENSITY = 0.60

@@ -12,7 +12,7 @@ MACRO_MODELS = {"rtl/fakeregfile_128x64.sv"}
 
 BENCH = {
     "top": "dir_slice_tb",
-    "files": ["tb/dir_slice_tb.sv"],
+    "files": ["model/dir_ref_pkg.sv", "tb/dir_slice_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
