@@ -196,12 +196,12 @@ module dir_bank
     .issue_valid   (issue_valid),
     .issue_source  (issue_source),
     .issue_msg     (issue_msg),
+    .lookup_addr   (tbl_lookup_addr),
     .read_enable   (read_enable),
     .read_address  (read_address)
   );
 
   assign tbl_lookup_valid = issue_valid;
-  assign tbl_lookup_addr  = issue_msg[LINE_LSB +: LOCAL_ADDR_BITS];
 
   // SRAMs
   dir_bank_storage u_storage (

@@ -23,6 +23,7 @@ module dir_bank_issue
   output logic                     issue_valid,
   output logic [2:0]               issue_source,
   output logic [MSG_BITS-1:0]      issue_msg,
+  output logic [LOCAL_ADDR_BITS-1:0] lookup_addr,
 
   // SRAM read
   output logic [1:0]               read_enable,
@@ -95,6 +96,16 @@ module dir_bank_issue
 
   always_ff @(posedge clk) begin
     issue_msg <= winner_msg;
+  end
+
+  // The table port gets a copy of its own, so that its pins are not behind the B1 fan-out. The reset keeps
+  // synthesis from merging it back into issue_msg.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_addr <= '0;
+    end else begin
+      lookup_addr <= winner_msg[ADDR_LSB + LINE_SET_LSB +: LOCAL_ADDR_BITS];
+    end
   end
 
 endmodule

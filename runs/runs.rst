@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the slow corner with scan flops, OCV and
+uncertainty in, from the flow's own reports (``build/flow/LEVEL/reports``); clocks are ideal before the clock tree.
+No run has been routed yet, so overflow and DRC counts are not available. Cells exclude taps; the bank's area
+includes its four SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - P1
+     - ``dir_bank``
+     - 4_place
+     - -244
+     - -1,033
+     - -6.6
+     - not routed
+     - not routed
+     - 15,741
+     - 3,692
+   * - P1
+     - ``dir_engine``
+     - 4_place
+     - -443
+     - -265,670
+     - -0.2
+     - not routed
+     - not routed
+     - 42,513
+     - 5,694
+   * - P1
+     - ``dir_slice``
+     - 4_place
+     - -504
+     - not recorded
+     - -0.3
+     - not routed
+     - not routed
+     - 22,612 own
+     - 44,082 with partitions
+   * - E0 to E6
+     - ``dir_engine``
+     - 4_place
+     - -309 to -481
+     - -4,028 to -43,294
+     - -0.1 to -2.0
+     - not routed
+     - not routed
+     - 39,112 to 43,507 at synthesis
+     - see *Engine timing*
+   * - P2
+     - ``dir_bank``
+     - 4_place
+     - +13
+     - 0
+     - -4.5
+     - not routed
+     - not routed
+     - 15,897
+     - 3,704
+   * - P2
+     - ``dir_engine``
+     - 4_place
+     - -481
+     - -15,552
+     - -2.0
+     - not routed
+     - not routed
+     - 43,525
+     - 5,697
+   * - P2
+     - ``dir_slice``
+     - 4_place
+     - -450
+     - -45,713
+     - -0.1
+     - not routed
+     - not routed
+     - 22,524 own
+     - 45,715 with partitions
+   * - C1
+     - ``dir_bank``
+     - 5_cts, failed
+     - 0 (before hold repair)
+     - 0
+     - -48.9, 4,394 endpoints
+     - not routed
+     - not routed
+     - 15,897 and 7,197 hold buffers
+     - +13.3% in repair
+
+Records
+-------
+
+.. toctree::
+
+   2026-12-23_first_placement
+   2026-12-23_engine_timing
+   2026-12-23_bank_clock_tree
+   2026-12-23_cell_counts
