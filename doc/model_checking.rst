@@ -24,12 +24,13 @@ Results
      - Time
      - Result
    * - ``message``
-     - 2 sockets, 2 lines in one 1-way set, table of 4
-     - 2,458,990
-     - 203 s (about 65 s search, the rest the liveness proof)
+     - 2 sockets, 2 lines in one 1-way set, table of 4, exact home, without the rule of fault 2 (as the slice is built)
+     - 2,391,806
+     - 222 s
      - no error
    * - ``message_one_line``
-     - 2 sockets, 1 line, table of 3, home that may snoop a node it does not list
+     - 2 sockets, 1 line, table of 3, home that may snoop a node it does not list, with the rule of fault 2 (which
+       the slice does not have)
      - 21,558
      - 1 s
      - no error
