@@ -296,7 +296,8 @@ line is its own), and its update stage retires the entry, except a fill replay w
 Table and proxy
 ---------------
 
-The transient-transaction table has ``TABLE_DEPTH`` entries (32, within the accepted 24 to 40). An entry holds the line
+The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40, set from the
+placed cell count. An entry holds the line
 address, its kind (read, upgrade, eviction or snoop), the requester (node, socket, tag), the sockets still to be
 back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line address is compared with all entries on
 the bank's own table port, and the hit (with index, kind and mark) is registered in the bank at B3.

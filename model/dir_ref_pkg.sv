@@ -2,7 +2,7 @@
 package dir_ref_pkg;
 
   // sizes and fixed timing
-  localparam int TABLE_DEPTH    = 32;
+  localparam int TABLE_DEPTH    = 24;
   localparam int BANKS          = 4;
   localparam int SETS           = 256;
   localparam int WAYS           = 4;

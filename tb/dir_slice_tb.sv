@@ -130,7 +130,6 @@ module dir_slice_tb;
   int rl_release;
   bit lf_hold_requests;
   bit rl_hold_requests;
-  bit rl_pace;
   int lf_free_min = 0;
   int lf_free_max = 0;
   int rl_free_min = 0;
@@ -310,12 +309,6 @@ module dir_slice_tb;
     end
   endfunction
 
-  // a link read that reaches rl_out no earlier than a gap made now
-  function automatic bit link_reads_due();
-    foreach (model.recs[line]) if (model.recs[line].phase == PH_LINK && model.recs[line].created <= cyc - 5) return 1;
-    return 0;
-  endfunction
-
   // the home may answer a link request once it holds no snoop of the line and the set is still
   function automatic bit home_may_answer(service_t s);
     if (s.at > cyc) return 0;
@@ -337,12 +330,15 @@ module dir_slice_tb;
   int work_miss_next;
   int work_phase;
   int work_miss_due;
+  int work_bank;
   int work_snoop_set;
   bit [34:0] pool_lines [$];
   int alloc_last [4];
   int random_lf_pct = 60;
   int random_rl_pct = 25;
-  int random_live_max = 12;
+  // Entries that the generators may keep live: those that no bank holds as a granted index, so that every bank can
+  // refill to its full count and the model's index count stays exact.
+  localparam int LIVE_MAX = TABLE_DEPTH - BANKS * BANK_INDICES;
 
   function automatic int owner_of(bit [34:0] line);
     for (int k = 0; k < 4; k++) if (model.socket_state(line, k) == SK_E) return k;
@@ -351,28 +347,33 @@ module dir_slice_tb;
 
   function automatic void gen_workload();
     if (lf_req_q.size() < 2) begin
+      // Requests take the banks in turn, as the snoops do, so that the lines are spread over the banks in every
+      // stretch of four cycles. A miss is due every fourth request. It waits for its bank's turn and while the table
+      // has no room to spare, so that the banks keep their indices, and goes at the next chance after that.
+      int b = work_bank % 4;
+      bit pushed = 0;
       work_phase++;
-      // A miss is due every fourth request. It waits while the table has no room to spare, so that the banks keep
-      // their indices, and goes at the next chance after that.
       if (work_phase % 4 == 0) work_miss_due++;
-      if (work_miss_due > 0 && work_miss_next < miss_lines.size() && model.recs.num() < 12 &&
-          model.set_quiet(miss_lines[work_miss_next])) begin
+      if (work_miss_due > 0 && work_miss_next < miss_lines.size() && bank_of(miss_lines[work_miss_next]) == b &&
+          model.recs.num() < LIVE_MAX && model.set_quiet(miss_lines[work_miss_next])) begin
         bit [34:0] line = miss_lines[work_miss_next];
         int s = work_miss_next % 4;
         lf_req_q.push_back(request_msg((work_miss_next % 2) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
         work_miss_next++;
         work_miss_due--;
+        pushed = 1;
       end else begin
-        for (int tries = 0; tries < 8; tries++) begin
-          bit [34:0] line = work_lines[$urandom_range(work_lines.size() - 1)];
+        for (int tries = 0; tries < 8 && !pushed; tries++) begin
+          bit [34:0] line = work_lines[4 * $urandom_range(work_lines.size() / 4 - 1) + b];
           int owner = owner_of(line);
           if (owner >= 0 && model.set_quiet(line) && model.line_stable(line)) begin
             int s = (owner + 1 + int'($urandom_range(2))) % 4;
             lf_req_q.push_back(request_msg(($urandom_range(1) == 1) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
-            break;
+            pushed = 1;
           end
         end
       end
+      if (pushed) work_bank++;
     end
     if (rl_req_q.size() < 2) begin
       bit [34:0] line;
@@ -419,7 +420,7 @@ module dir_slice_tb;
       if (model.set_quiet(line) && model.line_stable(line) && !model.lost.exists(line) && !queued_for_set(rl_req_q, line)) begin
         int need = model.would_allocate(op, 2'(s), line);
         int b = bank_of(line);
-        if (need == 0 || (model.recs.num() + need <= random_live_max && cyc - alloc_last[b] > 12)) begin
+        if (need == 0 || (model.recs.num() + need <= LIVE_MAX && cyc - alloc_last[b] > 12)) begin
           if (need > 0) alloc_last[b] = int'(cyc);
           lf_req_q.push_back(request_msg(op, s, line, take_tag(s)));
         end
@@ -430,7 +431,7 @@ module dir_slice_tb;
       int b = bank_of(line);
       bit allocates = !model.recs.exists(line) && model.find_way(line) >= 0;
       if (snoop_allowed(line) && !model.lost.exists(line) && !queued_for_set(lf_req_q, line) &&
-          (!allocates || (model.recs.num() + 1 <= random_live_max && cyc - alloc_last[b] > 12))) begin
+          (!allocates || (model.recs.num() + 1 <= LIVE_MAX && cyc - alloc_last[b] > 12))) begin
         if (allocates) alloc_last[b] = int'(cyc);
         rl_req_q.push_back(snoop_msg($urandom_range(99) < 40, line, other_node(), next_snoop_tag));
         next_snoop_tag++;
@@ -609,19 +610,14 @@ module dir_slice_tb;
     end
 
     // remote link ingress: explicit responses, then the home's answers, then snoops
-    // A snoop ack waiting on rl_out goes before a link read, so under a snoop every cycle no link read would leave.
-    // While pacing, one rl_in cycle in four is kept for the home's fills and the others for snoops, which gives the
-    // workload's misses one rl_out cycle in four for their link reads. A kept cycle takes a snoop when no link read
-    // is on its way.
     begin
       bit have = 0;
-      bit fill_slot = (cyc % 4 == 0);
       send_t o;
       if (rl_rsp_q.size() > 0 && rl_rsp_q[0].at <= cyc && (!takes_credit(rl_rsp_q[0], 1) || rl_credits > 0)) begin
         o = rl_rsp_q.pop_front();
         have = 1;
       end
-      if (!have && (!rl_pace || fill_slot)) begin
+      if (!have) begin
         int chosen = -1;
         foreach (home_q[k]) begin
           if (chosen < 0 && home_may_answer(home_q[k])) chosen = k;
@@ -633,7 +629,7 @@ module dir_slice_tb;
         end
       end
       if (!have && rl_req_q.size() > 0 && rl_req_q[0].at <= cyc && !rl_hold_requests &&
-          (!takes_credit(rl_req_q[0], 1) || rl_credits > 0) && !(rl_pace && fill_slot && link_reads_due())) begin
+          (!takes_credit(rl_req_q[0], 1) || rl_credits > 0)) begin
         o = rl_req_q.pop_front();
         have = 1;
       end
@@ -1090,7 +1086,6 @@ module dir_slice_tb;
     home_max = 0;
     home_excl_pct = 50;
     gen_mode = GEN_WORKLOAD;
-    rl_pace = 1;
     tick(400);
     measuring = 1;
     start = cyc;
@@ -1098,7 +1093,6 @@ module dir_slice_tb;
     measuring = 0;
     window_cycles = cyc - start;
     gen_mode = GEN_NONE;
-    rl_pace = 0;
     $display("workload window %0d cycles: %0d lookup messages accepted, %0d answers sent", window_cycles, ingress_count, egress_count);
     $display("FIGURE lookups_per_100_cycles %0d", egress_count * 100 / window_cycles);
     $display("FIGURE lookups_accepted_per_100_cycles %0d", ingress_count * 100 / window_cycles);

@@ -86,6 +86,7 @@ module reset_x_tb;
 
   integer errors = 0;
   reg checking = 1'b0;
+  reg reg_checking = 1'b0;
 
   always @(posedge clk) begin
     if (checking && ($isunknown(lf_in_credit) || $isunknown(rl_in_credit) || $isunknown(lf_out_valid) ||
@@ -98,10 +99,17 @@ module reset_x_tb;
   end
 
   always @(posedge reg_clk) begin
-    if (checking && ($isunknown(reg_ack) || $isunknown(reg_irq))) begin
+    if (reg_checking && ($isunknown(reg_ack) || $isunknown(reg_irq))) begin
       errors = errors + 1;
       if (errors < 10) $display("%0t unknown control output: reg_ack %b reg_irq %b", $time, reg_ack, reg_irq);
     end
+  end
+
+  // The register side clears reg_ack and reg_irq within the four reg_clk cycles of its minimum reset.
+  initial begin
+    repeat (4) @(posedge reg_clk);
+    #0.1;
+    reg_checking = 1'b1;
   end
 
   // both resets at their minimum length, then traffic on every port

@@ -20,7 +20,7 @@ module dir_engine_match
 );
 
   logic [ENTRIES-1:0]         match;
-  logic [ENTRIES-1:0][3:0]    owner;
+  logic [3:0]                 owner [ENTRIES];
   logic [3:0]                 port_hit;
   logic [3:0][INDEX_BITS-1:0] port_index;
   logic [3:0][1:0]            port_kind;

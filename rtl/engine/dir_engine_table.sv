@@ -50,7 +50,9 @@ module dir_engine_table
   logic [3:0][LOCAL_ADDR_BITS-1:0]  alloc0_addr_q;
   logic [3:0]                       alloc1_valid_q;
   logic [3:0][INDEX_BITS-1:0]       alloc1_index_q;
-  logic [3:0][TAG_BITS-1:0]         alloc1_tag_q;
+  logic [TAG_BITS-1:0]              alloc1_tag_q [4];
+  logic [LOCAL_ADDR_BITS-1:0]       alloc0_line_q [4];
+  logic [LOCAL_ADDR_BITS-1:0]       alloc1_line_q [4];
   logic [3:0]                       retire_valid_q;
   logic [3:0][INDEX_BITS-1:0]       retire_index_q;
 
@@ -75,10 +77,16 @@ module dir_engine_table
     alloc0_kind_q <= alloc0_kind;
     alloc0_addr_q <= alloc0_addr;
     alloc1_index_q <= alloc1_index;
-    for (int b = 0; b < 4; b++) begin
+    retire_index_q <= retire_index;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_victim_tag
+    always_ff @(posedge clk) begin
       alloc1_tag_q[b] <= alloc1_addr[b][SET_BITS+:TAG_BITS];
     end
-    retire_index_q <= retire_index;
+
+    assign alloc0_line_q[b] = alloc0_addr_q[b];
+    assign alloc1_line_q[b] = {alloc1_tag_q[b], alloc0_addr_q[b][SET_BITS-1:0]};
   end
 
   // granted indices used, per bank
@@ -125,11 +133,8 @@ module dir_engine_table
       for (int b = 0; b < 4; b++) begin
         bank_new = bank_new | (2'(b) & {2{write0[b] | write1[b]}});
         kind_new = kind_new | (alloc0_kind_q[b] & {2{write0[b]}}) | (KIND_EVICT & {2{write1[b]}});
-        addr_new[SET_BITS-1:0] = addr_new[SET_BITS-1:0] |
-                                 (alloc0_addr_q[b][SET_BITS-1:0] & {SET_BITS{write0[b] | write1[b]}});
-        addr_new[SET_BITS+:TAG_BITS] = addr_new[SET_BITS+:TAG_BITS] |
-                                       (alloc0_addr_q[b][SET_BITS+:TAG_BITS] & {TAG_BITS{write0[b]}}) |
-                                       (alloc1_tag_q[b] & {TAG_BITS{write1[b]}});
+        addr_new = addr_new | (alloc0_line_q[b] & {LOCAL_ADDR_BITS{write0[b]}}) |
+                   (alloc1_line_q[b] & {LOCAL_ADDR_BITS{write1[b]}});
       end
     end
 

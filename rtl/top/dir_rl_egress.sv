@@ -1,8 +1,10 @@
-// Remote link egress port: responses ahead of requests
+// Remote link egress port: responses and requests in turn
 //
 // Snoop acks from the banks and the proxy wait in one queue in arrival order and take no credit. The proxy's link
-// requests wait in a two-entry buffer and leave only when no response is waiting and the partner has a credit. Check
-// bits are generated in front of the port register.
+// requests wait in a two-entry buffer and leave when the partner has a credit. When a response and a request can both
+// leave, the class that did not send last goes, so a home that snoops every cycle cannot hold back our link requests.
+// A request never passes a proxy snoop ack that reached the port before it, so that a merged ack still leaves ahead of
+// its entry's link request. Check bits are generated in front of the port register.
 module dir_rl_egress
   import dir_pkg::*;
 (
@@ -35,7 +37,11 @@ module dir_rl_egress
   logic                  response_proxy;
   logic                  request_head_valid;
   logic [MSG_BITS-1:0]   request_head_msg;
+  logic                  request_ready;
+  logic                  request_turn;
+  logic [1:0]            proxy_acks;
   logic                  send_request;
+  logic                  send_response;
   logic                  send;
   logic [MSG_BITS-1:0]   send_msg;
   logic                  credit_in;
@@ -67,7 +73,7 @@ module dir_rl_egress
     .head_valid   (response_valid),
     .head_data    (response_msg),
     .head_second  (response_proxy),
-    .take         (response_valid)
+    .take         (send_response)
   );
 
   // request buffer
@@ -85,10 +91,31 @@ module dir_rl_egress
     .take       (send_request)
   );
 
-  // class select
-  assign send_request = !response_valid && request_head_valid && partner_credits != 4'd0;
-  assign send = response_valid || send_request;
-  assign send_msg = response_valid ? response_msg : request_head_msg;
+  // class select, the last class sent yields
+  assign request_ready = request_head_valid && partner_credits != 4'd0 && proxy_acks == 2'd0;
+  assign send_request = request_ready && (!response_valid || request_turn);
+  assign send_response = response_valid && !send_request;
+  assign send = send_response || send_request;
+  assign send_msg = send_request ? request_head_msg : response_msg;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      request_turn <= 1'b0;
+    end else if (send_response) begin
+      request_turn <= 1'b1;
+    end else if (send_request) begin
+      request_turn <= 1'b0;
+    end
+  end
+
+  // proxy acks queued from earlier cycles
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      proxy_acks <= 2'd0;
+    end else begin
+      proxy_acks <= proxy_acks + 2'(ack_valid) - 2'(send_response && response_proxy);
+    end
+  end
 
   // partner credits for requests, saturating at 15
   assign partner_credits_next = {1'b0, partner_credits} + 5'(credit_in) - 5'(send_request);
@@ -113,7 +140,7 @@ module dir_rl_egress
       if (initial_credits != 2'd0) begin
         initial_credits <= initial_credits - 1'b1;
       end
-      ack_credit <= initial_credits != 2'd0 || (response_valid && response_proxy);
+      ack_credit <= initial_credits != 2'd0 || (send_response && response_proxy);
       request_credit <= initial_credits != 2'd0 || send_request;
     end
   end

@@ -5,7 +5,7 @@
 module dir_bank_tb;
   import dir_pkg::*;
 
-  localparam int TABLE_DEPTH = 32;
+  localparam int TABLE_DEPTH = DEFAULT_TABLE_DEPTH;
 
   // clock and reset
   logic clk = 1'b0;
@@ -113,9 +113,10 @@ module dir_bank_tb;
   logic [63:0] lf_pending[$];
   logic [63:0] rl_pending[$];
   logic [63:0] rp_pending[$];
-  int lf_credits = 8;
-  int rl_credits = 8;
-  int rp_credits = 8;
+  // The bank returns its queue depth as credits after reset, so the sources start at zero.
+  int lf_credits = 0;
+  int rl_credits = 0;
+  int rp_credits = 0;
   bit hold_sources = 0;
 
   // sink credits held by the bench for the DUT
@@ -892,6 +893,10 @@ module dir_bank_tb;
       if (req_lf_credit) lf_credits++;
       if (req_rl_credit) rl_credits++;
       if (req_rp_credit) rp_credits++;
+      if (lf_credits > 8 || rl_credits > 8 || rp_credits > 8) begin
+        fail($sformatf("a source holds more credits than its queue has entries (%0d %0d %0d)", lf_credits, rl_credits,
+                       rp_credits));
+      end
 
       // request sources
       req_lf_valid <= 0;
@@ -968,6 +973,9 @@ module dir_bank_tb;
       end
     end
     eng_held = 0;
+    lf_credits = 0;
+    rl_credits = 0;
+    rp_credits = 0;
     for (int s = 0; s < 3; s++) begin
       sink_available[s] = 0;
       return_head[s] = 0;

@@ -44,6 +44,9 @@ module dir_engine
   output logic [MSG_BITS-1:0]          prx_rp_msg,
   input  logic [3:0]                   prx_rp_credit,
   input  logic [5:0]                   csr_node_id,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]                   csr_slice_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [INDEX_BITS-1:0]        csr_occupancy,
   output logic                         err_unexpected,
   input  logic                         scan_en,

@@ -436,7 +436,7 @@ module top_unit_tb;
     check(lf_out_seen.size() == 1, "grant on lf_out");
     if (lf_out_seen.size() == 1) begin
       check(lf_out_seen[0].cycle == start + 3, $sformatf("bank output to partner in %0d edges", lf_out_seen[0].cycle - start));
-      check(lf_out_seen[0].msg[63:0] == payload, "grant payload");
+      check(lf_out_seen[0].msg[63:0] == {payload[63:60], 6'd0, payload[53:0]}, "grant payload with the node of CONFIG");
     end
     lf_out_seen.delete();
 
@@ -488,7 +488,7 @@ module top_unit_tb;
     end
   endtask
 
-  // remote link egress: responses ahead of requests, requests by credit
+  // remote link egress: responses and requests in turn, requests by credit
   task automatic test_rl_egress();
     rl_out_seen.delete();
     engine_rl_req.push_back(message(OP_LINK_READ, line_address(0, 0, 1), 10'd1));
@@ -513,7 +513,7 @@ module top_unit_tb;
       check(rl_out_seen[3].msg[63:60] == OP_SNP_ACK && rl_out_seen[4].msg[63:60] == OP_SNP_ACK &&
             rl_out_seen[5].msg[63:60] == OP_LINK_EVICT, "responses ahead of the waiting request");
     end
-    // a waiting link request loses to each response that reaches the port with it
+    // a waiting link request and the waiting responses take turns
     pulse_rl_out_credit(4);
     core_step(4);
     rl_out_seen.delete();
@@ -528,7 +528,17 @@ module top_unit_tb;
       check(rl_out_seen[i].cycle == rl_out_seen[i - 1].cycle + 1, "rl_out one a cycle");
     end
     if (rl_out_seen.size() == 6) begin
-      check(rl_out_seen[5].msg[51:42] == 10'd31, "second link request after the responses");
+      int first_read;
+      int second_read;
+      first_read = -1;
+      second_read = -1;
+      foreach (rl_out_seen[i]) begin
+        if (rl_out_seen[i].msg[63:60] == OP_LINK_READ && rl_out_seen[i].msg[51:42] == 10'd30) first_read = i;
+        if (rl_out_seen[i].msg[63:60] == OP_LINK_READ && rl_out_seen[i].msg[51:42] == 10'd31) second_read = i;
+      end
+      check(first_read >= 0 && first_read < 4, "a waiting link request does not wait for every response");
+      check(second_read == first_read + 2 && rl_out_seen[first_read + 1].msg[63:60] == OP_SNP_ACK,
+            "one response between the two link requests");
     end
 
     // proxy commands
