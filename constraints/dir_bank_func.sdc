@@ -29,8 +29,15 @@ set core [at_mean_arrival clk]
 # Partition ports
 # A first estimate until flat timing gives the budgets: every port is registered on both sides,
 # so the outside gets half the period.
-# The lookup address leaves the bank from its B1 register, but the engine compares it behind its
-# pin, so the engine gets 550 ps of the cycle and the bank keeps 450 ps to its pin.
+set_input_delay {*}$core -max 500 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+
+# Table port
+# The lookup address leaves the bank from a register of its own (u_issue.lookup_addr) through the
+# pin buffer, and the engine compares it right behind its pin. Placed against this budget, the
+# slowest table output (tbl_lookup_valid) arrives 138 ps after the clock edge and the address bits
+# by 126 ps. The bank keeps 200 ps for that arrival, 30 ps of uncertainty and about 30 ps for the
+# clock tree and routing, so its output delay is 800 ps and the engine gets the other 800 ps.
 set table_outputs [get_ports tbl_lookup_*]
 set other_outputs {}
 foreach port [all_outputs] {
@@ -38,9 +45,7 @@ foreach port [all_outputs] {
     lappend other_outputs $port
   }
 }
-set_input_delay {*}$core -max 500 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 500 $other_outputs
 set_output_delay {*}$core -min 0 $other_outputs
-set_output_delay {*}$core -max 550 $table_outputs
+set_output_delay {*}$core -max 800 $table_outputs
 set_output_delay {*}$core -min 0 $table_outputs

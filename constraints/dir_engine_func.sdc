@@ -26,8 +26,6 @@ set core [at_mean_arrival clk]
 # Partition ports
 # A first estimate until flat timing gives the budgets: every other port is registered on both
 # sides, so the outside gets half the period.
-# The lookup address comes from the bank's B1 register and the table compares it right behind the
-# pin, so the bank keeps 450 ps to its pin and the engine gets the other 550 ps.
 set table_inputs [get_ports tbl_lookup_*]
 set other_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -35,9 +33,15 @@ foreach port [all_inputs -no_clocks] {
     lappend other_inputs $port
   }
 }
-set_input_delay {*}$core -max 450 $table_inputs
-set_input_delay {*}$core -min 0 $table_inputs
 set_input_delay {*}$core -max 500 $other_inputs
 set_input_delay {*}$core -min 0 $other_inputs
 set_output_delay {*}$core -max 500 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Table port
+# The bank drives the lookup address from a register of its own through its pin buffer and keeps
+# 200 ps of the cycle for it (its output delay of 800 ps), and nothing else lies between the two
+# partitions. The engine compares the address right behind its pin, so it gets the other 800 ps
+# and its input delay is 1000 - 800 = 200 ps.
+set_input_delay {*}$core -max 200 $table_inputs
+set_input_delay {*}$core -min 0 $table_inputs

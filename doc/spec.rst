@@ -419,6 +419,11 @@ therefore forwarded local reads on ``lf_in`` at one a cycle, and on ``rl_in`` a 
 sharers and fills at one a cycle, with the lines spread over the four banks. The fills answer misses that the workload
 makes on ``lf_in`` at the same rate. It is counted after a warm-up, and must reach 200 lookups in 100 cycles.
 
+The figure has no margin, and it holds only when the lines take the banks in turn. A bank's two credits for a sink
+come back four cycles after use (section *Crossbar and ports*), so one bank sends at most one message to a sink every
+two cycles. With the banks chosen at random, bursts to one bank leave a few egress cycles idle, and the same workload
+gives 199.
+
 Clocks, resets and test
 -----------------------
 
@@ -500,7 +505,7 @@ Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behi
 Floorplan
 ---------
 
-The die is 221.4 um wide and 247.3 um tall (aspect 1.12, against the limit of 1.25). The four banks sit in the corners,
+The die is 221.4 um wide and 240.6 um tall (aspect 1.09, against the limit of 1.25). The four banks sit in the corners,
 mirrored so that each one's port edge faces a horizontal spine through the middle of the die. The spine holds the
 engine at its centre, the local fabric port logic with the register port and CSRs at the west end and the remote link
 port logic at the east end. The crossbar's per-bank registers sit in the two 10 um strips between the spine and the
@@ -525,7 +530,7 @@ bank rows, next to the banks' pins and the engine's.
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 133.4 x 78.8
+     - 121.6 x 72.1
      - centre of the spine
    * - channels
      - 10.15 to 10.26
@@ -534,12 +539,13 @@ bank rows, next to the banks' pins and the engine's.
 The outlines are derived from the synthesized cell area after the scan flops are swapped in. A bank has 2,515 um2 of
 cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
 and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
-is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine has about 5,400 um2 of
-cells, so 56% needs about 9,700 um2 of core, 129.6 x 74.8 um at the plan's aspect. It came out twice the planned
-area, because its four-bank compare, eight table write ports and seven 32-entry line multiplexers cost about 800 cells
-an entry against the planned 300, so the spine is 79 um tall instead of 52. The top is then 105.6 + 10.15 + 105.6 um
-across and 74 + 10.26 + 78.8 + 10.26 + 74 um up, with every partition snapped to the track and row grid. The spine row
-leaves about 44 um on each side of the engine for the port logic, about 7,000 um2 for the top's 3,600 um2 of cells.
+is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has 4,488 um2 of
+cells, so 56% needs 7,949 um2 of core, 117.3 x 67.8 um at the plan's aspect of 1.73, and a die of 121.6 x 72.1 um
+(57.8% placed). It came out at about 1.7 times the planned area, because its four-bank compare, eight table write
+ports and seven line multiplexers cost about 1,100 placed cells an entry against the planned 300, so the spine is
+72 um tall instead of 52. The top is then 105.6 + 10.15 + 105.6 um across and 74 + 10.26 + 72.1 + 10.26 + 74 um up,
+with every partition snapped to the track and row grid. The spine row leaves about 50 um on each side of the engine
+for the port logic, about 7,000 um2 for the top's 4,000 um2 of cells.
 
 Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
 signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The

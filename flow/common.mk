@@ -34,3 +34,4 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export PLACE_SITE = asap7sc7p5t
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+export PLACE_SETUP_MARGIN = 5

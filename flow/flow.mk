@@ -30,6 +30,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_THREADS)
 flow_orfs_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 flow_vars = $(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl
+
+# The platform's vars target appends to vars.tcl, so the file is removed first.
+flow_vars_refresh = rm -f $(call flow_vars,$(1)) && $(call flow_orfs,$(1)) vars >/dev/null
 flow_rtl = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # One of the own stages in OpenROAD, with its log: level, script, log name, more environment
@@ -58,7 +61,7 @@ $(FLOW_BUILD)/$(1)/1_synth.key: $(call flow_rtl,$(1)) designs/$(1).json flow/$(1
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(if $(FLOW_HOLD_SYNTH),,$(FLOW_BUILD)/$(1)/1_synth.key)
 	$$(call flow_orfs,$(1)) clean_synth
-	$$(call flow_orfs,$(1)) vars
+	$$(call flow_vars_refresh,$(1))
 	$$(call flow_orfs,$(1)) $(CURDIR)/$(call flow_orfs_results,$(1))/1_2_yosys.v
 	mkdir -p $(FLOW_BUILD)/$(1)/reports
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
@@ -72,7 +75,9 @@ $(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v flow/$(1)/confi
     $(wildcard flow/$(1)/*.tcl) $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
 	@$$(call flow_key)
 
+# Settings are exported again, since a held netlist keeps the ones of its own synthesis.
 $(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.key
+	@$$(call flow_vars_refresh,$(1))
 	@$$(call flow_openroad,$(1),flow/scripts/floorplan.tcl,2_floorplan)
 	@cat $(FLOW_BUILD)/$(1)/reports/outline.txt
 

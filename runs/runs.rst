@@ -100,6 +100,37 @@ includes its four SRAMs.
      - 15,897 and 7,197 hold buffers
      - +13.3% in repair
 
+   * - P3
+     - ``dir_bank``
+     - 4_place
+     - +31.7
+     - 0
+     - -6.2 (fast)
+     - not routed
+     - not routed
+     - 15,685
+     - 3,689
+   * - P3
+     - ``dir_engine``
+     - 4_place
+     - +5.3
+     - 0
+     - -0.1 (fast)
+     - not routed
+     - not routed
+     - 34,662
+     - 4,593
+   * - P3
+     - ``dir_slice``
+     - 4_place
+     - +5.1
+     - 0
+     - +0.04 (fast)
+     - not routed
+     - not routed
+     - 22,415 own
+     - 44,016 with partitions
+
 Records
 -------
 
@@ -109,3 +140,4 @@ Records
    2026-12-23_engine_timing
    2026-12-23_bank_clock_tree
    2026-12-23_cell_counts
+   2026-12-23_placed_timing

@@ -23,7 +23,7 @@ model = ["rtl/fakeregfile_128x64.sv"]
 name = ["tbl_lookup_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 

@@ -18,7 +18,7 @@ sdc = ["constraints/dir_engine_shift.sdc"]
 [[timing.port]]
 name = ["tbl_lookup_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2

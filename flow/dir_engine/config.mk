@@ -3,8 +3,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Outline and grid
 export CORE_UTILIZATION_TARGET = 56
-export BLOCK_WIDTH = 133.4
-export BLOCK_HEIGHT = 78.9
+export BLOCK_WIDTH = 121.6
+export BLOCK_HEIGHT = 72.1
 export MAX_ROUTING_LAYER = M5
 export SUPPLY_PIN_LAYER = M5
 export SCAN_MAX_LENGTH = 1250
