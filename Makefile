@@ -9,11 +9,14 @@ all: bench
 include flow/flow.mk
 -include murphi/model.mk
 
-# Bench, lock and design at every level
-bench:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_$$level || exit 1; \
-	done
+# Bench, lock and design at every level; with mutants for CI
+BENCH_CHECKS ?= lock,design,bench
+BENCH_THREADS ?= 4
+
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j $(BENCH_THREADS) --out $(SIGNOFF_OUT)/bench_$*
 
 # Early constraint runs on the placed partitions and the synthesized top
 early: flow-early-dir_bank flow-early-dir_engine flow-early-synth-dir_slice
@@ -39,7 +42,7 @@ ci: ci-bench ci-flow reset-x
 	@echo "ci: PASS"
 
 ci-bench:
-	@$(MAKE) --no-print-directory bench
+	@$(MAKE) --no-print-directory -j 3 bench BENCH_CHECKS=lock,design,bench,mutants
 
 ci-flow:
 	@$(MAKE) --no-print-directory flow-ci
