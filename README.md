@@ -37,7 +37,7 @@ Nothing is signed off yet: no level has been through the clock tree, routing or 
 
 ## Targets
 
-Figures come from commit @COMMIT@ and the runs named in [runs/runs.rst](runs/runs.rst).
+Placement figures come from commit 9fd0100 and bench figures from commit d4830cf, in the runs named in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -65,7 +65,7 @@ Icarus Verilog, and rumur (Debian package `rumur`) for `make model`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` with an empty HOME |
+| `.ci/run` | the test command: `make ci` with an empty HOME (about 10 minutes on 15 cores from an empty build) |
 | `make ci` | bench, lock and design checks at every level, the bank through placement with its own checks, early sign-off runs on every level, the four-state reset check |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | the two Murphi models (outside CI) |
