@@ -9,9 +9,9 @@ message crossbar, register port and CSRs).
 
 ![placed top level](runs/img/dir_slice_placed.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst) and
-the model-checking runs are described in [doc/model_checking.rst](doc/model_checking.rst).
+The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan and clocking),
+*Directory slice interface* (ports, messages and registers), *Design review* (the review table) and *Model checking
+of the directory protocol*. The run table and run records are in runs/.
 
 ## Status
 
@@ -37,7 +37,7 @@ Nothing is signed off yet: no level has been through the clock tree, routing or 
 
 ## Targets
 
-Placement figures come from commit 9fd0100 and bench figures from commit d4830cf, in the runs named in [runs/runs.rst](runs/runs.rst).
+Placement figures come from commit 9fd0100 and bench figures from commit d4830cf, in the runs named in the run table in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
