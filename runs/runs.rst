@@ -141,3 +141,4 @@ Records
    2026-12-23_bank_clock_tree
    2026-12-23_cell_counts
    2026-12-23_placed_timing
+   2026-12-23_mutants

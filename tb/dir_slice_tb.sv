@@ -1426,6 +1426,32 @@ module dir_slice_tb;
     end
     home_auto = 1;
     drain();
+
+    // a snoop deferred on a fill, over many entry indices in every bank
+    home_auto = 0;
+    for (int k = 0; k < 48; k++) begin
+      bit [34:0] line = mk(k % 4, 180 + k / 4, 21'h7000 + k);
+      local_now((k % 3 == 0) ? OP_RD_OWN : OP_RD_SHD, k % 4, line);
+      wait_link(line);
+      fill_now(line, k % 2);
+      tick(1);
+      snoop_now(k % 5 == 0, line);
+      wait_quiet();
+    end
+    home_auto = 1;
+    drain();
+
+    // a snoop invalidate right behind an upgrade, so that only the bank's window knows the upgrade's entry
+    for (int k = 0; k < 12; k++) begin
+      bit [34:0] line = mk(k % 4, 200 + k, 21'h7100 + k);
+      make_shared(line, 4'b0110);
+      local_now(OP_UPGRADE, 1 + k % 2, line);
+      tick(1 + k / 4);
+      snoop_now(0, line);
+      wait_quiet();
+      wait_retired();
+    end
+    drain();
   endtask
 
   // check-bit errors: SRAM injection, ingress errors, counters, status and the interrupt
@@ -1759,6 +1785,7 @@ module dir_slice_tb;
     bit [34:0] l2 = mk(2, 200, 1);
     bit [34:0] l3 = mk(3, 200, 1);
     bit [34:0] l0 = mk(0, 200, 1);
+    bit [34:0] held_lines[$];
     int seen;
 
     // exactly as many messages as credits
@@ -1794,6 +1821,9 @@ module dir_slice_tb;
     local_now(OP_RD_SHD, 2, l2);
     tick(1);
     snoop_now(0, l2);
+    tick(1);
+    // a third back-invalidate while the proxy's two egress slots are taken
+    snoop_now(0, l3);
     tick(60);
     for (int k = 0; k < 40; k++) begin
       lf_withhold = (k % 3 != 0);
@@ -1836,6 +1866,22 @@ module dir_slice_tb;
     inv_max = 2;
     home_auto = 1;
     drain();
+
+    // every bank holds snoop commands behind a grant, and all four release them together to the proxy
+    for (int k = 0; k < 16; k++) begin
+      held_lines.push_back(mk(k % 4, 230 + k / 4, 21'h7200 + k));
+      make_shared(held_lines[k], 4'b0101 << (k % 2));
+    end
+    lf_withhold = 1;
+    for (int k = 0; k < lf_out_depth; k++) local_now(OP_EVICT, k % 4, mk(0, 223, k + 1));
+    for (int b = 1; b < BANKS; b++) local_now(OP_EVICT, 0, mk(b, 224, 21'h10 + b));
+    tick(60);
+    foreach (held_lines[k]) snoop_now(0, held_lines[k]);
+    tick(80);
+    lf_withhold = 0;
+    wait_quiet();
+    wait_retired();
+    drain();
   endtask
 
   // deadlock cases: responses without credit, credits exhausted, a table full of reads
@@ -1844,6 +1890,7 @@ module dir_slice_tb;
     bit [34:0] full_shared[$];
     bit [34:0] held[$];
     bit [34:0] reads[$];
+    bit [34:0] stalled[$];
     int link_reads;
     bit [31:0] data;
 
@@ -1919,6 +1966,24 @@ module dir_slice_tb;
     end
     wait_quiet();
     reg_expect(REG_OCCUPANCY);
+    home_auto = 1;
+    drain();
+
+    // eight fills reach bank 0 while its output queue is full, so every replay waits in its queue
+    home_auto = 0;
+    for (int k = 0; k < 8; k++) begin
+      stalled.push_back(mk(0, 140 + k, 21'h5000 + k));
+      local_now(OP_RD_SHD, k % 4, stalled[k]);
+      tick(14);
+    end
+    foreach (stalled[k]) wait_link(stalled[k]);
+    lf_withhold = 1;
+    for (int k = 0; k < 24; k++) local_now(OP_EVICT, k % 4, mk(0, 150 + k / 4, 21'h6000 + k));
+    tick(150);
+    foreach (stalled[k]) fill_now(stalled[k], k % 2);
+    tick(60);
+    lf_withhold = 0;
+    wait_quiet();
     home_auto = 1;
     drain();
   endtask

@@ -23,7 +23,7 @@ Nothing is signed off yet: no level has been through the clock tree, routing or 
   self-checking bench with twelve runs, all passing on the RTL; the four-state reset check in Icarus; constraints by
   mode for every level; the flow from synthesis through placement at every level, on the designed floorplan, with
   setup met at placement at the slow corner.
-- Open, listed in `signoff/pending`: mutants at every level (the bench does not yet catch enough of them), the
+- Open, listed in `signoff/pending`: mutants of the bank and the engine (the top's meet both bars). Also open: the
   sustained-workload figure's dependence on an even spread over the banks (199 with a random spread), and every
   check after placement.
 - Open, not started: clock trees (the first bank tree failed in hold repair, see runs/), routing, GDS, partition
@@ -52,7 +52,7 @@ Placement figures come from commit 9fd0100 and bench figures from commit d4830cf
 | SLVT share | <= 35% at each level | 13.5% bank, 26.1% engine, 8.6% top | runs P3 |
 | routing layers | partitions M1 to M5, top M1 to M7 | set in the flow, not routed yet | flow |
 | static IR drop | 1% per partition, 2% at the top | not run | |
-| mutants | 26 of 30, 14 of 20 | see `signoff/pending` | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 | top 27 and 18; bank 12 and 10, engine 13 and 11 (open) | runs, *Mutants* |
 | sign-off | SIGNOFF PASS at every level | not run | |
 
 ## Tools
