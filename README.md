@@ -37,7 +37,7 @@ Nothing is signed off yet: no level has been through the clock tree, routing or 
 
 ## Targets
 
-Placement figures come from commit 9fd0100 and bench figures from commit d4830cf, in the runs named in the run table in runs/.
+Placement figures come from commit 9fd0100 and bench figures from commit 0f222b2, in the runs named in the run table in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
