@@ -76,7 +76,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=peak +seed=3",
+      "+test=same_set",
+      "+test=evict",
+      "+test=snoop",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset +seed=5 +verilator+rand+reset+2",
+      "+test=ordering",
+      "+test=deadlock",
+      "+test=reset_crossing"
     ],
     "instance": "dut.u_bank0"
   },
