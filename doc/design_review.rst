@@ -145,8 +145,9 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - A rule for the sockets in *Directory slice interface*, section *Requests that meet*: a socket without a copy
        answers a ``BACK_INV`` only after its outstanding read of the line is answered.
-     - model runs ``message`` and ``fault_back_inv`` (the rule switched off reproduces the fault); the bench's
-       socket model does not yet hold back its answers, which is listed as open
+     - model runs ``message`` and ``fault_back_inv`` (the rule switched off reproduces the fault); bench
+       ``test=ordering`` (forwarded data still on its way when the snoop's ``BACK_INV`` reaches the requester, whose
+       socket model holds its ``INV_ACK`` until the data is in)
    * - DR20
      - A home that may snoop a node it no longer lists can merge a snoop into an eviction after its ``EVICT_ACK``, and
        the slice then answers with an old version.

@@ -29,6 +29,13 @@ module dir_slice_tb;
     longint    at;
   } service_t;
 
+  typedef struct {
+    send_t     ack;
+    bit [1:0]  sock;
+    bit [34:0] line;
+    longint    since;
+  } held_ack_t;
+
   // clocks and resets
   real period_ns = 1.0;
   real reg_half_ns = 5.003;
@@ -141,6 +148,9 @@ module dir_slice_tb;
   int home_excl_pct = 0;
   int inv_min = 2;
   int inv_max = 2;
+  int fwd_min = 0;
+  int fwd_max = 0;
+  int held_ack_limit = 3000;
   int settle_cycles = 40;
   bit default_exact = 1'b0;
   bit default_gated = 1'b1;
@@ -153,6 +163,9 @@ module dir_slice_tb;
   bit [63:0] answer_msg [bit [11:0]];
   longint snoop_answer_at [bit [15:0]];
   int back_inv_seen [bit [36:0]];
+  longint data_due [bit [36:0]];
+  held_ack_t held_acks[$];
+  int held_ack_count;
 
   bit [9:0] next_tag [4];
   bit [9:0] next_snoop_tag;
@@ -194,6 +207,8 @@ module dir_slice_tb;
     answer_msg.delete();
     snoop_answer_at.delete();
     back_inv_seen.delete();
+    data_due.delete();
+    held_acks.delete();
     model.reset();
   endfunction
 
@@ -324,6 +339,31 @@ module dir_slice_tb;
     return o;
   endfunction
 
+  // socket rule for requests that meet: a socket without a copy answers a BACK_INV only after its outstanding read of
+  // the line is answered, which for a FORWARD means once the forwarded data has arrived
+  function automatic bit data_in_flight(int s, bit [34:0] line);
+    bit [36:0] key = {2'(s), line};
+    return data_due.exists(key) && data_due[key] > cyc;
+  endfunction
+
+  function automatic bit read_outstanding(int s, bit [34:0] line);
+    if (data_in_flight(s, line)) return 1;
+    foreach (model.lfx[key]) begin
+      lf_exp e = model.lfx[key];
+      if (e.sock == 2'(s) && e.line == line && (e.kind == X_FILL || (e.kind != X_LEVICT && e.op != OP_EVICT))) return 1;
+    end
+    if (model.recs.exists(line)) begin
+      txn_rec rec = model.recs[line];
+      if ((rec.kind == K_READ || rec.kind == K_UPGRADE) && rec.sock == 2'(s) && rec.phase != PH_REPLAY) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit holds_back(int s, bit [34:0] line);
+    bit no_copy = (model.socket_state(line, s) == SK_I) || data_in_flight(s, line);
+    return no_copy && read_outstanding(s, line);
+  endfunction
+
   // generators, run on each edge before the senders
   bit [34:0] work_lines [$];
   bit [34:0] miss_lines [$];
@@ -413,11 +453,15 @@ module dir_slice_tb;
       int s = $urandom_range(3);
       bit [1:0] state = model.socket_state(line, s);
       bit [3:0] op;
+      bit drops_read;
       int roll = $urandom_range(99);
       if (state == SK_S) op = (roll < 30) ? OP_UPGRADE : (roll < 70) ? OP_EVICT : (roll < 80) ? OP_RD_SHD : OP_RD_OWN;
       else if (state == SK_E) op = (roll < 50) ? OP_EVICT : (roll < 75) ? OP_RD_SHD : OP_RD_OWN;
       else op = (roll < 55) ? OP_RD_SHD : (roll < 85) ? OP_RD_OWN : (roll < 92) ? OP_UPGRADE : OP_EVICT;
-      if (model.set_quiet(line) && model.line_stable(line) && !model.lost.exists(line) && !queued_for_set(rl_req_q, line)) begin
+      // A socket does not drop a line that it is still reading. Under the socket rule, an EVICT during its own upgrade
+      // would leave a merged snoop's BACK_INV unanswered until a fill that the home sends only after the snoop ack.
+      drops_read = (op == OP_EVICT) && read_outstanding(s, line);
+      if (!drops_read && model.set_quiet(line) && model.line_stable(line) && !model.lost.exists(line) && !queued_for_set(rl_req_q, line)) begin
         int need = model.would_allocate(op, 2'(s), line);
         int b = bank_of(line);
         if (need == 0 || (model.recs.num() + need <= LIVE_MAX && cyc - alloc_last[b] > 12)) begin
@@ -491,21 +535,47 @@ module dir_slice_tb;
     if (lf_out_valid) begin
       bit [63:0] m = lf_out_msg[63:0];
       bit [3:0] op = f_op(m);
+      bit hold = (op == OP_BACK_INV) && holds_back(f_sock(m), f_addr(m));
       if (lf_out_avail <= 0) fail($sformatf("lf_out: %s sent without a credit", show(m)));
       lf_out_avail--;
       model.observe_lf(lf_out_msg);
       if (measuring) egress_count++;
       if (op == OP_BACK_INV) begin
         bit [36:0] key = {f_sock(m), f_addr(m)};
+        send_t ack = response_msg(OP_INV_ACK, f_sock(m), f_tag(m), f_addr(m), cyc + pick(inv_min, inv_max));
         if (back_inv_seen.exists(key)) back_inv_seen[key]++;
         else back_inv_seen[key] = 1;
-        lf_rsp_q.push_back(response_msg(OP_INV_ACK, f_sock(m), f_tag(m), f_addr(m), cyc + pick(inv_min, inv_max)));
+        if (hold) begin
+          held_ack_t h;
+          h.ack = ack;
+          h.sock = f_sock(m);
+          h.line = f_addr(m);
+          h.since = cyc;
+          held_acks.push_back(h);
+          held_ack_count++;
+        end else begin
+          lf_rsp_q.push_back(ack);
+        end
       end else begin
         bit [11:0] key = (op == OP_FORWARD) ? {m[1:0], f_tag(m)} : {f_sock(m), f_tag(m)};
         answer_at[key] = cyc;
         answer_msg[key] = m;
+        if (op == OP_FORWARD) data_due[{m[1:0], f_addr(m)}] = cyc + pick(fwd_min, fwd_max);
       end
       lf_free_q.push_back(cyc + pick(lf_free_min, lf_free_max));
+    end
+
+    // held acknowledges go once the socket's read is answered; the slice must never need one earlier
+    for (int k = held_acks.size() - 1; k >= 0; k--) begin
+      if (!read_outstanding(held_acks[k].sock, held_acks[k].line)) begin
+        send_t ack = held_acks[k].ack;
+        ack.at = cyc + pick(inv_min, inv_max);
+        lf_rsp_q.push_back(ack);
+        held_acks.delete(k);
+      end else if (cyc - held_acks[k].since > held_ack_limit) begin
+        fail($sformatf("socket %0d may hold its INV_ACK for %h until its read is answered, and the read has waited %0d cycles",
+                       held_acks[k].sock, held_acks[k].line, cyc - held_acks[k].since));
+      end
     end
     if (lf_credit_driven) lf_out_avail++;
     if (lf_out_avail > lf_out_depth) fail("bench gave lf_out more credits than its depth");
@@ -817,7 +887,7 @@ module dir_slice_tb;
 
   // every queue empty and every answer in
   function automatic bit quiet();
-    if (lf_req_q.size() || lf_rsp_q.size() || rl_req_q.size() || rl_rsp_q.size() || home_q.size()) return 0;
+    if (lf_req_q.size() || lf_rsp_q.size() || rl_req_q.size() || rl_rsp_q.size() || home_q.size() || held_acks.size()) return 0;
     if (model.lfx.num() || model.snx.num()) return 0;
     if (lf_in_valid || rl_in_valid) return 0;
     return 1;
@@ -1882,6 +1952,35 @@ module dir_slice_tb;
     wait_quiet();
     wait_retired();
     drain();
+
+    // Forwarded data still on its way when the snoop's BACK_INV reaches the requester, which holds its INV_ACK until
+    // the data is in. Migratory and shared forwards, the second half with the forward itself waiting for lf_out credit.
+    fwd_min = 30;
+    fwd_max = 30;
+    for (int k = 0; k < 8; k++) begin
+      bit [34:0] line = mk(k % 4, 250 + k / 4, 21'h7300 + k);
+      int owner = k % 4;
+      int requester = (k + 1 + k / 4) % 4;
+      int held_before = held_ack_count;
+      if (k % 2 == 0) make_exclusive(line, owner);
+      else make_shared(line, 4'(1 << owner));
+      if (k >= 4) begin
+        lf_withhold = 1;
+        for (int j = 0; j < lf_out_depth; j++) local_now(OP_EVICT, j % 4, mk(k % 4, 225, 21'h7400 + 16 * k + j));
+        tick(40);
+      end
+      local_now((k % 4 == 0) ? OP_RD_OWN : OP_RD_SHD, requester, line);
+      tick(1);
+      snoop_now(0, line);
+      tick(40);
+      lf_withhold = 0;
+      wait_quiet();
+      wait_retired();
+      if (held_ack_count == held_before) fail($sformatf("no BACK_INV for %h met forwarded data on its way", line));
+    end
+    fwd_min = 0;
+    fwd_max = 0;
+    drain();
   endtask
 
   // deadlock cases: responses without credit, credits exhausted, a table full of reads
@@ -2191,8 +2290,9 @@ module dir_slice_tb;
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "workload") drain();
-    $display("test %s: %0d cycles, %0d exact latencies checked, lookups %0d %0d %0d %0d", test_name, cyc,
-             model.exact_latency_seen, model.bank_lookups[0], model.bank_lookups[1], model.bank_lookups[2], model.bank_lookups[3]);
+    $display("test %s: %0d cycles, %0d exact latencies checked, lookups %0d %0d %0d %0d, %0d INV_ACKs held for a read", test_name,
+             cyc, model.exact_latency_seen, model.bank_lookups[0], model.bank_lookups[1], model.bank_lookups[2],
+             model.bank_lookups[3], held_ack_count);
     $display("BENCH PASS");
     $finish;
   end
