@@ -1393,12 +1393,12 @@ module dir_slice_tb;
       wait_quiet();
     end
 
-    // an upgrade in flight at a home that serves one transaction per line
-    for (int k = 0; k < 2; k++) begin
-      bit [34:0] line = mk(2 + k, 151, 4);
+    // an upgrade in flight at a home that serves one transaction per line, in every bank
+    for (int k = 0; k < BANKS; k++) begin
+      bit [34:0] line = mk((2 + k) % 4, 151, 4);
       make_shared(line, 4'b0011);
       home_auto = 0;
-      local_now(OP_UPGRADE, k * 2, line);
+      local_now(OP_UPGRADE, (k % 2) * 2, line);
       wait_link(line);
       default_exact = 1;
       snoop_now(1, line);
@@ -1499,8 +1499,9 @@ module dir_slice_tb;
 
     // a snoop deferred on a fill, over many entry indices in every bank
     home_auto = 0;
-    for (int k = 0; k < 48; k++) begin
-      bit [34:0] line = mk(k % 4, 180 + k / 4, 21'h7000 + k);
+    for (int k = 0; k < 96; k++) begin
+      bit [34:0] line = mk(k % 4, 180 + (k / 4) % 12, 21'h7000 + k);
+      tick(k / 48);
       local_now((k % 3 == 0) ? OP_RD_OWN : OP_RD_SHD, k % 4, line);
       wait_link(line);
       fill_now(line, k % 2);
@@ -1510,6 +1511,51 @@ module dir_slice_tb;
     end
     home_auto = 1;
     drain();
+
+    // Every entry in turn: a line with the upper tag bits set goes through a fill and a snoop, and a second snoop is
+    // merged into the snoop's entry, which the home's protocol error counter must see.
+    inv_min = 30;
+    inv_max = 30;
+    for (int k = 0; k < 32; k++) begin
+      bit [34:0] line = mk(k % 4, 100 + k / 4, 21'h1FFF00 | k);
+      make_shared(line, (k % 2) ? 4'b1001 : 4'b0110);
+      snoop_now(0, line);
+      tick(16);
+      snoop_now(k % 3 == 0, line);
+      wait_quiet();
+      wait_retired();
+    end
+    inv_min = 3;
+    inv_max = 9;
+    drain();
+
+    // Three snoops back-to-back in a bank that holds three indices and can get no more. The reserve lets each of them
+    // issue at once, so the two that miss are answered at the uncontended latency.
+    begin
+      bit [34:0] waiting[$];
+      bit [34:0] evicted = mk(0, 240, 1);
+      make_exclusive(evicted, 2);
+      home_auto = 0;
+      for (int k = 0; k < LIVE_MAX; k++) begin
+        waiting.push_back(mk(1 + k % 3, 240 + k / 3, 21'h300 + k));
+        local_now(OP_RD_SHD, k % 4, waiting[k]);
+        tick(6);
+      end
+      foreach (waiting[k]) wait_link(waiting[k]);
+      tick(20);
+      local_now(OP_EVICT, 2, evicted);
+      wait_link(evicted);
+      tick(20);
+      default_exact = 1;
+      snoop_now(0, evicted);
+      snoop_now(1, mk(0, 241, 1));
+      snoop_now(0, mk(0, 242, 1));
+      wait_quiet();
+      default_exact = 0;
+      evict_ack_now(evicted);
+      home_auto = 1;
+      drain();
+    end
 
     // a snoop invalidate right behind an upgrade, so that only the bank's window knows the upgrade's entry
     for (int k = 0; k < 12; k++) begin
@@ -1530,6 +1576,29 @@ module dir_slice_tb;
     bit [31:0] data;
     reg_write(REG_IRQ_ENABLE, 32'h2);
     expect_irq();
+
+    // no error without injection: every way of a set in each SRAM pair of bank 0 holds a tag with its upper bits set,
+    // and the sets are read back
+    for (int pair = 0; pair < 2; pair++) begin
+      bit [34:0] lines[$];
+      int owners[$];
+      for (int w = 0; w < WAYS; w++) begin
+        lines.push_back(mk(0, 100 + 128 * pair, 21'h1FFFFC | w));
+        owners.push_back(w);
+      end
+      make_lines(lines, owners, 1);
+      foreach (lines[w]) local_now(OP_RD_SHD, (w + 1) % 4, lines[w]);
+      wait_quiet();
+      tick(10);
+      foreach (lines[w]) begin
+        local_now(OP_EVICT, (w + 1) % 4, lines[w]);
+        tick(8);
+      end
+      wait_quiet();
+      wait_retired();
+    end
+    reg_expect(REG_BANK_CE);
+    reg_expect(REG_STATUS);
 
     // single-bit errors on both ingress ports, in data and check bits
     for (int k = 0; k < 6; k++) begin
@@ -1640,6 +1709,20 @@ module dir_slice_tb;
       reg_expect(REG_FATAL_CAUSE);
       expect_irq();
     end
+
+    // a double-bit error in bank 0 read by two lookups one cycle apart: the second takes the first one's new set and
+    // counts nothing
+    reg_write(REG_INJECT, 32'h02);
+    local_now(OP_EVICT, 1, mk(0, 101, 7));
+    wait_quiet();
+    tick(10);
+    model.bank_error(0, 101, 1);
+    local_now(OP_EVICT, 1, mk(0, 101, 7));
+    local_now(OP_EVICT, 2, mk(0, 101, 8));
+    wait_quiet();
+    tick(10);
+    reg_expect(REG_BANK_UE);
+    reg_expect(REG_BANK_ERR);
 
     // a fill lost to a double-bit error leaves its entry busy for good
     begin
@@ -1990,6 +2073,7 @@ module dir_slice_tb;
     bit [34:0] held[$];
     bit [34:0] reads[$];
     bit [34:0] stalled[$];
+    bit [34:0] merged_line;
     int link_reads;
     bit [31:0] data;
 
@@ -2047,6 +2131,8 @@ module dir_slice_tb;
       full_shared.push_back(mk(b, 233, 1));
       make_shared(full_shared[b], 4'b0110);
     end
+    full_shared.push_back(mk(0, 234, 1));
+    make_shared(full_shared[BANKS], 4'b1010);
     home_auto = 0;
     for (int k = 0; k < TABLE_DEPTH; k++) begin
       reads.push_back(mk(k % 4, 100 + k, 3));
@@ -2058,8 +2144,11 @@ module dir_slice_tb;
     foreach (reads[k]) if (model.recs.exists(reads[k])) link_reads++;
     if (link_reads != TABLE_DEPTH - BANKS) fail($sformatf("%0d reads went remote, expected %0d", link_reads, TABLE_DEPTH - BANKS));
     reg_expect(REG_OCCUPANCY);
+    // Two snoop invalidates back-to-back in bank 0, which holds one index: the second waits until the first's entry
+    // is freed and granted again.
     for (int b = 0; b < BANKS; b++) begin
       snoop_now(0, full_shared[b]);
+      if (b == 0) snoop_now(0, full_shared[BANKS]);
       snoop_now(1, reads[b]);
       local_now(OP_RD_SHD, 3, mk(b, 101 + b, 21'h1234));
     end
@@ -2067,6 +2156,9 @@ module dir_slice_tb;
     reg_expect(REG_OCCUPANCY);
     home_auto = 1;
     drain();
+
+    merged_line = mk(0, 160, 21'h5100);
+    make_exclusive(merged_line, 3);
 
     // eight fills reach bank 0 while its output queue is full, so every replay waits in its queue
     home_auto = 0;
@@ -2076,12 +2168,22 @@ module dir_slice_tb;
       tick(14);
     end
     foreach (stalled[k]) wait_link(stalled[k]);
+    // A snoop entry with a second snoop merged into it becomes ready for its replay when its acknowledge is sent,
+    // after the fills' replays have taken all of the bank's replay credits.
+    inv_min = 200;
+    inv_max = 200;
+    snoop_now(0, merged_line);
+    tick(16);
+    snoop_now(1, merged_line);
+    tick(20);
     lf_withhold = 1;
     for (int k = 0; k < 24; k++) local_now(OP_EVICT, k % 4, mk(0, 150 + k / 4, 21'h6000 + k));
     tick(150);
     foreach (stalled[k]) fill_now(stalled[k], k % 2);
-    tick(60);
+    tick(90);
     lf_withhold = 0;
+    inv_min = 2;
+    inv_max = 2;
     wait_quiet();
     home_auto = 1;
     drain();
