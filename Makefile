@@ -3,7 +3,7 @@
 LEVELS := dir_bank dir_engine dir_slice
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench early check images reset-x signoff ci ci-bench ci-flow clean
+.PHONY: all model bench early check images reset-x signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice ci ci-bench ci-flow clean
 all: bench
 
 include flow/flow.mk
@@ -27,11 +27,16 @@ check: flow-check-dir_bank flow-check-dir_engine
 # Pictures of the placed levels, and the bank's congestion estimate
 images: flow-image-dir_bank flow-image-dir_engine flow-image-dir_slice
 
-# Every level rebuilt and judged in full
-signoff: flow-place-dir_bank flow-place-dir_engine flow-place-dir_slice
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level; \
-	done
+# Every level rebuilt to GDS and judged in full, partitions first, since the top reads their runs
+SIGNOFF_THREADS ?= 8
+
+signoff: signoff-dir_bank signoff-dir_engine signoff-dir_slice
+
+signoff-dir_bank signoff-dir_engine: signoff-%: flow-gds-% flow-views-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* | tee build/signoff_$*.log
+
+signoff-dir_slice: signoff-dir_bank signoff-dir_engine flow-gds-dir_slice
+	signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/dir_slice | tee build/signoff_dir_slice.log
 
 # Four-state reset check in Icarus
 reset-x:
@@ -42,7 +47,7 @@ ci: ci-bench ci-flow reset-x
 	@echo "ci: PASS"
 
 ci-bench:
-	@$(MAKE) --no-print-directory -j 3 bench BENCH_CHECKS=lock,design,bench,mutants
+	@$(MAKE) --no-print-directory -j 3 bench BENCH_CHECKS=lock,design,bench,mutants,coverage
 
 ci-flow:
 	@$(MAKE) --no-print-directory flow-ci

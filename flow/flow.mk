@@ -4,7 +4,11 @@
 #   make flow-floorplan-LEVEL  outline, macros, pins, taps and scan flops, 2_floorplan.odb
 #   make flow-place-LEVEL      power grid and placement, 3_pdn.odb, 4_1_global.odb and 4_place.odb
 #   make flow-cts-LEVEL        clock tree and timing repair, 5_cts.odb
-#   make flow-views-LEVEL      abstract and timing views of a placed partition
+#   make flow-grt-LEVEL        global routing and repair, 5_1_grt.odb
+#   make flow-route-LEVEL      detailed routing, antennas and fill, 6_final.odb with DEF, netlist and SPEF
+#   make flow-eco-LEVEL        timing ECO on extracted parasitics, 6_eco.odb with DEF, netlist and SPEF
+#   make flow-gds-LEVEL        merged layout, 6_eco.gds
+#   make flow-views-LEVEL      abstract and timing views of a routed partition
 #   make flow-image-LEVEL      picture of the placed level, and the bank's congestion estimate
 #   make flow-check-LEVEL      floorplan and scan targets on the placed database
 #   make flow-early-LEVEL      signoff's early run on the placed database
@@ -52,6 +56,10 @@ FLOW_FORCE:
 FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
 FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib
 FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_FILES),$(FLOW_BUILD)/$(partition)/views/$(partition)$(view)))
+
+# The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
+flow_top_gds_settings = ADDITIONAL_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/views/$(partition).lef)' \
+  ADDITIONAL_GDS='$(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/6_eco.gds)'
 
 define flow_level
 
@@ -111,14 +119,44 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
 	@$$(call flow_openroad,$(1),flow/scripts/cts.tcl,5_cts)
 	@cat $(FLOW_BUILD)/$(1)/reports/cts_slack.txt
 
-# Views of the placed partition, one corner a session
-$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/views.tcl FLOW_FORCE
+# Global routing and repair
+$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key
+	@$$(call flow_openroad,$(1),flow/scripts/global_route.tcl,5_1_grt)
+	@cat $(FLOW_BUILD)/$(1)/reports/grt_slack.txt
+
+# Detailed routing, antennas and fill, with the netlist, DEF and SPEF
+$(FLOW_BUILD)/$(1)/6_final.key: $(FLOW_BUILD)/$(1)/5_1_grt.odb flow/scripts/detail_route.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
+	@$$(call flow_openroad,$(1),flow/scripts/detail_route.tcl,6_final)
+	@cat $(FLOW_BUILD)/$(1)/reports/route_slack.txt
+
+# Timing ECO on extracted parasitics
+$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/eco.tcl FLOW_FORCE
+	@$$(call flow_key)
+
+$(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
+	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco)
+	@cat $(FLOW_BUILD)/$(1)/reports/eco_slack.txt
+
+# GDS, merged with the cells' and the partitions' layouts by the stock KLayout step
+$(FLOW_BUILD)/$(1)/6_eco.gds: $(FLOW_BUILD)/$(1)/6_eco.odb $(if $(filter dir_slice,$(1)),$(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/6_eco.gds))
+	cp $(FLOW_BUILD)/$(1)/6_eco.def $(call flow_orfs_results,$(1))/6_final.def
+	$$(call flow_orfs,$(1)) $(if $(filter dir_slice,$(1)),$(flow_top_gds_settings)) do-gds > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	cp $(call flow_orfs_results,$(1))/6_final.gds $$@
+
+# Views of the routed partition, one corner a session
+$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/6_eco.odb flow/scripts/views.tcl FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow VIEW_SOURCE=4_place)
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=4_place)
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=4_place)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow VIEW_SOURCE=6_eco)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=6_eco)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=6_eco)
 
 # The timing views come with the abstract.
 $(foreach view,_slow.lib _typical.lib _fast.lib,$(FLOW_BUILD)/$(1)/views/$(1)$(view)): $(FLOW_BUILD)/$(1)/views/$(1).lef
@@ -135,11 +173,15 @@ $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png: $(FLOW_BUILD)/$(1)/image.key
 	$(FLOW_KLAYOUT_PYTHON) flow/scripts/layout_image.py $(FLOW_BUILD)/$(1)/reports/shapes.txt $$@ $(FLOW_IMAGE_WIDTH) \
 	  $(if $(filter dir_bank,$(1)),$(FLOW_BUILD)/$(1)/reports/rudy.csv $(FLOW_BUILD)/$(1)/reports/$(1)_rudy.png)
 
-.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-place-$(1) flow-cts-$(1) flow-views-$(1) flow-image-$(1) flow-check-$(1) flow-early-$(1)
+.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-place-$(1) flow-cts-$(1) flow-grt-$(1) flow-route-$(1) flow-eco-$(1) flow-gds-$(1) flow-views-$(1) flow-image-$(1) flow-check-$(1) flow-early-$(1)
 flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
 flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
 flow-place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
 flow-cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
+flow-grt-$(1): $(FLOW_BUILD)/$(1)/5_1_grt.odb
+flow-route-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
+flow-eco-$(1): $(FLOW_BUILD)/$(1)/6_eco.odb
+flow-gds-$(1): $(FLOW_BUILD)/$(1)/6_eco.gds
 flow-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
 flow-image-$(1): $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png
 

@@ -3,8 +3,8 @@ design = "designs/dir_bank.json"
 
 [files]
 synth = "build/flow/dir_bank/1_synth.v"
-odb = "build/flow/dir_bank/6_final.odb"
-gds = "build/flow/dir_bank/6_final.gds"
+odb = "build/flow/dir_bank/6_eco.odb"
+gds = "build/flow/dir_bank/6_eco.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Spare response bits
+[[allow]]
+what = "constant_output"
+names = ["rsp_msg[3]", "rsp_msg[4]", "rsp_msg[5]", "rsp_msg[6]", "rsp_msg[105]", "rsp_msg[106]", "rsp_msg[107]", "rsp_msg[108]", "rsp_msg[109]", "rsp_msg[110]", "rsp_msg[111]"]
+reason = "the bank's commands and responses use aux[2:0] only, and the command's bits above the victim tag are spare (Directory slice interface, bank commands)"

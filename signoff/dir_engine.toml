@@ -3,8 +3,8 @@ design = "designs/dir_engine.json"
 
 [files]
 synth = "build/flow/dir_engine/1_synth.v"
-odb = "build/flow/dir_engine/6_final.odb"
-gds = "build/flow/dir_engine/6_final.gds"
+odb = "build/flow/dir_engine/6_eco.odb"
+gds = "build/flow/dir_engine/6_eco.gds"
 
 [[mode]]
 name = "func"

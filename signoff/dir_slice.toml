@@ -3,8 +3,8 @@ design = "designs/dir_slice.json"
 
 [files]
 synth = "build/flow/dir_slice/1_synth.v"
-odb = "build/flow/dir_slice/6_final.odb"
-gds = "build/flow/dir_slice/6_final.gds"
+odb = "build/flow/dir_slice/6_eco.odb"
+gds = "build/flow/dir_slice/6_eco.gds"
 
 [[mode]]
 name = "func"
@@ -21,13 +21,13 @@ model = ["rtl/fakeregfile_128x64.sv"]
 [[macro]]
 name = "dir_bank"
 lef = "build/flow/dir_bank/views/dir_bank.lef"
-gds = "build/flow/dir_bank/6_final.gds"
+gds = "build/flow/dir_bank/6_eco.gds"
 lib = { slow = "build/flow/dir_bank/views/dir_bank_slow.lib", fast = "build/flow/dir_bank/views/dir_bank_fast.lib", typical = "build/flow/dir_bank/views/dir_bank_typical.lib" }
 
 [[macro]]
 name = "dir_engine"
 lef = "build/flow/dir_engine/views/dir_engine.lef"
-gds = "build/flow/dir_engine/6_final.gds"
+gds = "build/flow/dir_engine/6_eco.gds"
 lib = { slow = "build/flow/dir_engine/views/dir_engine_slow.lib", fast = "build/flow/dir_engine/views/dir_engine_fast.lib", typical = "build/flow/dir_engine/views/dir_engine_typical.lib" }
 
 # Port budgets beyond the specification's: scan in both modes, and the functional ports in shift

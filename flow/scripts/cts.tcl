@@ -23,10 +23,117 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Test-mode net
+# The test-mode input drives the test enable of every clock gate. The constraints hold it at 0, so
+# repair would leave it unbuffered, and it is repaired here with the case analysis lifted. The
+# constraints are read again after the tree.
+foreach port {scan_mode test_mode} {
+  if {[llength [get_ports -quiet $port]]} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+estimate_parasitics -placement
+repair_design
+
+# Scan output buffers
+# The chains are stitched after the ports were buffered, so each scan output gets its buffer here.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [$bterm getName]_output_buffer]
+  set inner [odb::dbNet_create $block [$bterm getName]_unbuffered]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# Partition clock pins off the tree
+# A partition's registers sit about 300 ps behind its clock pin, about as far as the top's own
+# registers sit behind the clock port. Fed by the tree, a partition would be clocked a whole
+# insertion delay after the top registers that talk to it. Its clock pin leaves the net for the
+# build and is fed straight from the port by a buffer of its own afterwards.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
+    set iterm [$inst findITerm clk]
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 # Tree
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 with 19.
 set_wire_rc -clock -layer M5
+# Sign-off holds clock pins to 60 ps at the typical corner, and routed leaves came out slower
+# than the tree's estimate, so the tree is built to a tighter slew.
+set_max_transition 45 -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+
+# Partition clock feed
+# One buffer at the port drives a trunk to one buffer outside each partition's clock pin.
+proc place_at {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc outside_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 3000}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1000}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 1500}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 500}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance outside_x outside_y
+  return [list [ord::dbu_to_microns $outside_x] [ord::dbu_to_microns $outside_y]]
+}
+
+if {[llength $partition_clocks]} {
+  set db [ord::get_db]
+  set clock_net [[$block findBTerm clk] getNet]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+
+  set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkfeed_root]
+  set trunk [odb::dbNet_create $block clkfeed_trunk]
+  $trunk setSigType CLOCK
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $trunk
+  place_at $root [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$core yMin]] + 1.0}]
+
+  set index 0
+  foreach iterm $partition_clocks {
+    set name clkfeed_[incr index]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    place_at $buffer {*}[outside_point $iterm]
+    puts "partition clock [[$iterm getInst] getName] fed by $name"
+  }
+}
 
 # SRAM clock pins back on the nearest leaf of the register tree
 # Only a leaf that reaches the clock port through buffers alone will do, since the SRAMs are not
@@ -103,7 +210,10 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Every scan input between flops of different gated branches and every partition input needs
+# delay at the fast corner, about a third of the flops, so the buffer allowance is raised.
+# The margin covers the few picoseconds that flat timing finds beyond a partition's own.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

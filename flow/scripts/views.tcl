@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed partition, for one corner a session
+# Abstract and timing view of a routed partition, for one corner a session
 # With several corners loaded, every view would get the slow clock-to-output. The views are
 # written from the functional SDC without its driving cells, which write_timing_model would
 # otherwise count into every arc.
@@ -21,8 +21,10 @@ foreach mode {func flow} {
 }
 set ::env(SDC_FILE) $views/${level}_flow.sdc
 
+set ::clock_tree_built 1
 load_stage $build/$::env(VIEW_SOURCE).odb
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/$::env(VIEW_SOURCE).spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

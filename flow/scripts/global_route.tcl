@@ -1,0 +1,55 @@
+# Global routing and timing repair on its parasitics
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+set ::clock_tree_built 1
+load_stage $build/5_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Layers
+# M1 holds the cells' pins and rails. The clock stays on M4 and above, where the tree was estimated.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route
+set reports $build/reports
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# Cells that repair adds or moves are legalized and their nets routed again incrementally.
+# Routed wires came out slower than their global-route estimate (60 ps on one resistive net of
+# the bank), so repair leaves margins for slew, capacitance and setup.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# Antennas
+# Diodes now, while the wires are still guides, save a round of detailed routing later.
+repair_antennas -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt
+check_placement -verbose
+global_connect
+save_stage 5_1_grt
+
+# Reports
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/grt_slack.txt
+report_worst_slack -min >> $reports/grt_slack.txt
+report_tns >> $reports/grt_slack.txt
+report_clock_skew >> $reports/grt_slack.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/grt_endpoints.txt
+report_checks -path_delay max -fields {slew cap fanout} > $reports/grt_worst_path.txt
+report_checks -path_delay min -fields {slew cap fanout} > $reports/grt_worst_hold.txt
+report_design_area
