@@ -3,7 +3,7 @@
 LEVELS := dir_bank dir_engine dir_slice
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench early check images reset-x signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice ci ci-bench ci-flow clean
+.PHONY: all model bench early check images reset-x signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks ci ci-bench ci-flow clean
 all: bench
 
 include flow/flow.mk
@@ -31,12 +31,28 @@ images: flow-image-dir_bank flow-image-dir_engine flow-image-dir_slice
 SIGNOFF_THREADS ?= 8
 
 signoff: signoff-dir_bank signoff-dir_engine signoff-dir_slice
+	$(MAKE) --no-print-directory own-checks
 
 signoff-dir_bank signoff-dir_engine: signoff-%: flow-gds-% flow-views-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* | tee build/signoff_$*.log
 
 signoff-dir_slice: signoff-dir_bank signoff-dir_engine flow-gds-dir_slice
 	signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/dir_slice | tee build/signoff_dir_slice.log
+
+# The project's own checks beside sign-off: scan flush, flat timing, port clocks, IR drop over the levels
+# and the floorplan targets. Each runs on the final databases and signoff's outputs, and all run even
+# when one fails.
+FINAL_DB = build/flow/$(1)/6_eco.odb
+own-checks:
+	@status=0; \
+	sh scripts/scan_flush.sh dir_bank $(call FINAL_DB,dir_bank) || status=1; \
+	sh scripts/scan_flush.sh dir_engine $(call FINAL_DB,dir_engine) || status=1; \
+	sh scripts/scan_flush.sh dir_slice $(call FINAL_DB,dir_slice) $(call FINAL_DB,dir_bank) $(call FINAL_DB,dir_engine) || status=1; \
+	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/port_clocks.tcl || status=1; \
+	python3 scripts/ir_levels.py || status=1; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level CHECK_STAGE=6_eco || status=1; done; \
+	exit $$status
 
 # Four-state reset check in Icarus
 reset-x:

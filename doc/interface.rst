@@ -342,7 +342,11 @@ Requests that meet
      - The socket answers only after its read has been answered (by ``GRANT``, ``RETRY`` or the data of a
        ``FORWARD``), and keeps taking later messages meanwhile, because the answer can be queued behind the
        ``BACK_INV``. Otherwise a forward's data can reach a socket after the snoop that revoked it. A socket that
-       holds a copy answers at once.
+       holds a copy answers at once. Note that the rule must not make a socket wait on an upgrade of the same line
+       that it evicted meanwhile: with an exact home, that upgrade's grant comes only after the ``SNP_ACK`` that
+       waits for this ``INV_ACK``, so the two would wait on each other. A socket therefore does not evict a line
+       while its own upgrade of it is outstanding. The bench's sockets follow this, and no run checks the slice
+       against a socket that breaks it.
    * - Two register accesses
      - One at a time, by the four-phase handshake.
    * - A register write and traffic that updates the same counter

@@ -505,7 +505,7 @@ Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behi
 Floorplan
 ---------
 
-The die is 221.4 um wide and 240.6 um tall (aspect 1.09, against the limit of 1.25). The four banks sit in the corners,
+The die is 221.4 um wide and 275.4 um tall (aspect 1.24, against the limit of 1.25). The four banks sit in the corners,
 mirrored so that each one's port edge faces a horizontal spine through the middle of the die. The spine holds the
 engine at its centre, the local fabric port logic with the register port and CSRs at the west end and the remote link
 port logic at the east end. The crossbar's per-bank registers sit in the two 10 um strips between the spine and the
@@ -530,7 +530,7 @@ bank rows, next to the banks' pins and the engine's.
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 121.6 x 72.1
+     - 130.0 x 106.9
      - centre of the spine
    * - channels
      - 10.15 to 10.26
@@ -540,12 +540,15 @@ The outlines are derived from the synthesized cell area after the scan flops are
 cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
 and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
 is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has 4,488 um2 of
-cells, so 56% needs 7,949 um2 of core, 117.3 x 67.8 um at the plan's aspect of 1.73, and a die of 121.6 x 72.1 um
-(57.8% placed). It came out at about 1.7 times the planned area, because its four-bank compare, eight table write
-ports and seven line multiplexers cost about 1,100 placed cells an entry against the planned 300, so the spine is
-72 um tall instead of 52. The top is then 105.6 + 10.15 + 105.6 um across and 74 + 10.26 + 72.1 + 10.26 + 74 um up,
-with every partition snapped to the track and row grid. The spine row leaves about 50 um on each side of the engine
-for the port logic, about 7,000 um2 for the top's 4,000 um2 of cells.
+cells, so 56% needs 7,949 um2 of core, 117.3 x 67.8 um at the plan's aspect of 1.73. It came out at about 1.7 times
+the planned area, because its four-bank compare, eight table write ports and seven line multiplexers cost about 1,100
+placed cells an entry against the planned 300. At that density its wiring does not fit on M2 to M5: global routing
+at 121.6 x 72.1 um left 132,000 overflowed edges, mostly on the horizontal layers, and a balanced 87.5 x 103 um
+outline still left 39,000 (*Engine congestion at 56%* in runs/). The engine therefore has the tallest outline that the
+top's aspect limit allows and the width that leaves the port logic about 45 um of spine on each side, 130.0 x 106.9 um
+at 35% utilization. This misses the starting utilization of 56%. Bringing it back needs a narrower table write path,
+which is an architecture change. The top is then 105.6 + 10.15 + 105.6 um across and 74 + 10.26 + 106.9 + 10.26 + 74 um
+up, with every partition snapped to the track and row grid.
 
 Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
 signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The
@@ -557,7 +560,10 @@ port pins are on the north edge at the end nearest the engine, and the crossbar 
 Partitions route on M1 to M5 with their supply pins on M5. The top routes signals on M1 to M7 and crosses the
 partitions on M6 and M7. M8 and M9 carry the top's power mesh, which reaches the partitions' M5 pins through M6 and M7.
 The static drop limit of 3% is shared out as 1% inside each partition and 2% at the top, with each SRAM counted at
-3 mW.
+3 mW. The top is fed from the die's flip-chip bumps. We assume a bump field in which VDD and VSS bumps alternate in a
+checkerboard on a 43.2 um pitch (two M9 strap pitches), each bump a 16 um pad over the M9 straps of its net, which
+gives the slice 15 bumps of each supply. The drop at the top is computed from those feed points, so a coarser bump
+field in the package must be checked again.
 
 Timing budgets
 --------------
@@ -587,3 +593,21 @@ only a typical view and is derated by 10%.
 
 The remote link's register is the first flop, and the path from it to the farthest bank (about 150 um) has a whole
 cycle, because the correction and the crossbar register share edge 1.
+
+Clock trees
+-----------
+
+Each partition's tree is built by the tree builder from its clock pin, with the clock gates as intermediate sinks and
+wires estimated on M5. The SRAMs' clock pins are taken off the net for the build and hung on the nearest ungated leaf
+afterwards, so that the SRAMs are clocked with the flops that feed them rather than ahead of them. A bank's registers
+sit about 300 ps behind its clock pin at the slow corner, and its views carry that insertion delay as minimum and
+maximum clock-tree paths. At the top, the partitions' clock pins stay on the tree as macro sinks, and the tree builder
+balances the top's registers against their insertion delay, so that both sides of a partition port are clocked at
+about the same time. The port budgets follow the built tree through the mean clock arrival, as the constraints read
+again after the tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit bba3ddd, whose bench, coverage and mutant runs pass at every level. From then
+on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.

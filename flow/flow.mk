@@ -55,7 +55,17 @@ FLOW_FORCE:
 
 FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
 FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib
+
+# Stage that the floorplan check reads: the placed database in CI, the final one for sign-off
+CHECK_STAGE ?= 4_place
 FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_FILES),$(FLOW_BUILD)/$(partition)/views/$(partition)$(view)))
+
+# Routing reserve for pin access
+# The engine stands at 35% utilization, where its pins are sparse enough for a smaller reserve;
+# at the default its global route did not converge (Engine congestion at 56%, in runs/). The top
+# uses 17% of its tracks, and its overflow at the default was one to three tracks in a few
+# channel cells where the crossbar meets the partitions' pins.
+flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15)
 
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
 flow_top_gds_settings = ADDITIONAL_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/views/$(partition).lef)' \
@@ -121,10 +131,10 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
 
 # Global routing and repair
 $(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl FLOW_FORCE
-	@$$(call flow_key)
+	@$$(call flow_key,$(call flow_grt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key
-	@$$(call flow_openroad,$(1),flow/scripts/global_route.tcl,5_1_grt)
+	@$$(call flow_openroad,$(1),flow/scripts/global_route.tcl,5_1_grt,$(call flow_grt_settings,$(1)))
 	@cat $(FLOW_BUILD)/$(1)/reports/grt_slack.txt
 
 # Detailed routing, antennas and fill, with the netlist, DEF and SPEF
@@ -137,10 +147,10 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
 
 # Timing ECO on extracted parasitics
 $(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/eco.tcl FLOW_FORCE
-	@$$(call flow_key)
+	@$$(call flow_key,$(call flow_grt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
-	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco)
+	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco,$(call flow_grt_settings,$(1)))
 	@cat $(FLOW_BUILD)/$(1)/reports/eco_slack.txt
 
 # GDS, merged with the cells' and the partitions' layouts by the stock KLayout step
@@ -185,8 +195,8 @@ flow-gds-$(1): $(FLOW_BUILD)/$(1)/6_eco.gds
 flow-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
 flow-image-$(1): $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png
 
-flow-check-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
-	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/4_place.odb)
+flow-check-$(1): $(FLOW_BUILD)/$(1)/$$(CHECK_STAGE).odb
+	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/$$(CHECK_STAGE).odb)
 	@grep -E "^(scan chain|utilization|vt mix|floorplan check)" $(FLOW_BUILD)/$(1)/logs/check_floorplan.log
 
 flow-early-$(1): $(FLOW_BUILD)/$(1)/4_place.odb

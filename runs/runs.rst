@@ -142,3 +142,7 @@ Records
    2026-12-23_cell_counts
    2026-12-23_placed_timing
    2026-12-23_mutants
+   2026-12-24_engine_congestion
+   2026-12-24_bank_first_route
+   2026-12-24_flat_timing_scripts
+   2026-12-24_scan_flush

@@ -67,73 +67,16 @@ foreach bterm [$block getBTerms] {
 global_connect
 detailed_placement
 
-# Partition clock pins off the tree
-# A partition's registers sit about 300 ps behind its clock pin, about as far as the top's own
-# registers sit behind the clock port. Fed by the tree, a partition would be clocked a whole
-# insertion delay after the top registers that talk to it. Its clock pin leaves the net for the
-# build and is fed straight from the port by a buffer of its own afterwards.
-set partition_clocks {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
-    set iterm [$inst findITerm clk]
-    lappend partition_clocks $iterm
-    $iterm disconnect
-  }
-}
-
 # Tree
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 with 19.
+# At the top, the partitions' clock pins stay on the tree as macro sinks. Their views carry the
+# insertion delay to their registers (min and max clock tree path), and the tree builder balances
+# the top's registers against it.
 set_wire_rc -clock -layer M5
 # Sign-off holds clock pins to 60 ps at the typical corner, and routed leaves came out slower
 # than the tree's estimate, so the tree is built to a tighter slew.
 set_max_transition 45 -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
-
-# Partition clock feed
-# One buffer at the port drives a trunk to one buffer outside each partition's clock pin.
-proc place_at {inst x y} {
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-}
-
-proc outside_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  set box [[$iterm getInst] getBBox]
-  set sides [list \
-    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 3000}] $y] \
-    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1000}] $y] \
-    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 1500}]] \
-    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 500}]]]
-  lassign [lindex [lsort -integer -index 0 $sides] 0] distance outside_x outside_y
-  return [list [ord::dbu_to_microns $outside_x] [ord::dbu_to_microns $outside_y]]
-}
-
-if {[llength $partition_clocks]} {
-  set db [ord::get_db]
-  set clock_net [[$block findBTerm clk] getNet]
-  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-
-  set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkfeed_root]
-  set trunk [odb::dbNet_create $block clkfeed_trunk]
-  $trunk setSigType CLOCK
-  [$root findITerm A] connect $clock_net
-  [$root findITerm Y] connect $trunk
-  place_at $root [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$core yMin]] + 1.0}]
-
-  set index 0
-  foreach iterm $partition_clocks {
-    set name clkfeed_[incr index]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    place_at $buffer {*}[outside_point $iterm]
-    puts "partition clock [[$iterm getInst] getName] fed by $name"
-  }
-}
 
 # SRAM clock pins back on the nearest leaf of the register tree
 # Only a leaf that reaches the clock port through buffers alone will do, since the SRAMs are not

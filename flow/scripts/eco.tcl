@@ -31,7 +31,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The router keeps a share of each layer for pin access, 0.25 unless the level sets its own.
+set adjustment 0.25
+if {[info exists ::env(GRT_ADJUSTMENT)]} {
+  set adjustment $::env(GRT_ADJUSTMENT)
+}
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
 global_route -congestion_iterations 30
 global_route -start_incremental
 # The resizer cannot rebuild a few nets from their guides (RSZ-0074). A repair that stops on one

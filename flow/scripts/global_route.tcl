@@ -10,7 +10,12 @@ set_propagated_clock [all_clocks]
 # M1 holds the cells' pins and rails. The clock stays on M4 and above, where the tree was estimated.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The router keeps a share of each layer for pin access, 0.25 unless the level sets its own.
+set adjustment 0.25
+if {[info exists ::env(GRT_ADJUSTMENT)]} {
+  set adjustment $::env(GRT_ADJUSTMENT)
+}
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # Route
 set reports $build/reports

@@ -18,7 +18,7 @@ foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
       dict lappend straps $name [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
