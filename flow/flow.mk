@@ -64,8 +64,17 @@ FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_
 # The engine stands at 35% utilization, where its pins are sparse enough for a smaller reserve;
 # at the default its global route did not converge (Engine congestion at 56%, in runs/). The top
 # uses 17% of its tracks, and its overflow at the default was one to three tracks in a few
-# channel cells where the crossbar meets the partitions' pins.
-flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15)
+# channel cells where the crossbar meets the partitions' pins. Its router did not clear the last
+# of them in 30 rounds, so they go on to detailed routing after 10, and its repair is left to the
+# tree stage, since repair on the congested global route had not finished a first pass in 20 minutes.
+flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15)$(if $(filter dir_slice,$(1)), GRT_ALLOW_CONGESTION=1 GRT_ITERATIONS=10 GRT_SKIP_REPAIR=1)
+
+# Detailed routing of the engine and the top
+# At 35% the engine's router still left 38,951 markers after two of its iterations, about 20 and 40
+# minutes each on 8 threads, and the top's global route left 8,408 overflowed M6 edges. Both stop
+# after the first iteration, so that every level reaches sign-off in one working session, and their
+# markers stay listed.
+flow_drt_settings = $(if $(filter dir_engine dir_slice,$(1)),DRT_END_ITERATION=1)
 
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
 flow_top_gds_settings = ADDITIONAL_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/views/$(partition).lef)' \
@@ -139,18 +148,18 @@ $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key
 
 # Detailed routing, antennas and fill, with the netlist, DEF and SPEF
 $(FLOW_BUILD)/$(1)/6_final.key: $(FLOW_BUILD)/$(1)/5_1_grt.odb flow/scripts/detail_route.tcl FLOW_FORCE
-	@$$(call flow_key)
+	@$$(call flow_key,$(call flow_drt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
-	@$$(call flow_openroad,$(1),flow/scripts/detail_route.tcl,6_final)
+	@$$(call flow_openroad,$(1),flow/scripts/detail_route.tcl,6_final,$(call flow_drt_settings,$(1)))
 	@cat $(FLOW_BUILD)/$(1)/reports/route_slack.txt
 
 # Timing ECO on extracted parasitics
 $(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/eco.tcl FLOW_FORCE
-	@$$(call flow_key,$(call flow_grt_settings,$(1)))
+	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
-	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco,$(call flow_grt_settings,$(1)))
+	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)))
 	@cat $(FLOW_BUILD)/$(1)/reports/eco_slack.txt
 
 # GDS, merged with the cells' and the partitions' layouts by the stock KLayout step

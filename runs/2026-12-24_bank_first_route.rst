@@ -39,3 +39,23 @@ repairs its net, buffers each scan output, and builds the tree to 45 ps of clock
 extracted parasitics; the spare response bits are listed under ``[[allow]]`` with their reason. The timing ECO first
 stopped with ``RSZ-0074`` (the resizer could not rebuild net ``_10595_`` from its guide), so a repair that stops is now
 reported and the run goes on to the sign-off run, which judges the result.
+
+Second run and the timing ECO
+-----------------------------
+
+With those fixes the bank was routed again: the tree (setup +12.4 ps, hold +9.1 ps, clock skew report 227.6 ps
+between clock gates and flops), global route with repair (no overflow) and detailed route (0 markers). Read back with
+its extracted parasitics at both corners, the routed bank had no hold miss at a 5 ps margin and one setup endpoint
+short. The timing ECO resized one cell (two nets to route again), and its detailed route then reported 352 markers,
+then 345 and 345 after the next two iterations, on a design that had none before the ECO:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   eco: 2 nets to route again
+   [INFO DRT-0199]   Number of violations = 352.
+   [INFO DRT-0199]   Number of violations = 345.
+   [INFO DRT-0199]   Number of violations = 345.
+
+The run was stopped. The cause is not found yet. Until it is, the ECO stage repairs nothing unless ``ECO_REPAIR`` is
+set, and writes the routed database as the hand-off files, so the one setup endpoint stays as a listed miss.

@@ -13,6 +13,10 @@ set reports $build/reports
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set route_args [list -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1]
+# A level may cap the router's iterations, leaving the markers of the last one in the report.
+if {[info exists ::env(DRT_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
+}
 detailed_route {*}$route_args
 
 # Antennas

@@ -19,68 +19,91 @@ foreach corner $::env(CORNERS) {
 set before_setup [worst_slack -max]
 set before_hold [worst_slack -min]
 
-# Cells before the repair
-set placed [dict create]
+# Names with brackets
+# The scan output buffers of the tree stage took their port's name, brackets included, which the
+# parasitics and power readers cannot match. They get plain names here.
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Repair
-# Guides are made afresh first, since repairs after the last global route left some that no
-# longer reach every pin, and the resizer estimates a changed net from its guide.
-remove_fillers
-set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The router keeps a share of each layer for pin access, 0.25 unless the level sets its own.
-set adjustment 0.25
-if {[info exists ::env(GRT_ADJUSTMENT)]} {
-  set adjustment $::env(GRT_ADJUSTMENT)
-}
-set_global_routing_layer_adjustment M2-$top_layer $adjustment
-global_route -congestion_iterations 30
-global_route -start_incremental
-# The resizer cannot rebuild a few nets from their guides (RSZ-0074). A repair that stops on one
-# is reported and the run goes on, since the sign-off run judges the result.
-foreach repair {{-hold -hold_margin 5 -max_buffer_percent 10} {-setup -setup_margin 0}} {
-  if {[catch {repair_timing {*}$repair} message]} {
-    puts "WARNING eco: repair_timing $repair stopped: $message"
+  if {[string match *_output_buffer [$inst getName]] && [string first {[} [$inst getName]] >= 0} {
+    $inst rename [string map {[ _ ] _} [$inst getName]]
   }
 }
-detailed_placement
-
-# Nets of new, moved and resized cells lose their wires and are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+foreach net [$block getNets] {
+  if {[string match *_unbuffered [$net getName]] && [string first {[} [$net getName]] >= 0} {
+    $net rename [string map {[ _ ] _} [$net getName]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+}
+
+# The repair runs only where ECO_REPAIR is set. On the bank, the detailed route after a one-cell
+# repair left 345 markers that three more iterations did not clear (Bank first route, in runs/),
+# so until that is understood every level goes to the hand-off files unchanged.
+if {![info exists ::env(ECO_REPAIR)]} {
+  puts "eco: no repair, the routed database goes to the hand-off files unchanged"
+  save_stage 6_eco
+} else {
+  # Cells before the repair
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Repair
+  # The resizer estimates a changed net from its global route, so the stored guides are reused and
+  # only the changed nets are routed again.
+  remove_fillers
+  set top_layer $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  # The router keeps a share of each layer for pin access, 0.25 unless the level sets its own.
+  set adjustment 0.25
+  if {[info exists ::env(GRT_ADJUSTMENT)]} {
+    set adjustment $::env(GRT_ADJUSTMENT)
+  }
+  set_global_routing_layer_adjustment M2-$top_layer $adjustment
+  global_route -start_incremental
+  # The resizer cannot rebuild a few nets from their guides (RSZ-0074). A repair that stops on one
+  # is reported and the run goes on, since the sign-off run judges the result.
+  foreach repair {{-hold -hold_margin 5 -max_buffer_percent 10} {-setup -setup_margin 0}} {
+    if {[catch {repair_timing {*}$repair} message]} {
+      puts "WARNING eco: repair_timing $repair stopped: $message"
     }
   }
-}
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength [dict keys $changed]] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  detailed_placement
 
-detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1
-check_antennas -report_file $reports/eco_antennas.log
-if {![design_is_routed]} {
-  error "unrouted nets after the ECO"
+  # Nets of new, moved and resized cells lose their wires and are routed again.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength [dict keys $changed]] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+  detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1
+  check_antennas -report_file $reports/eco_antennas.log
+  if {![design_is_routed]} {
+    error "unrouted nets after the ECO"
+  }
 }
 
 # Fill and hand-off files
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-save_stage 6_eco
+if {[info exists ::env(ECO_REPAIR)]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  save_stage 6_eco
+}
 write_def $build/6_eco.def
 write_verilog $build/6_eco.v
 write_verilog -include_pwr_gnd $build/6_eco_pg.v

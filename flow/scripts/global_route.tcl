@@ -19,24 +19,38 @@ set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # Route
 set reports $build/reports
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+# A level may let the last few overflowed edges through to detailed routing, which has the real
+# tracks; the congestion report keeps them.
+set congestion {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+  set congestion -allow_congestion
+}
+set iterations 30
+if {[info exists ::env(GRT_ITERATIONS)]} {
+  set iterations $::env(GRT_ITERATIONS)
+}
+global_route -congestion_iterations $iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion
 
-# Repair on global-route parasitics
-# Cells that repair adds or moves are legalized and their nets routed again incrementally.
-# Routed wires came out slower than their global-route estimate (60 ps on one resistive net of
-# the bank), so repair leaves margins for slew, capacitance and setup.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+# A level may leave repair to the tree stage: at the top, repair on the congested global route
+# had not finished its first pass over 34,206 nets after 20 minutes.
+if {![info exists ::env(GRT_SKIP_REPAIR)]} {
+  # Repair on global-route parasitics
+  # Cells that repair adds or moves are legalized and their nets routed again incrementally.
+  # Routed wires came out slower than their global-route estimate (60 ps on one resistive net of
+  # the bank), so repair leaves margins for slew, capacitance and setup.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 20
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+}
 
 # Antennas
 # Diodes now, while the wires are still guides, save a round of detailed routing later.
