@@ -3,7 +3,7 @@
 LEVELS := dir_bank dir_engine dir_slice
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench early check images reset-x signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks ci ci-bench ci-flow clean
+.PHONY: all model bench early check images reset-x signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks power-sources ci ci-bench ci-flow clean
 all: bench
 
 include flow/flow.mk
@@ -38,6 +38,11 @@ signoff-dir_bank signoff-dir_engine: signoff-%: flow-gds-% flow-views-%
 
 signoff-dir_slice: signoff-dir_bank signoff-dir_engine flow-gds-dir_slice
 	signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/dir_slice | tee build/signoff_dir_slice.log
+
+# Feed points of the top's supplies for the IR check, generated from the top's power grid
+power-sources: build/flow/dir_slice/3_pdn.odb
+	SOURCES_DB=$(CURDIR)/$< SOURCES_OUT=$(CURDIR)/signoff/dir_slice_sources.toml \
+	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl
 
 # The project's own checks beside sign-off: scan flush, flat timing, port clocks, IR drop over the levels
 # and the floorplan targets. Each runs on the final databases and signoff's outputs, and all run even

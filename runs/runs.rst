@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Slack is at the slow corner with scan flops, OCV and
-uncertainty in, from the flow's own reports (``build/flow/LEVEL/reports``); clocks are ideal before the clock tree.
-No run has been routed yet, so overflow and DRC counts are not available. Cells exclude taps; the bank's area
-includes its four SRAMs.
+uncertainty in, from the flow's own reports (``build/flow/LEVEL/reports``) up to global route and from ``signoff
+run`` after detailed route; clocks are ideal before the clock tree. Overflow is the global router's, DRC the detailed
+router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,67 @@ includes its four SRAMs.
      - 22,415 own
      - 44,016 with partitions
 
+   * - C2
+     - ``dir_bank``
+     - 5_cts
+     - +12.4
+     - 0
+     - +9.1
+     - not routed
+     - not routed
+     - 4,187 hold buffers
+     - 4,244
+   * - R1
+     - ``dir_engine``
+     - 5_1_grt (stopped)
+     - -2.6 at the tree
+     - -3.2
+     - +9.7
+     - 132,504, no convergence
+     - not routed
+     - 3,158 hold buffers
+     - 5,020
+   * - B1
+     - ``dir_bank``
+     - 6_final, sign-off
+     - -59.7
+     - -138.7
+     - +6.1
+     - 0
+     - 0
+     - 20,830 nets
+     - 4,319
+   * - B2
+     - ``dir_bank``
+     - 6_eco, sign-off
+     - -4.7
+     - -4.7
+     - +5.5
+     - 0
+     - 0
+     - 21,440
+     - 3,173 cells
+   * - R4
+     - ``dir_engine``
+     - 5_1_grt at 35%, reserve 0.15
+     - +20.0 after repair
+     - 0
+     - +10.0
+     - 0
+     - see the engine's sign-off
+     - 1,172 more hold buffers
+     - 5,120 at the tree
+   * - T1
+     - ``dir_slice``
+     - 5_cts on trial views
+     - -39.8
+     - -369.6
+     - +7.0
+     - 8,408 on M6 (reserve 0.15)
+     - see the top's sign-off
+     - 22,415 own at placement
+     - 
+
 Records
 -------
 
@@ -146,3 +207,4 @@ Records
    2026-12-24_bank_first_route
    2026-12-24_flat_timing_scripts
    2026-12-24_scan_flush
+   2026-12-24_first_full_pass

@@ -1,4 +1,4 @@
-include = "signoff/dir_slice.limits.toml"
+include = ["signoff/dir_slice.limits.toml", "signoff/dir_slice_sources.toml"]
 design = "designs/dir_slice.json"
 
 [files]

@@ -21,9 +21,16 @@ set_global_routing_layer_adjustment M2-$top_layer $adjustment
 set reports $build/reports
 # A level may let the last few overflowed edges through to detailed routing, which has the real
 # tracks; the congestion report keeps them.
+# Such a level's clock nets also lose their double-spacing rule up front, which the router would
+# otherwise drop a few nets at a time, with a new round of iterations for each.
 set congestion {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
   set congestion -allow_congestion
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
 set iterations 30
 if {[info exists ::env(GRT_ITERATIONS)]} {
@@ -42,14 +49,14 @@ if {![info exists ::env(GRT_SKIP_REPAIR)]} {
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt {*}$congestion
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt {*}$congestion
 }
 
 # Antennas
@@ -57,7 +64,7 @@ if {![info exists ::env(GRT_SKIP_REPAIR)]} {
 repair_antennas -ratio_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt {*}$congestion
 check_placement -verbose
 global_connect
 save_stage 5_1_grt

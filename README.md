@@ -7,70 +7,80 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![placed top level](runs/img/dir_slice_placed.png)
+![routed bank partition](runs/img/dir_bank_routed.png)
 
-The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan and clocking),
-*Directory slice interface* (ports, messages and registers), *Design review* (the review table) and *Model checking
-of the directory protocol*. The run table and run records are in runs/.
+The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
+freeze), *Directory slice interface* (ports, messages and registers), *Design review* (the review table) and *Model
+checking of the directory protocol*. The run table and run records are in runs/.
 
 ## Status
 
-Nothing is signed off yet: no level has been through the clock tree, routing or a full `signoff run`, so no
-`SIGNOFF PASS` exists. What stands at this commit:
+Nothing is signed off: no level has `SIGNOFF PASS`. Every level has been through the whole flow once, to a routed
+database and GDS, and through a full `signoff run`. Each miss is listed in `signoff/pending` with its figure.
 
-- Closed: the specification, interface and review table; both Murphi models (`make model`, all three runs pass);
-  the full-size RTL of every level (four banks with 16 SRAMs, the engine at a table depth of 24, the top); the
-  self-checking bench with twelve runs, all passing on the RTL; the four-state reset check in Icarus; constraints by
-  mode for every level; the flow from synthesis through placement at every level, on the designed floorplan, with
-  setup met at placement at the slow corner.
-- Open, listed in `signoff/pending`: mutants of the bank and the engine (the top's meet both bars). Also open: the
-  sustained-workload figure's dependence on an even spread over the banks (199 with a random spread), and every
-  check after placement.
-- Open, not started: clock trees (the first bank tree failed in hold repair, see runs/), routing, GDS, partition
-  views from routed blocks, IR drop, flat timing, coverage, and `make signoff` to GDS (it stops at placement today).
-- Known weaknesses: the bench's socket model answers a back-invalidate at once, which the interface's socket rule
-  (found by the message model, DR19) forbids in one case; the slice assumes an exact home (DR20); the engine and the
-  top have only about 5 ps of setup slack at placement, before the clock tree.
+- Closed: the specification, interface and review table; both Murphi models; the full-size RTL of every level, frozen
+  at commit bba3ddd (see the specification's *RTL freeze*); the self-checking bench with twelve runs; mutants at every
+  level (bank 28 of 30 and 20 of 20, engine 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20) and coverage at every
+  level, both in CI; the four-state reset check; the scan flush through every chain of every level on the placed and
+  clock-tree databases; constraints by mode; the flow from synthesis to GDS at every level.
+- Open at the bank (`signoff run`: 23 checks pass, 4 fail): one setup endpoint at -4.7 ps, five clock pins at 123 ps
+  of slew and one port register 91 ps from the mean (all on the clock leaf that carries the SRAM clock pins), 27 data
+  pins over the slew limit, and a register-by-register comparison with the RTL that finds 406 registers different
+  while every output is proved equal.
+- Open at the engine: its wiring does not fit M2 to M5 at the planned 56% utilization (*Engine congestion at 56%*),
+  so it stands at 35% in a 130.0 x 106.9 um outline, which misses the starting-utilization target. Its detailed route
+  is stopped after the first iteration so that it reaches sign-off in one session, and the router's markers stay.
+- Open at the top: it was placed, clock-tree built and routed against the partitions' views from their clock-tree
+  databases, and its GDS merges the routed partitions. Its global route left overflow on M6, the only horizontal
+  layer over the partitions, and its detailed route also stops after the first iteration.
+- Open, own checks: flat timing across the levels and the port-clock check have run only on placed netlists without
+  parasitics; the IR sum over the levels needs every level's figure.
+- Known weaknesses: the timing ECO stage does no repair (a one-cell repair on the bank left 345 router markers that
+  did not clear, see runs/); the slice assumes an exact home (DR20); a socket must not evict a line during its own
+  upgrade of it, which the interface now states and no run checks; the SRAM has only a typical timing view, so every
+  SRAM figure is an estimate.
 - The locked planned sizes (`cells` in the limits files: 42,000, 40,000 and 24,000) are twice the requirements'
-  estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, which every level meets either way,
-  and it stays as locked.
+  estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, and it stays as locked.
 
 ## Targets
 
-Placement figures come from commit 9fd0100 and bench figures from commit 0f222b2, in the runs named in the run table in runs/.
+Bank figures come from the sign-off run of commit 5d3ca87 (`runs/signoff.csv`), bench figures from the same run, and
+placement figures from commit 9fd0100, in the runs named in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | +31.7 ps bank, +5.3 ps engine, +5.1 ps top, at placement with ideal clocks | runs P3 |
-| hold at SS and FF, 8 ps | slack >= 0 | not judged: before hold repair, -6.2 ps on the bank | runs P3 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -4.7 ps (1 endpoint) | sign-off, bank |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +5.5 ps | sign-off, bank |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0 | bench `test=latency` |
-| sustained workload | >= 200 lookups per 100 cycles | 200 (199 with banks chosen at random) | bench `test=workload` |
-| cells as placed | about 116,000 | 119,817 (4 x 15,685 + 34,662 + 22,415) | runs P3 |
+| sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
+| cells as placed | about 116,000 | 119,817 at placement (4 x 15,685 + 34,662 + 22,415); the routed bank has 21,440 with its hold buffers | runs P3, sign-off |
 | SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% | 51.4% and 56.5% at floorplan (52.3% and 57.8% placed) | runs P3 |
-| top outline | aspect <= 1.25, channels <= 12 um | 221.4 x 240.6 um (1.09), channels 10.15 to 10.26 um | runs P3 |
-| SLVT share | <= 35% at each level | 13.5% bank, 26.1% engine, 8.6% top | runs P3 |
-| routing layers | partitions M1 to M5, top M1 to M7 | set in the flow, not routed yet | flow |
-| static IR drop | 1% per partition, 2% at the top | not run | |
-| mutants | 26 of 30, 14 of 20 | top 27 and 18; bank 12 and 10, engine 13 and 11 (open) | runs, *Mutants* |
-| sign-off | SIGNOFF PASS at every level | not run | |
+| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 35% (missed) | floorplan reports |
+| top outline | aspect <= 1.25, channels <= 12 um | 221.4 x 275.4 um (1.24), channels 10.15 to 10.26 um | floorplan |
+| SLVT share | <= 35% at each level | 13.5% bank, 26.1% engine, 8.6% top at placement | runs P3 |
+| routing layers | partitions M1 to M5, top M1 to M7 | bank M2 to M5, 0 router markers | sign-off, bank |
+| static IR drop | 1% per partition, 2% at the top | bank 0.38% | sign-off, bank |
+| mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 | runs, *Mutants* |
+| coverage | 90% of lines and branches | passes at every level | CI |
+| sign-off | SIGNOFF PASS at every level | bank FAIL (4 checks) | sign-off |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. It also
-needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, and rumur (Debian package `rumur`) for `make model`.
+needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys with
+`read_slang`, KLayout, Verilator, Icarus Verilog, and rumur (Debian package `rumur`) for `make model`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` with an empty HOME (about 10 minutes on 15 cores from an empty build) |
-| `make ci` | bench, lock and design checks at every level, the bank through placement with its own checks, early sign-off runs on every level, the four-state reset check |
+| `.ci/run` | the test command: `make ci` with an empty HOME |
+| `make ci` | lock, design, bench, mutants and coverage at every level, the bank through placement with its own checks, early sign-off runs on every level, the four-state reset check |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | the two Murphi models (outside CI) |
-| `make flow-place-LEVEL` | synthesis, floorplan, power grid, scan and placement of one level |
+| `make flow-STAGE-LEVEL` | one stage of one level: synth, floorplan, place, cts, grt, route, eco, gds, views |
 | `make flow-check-LEVEL` | the floorplan and scan targets on the placed database |
-| `make signoff` | every level rebuilt and judged in full |
+| `make signoff` | every level rebuilt to GDS and judged in full, partitions first, then the own checks (scan flush, flat timing, port clocks, IR over the levels, floorplan targets) |
 
-`build/` is a link to a folder under /var/cache, made by hand and never committed.
+`make signoff` has not yet been run from a clean checkout in one go; the figures above come from the stages run one by
+one, as recorded in runs/. `build/` is a link to a folder under /var/cache, made by hand and never committed.
