@@ -56,7 +56,7 @@ own-checks:
 	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/port_clocks.tcl || status=1; \
 	python3 scripts/ir_levels.py || status=1; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level CHECK_STAGE=6_eco || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level || status=1; done; \
 	exit $$status
 
 # Four-state reset check in Icarus

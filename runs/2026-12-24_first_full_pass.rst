@@ -39,3 +39,57 @@ the registers behind them; repair took setup from -175.0 ps to -39.8 ps (hold +7
 the banks' and the engine's pins. Repair on that congested route did not finish its first pass over 34,206 nets in
 20 minutes, so the top goes to detailed routing with its repair from the tree stage, and its router stops after its
 first iterations like the engine's.
+
+Sign-off runs
+-------------
+
+Each level's full ``signoff run`` (``--record``, figures in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Fails
+     - Setup, hold (ps)
+     - IR drop
+   * - ``dir_bank``
+     - FAIL, 23 checks pass
+     - rtl, slack, clocks, electrical
+     - -4.7, +5.5
+     - 0.38%
+   * - ``dir_engine``
+     - FAIL, 20 checks pass
+     - structure, routing, drc, lvs, slack, electrical
+     - -54.2, +1.9
+     - 0.22%
+   * - ``dir_slice``
+     - FAIL
+     - structure, crossings, electrical, slack, clocks, macros, lvs, routing, ir and more (see ``signoff/pending``)
+     - -175.3, -161.5
+     - 7.87%
+
+The top's worst setup paths end on the response merge (a queue count into the merged message), and its hold misses
+are partition outputs (``u_bank0/rsp_msg``) straight into the merge's entry registers, 161 ps short at SS: the top's
+registers sit about 700 ps behind the clock port while a bank's outputs leave about 420 ps after its clock pin, and
+no hold repair ran after global route. The IR drop of 7.9% peaks inside ``u_bank2``, far from a bump. Neither was
+analysed further in this pass.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` in ``sta`` linked the signoff netlists of all levels (159,756 leaf instances, the four
+banks and the engine under the top) with each level's extracted parasitics, in the functional mode at the slow and
+fast corners with 5% OCV:
+
+.. code-block:: text
+
+   flat: negative slack, func setup at slow: worst -175.3 ps, total -11563.7 ps
+   flat: negative slack, func hold at slow: worst -180.0 ps, total -55874.2 ps
+   flat: negative slack, func hold at fast: worst -97.1 ps, total -44629.4 ps
+   -97.0 ps  u_bank0 > top  from u_bank0/u_output.rsp_msg[46]$_DFF_P_  to u_prx_merge.g_bank[0].u_buffer.g_entry[1].data[46]$_DFF_P_/D
+
+Flat setup equals the top's own figure; flat hold is worse at SS (-180.0 against -161.5 ps), since the top's own run
+reads the banks through their views. The port budgets in the partitions' constraints are still the first estimates
+(500 ps, and 800 ps for the bank's table outputs); deriving them from these flat paths is open, because the paths
+that cross a boundary are dominated by the top's clock-tree offset, which must be fixed first.
