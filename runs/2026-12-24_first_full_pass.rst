@@ -89,7 +89,21 @@ fast corners with 5% OCV:
    flat: negative slack, func hold at fast: worst -97.1 ps, total -44629.4 ps
    -97.0 ps  u_bank0 > top  from u_bank0/u_output.rsp_msg[46]$_DFF_P_  to u_prx_merge.g_bank[0].u_buffer.g_entry[1].data[46]$_DFF_P_/D
 
-Flat setup equals the top's own figure; flat hold is worse at SS (-180.0 against -161.5 ps), since the top's own run
+The script's summary, with each partition's worst slack inside the flat link against its own run:
+
+.. code-block:: text
+
+   mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  cross_setup   cross_hold
+   func   slow      -175.3     -11563.7     -180.0     -55874.2       -135.1       -180.0
+   func   fast       138.6          0.0      -97.1     -44629.4        138.6        -97.1
+   shift  slow       603.9          0.0     -175.7      -1325.6       5362.3        -67.4
+   shift  fast       763.9          0.0     -105.5      -3887.7       5584.9        -58.7
+   level      mode   corner  own_setup flat_setup   own_hold  flat_hold
+   dir_bank   func   slow        -4.7      -43.8       24.0       25.8
+   dir_engine func   slow       -54.2      -52.5       30.9       30.9
+
+Inside the bank, flat setup is 39 ps worse than the bank's own run, because the top drives its inputs later than the
+bank's input budget assumes. Flat setup equals the top's own figure; flat hold is worse at SS (-180.0 against -161.5 ps), since the top's own run
 reads the banks through their views. The port budgets in the partitions' constraints are still the first estimates
 (500 ps, and 800 ps for the bank's table outputs); deriving them from these flat paths is open, because the paths
 that cross a boundary are dominated by the top's clock-tree offset, which must be fixed first.
