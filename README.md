@@ -7,7 +7,7 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![routed bank partition](runs/img/dir_bank_routed.png)
+![routed top level: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_routed.png)
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
 freeze), *Directory slice interface* (ports, messages and registers), *Design review* (the review table) and *Model
