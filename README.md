@@ -34,7 +34,10 @@ database and GDS, and through a full `signoff run`; every miss is listed in `sig
   spare-bit lists fail; IR (0.22%) and the bench on the netlist pass.
 - Top (`SIGNOFF FAIL`): built against the partitions' clock-tree views, with 8,563 overflowed M6 edges left to a
   detailed route stopped after its first iterations. Setup -175 ps, hold -161 ps (partition outputs into the response
-  merge, with no repair after global route), clock slew, IR 7.9% against 2%, LVS and the view comparison fail. Flat
+  merge, with no repair after global route), clock slew, IR 7.9% against 2% (8.25% with the bank's, against 3%), and
+  the view comparison fail; 53,282 of its cells are away from their database places in the merged GDS, which is not
+  analysed yet and fails DRC and LVS. Eighteen checks pass, the bench on the netlist and the register comparison
+  with the RTL among them. Flat
   timing across all levels (OpenSTA, signoff's netlists and parasitics) agrees: setup -175.3 ps, hold -180.0 ps at SS
   and -97.1 ps at FF in the functional mode.
 - Known weaknesses: the timing ECO stage does no repair (a one-cell repair on the bank left 345 router markers that
@@ -65,7 +68,7 @@ the engine and the top (`runs/signoff.csv`, runs B2, E1 and T1); placement figur
 | static IR drop | 1% per partition, 2% at the top | bank 0.38%, engine 0.22%, top 7.87% (missed) | sign-off |
 | mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 | runs, *Mutants* |
 | coverage | 90% of lines and branches | passes at every level | CI |
-| sign-off | SIGNOFF PASS at every level | FAIL at every level | sign-off |
+| sign-off | SIGNOFF PASS at every level | FAIL at every level: bank 23 checks pass, engine 20, top 18 | sign-off |
 
 ## Tools
 
