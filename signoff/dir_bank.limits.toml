@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline
+# The outline at the 52% starting utilization: 2,515 um2 of cells and 1,124 um2 of SRAM at 52%, with the ring.
+[[goal]]
+figure = "die_area_um2"
+max = 7900

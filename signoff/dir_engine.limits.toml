@@ -21,3 +21,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline
+# The outline at the 56% starting utilization of the engine's synthesized cells at RTL freeze (4,488 um2), with the ring.
+[[goal]]
+figure = "die_area_um2"
+max = 8800

@@ -57,3 +57,9 @@ max = 10
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline
+# Four bank outlines, the engine's outline and the top's own cells, set in a rectangle with channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 55000
