@@ -85,7 +85,12 @@
       "tb/dir_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_checking.list",
+      "tests/cases/back_inv_before_data.case",
+      "tests/cases/deferred_snoop_record.case",
+      "tests/cases/forward_depth.case"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -97,9 +102,9 @@
       "+test=errors",
       "+test=registers",
       "+test=reset +seed=5 +verilator+rand+reset+2",
-      "+test=ordering",
+      "+test=ordering +cases=tests/cases/model_checking.list",
       "+test=deadlock",
-      "+test=reset_crossing"
+      "+test=reset_crossing +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -102,6 +102,7 @@ module dir_slice_tb;
 
   dir_model model;
   string test_name;
+  string case_list;
   int seed;
   bit verbose;
 
@@ -111,6 +112,11 @@ module dir_slice_tb;
   int low_edges;
   bit partners_on;
   bit senders_on;
+  // Edge after rst_n on which the partners' first credit reaches the slice, edge 0 being the first that samples rst_n
+  // high. The slice counts credits from edge 4 on.
+  int partner_start = FIRST_CREDIT;
+  // The core has not had rst_n since the start, so its outputs mean nothing yet.
+  bit core_unreset = 1'b0;
   bit check_credit_burst = 1'b1;
 
   send_t lf_req_q[$];
@@ -487,7 +493,12 @@ module dir_slice_tb;
   always @(posedge clk) begin
     cyc = cyc + 1;
     model.now = cyc;
-    if (!rst_n) begin
+    if (core_unreset) begin
+      lf_in_valid <= 1'b0;
+      rl_in_valid <= 1'b0;
+      lf_out_credit <= 1'b0;
+      rl_out_credit <= 1'b0;
+    end else if (!rst_n) begin
       rel = 0;
       low_edges++;
       partners_on = 0;
@@ -508,7 +519,7 @@ module dir_slice_tb;
         fail($sformatf("credit %0d of the eight after reset is missing (lf %b rl %b)", rel - FIRST_CREDIT, lf_in_credit, rl_in_credit));
       if (!partners_on && (lf_out_valid !== 1'b0 || rl_out_valid !== 1'b0))
         fail("a message leaves before the partners are out of reset");
-      partners_on = (rel >= FIRST_CREDIT);
+      partners_on = (rel >= partner_start);
       senders_on = (rel > FIRST_CREDIT);
       if (partners_on) partner_edge();
     end
@@ -719,7 +730,13 @@ module dir_slice_tb;
   bit reg_ack_seen;
   bit reg_req_sampled;
   int reg_reset_edges;
+  int core_reset_reg_edges = 0;
   always @(posedge reg_clk) begin
+    // The register side sees the core's reset through a synchronizer, so an acknowledge may still rise on the first
+    // three reg_clk edges of a core reset, never later.
+    if (reg_ack === 1'b1 && !reg_ack_seen && core_reset_reg_edges >= 4 && !core_unreset)
+      fail($sformatf("reg_ack rose after %0d reg_clk edges of rst_n", core_reset_reg_edges));
+    core_reset_reg_edges = rst_n ? 0 : core_reset_reg_edges + 1;
     if (!reg_rst_n) begin
       reg_reset_edges++;
       if (reg_reset_edges >= REG_RESET_MIN && (reg_ack !== 1'b0 || reg_irq !== 1'b0))
@@ -2189,6 +2206,66 @@ module dir_slice_tb;
     drain();
   endtask
 
+  // After a core reset whose partners returned their credits from the first edge that the slice counts, every one of
+  // them is used: lf_out takes as many grants and rl_out as many link reads as the partners have room for.
+  task automatic check_first_credits();
+    bit [34:0] reads[$];
+    int link_reads = 0;
+    wait_quiet();
+    wait_retired();
+    lf_withhold = 1;
+    for (int k = 0; k < lf_out_depth + 2; k++) begin
+      local_now(OP_EVICT, k % 4, mk(k % 4, 210, 21'h40 + k));
+      tick(2);
+    end
+    tick(80);
+    if (lf_out_avail != 0 || model.lfx.num() != 2)
+      fail($sformatf("after reset lf_out sent %0d messages on %0d credits, with %0d waiting",
+                     lf_out_depth - lf_out_avail, lf_out_depth, model.lfx.num()));
+    lf_withhold = 0;
+    wait_quiet();
+
+    rl_withhold = 1;
+    for (int k = 0; k < rl_out_depth + 2; k++) begin
+      reads.push_back(mk(k % 4, 212 + k, 21'h50 + k));
+      local_now(OP_RD_SHD, k % 4, reads[k]);
+      tick(14);
+    end
+    tick(40);
+    foreach (reads[k]) if (link_tag.exists(reads[k])) link_reads++;
+    if (link_reads != rl_out_depth || rl_out_avail != 0)
+      fail($sformatf("after reset rl_out sent %0d link reads on %0d credits", link_reads, rl_out_depth));
+    rl_withhold = 0;
+    wait_quiet();
+    wait_retired();
+  endtask
+
+  // A register write that the master starts while reg_rst_n is low, or raises for the first reg_clk edge after
+  // reg_rst_n ends, is taken as a new request once the register side leaves reset.
+  task automatic reg_write_across_reset(bit during, bit [31:0] value);
+    int waited = 0;
+    @(negedge reg_clk);
+    #(1.1);
+    reg_rst_n = 1'b0;
+    reg_we = 1'b1;
+    reg_addr = REG_IRQ_ENABLE;
+    reg_wdata = value;
+    reg_req = during;
+    reg_tick(REG_RESET_MIN);
+    #(1.3);
+    reg_rst_n = 1'b1;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 400) fail("a register write held across reg_rst_n is not acknowledged");
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+    model.reg_write(REG_IRQ_ENABLE, value);
+    reg_expect(REG_IRQ_ENABLE);
+  endtask
+
   // resets: each alone in mid-traffic, both at their minimum lengths, and the first access after each
   task automatic run_reset();
     bit [31:0] data;
@@ -2196,6 +2273,7 @@ module dir_slice_tb;
     for (int b = 0; b < BANKS; b++)
       for (int s = 0; s < 4; s++)
         for (int t = 0; t < 5; t++) pool_lines.push_back(mk(b, 20 + s, t + 1));
+    check_first_credits();
     home_min = 2;
     home_max = 20;
     inv_min = 1;
@@ -2223,6 +2301,7 @@ module dir_slice_tb;
       end
     join
     wait_quiet();
+    check_first_credits();
     tick(10);
     reg_write(REG_IRQ_ENABLE, 32'h4);
     gen_mode = GEN_RANDOM;
@@ -2249,6 +2328,9 @@ module dir_slice_tb;
     join
     reg_expect(REG_IRQ_ENABLE);
     expect_irq();
+    reg_write_across_reset(1, 32'h1);
+    reg_write_across_reset(0, 32'h4);
+    expect_irq();
     tick(500);
 
     // both together at the minimum length of the longer one
@@ -2262,76 +2344,229 @@ module dir_slice_tb;
     reg_expect(REG_CONFIG);
     wait_clear();
     check_registers();
+    check_first_credits();
     gen_mode = GEN_RANDOM;
     tick(800);
     drain();
   endtask
 
-  // a core reset, a register reset or both in each reg_clk cycle of a register read and write
-  task automatic run_reset_crossing();
+  // A core reset (mode 0), a register reset (mode 1) or both (mode 2) during a register read or write. The reset is
+  // asserted k reg_clk cycles into the access, or, for a fine step, k clk cycles after the reg_clk edge that samples
+  // the request, which walks it through the core's side of the crossing.
+  // The core takes the request within six clk cycles of the reg_clk edge that samples it, and sees the request level
+  // fall with reg_ack three reg_clk cycles later, so its side of the crossing ends within 40 clk cycles.
+  localparam int CROSSING_CLK_CYCLES = 40;
+  bit [31:0] crossing_preset = 32'h0000_0A15;
+  bit [31:0] crossing_written = 32'h0000_052A;
+
+  task automatic crossing_case(int mode, bit we, int k, bit fine);
     bit [31:0] data;
     bit [31:0] value;
     bit aborted;
-    bit [31:0] preset = 32'h0000_0A15;
-    bit [31:0] written = 32'h0000_052A;
-    for (int mode = 0; mode < 3; mode++) begin
-      for (int k = 0; k < 12; k++) begin
-        for (int we = 0; we < 2; we++) begin
-          realtime assert_time;
-          realtime release_time;
-          realtime ack_time;
-          reg_write(REG_CONFIG, preset);
-          fork
-            reg_op(we[0], REG_CONFIG, written, data, aborted);
-            begin
-              reg_tick(k);
-              #(0.9 + 0.75 * k);
-              assert_time = $realtime;
-              if (mode != 1) core_reset_assert();
-              if (mode != 0) reg_rst_n = 1'b0;
-              if (mode == 1) begin
-                reg_tick(REG_RESET_MIN);
-                #(1.7);
-                reg_rst_n = 1'b1;
-              end else begin
-                core_reset_release(CORE_RESET_MIN);
-                reg_rst_n = 1'b1;
-              end
-              release_time = $realtime;
-            end
-          join
-          // the read below acknowledges again, so the time of this access's acknowledge is kept first
-          ack_time = reg_ack_time;
-          if (mode != 1) wait_clear();
-          reg_read(REG_CONFIG, value);
-          if (mode == 0) begin
-            // rst_n alone: the access is either finished before the register side sees the reset, or redone after it
-            bit after = (ack_time >= release_time);
-            if (aborted) fail("access aborted without reg_rst_n");
-            if (we == 0 && data != (after ? 32'h0 : preset))
-              fail($sformatf("read acknowledged %0s the core reset (offset %0d) returned %h", after ? "after" : "before the end of", k, data));
-            if (we == 1 && value != (after ? written : 32'h0))
-              fail($sformatf("write acknowledged %0s the core reset (offset %0d) left CONFIG at %h", after ? "after" : "before the end of", k, value));
-          end else if (mode == 1) begin
-            // reg_rst_n alone: a write is performed once or not at all, and the next access gets its own data
-            if (!aborted && we == 0 && data != preset) fail($sformatf("read returned %h, expected %h", data, preset));
-            if (!aborted && we == 1 && value != written) fail($sformatf("CONFIG %h after an acknowledged write of %h", value, written));
-            if (we == 1 && value != preset && value != written) fail($sformatf("CONFIG %h after a write cut by reg_rst_n", value));
-            if (we == 0 && value != preset) fail($sformatf("CONFIG %h after a read cut by reg_rst_n", value));
-          end else begin
-            if (value != 0) fail($sformatf("CONFIG %h after both resets", value));
-            if (!aborted && we == 0 && ack_time < assert_time && data != preset)
-              fail($sformatf("read finished before both resets returned %h", data));
-          end
-          model.config_value = value;
-          model.node_id = value[5:0];
-          model.slice_id = value[11:8];
+    realtime assert_time;
+    realtime release_time;
+    realtime ack_time;
+    reg_write(REG_CONFIG, crossing_preset);
+    fork
+      reg_op(we, REG_CONFIG, crossing_written, data, aborted);
+      begin
+        if (fine) begin
+          wait (reg_req === 1'b1);
+          @(posedge reg_clk);
+          repeat (k) @(posedge clk);
+          #(period_ns * 0.3);
+        end else begin
+          reg_tick(k);
+          #(0.9 + 0.75 * k);
         end
+        assert_time = $realtime;
+        if (mode != 1) core_reset_assert();
+        if (mode != 0) reg_rst_n = 1'b0;
+        if (mode == 1) begin
+          reg_tick(REG_RESET_MIN);
+          #(1.7);
+          reg_rst_n = 1'b1;
+        end else begin
+          core_reset_release(CORE_RESET_MIN);
+          reg_rst_n = 1'b1;
+        end
+        release_time = $realtime;
       end
+    join
+    // the read below acknowledges again, so the time of this access's acknowledge is kept first
+    ack_time = reg_ack_time;
+    if (mode != 1 && !fine) wait_clear();
+    reg_read(REG_CONFIG, value);
+    if (mode == 0) begin
+      // rst_n alone: the access is either finished before the register side sees the reset, or redone after it
+      bit after = (ack_time >= release_time);
+      if (aborted) fail("access aborted without reg_rst_n");
+      if (we == 0 && data != (after ? 32'h0 : crossing_preset))
+        fail($sformatf("read acknowledged %0s the core reset (offset %0d) returned %h", after ? "after" : "before the end of", k, data));
+      if (we == 1 && value != (after ? crossing_written : 32'h0))
+        fail($sformatf("write acknowledged %0s the core reset (offset %0d) left CONFIG at %h", after ? "after" : "before the end of", k, value));
+    end else if (mode == 1) begin
+      // reg_rst_n alone: a write is performed once or not at all, and the next access gets its own data
+      if (!aborted && we == 0 && data != crossing_preset) fail($sformatf("read returned %h, expected %h", data, crossing_preset));
+      if (!aborted && we == 1 && value != crossing_written) fail($sformatf("CONFIG %h after an acknowledged write of %h", value, crossing_written));
+      if (we == 1 && value != crossing_preset && value != crossing_written) fail($sformatf("CONFIG %h after a write cut by reg_rst_n", value));
+      if (we == 0 && value != crossing_preset) fail($sformatf("CONFIG %h after a read cut by reg_rst_n", value));
+    end else begin
+      if (value != 0) fail($sformatf("CONFIG %h after both resets", value));
+      if (!aborted && we == 0 && ack_time < assert_time && data != crossing_preset)
+        fail($sformatf("read finished before both resets returned %h", data));
     end
+    model.config_value = value;
+    model.node_id = value[5:0];
+    model.slice_id = value[11:8];
+  endtask
+
+  // each reset and both in each reg_clk cycle of a register read and write, and the core reset alone and with the
+  // register reset in each clk cycle of the crossing
+  task automatic run_reset_crossing();
+    for (int mode = 0; mode < 3; mode++)
+      for (int k = 0; k < 12; k++)
+        for (int we = 0; we < 2; we++) crossing_case(mode, we[0], k, 0);
+    for (int mode = 0; mode < 3; mode += 2)
+      for (int k = 0; k < CROSSING_CLK_CYCLES; k++)
+        for (int we = 0; we < 2; we++) crossing_case(mode, we[0], k, 1);
+    wait_clear();
     configure(6'd3, 4'd12);
     local_now(OP_RD_SHD, 1, mk(1, 1, 1));
     drain();
+  endtask
+
+  // ------------------------------------------------------------------ cases read from tests/cases
+
+  bit [34:0] case_lines [string];
+
+  function automatic bit [34:0] case_line(string path, int number, string name);
+    if (!case_lines.exists(name)) fail($sformatf("%s:%0d: no line %s", path, number, name));
+    return case_lines[name];
+  endfunction
+
+  function automatic bit [3:0] case_opcode(string path, int number, string name);
+    case (name)
+      "RD_SHD":  return OP_RD_SHD;
+      "RD_OWN":  return OP_RD_OWN;
+      "UPGRADE": return OP_UPGRADE;
+      "EVICT":   return OP_EVICT;
+      default:   fail($sformatf("%s:%0d: no request %s", path, number, name));
+    endcase
+    return 0;
+  endfunction
+
+  // the words of a line, up to a '#'
+  function automatic void case_words(string text, ref string words[$]);
+    string word = "";
+    words.delete();
+    for (int k = 0; k < text.len(); k++) begin
+      if (text[k] == "#") break;
+      if (text[k] == " " || text[k] == "\t" || text[k] == "\n" || text[k] == "\r") begin
+        if (word != "") words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(text[k])};
+      end
+    end
+    if (word != "") words.push_back(word);
+  endfunction
+
+  // One case: a sequence of port-level steps, one a line, checked by the reference model like every other run
+  task automatic run_case(string path);
+    int file;
+    int number = 0;
+    int held_before = held_ack_count;
+    string text;
+    string words[$];
+    string word;
+    string a;
+    string b;
+    string c;
+    string d;
+    string e;
+    int count;
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("case %s cannot be read", path));
+    case_lines.delete();
+    while ($fgets(text, file) != 0) begin
+      number++;
+      case_words(text, words);
+      count = words.size();
+      if (count == 0) continue;
+      for (int k = count; k < 6; k++) words.push_back("");
+      word = words[0];
+      a = words[1];
+      b = words[2];
+      c = words[3];
+      d = words[4];
+      e = words[5];
+      case (word)
+        "line":      case_lines[a] = mk(b.atoi(), c.atoi(), d.atohex());
+        "shared": begin
+          bit [3:0] mask = 0;
+          if (count > 2) mask[b.atoi()] = 1'b1;
+          if (count > 3) mask[c.atoi()] = 1'b1;
+          if (count > 4) mask[d.atoi()] = 1'b1;
+          if (count > 5) mask[e.atoi()] = 1'b1;
+          make_shared(case_line(path, number, a), mask);
+        end
+        "exclusive": make_exclusive(case_line(path, number, a), b.atoi());
+        "home":      home_auto = (a == "auto");
+        "forward_delay": begin
+          fwd_min = a.atoi();
+          fwd_max = a.atoi();
+        end
+        "ack_delay": begin
+          inv_min = a.atoi();
+          inv_max = a.atoi();
+        end
+        "withhold":  if (a == "lf_out") lf_withhold = 1; else rl_withhold = 1;
+        "release":   if (a == "lf_out") lf_withhold = 0; else rl_withhold = 0;
+        "request":   local_now(case_opcode(path, number, a), b.atoi(), case_line(path, number, c));
+        "snoop":     snoop_now(a == "SNP_SHD", case_line(path, number, b));
+        "fill":      fill_now(case_line(path, number, a), b == "exclusive");
+        "evict_ack": evict_ack_now(case_line(path, number, a));
+        "link":      wait_link(case_line(path, number, a));
+        "tick":      tick(a.atoi());
+        "quiet":     wait_quiet();
+        "retired":   wait_retired();
+        "expect": begin
+          if (a == "held_ack") begin
+            if (held_ack_count == held_before) fail($sformatf("%s:%0d: no INV_ACK was held for a read", path, number));
+          end else if (a == "occupancy") begin
+            if (model.occupancy() != b.atoi())
+              fail($sformatf("%s:%0d: %0d entries in use, expected %0d", path, number, model.occupancy(), b.atoi()));
+          end else begin
+            fail($sformatf("%s:%0d: no expectation %s", path, number, a));
+          end
+        end
+        default:     fail($sformatf("%s:%0d: no step %s", path, number, word));
+      endcase
+    end
+    $fclose(file);
+    home_auto = 1;
+    lf_withhold = 0;
+    rl_withhold = 0;
+    fwd_min = 0;
+    fwd_max = 0;
+    inv_min = 2;
+    inv_max = 2;
+    drain();
+    $display("case %s: %0d lines", path, number);
+  endtask
+
+  // every case that a list names, one path a line
+  task automatic run_cases(string list);
+    int file = $fopen(list, "r");
+    string text;
+    string words[$];
+    if (file == 0) fail($sformatf("case list %s cannot be read", list));
+    while ($fgets(text, file) != 0) begin
+      case_words(text, words);
+      if (words.size() > 0) run_case(words[0]);
+    end
+    $fclose(file);
   endtask
 
   // ------------------------------------------------------------------ main
@@ -2351,11 +2586,27 @@ module dir_slice_tb;
       end
     join_none
 
-    // both resets at their minimum lengths from the start; they fall after time 0, so that their asynchronous
-    // assertion is an edge whatever state the flops start in
+    // Both resets at their minimum lengths from the start. They fall after time 0, so that their asynchronous
+    // assertion is an edge whatever state the flops start in. The reset run applies each alone instead, first the
+    // register side's while the core runs from its random start, then the core's. The partners' credits come on
+    // the first edge that the slice counts.
     #(period_ns * 0.1);
+    if (test_name == "reset") begin
+      core_unreset = 1;
+      partner_start = 4;
+      rl_out_depth = 4;
+      reg_rst_n = 1'b0;
+      repeat (REG_RESET_MIN) @(posedge reg_clk);
+      #(2.1);
+      reg_rst_n = 1'b1;
+      reg_tick(3);
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) fail("the register side answers before the core has been reset");
+      @(negedge clk);
+      core_unreset = 0;
+    end else begin
+      reg_rst_n = 1'b0;
+    end
     rst_n = 1'b0;
-    reg_rst_n = 1'b0;
     reset_partners();
     if (test_name == "ordering") begin
       lf_out_depth = EGRESS_CREDITS;
@@ -2373,6 +2624,7 @@ module dir_slice_tb;
     #(period_ns * 0.4);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    if (test_name == "reset") configure(6'd42, 4'd6);
     wait_clear();
     if (test_name != "registers") configure(6'd42, 4'd6);
 
@@ -2392,6 +2644,7 @@ module dir_slice_tb;
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "workload") drain();
+    if ($value$plusargs("cases=%s", case_list)) run_cases(case_list);
     $display("test %s: %0d cycles, %0d exact latencies checked, lookups %0d %0d %0d %0d, %0d INV_ACKs held for a read", test_name,
              cyc, model.exact_latency_seen, model.bank_lookups[0], model.bank_lookups[1], model.bank_lookups[2],
              model.bank_lookups[3], held_ack_count);
