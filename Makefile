@@ -3,7 +3,7 @@
 LEVELS := dir_bank dir_engine dir_slice
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench early check images reset-x signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks power-sources ci ci-bench ci-flow clean
+.PHONY: all model bench early check images reset-x reset-x-netlists bench-figures signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks power-sources ci ci-bench ci-flow clean
 all: bench
 
 include flow/flow.mk
@@ -57,11 +57,21 @@ own-checks:
 	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/port_clocks.tcl || status=1; \
 	python3 scripts/ir_levels.py || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level || status=1; done; \
+	$(MAKE) --no-print-directory reset-x-netlists || status=1; \
+	$(MAKE) --no-print-directory bench-figures || status=1; \
 	exit $$status
 
-# Four-state reset check in Icarus
+# Four-state reset check in Icarus, on the RTL and with each level's final netlists
 reset-x:
-	sh tb/reset_x.sh
+	sh tb/reset_x.sh rtl
+
+reset-x-netlists:
+	@status=0; for level in $(LEVELS); do sh tb/reset_x.sh $$level || status=1; done; exit $$status
+
+# Latency and workload figures of the bench on the RTL and with each level's final netlists
+bench-figures:
+	@status=0; for level in rtl $(LEVELS); do sh scripts/bench_figures.sh $$level || status=1; done; \
+	cd build/bench_figures && cat $(addsuffix /figures.txt,rtl $(LEVELS)) > figures.txt; exit $$status
 
 # The test command: benches, the bank through global placement with its checks, early runs
 ci: ci-bench ci-flow reset-x
