@@ -3,10 +3,11 @@
 LEVELS := dir_bank dir_engine dir_slice
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench early check images reset-x reset-x-netlists bench-figures signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks power-sources ci ci-bench ci-flow clean
+.PHONY: all model bench early check images reset-x reset-x-netlists bench-figures handoff signoff signoff-dir_bank signoff-dir_engine signoff-dir_slice own-checks power-sources ci ci-bench ci-flow clean
 all: bench
 
 include flow/flow.mk
+include flow/handoff.mk
 -include murphi/model.mk
 
 # Bench, lock and design at every level; with mutants for CI

@@ -1,0 +1,23 @@
+# Hand-off SPEF of one corner, or constraints of one mode, from a level's final database
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+set ::clock_tree_built 1
+
+# Constraints, written out by the timer so that they stand without the project's scripts
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+  set ::env(SDC_FILE) $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
+  load_stage $build/6_eco.odb
+  set_propagated_clock [all_clocks]
+  write_sdc $handoff/${level}_$mode.sdc
+  exit
+}
+
+# Parasitics
+# The kit has one set of extraction rules, so every corner's SPEF carries the same values.
+set corner $::env(FLOW_CORNERS)
+load_stage $build/6_eco.odb
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $handoff/${level}_$corner.spef
