@@ -296,8 +296,10 @@ A credit is a one-cycle pulse of ``*_credit``. A sender may send a credited mess
 zero, and decrements the counter when it sends. The slice's counters for ``lf_out`` and ``rl_out`` start at zero after
 ``rst_n`` and count up to at most 15, so a partner may hold at most 15 entries. After ``rst_n`` is released, the slice
 returns 8 credits on each of ``lf_in_credit`` and ``rl_in_credit``, one a cycle. Counting as edge 0 the first ``clk``
-edge that samples ``rst_n`` high, the partner samples the credits on edges 5 to 12. Partners must be reset with ``rst_n`` and must start their own counters
-at zero; the same holds the other way round.
+edge that samples ``rst_n`` high, the partner samples the credits on edges 5 to 12. The slice counts the
+``lf_out_credit`` and ``rl_out_credit`` pulses that it samples on edge 4 or later and loses any that it samples earlier,
+so a partner returns its first credit no earlier than edge 4. Partners must be reset with ``rst_n`` and must start
+their own counters at zero, as the slice does.
 
 The slice sends at most one message a cycle on each egress port. On ``rl_out``, when a response and a request that
 has a partner credit both wait in the egress port, the two classes take turns, so a home that snoops every cycle
@@ -353,6 +355,16 @@ Requests that meet
      - The write wins in the cycle it is performed; later events count from the written value.
    * - ``INJECT`` armed while the bank writes
      - The error goes into the first set that the bank writes after the arming reaches it.
+   * - ``INJECT`` written again before the bank writes a set
+     - The later write replaces the arming, so one set gets one error, of the later kind.
+   * - A register read and traffic that updates the same register
+     - The read may return the value from before or after an event of the same cycle, so that order is free.
+   * - A ``CONFIG`` write and messages in the slice
+     - A message that is in the slice when ``CONFIG`` changes may be checked, and have its node and slice fields
+       filled in, with either value, so that order is free.
+   * - Local requests that need table entries while their bank holds too few
+     - ``RETRY`` to the requester. A remote snoop still finds the index that each bank keeps for snoops
+       (specification, section *Table indices*).
 
 Register port
 -------------
@@ -363,8 +375,9 @@ master drops ``reg_req`` and the slice drops ``reg_ack``. ``reg_rdata`` is zero 
 byte addresses of 32-bit registers, and bits 1:0 are ignored. A read of an unmapped address returns 0 and a write to it
 is ignored. Registers live in the ``clk`` domain, so an access takes about 8 ``reg_clk`` cycles.
 
-While the core is in reset, as seen through the register side's synchronizer, the slice does not raise ``reg_ack``. An
-access that was requested before or during the core's reset is performed after the core leaves reset, exactly once
+While the core is in reset, as seen through the register side's synchronizer, the slice does not raise ``reg_ack``.
+The register side sees a core reset within three ``reg_clk`` edges, so ``reg_ack`` never rises on the fourth or a
+later edge of it. An access that was requested before or during the core's reset is performed after the core leaves reset, exactly once
 for a write, and acknowledged then.
 
 .. list-table:: Register map

@@ -1889,6 +1889,25 @@ module dir_slice_tb;
     model.bank_error(1, 250, 0);
     local_now(OP_EVICT, 0, mk(1, 250, 1));
     wait_quiet();
+
+    // A second arming before the bank writes a set replaces the first, so one set gets one single-bit error and the
+    // next set none.
+    reg_write(REG_INJECT, 32'h12);
+    reg_write(REG_INJECT, 32'h11);
+    local_now(OP_EVICT, 0, mk(1, 251, 1));
+    wait_quiet();
+    tick(10);
+    model.bank_error(1, 251, 0);
+    local_now(OP_EVICT, 0, mk(1, 251, 1));
+    wait_quiet();
+    tick(10);
+    local_now(OP_EVICT, 0, mk(1, 252, 1));
+    wait_quiet();
+    tick(10);
+    local_now(OP_EVICT, 0, mk(1, 252, 1));
+    wait_quiet();
+    tick(10);
+    check_registers();
     drain();
   endtask
 
