@@ -38,7 +38,8 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - Both ends of every credit channel leave reset together. The port partners are reset with ``rst_n``, and the
        reset reaches the top and the partitions through the same number of registers.
-     - bench ``test=reset`` (partners reset with ``rst_n``, credits counted on both sides, a message on the first credit)
+     - bench ``test=reset`` (partners reset with ``rst_n``, credits counted on both sides, a message on the first
+       credit, the partners' credits from the first edge that the slice counts, each used)
    * - DR4
      - Socket 0 upgrades X and the link read waits at a home that serves one transaction per line. The home snoops us
        for another node's read-own, the snoop is retried because X is busy, and both sides wait for ever.
@@ -58,7 +59,8 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - The register side sees the core's reset through a synchronizer and withholds ``reg_ack``, and the core's read
        data register has no reset. The specification states the outcome of either reset in each cycle of an access.
-     - bench ``test=reset_crossing`` (either reset and both in each of 12 ``reg_clk`` cycles of a read and a write)
+     - bench ``test=reset_crossing`` (either reset and both in each of 12 ``reg_clk`` cycles of a read and a write,
+       and ``rst_n`` alone and with ``reg_rst_n`` in each of the 40 ``clk`` cycles of the core's side)
    * - DR7
      - A forward to socket 1 waited at ``lf_out`` for credit while a later snoop's back-invalidate to socket 1 came
        through the proxy and left first, so the socket got a forward for a line it had dropped.

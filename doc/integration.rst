@@ -1,0 +1,278 @@
+Integration notes
+=================
+
+The directory slice is delivered as one hard block, ``dir_slice``, with its four ``dir_bank`` partitions and its
+``dir_engine`` partition inside. A node controller places 16 of them. This note gives what chip integration needs to
+place a slice, connect its clocks, resets and supplies, and close timing at its boundary. The ports, message formats,
+credit rules and registers are in *Directory slice interface*, and the behaviour behind them in *Coherence directory
+slice specification*.
+
+Figures that follow the final run
+---------------------------------
+
+The outline, pin positions, power figures and partition budgets below are those of the first full pass (runs B2, E1
+and T1 in runs/, built from the RTL of the specification's *RTL freeze*). They are marked *(first full pass)* where
+they appear, and they change with the release run. Everything else is fixed by the specification.
+
+Outline and pins
+----------------
+
+The slice is a rectangle of 221.4 x 275.4 um *(first full pass)*, against a goal of 55,000 um2 in the
+specification's limits. The top keeps no margin between its core and the outline, so the chip places nothing of its
+own inside it.
+The slice routes signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wiring can cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``lf_in_*``, ``lf_out_*``, within the band of the spine between the two bank rows
+     - M6
+   * - east
+     - ``rl_in_*``, ``rl_out_*``, within the same band
+     - M6
+   * - south
+     - ``reg_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[26:0]``, ``scan_out[26:0]``
+     - M7
+   * - north
+     - none
+     -
+
+The local-fabric partner sits west of the slice and the remote-link partner east of it. The remote link's registers
+are placed within 15 um of their pins, because its budget leaves 350 ps inside the slice, so the chip should keep the
+link layer's own wires to these pins short as well. The abstract view (``dir_slice.lef``) gives the exact pin
+positions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional mode
+     - Shift mode
+     - Source
+   * - core
+     - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the node controller's core clock, the clock of both link partners
+   * - register port
+     - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - the register master's clock
+
+Every register of the slice is clocked by one of the two pins, through clock gates only. There are no generated or
+divided clocks. The clock tree of the slice starts at each pin, and its insertion delay is part of the timing views, so
+the chip balances the partners' registers against the slice's arrival in those views. The two clocks are asynchronous,
+and the only paths between them are the register port's synchronizers.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain.
+Each may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 64 ``clk`` cycles, with ``clk`` running
+     - Clears the whole core. No credit is returned and no register access is acknowledged until the core is out of
+       reset, and the banks then clear their SRAMs in 128 cycles, while requests wait in their queues. A register
+       access that the master has not seen acknowledged is performed afterwards and acknowledged then.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles, with both clocks running
+     - Clears the register side. ``reg_ack`` and ``reg_irq`` fall. An access that the core has already performed stays
+       performed, and a ``reg_req`` still high after the reset is taken as a new request.
+   * - both
+     - the longer of the two
+     - Both of the above
+
+In shift mode (``test_mode`` high) the synchronizers are bypassed, and the tester drives both resets as plain inputs.
+
+Credits after reset
+~~~~~~~~~~~~~~~~~~~
+
+The local-fabric and remote-link partners must be reset with ``rst_n`` and start their credit counters at zero,
+because a credit loop is only whole when both of its ends leave reset together. Counting as edge 0 the first ``clk``
+edge that samples ``rst_n`` high at the slice, the slice returns 8 credits on each of ``lf_in_credit`` and
+``rl_in_credit`` for the partner to sample on edges 5 to 12. It counts the partners' credits on ``lf_out_credit`` and
+``rl_out_credit`` from edge 4 on, and loses a credit that it samples earlier.
+
+A partner that treats the reset as the slice does (credits counted from its own edge 4, its own credits returned from
+its edge 5) may therefore leave reset at most one ``clk`` cycle before or after the slice. That is the uncertainty of
+two synchronizers sampling the same release of ``rst_n``, so both partners should take ``rst_n`` from the same
+source as the slice, through a synchronizer on ``clk``, with no further stage of their own.
+
+Timing at the boundary
+----------------------
+
+The port budgets are the specification's and hold at the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty. Hold is met at the slow and fast corners with 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input and output delay outside the slice
+     - Left inside the slice
+   * - local fabric
+     - ``lf_*``
+     - 450 ps
+     - 550 ps
+   * - remote link
+     - ``rl_*``
+     - 650 ps
+     - 350 ps
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - 4 ns (40% of 10 ns)
+     - 6 ns
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - 4 ns in shift (40% of 10 ns), 400 ps in the functional mode
+     - 6 ns in shift
+
+The timing models carry the slice's clock insertion, so the partners read their hold and setup requirements from
+them. Those of the first full pass give hold requirements of 130 to 510 ps at the inputs clocked by ``clk`` at SS
+*(first full pass)*.
+``reg_addr`` and ``reg_wdata`` must be stable while ``reg_req`` is high, so the register port needs no timing
+relation to ``clk``. The request-to-response latency without contention is 9 ``clk`` cycles for every bank, against a
+limit of 10, counted from the edge that samples the request to the edge at which the partner samples the response.
+
+.. list-table:: Latency and throughput measured by the bench
+   :header-rows: 1
+
+   * - Build
+     - ``latency_max_cycles``
+     - ``latency_spread_cycles``
+     - ``lookups_per_100_cycles``
+   * - RTL
+     - 9
+     - 0
+     - 200
+   * - RTL with the bank's netlist
+     - 9
+     - 0
+     - 200
+   * - RTL with the engine's netlist
+     - 9
+     - 0
+     - 200
+   * - top netlist with both partitions' netlists
+     - 9
+     - 0
+     - 200
+
+These come from ``make bench-figures`` on the netlists of the first full pass (``6_eco.v`` of runs B2, E1 and T1),
+simulated without delays.
+
+Test
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 27 scan chains of
+about 1,000 flops, each inside one partition and one clock domain: bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` in
+bank ``b``, bits 19 to 16 in the engine, bits 25 to 20 in the top's ``clk`` domain and bit 26 in its ``reg_clk``
+domain. Every clock gate is open in shift mode. The reset synchronizers are not on the chains.
+
+Supply and power
+----------------
+
+The slice has one supply pair, VDD and VSS, on its M9 mesh. The static drop is shared out as 1% inside each partition
+and 2% at the top, 3% in all. It was computed for a flip-chip bump field in which VDD and VSS bumps alternate in a
+checkerboard on a 43.2 um pitch, two M9 strap pitches, each bump a 16 um pad over the M9 straps of its net, which gives
+the slice 15 bumps of each supply. Each SRAM is counted at 3 mW. A package with a coarser bump field must have the drop
+computed again.
+
+.. list-table:: Static drop and power *(first full pass)*
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Limit
+     - Power on ``test=workload`` at TT
+   * - ``dir_bank``
+     - 0.38%
+     - 1%
+     - 37.5 mW
+   * - ``dir_engine``
+     - 0.22%
+     - 1%
+     - 7.2 mW
+   * - ``dir_slice``
+     - 7.87%
+     - 2%
+     - 158.8 mW, with the partitions counted from their timing models
+
+The top's drop misses its limit in that run, as the README and signoff/pending state.
+
+SRAM views
+----------
+
+The SRAM (``fakeregfile_128x64``, 16 in the slice) has only a typical timing view. Its cell delays are derated by 10%
+at every corner, twice the derate of the other cells, and every timing, power or drop figure that includes it is an
+estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of every level from its final database into ``build/handoff/LEVEL/``, building
+whatever is missing on the way. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout; the top's includes its partitions' layouts
+   * - ``LEVEL.lef``
+     - abstract, with pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL.v``
+     - netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written out by the timer
+
+Each timing model is written in an OpenROAD session of its own with only its corner loaded, from the functional
+constraints without their driving cells, which the model would otherwise count into every arc. Each SPEF is extracted
+in its corner's session. The kit has one set of extraction rules, so the three SPEF files carry the same values. The
+constraints are the ones that sign-off reads, written out after they are applied to the final database, so that they
+stand without the project's scripts. Their port delays refer to the clock pin of a register near the mean arrival of
+the slice's tree (``-reference_pin``), because the budgets follow the built tree (specification, section *Clock
+trees*).
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make flow-eco-LEVEL``
+     - the level's final database, from synthesis on
+   * - ``make flow-gds-LEVEL``
+     - its layout
+   * - ``make flow-views-LEVEL``
+     - its abstract and timing models, which the top reads for each partition
+   * - ``make handoff``
+     - every view above, for every level
+   * - ``make signoff``
+     - every level rebuilt and judged by sign-off, then the project's own checks
+   * - ``make bench-figures``
+     - the latency and throughput figures on the RTL and on every level's final netlist
