@@ -111,8 +111,8 @@ edge that samples ``rst_n`` high at the slice, the slice returns 8 credits on ea
 
 A partner that treats the reset as the slice does (credits counted from its own edge 4, its own credits returned from
 its edge 5) may therefore leave reset at most one ``clk`` cycle before or after the slice. That is the uncertainty of
-two synchronizers sampling the same release of ``rst_n``, so both partners should take ``rst_n`` from the same
-source as the slice, through a synchronizer on ``clk``, with no further stage of their own.
+two synchronizers sampling the same release of ``rst_n``, so both partners should take ``rst_n`` from the same source
+as the slice and synchronize it on ``clk``.
 
 Timing at the boundary
 ----------------------

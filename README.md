@@ -10,8 +10,8 @@ message crossbar, register port and CSRs).
 ![routed top level: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_routed.png)
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
-freeze), *Directory slice interface* (ports, messages and registers), *Design review* (the review table) and *Model
-checking of the directory protocol*. The run table and run records are in runs/.
+freeze), *Directory slice interface* (ports, messages and registers), *Integration notes* (placing the slice and
+closing its boundary), *Design review* (the review table) and *Model checking of the directory protocol*. The run table and run records are in runs/.
 
 ## Status
 
@@ -86,7 +86,10 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-STAGE-LEVEL` | one stage of one level: synth, floorplan, place, cts, grt, route, eco, gds, views |
 | `make flow-check-LEVEL` | the floorplan and scan targets on the placed database |
-| `make signoff` | every level rebuilt to GDS and judged in full, partitions first, then the own checks (scan flush, flat timing, port clocks, IR over the levels, floorplan targets) |
+| `make signoff` | every level rebuilt to GDS and judged in full, partitions first, then the own checks (scan flush, flat timing, port clocks, IR over the levels, floorplan targets, the four-state reset check and the bench figures on every level's netlists) |
+| `make bench-figures` | the bench's latency and workload runs on the RTL and with each level's final netlists |
+| `make reset-x-netlists` | the four-state reset check with each level's final netlists |
+| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level into `build/handoff/` (see *Integration notes*) |
 
 `make signoff` has not yet been run from a clean checkout in one go. The figures above come from the stages run one by
 one, as recorded in runs/, and the top's database was built against the partitions' clock-tree views; a clean run
