@@ -10,7 +10,7 @@ slice specification*.
 Figures that follow the final run
 ---------------------------------
 
-The outline, pin positions, power figures and partition budgets below are those of the first full pass (runs B2, E1
+The outline, power and drop figures and the timing models' requirements below are those of the first full pass (runs B2, E1
 and T1 in runs/, built from the RTL of the specification's *RTL freeze*). They are marked *(first full pass)* where
 they appear, and they change with the release run. Everything else is fixed by the specification.
 
@@ -19,8 +19,7 @@ Outline and pins
 
 The slice is a rectangle of 221.4 x 275.4 um *(first full pass)*, against a goal of 55,000 um2 in the
 specification's limits. The top keeps no margin between its core and the outline, so the chip places nothing of its
-own inside it.
-The slice routes signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wiring can cross it.
+own inside it. The slice routes signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wiring can cross it.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +69,9 @@ Clocks
 
 Every register of the slice is clocked by one of the two pins, through clock gates only. There are no generated or
 divided clocks. The clock tree of the slice starts at each pin, and its insertion delay is part of the timing views, so
-the chip balances the partners' registers against the slice's arrival in those views. The two clocks are asynchronous,
-and the only paths between them are the register port's synchronizers.
+the chip balances the partners' registers against the slice's arrival in those views. The two clocks are asynchronous. The only
+paths between them are those of the register port, where the request, acknowledge, core-ready and interrupt levels
+pass two-flop synchronizers and the held address, data and read data are stable whenever they are sampled.
 
 Resets
 ------
@@ -117,8 +117,8 @@ as the slice and synchronize it on ``clk``.
 Timing at the boundary
 ----------------------
 
-The port budgets are the specification's and hold at the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps of setup
-uncertainty. Hold is met at the slow and fast corners with 8 ps.
+The port budgets are the specification's. Setup is checked against them at the slow corner (0.63 V, 100 C) with 5%
+OCV and 30 ps of uncertainty, and hold at the slow and fast corners with 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,7 @@ uncertainty. Hold is met at the slow and fast corners with 8 ps.
      - 6 ns in shift
 
 The timing models carry the slice's clock insertion, so the partners read their hold and setup requirements from
-them. Those of the first full pass give hold requirements of 130 to 510 ps at the inputs clocked by ``clk`` at SS
-*(first full pass)*.
+them. They give hold requirements of 130 to 510 ps at the inputs clocked by ``clk`` at SS *(first full pass)*.
 ``reg_addr`` and ``reg_wdata`` must be stable while ``reg_req`` is high, so the register port needs no timing
 relation to ``clk``. The request-to-response latency without contention is 9 ``clk`` cycles for every bank, against a
 limit of 10, counted from the edge that samples the request to the edge at which the partner samples the response.
