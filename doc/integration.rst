@@ -188,7 +188,8 @@ domain. Every clock gate is open in shift mode. The reset synchronizers are not 
 Supply and power
 ----------------
 
-The slice has one supply pair, VDD and VSS, on its M9 mesh. The static drop is shared out as 1% inside each partition
+The slice has one supply pair, VDD and VSS. Its mesh has straps 1.6 um wide on a 21.6 um pitch on M8 and M9, and
+the bumps land on the M9 straps, so the chip's grid does not need to reach into the outline. The static drop is shared out as 1% inside each partition
 and 2% at the top, 3% in all. It was computed for a flip-chip bump field in which VDD and VSS bumps alternate in a
 checkerboard on a 43.2 um pitch, two M9 strap pitches, each bump a 16 um pad over the M9 straps of its net, which gives
 the slice 15 bumps of each supply. Each SRAM is counted at 3 mW. A package with a coarser bump field must have the drop
