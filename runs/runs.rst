@@ -208,3 +208,4 @@ Records
    2026-12-24_flat_timing_scripts
    2026-12-24_scan_flush
    2026-12-24_first_full_pass
+   2026-12-24_netlist_bench
