@@ -10,9 +10,9 @@ slice specification*.
 Figures that follow the final run
 ---------------------------------
 
-The outline, power and drop figures and the timing models' requirements below are those of the first full pass (runs B2, E1
-and T1 in runs/, built from the RTL of the specification's *RTL freeze*). They are marked *(first full pass)* where
-they appear, and they change with the release run. Everything else is fixed by the specification.
+The outline, power and drop figures and the timing models' requirements below are those of the first full pass
+(runs B2, E1 and T1 in runs/, built from the RTL of the specification's *RTL freeze*). They are marked *(first full
+pass)* where they appear, and they change with the release run. Everything else is fixed by the specification.
 
 Outline and pins
 ----------------
