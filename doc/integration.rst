@@ -68,10 +68,11 @@ Clocks
      - the register master's clock
 
 Every register of the slice is clocked by one of the two pins, through clock gates only. There are no generated or
-divided clocks. The clock tree of the slice starts at each pin, and its insertion delay is part of the timing views, so
-the chip balances the partners' registers against the slice's arrival in those views. The two clocks are asynchronous. The only
-paths between them are those of the register port, where the request, acknowledge, core-ready and interrupt levels
-pass two-flop synchronizers and the held address, data and read data are stable whenever they are sampled.
+divided clocks. The clock tree of the slice starts at each pin, and its insertion delay is part of the timing views,
+so the chip balances the partners' registers against the slice's arrival in those views. The two clocks are
+asynchronous. The only paths between them are those of the register port, where the request, acknowledge, core-ready
+and interrupt levels pass two-flop synchronizers and the held address, data and read data are stable whenever they are
+sampled.
 
 Resets
 ------
@@ -188,12 +189,12 @@ domain. Every clock gate is open in shift mode. The reset synchronizers are not 
 Supply and power
 ----------------
 
-The slice has one supply pair, VDD and VSS. Its mesh has straps 1.6 um wide on a 21.6 um pitch on M8 and M9, and
-the bumps land on the M9 straps, so the chip's grid does not need to reach into the outline. The static drop is shared out as 1% inside each partition
-and 2% at the top, 3% in all. It was computed for a flip-chip bump field in which VDD and VSS bumps alternate in a
-checkerboard on a 43.2 um pitch, two M9 strap pitches, each bump a 16 um pad over the M9 straps of its net, which gives
-the slice 15 bumps of each supply. Each SRAM is counted at 3 mW. A package with a coarser bump field must have the drop
-computed again.
+The slice has one supply pair, VDD and VSS. Its mesh has straps 1.6 um wide on a 21.6 um pitch on M8 and M9, and the
+bumps land on the M9 straps, so the chip's grid does not need to reach into the outline. The static drop is shared out
+as 1% inside each partition and 2% at the top, 3% in all. It was computed for a flip-chip bump field in which VDD and
+VSS bumps alternate in a checkerboard on a 43.2 um pitch, two M9 strap pitches, each bump a 16 um pad over the M9
+straps of its net, which gives the slice 15 bumps of each supply. Each SRAM is counted at 3 mW. A package with a
+coarser bump field must have the drop computed again.
 
 .. list-table:: Static drop and power *(first full pass)*
    :header-rows: 1

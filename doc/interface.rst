@@ -377,8 +377,8 @@ is ignored. Registers live in the ``clk`` domain, so an access takes about 8 ``r
 
 While the core is in reset, as seen through the register side's synchronizer, the slice does not raise ``reg_ack``.
 The register side sees a core reset within three ``reg_clk`` edges, so ``reg_ack`` never rises on the fourth or a
-later edge of it. An access that was requested before or during the core's reset is performed after the core leaves reset, exactly once
-for a write, and acknowledged then.
+later edge of it. An access that was requested before or during the core's reset is performed after the core leaves
+reset, exactly once for a write, and acknowledged then.
 
 .. list-table:: Register map
    :header-rows: 1
