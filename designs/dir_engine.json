@@ -77,7 +77,8 @@
       "tests/cases/model_checking.list",
       "tests/cases/back_inv_before_data.case",
       "tests/cases/deferred_snoop_record.case",
-      "tests/cases/forward_depth.case"
+      "tests/cases/forward_depth.case",
+      "tests/cases/deferred_victim.case"
     ],
     "seconds": 40,
     "plusargs": [

@@ -237,13 +237,12 @@ Each counterexample below is the shortest that the model finds, written as the m
 so that it can become a bench run. X and Y are two lines of one set of one bank. Entry letters stand
 for table entry indices.
 
-The bench replays faults 1 and 4 and the forward depth as cases in ``tests/cases``, which the
+The bench replays faults 1, 3 and 4 and the forward depth as cases in ``tests/cases``, which the
 ``test=ordering`` run reads from ``model_checking.list``. Each case is a list of port-level steps, and the
-bench's reference model checks every message as in the other runs. Fault 2 needs a home that the
-specification does not support, so it stays a model run. Fault 3 needs a local miss looked up between a
-fill's replay and the replay of the snoop deferred on it, one or two cycles that the ports cannot aim at,
-and the bench's reference model does not predict the ``RETRY`` of that window, so it also stays a model
-run (``fault_deferred_victim``).
+bench's reference model checks every message as in the other runs. For fault 3 the reads that need a
+victim reach the bank one and three cycles behind the deferred snoop, and must get ``RETRY``. A bank
+without the victim rule sends a link read for them instead, and the run fails. Fault 2 needs a home that
+the specification does not support, so it stays a model run.
 
 1. A socket answers a ``BACK_INV`` before forwarded data arrives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -522,6 +522,13 @@ package dir_ref_pkg;
       return -1;
     endfunction
 
+    // A line whose fill replay kept its entry for a deferred snoop must not become a victim, so the bank retries every
+    // miss that needs a victim until the snoop's replay.
+    function bit deferral_in_bank(int b);
+      foreach (recs[line]) if (recs[line].bank == b && recs[line].deferred) return 1;
+      return 0;
+    endfunction
+
     function decision_t decide_local(bit [3:0] op, bit [1:0] s, bit [34:0] line);
       decision_t d;
       int b = bank_of(line);
@@ -589,7 +596,7 @@ package dir_ref_pkg;
           d.kind = D_MISS;
           d.way = free_way;
           d.alloc = 1;
-        end else if (victim >= 0) begin
+        end else if (victim >= 0 && !deferral_in_bank(b)) begin
           d.kind = D_MISS_EVICT;
           d.way = victim;
           d.alloc = 2;
