@@ -365,6 +365,8 @@ Requests that meet
    * - Local requests that need table entries while their bank holds too few
      - ``RETRY`` to the requester. A remote snoop still finds the index that each bank keeps for snoops
        (specification, section *Table indices*).
+   * - A miss in a full set while a snoop deferred on a fill is recorded in the same bank
+     - ``RETRY`` to the requester, until the deferred snoop's replay (specification, section *Table indices*).
 
 Register port
 -------------
