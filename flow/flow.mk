@@ -77,7 +77,10 @@ flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15
 flow_drt_settings = $(if $(filter dir_engine dir_slice,$(1)),DRT_END_ITERATION=1)
 
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
-flow_top_gds_settings = ADDITIONAL_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/views/$(partition).lef)' \
+# ADDITIONAL_LEFS itself must not be set on the command line, because that drops the platform's
+# LEFs of the RVT and SLVT cells, and KLayout then places those cells as empty dummies without
+# their size, off their places in every flipped row.
+flow_top_gds_settings = GDS_PARTITION_LEFS='$(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/views/$(partition).lef)' \
   ADDITIONAL_GDS='$(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/6_eco.gds)'
 
 define flow_level

@@ -4,7 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Partitions stand as hardened blocks, read from their own views.
 export SYNTH_BLACKBOXES = dir_bank dir_engine
 export PARTITIONS = dir_bank dir_engine
-export ADDITIONAL_LEFS = $(SRAM_LEF)
+# The layout merge also needs the partitions' abstracts, which only the GDS rule names. They go
+# ahead of the platform's own additions (the cell LEFs of the other thresholds), so that a
+# command-line setting does not drop those.
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(GDS_PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # Outline and grid
