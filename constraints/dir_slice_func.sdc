@@ -44,6 +44,8 @@ set_case_analysis 0 [engine_pins prx_rl_req_msg {62 61 51 50 49 48 47 6 5 4 3 2 
 set_case_analysis 0 [engine_pins prx_rl_ack_msg {62 60 53 52 6 5 4 3 2 1}]
 # Replay opcodes end at 6, and aux bit 5 is entry index bit 5.
 set_case_analysis 0 [engine_pins prx_rp_msg {63 5}]
+# The occupancy count of a table of 24 entries stays below 32, so its bit 5 stays 0.
+set_case_analysis 0 [engine_pins csr_occupancy 5]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -78,3 +78,32 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as plain inputs"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_core.ack_level", "u_csr.irq_level"]
+reason = "the request and acknowledge levels and the interrupt level each cross through a two-flop synchronizer (specification, Register port crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.local_rst_n"]
+reason = "the register side sees the core's reset level through a two-flop synchronizer and withholds reg_ack while it is asserted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_address", "u_reg_port.held_wdata", "u_reg_port.held_write"]
+to = ["u_reg_core.access_address", "u_reg_core.access_wdata", "u_reg_core.access_write"]
+reason = "address, data and direction are held from the request until the acknowledge, and the core copies them only once its synchronizer has seen the request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the core's read data register holds its value until the next access, and the register side takes it only once its synchronizer has seen the acknowledge level"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "addresses are byte addresses of 32-bit registers with bits 1:0 ignored, and no register has a writable field in data bits 7:6 or 31:12 (Directory slice interface, Register port)"
