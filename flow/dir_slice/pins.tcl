@@ -16,5 +16,5 @@ edge_groups right $spine_bottom $spine_top [list \
 bottom_rows M7 4.0 [expr {$width - 4.0}] [list \
   [ports_matching {reg_*}] \
   [ports_matching {rst_n clk test_mode scan_en}] \
-  [ports_matching {scan_in* scan_out*}]]
+  [ports_matching {scan_in* scan_out*}]] $::env(TOP_M7_STRAPS)
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
