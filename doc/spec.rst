@@ -505,11 +505,18 @@ Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behi
 Floorplan
 ---------
 
-The die is 221.4 um wide and 275.4 um tall (aspect 1.24, against the limit of 1.25). The four banks sit in the corners,
-mirrored so that each one's port edge faces a horizontal spine through the middle of the die. The spine holds the
-engine at its centre, the local fabric port logic with the register port and CSRs at the west end and the remote link
-port logic at the east end. The crossbar's per-bank registers sit in the two 10 um strips between the spine and the
-bank rows, next to the banks' pins and the engine's.
+The four banks sit in the corners of the die, mirrored so that each one's port edge faces a horizontal spine through
+the middle. The spine holds the engine at its centre, the local fabric port logic with the register port and CSRs at
+the west end and the remote link port logic at the east end. The crossbar's per-bank registers sit in the two strips
+between the spine and the bank rows, next to the banks' pins and the engine's.
+
+The top's outline follows from the partitions' abstracts. It is two banks and a 10 um channel across, and two banks,
+the engine and two 10 um channels up. The east banks stand on a 0.432 um column grid (eight sites, nine M5 tracks), and
+the engine and the north banks on a 2.16 um row grid (eight rows, 45 M4 tracks), so every partition's pins land on the
+top's tracks and its edges on row boundaries. The rounding widens each channel by a few tenths of a micron. With the
+engine at the outline that the limits allow it (110.0 x 79.9 um) the die is 221.4 x 248.4 um, 54,996 um2 against the
+goal of 55,000 um2, at an aspect of 1.12. The engine as it is built now (130.0 x 106.9 um, below) makes the die
+221.4 x 275.4 um (aspect 1.24, 60,974 um2), which misses the area goal.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +537,7 @@ bank rows, next to the banks' pins and the engine's.
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 130.0 x 106.9
+     - 110.0 x 79.9 planned, 130.0 x 106.9 built
      - centre of the spine
    * - channels
      - 10.15 to 10.26
@@ -547,8 +554,7 @@ at 121.6 x 72.1 um left 132,000 overflowed edges, mostly on the horizontal layer
 outline still left 39,000 (*Engine congestion at 56%* in runs/). The engine therefore has the tallest outline that the
 top's aspect limit allows and the width that leaves the port logic about 45 um of spine on each side, 130.0 x 106.9 um
 at 35% utilization. This misses the starting utilization of 56%. Bringing it back needs a narrower table write path,
-which is an architecture change. The top is then 105.6 + 10.15 + 105.6 um across and 74 + 10.26 + 106.9 + 10.26 + 74 um
-up, with every partition snapped to the track and row grid.
+which is an architecture change.
 
 Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
 signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The
@@ -557,13 +563,61 @@ of their own, which also holds the hold buffers that the SRAM inputs need. The r
 40 um of logic depth between it and the port edge, where the read, correct and update stages are placed. The table
 port pins are on the north edge at the end nearest the engine, and the crossbar pins next to them.
 
+Each bank's table-port pins on the engine stand straight across the channel from the bank's own, in the same order, so
+that the table wires cross the channel straight. The proxy's local-fabric and command pins face west and
+its remote-link and replay pins face east, toward the port logic and the crossbar strips that they serve.
+
+Power grid
+~~~~~~~~~~
+
 Partitions route on M1 to M5 with their supply pins on M5. The top routes signals on M1 to M7 and crosses the
-partitions on M6 and M7. M8 and M9 carry the top's power mesh, which reaches the partitions' M5 pins through M6 and M7.
-The static drop limit of 3% is shared out as 1% inside each partition and 2% at the top, with each SRAM counted at
-3 mW. The top is fed from the die's flip-chip bumps. We assume a bump field in which VDD and VSS bumps alternate in a
-checkerboard on a 43.2 um pitch (two M9 strap pitches), each bump a 16 um pad over the M9 straps of its net, which
-gives the slice 15 bumps of each supply. The drop at the top is computed from those feed points, so a coarser bump
-field in the package must be checked again.
+partitions on M6 and M7. The static drop limit of 3% is shared out as 1% inside each partition and 2% at the top, which
+is 14 mV of the 0.7 V supply, with each SRAM counted at 3 mW. Sign-off counts the slice at 166 mW in its workload
+(run T2), 37.5 mW in each bank and 7.2 mW in the engine, so each supply carries about 240 mA and a bank draws about
+4.8 W/mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (um)
+     - Pitch (um)
+     - Purpose
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails of the top's cells
+   * - M5
+     - 0.12
+     - 5.4
+     - the top's cells, from their rails
+   * - M6
+     - 0.288, and one pair of 0.544 across the middle of each partition
+     - 5.4
+     - M5 to M7, over the partitions' M5 supply pins
+   * - M7
+     - 0.544
+     - 5.4
+     - M6 to M8
+   * - M8, M9
+     - 1.7, 1.0 apart
+     - 5.4
+     - the mesh under the bumps; the M9 straps are the supply pins
+
+M8 and M9 carry no signals, so their straps are as wide as the rules allow for a 1 um spacing, and the two layers
+spread a bump's current in both directions. Everything from M5 up repeats every 5.4 um. The top's drop calculation
+draws each partition's current from the middle of each of its supply pins, so the wide M6 pair crosses there. With
+plain 5.4 um straps, the vias and the M5 between them and a bank's pins alone took 7 mV.
+
+The slice sits under the die's flip-chip bump field, which is an assumption of this specification: fine-pitch bumps on
+a 43.2 um pitch, VDD and VSS alternating in a checkerboard, each on a 16 um pad. The pitch is eight strap pitches, so
+every pad covers the same pattern of M9 straps, three of its own net. The pad's vias reach each of those
+straps, and the drop calculation feeds each at points 2 um apart along the pad. The slice takes as many rows and
+columns of bumps as keep every pad on the die, centred, which on a die of 221.4 x 248.4 um gives 5 x 6 bumps, 15 of
+each supply, about 16 mA a bump. Fewer bumps put the slice's corners further from a feed, and a package with a coarser
+field must be checked again. The feed points are generated from the top's grid into the sign-off configuration.
+With the first-pass engine (5 x 7 bumps) the top's drop is 1.28% of VSS and 1.25% of VDD, 1.66% with a bank's own
+(run T2, *Top power grid and static drop* in runs/).
 
 Timing budgets
 --------------

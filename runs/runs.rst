@@ -191,6 +191,46 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - see the top's sign-off
      - 22,415 own at placement
      - 
+   * - T2
+     - ``dir_slice``, new power grid, first-pass engine
+     - 6_eco and GDS (router stopped after two iterations)
+     - -204.5 (extracted)
+     - -16,449
+     - -88.8
+     - 8,308 (M6 8,131)
+     - 5,697
+     - 
+     - 60,974 die
+   * - F1
+     - ``dir_slice``
+     - 4_place, global route probe
+     - not timed
+     - 
+     - 
+     - 8,434 (M6 8,420)
+     - not routed
+     - 
+     - 60,974 die
+   * - F2
+     - ``dir_slice``, engine table pins facing the banks
+     - 4_place, global route probe
+     - not timed
+     - 
+     - 
+     - 2
+     - not routed
+     - 
+     - 60,974 die
+   * - F3
+     - ``dir_slice``, engine stand-in of 110.0 x 79.9 um
+     - 5_1_grt, no repair
+     - -326.7 (-86.4 at the tree)
+     - -11,450
+     - -140.7
+     - 0
+     - not routed
+     - 22,351 own at placement
+     - 54,996 die
 
 Records
 -------
@@ -209,3 +249,6 @@ Records
    2026-12-24_scan_flush
    2026-12-24_first_full_pass
    2026-12-24_netlist_bench
+   2026-12-24_top_gds_merge
+   2026-12-24_top_power_grid
+   2026-12-24_top_floorplan
