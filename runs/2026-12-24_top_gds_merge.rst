@@ -59,5 +59,7 @@ What is left is T1's routing: its detailed route was stopped after the first ite
 overflowed M6 edges in the channels (*First full pass*), and the markers sit there and at the pins on the west and east
 edges. The one V6 marker is in a via array of T1's power grid. The DRC verdict therefore follows the routing.
 
-LVS was started together with DRC on the new GDS, and signoff's own process grew to 40 GB while the two ran, until the
-machine's memory ran out and the kernel stopped it. LVS has not been run on the new GDS, and stays a miss until it has.
+LVS has not run on a corrected GDS. Started together with DRC on this one, signoff's own process grew to 40.7 GB
+before the kernel stopped it for want of memory. As a run of its own on T2's GDS (*Top power grid and static drop*),
+with a DRC run of about 4 GB beside it, it was stopped the same way at 38.6 GB after 14 minutes. The machine has 47 GB, and the top's
+LVS stays a miss until it can run.

@@ -97,5 +97,11 @@ each partition's power taken from its own sign-off run (bank 37.5 mW, engine 7.2
 
 A first T2 run read 0.73%, because the partitions' own sign-off runs were not in this build's folder and signoff
 then counted them at no power. That figure is not used. T2's M7 straps take a quarter of M7's tracks, against a
-fifteenth before; M7 is 10% used after global routing, so nothing was lost there. Detailed routing and DRC of the new
-grid are in the run table (T2), and the drop must be run again once the engine has its new outline.
+fifteenth before; M7 is 10% used after global routing, so nothing was lost there.
+
+T2's own routing is no better than T1's: global routing left 8,308 overflowed edges (M6 8,131), and the router,
+stopped after two iterations as set for the top, left 5,697 markers. ``signoff run --only drc`` on T2's GDS, over 129
+of the 644 windows, found the cells and wires of the database in place and 16 failing rules, all of them metal and
+via rules of M2 to M6 at that routing (M4.S.2 424, M4.AUX.3 289, M4.S.1 244, V4.S.1-2-3 97, M5.S.2 58, and 11 more
+rules with 1 to 16 markers). None is on M7 to M9 or on V7 and V8, and the one V6 marker is a signal via between two
+M7 straps. The drop must be run again once the engine has its new outline.
