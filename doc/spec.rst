@@ -515,7 +515,8 @@ the engine and two 10 um channels up. The east banks stand on a 0.432 um column 
 the engine and the north banks on a 2.16 um row grid (eight rows, 45 M4 tracks), so every partition's pins land on the
 top's tracks and its edges on row boundaries. The rounding widens each channel by a few tenths of a micron. With the
 engine at the outline that the limits allow it (110.0 x 79.9 um) the die is 221.4 x 248.4 um, 54,996 um2 against the
-goal of 55,000 um2, at an aspect of 1.12. The engine as it is built now (130.0 x 106.9 um, below) makes the die
+goal of 55,000 um2, at an aspect of 1.12. The die is 168.48 um taller than the engine whatever the engine's width, so the
+area goal holds for an engine of at most 79.92 um (296 rows). The engine as it is built now (130.0 x 106.9 um, below) makes the die
 221.4 x 275.4 um (aspect 1.24, 60,974 um2), which misses the area goal.
 
 .. list-table::

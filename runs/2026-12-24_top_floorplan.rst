@@ -4,7 +4,9 @@ Top floorplan for the smaller engine (F1 to F3)
 The first top (T1) left 8,563 overflowed M6 edges after global routing, in the channels at y 75 to 80 um and 193 to
 202 um, and its detailed route could not finish. The engine is to shrink to its locked outline of at most 8,800 um2,
 about 80 um tall, so the top's floorplan scripts were run against a stand-in: the engine's abstract from the first
-pass, resized to 110.0 x 79.9 um in a scratch folder, with its pins moved and its timing views unchanged. These runs
+pass, resized to 110.0 x 79.9 um in a scratch folder, with its timing views unchanged. Its table pins were moved
+straight across the channels from the banks' table pins (F2 and F3), and its other pins kept their order along
+their edges. These runs
 check the floorplan and its congestion. They are not a design: the stand-in's pins are where the floorplan wants the
 real engine's, and its timing is that of the large engine.
 

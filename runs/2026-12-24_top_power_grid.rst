@@ -14,8 +14,8 @@ The mesh over the partitions was whole: over ``u_bank2`` it had 5 M9, 4 M8, 5 M7
 - The M8 and M9 straps were 1.6 um wide on a 21.6 um pitch, 7% of each layer for each net. The largest currents of the
   solution, 18 to 20 mA, ran along single M9 straps next to the feed points, at 0.25 ohm per um.
 - M7 had one 0.544 um strap of each net every 21.6 um, so the current from M8 reached M6 at few places.
-- The analysis draws each partition's current from the middle of each of its M5 supply pins, about 1.3 mA a pin in a
-  bank. From there it flows along the 0.12 um pin to the nearest M6 strap, up to 2.7 um away, and through that
+- The analysis draws each partition's current from the middle of each of its M5 supply pins (the solution's nodes
+  for a bank sit at half its height on every pin), about 1.3 mA a pin in a bank. From there it flows along the 0.12 um pin to the nearest M6 strap, up to 2.7 um away, and through that
   crossing's vias. This step alone was 7 mV of the drop in the layer map of an intermediate grid (M5 at 12.9 mV
   against 5.5 mV on M6 above a bank).
 
@@ -31,7 +31,7 @@ Fix
   takes as many rows and columns as keep the pads on the die (``make power-sources``).
 
 The grid was chosen with OpenROAD's ``analyze_power_grid`` on the power grid stage alone (partitions placed, no
-cells), with the banks' powers of T1 and the engine at none, as signoff counts it. These figures compare grids, not the
+cells), with the banks' powers of T1 and the engine at none, as T1 counted it. These figures compare grids, not the
 final drop, since the top's own cells (9 mW) are left out. On the first-pass outline (221.4 x 275.4 um):
 
 .. list-table::
