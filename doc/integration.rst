@@ -189,14 +189,15 @@ domain. Every clock gate is open in shift mode. The reset synchronizers are not 
 Supply and power
 ----------------
 
-The slice has one supply pair, VDD and VSS. Its mesh has straps 1.6 um wide on a 21.6 um pitch on M8 and M9, and the
-bumps land on the M9 straps, so the chip's grid does not need to reach into the outline. The static drop is shared out
-as 1% inside each partition and 2% at the top, 3% in all. It was computed for a flip-chip bump field in which VDD and
-VSS bumps alternate in a checkerboard on a 43.2 um pitch, two M9 strap pitches, each bump a 16 um pad over the M9
-straps of its net, which gives the slice 15 bumps of each supply. Each SRAM is counted at 3 mW. A package with a
-coarser bump field must have the drop computed again.
+The slice has one supply pair, VDD and VSS. Its mesh has straps 1.7 um wide and 1 um apart on a 5.4 um pitch on M8
+and M9, and the bumps land on the M9 straps, so the chip's grid does not need to reach into the outline. The static
+drop is shared out as 1% inside each partition and 2% at the top, 3% in all. It was computed for a flip-chip bump field
+in which VDD and VSS bumps alternate in a checkerboard on a 43.2 um pitch, eight M9 strap pitches, each bump a 16 um pad
+over the three M9 straps of its net beneath it, in as many rows and columns as keep the pads on the slice. That is
+18 VDD and 17 VSS bumps on the first-pass outline and 15 of each on 221.4 x 248.4 um. Each SRAM is counted at 3 mW. A
+package with a coarser bump field must have the drop computed again.
 
-.. list-table:: Static drop and power *(first full pass)*
+.. list-table:: Static drop and power *(first full pass; the top's drop from run T2)*
    :header-rows: 1
 
    * - Level
@@ -212,11 +213,12 @@ coarser bump field must have the drop computed again.
      - 1%
      - 7.2 mW
    * - ``dir_slice``
-     - 7.87%
+     - 1.28%
      - 2%
-     - 158.8 mW, with the partitions counted from their timing models
+     - 166 mW, with the partitions counted from their own runs
 
-The top's drop misses its limit in that run, as the README and signoff/pending state.
+The first full pass put the top's drop at 7.87%, on a mesh of 1.6 um straps every 21.6 um. Run T2 rebuilt the top
+with the mesh above (*Top power grid and static drop*, in runs/).
 
 SRAM views
 ----------
