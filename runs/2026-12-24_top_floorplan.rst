@@ -3,12 +3,11 @@ Top floorplan for the smaller engine (F1 to F3)
 
 The first top (T1) left 8,563 overflowed M6 edges after global routing, in the channels at y 75 to 80 um and 193 to
 202 um, and its detailed route could not finish. The engine is to shrink to its locked outline of at most 8,800 um2,
-about 80 um tall, so the top's floorplan scripts were run against a stand-in: the engine's abstract from the first
-pass, resized to 110.0 x 79.9 um in a scratch folder, with its timing views unchanged. Its table pins were moved
+about 80 um tall, so the top's floorplan scripts were run against a stand-in, the engine's abstract from the first
+pass resized to 110.0 x 79.9 um in a scratch folder, with its timing views unchanged. Its table pins were moved
 straight across the channels from the banks' table pins (F2 and F3), and its other pins kept their order along
-their edges. These runs
-check the floorplan and its congestion. They are not a design: the stand-in's pins are where the floorplan wants the
-real engine's, and its timing is that of the large engine.
+their edges. These runs check the floorplan and its congestion. They are not a design, since the stand-in's pins are where the floorplan
+wants the real engine's and its timing is that of the large engine.
 
 Outline
 -------
@@ -59,7 +58,7 @@ with 10 rip-up iterations and a reserve of 0.15:
      - 14.6%
      - 2 (M4 1, M6 1)
 
-The real engine's pins are placed by its own scripts, which are being reworked with its outline; the specification
+The real engine's pins are placed by its own scripts, which are being reworked with its outline. The specification
 now states where the table pins go.
 
 New floorplan
@@ -82,7 +81,7 @@ after 17 rip-up iterations:
    [INFO GRT-0018] Total wirelength: 515232 um
 
 Before the clock tree, with the flow's 10 iterations, 18 edges were still over (M6 12, M4 4, M2 2), single gcells
-where four wires met three tracks; 30 iterations cleared them there too. The top's setting of 10 iterations with
+where four wires met three tracks, and 30 iterations cleared them there too. The top's setting of 10 iterations with
 congestion allowed was made for T1 and can go once the real engine is in.
 
 The south pins (register port, scan, clock and reset, on M7 over the south banks) now skip the M7 tracks under and

@@ -55,9 +55,10 @@ GDS rule sets that variable, so the platform still appends its cell LEFs. The me
      - 104,801 in 23 rules
      - 68,582 in 18 rules
 
-What is left is T1's routing: its detailed route was stopped after the first iteration with the global route's 8,563
+What is left comes from T1's routing. Its detailed route was stopped after two iterations with the global route's 8,563
 overflowed M6 edges in the channels (*First full pass*), and the markers sit there and at the pins on the west and east
-edges. The one V6 marker is in a via array of T1's power grid. The DRC verdict therefore follows the routing.
+edges. The one V6 marker is a signal via beside an M5 supply strap, not part of the grid. The DRC verdict therefore
+follows the routing.
 
 LVS has not run on a corrected GDS. Started together with DRC on this one, signoff's own process grew to 40.7 GB
 before the kernel stopped it for want of memory. As a run of its own on T2's GDS (*Top power grid and static drop*),

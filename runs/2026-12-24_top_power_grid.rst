@@ -8,7 +8,7 @@ at three points on one 1.6 um M9 strap for each of its 15 bumps.
 Cause
 -----
 
-The mesh over the partitions was whole: over ``u_bank2`` it had 5 M9, 4 M8, 5 M7 and 14 M6 straps of each net, with
+The mesh over the partitions was whole. Over ``u_bank2`` it had 5 M9, 4 M8, 5 M7 and 14 M6 straps of each net, with
 534 M5 to M6 vias into the bank's pins. The drop came from thin straps and from the way the analysis feeds a partition:
 
 - The M8 and M9 straps were 1.6 um wide on a 21.6 um pitch, 7% of each layer for each net. The largest currents of the
@@ -97,9 +97,9 @@ each partition's power taken from its own sign-off run (bank 37.5 mW, engine 7.2
 
 A first T2 run read 0.73%, because the partitions' own sign-off runs were not in this build's folder and signoff
 then counted them at no power. That figure is not used. T2's M7 straps take a quarter of M7's tracks, against a
-fifteenth before; M7 is 10% used after global routing, so nothing was lost there.
+fifteenth before. M7 is 10% used after global routing, so nothing was lost there.
 
-T2's own routing is no better than T1's: global routing left 8,308 overflowed edges (M6 8,131), and the router,
+T2's own routing is no better than T1's. Global routing left 8,308 overflowed edges (M6 8,131), and the router,
 stopped after two iterations as set for the top, left 5,697 markers. ``signoff run --only drc`` on T2's GDS, over 129
 of the 644 windows, found the cells and wires of the database in place and 16 failing rules, all of them metal and
 via rules of M2 to M6 at that routing (M4.S.2 424, M4.AUX.3 289, M4.S.1 244, V4.S.1-2-3 97, M5.S.2 58, and 11 more
