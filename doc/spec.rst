@@ -603,7 +603,7 @@ is 14 mV of the 0.7 V supply, with each SRAM counted at 3 mW. Sign-off counts th
    * - M8, M9
      - 1.7, 1.0 apart
      - 5.4
-     - the mesh under the bumps; the M9 straps are the supply pins
+     - the mesh under the bumps, whose M9 straps are the supply pins
 
 M8 and M9 carry no signals, so their straps are as wide as the rules allow for a 1 um spacing, and the two layers
 spread a bump's current in both directions. Everything from M5 up repeats every 5.4 um. The top's drop calculation
