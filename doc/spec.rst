@@ -250,7 +250,7 @@ kind and mark with the match. The mark is set when the entry's fill arrives at t
      - 1
      - either
      - ``CMD_DEFER``: the fill has arrived, so the home sent the snoop after it. The bank keeps the entry past the
-       fill's replay, and the proxy replays the snoop (``RP_SNP_INV`` or ``RP_SNP_SHD``) right after the fill's replay.
+       fill's replay, and the proxy replays the snoop (``RP_SNP_INV`` or ``RP_SNP_SHD``) after the fill's replay.
        The snoop is then performed on the installed line as in the table above, reusing the entry as its snoop entry if
        it needs back-invalidates, or retiring it otherwise.
    * - eviction
@@ -297,10 +297,57 @@ Table and proxy
 ---------------
 
 The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40, set from the
-placed cell count. An entry holds the line
-address, its kind (read, upgrade, eviction or snoop), the requester (node, socket, tag), the sockets still to be
-back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line address is compared with all entries on
-the bank's own table port, and the hit (with index, kind and mark) is registered in the bank at B3.
+placed cell count. An entry holds the line address, its kind (read, upgrade, eviction or snoop), the requester (node,
+socket, tag), the sockets still to be back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line
+address is compared with all entries on the bank's own table port, and the hit (with index, kind and mark) is
+registered in the bank at B3.
+
+An entry is kept as compact state, and the engine's wide logic exists once for each port rather than once for each
+entry. Each bank has one compare and one write port into the entries. Each message that names an entry (a bank command,
+a response on ``lf_in`` or on ``rl_in``) has one read multiplexer that reads that entry's line for its check. Each
+output channel has an arbiter that picks an entry index, and one read multiplexer that then reads only the fields that
+the channel's message needs. The message is put together after that multiplexer, never inside the entries.
+
+.. list-table:: Entry state
+   :header-rows: 1
+
+   * - Fields
+     - Bits
+     - Written by
+   * - valid, line (tag and set), bank, kind
+     - 1, 29, 2, 2
+     - the bank's allocation, through its write port
+   * - mark
+     - 1
+     - the entry's fill, and cleared by any allocation
+   * - role, flag, requester (node, socket, tag)
+     - 2, 1, 18
+     - the command that starts the entry
+   * - snoop (node, tag, shared)
+     - 17
+     - a merged or deferred snoop
+   * - sequence: started, sockets still to invalidate, invalidate outstanding and its socket, link request due, response
+       awaited and received, fill exclusive, acknowledge due, deferred snoop, replays sent, replay due
+     - 17
+     - the proxy's events
+
+Fields written at allocation or by a starting command are written once, through a clock gate. Later events (a grant
+of an output channel, an accepted response, a merge) change only the narrow sequence state, or the snoop fields once.
+
+Table compare and writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry compares its line with the lookup of its own bank, and each bank's port collects the matching entry's
+index, kind and mark. An address is held by one entry at most, so the port simply ORs the fields of the entries that
+match. The result is registered in the engine, and the bank samples it at B3.
+
+Each bank's write port carries the two allocations that one update stage can make. The second is always the victim of
+the same set, so the port carries the set once, the first allocation's tag and kind, and the victim's tag, each
+allocation with its granted index. An entry takes its set, bank and kind from the one port whose index names it, and
+its tag from that port's first or second allocation. A retire clears the entry's valid. The engine registers the
+ports' allocations and retires and writes the entries on the next edge, so a lookup sees them two cycles after the
+update stage, as section *Table indices* assumes. An allocation to an entry already in use is a snoop replay that turns
+its own entry into a snoop entry, which changes only the kind and takes no granted index.
 
 Table indices
 ~~~~~~~~~~~~~
@@ -330,7 +377,7 @@ Proxy
 
 The proxy takes one bank command a cycle and records it in its entries. For each entry it sends the back-invalidates
 one at a time in ascending socket order, each waiting for its ``INV_ACK``, then the link request, and when the answer
-arrives it queues the entry's replay.
+arrives it makes the entry's replay due.
 
 .. list-table::
    :header-rows: 1
@@ -348,16 +395,59 @@ arrives it queues the entry's replay.
    * - snoop
      - back-invalidate the mask; ``RP_SNOOP``
 
+The command, after its input register, reads its entry's line through its own multiplexer, and is applied to the
+entry on the edge after. A response is registered at the engine's input with the entry that its tag names, reads that
+entry's line, and is taken by the entry on the next edge, which also sets the mark of a fill.
+
+Four output channels send the proxy's messages. Each works the same way. A round-robin arbiter picks one entry among
+those that request the channel, only while the channel holds a credit, and the entry updates its sequence on that
+grant. The winner's index is registered, the channel's multiplexer reads the fields that its message needs from that
+entry, and they are registered at the partition port on the next edge. A message is therefore formed from the state
+that its grant left: a back-invalidate names the socket that the grant recorded as invalidated, and a replay tells a
+deferred snoop from its fill by the count of replays sent.
+
+.. list-table:: Output channels
+   :header-rows: 1
+
+   * - Channel
+     - Port
+     - An entry requests it when
+     - Fields read
+     - Credits
+   * - back-invalidate
+     - ``prx_lf_out``
+     - it has sockets left to invalidate and none outstanding
+     - line, socket
+     - 2
+   * - link request
+     - ``prx_rl_req``
+     - its link request is due, no back-invalidate is left and no merged acknowledge is due
+     - line, role, requester socket, flag
+     - 2
+   * - snoop acknowledge
+     - ``prx_rl_ack``
+     - a merged acknowledge is due and no back-invalidate is left; a late merge answer also requests it
+     - line, snoop node and tag
+     - 2
+   * - replay
+     - ``prx_rp``
+     - its replay is due and its bank holds a replay credit
+     - line, role, requester, snoop, fill exclusive, replays sent
+     - 8 for each bank
+
 A ``CMD_MERGE`` can wait at the head of its bank's queue for ``lf_out`` credits. If its entry has meanwhile sent its
 last replay, retired or been reused for another line, the proxy answers the snoop at once with ``SNP_ACK`` (aux[0] =
 1) from the command's own node, tag and address. A merged ``SNP_ACK`` goes before the entry's link request when that has
-not been sent yet, and the entry's replay waits until the back-invalidates and the ``SNP_ACK`` are done. Messages from
-the proxy carry the slice bits of ``CONFIG.slice_id``.
+not been sent yet, and the entry's replay waits until the back-invalidates and the ``SNP_ACK`` are done. The engine's
+ports carry only the fields of a message that vary. The top adds the opcode where it is fixed, ``CONFIG.node_id`` in
+back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line address.
 
-Replays to one bank leave in the order in which their causes completed, so a fill's replay always goes before the
-replay of a snoop deferred on it. A response that no entry waits for (wrong index, wrong line, or an entry in another
-step) is dropped and counted in ``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for
-good, which is why that error is fatal.
+Replays are taken by round robin among the entries whose replay is due and whose bank holds a credit. The order between
+entries is free, because no two entries hold the same line. An entry with a deferred snoop makes its second replay
+due only once its fill's replay has been granted, so the fill's replay always reaches the bank first. A response that
+no entry waits for (wrong index, wrong line, or an entry in another step) is dropped and counted in
+``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for good, which is why that error is
+fatal.
 
 Message order
 ~~~~~~~~~~~~~
