@@ -1,6 +1,8 @@
 // Engine partition: transient-transaction table and remote-request proxy. The table compares every bank lookup
 // with all entries and grants free indices to the banks. The proxy runs each entry's back-invalidates, link request
-// and replay, and answers merged snoops.
+// and replay, and answers merged snoops. Entries hold only state: each output channel picks an entry, reads the fields
+// that its message needs and forms the message once, in front of its port register. The ports carry only the fields
+// that vary, and the top adds the rest.
 module dir_engine
   import dir_pkg::*;
 #(
@@ -25,39 +27,70 @@ module dir_engine
   input  logic [4*LOCAL_ADDR_BITS-1:0] tbl_alloc0_addr,
   input  logic [3:0]                   tbl_alloc1_valid,
   input  logic [4*INDEX_BITS-1:0]      tbl_alloc1_index,
-  input  logic [4*LOCAL_ADDR_BITS-1:0] tbl_alloc1_addr,
+  input  logic [4*LINE_TAG_BITS-1:0]   tbl_alloc1_tag,
   input  logic [3:0]                   tbl_retire_valid,
   input  logic [4*INDEX_BITS-1:0]      tbl_retire_index,
 
   // bank commands, merged by the crossbar
   input  logic                         prx_cmd_valid,
-  input  logic [CMD_BITS-1:0]          prx_cmd_msg,
+  input  logic [2:0]                   prx_cmd_opcode,
+  input  logic [5:0]                   prx_cmd_node,
+  input  logic [1:0]                   prx_cmd_socket,
+  input  logic [9:0]                   prx_cmd_tag,
+  input  logic [SLICE_LINE_BITS-1:0]   prx_cmd_line,
+  input  logic [2:0]                   prx_cmd_aux,
+  input  logic [INDEX_BITS-1:0]        prx_cmd_entry_a,
+  input  logic [INDEX_BITS-1:0]        prx_cmd_entry_b,
+  input  logic [3:0]                   prx_cmd_inv_mask,
+  input  logic [3:0]                   prx_cmd_victim_mask,
 
-  // responses from the ingress ports
+  // INV_ACK from the local fabric
   input  logic                         prx_lf_in_valid,
-  input  logic [MSG_BITS-1:0]          prx_lf_in_msg,
-  input  logic                         prx_rl_in_valid,
-  input  logic [MSG_BITS-1:0]          prx_rl_in_msg,
+  input  logic [1:0]                   prx_lf_in_socket,
+  input  logic [9:0]                   prx_lf_in_tag,
+  input  logic [SLICE_LINE_BITS-1:0]   prx_lf_in_line,
 
-  // egress ports
+  // fills and evict acks from the remote link
+  input  logic                         prx_rl_in_valid,
+  input  logic [1:0]                   prx_rl_in_opcode,
+  input  logic [9:0]                   prx_rl_in_tag,
+  input  logic [SLICE_LINE_BITS-1:0]   prx_rl_in_line,
+
+  // back-invalidates to the local fabric
   output logic                         prx_lf_out_valid,
-  output logic [MSG_BITS-1:0]          prx_lf_out_msg,
+  output logic [1:0]                   prx_lf_out_socket,
+  output logic [INDEX_BITS-1:0]        prx_lf_out_index,
+  output logic [SLICE_LINE_BITS-1:0]   prx_lf_out_line,
   input  logic                         prx_lf_out_credit,
+
+  // link reads and link evicts
   output logic                         prx_rl_req_valid,
-  output logic [MSG_BITS-1:0]          prx_rl_req_msg,
+  output logic                         prx_rl_req_evict,
+  output logic [1:0]                   prx_rl_req_socket,
+  output logic [INDEX_BITS-1:0]        prx_rl_req_index,
+  output logic [SLICE_LINE_BITS-1:0]   prx_rl_req_line,
+  output logic                         prx_rl_req_flag,
   input  logic                         prx_rl_req_credit,
+
+  // snoop acks of merged snoops
   output logic                         prx_rl_ack_valid,
-  output logic [MSG_BITS-1:0]          prx_rl_ack_msg,
+  output logic [5:0]                   prx_rl_ack_node,
+  output logic [9:0]                   prx_rl_ack_tag,
+  output logic [SLICE_LINE_BITS-1:0]   prx_rl_ack_line,
   input  logic                         prx_rl_ack_credit,
 
   // replays to the banks
   output logic                         prx_rp_valid,
-  output logic [MSG_BITS-1:0]          prx_rp_msg,
+  output logic [2:0]                   prx_rp_opcode,
+  output logic [5:0]                   prx_rp_node,
+  output logic [1:0]                   prx_rp_socket,
+  output logic [9:0]                   prx_rp_tag,
+  output logic [SLICE_LINE_BITS-1:0]   prx_rp_line,
+  output logic                         prx_rp_answer,
+  output logic [INDEX_BITS-1:0]        prx_rp_index,
   input  logic [3:0]                   prx_rp_credit,
 
-  // configuration and status
-  input  logic [5:0]                   csr_node_id,
-  input  logic [3:0]                   csr_slice_id,
+  // status
   output logic [INDEX_BITS-1:0]        csr_occupancy,
   output logic                         err_unexpected,
 
@@ -69,10 +102,12 @@ module dir_engine
 );
 
   localparam int ENTRIES = TABLE_DEPTH;
+  localparam int INV_BITS = 2 + SLICE_LINE_BITS;
+  localparam int LINK_BITS = 5 + SLICE_LINE_BITS;
+  localparam int ACK_BITS = 16 + SLICE_LINE_BITS;
+  localparam int REPLAY_BITS = 39 + SLICE_LINE_BITS;
 
   logic                                    reset_n;
-  logic [5:0]                              node_id;
-  logic [3:0]                              slice_id;
 
   logic [ENTRIES-1:0]                      entry_valid;
   logic [ENTRIES-1:0][1:0]                 entry_bank;
@@ -93,9 +128,9 @@ module dir_engine
   logic [3:0]                              command_inv_mask;
   logic [3:0]                              command_victim_mask;
   logic                                    direct_ack_request;
-  logic [MSG_BITS-1:0]                     direct_ack_payload;
-  logic                                    command_touch_valid;
-  logic [INDEX_BITS-1:0]                   command_touch_index;
+  logic [5:0]                              direct_ack_node;
+  logic [9:0]                              direct_ack_tag;
+  logic [SLICE_LINE_BITS-1:0]              direct_ack_line;
   logic                                    command_unexpected;
 
   logic [ENTRIES-1:0]                      fill_offer;
@@ -103,10 +138,6 @@ module dir_engine
   logic                                    fill_exclusive;
   logic [ENTRIES-1:0]                      evict_ack_accept;
   logic [ENTRIES-1:0]                      inv_ack_accept;
-  logic                                    rl_touch_valid;
-  logic [INDEX_BITS-1:0]                   rl_touch_index;
-  logic                                    lf_touch_valid;
-  logic [INDEX_BITS-1:0]                   lf_touch_index;
   logic                                    rl_unexpected;
   logic                                    lf_unexpected;
 
@@ -120,40 +151,66 @@ module dir_engine
   logic [ENTRIES-1:0]                      is_snoop;
 
   logic [ENTRIES-1:0]                      inv_request;
-  logic [ENTRIES-1:0][MSG_BITS-1:0]        inv_payload;
   logic [ENTRIES-1:0]                      inv_grant;
   logic [ENTRIES-1:0]                      link_request;
-  logic [ENTRIES-1:0][MSG_BITS-1:0]        link_payload;
   logic [ENTRIES-1:0]                      link_grant;
   logic [ENTRIES-1:0]                      ack_request;
-  logic [ENTRIES-1:0][MSG_BITS-1:0]        ack_payload;
   logic [ENTRIES:0]                        ack_grant;
   logic [ENTRIES-1:0]                      replay_wanted;
-  logic [ENTRIES-1:0]                      replay_stays;
-  logic [ENTRIES-1:0][MSG_BITS-1:0]        replay_payload;
   logic [ENTRIES-1:0]                      replay_issue;
 
-  logic                                    ack_sent;
-  logic [INDEX_BITS-1:0]                   ack_sent_index;
-  logic                                    ack_touch_valid;
-  logic [MSG_BITS-1:0]                     inv_common;
-  logic [MSG_BITS-1:0]                     link_common;
-  logic [MSG_BITS-1:0]                     ack_common;
-  logic [MSG_BITS-1:0]                     replay_common;
+  logic [ENTRIES-1:0][1:0]                 role;
+  logic [ENTRIES-1:0]                      flag;
+  logic [ENTRIES-1:0][5:0]                 node;
+  logic [ENTRIES-1:0][1:0]                 socket;
+  logic [ENTRIES-1:0][9:0]                 tag;
+  logic [ENTRIES-1:0][5:0]                 snoop_node;
+  logic [ENTRIES-1:0][9:0]                 snoop_tag;
+  logic [ENTRIES-1:0]                      snoop_shared;
+  logic [ENTRIES-1:0]                      exclusive;
+  logic [ENTRIES-1:0]                      defer_replayed;
+  logic [ENTRIES-1:0][SLICE_LINE_BITS-1:0] line;
 
-  // reset and configuration registers
+  logic [ENTRIES-1:0][INV_BITS-1:0]        inv_fields;
+  logic [ENTRIES-1:0][LINK_BITS-1:0]       link_fields;
+  logic [ENTRIES:0][ACK_BITS-1:0]          ack_fields;
+  logic [ENTRIES-1:0][REPLAY_BITS-1:0]     replay_fields;
+
+  logic                                    inv_sent;
+  logic [INDEX_BITS-1:0]                   inv_index;
+  logic [INV_BITS-1:0]                     inv_selected;
+  logic                                    link_sent;
+  logic [INDEX_BITS-1:0]                   link_index;
+  logic [LINK_BITS-1:0]                    link_selected;
+  logic                                    ack_sent;
+  logic [ACK_BITS-1:0]                     ack_selected;
+  logic                                    replay_chosen;
+  logic [INDEX_BITS-1:0]                   replay_index;
+  logic [REPLAY_BITS-1:0]                  replay_selected;
+
+  logic [1:0]                              link_role;
+  logic [1:0]                              link_socket;
+  logic                                    link_flag;
+  logic [SLICE_LINE_BITS-1:0]              link_line;
+
+  logic [1:0]                              replay_role;
+  logic                                    replay_exclusive;
+  logic                                    replay_deferred;
+  logic                                    replay_shared;
+  logic [5:0]                              replay_node;
+  logic [1:0]                              replay_socket;
+  logic [9:0]                              replay_tag;
+  logic [5:0]                              replay_snoop_node;
+  logic [9:0]                              replay_snoop_tag;
+  logic [SLICE_LINE_BITS-1:0]              replay_line;
+  logic [2:0]                              replay_opcode_new;
+  logic [5:0]                              replay_node_new;
+  logic [1:0]                              replay_socket_new;
+  logic [9:0]                              replay_tag_new;
+
+  // reset register
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      node_id <= '0;
-      slice_id <= '0;
-    end else begin
-      node_id <= csr_node_id;
-      slice_id <= csr_slice_id;
-    end
   end
 
   // table, grants and occupancy
@@ -173,7 +230,7 @@ module dir_engine
     .alloc0_addr   (tbl_alloc0_addr),
     .alloc1_valid  (tbl_alloc1_valid),
     .alloc1_index  (tbl_alloc1_index),
-    .alloc1_addr   (tbl_alloc1_addr),
+    .alloc1_tag    (tbl_alloc1_tag),
     .retire_valid  (tbl_retire_valid),
     .retire_index  (tbl_retire_index),
     .fill_mark     (fill_accept),
@@ -204,43 +261,56 @@ module dir_engine
 
   // bank commands and responses
   dir_engine_command #(.ENTRIES(ENTRIES)) u_command (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .command_valid      (prx_cmd_valid),
-    .command_msg        (prx_cmd_msg),
-    .entry_valid        (entry_valid),
-    .entry_bank         (entry_bank),
-    .entry_addr         (entry_addr),
-    .merge_live         (merge_live),
-    .snoop_free         (snoop_free),
-    .defer_ready        (defer_ready),
-    .is_snoop           (is_snoop),
-    .init               (init),
-    .init_victim        (init_victim),
-    .merge              (merge),
-    .defer              (defer),
-    .opcode             (command_opcode),
-    .node               (command_node),
-    .socket             (command_socket),
-    .tag                (command_tag),
-    .aux                (command_aux),
-    .inv_mask           (command_inv_mask),
-    .victim_mask        (command_victim_mask),
-    .direct_ack_request (direct_ack_request),
-    .direct_ack_payload (direct_ack_payload),
-    .direct_ack_grant   (ack_grant[ENTRIES]),
-    .touch_valid        (command_touch_valid),
-    .touch_index        (command_touch_index),
-    .unexpected         (command_unexpected)
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .command_valid       (prx_cmd_valid),
+    .command_opcode      ({1'b0, prx_cmd_opcode}),
+    .command_node        (prx_cmd_node),
+    .command_socket      (prx_cmd_socket),
+    .command_tag         (prx_cmd_tag),
+    .command_line        (prx_cmd_line),
+    .command_aux         (prx_cmd_aux),
+    .command_entry_a     (prx_cmd_entry_a),
+    .command_entry_b     (prx_cmd_entry_b),
+    .command_inv_mask    (prx_cmd_inv_mask),
+    .command_victim_mask (prx_cmd_victim_mask),
+    .entry_valid         (entry_valid),
+    .entry_bank          (entry_bank),
+    .entry_addr          (entry_addr),
+    .merge_live          (merge_live),
+    .snoop_free          (snoop_free),
+    .defer_ready         (defer_ready),
+    .is_snoop            (is_snoop),
+    .init                (init),
+    .init_victim         (init_victim),
+    .merge               (merge),
+    .defer               (defer),
+    .opcode              (command_opcode),
+    .node                (command_node),
+    .socket              (command_socket),
+    .tag                 (command_tag),
+    .aux                 (command_aux),
+    .inv_mask            (command_inv_mask),
+    .victim_mask         (command_victim_mask),
+    .direct_ack_request  (direct_ack_request),
+    .direct_ack_node     (direct_ack_node),
+    .direct_ack_tag      (direct_ack_tag),
+    .direct_ack_line     (direct_ack_line),
+    .direct_ack_grant    (ack_grant[ENTRIES]),
+    .unexpected          (command_unexpected)
   );
 
   dir_engine_response #(.ENTRIES(ENTRIES)) u_response (
     .clk              (clk),
     .reset_n          (reset_n),
     .lf_valid         (prx_lf_in_valid),
-    .lf_msg           (prx_lf_in_msg),
+    .lf_socket        (prx_lf_in_socket),
+    .lf_tag           (prx_lf_in_tag),
+    .lf_line          (prx_lf_in_line),
     .rl_valid         (prx_rl_in_valid),
-    .rl_msg           (prx_rl_in_msg),
+    .rl_opcode        (prx_rl_in_opcode),
+    .rl_tag           (prx_rl_in_tag),
+    .rl_line          (prx_rl_in_line),
     .entry_bank       (entry_bank),
     .entry_addr       (entry_addr),
     .waits_fill       (waits_fill),
@@ -252,10 +322,6 @@ module dir_engine
     .fill_exclusive   (fill_exclusive),
     .evict_ack_accept (evict_ack_accept),
     .inv_ack_accept   (inv_ack_accept),
-    .rl_touch_valid   (rl_touch_valid),
-    .rl_touch_index   (rl_touch_index),
-    .lf_touch_valid   (lf_touch_valid),
-    .lf_touch_index   (lf_touch_index),
     .rl_unexpected    (rl_unexpected),
     .lf_unexpected    (lf_unexpected)
   );
@@ -269,12 +335,10 @@ module dir_engine
 
   // proxy sequencers
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    dir_engine_entry #(.INDEX(i)) u_entry (
+    dir_engine_entry u_entry (
       .clk                 (clk),
       .reset_n             (reset_n),
       .scan_mode           (scan_mode),
-      .line_addr           (entry_addr[i]),
-      .line_bank           (entry_bank[i]),
       .retire              (entry_retired[i]),
       .command_init        (init[i] | init_victim[i]),
       .command_victim      (init_victim[i]),
@@ -305,113 +369,206 @@ module dir_engine
       .defer_ready         (defer_ready[i]),
       .is_snoop            (is_snoop[i]),
       .inv_request         (inv_request[i]),
-      .inv_payload         (inv_payload[i]),
       .link_request        (link_request[i]),
-      .link_payload        (link_payload[i]),
       .ack_request         (ack_request[i]),
-      .ack_payload         (ack_payload[i]),
       .replay_wanted       (replay_wanted[i]),
-      .replay_stays        (replay_stays[i]),
-      .replay_payload      (replay_payload[i])
+      .role                (role[i]),
+      .flag                (flag[i]),
+      .node                (node[i]),
+      .socket              (socket[i]),
+      .tag                 (tag[i]),
+      .snoop_node          (snoop_node[i]),
+      .snoop_tag           (snoop_tag[i]),
+      .snoop_shared        (snoop_shared[i]),
+      .exclusive           (exclusive[i]),
+      .defer_replayed      (defer_replayed[i])
     );
+
+    // fields that each channel reads
+    assign line[i] = {entry_addr[i], entry_bank[i]};
+    assign inv_fields[i] = {inv_socket[i], line[i]};
+    assign link_fields[i] = {role[i], socket[i], flag[i], line[i]};
+    assign ack_fields[i] = {snoop_node[i], snoop_tag[i], line[i]};
+    assign replay_fields[i] = {role[i], exclusive[i], defer_replayed[i], snoop_shared[i], node[i], socket[i], tag[i],
+                               snoop_node[i], snoop_tag[i], line[i]};
   end
 
-  // fields shared by every message of a channel
-  always_comb begin
-    inv_common = '0;
-    inv_common[OPCODE_LSB+:4] = OP_BACK_INV;
-    inv_common[NODE_LSB+:6] = node_id;
-    inv_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
+  // the late-merge answer is the snoop acknowledge channel's last requester
+  assign ack_fields[ENTRIES] = {direct_ack_node, direct_ack_tag, direct_ack_line};
 
-    link_common = '0;
-    link_common[OPCODE_LSB+:4] = OP_LINK_READ;
-    link_common[NODE_LSB+:6] = node_id;
-    link_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
-
-    ack_common = '0;
-    ack_common[OPCODE_LSB+:4] = OP_SNP_ACK;
-    ack_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
-    ack_common[AUX_LSB] = 1'b1;
-
-    replay_common = '0;
-    replay_common[ADDR_LSB+LINE_SLICE_LSB+:4] = slice_id;
-  end
-
-  // back-invalidates to the local fabric
+  // back-invalidates
   dir_engine_sender #(
     .REQUESTERS (ENTRIES),
+    .FIELD_BITS (INV_BITS),
     .CREDITS    (2)
   ) u_inv_sender (
     .clk        (clk),
     .reset_n    (reset_n),
     .request    (inv_request),
-    .payload    (inv_payload),
-    .common     (inv_common),
+    .fields     (inv_fields),
     .credit     (prx_lf_out_credit),
     .grant      (inv_grant),
-    .sent       (),
-    .sent_index (),
-    .valid      (prx_lf_out_valid),
-    .message    (prx_lf_out_msg)
+    .sent       (inv_sent),
+    .sent_index (inv_index),
+    .selected   (inv_selected)
   );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prx_lf_out_valid <= 1'b0;
+    end else begin
+      prx_lf_out_valid <= inv_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inv_sent) begin
+      prx_lf_out_index <= inv_index;
+      {prx_lf_out_socket, prx_lf_out_line} <= inv_selected;
+    end
+  end
 
   // link reads and link evicts
   dir_engine_sender #(
     .REQUESTERS (ENTRIES),
+    .FIELD_BITS (LINK_BITS),
     .CREDITS    (2)
   ) u_link_sender (
     .clk        (clk),
     .reset_n    (reset_n),
     .request    (link_request),
-    .payload    (link_payload),
-    .common     (link_common),
+    .fields     (link_fields),
     .credit     (prx_rl_req_credit),
     .grant      (link_grant),
-    .sent       (),
-    .sent_index (),
-    .valid      (prx_rl_req_valid),
-    .message    (prx_rl_req_msg)
+    .sent       (link_sent),
+    .sent_index (link_index),
+    .selected   (link_selected)
   );
 
-  // snoop acks of merged snoops, the late-merge answer last
+  assign {link_role, link_socket, link_flag, link_line} = link_selected;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prx_rl_req_valid <= 1'b0;
+    end else begin
+      prx_rl_req_valid <= link_sent;
+    end
+  end
+
+  // A link read names the requesting socket, a link evict none.
+  always_ff @(posedge clk) begin
+    if (link_sent) begin
+      prx_rl_req_evict <= link_role != ROLE_READ;
+      prx_rl_req_socket <= link_socket & {2{link_role == ROLE_READ}};
+      prx_rl_req_index <= link_index;
+      prx_rl_req_line <= link_line;
+      prx_rl_req_flag <= link_flag;
+    end
+  end
+
+  // snoop acks of merged snoops
   dir_engine_sender #(
     .REQUESTERS (ENTRIES + 1),
+    .FIELD_BITS (ACK_BITS),
     .CREDITS    (2)
   ) u_ack_sender (
     .clk        (clk),
     .reset_n    (reset_n),
     .request    ({direct_ack_request, ack_request}),
-    .payload    ({direct_ack_payload, ack_payload}),
-    .common     (ack_common),
+    .fields     (ack_fields),
     .credit     (prx_rl_ack_credit),
     .grant      (ack_grant),
     .sent       (ack_sent),
-    .sent_index (ack_sent_index),
-    .valid      (prx_rl_ack_valid),
-    .message    (prx_rl_ack_msg)
+    .sent_index (),
+    .selected   (ack_selected)
   );
 
-  // the late-merge answer touches no entry
-  assign ack_touch_valid = ack_sent & (ack_sent_index != INDEX_BITS'(ENTRIES));
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prx_rl_ack_valid <= 1'b0;
+    end else begin
+      prx_rl_ack_valid <= ack_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_sent) begin
+      {prx_rl_ack_node, prx_rl_ack_tag, prx_rl_ack_line} <= ack_selected;
+    end
+  end
 
   // replays
-  dir_engine_replay #(.ENTRIES(ENTRIES)) u_replay (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .wanted          (replay_wanted),
-    .stays           (replay_stays),
-    .entry_bank      (entry_bank),
-    .payload         (replay_payload),
-    .common          (replay_common),
-    .touch_valid     ({command_touch_valid, lf_touch_valid, rl_touch_valid}),
-    .touch_index     ({command_touch_index, lf_touch_index, rl_touch_index}),
-    .ack_touch_valid (ack_touch_valid),
-    .ack_touch_index (ack_sent_index),
-    .credit          (prx_rp_credit),
-    .issue           (replay_issue),
-    .valid           (prx_rp_valid),
-    .message         (prx_rp_msg)
+  dir_engine_replay #(
+    .ENTRIES    (ENTRIES),
+    .FIELD_BITS (REPLAY_BITS)
+  ) u_replay (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .wanted       (replay_wanted),
+    .entry_bank   (entry_bank),
+    .fields       (replay_fields),
+    .credit       (prx_rp_credit),
+    .issue        (replay_issue),
+    .chosen       (replay_chosen),
+    .chosen_index (replay_index),
+    .selected     (replay_selected)
   );
+
+  assign {replay_role, replay_exclusive, replay_deferred, replay_shared, replay_node, replay_socket, replay_tag,
+          replay_snoop_node, replay_snoop_tag, replay_line} = replay_selected;
+
+  // A read entry's second replay is its deferred snoop, which the entry marks as sent on the grant.
+  always_comb begin
+    replay_opcode_new = OP_RP_SNOOP[2:0];
+    replay_node_new = replay_node;
+    replay_socket_new = '0;
+    replay_tag_new = replay_tag;
+    case (replay_role)
+      ROLE_READ: begin
+        if (~replay_deferred) begin
+          replay_opcode_new = replay_exclusive ? OP_RP_FILL_EXC[2:0] : OP_RP_FILL_SHD[2:0];
+          replay_node_new = '0;
+          replay_socket_new = replay_socket;
+        end else begin
+          replay_opcode_new = replay_shared ? OP_RP_SNP_SHD[2:0] : OP_RP_SNP_INV[2:0];
+          replay_node_new = replay_snoop_node;
+          replay_tag_new = replay_snoop_tag;
+        end
+      end
+      ROLE_VICTIM: begin
+        replay_opcode_new = OP_RP_EVICT[2:0];
+        replay_node_new = '0;
+        replay_tag_new = '0;
+      end
+      ROLE_LOCAL: begin
+        replay_opcode_new = OP_RP_EVICT[2:0];
+        replay_node_new = '0;
+        replay_socket_new = replay_socket;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prx_rp_valid <= 1'b0;
+    end else begin
+      prx_rp_valid <= replay_chosen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_chosen) begin
+      prx_rp_opcode <= replay_opcode_new;
+      prx_rp_node <= replay_node_new;
+      prx_rp_socket <= replay_socket_new;
+      prx_rp_tag <= replay_tag_new;
+      prx_rp_line <= replay_line;
+      prx_rp_answer <= replay_role == ROLE_LOCAL;
+      prx_rp_index <= replay_index;
+    end
+  end
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -10,6 +10,7 @@ package dir_pkg;
   localparam int CMD_BITS      = 112;
   localparam int INDEX_BITS    = 6;
   localparam int LOCAL_ADDR_BITS = 29;
+  localparam int SLICE_LINE_BITS = 31;
   localparam int WAYS          = 4;
   localparam int SOCKETS       = 4;
   localparam int QUEUE_DEPTH   = 8;
@@ -27,6 +28,8 @@ package dir_pkg;
   localparam int LINE_BANK_LSB  = 4;
   localparam int LINE_SET_LSB   = 6;
   localparam int LINE_TAG_LSB   = 14;
+  localparam int LINE_SET_BITS  = LINE_TAG_LSB - LINE_SET_LSB;
+  localparam int LINE_TAG_BITS  = 35 - LINE_TAG_LSB;
 
   // command extension fields, bank to proxy
   localparam int CMD_ENTRY_A_LSB  = 64;
@@ -101,6 +104,12 @@ package dir_pkg;
   localparam logic [1:0] KIND_UPGRADE = 2'd1;
   localparam logic [1:0] KIND_EVICT   = 2'd2;
   localparam logic [1:0] KIND_SNOOP   = 2'd3;
+
+  // proxy entry roles
+  localparam logic [1:0] ROLE_READ   = 2'd0;
+  localparam logic [1:0] ROLE_VICTIM = 2'd1;
+  localparam logic [1:0] ROLE_LOCAL  = 2'd2;
+  localparam logic [1:0] ROLE_SNOOP  = 2'd3;
 
   // directory way states
   localparam logic [2:0] STATE_INV = 3'd0;

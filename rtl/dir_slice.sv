@@ -104,6 +104,7 @@ module dir_slice
   logic [3:0]                      tbl_alloc1_valid;
   logic [3:0][INDEX_BITS-1:0]      tbl_alloc1_index;
   logic [3:0][LOCAL_ADDR_BITS-1:0] tbl_alloc1_addr;
+  logic [3:0][LINE_TAG_BITS-1:0]   tbl_alloc1_tag;
   logic [3:0]                      tbl_retire_valid;
   logic [3:0][INDEX_BITS-1:0]      tbl_retire_index;
 
@@ -126,23 +127,41 @@ module dir_slice
   logic                     rl_merge_take;
 
   // engine ports
-  logic                     prx_cmd_valid;
-  logic [CMD_BITS-1:0]      prx_cmd_msg;
-  logic                     prx_lf_in_valid;
-  logic [MSG_BITS-1:0]      prx_lf_in_msg;
-  logic                     prx_rl_in_valid;
-  logic [MSG_BITS-1:0]      prx_rl_in_msg;
-  logic                     prx_lf_out_valid;
-  logic [MSG_BITS-1:0]      prx_lf_out_msg;
-  logic                     prx_lf_out_credit;
-  logic                     prx_rl_req_valid;
-  logic [MSG_BITS-1:0]      prx_rl_req_msg;
-  logic                     prx_rl_req_credit;
-  logic                     prx_rl_ack_valid;
-  logic [MSG_BITS-1:0]      prx_rl_ack_msg;
-  logic                     prx_rl_ack_credit;
-  logic                     prx_rp_valid;
-  logic [MSG_BITS-1:0]      prx_rp_msg;
+  logic                       prx_cmd_valid;
+  logic [CMD_BITS-1:0]        prx_cmd_msg;
+  logic                       prx_lf_in_valid;
+  logic [MSG_BITS-1:0]        prx_lf_in_msg;
+  logic                       prx_rl_in_valid;
+  logic [MSG_BITS-1:0]        prx_rl_in_msg;
+  logic                       prx_lf_out_valid;
+  logic [1:0]                 prx_lf_out_socket;
+  logic [INDEX_BITS-1:0]      prx_lf_out_index;
+  logic [SLICE_LINE_BITS-1:0] prx_lf_out_line;
+  logic [MSG_BITS-1:0]        prx_lf_out_msg;
+  logic                       prx_lf_out_credit;
+  logic                       prx_rl_req_valid;
+  logic                       prx_rl_req_evict;
+  logic [1:0]                 prx_rl_req_socket;
+  logic [INDEX_BITS-1:0]      prx_rl_req_index;
+  logic [SLICE_LINE_BITS-1:0] prx_rl_req_line;
+  logic                       prx_rl_req_flag;
+  logic [MSG_BITS-1:0]        prx_rl_req_msg;
+  logic                       prx_rl_req_credit;
+  logic                       prx_rl_ack_valid;
+  logic [5:0]                 prx_rl_ack_node;
+  logic [9:0]                 prx_rl_ack_tag;
+  logic [SLICE_LINE_BITS-1:0] prx_rl_ack_line;
+  logic [MSG_BITS-1:0]        prx_rl_ack_msg;
+  logic                       prx_rl_ack_credit;
+  logic                       prx_rp_valid;
+  logic [2:0]                 prx_rp_opcode;
+  logic [5:0]                 prx_rp_node;
+  logic [1:0]                 prx_rp_socket;
+  logic [9:0]                 prx_rp_tag;
+  logic [SLICE_LINE_BITS-1:0] prx_rp_line;
+  logic                       prx_rp_answer;
+  logic [INDEX_BITS-1:0]      prx_rp_index;
+  logic [MSG_BITS-1:0]        prx_rp_msg;
   logic [5:0]               node_id;
   logic [3:0]               slice_id;
   logic [INDEX_BITS-1:0]    engine_occupancy;
@@ -631,53 +650,94 @@ module dir_slice
   );
 
   // engine
+  // The victim of a lookup is always in the lookup's own set, so the engine takes only its tag.
+  for (genvar b = 0; b < 4; b++) begin : g_victim_tag
+    assign tbl_alloc1_tag[b] = tbl_alloc1_addr[b][LINE_SET_BITS+:LINE_TAG_BITS];
+  end
+
   dir_engine u_engine (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .tbl_lookup_valid  (tbl_lookup_valid),
-    .tbl_lookup_addr   (tbl_lookup_addr),
-    .tbl_match_hit     (tbl_match_hit),
-    .tbl_match_index   (tbl_match_index),
-    .tbl_match_kind    (tbl_match_kind),
-    .tbl_match_mark    (tbl_match_mark),
-    .tbl_grant_valid   (tbl_grant_valid),
-    .tbl_grant_index   (tbl_grant_index),
-    .tbl_alloc0_valid  (tbl_alloc0_valid),
-    .tbl_alloc0_index  (tbl_alloc0_index),
-    .tbl_alloc0_kind   (tbl_alloc0_kind),
-    .tbl_alloc0_addr   (tbl_alloc0_addr),
-    .tbl_alloc1_valid  (tbl_alloc1_valid),
-    .tbl_alloc1_index  (tbl_alloc1_index),
-    .tbl_alloc1_addr   (tbl_alloc1_addr),
-    .tbl_retire_valid  (tbl_retire_valid),
-    .tbl_retire_index  (tbl_retire_index),
-    .prx_cmd_valid     (prx_cmd_valid),
-    .prx_cmd_msg       (prx_cmd_msg),
-    .prx_lf_in_valid   (prx_lf_in_valid),
-    .prx_lf_in_msg     (prx_lf_in_msg),
-    .prx_rl_in_valid   (prx_rl_in_valid),
-    .prx_rl_in_msg     (prx_rl_in_msg),
-    .prx_lf_out_valid  (prx_lf_out_valid),
-    .prx_lf_out_msg    (prx_lf_out_msg),
-    .prx_lf_out_credit (prx_lf_out_credit),
-    .prx_rl_req_valid  (prx_rl_req_valid),
-    .prx_rl_req_msg    (prx_rl_req_msg),
-    .prx_rl_req_credit (prx_rl_req_credit),
-    .prx_rl_ack_valid  (prx_rl_ack_valid),
-    .prx_rl_ack_msg    (prx_rl_ack_msg),
-    .prx_rl_ack_credit (prx_rl_ack_credit),
-    .prx_rp_valid      (prx_rp_valid),
-    .prx_rp_msg        (prx_rp_msg),
-    .prx_rp_credit     (req_rp_credit),
-    .csr_node_id       (node_id),
-    .csr_slice_id      (slice_id),
-    .csr_occupancy     (engine_occupancy),
-    .err_unexpected    (engine_unexpected),
-    .scan_en           (scan_en),
-    .scan_mode         (test_mode),
-    .scan_in           (scan_in[19:16]),
-    .scan_out          (scan_out[19:16])
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .tbl_lookup_valid    (tbl_lookup_valid),
+    .tbl_lookup_addr     (tbl_lookup_addr),
+    .tbl_match_hit       (tbl_match_hit),
+    .tbl_match_index     (tbl_match_index),
+    .tbl_match_kind      (tbl_match_kind),
+    .tbl_match_mark      (tbl_match_mark),
+    .tbl_grant_valid     (tbl_grant_valid),
+    .tbl_grant_index     (tbl_grant_index),
+    .tbl_alloc0_valid    (tbl_alloc0_valid),
+    .tbl_alloc0_index    (tbl_alloc0_index),
+    .tbl_alloc0_kind     (tbl_alloc0_kind),
+    .tbl_alloc0_addr     (tbl_alloc0_addr),
+    .tbl_alloc1_valid    (tbl_alloc1_valid),
+    .tbl_alloc1_index    (tbl_alloc1_index),
+    .tbl_alloc1_tag      (tbl_alloc1_tag),
+    .tbl_retire_valid    (tbl_retire_valid),
+    .tbl_retire_index    (tbl_retire_index),
+    .prx_cmd_valid       (prx_cmd_valid),
+    .prx_cmd_opcode      (prx_cmd_msg[OPCODE_LSB+:3]),
+    .prx_cmd_node        (prx_cmd_msg[NODE_LSB+:6]),
+    .prx_cmd_socket      (prx_cmd_msg[SOCKET_LSB+:2]),
+    .prx_cmd_tag         (prx_cmd_msg[TAG_LSB+:10]),
+    .prx_cmd_line        (prx_cmd_msg[ADDR_LSB+LINE_BANK_LSB+:SLICE_LINE_BITS]),
+    .prx_cmd_aux         (prx_cmd_msg[AUX_LSB+:3]),
+    .prx_cmd_entry_a     (prx_cmd_msg[CMD_ENTRY_A_LSB+:INDEX_BITS]),
+    .prx_cmd_entry_b     (prx_cmd_msg[CMD_ENTRY_B_LSB+:INDEX_BITS]),
+    .prx_cmd_inv_mask    (prx_cmd_msg[CMD_INV_MASK_LSB+:4]),
+    .prx_cmd_victim_mask (prx_cmd_msg[CMD_VIC_MASK_LSB+:4]),
+    .prx_lf_in_valid     (prx_lf_in_valid),
+    .prx_lf_in_socket    (prx_lf_in_msg[SOCKET_LSB+:2]),
+    .prx_lf_in_tag       (prx_lf_in_msg[TAG_LSB+:10]),
+    .prx_lf_in_line      (prx_lf_in_msg[ADDR_LSB+LINE_BANK_LSB+:SLICE_LINE_BITS]),
+    .prx_rl_in_valid     (prx_rl_in_valid),
+    .prx_rl_in_opcode    (prx_rl_in_msg[OPCODE_LSB+:2]),
+    .prx_rl_in_tag       (prx_rl_in_msg[TAG_LSB+:10]),
+    .prx_rl_in_line      (prx_rl_in_msg[ADDR_LSB+LINE_BANK_LSB+:SLICE_LINE_BITS]),
+    .prx_lf_out_valid    (prx_lf_out_valid),
+    .prx_lf_out_socket   (prx_lf_out_socket),
+    .prx_lf_out_index    (prx_lf_out_index),
+    .prx_lf_out_line     (prx_lf_out_line),
+    .prx_lf_out_credit   (prx_lf_out_credit),
+    .prx_rl_req_valid    (prx_rl_req_valid),
+    .prx_rl_req_evict    (prx_rl_req_evict),
+    .prx_rl_req_socket   (prx_rl_req_socket),
+    .prx_rl_req_index    (prx_rl_req_index),
+    .prx_rl_req_line     (prx_rl_req_line),
+    .prx_rl_req_flag     (prx_rl_req_flag),
+    .prx_rl_req_credit   (prx_rl_req_credit),
+    .prx_rl_ack_valid    (prx_rl_ack_valid),
+    .prx_rl_ack_node     (prx_rl_ack_node),
+    .prx_rl_ack_tag      (prx_rl_ack_tag),
+    .prx_rl_ack_line     (prx_rl_ack_line),
+    .prx_rl_ack_credit   (prx_rl_ack_credit),
+    .prx_rp_valid        (prx_rp_valid),
+    .prx_rp_opcode       (prx_rp_opcode),
+    .prx_rp_node         (prx_rp_node),
+    .prx_rp_socket       (prx_rp_socket),
+    .prx_rp_tag          (prx_rp_tag),
+    .prx_rp_line         (prx_rp_line),
+    .prx_rp_answer       (prx_rp_answer),
+    .prx_rp_index        (prx_rp_index),
+    .prx_rp_credit       (req_rp_credit),
+    .csr_occupancy       (engine_occupancy),
+    .err_unexpected      (engine_unexpected),
+    .scan_en             (scan_en),
+    .scan_mode           (test_mode),
+    .scan_in             (scan_in[19:16]),
+    .scan_out            (scan_out[19:16])
   );
+
+  // proxy messages
+  // The engine sends only the fields that vary, and the constant ones are added here. The local fabric egress port
+  // puts CONFIG.node_id into every message, so a back-invalidate leaves the node field empty.
+  assign prx_lf_out_msg = {OP_BACK_INV, 6'd0, prx_lf_out_socket, 4'd0, prx_lf_out_index, prx_lf_out_line, slice_id,
+                           7'd0};
+  assign prx_rl_req_msg = {OP_LINK_READ[3:1], prx_rl_req_evict, node_id, prx_rl_req_socket, 4'd0, prx_rl_req_index,
+                           prx_rl_req_line, slice_id, 6'd0, prx_rl_req_flag};
+  assign prx_rl_ack_msg = {OP_SNP_ACK, prx_rl_ack_node, 2'd0, prx_rl_ack_tag, prx_rl_ack_line, slice_id, 7'd1};
+  assign prx_rp_msg = {1'b0, prx_rp_opcode, prx_rp_node, prx_rp_socket, prx_rp_tag, prx_rp_line, slice_id,
+                       prx_rp_answer, prx_rp_index};
 
   // The flow stitches the top's own chains, in the core and register port domains.
   assign scan_out[26:20] = 7'd0;

@@ -9,8 +9,19 @@ module dir_engine_command
 ) (
   input  logic                                    clk,
   input  logic                                    reset_n,
+
+  // command fields
   input  logic                                    command_valid,
-  input  logic [CMD_BITS-1:0]                     command_msg,
+  input  logic [3:0]                              command_opcode,
+  input  logic [5:0]                              command_node,
+  input  logic [1:0]                              command_socket,
+  input  logic [9:0]                              command_tag,
+  input  logic [SLICE_LINE_BITS-1:0]              command_line,
+  input  logic [2:0]                              command_aux,
+  input  logic [INDEX_BITS-1:0]                   command_entry_a,
+  input  logic [INDEX_BITS-1:0]                   command_entry_b,
+  input  logic [3:0]                              command_inv_mask,
+  input  logic [3:0]                              command_victim_mask,
 
   // entry state
   input  logic [ENTRIES-1:0]                      entry_valid,
@@ -36,20 +47,28 @@ module dir_engine_command
 
   // answer to a merge that came too late
   output logic                                    direct_ack_request,
-  output logic [MSG_BITS-1:0]                     direct_ack_payload,
+  output logic [5:0]                              direct_ack_node,
+  output logic [9:0]                              direct_ack_tag,
+  output logic [SLICE_LINE_BITS-1:0]              direct_ack_line,
   input  logic                                    direct_ack_grant,
 
-  // replay list touch and dropped commands
-  output logic                                    touch_valid,
-  output logic [INDEX_BITS-1:0]                   touch_index,
+  // dropped commands
   output logic                                    unexpected
 );
 
   logic                       valid_q;
-  logic [CMD_VIC_TAG_LSB-1:0] msg_q;
+  logic [3:0]                 opcode_q;
+  logic [5:0]                 node_q;
+  logic [1:0]                 socket_q;
+  logic [9:0]                 tag_q;
+  logic [SLICE_LINE_BITS-1:0] line_q;
+  logic [2:0]                 aux_q;
+  logic [INDEX_BITS-1:0]      entry_a_q;
+  logic [INDEX_BITS-1:0]      entry_b_q;
+  logic [3:0]                 inv_mask_q;
+  logic [3:0]                 victim_mask_q;
   logic [ENTRIES-1:0]         check_select;
-  logic [LOCAL_ADDR_BITS+1:0] check_line;
-  logic [LOCAL_ADDR_BITS+1:0] entry_line;
+  logic [SLICE_LINE_BITS-1:0] check_line;
   logic                       entry_held;
 
   logic                       valid_apply;
@@ -58,7 +77,7 @@ module dir_engine_command
   logic [INDEX_BITS-1:0]      entry_b;
   logic [ENTRIES-1:0]         select_a;
   logic [ENTRIES-1:0]         select_b;
-  logic [LOCAL_ADDR_BITS+1:0] line_command;
+  logic [SLICE_LINE_BITS-1:0] line_command;
   logic                       valid_a;
   logic                       live_a;
   logic                       free_a;
@@ -73,9 +92,6 @@ module dir_engine_command
   logic                       direct_take;
 
   logic                       direct_valid;
-  logic [5:0]                 direct_node;
-  logic [9:0]                 direct_tag;
-  logic [LOCAL_ADDR_BITS+1:0] direct_line;
 
   // input register
   always_ff @(posedge clk) begin
@@ -86,9 +102,17 @@ module dir_engine_command
     end
   end
 
-  // The victim tag is not needed, because the victim's entry already holds its line.
   always_ff @(posedge clk) begin
-    msg_q <= command_msg[CMD_VIC_TAG_LSB-1:0];
+    opcode_q <= command_opcode;
+    node_q <= command_node;
+    socket_q <= command_socket;
+    tag_q <= command_tag;
+    line_q <= command_line;
+    aux_q <= command_aux;
+    entry_a_q <= command_entry_a;
+    entry_b_q <= command_entry_b;
+    inv_mask_q <= command_inv_mask;
+    victim_mask_q <= command_victim_mask;
   end
 
   // line check of entry A
@@ -96,8 +120,8 @@ module dir_engine_command
     check_line = '0;
     entry_held = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      check_select[i] = msg_q[CMD_ENTRY_A_LSB+:INDEX_BITS] == INDEX_BITS'(i);
-      check_line = check_line | ({entry_addr[i], entry_bank[i]} & {(LOCAL_ADDR_BITS+2){check_select[i]}});
+      check_select[i] = entry_a_q == INDEX_BITS'(i);
+      check_line = check_line | ({entry_addr[i], entry_bank[i]} & {SLICE_LINE_BITS{check_select[i]}});
       entry_held = entry_held | (entry_valid[i] & check_select[i]);
     end
   end
@@ -114,17 +138,17 @@ module dir_engine_command
 
   // fields for the apply cycle
   always_ff @(posedge clk) begin
-    held <= entry_held & (check_line == msg_q[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2]);
-    opcode <= msg_q[OPCODE_LSB+:4];
-    node <= msg_q[NODE_LSB+:6];
-    socket <= msg_q[SOCKET_LSB+:2];
-    tag <= msg_q[TAG_LSB+:10];
-    aux <= msg_q[AUX_LSB+:3];
-    line_command <= msg_q[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2];
-    entry_a <= msg_q[CMD_ENTRY_A_LSB+:INDEX_BITS];
-    entry_b <= msg_q[CMD_ENTRY_B_LSB+:INDEX_BITS];
-    inv_mask <= msg_q[CMD_INV_MASK_LSB+:4];
-    victim_mask <= msg_q[CMD_VIC_MASK_LSB+:4];
+    held <= entry_held & (check_line == line_q);
+    opcode <= opcode_q;
+    node <= node_q;
+    socket <= socket_q;
+    tag <= tag_q;
+    aux <= aux_q;
+    line_command <= line_q;
+    entry_a <= entry_a_q;
+    entry_b <= entry_b_q;
+    inv_mask <= inv_mask_q;
+    victim_mask <= victim_mask_q;
   end
 
   // state of entry A
@@ -164,9 +188,6 @@ module dir_engine_command
   assign merge = select_a & {ENTRIES{merge_in}};
   assign defer = select_a & {ENTRIES{defer_in}};
 
-  assign touch_valid = starts | merge_in | defer_in;
-  assign touch_index = entry_a;
-
   // late merge answer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -180,19 +201,12 @@ module dir_engine_command
 
   always_ff @(posedge clk) begin
     if (direct_take) begin
-      direct_node <= node;
-      direct_tag <= tag;
-      direct_line <= line_command;
+      direct_ack_node <= node;
+      direct_ack_tag <= tag;
+      direct_ack_line <= line_command;
     end
   end
 
   assign direct_ack_request = direct_valid;
-
-  always_comb begin
-    direct_ack_payload = '0;
-    direct_ack_payload[NODE_LSB+:6] = direct_node;
-    direct_ack_payload[TAG_LSB+:10] = direct_tag;
-    direct_ack_payload[ADDR_LSB+LINE_BANK_LSB+:LOCAL_ADDR_BITS+2] = direct_line;
-  end
 
 endmodule

@@ -1,19 +1,16 @@
 // Proxy sequencer of one table entry. A bank command starts the sequence: back-invalidates one at a time in ascending
 // socket order, each waiting for its INV_ACK, then the link request, and the replay once the response is in. A merged
 // snoop adds sockets to invalidate and its own SNP_ACK ahead of the link request. A deferred snoop adds a second replay,
-// which the replay list sends right after the fill's replay when both are due.
+// which becomes due once the fill's replay has been granted. The entry holds only state; the output channels read its
+// fields after they have picked it, and form the messages there.
 module dir_engine_entry
   import dir_pkg::*;
-#(
-  parameter int INDEX = 0
-) (
+(
   input  logic                       clk,
   input  logic                       reset_n,
   input  logic                       scan_mode,
 
   // table
-  input  logic [LOCAL_ADDR_BITS-1:0] line_addr,
-  input  logic [1:0]                 line_bank,
   input  logic                       retire,
 
   // bank command
@@ -52,24 +49,24 @@ module dir_engine_entry
   output logic                       defer_ready,
   output logic                       is_snoop,
 
-  // requests and messages
+  // channel requests
   output logic                       inv_request,
-  output logic [MSG_BITS-1:0]        inv_payload,
   output logic                       link_request,
-  output logic [MSG_BITS-1:0]        link_payload,
   output logic                       ack_request,
-  output logic [MSG_BITS-1:0]        ack_payload,
   output logic                       replay_wanted,
-  output logic                       replay_stays,
-  output logic [MSG_BITS-1:0]        replay_payload
+
+  // fields read by the channels
+  output logic [1:0]                 role,
+  output logic                       flag,
+  output logic [5:0]                 node,
+  output logic [1:0]                 socket,
+  output logic [9:0]                 tag,
+  output logic [5:0]                 snoop_node,
+  output logic [9:0]                 snoop_tag,
+  output logic                       snoop_shared,
+  output logic                       exclusive,
+  output logic                       defer_replayed
 );
-
-  localparam logic [1:0] ROLE_READ   = 2'd0;
-  localparam logic [1:0] ROLE_VICTIM = 2'd1;
-  localparam logic [1:0] ROLE_LOCAL  = 2'd2;
-  localparam logic [1:0] ROLE_SNOOP  = 2'd3;
-
-  localparam logic [INDEX_BITS-1:0] OWN_INDEX = INDEX_BITS'(INDEX);
 
   // sequence state
   logic       seen;
@@ -78,11 +75,9 @@ module dir_engine_entry
   logic       link_todo;
   logic       response_wait;
   logic       response_done;
-  logic       exclusive;
   logic       ack_todo;
   logic       defer;
   logic       replayed;
-  logic       defer_replayed;
 
   logic       seen_d;
   logic [3:0] inv_mask_d;
@@ -98,11 +93,6 @@ module dir_engine_entry
   logic       defer_replayed_d;
 
   // requester, written by the starting command
-  logic [1:0] role;
-  logic       flag;
-  logic [5:0] node;
-  logic [1:0] socket;
-  logic [9:0] tag;
   logic [1:0] role_new;
   logic [1:0] role_d;
   logic       wanted_d;
@@ -110,16 +100,11 @@ module dir_engine_entry
   logic       command_clk;
 
   // merged or deferred snoop
-  logic [5:0] snoop_node;
-  logic [9:0] snoop_tag;
-  logic       snoop_shared;
   logic       snoop_clk;
 
-  logic [3:0]                 lowest;
-  logic [1:0]                 lowest_socket;
-  logic                       quiet;
-  logic [LOCAL_ADDR_BITS+5:0] line;
-  logic                       fill_replay;
+  logic [3:0] lowest;
+  logic [1:0] lowest_socket;
+  logic       quiet;
 
   // next back-invalidate
   assign lowest = inv_mask & ~(inv_mask - 4'd1);
@@ -318,79 +303,11 @@ module dir_engine_entry
   assign defer_ready = seen & (role == ROLE_READ) & response_done & ~defer;
   assign is_snoop = role == ROLE_SNOOP;
 
-  // line address without the slice, which the channels add
-  assign line = {line_addr, line_bank, 4'd0};
-
   // The channels form a message on the cycle after its grant, from the state that the grant left. So the
   // back-invalidate names the socket already recorded as invalidated, and the replay tells a deferred snoop from
   // its fill by the flag that the snoop's own replay sets.
   assign inv_request = seen & (inv_mask != 4'd0) & ~inv_out;
-
-  always_comb begin
-    inv_payload = '0;
-    inv_payload[SOCKET_LSB+:2] = inv_socket;
-    inv_payload[TAG_LSB+:10] = 10'(OWN_INDEX);
-    inv_payload[ADDR_LSB+:35] = line;
-  end
-
-  // link request
   assign link_request = seen & link_todo & quiet & ~ack_todo;
-
-  always_comb begin
-    link_payload = '0;
-    link_payload[OPCODE_LSB] = role != ROLE_READ;
-    link_payload[SOCKET_LSB+:2] = socket & {2{role == ROLE_READ}};
-    link_payload[TAG_LSB+:10] = 10'(OWN_INDEX);
-    link_payload[ADDR_LSB+:35] = line;
-    link_payload[AUX_LSB] = flag;
-  end
-
-  // snoop acknowledge of a merged snoop
   assign ack_request = seen & ack_todo & quiet;
-
-  always_comb begin
-    ack_payload = '0;
-    ack_payload[NODE_LSB+:6] = snoop_node;
-    ack_payload[TAG_LSB+:10] = snoop_tag;
-    ack_payload[ADDR_LSB+:35] = line;
-  end
-
-  // replay
-  assign fill_replay = (role == ROLE_READ) & ~replayed;
-  assign replay_stays = fill_replay & defer;
-
-
-  always_comb begin
-    replay_payload = '0;
-    replay_payload[ADDR_LSB+:35] = line;
-    replay_payload[AUX_LSB+:INDEX_BITS] = OWN_INDEX;
-    case (role)
-      ROLE_READ: begin
-        if (~defer_replayed) begin
-          replay_payload[OPCODE_LSB+:4] = exclusive ? OP_RP_FILL_EXC : OP_RP_FILL_SHD;
-          replay_payload[SOCKET_LSB+:2] = socket;
-          replay_payload[TAG_LSB+:10] = tag;
-        end else begin
-          replay_payload[OPCODE_LSB+:4] = snoop_shared ? OP_RP_SNP_SHD : OP_RP_SNP_INV;
-          replay_payload[NODE_LSB+:6] = snoop_node;
-          replay_payload[TAG_LSB+:10] = snoop_tag;
-        end
-      end
-      ROLE_VICTIM: begin
-        replay_payload[OPCODE_LSB+:4] = OP_RP_EVICT;
-      end
-      ROLE_LOCAL: begin
-        replay_payload[OPCODE_LSB+:4] = OP_RP_EVICT;
-        replay_payload[SOCKET_LSB+:2] = socket;
-        replay_payload[TAG_LSB+:10] = tag;
-        replay_payload[AUX_LSB+6] = 1'b1;
-      end
-      default: begin
-        replay_payload[OPCODE_LSB+:4] = OP_RP_SNOOP;
-        replay_payload[NODE_LSB+:6] = node;
-        replay_payload[TAG_LSB+:10] = tag;
-      end
-    endcase
-  end
 
 endmodule

@@ -1,29 +1,27 @@
-// One proxy output channel: picks a requester by round robin while a credit is held, registers the winner's index,
-// and registers its message on the next edge. The requester updates its state on the grant, so a payload must be
-// formed from fields that the grant leaves as they were sent.
+// Arbiter and read multiplexer of one proxy output channel: picks a requester by round robin while a credit is held,
+// registers the winner's index and reads the winner's fields on the next cycle, for the channel's message register.
+// The requester updates its state on the grant, so the fields are read from the state that the grant left.
 module dir_engine_sender
   import dir_pkg::*;
 #(
   parameter int REQUESTERS = 32,
+  parameter int FIELD_BITS = 8,
   parameter int CREDITS    = 2
 ) (
-  input  logic                                 clk,
-  input  logic                                 reset_n,
-  input  logic [REQUESTERS-1:0]                request,
-  input  logic [REQUESTERS-1:0][MSG_BITS-1:0]  payload,
-  input  logic [MSG_BITS-1:0]                  common,
-  input  logic                                 credit,
-  output logic [REQUESTERS-1:0]                grant,
-  output logic                                 sent,
-  output logic [INDEX_BITS-1:0]                sent_index,
-  output logic                                 valid,
-  output logic [MSG_BITS-1:0]                  message
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic [REQUESTERS-1:0]                 request,
+  input  logic [REQUESTERS-1:0][FIELD_BITS-1:0] fields,
+  input  logic                                  credit,
+  output logic [REQUESTERS-1:0]                 grant,
+  output logic                                  sent,
+  output logic [INDEX_BITS-1:0]                 sent_index,
+  output logic [FIELD_BITS-1:0]                 selected
 );
 
   logic                  available;
   logic                  send;
   logic [INDEX_BITS-1:0] grant_index;
-  logic [MSG_BITS-1:0]   selected;
 
   // credit
   dir_engine_credit #(.DEPTH(CREDITS)) u_credit (
@@ -67,24 +65,11 @@ module dir_engine_sender
     end
   end
 
-  // message of the winner
+  // fields of the winner
   always_comb begin
-    selected = common;
+    selected = '0;
     for (int i = 0; i < REQUESTERS; i++) begin
-      selected = selected | (payload[i] & {MSG_BITS{sent_index == INDEX_BITS'(i)}});
-    end
-  end
-
-  // output register
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      valid <= 1'b0;
-      message <= '0;
-    end else begin
-      valid <= sent;
-      if (sent) begin
-        message <= selected;
-      end
+      selected = selected | (fields[i] & {FIELD_BITS{sent_index == INDEX_BITS'(i)}});
     end
   end
 

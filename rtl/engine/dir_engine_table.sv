@@ -1,8 +1,8 @@
-// Table entry array with the banks' lookup compare. Allocations and retires from the banks' update registers are
-// registered here and written on the next edge, so a lookup sees them two cycles after the bank's B4. An allocation
-// to an entry already in use is a snoop replay changing its own entry's kind and takes no granted index. The mark is
-// set when the entry's fill is accepted and cleared by any allocation. The second allocation of a lookup is always
-// the victim of the same set, so only its tag is taken, and both entries share the first allocation's set bits.
+// Table entry array with the banks' lookup compare. Each bank has one write port, which carries the set once, the
+// first allocation's tag and kind, and the victim's tag, each allocation with its granted index. The ports are
+// registered here and written on the next edge, so a lookup sees them two cycles after the bank's B4. An allocation to
+// an entry already in use is a snoop replay changing its own entry's kind and takes no granted index. The mark is set
+// when the entry's fill is accepted and cleared by any allocation.
 module dir_engine_table
   import dir_pkg::*;
 #(
@@ -25,7 +25,7 @@ module dir_engine_table
   input  logic [3:0][LOCAL_ADDR_BITS-1:0]         alloc0_addr,
   input  logic [3:0]                              alloc1_valid,
   input  logic [3:0][INDEX_BITS-1:0]              alloc1_index,
-  input  logic [3:0][LOCAL_ADDR_BITS-1:0]         alloc1_addr,
+  input  logic [3:0][LINE_TAG_BITS-1:0]           alloc1_tag,
   input  logic [3:0]                              retire_valid,
   input  logic [3:0][INDEX_BITS-1:0]              retire_index,
 
@@ -41,18 +41,15 @@ module dir_engine_table
   output logic [3:0][1:0]                         consumed
 );
 
-  localparam int SET_BITS = LINE_TAG_LSB - LINE_SET_LSB;
-  localparam int TAG_BITS = LOCAL_ADDR_BITS - SET_BITS;
-
+  // write ports
   logic [3:0]                       alloc0_valid_q;
   logic [3:0][INDEX_BITS-1:0]       alloc0_index_q;
-  logic [3:0][1:0]                  alloc0_kind_q;
-  logic [3:0][LOCAL_ADDR_BITS-1:0]  alloc0_addr_q;
   logic [3:0]                       alloc1_valid_q;
   logic [3:0][INDEX_BITS-1:0]       alloc1_index_q;
-  logic [TAG_BITS-1:0]              alloc1_tag_q [4];
-  logic [LOCAL_ADDR_BITS-1:0]       alloc0_line_q [4];
-  logic [LOCAL_ADDR_BITS-1:0]       alloc1_line_q [4];
+  logic [3:0][1:0]                  kind_q;
+  logic [3:0][LINE_SET_BITS-1:0]    set_q;
+  logic [3:0][LINE_TAG_BITS-1:0]    tag0_q;
+  logic [3:0][LINE_TAG_BITS-1:0]    tag1_q;
   logic [3:0]                       retire_valid_q;
   logic [3:0][INDEX_BITS-1:0]       retire_index_q;
 
@@ -74,19 +71,14 @@ module dir_engine_table
 
   always_ff @(posedge clk) begin
     alloc0_index_q <= alloc0_index;
-    alloc0_kind_q <= alloc0_kind;
-    alloc0_addr_q <= alloc0_addr;
     alloc1_index_q <= alloc1_index;
     retire_index_q <= retire_index;
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_victim_tag
-    always_ff @(posedge clk) begin
-      alloc1_tag_q[b] <= alloc1_addr[b][SET_BITS+:TAG_BITS];
+    kind_q <= alloc0_kind;
+    for (int b = 0; b < 4; b++) begin
+      set_q[b] <= alloc0_addr[b][LINE_SET_BITS-1:0];
+      tag0_q[b] <= alloc0_addr[b][LINE_SET_BITS+:LINE_TAG_BITS];
     end
-
-    assign alloc0_line_q[b] = alloc0_addr_q[b];
-    assign alloc1_line_q[b] = {alloc1_tag_q[b], alloc0_addr_q[b][SET_BITS-1:0]};
+    tag1_q <= alloc1_tag;
   end
 
   // granted indices used, per bank
@@ -103,38 +95,43 @@ module dir_engine_table
 
   // entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic [3:0]                 write0;
-    logic [3:0]                 write1;
-    logic [3:0]                 retire;
-    logic                       write;
-    logic [1:0]                 bank_new;
-    logic [1:0]                 kind_new;
-    logic [LOCAL_ADDR_BITS-1:0] addr_new;
-    logic                       entry_clk;
-    logic [1:0]                 bank;
-    logic [1:0]                 kind;
-    logic [LOCAL_ADDR_BITS-1:0] addr;
+    logic [3:0]               first;
+    logic [3:0]               second;
+    logic [3:0]               port;
+    logic [3:0]               retire;
+    logic                     write;
+    logic [1:0]               bank_new;
+    logic [1:0]               kind_new;
+    logic [LINE_SET_BITS-1:0] set_new;
+    logic [LINE_TAG_BITS-1:0] tag_new;
+    logic                     entry_clk;
+    logic [1:0]               bank;
+    logic [1:0]               kind;
+    logic [LINE_SET_BITS-1:0] set;
+    logic [LINE_TAG_BITS-1:0] tag;
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      assign write0[b] = alloc0_valid_q[b] & (alloc0_index_q[b] == INDEX_BITS'(i));
-      assign write1[b] = alloc1_valid_q[b] & (alloc1_index_q[b] == INDEX_BITS'(i));
+      assign first[b] = alloc0_valid_q[b] & (alloc0_index_q[b] == INDEX_BITS'(i));
+      assign second[b] = alloc1_valid_q[b] & (alloc1_index_q[b] == INDEX_BITS'(i));
+      assign port[b] = first[b] | second[b];
       assign retire[b] = retire_valid_q[b] & (retire_index_q[b] == INDEX_BITS'(i));
     end
 
-    assign write = |{write0, write1};
+    assign write = |port;
     assign entry_written[i] = write;
     assign entry_retired[i] = |retire;
 
-    // Granted indices are unique, so at most one bank writes an entry in a cycle.
+    // Granted indices are unique, so at most one port writes an entry in a cycle.
     always_comb begin
       bank_new = '0;
-      kind_new = '0;
-      addr_new = '0;
+      kind_new = KIND_EVICT & {2{|second}};
+      set_new = '0;
+      tag_new = '0;
       for (int b = 0; b < 4; b++) begin
-        bank_new = bank_new | (2'(b) & {2{write0[b] | write1[b]}});
-        kind_new = kind_new | (alloc0_kind_q[b] & {2{write0[b]}}) | (KIND_EVICT & {2{write1[b]}});
-        addr_new = addr_new | (alloc0_line_q[b] & {LOCAL_ADDR_BITS{write0[b]}}) |
-                   (alloc1_line_q[b] & {LOCAL_ADDR_BITS{write1[b]}});
+        bank_new = bank_new | (2'(b) & {2{port[b]}});
+        kind_new = kind_new | (kind_q[b] & {2{first[b]}});
+        set_new = set_new | (set_q[b] & {LINE_SET_BITS{port[b]}});
+        tag_new = tag_new | (tag0_q[b] & {LINE_TAG_BITS{first[b]}}) | (tag1_q[b] & {LINE_TAG_BITS{second[b]}});
       end
     end
 
@@ -154,7 +151,7 @@ module dir_engine_table
       end
     end
 
-    // address and kind, clocked only when written
+    // line, bank and kind, clocked only when written
     dir_clock_gate u_gate (
       .clk         (clk),
       .enable      (write),
@@ -165,12 +162,13 @@ module dir_engine_table
     always_ff @(posedge entry_clk) begin
       bank <= bank_new;
       kind <= kind_new;
-      addr <= addr_new;
+      set <= set_new;
+      tag <= tag_new;
     end
 
     assign entry_bank[i] = bank;
     assign entry_kind[i] = kind;
-    assign entry_addr[i] = addr;
+    assign entry_addr[i] = {tag, set};
   end
 
   // lookups

@@ -270,8 +270,9 @@ task automatic case_unexpected();
   retire(0, j);
 endtask
 
-// Replays to one bank in completion order, with a deferred snoop right behind its fill
+// Replays to one bank in any order, each once, with a deferred snoop after its fill
 task automatic case_replay_order();
+  logic [63:0] expected[$];
   logic [34:0] filler[8];
   logic [34:0] r[5];
   logic [34:0] s;
@@ -315,17 +316,18 @@ task automatic case_replay_order();
   tick(10);
   if (rp_q[2].size() != 8) fail($sformatf("%0d replays sent without credits, expected 8", rp_q[2].size()));
   hold_rp[2] = 0;
+  expected.delete();
   for (int k = 0; k < 8; k++) begin
-    expect_message(RP + 2, replay(OP_RP_SNOOP, 6'd1, 2'd0, 10'(k), filler[k], 1'b0, filler_index[k]),
-                   $sformatf("filler replay %0d", k));
+    expected.push_back(replay(OP_RP_SNOOP, 6'd1, 2'd0, 10'(k), filler[k], 1'b0, filler_index[k]));
   end
-  expect_message(RP + 2, replay(OP_RP_FILL_SHD, 6'd0, 2'd3, 10'h103, r[3], 1'b0, ri[3]), "first fill");
-  expect_message(RP + 2, replay(OP_RP_FILL_EXC, 6'd0, 2'd1, 10'h101, r[1], 1'b0, ri[1]), "second fill");
-  expect_message(RP + 2, replay(OP_RP_SNP_INV, 6'd6, 2'd0, 10'h066, r[1], 1'b0, ri[1]), "deferred snoop");
-  expect_message(RP + 2, replay(OP_RP_FILL_SHD, 6'd0, 2'd0, 10'h104, r[4], 1'b0, ri[4]), "third fill");
-  expect_message(RP + 2, replay(OP_RP_FILL_SHD, 6'd0, 2'd2, 10'h102, r[2], 1'b0, ri[2]), "fourth fill");
-  expect_message(RP + 2, replay(OP_RP_FILL_SHD, 6'd0, 2'd0, 10'h100, r[0], 1'b0, ri[0]), "fill beside an ack");
-  expect_message(RP + 2, replay(OP_RP_SNOOP, 6'd2, 2'd0, 10'h222, s, 1'b0, si), "snoop beside a fill");
+  expected.push_back(replay(OP_RP_FILL_SHD, 6'd0, 2'd3, 10'h103, r[3], 1'b0, ri[3]));
+  expected.push_back(replay(OP_RP_FILL_EXC, 6'd0, 2'd1, 10'h101, r[1], 1'b0, ri[1]));
+  expected.push_back(replay(OP_RP_SNP_INV, 6'd6, 2'd0, 10'h066, r[1], 1'b0, ri[1]));
+  expected.push_back(replay(OP_RP_FILL_SHD, 6'd0, 2'd0, 10'h104, r[4], 1'b0, ri[4]));
+  expected.push_back(replay(OP_RP_FILL_SHD, 6'd0, 2'd2, 10'h102, r[2], 1'b0, ri[2]));
+  expected.push_back(replay(OP_RP_FILL_SHD, 6'd0, 2'd0, 10'h100, r[0], 1'b0, ri[0]));
+  expected.push_back(replay(OP_RP_SNOOP, 6'd2, 2'd0, 10'h222, s, 1'b0, si));
+  expect_set(RP + 2, expected, 9, 10, "replays of bank 2");
   for (int k = 0; k < 5; k++) retire(2, ri[k]);
   retire(2, si);
 endtask

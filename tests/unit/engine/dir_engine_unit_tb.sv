@@ -28,6 +28,7 @@ module dir_engine_unit_tb
   logic [3:0]                   tbl_alloc1_valid = '0;
   logic [3:0][INDEX_BITS-1:0]   tbl_alloc1_index = '0;
   logic [3:0][LOCAL_ADDR_BITS-1:0] tbl_alloc1_addr = '0;
+  logic [3:0][LINE_TAG_BITS-1:0] tbl_alloc1_tag;
   logic [3:0]                   tbl_retire_valid = '0;
   logic [3:0][INDEX_BITS-1:0]   tbl_retire_index = '0;
   logic                         prx_cmd_valid = 1'b0;
@@ -37,20 +38,42 @@ module dir_engine_unit_tb
   logic                         prx_rl_in_valid = 1'b0;
   logic [MSG_BITS-1:0]          prx_rl_in_msg = '0;
   logic                         prx_lf_out_valid;
+  logic [1:0]                   prx_lf_out_socket;
+  logic [INDEX_BITS-1:0]        prx_lf_out_index;
+  logic [SLICE_LINE_BITS-1:0]   prx_lf_out_line;
   logic [MSG_BITS-1:0]          prx_lf_out_msg;
   logic                         prx_lf_out_credit = 1'b0;
   logic                         prx_rl_req_valid;
+  logic                         prx_rl_req_evict;
+  logic [1:0]                   prx_rl_req_socket;
+  logic [INDEX_BITS-1:0]        prx_rl_req_index;
+  logic [SLICE_LINE_BITS-1:0]   prx_rl_req_line;
+  logic                         prx_rl_req_flag;
   logic [MSG_BITS-1:0]          prx_rl_req_msg;
   logic                         prx_rl_req_credit = 1'b0;
   logic                         prx_rl_ack_valid;
+  logic [5:0]                   prx_rl_ack_node;
+  logic [9:0]                   prx_rl_ack_tag;
+  logic [SLICE_LINE_BITS-1:0]   prx_rl_ack_line;
   logic [MSG_BITS-1:0]          prx_rl_ack_msg;
   logic                         prx_rl_ack_credit = 1'b0;
   logic                         prx_rp_valid;
+  logic [2:0]                   prx_rp_opcode;
+  logic [5:0]                   prx_rp_node;
+  logic [1:0]                   prx_rp_socket;
+  logic [9:0]                   prx_rp_tag;
+  logic [SLICE_LINE_BITS-1:0]   prx_rp_line;
+  logic                         prx_rp_answer;
+  logic [INDEX_BITS-1:0]        prx_rp_index;
   logic [MSG_BITS-1:0]          prx_rp_msg;
   logic [3:0]                   prx_rp_credit = '0;
   logic [INDEX_BITS-1:0]        csr_occupancy;
   logic                         err_unexpected;
   logic [3:0]                   scan_out;
+
+  for (genvar b = 0; b < 4; b++) begin : g_victim_tag
+    assign tbl_alloc1_tag[b] = tbl_alloc1_addr[b][LINE_SET_BITS+:LINE_TAG_BITS];
+  end
 
   dir_engine #(.TABLE_DEPTH(ENTRIES)) dut (
     .clk (clk), .rst_n (rst_n),
@@ -61,18 +84,43 @@ module dir_engine_unit_tb
     .tbl_alloc0_valid (tbl_alloc0_valid), .tbl_alloc0_index (tbl_alloc0_index),
     .tbl_alloc0_kind (tbl_alloc0_kind), .tbl_alloc0_addr (tbl_alloc0_addr),
     .tbl_alloc1_valid (tbl_alloc1_valid), .tbl_alloc1_index (tbl_alloc1_index),
-    .tbl_alloc1_addr (tbl_alloc1_addr),
+    .tbl_alloc1_tag (tbl_alloc1_tag),
     .tbl_retire_valid (tbl_retire_valid), .tbl_retire_index (tbl_retire_index),
-    .prx_cmd_valid (prx_cmd_valid), .prx_cmd_msg (prx_cmd_msg),
-    .prx_lf_in_valid (prx_lf_in_valid), .prx_lf_in_msg (prx_lf_in_msg),
-    .prx_rl_in_valid (prx_rl_in_valid), .prx_rl_in_msg (prx_rl_in_msg),
-    .prx_lf_out_valid (prx_lf_out_valid), .prx_lf_out_msg (prx_lf_out_msg), .prx_lf_out_credit (prx_lf_out_credit),
-    .prx_rl_req_valid (prx_rl_req_valid), .prx_rl_req_msg (prx_rl_req_msg), .prx_rl_req_credit (prx_rl_req_credit),
-    .prx_rl_ack_valid (prx_rl_ack_valid), .prx_rl_ack_msg (prx_rl_ack_msg), .prx_rl_ack_credit (prx_rl_ack_credit),
-    .prx_rp_valid (prx_rp_valid), .prx_rp_msg (prx_rp_msg), .prx_rp_credit (prx_rp_credit),
-    .csr_node_id (NODE), .csr_slice_id (SLICE), .csr_occupancy (csr_occupancy), .err_unexpected (err_unexpected),
+    .prx_cmd_valid (prx_cmd_valid), .prx_cmd_opcode (prx_cmd_msg[OPCODE_LSB+:3]),
+    .prx_cmd_node (prx_cmd_msg[NODE_LSB+:6]), .prx_cmd_socket (prx_cmd_msg[SOCKET_LSB+:2]),
+    .prx_cmd_tag (prx_cmd_msg[TAG_LSB+:10]), .prx_cmd_line (prx_cmd_msg[ADDR_LSB+LINE_BANK_LSB+:SLICE_LINE_BITS]),
+    .prx_cmd_aux (prx_cmd_msg[AUX_LSB+:3]), .prx_cmd_entry_a (prx_cmd_msg[CMD_ENTRY_A_LSB+:INDEX_BITS]),
+    .prx_cmd_entry_b (prx_cmd_msg[CMD_ENTRY_B_LSB+:INDEX_BITS]),
+    .prx_cmd_inv_mask (prx_cmd_msg[CMD_INV_MASK_LSB+:4]), .prx_cmd_victim_mask (prx_cmd_msg[CMD_VIC_MASK_LSB+:4]),
+    .prx_lf_in_valid (prx_lf_in_valid), .prx_lf_in_socket (prx_lf_in_msg[SOCKET_LSB+:2]),
+    .prx_lf_in_tag (prx_lf_in_msg[TAG_LSB+:10]),
+    .prx_lf_in_line (prx_lf_in_msg[ADDR_LSB+LINE_BANK_LSB+:SLICE_LINE_BITS]),
+    .prx_rl_in_valid (prx_rl_in_valid), .prx_rl_in_opcode (prx_rl_in_msg[OPCODE_LSB+:2]),
+    .prx_rl_in_tag (prx_rl_in_msg[TAG_LSB+:10]),
+    .prx_rl_in_line (prx_rl_in_msg[ADDR_LSB+LINE_BANK_LSB+:SLICE_LINE_BITS]),
+    .prx_lf_out_valid (prx_lf_out_valid), .prx_lf_out_socket (prx_lf_out_socket),
+    .prx_lf_out_index (prx_lf_out_index), .prx_lf_out_line (prx_lf_out_line),
+    .prx_lf_out_credit (prx_lf_out_credit),
+    .prx_rl_req_valid (prx_rl_req_valid), .prx_rl_req_evict (prx_rl_req_evict),
+    .prx_rl_req_socket (prx_rl_req_socket), .prx_rl_req_index (prx_rl_req_index),
+    .prx_rl_req_line (prx_rl_req_line), .prx_rl_req_flag (prx_rl_req_flag), .prx_rl_req_credit (prx_rl_req_credit),
+    .prx_rl_ack_valid (prx_rl_ack_valid), .prx_rl_ack_node (prx_rl_ack_node), .prx_rl_ack_tag (prx_rl_ack_tag),
+    .prx_rl_ack_line (prx_rl_ack_line), .prx_rl_ack_credit (prx_rl_ack_credit),
+    .prx_rp_valid (prx_rp_valid), .prx_rp_opcode (prx_rp_opcode), .prx_rp_node (prx_rp_node),
+    .prx_rp_socket (prx_rp_socket), .prx_rp_tag (prx_rp_tag), .prx_rp_line (prx_rp_line),
+    .prx_rp_answer (prx_rp_answer), .prx_rp_index (prx_rp_index), .prx_rp_credit (prx_rp_credit),
+    .csr_occupancy (csr_occupancy), .err_unexpected (err_unexpected),
     .scan_en (1'b0), .scan_mode (1'b0), .scan_in (4'b0), .scan_out (scan_out)
   );
+
+  // whole messages, as the top forms them
+  assign prx_lf_out_msg = {OP_BACK_INV, NODE, prx_lf_out_socket, 4'd0, prx_lf_out_index, prx_lf_out_line, SLICE,
+                           7'd0};
+  assign prx_rl_req_msg = {OP_LINK_READ[3:1], prx_rl_req_evict, NODE, prx_rl_req_socket, 4'd0, prx_rl_req_index,
+                           prx_rl_req_line, SLICE, 6'd0, prx_rl_req_flag};
+  assign prx_rl_ack_msg = {OP_SNP_ACK, prx_rl_ack_node, 2'd0, prx_rl_ack_tag, prx_rl_ack_line, SLICE, 7'd1};
+  assign prx_rp_msg = {1'b0, prx_rp_opcode, prx_rp_node, prx_rp_socket, prx_rp_tag, prx_rp_line, SLICE,
+                       prx_rp_answer, prx_rp_index};
 
   int errors = 0;
   int cycle = 0;
@@ -351,6 +399,38 @@ module dir_engine_unit_tb
       got = take(channel);
       if (got !== expected) fail($sformatf("%s: got %h, expected %h", text, got, expected));
     end
+  endtask
+
+  // Wait for a set of messages on a channel in any order. The message at position later must come after the one at
+  // position earlier.
+  task automatic expect_set(int channel, logic [63:0] expected[$], int earlier, int later, string text,
+                            int timeout = 80);
+    int seen_at[$];
+    int waited;
+    foreach (expected[k]) seen_at.push_back(-1);
+    for (int n = 0; n < expected.size(); n++) begin
+      logic [63:0] got;
+      bit found;
+      waited = 0;
+      while (pending(channel) == 0 && waited < timeout) begin
+        tick();
+        waited++;
+      end
+      if (pending(channel) == 0) begin
+        fail($sformatf("%s: %0d of %0d sent", text, n, expected.size()));
+        return;
+      end
+      got = take(channel);
+      found = 0;
+      foreach (expected[k]) begin
+        if (!found && seen_at[k] < 0 && got === expected[k]) begin
+          seen_at[k] = n;
+          found = 1;
+        end
+      end
+      if (!found) fail($sformatf("%s: unexpected %h", text, got));
+    end
+    if (seen_at[later] < seen_at[earlier]) fail($sformatf("%s: message %0d before message %0d", text, later, earlier));
   endtask
 
   task automatic expect_quiet(int channel, string text, int cycles = 10);

@@ -36,5 +36,6 @@ package top_unit_pkg;
   record_t     engine_lf_in [$];
   record_t     engine_rl_in [$];
   int          engine_credit_pulses [3];
+  logic [5:0]  engine_occupancy = '0;
 
 endpackage

@@ -356,8 +356,8 @@ module top_unit_tb;
     payload = message(OP_FILL_SHD, line_address(3, 0, 1), 10'd4);
     send_rl(payload, 72'd1 << 70, 1'b0, sent);
     core_step(4);
-    check(engine_rl_in.size() == 1 && engine_rl_in[0].cycle == sent + 2 && engine_rl_in[0].msg[63:0] == payload,
-          "rl response at the engine on edge 2");
+    check(engine_rl_in.size() == 1 && engine_rl_in[0].cycle == sent + 2 &&
+          engine_rl_in[0].msg[63:0] == {payload[63:60], 8'd0, payload[51:11], 11'd0}, "rl response at the engine on edge 2");
     payload = message(OP_INV_ACK, line_address(0, 0, 1), 10'd4);
     send_lf(payload, '0, 1'b0, sent);
     core_step(4);
@@ -542,9 +542,9 @@ module top_unit_tb;
     end
 
     // proxy commands
-    bank_responses[1].push_back('{SINK_PRX, {8'h5a, 40'd0, message(4'h1, line_address(1, 0, 1), 10'd8)}});
+    bank_responses[1].push_back('{SINK_PRX, {36'd0, 12'h5a5, message(4'h1, line_address(1, 0, 1), 10'd8)}});
     core_step(8);
-    check(engine_commands.size() == 1 && engine_commands[0].msg[111:104] == 8'h5a, "command at the engine");
+    check(engine_commands.size() == 1 && engine_commands[0].msg[75:64] == 12'h5a5, "command at the engine");
   endtask
 
   // register port
@@ -559,8 +559,9 @@ module top_unit_tb;
     reg_write(16'h0004, 32'h0000_0A15);
     reg_read(16'h0004, value);
     check(value == 32'h0000_0A15, $sformatf("CONFIG %h", value));
+    engine_occupancy = 6'h15;
     reg_read(16'h0014, value);
-    check(value == 32'h15, "node_id reaches the engine");
+    check(value == 32'h15, "occupancy reaches its register");
     reg_write(16'h0004, 32'h0);
     reg_write(16'h0010, 32'h0000_0021);
     core_step(5);
