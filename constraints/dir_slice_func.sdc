@@ -32,19 +32,6 @@ foreach bank {0 1 2 3} {
 # Entry indices are six bits wide for tables of up to 40 entries, so bit 5 stays 0 with 32.
 set_case_analysis 0 $index_constants
 
-proc engine_pins {port bits} {
-  return [get_pins [lmap bit $bits { string cat "u_engine/$port\[$bit\]" }]]
-}
-# Back-invalidates carry opcode 2 and no aux, and their tag is the entry index, so tag bits 51:48
-# stay 0 above the index and bit 47 is index bit 5.
-set_case_analysis 0 [engine_pins prx_lf_out_msg {63 62 60 51 50 49 48 47 6 5 4 3 2 1 0}]
-# Link reads and evicts carry opcode 8 or 9, the entry index as their tag, and only aux bit 0.
-set_case_analysis 0 [engine_pins prx_rl_req_msg {62 61 51 50 49 48 47 6 5 4 3 2 1}]
-# Snoop acks carry opcode 10, no socket, and only aux bit 0.
-set_case_analysis 0 [engine_pins prx_rl_ack_msg {62 60 53 52 6 5 4 3 2 1}]
-# Replay opcodes end at 6, and aux bit 5 is entry index bit 5.
-set_case_analysis 0 [engine_pins prx_rp_msg {63 5}]
-
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -31,11 +31,12 @@
     "rtl/engine/dir_engine_entry.sv",
     "rtl/engine/dir_engine_first_one.sv",
     "rtl/engine/dir_engine_grant.sv",
+    "rtl/engine/dir_engine_local.sv",
     "rtl/engine/dir_engine_match.sv",
     "rtl/engine/dir_engine_occupancy.sv",
-    "rtl/engine/dir_engine_replay.sv",
+    "rtl/engine/dir_engine_read.sv",
+    "rtl/engine/dir_engine_remote.sv",
     "rtl/engine/dir_engine_response.sv",
-    "rtl/engine/dir_engine_sender.sv",
     "rtl/engine/dir_engine_table.sv",
     "rtl/engine/dir_engine_unexpected.sv",
     "rtl/top/dir_arrival_queue.sv",

@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show. A second reading of the plan added DR15 to DR18, and
-the model-checking runs of *Model checking of the directory protocol* added DR19 and DR20. Each
-row gives the failing case, its severity, the fix now in the specification, and the bench run or model-checking run
-that covers it. Bench runs are named by their plusargs.
+the model-checking runs of *Model checking of the directory protocol* added DR19 and DR20. DR21 to DR24 were found
+while the engine's table was reworked (specification, section *Table and proxy*). Each row gives the failing case,
+its severity, the fix now in the specification, and the bench run or model-checking run that covers it. Bench runs are
+named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,30 @@ that covers it. Bench runs are named by their plusargs.
        The rule that would serve an inexact home is checked in the model.
      - model runs ``message`` (exact home), ``message_one_line`` and ``fault_given_up`` (inexact home with and without
        the rule)
+   * - DR21
+     - The engine's output channels and the checks of incoming messages share read multiplexers. An ``INV_ACK`` check
+       and a back-invalidate or replay read in the same cycle would each get the other's entry.
+     - serious
+     - A channel grants nothing in the cycle before a check reads through its multiplexer, which it sees in the
+       check's input register. The ``INV_ACK`` check is registered once more for that, and a merge or deferral reads
+       in its apply cycle.
+     - bench ``test=evict`` and ``test=snoop`` (back-invalidates with their acknowledges, merges); engine unit bench
+   * - DR22
+     - A run of checks could hold an output channel for ever.
+     - minor
+     - None needed. An ``INV_ACK`` run is as long as the back-invalidates that the channel sent, and a run of merges
+       and deferrals is bounded by the lines in flight, since no command can start an entry during it.
+     - specification, section *Proxy*; bench ``test=deadlock``
+   * - DR23
+     - Replays now leave in round-robin order, so the replay of a deferred snoop could pass its own fill's replay.
+     - serious
+     - The entry makes the snoop's replay due only after the grant of the fill's replay, and the channel forms each
+       message from the state that its own grant left.
+     - bench ``test=snoop``; engine unit bench (replay set with a deferred snoop); model run ``pipeline``, whose
+       replays leave in any order
+   * - DR24
+     - Sharing the fill's read multiplexer would delay the fill's mark past edge 3, so a snoop that follows the fill
+       on ``rl_in`` could see the entry unmarked and be answered as if the fill had not arrived.
+     - serious
+     - Fills and evict acks keep a read multiplexer of their own, and the mark is still set at edge 3.
+     - bench ``test=snoop`` (snoops right behind fills)

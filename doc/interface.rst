@@ -565,7 +565,15 @@ Bank ``dir_bank``
 Engine ``dir_engine``
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``tbl_*`` ports are the four banks' ports side by side, bank ``b`` in the ``b``-th slice of each vector.
+The ``tbl_*`` ports are the four banks' ports side by side, bank ``b`` in the ``b``-th slice of each vector. They
+are the banks' table ports, except that the engine takes only the tag of the second allocation, bits 28:8 of the bank's
+``tbl_alloc1_addr``, because the victim is always in the lookup's own set.
+
+The proxy's ports carry only the fields of a message that vary. A line is line address bits 34:4, without the slice
+bits. The top forms the whole message: it adds the fixed opcode bits and zero fields, the slice bits of
+``CONFIG.slice_id`` in every address and ``CONFIG.node_id`` in a link request's node field. The local fabric egress
+port puts ``CONFIG.node_id`` into every message, back-invalidates included. Inbound, the top passes on only the fields
+that the engine reads.
 
 .. list-table::
    :header-rows: 1
@@ -574,46 +582,64 @@ The ``tbl_*`` ports are the four banks' ports side by side, bank ``b`` in the ``
      - Dir
      - Width
      - Meaning
-   * - ``prx_cmd_valid``, ``prx_cmd_msg``
+   * - ``tbl_alloc1_valid``, ``_index``, ``_tag``
      - in
-     - 1, 112
+     - 4, 24, 84
+     - Second allocation of each bank's lookup, always the eviction of a victim in the same set
+   * - ``prx_cmd_valid``
+     - in
+     - 1
      - One bank command a cycle from the crossbar; always accepted
-   * - ``prx_lf_in_valid``, ``prx_lf_in_msg``
+   * - ``prx_cmd_opcode``, ``_node``, ``_socket``, ``_tag``, ``_line``, ``_aux``
      - in
-     - 1, 64
+     - 3, 6, 2, 10, 31, 3
+     - The command's opcode bits 2:0 (bit 3 is always 0), node, socket, tag, line and aux bits 2:0
+   * - ``prx_cmd_entry_a``, ``_entry_b``, ``_inv_mask``, ``_victim_mask``
+     - in
+     - 6, 6, 4, 4
+     - Command bits 69:64, 75:70, 79:76 and 83:80
+   * - ``prx_lf_in_valid``, ``_socket``, ``_tag``, ``_line``
+     - in
+     - 1, 2, 10, 31
      - ``INV_ACK`` from ``lf_in``; always accepted
-   * - ``prx_rl_in_valid``, ``prx_rl_in_msg``
+   * - ``prx_rl_in_valid``, ``_opcode``, ``_tag``, ``_line``
      - in
-     - 1, 64
-     - ``FILL_SHD``, ``FILL_EXC`` and ``EVICT_ACK`` from ``rl_in``; always accepted
-   * - ``prx_lf_out_valid``, ``prx_lf_out_msg``, ``prx_lf_out_credit``
-     - out, out, in
-     - 1, 64, 1
-     - ``BACK_INV`` to the ``lf_out`` egress port, with its credit (two after reset)
-   * - ``prx_rl_req_valid``, ``prx_rl_req_msg``, ``prx_rl_req_credit``
-     - out, out, in
-     - 1, 64, 1
-     - ``LINK_READ`` and ``LINK_EVICT`` to the ``rl_out`` egress port (two credits after reset)
-   * - ``prx_rl_ack_valid``, ``prx_rl_ack_msg``, ``prx_rl_ack_credit``
-     - out, out, in
-     - 1, 64, 1
-     - The proxy's own ``SNP_ACK`` to the ``rl_out`` egress port (two credits after reset)
-   * - ``prx_rp_valid``, ``prx_rp_msg``
+     - 1, 2, 10, 31
+     - ``FILL_SHD``, ``FILL_EXC`` or ``EVICT_ACK`` from ``rl_in`` by opcode bits 1:0 (2, 3 or 0); always accepted
+   * - ``prx_lf_out_valid``, ``_socket``, ``_index``, ``_line``
      - out
-     - 1, 64
-     - One replay a cycle, routed by the crossbar to the bank that its address selects
+     - 1, 2, 6, 31
+     - ``BACK_INV`` to the ``lf_out`` egress port: destination socket, entry index as the tag
+   * - ``prx_lf_out_credit``
+     - in
+     - 1
+     - Its credit (two after reset)
+   * - ``prx_rl_req_valid``, ``_evict``, ``_socket``, ``_index``, ``_line``, ``_flag``
+     - out
+     - 1, 1, 2, 6, 31, 1
+     - ``LINK_READ`` (``_evict`` 0) or ``LINK_EVICT`` (1) to the ``rl_out`` egress port: requester socket, entry index
+       as the tag, aux[0]
+   * - ``prx_rl_req_credit``
+     - in
+     - 1
+     - Its credit (two after reset)
+   * - ``prx_rl_ack_valid``, ``_node``, ``_tag``, ``_line``
+     - out
+     - 1, 6, 10, 31
+     - The proxy's own ``SNP_ACK`` (aux[0] = 1) to the ``rl_out`` egress port: the snoop's node and tag
+   * - ``prx_rl_ack_credit``
+     - in
+     - 1
+     - Its credit (two after reset)
+   * - ``prx_rp_valid``, ``_opcode``, ``_node``, ``_socket``, ``_tag``, ``_line``, ``_answer``, ``_index``
+     - out
+     - 1, 3, 6, 2, 10, 31, 1, 6
+     - One replay a cycle, routed by the crossbar to the bank that its line selects: opcode bits 2:0, node, socket,
+       tag, line, aux[6] and the entry index in aux[5:0]
    * - ``prx_rp_credit``
      - in
      - 4
      - Credits of each bank's replay queue, passed back by the crossbar (8 each after reset)
-   * - ``csr_node_id``
-     - in
-     - 6
-     - ``CONFIG.node_id``
-   * - ``csr_slice_id``
-     - in
-     - 4
-     - ``CONFIG.slice_id``, the slice bits of every line address that the engine sends
    * - ``csr_occupancy``
      - out
      - 6
@@ -626,8 +652,8 @@ The ``tbl_*`` ports are the four banks' ports side by side, bank ``b`` in the ``
 Internal formats
 ~~~~~~~~~~~~~~~~
 
-Replays (``prx_rp_msg``, ``req_rp_msg``) use the payload layout with these opcodes. ``aux[5:0]`` is always the table
-entry index.
+Replays (``req_rp_msg``, formed by the top from the ``prx_rp_*`` ports) use the payload layout with these opcodes.
+``aux[5:0]`` is always the table entry index.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +680,8 @@ entry index.
      - ``RP_SNP_SHD``
      - a deferred snoop shared: node and tag of the snoop, addr
 
-Bank commands (``rsp_msg`` toward the proxy, ``prx_cmd_msg``) are 112 bits. Bits 63:0 use the payload layout with
-the command opcodes below, and bits 111:64 carry: [69:64] entry A, [75:70] entry B, [79:76] invalidate mask, [83:80]
+Bank commands (``rsp_msg`` toward the proxy) are 112 bits. Bits 63:0 use the payload layout with the command opcodes
+below, and bits 111:64 carry: [69:64] entry A, [75:70] entry B, [79:76] invalidate mask, [83:80]
 victim mask, [104:84] victim tag, [111:105] zero.
 
 .. list-table::

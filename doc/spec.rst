@@ -303,10 +303,12 @@ address is compared with all entries on the bank's own table port, and the hit (
 registered in the bank at B3.
 
 An entry is kept as compact state, and the engine's wide logic exists once for each port rather than once for each
-entry. Each bank has one compare and one write port into the entries. Each message that names an entry (a bank command,
-a response on ``lf_in`` or on ``rl_in``) has one read multiplexer that reads that entry's line for its check. Each
-output channel has an arbiter that picks an entry index, and one read multiplexer that then reads only the fields that
-the channel's message needs. The message is put together after that multiplexer, never inside the entries.
+entry. Each bank has one compare and one write port into the entries, and the entries are read through three read
+multiplexers. A fill or evict ack on ``rl_in`` has one of its own, because it sets the fill's mark at a fixed latency.
+The other two belong to the proxy's two output channels, and each is shared with the check of an incoming message that
+needs it only now and then: the local channel's with ``INV_ACK``, the remote channel's with merges and deferrals. An
+output channel has an arbiter that picks an entry index, and then reads only the fields that its messages need. A
+message is put together after that read, never inside the entries.
 
 .. list-table:: Entry state
    :header-rows: 1
@@ -395,45 +397,52 @@ arrives it makes the entry's replay due.
    * - snoop
      - back-invalidate the mask; ``RP_SNOOP``
 
-The command, after its input register, reads its entry's line through its own multiplexer, and is applied to the
-entry on the edge after. A response is registered at the engine's input with the entry that its tag names, reads that
-entry's line, and is taken by the entry on the next edge, which also sets the mark of a fill.
+A fill or evict ack is registered at the engine's input together with the entry that its tag names, reads that
+entry's line, and is taken by the entry on the next edge, which also sets the mark of a fill. An ``INV_ACK`` is
+registered once more before it reads its entry's line, and a bank command is registered twice, so that a merge or
+deferral reads its entry's line in the cycle in which it is applied. Each is taken by its entry on the edge after its
+read.
 
-Four output channels send the proxy's messages. Each works the same way. A round-robin arbiter picks one entry among
-those that request the channel, only while the channel holds a credit, and the entry updates its sequence on that
-grant. The winner's index is registered, the channel's multiplexer reads the fields that its message needs from that
-entry, and they are registered at the partition port on the next edge. A message is therefore formed from the state
-that its grant left: a back-invalidate names the socket that the grant recorded as invalidated, and a replay tells a
-deferred snoop from its fill by the count of replays sent.
+Two output channels send the proxy's messages. The local channel sends back-invalidates to ``lf_out`` and replays to
+the banks, and the remote channel sends link requests and the proxy's own ``SNP_ACK`` to ``rl_out``. An entry requests
+at most one message of a channel at a time. Each channel works the same way. A round-robin arbiter picks one entry
+among those whose request has a credit, and the entry updates its sequence on that grant. The winner is registered, the
+channel reads the fields of its messages from that entry, and they are registered at the partition port on the next
+edge. A message is therefore formed from the state that its grant left: a back-invalidate names the socket that the
+grant recorded as invalidated, and a replay tells a deferred snoop from its fill by the count of replays sent. A
+channel grants nothing in the cycle before a check reads through its multiplexer, which it sees in the check's input
+register.
 
 .. list-table:: Output channels
    :header-rows: 1
 
    * - Channel
-     - Port
+     - Message
      - An entry requests it when
-     - Fields read
      - Credits
-   * - back-invalidate
-     - ``prx_lf_out``
+   * - local
+     - back-invalidate (``prx_lf_out``)
      - it has sockets left to invalidate and none outstanding
-     - line, socket
      - 2
-   * - link request
-     - ``prx_rl_req``
-     - its link request is due, no back-invalidate is left and no merged acknowledge is due
-     - line, role, requester socket, flag
-     - 2
-   * - snoop acknowledge
-     - ``prx_rl_ack``
-     - a merged acknowledge is due and no back-invalidate is left; a late merge answer also requests it
-     - line, snoop node and tag
-     - 2
-   * - replay
-     - ``prx_rp``
-     - its replay is due and its bank holds a replay credit
-     - line, role, requester, snoop, fill exclusive, replays sent
+   * - local
+     - replay (``prx_rp``)
+     - its replay is due
      - 8 for each bank
+   * - remote
+     - link request (``prx_rl_req``)
+     - its link request is due, no back-invalidate is left and no merged acknowledge is due
+     - 2
+   * - remote
+     - snoop acknowledge (``prx_rl_ack``)
+     - a merged acknowledge is due and no back-invalidate is left; a late merge answer also requests it
+     - 2
+
+Each channel sends at most one message a cycle, so back-invalidates and replays share one a cycle, and so do link
+requests and snoop acknowledges. The sustained workload needs a replay and a link request every other cycle. A run of
+``INV_ACK`` holds the local channel only as long as the back-invalidates that it sent. A run of merges and deferrals
+holds the remote channel for at most about ``TABLE_DEPTH`` commands: each is the snoop of a different line in flight,
+since the home sends no second snoop of a line before our answer, and no command can start a new entry during the
+run.
 
 A ``CMD_MERGE`` can wait at the head of its bank's queue for ``lf_out`` credits. If its entry has meanwhile sent its
 last replay, retired or been reused for another line, the proxy answers the snoop at once with ``SNP_ACK`` (aux[0] =
@@ -442,9 +451,9 @@ not been sent yet, and the entry's replay waits until the back-invalidates and t
 ports carry only the fields of a message that vary. The top adds the opcode where it is fixed, ``CONFIG.node_id`` in
 back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line address.
 
-Replays are taken by round robin among the entries whose replay is due and whose bank holds a credit. The order between
-entries is free, because no two entries hold the same line. An entry with a deferred snoop makes its second replay
-due only once its fill's replay has been granted, so the fill's replay always reaches the bank first. A response that
+Replays are taken by round robin like every other request of the local channel. The order between entries is free,
+because no two entries hold the same line. An entry with a deferred snoop makes its second replay due only once its
+fill's replay has been granted, so the fill's replay always reaches the bank first. A response that
 no entry waits for (wrong index, wrong line, or an entry in another step) is dropped and counted in
 ``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for good, which is why that error is
 fatal.

@@ -1,8 +1,9 @@
 // Engine partition: transient-transaction table and remote-request proxy. The table compares every bank lookup
 // with all entries and grants free indices to the banks. The proxy runs each entry's back-invalidates, link request
-// and replay, and answers merged snoops. Entries hold only state: each output channel picks an entry, reads the fields
-// that its message needs and forms the message once, in front of its port register. The ports carry only the fields
-// that vary, and the top adds the rest.
+// and replay, and answers merged snoops. Entries hold only state. Each of the two output channels picks an entry,
+// reads the fields that its messages need through one read port, which it shares with the check of an incoming
+// message, and forms the message once, in front of its port register. The ports carry only the fields that vary, and
+// the top adds the rest.
 module dir_engine
   import dir_pkg::*;
 #(
@@ -102,10 +103,8 @@ module dir_engine
 );
 
   localparam int ENTRIES = TABLE_DEPTH;
-  localparam int INV_BITS = 2 + SLICE_LINE_BITS;
-  localparam int LINK_BITS = 5 + SLICE_LINE_BITS;
-  localparam int ACK_BITS = 16 + SLICE_LINE_BITS;
-  localparam int REPLAY_BITS = 39 + SLICE_LINE_BITS;
+  localparam int LOCAL_BITS = 41 + SLICE_LINE_BITS;
+  localparam int REMOTE_BITS = 21 + SLICE_LINE_BITS;
 
   logic                                    reset_n;
 
@@ -155,7 +154,8 @@ module dir_engine
   logic [ENTRIES-1:0]                      link_request;
   logic [ENTRIES-1:0]                      link_grant;
   logic [ENTRIES-1:0]                      ack_request;
-  logic [ENTRIES:0]                        ack_grant;
+  logic [ENTRIES-1:0]                      ack_grant;
+  logic                                    direct_ack_grant;
   logic [ENTRIES-1:0]                      replay_wanted;
   logic [ENTRIES-1:0]                      replay_issue;
 
@@ -170,43 +170,54 @@ module dir_engine
   logic [ENTRIES-1:0]                      exclusive;
   logic [ENTRIES-1:0]                      defer_replayed;
   logic [ENTRIES-1:0][SLICE_LINE_BITS-1:0] line;
+  logic [ENTRIES-1:0][LOCAL_BITS-1:0]      local_fields;
+  logic [ENTRIES-1:0][REMOTE_BITS-1:0]     remote_fields;
 
-  logic [ENTRIES-1:0][INV_BITS-1:0]        inv_fields;
-  logic [ENTRIES-1:0][LINK_BITS-1:0]       link_fields;
-  logic [ENTRIES:0][ACK_BITS-1:0]          ack_fields;
-  logic [ENTRIES-1:0][REPLAY_BITS-1:0]     replay_fields;
+  // read ports
+  logic [ENTRIES-1:0]                      rl_select;
+  logic [SLICE_LINE_BITS-1:0]              rl_entry_line;
+  logic                                    lf_check_next;
+  logic [ENTRIES-1:0]                      lf_check_select;
+  logic                                    command_check_next;
+  logic [ENTRIES-1:0]                      command_check_select;
+  logic [ENTRIES-1:0]                      local_select;
+  logic [LOCAL_BITS-1:0]                   local_selected;
+  logic [ENTRIES-1:0]                      remote_select;
+  logic [REMOTE_BITS-1:0]                  remote_selected;
 
-  logic                                    inv_sent;
-  logic [INDEX_BITS-1:0]                   inv_index;
-  logic [INV_BITS-1:0]                     inv_selected;
-  logic                                    link_sent;
-  logic [INDEX_BITS-1:0]                   link_index;
-  logic [LINK_BITS-1:0]                    link_selected;
-  logic                                    ack_sent;
-  logic [ACK_BITS-1:0]                     ack_selected;
-  logic                                    replay_chosen;
-  logic [INDEX_BITS-1:0]                   replay_index;
-  logic [REPLAY_BITS-1:0]                  replay_selected;
+  // output channels
+  logic                                    local_sent;
+  logic                                    local_sent_replay;
+  logic [INDEX_BITS-1:0]                   local_sent_index;
+  logic [ENTRIES-1:0]                      local_sent_select;
+  logic                                    remote_sent;
+  logic                                    remote_sent_ack;
+  logic                                    remote_sent_direct;
+  logic [INDEX_BITS-1:0]                   remote_sent_index;
+  logic [ENTRIES-1:0]                      remote_sent_select;
 
-  logic [1:0]                              link_role;
-  logic [1:0]                              link_socket;
-  logic                                    link_flag;
-  logic [SLICE_LINE_BITS-1:0]              link_line;
-
-  logic [1:0]                              replay_role;
-  logic                                    replay_exclusive;
-  logic                                    replay_deferred;
-  logic                                    replay_shared;
-  logic [5:0]                              replay_node;
-  logic [1:0]                              replay_socket;
-  logic [9:0]                              replay_tag;
-  logic [5:0]                              replay_snoop_node;
-  logic [9:0]                              replay_snoop_tag;
-  logic [SLICE_LINE_BITS-1:0]              replay_line;
+  logic [1:0]                              local_inv_socket;
+  logic [1:0]                              local_role;
+  logic                                    local_exclusive;
+  logic                                    local_deferred;
+  logic                                    local_shared;
+  logic [5:0]                              local_node;
+  logic [1:0]                              local_socket;
+  logic [9:0]                              local_tag;
+  logic [5:0]                              local_snoop_node;
+  logic [9:0]                              local_snoop_tag;
+  logic [SLICE_LINE_BITS-1:0]              local_line;
   logic [2:0]                              replay_opcode_new;
   logic [5:0]                              replay_node_new;
   logic [1:0]                              replay_socket_new;
   logic [9:0]                              replay_tag_new;
+
+  logic [1:0]                              remote_role;
+  logic [1:0]                              remote_socket;
+  logic                                    remote_flag;
+  logic [5:0]                              remote_snoop_node;
+  logic [9:0]                              remote_snoop_tag;
+  logic [SLICE_LINE_BITS-1:0]              remote_line;
 
   // reset register
   always_ff @(posedge clk) begin
@@ -274,9 +285,10 @@ module dir_engine
     .command_entry_b     (prx_cmd_entry_b),
     .command_inv_mask    (prx_cmd_inv_mask),
     .command_victim_mask (prx_cmd_victim_mask),
+    .check_next          (command_check_next),
+    .check_select        (command_check_select),
+    .check_line          (remote_selected[SLICE_LINE_BITS-1:0]),
     .entry_valid         (entry_valid),
-    .entry_bank          (entry_bank),
-    .entry_addr          (entry_addr),
     .merge_live          (merge_live),
     .snoop_free          (snoop_free),
     .defer_ready         (defer_ready),
@@ -296,7 +308,7 @@ module dir_engine
     .direct_ack_node     (direct_ack_node),
     .direct_ack_tag      (direct_ack_tag),
     .direct_ack_line     (direct_ack_line),
-    .direct_ack_grant    (ack_grant[ENTRIES]),
+    .direct_ack_grant    (direct_ack_grant),
     .unexpected          (command_unexpected)
   );
 
@@ -311,8 +323,11 @@ module dir_engine
     .rl_opcode        (prx_rl_in_opcode),
     .rl_tag           (prx_rl_in_tag),
     .rl_line          (prx_rl_in_line),
-    .entry_bank       (entry_bank),
-    .entry_addr       (entry_addr),
+    .rl_select        (rl_select),
+    .rl_entry_line    (rl_entry_line),
+    .lf_check_next    (lf_check_next),
+    .lf_check_select  (lf_check_select),
+    .lf_entry_line    (local_selected[SLICE_LINE_BITS-1:0]),
     .waits_fill       (waits_fill),
     .waits_evict_ack  (waits_evict_ack),
     .waits_inv_ack    (waits_inv_ack),
@@ -384,155 +399,90 @@ module dir_engine
       .defer_replayed      (defer_replayed[i])
     );
 
-    // fields that each channel reads
+    // fields that each channel reads, the line lowest for the checks
     assign line[i] = {entry_addr[i], entry_bank[i]};
-    assign inv_fields[i] = {inv_socket[i], line[i]};
-    assign link_fields[i] = {role[i], socket[i], flag[i], line[i]};
-    assign ack_fields[i] = {snoop_node[i], snoop_tag[i], line[i]};
-    assign replay_fields[i] = {role[i], exclusive[i], defer_replayed[i], snoop_shared[i], node[i], socket[i], tag[i],
-                               snoop_node[i], snoop_tag[i], line[i]};
+    assign local_fields[i] = {inv_socket[i], role[i], exclusive[i], defer_replayed[i], snoop_shared[i], node[i],
+                              socket[i], tag[i], snoop_node[i], snoop_tag[i], line[i]};
+    assign remote_fields[i] = {role[i], socket[i], flag[i], snoop_node[i], snoop_tag[i], line[i]};
   end
 
-  // the late-merge answer is the snoop acknowledge channel's last requester
-  assign ack_fields[ENTRIES] = {direct_ack_node, direct_ack_tag, direct_ack_line};
-
-  // back-invalidates
-  dir_engine_sender #(
-    .REQUESTERS (ENTRIES),
-    .FIELD_BITS (INV_BITS),
-    .CREDITS    (2)
-  ) u_inv_sender (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .request    (inv_request),
-    .fields     (inv_fields),
-    .credit     (prx_lf_out_credit),
-    .grant      (inv_grant),
-    .sent       (inv_sent),
-    .sent_index (inv_index),
-    .selected   (inv_selected)
+  // line of a fill or evict ack
+  dir_engine_read #(
+    .ENTRIES (ENTRIES),
+    .WIDTH   (SLICE_LINE_BITS)
+  ) u_rl_read (
+    .select   (rl_select),
+    .fields   (line),
+    .selected (rl_entry_line)
   );
+
+  // local channel: back-invalidates and replays, sharing its read with the INV_ACK check
+  dir_engine_local #(.ENTRIES(ENTRIES)) u_local (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .inv_request   (inv_request),
+    .replay_wanted (replay_wanted),
+    .entry_bank    (entry_bank),
+    .hold          (lf_check_next),
+    .lf_credit     (prx_lf_out_credit),
+    .replay_credit (prx_rp_credit),
+    .inv_grant     (inv_grant),
+    .replay_issue  (replay_issue),
+    .sent          (local_sent),
+    .sent_replay   (local_sent_replay),
+    .sent_index    (local_sent_index),
+    .sent_select   (local_sent_select)
+  );
+
+  assign local_select = local_sent_select | lf_check_select;
+
+  dir_engine_read #(
+    .ENTRIES (ENTRIES),
+    .WIDTH   (LOCAL_BITS)
+  ) u_local_read (
+    .select   (local_select),
+    .fields   (local_fields),
+    .selected (local_selected)
+  );
+
+  assign {local_inv_socket, local_role, local_exclusive, local_deferred, local_shared, local_node, local_socket,
+          local_tag, local_snoop_node, local_snoop_tag, local_line} = local_selected;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prx_lf_out_valid <= 1'b0;
+      prx_rp_valid <= 1'b0;
     end else begin
-      prx_lf_out_valid <= inv_sent;
+      prx_lf_out_valid <= local_sent & ~local_sent_replay;
+      prx_rp_valid <= local_sent & local_sent_replay;
     end
   end
 
+  // The entry has recorded the socket on the grant of its back-invalidate.
   always_ff @(posedge clk) begin
-    if (inv_sent) begin
-      prx_lf_out_index <= inv_index;
-      {prx_lf_out_socket, prx_lf_out_line} <= inv_selected;
+    if (local_sent & ~local_sent_replay) begin
+      prx_lf_out_socket <= local_inv_socket;
+      prx_lf_out_index <= local_sent_index;
+      prx_lf_out_line <= local_line;
     end
   end
-
-  // link reads and link evicts
-  dir_engine_sender #(
-    .REQUESTERS (ENTRIES),
-    .FIELD_BITS (LINK_BITS),
-    .CREDITS    (2)
-  ) u_link_sender (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .request    (link_request),
-    .fields     (link_fields),
-    .credit     (prx_rl_req_credit),
-    .grant      (link_grant),
-    .sent       (link_sent),
-    .sent_index (link_index),
-    .selected   (link_selected)
-  );
-
-  assign {link_role, link_socket, link_flag, link_line} = link_selected;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      prx_rl_req_valid <= 1'b0;
-    end else begin
-      prx_rl_req_valid <= link_sent;
-    end
-  end
-
-  // A link read names the requesting socket, a link evict none.
-  always_ff @(posedge clk) begin
-    if (link_sent) begin
-      prx_rl_req_evict <= link_role != ROLE_READ;
-      prx_rl_req_socket <= link_socket & {2{link_role == ROLE_READ}};
-      prx_rl_req_index <= link_index;
-      prx_rl_req_line <= link_line;
-      prx_rl_req_flag <= link_flag;
-    end
-  end
-
-  // snoop acks of merged snoops
-  dir_engine_sender #(
-    .REQUESTERS (ENTRIES + 1),
-    .FIELD_BITS (ACK_BITS),
-    .CREDITS    (2)
-  ) u_ack_sender (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .request    ({direct_ack_request, ack_request}),
-    .fields     (ack_fields),
-    .credit     (prx_rl_ack_credit),
-    .grant      (ack_grant),
-    .sent       (ack_sent),
-    .sent_index (),
-    .selected   (ack_selected)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      prx_rl_ack_valid <= 1'b0;
-    end else begin
-      prx_rl_ack_valid <= ack_sent;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ack_sent) begin
-      {prx_rl_ack_node, prx_rl_ack_tag, prx_rl_ack_line} <= ack_selected;
-    end
-  end
-
-  // replays
-  dir_engine_replay #(
-    .ENTRIES    (ENTRIES),
-    .FIELD_BITS (REPLAY_BITS)
-  ) u_replay (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .wanted       (replay_wanted),
-    .entry_bank   (entry_bank),
-    .fields       (replay_fields),
-    .credit       (prx_rp_credit),
-    .issue        (replay_issue),
-    .chosen       (replay_chosen),
-    .chosen_index (replay_index),
-    .selected     (replay_selected)
-  );
-
-  assign {replay_role, replay_exclusive, replay_deferred, replay_shared, replay_node, replay_socket, replay_tag,
-          replay_snoop_node, replay_snoop_tag, replay_line} = replay_selected;
 
   // A read entry's second replay is its deferred snoop, which the entry marks as sent on the grant.
   always_comb begin
     replay_opcode_new = OP_RP_SNOOP[2:0];
-    replay_node_new = replay_node;
+    replay_node_new = local_node;
     replay_socket_new = '0;
-    replay_tag_new = replay_tag;
-    case (replay_role)
+    replay_tag_new = local_tag;
+    case (local_role)
       ROLE_READ: begin
-        if (~replay_deferred) begin
-          replay_opcode_new = replay_exclusive ? OP_RP_FILL_EXC[2:0] : OP_RP_FILL_SHD[2:0];
+        if (~local_deferred) begin
+          replay_opcode_new = local_exclusive ? OP_RP_FILL_EXC[2:0] : OP_RP_FILL_SHD[2:0];
           replay_node_new = '0;
-          replay_socket_new = replay_socket;
+          replay_socket_new = local_socket;
         end else begin
-          replay_opcode_new = replay_shared ? OP_RP_SNP_SHD[2:0] : OP_RP_SNP_INV[2:0];
-          replay_node_new = replay_snoop_node;
-          replay_tag_new = replay_snoop_tag;
+          replay_opcode_new = local_shared ? OP_RP_SNP_SHD[2:0] : OP_RP_SNP_INV[2:0];
+          replay_node_new = local_snoop_node;
+          replay_tag_new = local_snoop_tag;
         end
       end
       ROLE_VICTIM: begin
@@ -543,7 +493,7 @@ module dir_engine
       ROLE_LOCAL: begin
         replay_opcode_new = OP_RP_EVICT[2:0];
         replay_node_new = '0;
-        replay_socket_new = replay_socket;
+        replay_socket_new = local_socket;
       end
       default: begin
       end
@@ -551,22 +501,77 @@ module dir_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      prx_rp_valid <= 1'b0;
-    end else begin
-      prx_rp_valid <= replay_chosen;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (replay_chosen) begin
+    if (local_sent & local_sent_replay) begin
       prx_rp_opcode <= replay_opcode_new;
       prx_rp_node <= replay_node_new;
       prx_rp_socket <= replay_socket_new;
       prx_rp_tag <= replay_tag_new;
-      prx_rp_line <= replay_line;
-      prx_rp_answer <= replay_role == ROLE_LOCAL;
-      prx_rp_index <= replay_index;
+      prx_rp_line <= local_line;
+      prx_rp_answer <= local_role == ROLE_LOCAL;
+      prx_rp_index <= local_sent_index;
+    end
+  end
+
+  // remote channel: link requests and snoop acks, sharing its read with the command check
+  dir_engine_remote #(.ENTRIES(ENTRIES)) u_remote (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .link_request   (link_request),
+    .ack_request    (ack_request),
+    .direct_request (direct_ack_request),
+    .hold           (command_check_next),
+    .request_credit (prx_rl_req_credit),
+    .ack_credit     (prx_rl_ack_credit),
+    .link_grant     (link_grant),
+    .ack_grant      (ack_grant),
+    .direct_grant   (direct_ack_grant),
+    .sent           (remote_sent),
+    .sent_ack       (remote_sent_ack),
+    .sent_direct    (remote_sent_direct),
+    .sent_index     (remote_sent_index),
+    .sent_select    (remote_sent_select)
+  );
+
+  assign remote_select = remote_sent_select | command_check_select;
+
+  dir_engine_read #(
+    .ENTRIES (ENTRIES),
+    .WIDTH   (REMOTE_BITS)
+  ) u_remote_read (
+    .select   (remote_select),
+    .fields   (remote_fields),
+    .selected (remote_selected)
+  );
+
+  assign {remote_role, remote_socket, remote_flag, remote_snoop_node, remote_snoop_tag, remote_line} = remote_selected;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prx_rl_req_valid <= 1'b0;
+      prx_rl_ack_valid <= 1'b0;
+    end else begin
+      prx_rl_req_valid <= remote_sent & ~remote_sent_ack;
+      prx_rl_ack_valid <= remote_sent & remote_sent_ack;
+    end
+  end
+
+  // A link read names the requesting socket, a link evict none.
+  always_ff @(posedge clk) begin
+    if (remote_sent & ~remote_sent_ack) begin
+      prx_rl_req_evict <= remote_role != ROLE_READ;
+      prx_rl_req_socket <= remote_socket & {2{remote_role == ROLE_READ}};
+      prx_rl_req_index <= remote_sent_index;
+      prx_rl_req_line <= remote_line;
+      prx_rl_req_flag <= remote_flag;
+    end
+  end
+
+  // The answer to a late merge comes from the command's own fields.
+  always_ff @(posedge clk) begin
+    if (remote_sent & remote_sent_ack) begin
+      prx_rl_ack_node <= remote_sent_direct ? direct_ack_node : remote_snoop_node;
+      prx_rl_ack_tag <= remote_sent_direct ? direct_ack_tag : remote_snoop_tag;
+      prx_rl_ack_line <= remote_sent_direct ? direct_ack_line : remote_line;
     end
   end
 

@@ -1,7 +1,8 @@
-// Bank commands. The command is registered at the input, its entry's line is compared on the next cycle, and it is
-// applied to its entries on the edge after that. A merge or a deferral is checked against the entry it names: a merge
-// whose entry no longer holds the line (its replay has already been sent, or the entry was retired) is answered at
-// once from the command's own fields, and a merge or deferral that the entry cannot take is dropped and counted.
+// Bank commands. The command is registered at the input and again for the apply cycle, in which a merge or deferral
+// reads its entry's line through the remote channel's read port and is applied to the entry on the next edge. The
+// remote channel is held off the port in the cycle before. A merge whose entry no longer holds the line (its replay
+// has already been sent, or the entry was retired) is answered at once from the command's own fields, and a merge or
+// deferral that the entry cannot take is dropped and counted.
 module dir_engine_command
   import dir_pkg::*;
 #(
@@ -23,10 +24,13 @@ module dir_engine_command
   input  logic [3:0]                              command_inv_mask,
   input  logic [3:0]                              command_victim_mask,
 
+  // line check through the remote channel's read port
+  output logic                                    check_next,
+  output logic [ENTRIES-1:0]                      check_select,
+  input  logic [SLICE_LINE_BITS-1:0]              check_line,
+
   // entry state
   input  logic [ENTRIES-1:0]                      entry_valid,
-  input  logic [ENTRIES-1:0][1:0]                 entry_bank,
-  input  logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr,
   input  logic [ENTRIES-1:0]                      merge_live,
   input  logic [ENTRIES-1:0]                      snoop_free,
   input  logic [ENTRIES-1:0]                      defer_ready,
@@ -67,9 +71,6 @@ module dir_engine_command
   logic [INDEX_BITS-1:0]      entry_b_q;
   logic [3:0]                 inv_mask_q;
   logic [3:0]                 victim_mask_q;
-  logic [ENTRIES-1:0]         check_select;
-  logic [SLICE_LINE_BITS-1:0] check_line;
-  logic                       entry_held;
 
   logic                       valid_apply;
   logic                       held;
@@ -115,30 +116,23 @@ module dir_engine_command
     victim_mask_q <= command_victim_mask;
   end
 
-  // line check of entry A
-  always_comb begin
-    check_line = '0;
-    entry_held = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      check_select[i] = entry_a_q == INDEX_BITS'(i);
-      check_line = check_line | ({entry_addr[i], entry_bank[i]} & {SLICE_LINE_BITS{check_select[i]}});
-      entry_held = entry_held | (entry_valid[i] & check_select[i]);
-    end
-  end
+  // merges and deferrals read their entry's line in the apply cycle
+  assign check_next = valid_q & ((opcode_q == CMD_MERGE) | (opcode_q == CMD_DEFER));
 
-  // An entry that is valid on both edges has kept its line in between, because a retired entry is granted again only
-  // several cycles later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_apply <= 1'b0;
+      check_select <= '0;
     end else begin
       valid_apply <= valid_q;
+      for (int i = 0; i < ENTRIES; i++) begin
+        check_select[i] <= check_next & (entry_a_q == INDEX_BITS'(i));
+      end
     end
   end
 
   // fields for the apply cycle
   always_ff @(posedge clk) begin
-    held <= entry_held & (check_line == line_q);
     opcode <= opcode_q;
     node <= node_q;
     socket <= socket_q;
@@ -170,14 +164,15 @@ module dir_engine_command
   end
 
   // decisions
+  assign held = valid_a & (check_line == line_command);
   assign starts = valid_apply & ((opcode == CMD_READ) | (opcode == CMD_READ_EVICT) | (opcode == CMD_LOCAL_EVICT) |
                                  (opcode == CMD_SNOOP));
   assign is_merge = valid_apply & (opcode == CMD_MERGE);
   assign is_defer = valid_apply & (opcode == CMD_DEFER);
-  assign merge_late = ~(valid_a & held) | ~live_a;
+  assign merge_late = ~held | ~live_a;
   assign merge_in = is_merge & ~merge_late & free_a;
   assign direct_take = is_merge & merge_late & ~direct_valid;
-  assign defer_in = is_defer & valid_a & held & ready_a & free_a;
+  assign defer_in = is_defer & held & ready_a & free_a;
 
   // A merge into a snoop entry is a protocol error of the home. It is counted and answered all the same.
   assign unexpected = (is_merge & ~merge_in & ~direct_take) | (merge_in & snoop_a) | (is_defer & ~defer_in);

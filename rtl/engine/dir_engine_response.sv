@@ -1,6 +1,8 @@
 // Responses from the ingress ports, always accepted. Each is registered at the input (edge 2) together with the
-// one-hot entry that its tag names, checked against that entry, and taken by the entry on the next edge (edge 3),
-// which is also when a fill sets the mark. A response that its entry does not wait for is dropped and counted.
+// one-hot entry that its tag names. A fill or evict ack is checked against that entry's line through its own read
+// port and taken by the entry on the next edge (edge 3), which is also when a fill sets the mark. An INV_ACK is
+// registered once more and read through the local channel's port, which is held off it in the cycle before, so it is
+// taken on edge 4. A response that its entry does not wait for is dropped and counted.
 module dir_engine_response
   import dir_pkg::*;
 #(
@@ -8,6 +10,7 @@ module dir_engine_response
 ) (
   input  logic                                    clk,
   input  logic                                    reset_n,
+
   // INV_ACK from the local fabric
   input  logic                                    lf_valid,
   input  logic [1:0]                              lf_socket,
@@ -20,9 +23,14 @@ module dir_engine_response
   input  logic [9:0]                              rl_tag,
   input  logic [SLICE_LINE_BITS-1:0]              rl_line,
 
+  // line checks through the read ports
+  output logic [ENTRIES-1:0]                      rl_select,
+  input  logic [SLICE_LINE_BITS-1:0]              rl_entry_line,
+  output logic                                    lf_check_next,
+  output logic [ENTRIES-1:0]                      lf_check_select,
+  input  logic [SLICE_LINE_BITS-1:0]              lf_entry_line,
+
   // entry state
-  input  logic [ENTRIES-1:0][1:0]                 entry_bank,
-  input  logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr,
   input  logic [ENTRIES-1:0]                      waits_fill,
   input  logic [ENTRIES-1:0]                      waits_evict_ack,
   input  logic [ENTRIES-1:0]                      waits_inv_ack,
@@ -42,16 +50,16 @@ module dir_engine_response
   logic [1:0]                 lf_socket_q;
   logic [SLICE_LINE_BITS-1:0] lf_line_q;
   logic [ENTRIES-1:0]         lf_select;
+  logic                       lf_check;
+  logic [1:0]                 lf_check_socket;
+  logic [SLICE_LINE_BITS-1:0] lf_check_line;
   logic                       rl_valid_q;
   logic                       rl_fill_q;
   logic                       rl_evict_ack_q;
   logic                       rl_exclusive_q;
   logic [SLICE_LINE_BITS-1:0] rl_line_q;
-  logic [ENTRIES-1:0]         rl_select;
 
-  logic [SLICE_LINE_BITS-1:0] rl_entry_line;
   logic                       rl_line_ok;
-  logic [SLICE_LINE_BITS-1:0] lf_entry_line;
   logic                       lf_line_ok;
   logic [ENTRIES-1:0]         lf_socket_ok;
   logic                       rl_ok;
@@ -82,18 +90,26 @@ module dir_engine_response
     end
   end
 
-  // lines of the named entries
-  always_comb begin
-    rl_entry_line = '0;
-    lf_entry_line = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      rl_entry_line = rl_entry_line | ({entry_addr[i], entry_bank[i]} & {SLICE_LINE_BITS{rl_select[i]}});
-      lf_entry_line = lf_entry_line | ({entry_addr[i], entry_bank[i]} & {SLICE_LINE_BITS{lf_select[i]}});
+  // INV_ACK check stage
+  assign lf_check_next = lf_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lf_check <= 1'b0;
+      lf_check_select <= '0;
+    end else begin
+      lf_check <= lf_valid_q;
+      lf_check_select <= lf_select & {ENTRIES{lf_valid_q}};
     end
   end
 
+  always_ff @(posedge clk) begin
+    lf_check_socket <= lf_socket_q;
+    lf_check_line <= lf_line_q;
+  end
+
   assign rl_line_ok = rl_valid_q & (rl_entry_line == rl_line_q);
-  assign lf_line_ok = lf_valid_q & (lf_entry_line == lf_line_q);
+  assign lf_line_ok = lf_check & (lf_entry_line == lf_check_line);
 
   // The line compare is the late signal, so the fill kind is offered to the entry without it. The entry keeps the
   // kind only while it waits for its fill, and a later accepted fill writes it again.
@@ -108,11 +124,11 @@ module dir_engine_response
 
   // local fabric: invalidate acks from the socket that was back-invalidated
   for (genvar i = 0; i < ENTRIES; i++) begin : g_socket
-    assign lf_socket_ok[i] = inv_socket[i] == lf_socket_q;
+    assign lf_socket_ok[i] = inv_socket[i] == lf_check_socket;
   end
 
-  assign inv_ack_accept = lf_select & waits_inv_ack & lf_socket_ok & {ENTRIES{lf_line_ok}};
+  assign inv_ack_accept = lf_check_select & waits_inv_ack & lf_socket_ok & {ENTRIES{lf_line_ok}};
   assign lf_ok = |inv_ack_accept;
-  assign lf_unexpected = lf_valid_q & ~lf_ok;
+  assign lf_unexpected = lf_check & ~lf_ok;
 
 endmodule

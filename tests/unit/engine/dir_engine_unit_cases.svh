@@ -426,9 +426,8 @@ task automatic case_random();
     end
     tick(30);
     for (int b = 0; b < 4; b++) begin
-      while (expected[b].size() != 0) begin
-        expect_message(RP + b, expected[b].pop_front(), $sformatf("round %0d bank %0d replay", round, b), 2);
-      end
+      expect_set(RP + b, expected[b], -1, -1, $sformatf("round %0d bank %0d replays", round, b), 2);
+      expected[b].delete();
     end
     foreach (t[k]) retire(t[k].bank, t[k].index);
   end

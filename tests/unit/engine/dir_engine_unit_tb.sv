@@ -402,7 +402,7 @@ module dir_engine_unit_tb
   endtask
 
   // Wait for a set of messages on a channel in any order. The message at position later must come after the one at
-  // position earlier.
+  // position earlier, unless earlier is negative.
   task automatic expect_set(int channel, logic [63:0] expected[$], int earlier, int later, string text,
                             int timeout = 80);
     int seen_at[$];
@@ -430,7 +430,7 @@ module dir_engine_unit_tb
       end
       if (!found) fail($sformatf("%s: unexpected %h", text, got));
     end
-    if (seen_at[later] < seen_at[earlier]) fail($sformatf("%s: message %0d before message %0d", text, later, earlier));
+    if (earlier >= 0 && seen_at[later] < seen_at[earlier]) fail($sformatf("%s: message %0d before message %0d", text, later, earlier));
   endtask
 
   task automatic expect_quiet(int channel, string text, int cycles = 10);
