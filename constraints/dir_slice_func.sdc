@@ -29,7 +29,8 @@ foreach bank {0 1 2 3} {
   set bit [expr {6 * $bank + 5}]
   lappend index_constants [get_pins "u_engine/tbl_match_index\[$bit\] u_engine/tbl_grant_index\[$bit\]"]
 }
-# Entry indices are six bits wide for tables of up to 40 entries, so bit 5 stays 0 with 32.
+lappend index_constants [get_pins "u_engine/prx_lf_out_index\[5\] u_engine/prx_rl_req_index\[5\] u_engine/prx_rp_index\[5\]"]
+# Entry indices are six bits wide for tables of up to 40 entries, so bit 5 stays 0 with 24.
 set_case_analysis 0 $index_constants
 
 # Derates

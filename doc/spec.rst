@@ -296,8 +296,9 @@ line is its own), and its update stage retires the entry, except a fill replay w
 Table and proxy
 ---------------
 
-The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40, set from the
-placed cell count. An entry holds the line address, its kind (read, upgrade, eviction or snoop), the requester (node,
+The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40. With it the
+slice comes to 112,275 placed cells against the planned 116,000 (run N9 of *Engine table rework* in runs/). A deeper
+table would come nearer, but the engine does not route at 56% after its clock tree even at 24 entries. An entry holds the line address, its kind (read, upgrade, eviction or snoop), the requester (node,
 socket, tag), the sockets still to be back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line
 address is compared with all entries on the bank's own table port, and the hit (with index, kind and mark) is
 registered in the bank at B3.
@@ -333,8 +334,12 @@ message is put together after that read, never inside the entries.
      - 17
      - the proxy's events
 
-Fields written at allocation or by a starting command are written once, through a clock gate. Later events (a grant
-of an output channel, an accepted response, a merge) change only the narrow sequence state, or the snoop fields once.
+Wide fields are written once: the line, bank and kind at allocation, the requester by the starting command, and the
+snoop by a merge or deferral. Later events (a grant of an output channel, an accepted response) change only the narrow
+sequence state. The wide fields load through enables rather than clock gates. With a clock gate for each small group of
+flops, the gated clocks came out of the clock tree up to 90 ps apart, the scan chains, which run through the flops in
+placement order, needed hold buffers on most hops, and the gated clock nets, which the router spaces double, crossed
+the middle of the block, where horizontal tracks run short.
 
 Table compare and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,7 +609,7 @@ Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behi
 Floorplan
 ---------
 
-The die is 221.4 um wide and 275.4 um tall (aspect 1.24, against the limit of 1.25). The four banks sit in the corners,
+The die is 221.4 um wide and 248.4 um tall (aspect 1.12, against the limit of 1.25). The four banks sit in the corners,
 mirrored so that each one's port edge faces a horizontal spine through the middle of the die. The spine holds the
 engine at its centre, the local fabric port logic with the register port and CSRs at the west end and the remote link
 port logic at the east end. The crossbar's per-bank registers sit in the two 10 um strips between the spine and the
@@ -629,25 +634,24 @@ bank rows, next to the banks' pins and the engine's.
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 130.0 x 106.9
+     - 91.0 x 79.9
      - centre of the spine
    * - channels
-     - 10.15 to 10.26
+     - 10.15 to 10.24
      - between each bank row and the spine, and between the two banks of a row
 
 The outlines are derived from the synthesized cell area after the scan flops are swapped in. A bank has 2,515 um2 of
 cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
 and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
-is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has 4,488 um2 of
-cells, so 56% needs 7,949 um2 of core, 117.3 x 67.8 um at the plan's aspect of 1.73. It came out at about 1.7 times
-the planned area, because its four-bank compare, eight table write ports and seven line multiplexers cost about 1,100
-placed cells an entry against the planned 300. At that density its wiring does not fit on M2 to M5: global routing
-at 121.6 x 72.1 um left 132,000 overflowed edges, mostly on the horizontal layers, and a balanced 87.5 x 103 um
-outline still left 39,000 (*Engine congestion at 56%* in runs/). The engine therefore has the tallest outline that the
-top's aspect limit allows and the width that leaves the port logic about 45 um of spine on each side, 130.0 x 106.9 um
-at 35% utilization. This misses the starting utilization of 56%. Bringing it back needs a narrower table write path,
-which is an architecture change. The top is then 105.6 + 10.15 + 105.6 um across and 74 + 10.26 + 106.9 + 10.26 + 74 um
-up, with every partition snapped to the track and row grid.
+is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has
+3,667 um2 of cells with its scan flops, so 56% needs 6,549 um2 of core. Its wiring runs mostly on the horizontal
+layers, so it is as tall as the spine allows, and the die is 90.99 x 79.92 um. The first pass built the engine with
+about 1,100 placed cells an entry against the planned 300, and at 56% its wiring overflowed M2 to M5 by far (*Engine
+congestion at 56%* in runs/). Its table was rebuilt as section *Table and proxy* describes. At 56% the rebuilt engine
+comes close but does not route: after its clock tree, global routing leaves 766 overflowed edges on M2 to M5, all in
+the middle third of the block and nearly all short of horizontal tracks (run N9 of *Engine table rework* in runs/). The top is then
+105.6 + 10.15 + 105.6 um across and 74 + 10.24 + 79.92 + 10.24 + 74 um up, with every partition snapped to the
+track and row grid.
 
 Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
 signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The

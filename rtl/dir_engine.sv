@@ -4,6 +4,10 @@
 // reads the fields that its messages need through one read port, which it shares with the check of an incoming
 // message, and forms the message once, in front of its port register. The ports carry only the fields that vary, and
 // the top adds the rest.
+//
+// The engine has no clock gates. The entries' fields load through enables, because the gated clocks of their many
+// small groups came out of the tree up to 90 ps apart, the location-ordered scan chains then needed hold buffers on
+// most hops, and the gated clock nets crossed the middle of the block, where horizontal tracks run short.
 module dir_engine
   import dir_pkg::*;
 #(
@@ -228,7 +232,6 @@ module dir_engine
   dir_engine_table #(.ENTRIES(ENTRIES)) u_table (
     .clk           (clk),
     .reset_n       (reset_n),
-    .scan_mode     (scan_mode),
     .lookup_valid  (tbl_lookup_valid),
     .lookup_addr   (tbl_lookup_addr),
     .match_hit     (tbl_match_hit),
@@ -353,7 +356,6 @@ module dir_engine
     dir_engine_entry u_entry (
       .clk                 (clk),
       .reset_n             (reset_n),
-      .scan_mode           (scan_mode),
       .retire              (entry_retired[i]),
       .command_init        (init[i] | init_victim[i]),
       .command_victim      (init_victim[i]),

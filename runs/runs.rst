@@ -191,6 +191,46 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - see the top's sign-off
      - 22,415 own at placement
      - 
+   * - N3
+     - ``dir_engine``
+     - 4_place at 56%, global route probe
+     - +5.1
+     - 0
+     - not recorded
+     - 8,040, then 147 after 30 rounds
+     - not routed
+     - 24,708
+     - 3,430 at the floorplan
+   * - N7
+     - ``dir_engine``
+     - 5_1_grt at 56% (stopped)
+     - -2.0 at the tree
+     - -2.7
+     - +10.0
+     - 0 at placement; no convergence after the tree
+     - not routed
+     - 28,519 placed, 1,353 hold buffers
+     - 3,712 at the floorplan
+   * - N8
+     - ``dir_engine``
+     - 5_1_grt at 56% (failed)
+     - -0.1 at the tree
+     - -0.1
+     - +10.0
+     - 544 after the tree
+     - not routed
+     - 30,006 placed, 1,331 hold buffers
+     - 3,898 at the floorplan
+   * - N9
+     - ``dir_engine``
+     - 5_1_grt at 56% (failed)
+     - +0.2 at the tree
+     - 0
+     - +9.9
+     - 573 at placement, 766 after the tree
+     - not routed
+     - 27,120 placed, 1,226 hold buffers
+     - 3,667 at the floorplan
 
 Records
 -------
@@ -208,3 +248,4 @@ Records
    2026-12-24_flat_timing_scripts
    2026-12-24_scan_flush
    2026-12-24_first_full_pass
+   2026-12-24_engine_rework

@@ -53,3 +53,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Spare bits of the engine's ports
+[[allow]]
+what = "constant_output"
+names = ["tbl_match_index[5]", "tbl_match_index[11]", "tbl_match_index[17]", "tbl_match_index[23]",
+         "tbl_grant_index[5]", "tbl_grant_index[11]", "tbl_grant_index[17]", "tbl_grant_index[23]",
+         "prx_lf_out_index[5]", "prx_rl_req_index[5]", "prx_rp_index[5]", "csr_occupancy[5]"]
+reason = "entry indices are six bits wide for tables of up to 40 entries, so with 24 entries bit 5 of every index, and of the count of entries in use, stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the engine has no clock gate, so the test input that opens the partitions' clock gates has no load here; the port stays so that every partition has the same test ports"

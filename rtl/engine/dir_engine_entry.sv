@@ -8,7 +8,6 @@ module dir_engine_entry
 (
   input  logic                       clk,
   input  logic                       reset_n,
-  input  logic                       scan_mode,
 
   // table
   input  logic                       retire,
@@ -97,10 +96,6 @@ module dir_engine_entry
   logic [1:0] role_d;
   logic       wanted_d;
   logic       flag_new;
-  logic       command_clk;
-
-  // merged or deferred snoop
-  logic       snoop_clk;
 
   logic [3:0] lowest;
   logic [1:0] lowest_socket;
@@ -264,34 +259,23 @@ module dir_engine_entry
     end
   end
 
-  // requester fields, clocked only by the starting command
-  dir_clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (command_init),
-    .test_enable (scan_mode),
-    .gated_clk   (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    role <= role_new;
-    flag <= flag_new;
-    node <= command_node;
-    socket <= command_socket;
-    tag <= command_tag;
+  // requester and snoop fields
+  always_ff @(posedge clk) begin
+    if (command_init) begin
+      role <= role_new;
+      flag <= flag_new;
+      node <= command_node;
+      socket <= command_socket;
+      tag <= command_tag;
+    end
   end
 
-  // snoop fields, clocked only by a merge or a deferral
-  dir_clock_gate u_snoop_gate (
-    .clk         (clk),
-    .enable      (command_merge | command_defer),
-    .test_enable (scan_mode),
-    .gated_clk   (snoop_clk)
-  );
-
-  always_ff @(posedge snoop_clk) begin
-    snoop_node <= command_node;
-    snoop_tag <= command_tag;
-    snoop_shared <= command_aux[2];
+  always_ff @(posedge clk) begin
+    if (command_merge | command_defer) begin
+      snoop_node <= command_node;
+      snoop_tag <= command_tag;
+      snoop_shared <= command_aux[2];
+    end
   end
 
   // response and command checks

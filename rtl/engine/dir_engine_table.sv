@@ -10,7 +10,6 @@ module dir_engine_table
 ) (
   input  logic                                    clk,
   input  logic                                    reset_n,
-  input  logic                                    scan_mode,
 
   // bank table ports
   input  logic [3:0]                              lookup_valid,
@@ -74,11 +73,14 @@ module dir_engine_table
     alloc1_index_q <= alloc1_index;
     retire_index_q <= retire_index;
     kind_q <= alloc0_kind;
-    for (int b = 0; b < 4; b++) begin
+    tag1_q <= alloc1_tag;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_port
+    always_ff @(posedge clk) begin
       set_q[b] <= alloc0_addr[b][LINE_SET_BITS-1:0];
       tag0_q[b] <= alloc0_addr[b][LINE_SET_BITS+:LINE_TAG_BITS];
     end
-    tag1_q <= alloc1_tag;
   end
 
   // granted indices used, per bank
@@ -104,7 +106,6 @@ module dir_engine_table
     logic [1:0]               kind_new;
     logic [LINE_SET_BITS-1:0] set_new;
     logic [LINE_TAG_BITS-1:0] tag_new;
-    logic                     entry_clk;
     logic [1:0]               bank;
     logic [1:0]               kind;
     logic [LINE_SET_BITS-1:0] set;
@@ -151,19 +152,14 @@ module dir_engine_table
       end
     end
 
-    // line, bank and kind, clocked only when written
-    dir_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write),
-      .test_enable (scan_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      bank <= bank_new;
-      kind <= kind_new;
-      set <= set_new;
-      tag <= tag_new;
+    // line, bank and kind, loaded only when written
+    always_ff @(posedge clk) begin
+      if (write) begin
+        bank <= bank_new;
+        kind <= kind_new;
+        set <= set_new;
+        tag <= tag_new;
+      end
     end
 
     assign entry_bank[i] = bank;
