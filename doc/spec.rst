@@ -250,7 +250,7 @@ kind and mark with the match. The mark is set when the entry's fill arrives at t
      - 1
      - either
      - ``CMD_DEFER``: the fill has arrived, so the home sent the snoop after it. The bank keeps the entry past the
-       fill's replay, and the proxy replays the snoop (``RP_SNP_INV`` or ``RP_SNP_SHD``) right after the fill's replay.
+       fill's replay, and the proxy replays the snoop (``RP_SNP_INV`` or ``RP_SNP_SHD``) after the fill's replay.
        The snoop is then performed on the installed line as in the table above, reusing the entry as its snoop entry if
        it needs back-invalidates, or retiring it otherwise.
    * - eviction
@@ -296,11 +296,65 @@ line is its own), and its update stage retires the entry, except a fill replay w
 Table and proxy
 ---------------
 
-The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40, set from the
-placed cell count. An entry holds the line
-address, its kind (read, upgrade, eviction or snoop), the requester (node, socket, tag), the sockets still to be
-back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line address is compared with all entries on
-the bank's own table port, and the hit (with index, kind and mark) is registered in the bank at B3.
+The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40. With it the
+slice comes to 112,275 placed cells against the planned 116,000 (run N9 of *Engine table rework* in runs/). A deeper
+table would come nearer, but the engine does not route at 56% after its clock tree even at 24 entries. An entry holds the line address, its kind (read, upgrade, eviction or snoop), the requester (node,
+socket, tag), the sockets still to be back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line
+address is compared with all entries on the bank's own table port, and the hit (with index, kind and mark) is
+registered in the bank at B3.
+
+An entry is kept as compact state, and the engine's wide logic exists once for each port rather than once for each
+entry. Each bank has one compare and one write port into the entries, and the entries are read through three read
+multiplexers. A fill or evict ack on ``rl_in`` has one of its own, because it sets the fill's mark at a fixed latency.
+The other two belong to the proxy's two output channels, and each is shared with the check of an incoming message that
+needs it only now and then: the local channel's with ``INV_ACK``, the remote channel's with merges and deferrals. An
+output channel has an arbiter that picks an entry index, and then reads only the fields that its messages need. A
+message is put together after that read, never inside the entries.
+
+.. list-table:: Entry state
+   :header-rows: 1
+
+   * - Fields
+     - Bits
+     - Written by
+   * - valid, line (tag and set), bank, kind
+     - 1, 29, 2, 2
+     - the bank's allocation, through its write port
+   * - mark
+     - 1
+     - the entry's fill, and cleared by any allocation
+   * - role, flag, requester (node, socket, tag)
+     - 2, 1, 18
+     - the command that starts the entry
+   * - snoop (node, tag, shared)
+     - 17
+     - a merged or deferred snoop
+   * - sequence: started, sockets still to invalidate, invalidate outstanding and its socket, link request due, response
+       awaited and received, fill exclusive, acknowledge due, deferred snoop, replays sent, replay due
+     - 17
+     - the proxy's events
+
+Wide fields are written once: the line, bank and kind at allocation, the requester by the starting command, and the
+snoop by a merge or deferral. Later events (a grant of an output channel, an accepted response) change only the narrow
+sequence state. The wide fields load through enables rather than clock gates. With a clock gate for each small group of
+flops, the gated clocks came out of the clock tree up to 90 ps apart, the scan chains, which run through the flops in
+placement order, needed hold buffers on most hops, and the gated clock nets, which the router spaces double, crossed
+the middle of the block, where horizontal tracks run short.
+
+Table compare and writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry compares its line with the lookup of its own bank, and each bank's port collects the matching entry's
+index, kind and mark. An address is held by one entry at most, so the port simply ORs the fields of the entries that
+match. The result is registered in the engine, and the bank samples it at B3.
+
+Each bank's write port carries the two allocations that one update stage can make. The second is always the victim of
+the same set, so the port carries the set once, the first allocation's tag and kind, and the victim's tag, each
+allocation with its granted index. An entry takes its set, bank and kind from the one port whose index names it, and
+its tag from that port's first or second allocation. A retire clears the entry's valid. The engine registers the
+ports' allocations and retires and writes the entries on the next edge, so a lookup sees them two cycles after the
+update stage, as section *Table indices* assumes. An allocation to an entry already in use is a snoop replay that turns
+its own entry into a snoop entry, which changes only the kind and takes no granted index.
 
 Table indices
 ~~~~~~~~~~~~~
@@ -330,7 +384,7 @@ Proxy
 
 The proxy takes one bank command a cycle and records it in its entries. For each entry it sends the back-invalidates
 one at a time in ascending socket order, each waiting for its ``INV_ACK``, then the link request, and when the answer
-arrives it queues the entry's replay.
+arrives it makes the entry's replay due.
 
 .. list-table::
    :header-rows: 1
@@ -348,16 +402,66 @@ arrives it queues the entry's replay.
    * - snoop
      - back-invalidate the mask; ``RP_SNOOP``
 
+A fill or evict ack is registered at the engine's input together with the entry that its tag names, reads that
+entry's line, and is taken by the entry on the next edge, which also sets the mark of a fill. An ``INV_ACK`` is
+registered once more before it reads its entry's line, and a bank command is registered twice, so that a merge or
+deferral reads its entry's line in the cycle in which it is applied. Each is taken by its entry on the edge after its
+read.
+
+Two output channels send the proxy's messages. The local channel sends back-invalidates to ``lf_out`` and replays to
+the banks, and the remote channel sends link requests and the proxy's own ``SNP_ACK`` to ``rl_out``. An entry requests
+at most one message of a channel at a time. Each channel works the same way. A round-robin arbiter picks one entry
+among those whose request has a credit, and the entry updates its sequence on that grant. The winner is registered, the
+channel reads the fields of its messages from that entry, and they are registered at the partition port on the next
+edge. A message is therefore formed from the state that its grant left: a back-invalidate names the socket that the
+grant recorded as invalidated, and a replay tells a deferred snoop from its fill by the count of replays sent. A
+channel grants nothing in the cycle before a check reads through its multiplexer, which it sees in the check's input
+register.
+
+.. list-table:: Output channels
+   :header-rows: 1
+
+   * - Channel
+     - Message
+     - An entry requests it when
+     - Credits
+   * - local
+     - back-invalidate (``prx_lf_out``)
+     - it has sockets left to invalidate and none outstanding
+     - 2
+   * - local
+     - replay (``prx_rp``)
+     - its replay is due
+     - 8 for each bank
+   * - remote
+     - link request (``prx_rl_req``)
+     - its link request is due, no back-invalidate is left and no merged acknowledge is due
+     - 2
+   * - remote
+     - snoop acknowledge (``prx_rl_ack``)
+     - a merged acknowledge is due and no back-invalidate is left; a late merge answer also requests it
+     - 2
+
+Each channel sends at most one message a cycle, so back-invalidates and replays share one a cycle, and so do link
+requests and snoop acknowledges. The sustained workload needs a replay and a link request every other cycle. A run of
+``INV_ACK`` holds the local channel only as long as the back-invalidates that it sent. A run of merges and deferrals
+holds the remote channel for at most about ``TABLE_DEPTH`` commands: each is the snoop of a different line in flight,
+since the home sends no second snoop of a line before our answer, and no command can start a new entry during the
+run.
+
 A ``CMD_MERGE`` can wait at the head of its bank's queue for ``lf_out`` credits. If its entry has meanwhile sent its
 last replay, retired or been reused for another line, the proxy answers the snoop at once with ``SNP_ACK`` (aux[0] =
 1) from the command's own node, tag and address. A merged ``SNP_ACK`` goes before the entry's link request when that has
-not been sent yet, and the entry's replay waits until the back-invalidates and the ``SNP_ACK`` are done. Messages from
-the proxy carry the slice bits of ``CONFIG.slice_id``.
+not been sent yet, and the entry's replay waits until the back-invalidates and the ``SNP_ACK`` are done. The engine's
+ports carry only the fields of a message that vary. The top adds the opcode where it is fixed, ``CONFIG.node_id`` in
+back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line address.
 
-Replays to one bank leave in the order in which their causes completed, so a fill's replay always goes before the
-replay of a snoop deferred on it. A response that no entry waits for (wrong index, wrong line, or an entry in another
-step) is dropped and counted in ``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for
-good, which is why that error is fatal.
+Replays are taken by round robin like every other request of the local channel. The order between entries is free,
+because no two entries hold the same line. An entry with a deferred snoop makes its second replay due only once its
+fill's replay has been granted, so the fill's replay always reaches the bank first. A response that
+no entry waits for (wrong index, wrong line, or an entry in another step) is dropped and counted in
+``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for good, which is why that error is
+fatal.
 
 Message order
 ~~~~~~~~~~~~~
@@ -513,11 +617,10 @@ between the spine and the bank rows, next to the banks' pins and the engine's.
 The top's outline follows from the partitions' abstracts. It is two banks and a 10 um channel across, and two banks,
 the engine and two 10 um channels up. The east banks stand on a 0.432 um column grid (eight sites, nine M5 tracks), and
 the engine and the north banks on a 2.16 um row grid (eight rows, 45 M4 tracks), so every partition's pins land on the
-top's tracks and its edges on row boundaries. The rounding widens each channel by a few tenths of a micron. With the
-engine at the outline that the limits allow it (110.0 x 79.9 um) the die is 221.4 x 248.4 um, 54,996 um2 against the
-goal of 55,000 um2, at an aspect of 1.12. The die is 168.48 um taller than the engine whatever the engine's width, so the
-area goal holds for an engine of at most 79.92 um (296 rows). The engine as it is built now (130.0 x 106.9 um, below) makes the die
-221.4 x 275.4 um (aspect 1.24, 60,974 um2), which misses the area goal.
+top's tracks and its edges on row boundaries. The rounding widens each channel by a few tenths of a micron. The die is
+168.48 um taller than the engine whatever the engine's width, so the area goal of 55,000 um2 holds for an engine of at
+most 79.92 um (296 rows). With the engine at 91.0 x 79.9 um the die is 221.4 x 248.4 um, 54,996 um2, at an aspect of
+1.12 against the limit of 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -538,24 +641,24 @@ area goal holds for an engine of at most 79.92 um (296 rows). The engine as it i
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 110.0 x 79.9 planned, 130.0 x 106.9 built
+     - 91.0 x 79.9
      - centre of the spine
    * - channels
-     - 10.15 to 10.26
+     - 10.15 to 10.24
      - between each bank row and the spine, and between the two banks of a row
 
 The outlines are derived from the synthesized cell area after the scan flops are swapped in. A bank has 2,515 um2 of
 cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
 and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
-is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has 4,488 um2 of
-cells, so 56% needs 7,949 um2 of core, 117.3 x 67.8 um at the plan's aspect of 1.73. It came out at about 1.7 times
-the planned area, because its four-bank compare, eight table write ports and seven line multiplexers cost about 1,100
-placed cells an entry against the planned 300. At that density its wiring does not fit on M2 to M5: global routing
-at 121.6 x 72.1 um left 132,000 overflowed edges, mostly on the horizontal layers, and a balanced 87.5 x 103 um
-outline still left 39,000 (*Engine congestion at 56%* in runs/). The engine therefore has the tallest outline that the
-top's aspect limit allows and the width that leaves the port logic about 45 um of spine on each side, 130.0 x 106.9 um
-at 35% utilization. This misses the starting utilization of 56%. Bringing it back needs a narrower table write path,
-which is an architecture change.
+is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has
+3,667 um2 of cells with its scan flops, so 56% needs 6,549 um2 of core. Its wiring runs mostly on the horizontal
+layers, so it is as tall as the spine allows, and the die is 90.99 x 79.92 um. The first pass built the engine with
+about 1,100 placed cells an entry against the planned 300, and at 56% its wiring overflowed M2 to M5 by far (*Engine
+congestion at 56%* in runs/). Its table was rebuilt as section *Table and proxy* describes. At 56% the rebuilt engine
+comes close but does not route: after its clock tree, global routing leaves 766 overflowed edges on M2 to M5, all in
+the middle third of the block and nearly all short of horizontal tracks (run N9 of *Engine table rework* in runs/). The top is then
+105.6 + 10.15 + 105.6 um across and 74 + 10.24 + 79.92 + 10.24 + 74 um up, with every partition snapped to the
+track and row grid.
 
 Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
 signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The
