@@ -32,6 +32,9 @@ foreach bank {0 1 2 3} {
 # Entry indices are six bits wide for tables of up to 40 entries, so bit 5 stays 0 with 32.
 set_case_analysis 0 $index_constants
 
+# The occupancy count of a table of 24 entries stays below 32, so its bit 5 stays 0.
+set_case_analysis 0 [get_pins {u_engine/csr_occupancy[5]}]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -237,6 +237,13 @@ Each counterexample below is the shortest that the model finds, written as the m
 so that it can become a bench run. X and Y are two lines of one set of one bank. Entry letters stand
 for table entry indices.
 
+The bench replays faults 1, 3 and 4 and the forward depth as cases in ``tests/cases``, which the
+``test=ordering`` run reads from ``model_checking.list``. Each case is a list of port-level steps, and the
+bench's reference model checks every message as in the other runs. For fault 3 the reads that need a
+victim reach the bank one and three cycles behind the deferred snoop, and must get ``RETRY``. A bank
+without the victim rule sends a link read for them instead, and the run fails. Fault 2 needs a home that
+the specification does not support, so it stays a model run.
+
 1. A socket answers a ``BACK_INV`` before forwarded data arrives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
