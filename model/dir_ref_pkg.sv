@@ -266,6 +266,7 @@ package dir_ref_pkg;
     bit        snp_shared;
     int        index = -1;
     int        inv_count[4];
+    bit [3:0]  inv_spare;
     int        inv_out = -1;
     bit        relaxed;
     bit        mark;
@@ -439,8 +440,15 @@ package dir_ref_pkg;
       return 1;
     endfunction
 
-    // table indices, estimated for a bank that has had time to refill
+    // Table indices, estimated for a bank that has had time to refill. A freed index goes first to a bank that holds
+    // none, because that bank's last index went to a snoop and its next snoop cannot issue without one.
     function void refill();
+      for (int b = 0; b < BANKS; b++) begin
+        if (held[b] == 0 && pool > 0) begin
+          held[b]++;
+          pool--;
+        end
+      end
       for (int b = 0; b < BANKS; b++) begin
         while (held[b] < BANK_INDICES && pool > 0) begin
           held[b]++;
@@ -796,7 +804,12 @@ package dir_ref_pkg;
             if (w < 0) fail($sformatf("model: upgrade of %h without its way", line));
             way = dir[b][st][w];
             if (rec.phase != PH_WAIT) rec.relaxed = 1;
-            for (int k = 0; k < 4; k++) if (way.sharers[k]) rec.inv_count[k]++;
+            // A socket that the upgrade has still to back-invalidate gets one BACK_INV for both when the merge
+            // reaches the proxy first, and a second one otherwise.
+            for (int k = 0; k < 4; k++) begin
+              if (way.sharers[k] && rec.inv_count[k] != 0) rec.inv_spare[k] = 1'b1;
+              else if (way.sharers[k]) rec.inv_count[k] = 1;
+            end
             rec.inv_seq = seq;
           end
           if (rec.kind == K_SNOOP) begin
@@ -1031,6 +1044,7 @@ package dir_ref_pkg;
         rec.snp_tag = rec.defer_tag;
         rec.snp_shared = rec.defer_shared;
         for (int k = 0; k < 4; k++) rec.inv_count[k] = way.sharers[k] ? 1 : 0;
+        rec.inv_spare = '0;
         rec.inv_seq = seq;
         rec.inv_out = -1;
         rec.phase = PH_INVAL;
@@ -1112,7 +1126,8 @@ package dir_ref_pkg;
             fail($sformatf("lf_out: malformed back-invalidate %s", show(m)));
           if (rec.inv_out >= 0)
             fail($sformatf("lf_out: back-invalidate to socket %0d before socket %0d acknowledged, line %h", s, rec.inv_out, line));
-          if (rec.inv_count[s] == 0) fail($sformatf("lf_out: back-invalidate to socket %0d not in the mask, line %h", s, line));
+          if (rec.inv_count[s] == 0 && !rec.inv_spare[s])
+            fail($sformatf("lf_out: back-invalidate to socket %0d not in the mask, line %h", s, line));
           if (!rec.relaxed) begin
             for (int k = 0; k < s; k++)
               if (rec.inv_count[k] != 0) fail($sformatf("lf_out: back-invalidate to socket %0d ahead of socket %0d, line %h", s, k, line));
@@ -1124,7 +1139,8 @@ package dir_ref_pkg;
             if (lfx[key].line == line && lfx[key].op == OP_EVICT && lfx[key].sock == s) lfx[key].invalidated = 1;
           end
           learn_index(rec, f_tag(m));
-          rec.inv_count[s]--;
+          if (rec.inv_count[s] != 0) rec.inv_count[s]--;
+          else rec.inv_spare[s] = 1'b0;
           rec.inv_out = s;
           release_motion(rec.motion);
           set_socket(line, s, SK_I);
