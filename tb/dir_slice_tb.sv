@@ -173,6 +173,8 @@ module dir_slice_tb;
   held_ack_t held_acks[$];
   int held_ack_count;
 
+  int occupancy_peak;
+
   bit [9:0] next_tag [4];
   bit [9:0] next_snoop_tag;
   int snoop_node_pick;
@@ -629,6 +631,7 @@ module dir_slice_tb;
     end
     if (rl_credit_driven) rl_out_avail++;
     if (rl_out_avail > rl_out_depth) fail("bench gave rl_out more credits than its depth");
+    if (model.occupancy() > occupancy_peak) occupancy_peak = model.occupancy();
 
     // credits to the slice
     lf_credit_driven = 0;
@@ -915,8 +918,13 @@ module dir_slice_tb;
     while (!quiet()) begin
       tick();
       waited++;
-      if (waited > limit) fail($sformatf("no quiet after %0d cycles (%0d answers, %0d snoop acks, %0d entries outstanding)",
-                                          limit, model.lfx.num(), model.snx.num(), model.recs.num()));
+      if (waited > limit) begin
+        string missing = "";
+        foreach (model.snx[key]) missing = {missing, $sformatf(", snoop ack to node %0d tag %0d for %h", key[15:10], key[9:0], model.snx[key].line)};
+        foreach (model.lfx[key]) missing = {missing, $sformatf(", answer to socket %0d tag %0d for %h", key[11:10], key[9:0], model.lfx[key].line)};
+        fail($sformatf("no quiet after %0d cycles (%0d answers, %0d snoop acks, %0d entries outstanding%s)",
+                       limit, model.lfx.num(), model.snx.num(), model.recs.num(), missing));
+      end
     end
   endtask
 
@@ -2491,11 +2499,30 @@ module dir_slice_tb;
     if (word != "") words.push_back(word);
   endfunction
 
+  // link requests of the case's lines since the case began, as a rate on rl_out
+  function automatic void show_link_requests(string path, int number, longint since);
+    int count = 0;
+    longint first = -1;
+    longint last = -1;
+    foreach (case_lines[name]) begin
+      bit [34:0] line = case_lines[name];
+      if (link_at.exists(line) && link_at[line] >= since) begin
+        count++;
+        if (first < 0 || link_at[line] < first) first = link_at[line];
+        if (link_at[line] > last) last = link_at[line];
+      end
+    end
+    if (count < 2) fail($sformatf("%s:%0d: %0d link requests, too few for a rate", path, number, count));
+    $display("%s:%0d: %0d link requests on rl_out in cycles %0d to %0d, %0d per 100 cycles", path, number, count,
+             first - since, last - since, (count - 1) * 100 / (last - first));
+  endfunction
+
   // One case: a sequence of port-level steps, one a line, checked by the reference model like every other run
   task automatic run_case(string path);
     int file;
     int number = 0;
     int held_before = held_ack_count;
+    longint since = cyc;
     string text;
     string words[$];
     string word;
@@ -2508,6 +2535,7 @@ module dir_slice_tb;
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("case %s cannot be read", path));
     case_lines.delete();
+    occupancy_peak = model.occupancy();
     while ($fgets(text, file) != 0) begin
       number++;
       case_words(text, words);
@@ -2548,6 +2576,13 @@ module dir_slice_tb;
         "evict_ack": evict_ack_now(case_line(path, number, a));
         "link":      wait_link(case_line(path, number, a));
         "tick":      tick(a.atoi());
+        "since":     since = cyc;
+        "show": begin
+          if (a == "occupancy") $display("%s:%0d: %0d entries in use, at most %0d during the case", path, number,
+                                         model.occupancy(), occupancy_peak);
+          else if (a == "link_requests") show_link_requests(path, number, since);
+          else fail($sformatf("%s:%0d: nothing to show as %s", path, number, a));
+        end
         "quiet":     wait_quiet();
         "retired":   wait_retired();
         "expect": begin
