@@ -91,7 +91,14 @@
       "tests/cases/back_inv_before_data.case",
       "tests/cases/deferred_snoop_record.case",
       "tests/cases/forward_depth.case",
-      "tests/cases/deferred_victim.case"
+      "tests/cases/deferred_victim.case",
+      "tests/cases/engine_review.list",
+      "tests/cases/last_inv_ack.case",
+      "tests/cases/second_snoop.case",
+      "tests/cases/snoop_reserve.case",
+      "tests/cases/victim_occupancy.case",
+      "tests/cases/link_burst.case",
+      "tests/cases/late_merge.case"
     ],
     "seconds": 40,
     "plusargs": [
@@ -100,7 +107,7 @@
       "+test=peak +seed=3",
       "+test=same_set",
       "+test=evict",
-      "+test=snoop",
+      "+test=snoop +cases=tests/cases/engine_review.list",
       "+test=errors",
       "+test=registers",
       "+test=reset +seed=5 +verilator+rand+reset+2",
