@@ -267,6 +267,8 @@ package dir_ref_pkg;
     int        index = -1;
     int        inv_count[4];
     bit [3:0]  inv_spare;
+    bit [3:0]  own_left;
+    bit [3:0]  own_out;
     int        inv_out = -1;
     bit        relaxed;
     bit        mark;
@@ -678,6 +680,7 @@ package dir_ref_pkg;
           rec.tag = tag;
           rec.own = 1;
           for (int k = 0; k < 4; k++) rec.inv_count[k] = (way.sharers[k] && k != s) ? 1 : 0;
+          rec.own_left = way.sharers & ~(4'(1 << s));
           rec.inv_seq = seq;
           rec.phase = inv_done(rec) ? PH_LINK : PH_INVAL;
           rec.motion = token;
@@ -864,6 +867,10 @@ package dir_ref_pkg;
       rec = recs[line];
       if (rec.inv_out != s || rec.index != tag) return 0;
       rec.inv_out = -1;
+      if (rec.own_out[s]) begin
+        rec.own_out[s] = 1'b0;
+        rec.own_left[s] = 1'b0;
+      end
       if (!inv_done(rec)) return 1;
       if (rec.phase == PH_INVAL) begin
         if (rec.kind == K_SNOOP) begin
@@ -1141,6 +1148,7 @@ package dir_ref_pkg;
           learn_index(rec, f_tag(m));
           if (rec.inv_count[s] != 0) rec.inv_count[s]--;
           else rec.inv_spare[s] = 1'b0;
+          if (rec.own_left[s]) rec.own_out[s] = 1'b1;
           rec.inv_out = s;
           release_motion(rec.motion);
           set_socket(line, s, SK_I);
@@ -1171,7 +1179,10 @@ package dir_ref_pkg;
         OP_LINK_READ: begin
           if (!recs.exists(line)) fail($sformatf("rl_out: link read without a transaction, %s", show(m)));
           rec = recs[line];
-          if (!(rec.kind == K_READ || rec.kind == K_UPGRADE) || rec.phase != PH_LINK || !inv_done(rec))
+          // A snoop merged into an upgrade may reach the proxy only after the link read has left, so then only the
+          // upgrade's own back-invalidates must be acknowledged.
+          if (!(rec.kind == K_READ || rec.kind == K_UPGRADE) || !(rec.phase == PH_LINK && inv_done(rec) ||
+              rec.relaxed && rec.phase != PH_WAIT && rec.own_left == 0))
             fail($sformatf("rl_out: link read out of step (kind %0d phase %0d), %s", rec.kind, rec.phase, show(m)));
           if (m != payload(OP_LINK_READ, node_id, rec.sock, f_tag(m), line, {6'b0, rec.own}))
             fail($sformatf("rl_out: got %s, expected link read from socket %0d own %0d", show(m), rec.sock, rec.own));
