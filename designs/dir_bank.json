@@ -85,6 +85,7 @@
       "tests/cases/second_snoop.case",
       "tests/cases/snoop_reserve.case",
       "tests/cases/victim_occupancy.case",
+      "tests/cases/victim_idle_bank.case",
       "tests/cases/link_burst.case",
       "tests/cases/late_merge.case"
     ],

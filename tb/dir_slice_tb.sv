@@ -2591,6 +2591,7 @@ module dir_slice_tb;
           end else if (a == "occupancy") begin
             if (model.occupancy() != b.atoi())
               fail($sformatf("%s:%0d: %0d entries in use, expected %0d", path, number, model.occupancy(), b.atoi()));
+            reg_expect(REG_OCCUPANCY);
           end else begin
             fail($sformatf("%s:%0d: no expectation %s", path, number, a));
           end
