@@ -87,6 +87,7 @@
       "tests/cases/victim_occupancy.case",
       "tests/cases/victim_idle_bank.case",
       "tests/cases/link_burst.case",
+      "tests/cases/victim_burst.case",
       "tests/cases/late_merge.case"
     ],
     "seconds": 40,
