@@ -47,7 +47,9 @@ named by their plusargs.
      - serious
      - Remote snoops are never retried. A snoop to a busy line is handled against the entry in flight, as the
        specification's table of snoops against transactions in flight states.
-     - bench ``test=snoop`` (snoop invalidate against an upgrade in flight); model run ``message``
+     - bench ``test=snoop`` (snoop invalidate against an upgrade in flight, and its cases ``last_inv_ack`` and
+       ``second_snoop``: merges while back-invalidates are unacknowledged, a second snoop deferred on a merged
+       upgrade); model run ``message``
    * - DR5
      - A retried miss in a full set started a new eviction at each attempt, so one request evicted four live lines
        and used four entries.
@@ -125,7 +127,9 @@ named by their plusargs.
      - serious
      - Each bank keeps one table index for snoops. A snoop is issued only when the bank holds more indices than snoops
        in flight, and local lookups may not take the last one.
-     - bench ``test=deadlock`` (a full table with snoops still served)
+     - bench ``test=deadlock`` (a full table with snoops still served); case ``snoop_reserve`` of ``test=snoop`` (a
+       snoop takes a bank's last index, and the bank's next snoops are still served while reads elsewhere get
+       ``RETRY``)
    * - DR17
      - Requests and responses shared buffers and credits, so a full ``rl_in`` buffer of snoops blocked the home's fill,
        while our snoop acknowledges waited for ``rl_out`` credit behind our own link reads.
