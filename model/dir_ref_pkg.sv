@@ -266,6 +266,9 @@ package dir_ref_pkg;
     bit        snp_shared;
     int        index = -1;
     int        inv_count[4];
+    bit [3:0]  inv_spare;
+    bit [3:0]  own_left;
+    bit [3:0]  own_out;
     int        inv_out = -1;
     bit        relaxed;
     bit        mark;
@@ -439,8 +442,15 @@ package dir_ref_pkg;
       return 1;
     endfunction
 
-    // table indices, estimated for a bank that has had time to refill
+    // Table indices, estimated for a bank that has had time to refill. A freed index goes first to a bank that holds
+    // none, because that bank's last index went to a snoop and its next snoop cannot issue without one.
     function void refill();
+      for (int b = 0; b < BANKS; b++) begin
+        if (held[b] == 0 && pool > 0) begin
+          held[b]++;
+          pool--;
+        end
+      end
       for (int b = 0; b < BANKS; b++) begin
         while (held[b] < BANK_INDICES && pool > 0) begin
           held[b]++;
@@ -670,6 +680,7 @@ package dir_ref_pkg;
           rec.tag = tag;
           rec.own = 1;
           for (int k = 0; k < 4; k++) rec.inv_count[k] = (way.sharers[k] && k != s) ? 1 : 0;
+          rec.own_left = way.sharers & ~(4'(1 << s));
           rec.inv_seq = seq;
           rec.phase = inv_done(rec) ? PH_LINK : PH_INVAL;
           rec.motion = token;
@@ -796,7 +807,12 @@ package dir_ref_pkg;
             if (w < 0) fail($sformatf("model: upgrade of %h without its way", line));
             way = dir[b][st][w];
             if (rec.phase != PH_WAIT) rec.relaxed = 1;
-            for (int k = 0; k < 4; k++) if (way.sharers[k]) rec.inv_count[k]++;
+            // A socket that the upgrade has still to back-invalidate gets one BACK_INV for both when the merge
+            // reaches the proxy first, and a second one otherwise.
+            for (int k = 0; k < 4; k++) begin
+              if (way.sharers[k] && rec.inv_count[k] != 0) rec.inv_spare[k] = 1'b1;
+              else if (way.sharers[k]) rec.inv_count[k] = 1;
+            end
             rec.inv_seq = seq;
           end
           if (rec.kind == K_SNOOP) begin
@@ -851,6 +867,10 @@ package dir_ref_pkg;
       rec = recs[line];
       if (rec.inv_out != s || rec.index != tag) return 0;
       rec.inv_out = -1;
+      if (rec.own_out[s]) begin
+        rec.own_out[s] = 1'b0;
+        rec.own_left[s] = 1'b0;
+      end
       if (!inv_done(rec)) return 1;
       if (rec.phase == PH_INVAL) begin
         if (rec.kind == K_SNOOP) begin
@@ -1031,6 +1051,7 @@ package dir_ref_pkg;
         rec.snp_tag = rec.defer_tag;
         rec.snp_shared = rec.defer_shared;
         for (int k = 0; k < 4; k++) rec.inv_count[k] = way.sharers[k] ? 1 : 0;
+        rec.inv_spare = '0;
         rec.inv_seq = seq;
         rec.inv_out = -1;
         rec.phase = PH_INVAL;
@@ -1112,7 +1133,8 @@ package dir_ref_pkg;
             fail($sformatf("lf_out: malformed back-invalidate %s", show(m)));
           if (rec.inv_out >= 0)
             fail($sformatf("lf_out: back-invalidate to socket %0d before socket %0d acknowledged, line %h", s, rec.inv_out, line));
-          if (rec.inv_count[s] == 0) fail($sformatf("lf_out: back-invalidate to socket %0d not in the mask, line %h", s, line));
+          if (rec.inv_count[s] == 0 && !rec.inv_spare[s])
+            fail($sformatf("lf_out: back-invalidate to socket %0d not in the mask, line %h", s, line));
           if (!rec.relaxed) begin
             for (int k = 0; k < s; k++)
               if (rec.inv_count[k] != 0) fail($sformatf("lf_out: back-invalidate to socket %0d ahead of socket %0d, line %h", s, k, line));
@@ -1124,7 +1146,9 @@ package dir_ref_pkg;
             if (lfx[key].line == line && lfx[key].op == OP_EVICT && lfx[key].sock == s) lfx[key].invalidated = 1;
           end
           learn_index(rec, f_tag(m));
-          rec.inv_count[s]--;
+          if (rec.inv_count[s] != 0) rec.inv_count[s]--;
+          else rec.inv_spare[s] = 1'b0;
+          if (rec.own_left[s]) rec.own_out[s] = 1'b1;
           rec.inv_out = s;
           release_motion(rec.motion);
           set_socket(line, s, SK_I);
@@ -1155,7 +1179,10 @@ package dir_ref_pkg;
         OP_LINK_READ: begin
           if (!recs.exists(line)) fail($sformatf("rl_out: link read without a transaction, %s", show(m)));
           rec = recs[line];
-          if (!(rec.kind == K_READ || rec.kind == K_UPGRADE) || rec.phase != PH_LINK || !inv_done(rec))
+          // A snoop merged into an upgrade may reach the proxy only after the link read has left, so then only the
+          // upgrade's own back-invalidates must be acknowledged.
+          if (!(rec.kind == K_READ || rec.kind == K_UPGRADE) || !(rec.phase == PH_LINK && inv_done(rec) ||
+              rec.relaxed && rec.phase != PH_WAIT && rec.own_left == 0))
             fail($sformatf("rl_out: link read out of step (kind %0d phase %0d), %s", rec.kind, rec.phase, show(m)));
           if (m != payload(OP_LINK_READ, node_id, rec.sock, f_tag(m), line, {6'b0, rec.own}))
             fail($sformatf("rl_out: got %s, expected link read from socket %0d own %0d", show(m), rec.sock, rec.own));
