@@ -292,6 +292,7 @@ module dir_bank
     .alloc_one_allowed (alloc_one_allowed),
     .alloc_two_allowed (alloc_two_allowed),
     .take              (pool_take),
+    .taken_two         (tbl_alloc1_valid),
     .index0            (pool_index0),
     .index1            (pool_index1)
   );

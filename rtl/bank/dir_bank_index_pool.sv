@@ -22,6 +22,7 @@ module dir_bank_index_pool
   output logic                  alloc_one_allowed,
   output logic                  alloc_two_allowed,
   input  logic [1:0]            take,
+  input  logic                  taken_two,
   output logic [INDEX_BITS-1:0] index0,
   output logic [INDEX_BITS-1:0] index1
 );
@@ -32,6 +33,7 @@ module dir_bank_index_pool
   logic [INDEX_BITS-1:0]            grant_index_q;
   logic [SLOTS-1:0][INDEX_BITS-1:0] slot;
   logic [2:0]                       count;
+  logic                             taken_one;
   logic [1:0]                       taken;
   logic [2:0]                       held;
   logic [2:0]                       snoops_behind;
@@ -54,14 +56,18 @@ module dir_bank_index_pool
 
   // The update stage decides late in its cycle how many indices it takes, so we
   // register that number and remove the indices on the next edge. Until then the
-  // head and the count are read past them.
+  // head and the count are read past them. A take of two is already registered
+  // in the update stage (its second allocation), and a copy here would be merged
+  // with it by synthesis, so only a take of one has a register of its own.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      taken <= 2'd0;
+      taken_one <= 1'b0;
     end else begin
-      taken <= take;
+      taken_one <= take[0];
     end
   end
+
+  assign taken = {taken_two, taken_one};
 
   assign held   = count - {1'b0, taken};
   assign index0 = slot[taken];
