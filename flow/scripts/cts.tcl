@@ -37,6 +37,8 @@ repair_design
 
 # Scan output buffers
 # The chains are stitched after the ports were buffered, so each scan output gets its buffer here.
+# The last flop of a chain often has functional loads too, and they stay on its own net, so that
+# the buffer carries the port alone.
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
@@ -49,15 +51,16 @@ foreach bterm [$block getBTerms] {
       set driver $iterm
     }
   }
-  if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || ([string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1)} {
     continue
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [$bterm getName]_output_buffer]
-  set inner [odb::dbNet_create $block [$bterm getName]_unbuffered]
-  $driver disconnect
-  $driver connect $inner
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_output_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 1000)}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1000)}]
@@ -78,9 +81,11 @@ set_wire_rc -clock -layer M5
 set_max_transition 45 -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 
-# SRAM clock pins back on the nearest leaf of the register tree
-# Only a leaf that reaches the clock port through buffers alone will do, since the SRAMs are not
-# behind any clock gate.
+# SRAM leaf buffers
+# Each SRAM's two clock pins load a leaf as much as a hundred flops, so every SRAM gets a leaf
+# buffer of its own beside its pins. It copies the nearest leaf buffer of the register tree and
+# hangs on the same net, so that the SRAM is clocked with the flops that feed it. Only a leaf that
+# reaches the clock port through buffers alone will do, since the SRAMs are not behind any clock gate.
 proc ungated {inst} {
   set net [[$inst findITerm A] getNet]
   while {$net ne "NULL"} {
@@ -126,18 +131,51 @@ proc nearest_leaf {x y} {
     set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $inst
     }
   }
   return $best
 }
-foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set leaf [nearest_leaf $x $y]
-  if {$leaf eq ""} {
-    error "no leaf of the register tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+set sram_count 0
+foreach sram [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
+  set pins [lmap iterm $sram_clocks {
+    if {[$iterm getInst] ne $sram} continue
+    set iterm
+  }]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr pin_x $x
+    incr pin_y $y
   }
-  $iterm connect $leaf
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  set pin_y [expr {$pin_y / [llength $pins]}]
+
+  set leaf [nearest_leaf $pin_x $pin_y]
+  if {$leaf eq ""} {
+    error "no leaf of the register tree for [$sram getName]"
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$sram_count]
+  set net [odb::dbNet_create $block sram_clock_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # Beside the pin edge, on the side away from the macro
+  set box [$sram getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - [[$leaf getMaster] getWidth] - 500}]
+  } else {
+    set x [expr {[$box xMax] + 500}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr sram_count
 }
 set_propagated_clock [all_clocks]
 
