@@ -601,10 +601,26 @@ Each partition's tree is built by the tree builder from its clock pin, with the 
 wires estimated on M5. The SRAMs' clock pins are taken off the net for the build and hung on the nearest ungated leaf
 afterwards, so that the SRAMs are clocked with the flops that feed them rather than ahead of them. A bank's registers
 sit about 300 ps behind its clock pin at the slow corner, and its views carry that insertion delay as minimum and
-maximum clock-tree paths. At the top, the partitions' clock pins stay on the tree as macro sinks, and the tree builder
-balances the top's registers against their insertion delay, so that both sides of a partition port are clocked at
-about the same time. The port budgets follow the built tree through the mean clock arrival, as the constraints read
-again after the tree.
+maximum clock-tree paths.
+
+At the top, both sides of a partition port must be clocked at about the same time. The tree builder treats the
+partitions and the clock gates as macro sinks and balances them coarsely, so it builds the top's tree for the top's
+own registers and clock gates alone, with the partitions' clock pins off the net. The top's clock gates are the
+four-times size, since the smallest one could not drive a routed wire to its branch. Leaves that spread over more than
+30 um are split into groups, each with a copy of the leaf buffer. A gated branch whose registers end early gets delay
+buffers in front of its gate, and one that ends late moves its gate one level up the tree, until every branch is
+within 12 ps of the free registers' mean at the slow corner. Each partition is then fed from the clock port through a
+root buffer, a buffer of its own and repeaters every 80 um, and delay buffers at its pin bring its registers to the
+mean of the top registers that launch into its pins or capture from them. A partition's registers are taken to sit at
+its pin arrival plus the middle of the shortest and longest clock-tree path of its slow view, which on the bank was
+3 ps from the mean register arrival of its own sign-off run (B2). If even the shortest feed arrives too late, the
+top's tree is delayed at its root instead.
+
+The routed clock wires of the top come out slower than their placement estimate, so after global routing the
+partitions are measured again against their registers on the top and delayed further where needed. Hold is also
+repaired there, with a chain of delay buffers in front of each endpoint that is short of it, counted from one
+buffer's delay at the fast corner and held back where setup would suffer. The port budgets follow the built tree
+through the mean clock arrival, as the constraints read again after the tree.
 
 RTL freeze
 ----------

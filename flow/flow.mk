@@ -131,7 +131,7 @@ $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key
 	@cat $(FLOW_BUILD)/$(1)/reports/place_slack.txt
 
 # Clock tree and timing repair
-$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/cts.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/cts.tcl flow/scripts/cts_top.tcl FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
@@ -139,7 +139,7 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
 	@cat $(FLOW_BUILD)/$(1)/reports/cts_slack.txt
 
 # Global routing and repair
-$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl flow/scripts/cts_top.tcl FLOW_FORCE
 	@$$(call flow_key,$(call flow_grt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key

@@ -67,16 +67,20 @@ foreach bterm [$block getBTerms] {
 global_connect
 detailed_placement
 
+# Top level: partition clock pins off the tree for the build
+set tree_options {}
+if {[llength $partitions]} {
+  source $::env(FLOW_DIR)/scripts/cts_top.tcl
+  detach_partition_clocks
+}
+
 # Tree
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 with 19.
-# At the top, the partitions' clock pins stay on the tree as macro sinks. Their views carry the
-# insertion delay to their registers (min and max clock tree path), and the tree builder balances
-# the top's registers against it.
 set_wire_rc -clock -layer M5
 # Sign-off holds clock pins to 60 ps at the typical corner, and routed leaves came out slower
 # than the tree's estimate, so the tree is built to a tighter slew.
 set_max_transition 45 -clock_path [all_clocks]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # SRAM clock pins back on the nearest leaf of the register tree
 # Only a leaf that reaches the clock port through buffers alone will do, since the SRAMs are not
@@ -140,6 +144,14 @@ foreach iterm $sram_clocks {
   $iterm connect $leaf
 }
 set_propagated_clock [all_clocks]
+
+# Top level: gated branches evened out, partitions fed
+if {[llength $partitions]} {
+  start_partition_feeds
+  split_wide_leaves
+  balance_clock_branches
+  delay_partition_feeds
+}
 
 # Constraints again, now against the built tree
 # at_mean_arrival gives the port budgets their reference pins once clock_tree_built is set.
