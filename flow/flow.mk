@@ -65,8 +65,8 @@ FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_
 # at the default its global route did not converge (Engine congestion at 56%, in runs/). The top
 # uses 17% of its tracks, and its overflow at the default was one to three tracks in a few
 # channel cells where the crossbar meets the partitions' pins. Its router did not clear the last
-# of them in 30 rounds, so they go on to detailed routing after 10, and its repair is left to the
-# tree stage, since repair on the congested global route had not finished a first pass in 20 minutes.
+# of them in 30 rounds, so they go on to detailed routing after 10. Its repair after global routing
+# is its own, inside the router's incremental mode (global_route.tcl).
 flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15)$(if $(filter dir_slice,$(1)), GRT_ALLOW_CONGESTION=1 GRT_ITERATIONS=10 GRT_SKIP_REPAIR=1)
 
 # Detailed routing of the engine and the top
@@ -139,11 +139,12 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
 	@cat $(FLOW_BUILD)/$(1)/reports/cts_slack.txt
 
 # Global routing and repair
-$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl flow/scripts/cts_top.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl $(if $(filter dir_slice,$(1)),flow/scripts/global_route_top.tcl flow/scripts/cts_top.tcl) FLOW_FORCE
 	@$$(call flow_key,$(call flow_grt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key
 	@$$(call flow_openroad,$(1),flow/scripts/global_route.tcl,5_1_grt,$(call flow_grt_settings,$(1)))
+	$(if $(filter dir_slice,$(1)),@$$(call flow_openroad,$(1),flow/scripts/global_route_top.tcl,5_1_grt_top,$(call flow_grt_settings,$(1))))
 	@cat $(FLOW_BUILD)/$(1)/reports/grt_slack.txt
 
 # Detailed routing, antennas and fill, with the netlist, DEF and SPEF

@@ -479,7 +479,7 @@ proc partition_port_registers {partition} {
     # Outputs lead forward to the registers that capture them, inputs back to those that launch them.
     set ::visited_nets [dict create]
     set direction [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]
-    lappend registers {*}[register_neighbours [$iterm getNet] $direction 6]
+    lappend registers {*}[register_neighbours [$iterm getNet] $direction 12]
   }
   return [lsort -unique $registers]
 }

@@ -38,32 +38,7 @@ if {[info exists ::env(GRT_ITERATIONS)]} {
 }
 global_route -congestion_iterations $iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion
 
-# Top level: partitions and hold on the routed clock
-# The partitions are balanced again, and each endpoint short of hold gets a chain of delay buffers
-# at its pin. The resizer's hold repair on global-route parasitics had not finished its first pass
-# over 1,195 endpoints in 20 minutes on the congested top. Both needs are counted on global-route
-# parasitics, and the buffers then go in on placement estimates, since the router follows the new
-# nets only inside its incremental mode.
-if {[llength $partitions]} {
-  source $::env(FLOW_DIR)/scripts/cts_top.tcl
-  find_partition_feeds
-  estimate_parasitics -global_routing
-  set partition_delays [partition_delays_needed]
-  set hold_delays [hold_delays_needed]
-  global_route -start_incremental
-  estimate_parasitics -placement
-  detailed_placement
-  puts "top clock: [insert_delays $partition_delays $top_delay_buffer] delay buffers at partition clock pins"
-  puts "top hold: [insert_delays $hold_delays $hold_buffer] delay buffers"
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_top.rpt {*}$congestion
-  estimate_parasitics -global_routing
-  report_partition_clocks
-}
-
-# A level may leave repair to the tree stage: at the top, repair on the congested global route
-# had not finished its first pass over 34,206 nets after 20 minutes. The top's own steps above
-# repair its hold.
+# A level may leave repair to a session of its own (global_route_top.tcl, for the top).
 if {![info exists ::env(GRT_SKIP_REPAIR)]} {
   # Repair on global-route parasitics
   # Cells that repair adds or moves are legalized and their nets routed again incrementally.
