@@ -38,8 +38,7 @@ if {[info exists ::env(GRT_ITERATIONS)]} {
 }
 global_route -congestion_iterations $iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion
 
-# A level may leave repair to the tree stage: at the top, repair on the congested global route
-# had not finished its first pass over 34,206 nets after 20 minutes.
+# A level may leave repair to a session of its own (global_route_top.tcl, for the top).
 if {![info exists ::env(GRT_SKIP_REPAIR)]} {
   # Repair on global-route parasitics
   # Cells that repair adds or moves are legalized and their nets routed again incrementally.
