@@ -61,20 +61,21 @@ CHECK_STAGE ?= 4_place
 FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_FILES),$(FLOW_BUILD)/$(partition)/views/$(partition)$(view)))
 
 # Routing reserve for pin access
-# The engine stands at 35% utilization, where its pins are sparse enough for a smaller reserve;
-# at the default its global route did not converge (Engine congestion at 56%, in runs/). The top
-# uses 17% of its tracks, and its overflow at the default was one to three tracks in a few
-# channel cells where the crossbar meets the partitions' pins. Its router did not clear the last
-# of them in 30 rounds, so they go on to detailed routing after 10. Its repair after global routing
-# is its own, inside the router's incremental mode (global_route.tcl).
-flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15)$(if $(filter dir_slice,$(1)), GRT_ALLOW_CONGESTION=1 GRT_ITERATIONS=10 GRT_SKIP_REPAIR=1)
+# The engine is at 56%, where its table's wiring fills the horizontal layers in the middle third of
+# the block. With the smaller reserve and the router's own rounds it came down to a few hundred
+# overflowed edges and no further (Engine table rework, in runs/), so those go on to detailed
+# routing, which has track assignment and pin access of its own. The top uses 17% of its tracks,
+# and its overflow at the default was one to three tracks in a few channel cells where the
+# crossbar meets the partitions' pins. Its router did not clear the last of them in 30 rounds, so
+# they go on to detailed routing after 10. Its repair after global routing is its own, inside the
+# router's incremental mode (global_route.tcl).
+flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=1)$(if $(filter dir_slice,$(1)), GRT_ITERATIONS=10 GRT_SKIP_REPAIR=1)
 
-# Detailed routing of the engine and the top
-# At 35% the engine's router still left 38,951 markers after two of its iterations, about 20 and 40
-# minutes each on 8 threads, and the top's global route left 8,408 overflowed M6 edges. Both stop
-# after the first iteration, so that every level reaches sign-off in one working session, and their
-# markers stay listed.
-flow_drt_settings = $(if $(filter dir_engine dir_slice,$(1)),DRT_END_ITERATION=1)
+# Detailed routing of the top
+# The top's global route left 8,408 overflowed M6 edges on the first-pass floorplan, and its router
+# stops after the first iteration, so that every level reaches sign-off in one working session,
+# and its markers stay listed.
+flow_drt_settings = $(if $(filter dir_slice,$(1)),DRT_END_ITERATION=1)
 
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
 # ADDITIONAL_LEFS itself must not be set on the command line, because that drops the platform's
