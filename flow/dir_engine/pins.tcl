@@ -34,6 +34,8 @@ set engine_x [dict get $spine engine_x]
 
 # Table pins
 # Every tbl_ bus is four equal slices, bank 0 in the lowest. A pin takes the nearest M5 track.
+# The victim's allocation carries only its tag, the bank's address bits above the set.
+set bank_fields [dict create tbl_alloc1_tag [list tbl_alloc1_addr 8]]
 set widths {}
 foreach name [ports_matching {tbl_*}] {
   regexp {^([^\[]+)} $name -> base
@@ -48,7 +50,13 @@ foreach name [ports_matching {tbl_*}] {
   regexp {^([^\[]+)\[([0-9]+)\]$} $name -> base bit
   set slice [expr {[dict get $widths $base] / 4}]
   set bank [expr {$bit / $slice}]
-  set bank_name [expr {$slice == 1 ? $base : "$base\[[expr {$bit % $slice}]\]"}]
+  set bank_base $base
+  set bank_bit [expr {$bit % $slice}]
+  if {[dict exists $bank_fields $base]} {
+    lassign [dict get $bank_fields $base] bank_base offset
+    incr bank_bit $offset
+  }
+  set bank_name [expr {$slice == 1 ? $bank_base : "$bank_base\[$bank_bit\]"}]
   if {![dict exists $bank_pin_x $bank_name]} {
     error "engine pin $name has no bank pin $bank_name"
   }
