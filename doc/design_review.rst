@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show. A second reading of the plan added DR15 to DR18, and
 the model-checking runs of *Model checking of the directory protocol* added DR19 and DR20. DR21 to DR24 were found
-while the engine's table was reworked (specification, section *Table and proxy*). Each row gives the failing case,
+while the engine's table was reworked (specification, section *Table and proxy*), and DR25 to DR29 by a review of
+the reworked sections by a reviewer who had only the requirements and those sections. Each row gives the failing case,
 its severity, the fix now in the specification, and the bench run or model-checking run that covers it. Bench runs are
 named by their plusargs.
 
@@ -190,3 +191,38 @@ named by their plusargs.
      - serious
      - Fills and evict acks keep a read multiplexer of their own, and the mark is still set at edge 3.
      - bench ``test=snoop`` (snoops right behind fills)
+   * - DR25
+     - After the table rework, a snoop that takes a bank's last index and retires could free that index to another
+       bank, which spends it on a read to the same home, so the bank's next snoop could never issue.
+     - serious
+     - None needed in the RTL. A freed index goes first to a bank that holds none, so the bank that gave its last
+       index to a snoop gets it back. The specification's *Table indices* now states the order.
+     - bench ``test=snoop``, case ``snoop_reserve`` (passes)
+   * - DR26
+     - The plan's words "no back-invalidate is left" could be read as no socket left to invalidate, so a link request,
+       a grant or a merged ``SNP_ACK`` could leave before the last ``INV_ACK``.
+     - serious
+     - None needed in the RTL, which waits for every outstanding back-invalidate. The specification's *Proxy* now says
+       sent and acknowledged.
+     - bench ``test=snoop``, case ``last_inv_ack`` (five sequences, each ``INV_ACK`` 40 cycles late, pass)
+   * - DR27
+     - With victim misses only, a bank stops at two held indices once the pool is empty, so only 16 of 24 entries can
+       be in use (14 with one bank idle), and further misses get ``RETRY``.
+     - minor
+     - Open. The table depth is to be derived from the outstanding transactions wanted plus the indices that the
+       banks keep, or the banks' holding is to be capped.
+     - bench ``test=snoop``, cases ``victim_occupancy`` and ``victim_idle_bank`` (figures only)
+   * - DR28
+     - A second snoop deferred on an entry after a merged one must carry its own node and tag.
+     - serious
+     - None needed. The snoop fields are written by the deferral as well.
+     - bench ``test=snoop``, case ``second_snoop`` (passes)
+   * - DR29
+     - The link request and snoop acknowledge channels reuse each of their two credits about every four cycles, so
+       they carry about 0.5 messages a cycle (52 and 50 per 100 cycles in bursts of link requests). A merge that
+       arrives too late for its entry is answered from one holding register, and a second one while it is full is
+       dropped, so its home never gets its ``SNP_ACK``.
+     - serious
+     - Open. The credits are to be derived from the loop length, and late merges need room for as many as can be in
+       flight, or a hold on the command input. The bench case fails on the RTL.
+     - bench ``test=snoop``, cases ``link_burst`` and ``victim_burst`` (figures), ``late_merge`` (fails)

@@ -360,7 +360,8 @@ Table indices
 ~~~~~~~~~~~~~
 
 A bank allocates entries in its update stage from indices that the engine granted it beforehand, so allocation needs no
-round trip. The engine grants one free index a cycle to each bank that holds fewer than four. A bank needs one index
+round trip. The engine grants one free index a cycle to each bank that holds fewer than four, a bank that holds none
+first, so that a bank whose last index went to a snoop gets one back ahead of the others. A bank needs one index
 for a read, an upgrade, a local eviction or a snoop, and two for a miss with a victim.
 
 Remote snoops must always find an index, or two nodes whose tables are full of reads of each other's shared lines would
@@ -435,11 +436,12 @@ register.
      - 8 for each bank
    * - remote
      - link request (``prx_rl_req``)
-     - its link request is due, no back-invalidate is left and no merged acknowledge is due
+     - its link request is due, every back-invalidate is sent and acknowledged, and no merged acknowledge is due
      - 2
    * - remote
      - snoop acknowledge (``prx_rl_ack``)
-     - a merged acknowledge is due and no back-invalidate is left; a late merge answer also requests it
+     - a merged acknowledge is due and every back-invalidate is sent and acknowledged; a late merge answer also
+       requests it
      - 2
 
 Each channel sends at most one message a cycle, so back-invalidates and replays share one a cycle, and so do link
