@@ -1,5 +1,5 @@
-Engine table rework (N1 to N9)
-==============================
+Engine table rework (N1 to N10)
+===============================
 
 The first full pass measured the engine at about 1,100 placed cells an entry, and its wiring overflowed M2 to M5 at
 56% (*Engine congestion at 56%*). Each entry formatted four full-width messages, seven line multiplexers chose among
@@ -147,6 +147,37 @@ N9 straight after placement): its hold buffers, its own nets, and their double s
 gates, routed without overflow straight after placement, but its 24 gated table clocks kept the router dropping their
 double spacing a few nets a pass after the tree.
 
+Through global route with its overflow (N10)
+--------------------------------------------
+
+N10 is the final RTL (N9's netlist) built by ``make flow-route-dir_engine`` in the project's own build, with two
+changes. The table pins now stand straight across the channel from each bank's own, read from the bank's floorplan,
+and the global route goes on with its last overflow to detailed routing, as the top's does. The clock tree met setup
+(+0.5 ps, 1,153 hold buffers, hold +10.0 ps). Global routing ended with 859 overflowed edges, again most of them short
+of horizontal tracks on M4:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              206223        167209           81.08%             2 /  0 / 190
+   M3              265816        218932           82.36%             1 /  1 / 21
+   M4              207974        139371           67.01%             4 /  0 / 595
+   M5              195887         97398           49.72%             1 /  1 / 53
+   Total           875900        622910           71.12%             8 /  2 / 859
+
+Repair on the global routes left setup at -10.1 ps in its own report, but the stage's final timing, after 366 hold
+buffers and the reroute, reads -324.3 ps (TNS -11.4 ns). The worst path enters at ``tbl_lookup_addr[102]``, whose
+input buffer drives 51 fF at 170 ps of slew, and its next inverter takes 417 ps on the detoured wiring into the
+lookup compare. The first detailed-routing iteration reported 80,040 violations at 90% of the block after 14 minutes.
+The run was still in detailed routing when these figures were taken, so it has no routed result, and neither the top
+nor sign-off has been run on the reworked engine.
+
+The cause is the same as in N9: the banks' compare and write buses meet in the middle third of the block. The next
+attempt must cut that wiring, not the outline alone. Two changes follow from the paths and the map: the lookup
+address should be registered once at the edge nearest its bank and fanned out from there, so that no input buffer
+drives every entry's compare, and each bank's compare can be kept beside its own edge (north banks' compare in the
+north half, south banks' in the south), so that only the hit vectors cross the middle.
+
 Table depth
 -----------
 
@@ -161,7 +192,7 @@ tree even at 24 entries, so the depth stays at 24, the smallest accepted.
 What was not run
 ----------------
 
-No detailed route, sign-off run or flat timing was made on the reworked engine, and the top was not rebuilt around its
-new outline. The structure check of sign-off needs a routed database, so the ports' spare bits were found in the
+No finished detailed route, sign-off run or flat timing was made on the reworked engine, and the top was not rebuilt
+around its new outline. The structure check of sign-off needs a routed database, so the ports' spare bits were found in the
 synthesized netlist: twelve index and count bits that stay 0 with 24 entries, now listed with their reason, where the
 first pass had 49 constant outputs and 104 unread inputs.

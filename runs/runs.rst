@@ -271,6 +271,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - not routed
      - 27,120 placed, 1,226 hold buffers
      - 3,667 at the floorplan
+   * - N10
+     - ``dir_engine``, table pins facing the banks
+     - 5_1_grt at 56%, detailed route not finished
+     - -324.3 (+0.5 at the tree)
+     - -11,407
+     - +0.9
+     - 859 after the tree (on to detailed routing)
+     - 80,040 at 90% of the first iteration
+     - 1,153 + 366 hold buffers
+     - 3,667 at the floorplan
 
 Records
 -------
