@@ -598,9 +598,13 @@ Clock trees
 -----------
 
 Each partition's tree is built by the tree builder from its clock pin, with the clock gates as intermediate sinks and
-wires estimated on M5. The SRAMs' clock pins are taken off the net for the build and hung on the nearest ungated leaf
-afterwards, so that the SRAMs are clocked with the flops that feed them rather than ahead of them. A bank's registers
-sit about 300 ps behind its clock pin at the slow corner, and its views carry that insertion delay as minimum and
+wires estimated on M5. The SRAMs' clock pins are taken off the net for the build. Afterwards each SRAM gets a leaf
+buffer of its own beside its pins, a copy of the nearest ungated leaf buffer on the same net, so that the SRAMs are
+clocked with the flops that feed them rather than ahead of them. The two clock pins of an SRAM load a leaf as much as
+a hundred flops do, which is why they share no leaf with flops. The SRAMs block M1 to M4, and M5 above them runs north
+to south, so a leaf wire reaches past an SRAM only around the row. The bank's timing ECO therefore gives every group of
+a leaf's flops inside the row that lies beyond an SRAM from its buffer a copy of that buffer beside it. A bank's
+registers sit about 300 ps behind its clock pin at the slow corner, and its views carry that insertion delay as minimum and
 maximum clock-tree paths. At the top, the partitions' clock pins stay on the tree as macro sinks, and the tree builder
 balances the top's registers against their insertion delay, so that both sides of a partition port are clocked at
 about the same time. The port budgets follow the built tree through the mean clock arrival, as the constraints read

@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
-# Hold is repaired again on extracted parasitics, which can differ from the estimates that the tree
-# and global route were repaired on. New and moved cells are legalized, only their nets are
-# rerouted, and the fill is put back.
+# Slew, setup and hold are repaired again on extracted parasitics, which can differ from the
+# estimates that the tree and global route were repaired on. Only new and resized cells move,
+# their nets are routed again, and the fill is put back.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
@@ -10,18 +10,28 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
+file delete $reports/eco_drc.rpt
 
 # Parasitics of the routed wires
 # The kit has one set of extraction rules, so both corners read the same file.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/6_final.spef
 }
+
+proc slew_violations {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  return [regexp -all -line {\(VIOLATED\)$} $report]
+}
+
 set before_setup [worst_slack -max]
 set before_hold [worst_slack -min]
+set before_slew [slew_violations]
 
 # Names with brackets
-# The scan output buffers of the tree stage took their port's name, brackets included, which the
-# parasitics and power readers cannot match. They get plain names here.
+# Scan output buffers of databases from before took their port's name, brackets included, which
+# the parasitics and power readers cannot match. They get plain names here.
 foreach inst [$block getInsts] {
   if {[string match *_output_buffer [$inst getName]] && [string first {[} [$inst getName]] >= 0} {
     $inst rename [string map {[ _ ] _} [$inst getName]]
@@ -33,23 +43,21 @@ foreach net [$block getNets] {
   }
 }
 
-# The repair runs only where ECO_REPAIR is set. On the bank, the detailed route after a one-cell
-# repair left 345 markers that three more iterations did not clear (Bank first route, in runs/),
-# so until that is understood every level goes to the hand-off files unchanged.
-if {![info exists ::env(ECO_REPAIR)]} {
-  puts "eco: no repair, the routed database goes to the hand-off files unchanged"
+# A level whose detailed routing is capped keeps its markers anyway, so it goes to the hand-off
+# files unchanged.
+if {[info exists ::env(DRT_END_ITERATION)]} {
+  puts "eco: routing is capped at this level, the routed database goes to the hand-off files unchanged"
   save_stage 6_eco
 } else {
   # Cells before the repair
   set placed [dict create]
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
 
-  # Repair
-  # The resizer estimates a changed net from its global route, so the stored guides are reused and
-  # only the changed nets are routed again.
   remove_fillers
+
+  # Global routes follow every change from here on.
   set top_layer $::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   # The router keeps a share of each layer for pin access, 0.25 unless the level sets its own.
@@ -59,46 +67,169 @@ if {![info exists ::env(ECO_REPAIR)]} {
   }
   set_global_routing_layer_adjustment M2-$top_layer $adjustment
   global_route -start_incremental
-  # The resizer cannot rebuild a few nets from their guides (RSZ-0074). A repair that stops on one
-  # is reported and the run goes on, since the sign-off run judges the result.
-  foreach repair {{-hold -hold_margin 5 -max_buffer_percent 10} {-setup -setup_margin 0}} {
-    if {[catch {repair_timing {*}$repair} message]} {
-      puts "WARNING eco: repair_timing $repair stopped: $message"
+
+  # Clock leaves across the SRAM row
+  # The SRAMs block M1 to M4 and a partition routes on M5 at most, so the tree builder's leaves,
+  # clustered as if the row were open, reach flops beyond an SRAM only around the row. On the bank
+  # such leaves put 37 flop clock pins at 100 to 120 ps of slew at the typical corner, against 60.
+  # Each group of a leaf's flops and clock gates that lies within the row, beyond an SRAM edge from
+  # its buffer and far from it, gets a copy of that buffer at its centre, on the same net, so that
+  # it stays at the same tree level.
+  set edges {}
+  set row_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  proc stretch {edges x} {
+    set index 0
+    foreach edge $edges {
+      if {$x >= $edge} {
+        incr index
+      }
+    }
+    return $index
+  }
+  set leaf_count 0
+  set moved_cells {}
+  foreach driver [$block getInsts] {
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set iterm
+    }]
+    lassign [$driver getLocation] driver_x driver_y
+    set groups [dict create]
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [stretch $edges $x] [list $iterm $x $y]
+    }
+    dict for {group members} $groups {
+      if {$group == [stretch $edges $driver_x]} {
+        continue
+      }
+      set center_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+      if {$center_y > $row_top || abs($center_x - $driver_x) + abs($center_y - $driver_y) < 10000} {
+        continue
+      }
+      # A leaf whose loads all lie in the group keeps its buffer, which moves to them.
+      if {[llength $members] == [llength [$net getITerms]] - 1} {
+        $driver setLocation $center_x $center_y
+        lappend moved_cells [$driver getName]
+        continue
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] clock_leaf_buffer_$leaf_count]
+      set leaf [odb::dbNet_create $block clock_leaf_$leaf_count]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $leaf
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      incr leaf_count
+    }
+  }
+  puts "eco: $leaf_count clock leaf buffers added and [llength $moved_cells] moved across the SRAM row"
+
+  # Repair
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 15
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+  # Only new, resized and moved cells are legalized. The others are locked and get their own status
+  # back afterwards.
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]
+        || $name in $moved_cells} {
+      lappend changed_cells $inst
+    } else {
+      $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
-
-  # Nets of new, moved and resized cells lose their wires and are routed again.
-  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
+    if {[dict exists $placed $name]} {
+      $inst setPlacementStatus [lindex [dict get $placed $name] 1]
     }
   }
-  foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
+
+  # Route
+  # Routing only the nets of new and resized cells did not converge on the bank. Read back, the
+  # tree's nets held their pin-access vias beside the rails to their double-spacing rule (345
+  # markers with no repair at all), and with the rule lifted, 126 changed nets still left 718
+  # markers beside the SRAMs after 64 iterations, since the old wires around them stayed where they
+  # were. Every wire is therefore routed again from the global routes, which keep the placement.
+  puts "eco: [llength $changed_cells] cells changed"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [llength [dict keys $changed]] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-  detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1
+  set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas -ratio_margin 20
+    detailed_route {*}$route_args
+    incr round
+  }
+  # A few markers can stay through the last iterations, beside an SRAM's pin edge (one on the bank).
+  # Their nets lose their wires and are routed once more. The tree's nets lose their double-spacing
+  # rule for that route, because the router, reading their routed pin-access vias back, holds them
+  # to it beside the rails and cannot clear the markers that gives (345 on the bank).
+  proc marker_nets {report} {
+    set nets [dict create]
+    if {[file exists $report]} {
+      set file [open $report]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets $name $net
+        }
+      }
+      close $file
+    }
+    return [dict values $nets]
+  }
+  set round 0
+  while {[llength [marker_nets $reports/eco_drc.rpt]] && $round < 2} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+    foreach net [marker_nets $reports/eco_drc.rpt] {
+      puts "eco: net [$net getName] is routed again for a marker"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+    incr round
+  }
   check_antennas -report_file $reports/eco_antennas.log
   if {![design_is_routed]} {
     error "unrouted nets after the ECO"
   }
-}
 
-# Fill and hand-off files
-if {[info exists ::env(ECO_REPAIR)]} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
@@ -112,9 +243,19 @@ write_verilog -include_pwr_gnd $build/6_eco_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/6_eco.spef
+}
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set file [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
 set report [open $reports/eco_slack.txt w]
-puts $report [format "before  setup %.1f ps  hold %.1f ps" $before_setup $before_hold]
-puts $report [format "after   setup %.1f ps  hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts $report [format "before  setup %.1f ps  hold %.1f ps  slew violations %d" $before_setup $before_hold $before_slew]
+puts $report [format "after   setup %.1f ps  hold %.1f ps  slew violations %d  router markers %d" \
+  [worst_slack -max] [worst_slack -min] [slew_violations] $markers]
 close $report
 report_tns >> $reports/eco_slack.txt
 report_checks -path_delay max -fields {slew cap fanout} > $reports/eco_worst_path.txt
