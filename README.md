@@ -15,60 +15,69 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 
 ## Status
 
-Nothing is signed off: no level has `SIGNOFF PASS`. Every level has been through the whole flow once, to a routed
-database and GDS, and through a full `signoff run`; every miss is listed in `signoff/pending` with its figure.
+Nothing is signed off: no level has `SIGNOFF PASS`. Every miss is listed in `signoff/pending` with its figure and
+cause. The full sign-off runs in `runs/signoff.csv` (B2, E1, T1) were made on the first full pass. Since then the
+engine's table has been reworked and the top's power grid, GDS merge and clock tree redone, but no level has been
+through a whole sign-off run again, and `make signoff` has not yet run from a clean checkout in one go.
 
-- Closed: the specification, interface and review table; both Murphi models; the full-size RTL of every level, frozen
-  at commit bba3ddd (see the specification's *RTL freeze*); the self-checking bench with twelve runs; mutants at every
-  level (bank 28 of 30 and 20 of 20, engine 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20) and coverage at every
-  level, both in CI; the four-state reset check; constraints by mode; the flow from synthesis to GDS at every level;
-  the scan flush through every chain (all pass on the routed bank, and on the placed and clock-tree databases of both
-  partitions and a trial placement of the top).
-- Bank (`SIGNOFF FAIL`, 23 checks pass, 4 fail): setup -4.7 ps on one endpoint; five clock pins at 123 ps of slew and
-  one port register 91 ps from the mean, all on the clock leaf that carries the SRAM clock pins; 27 data pins over the
-  slew limit; and a register-by-register comparison with the RTL that finds 406 registers different while all
-  outputs are proved equal. Routing, DRC, LVS, IR (0.38%), power, bench on the netlist and mutants pass.
-- Engine (`SIGNOFF FAIL`, 20 pass, 6 fail): its wiring does not fit M2 to M5 at the planned 56% utilization, so it
-  stands at 35% in a 130.0 x 106.9 um outline, which misses the starting-utilization target, and its detailed route
-  was stopped after the first iterations with 38,008 markers. Routing, DRC, LVS, setup (-54 ps), slew and the
-  spare-bit lists fail; IR (0.22%) and the bench on the netlist pass.
-- Top (`SIGNOFF FAIL`): built against the partitions' clock-tree views, with 8,563 overflowed M6 edges left to a
-  detailed route stopped after its first iterations. Setup -175 ps, hold -161 ps (partition outputs into the response
-  merge, with no repair after global route), clock slew, IR 7.9% against 2% (8.25% with the bank's, against 3%), and
-  the view comparison fail; 53,282 of its cells are away from their database places in the merged GDS, which is not
-  analysed yet and fails DRC and LVS. Eighteen checks pass, the bench on the netlist and the register comparison
-  with the RTL among them. Flat
-  timing across all levels (OpenSTA, signoff's netlists and parasitics) agrees: setup -175.3 ps, hold -180.0 ps at SS
-  and -97.1 ps at FF in the functional mode.
-- Known weaknesses: the timing ECO stage does no repair (a one-cell repair on the bank left 345 router markers that
-  did not clear, see runs/); the top's clock gates are clocked about 200 ps ahead of their registers, which costs the
-  enables; the slice assumes an exact home (DR20); a socket must not evict a line during its own upgrade of it, which
-  the interface now states and no run checks; the SRAM has only a typical timing view, so every SRAM figure is an
-  estimate; the bump field behind the top's IR figure is an assumption of the specification.
+- Closed: the specification, interface and review table (DR1 to DR29); both Murphi models; the full-size RTL of every
+  level; the self-checking bench with twelve runs, its reset cases (each reset alone in traffic, at minimum length,
+  together from a random start and in every cycle of the register crossing) and the directed cases in `tests/cases/`;
+  coverage and mutants in CI; the four-state reset check on the RTL and on every level's netlist; the bench's latency
+  (9 cycles, spread 0) and workload (200 lookups per 100 cycles) on the RTL and on every level's first-pass netlist
+  (runs, *Netlist bench*); constraints by mode; the flow from synthesis to GDS at every level; the scan flush; the
+  hand-off views (`make handoff`) and the integration notes in draft.
+- Engine: the table was reworked so that entries hold state only, each bank has one write port and two output
+  channels read narrow fields and form their messages after the read (specification, *Table and proxy*; runs,
+  *Engine table rework*). It shrank from 33,679 to 26,227 synthesized cells at 24 entries and now stands at 56% in
+  91.0 x 79.9 um (7,272 um2 against the goal of 8,800). It still does not route: after its clock tree, global
+  routing leaves 859 overflowed edges in the middle third of the block and setup reads -324 ps there (run N10), and
+  its detailed route had not finished. A review of the reworked sections found five faults (DR25 to DR29). Bench
+  cases cover all five; the one for late merges (DR29) fails on the RTL, so the bench fails at every level until the
+  engine's command input is fixed.
+- Bank: synthesis had merged a pool register with an equal one in the update stage, which broke the register
+  comparison with the RTL; the pool now reads that bit from the update stage. Each SRAM has a clock leaf buffer of its
+  own, and the timing ECO stage now repairs slew, setup and hold on extracted parasitics and routes again from the
+  kept global routes. The bank has not been signed off again with these changes.
+- Top: the merged GDS now holds every cell at its database place (53,282 were off: the platform's cell LEFs had been
+  dropped, runs *Top GDS merge*). The new power grid gives 1.25% of drop at the top and 1.66% over the top and a bank
+  (run T2, against 2% and 3%). With the engine's table pins straight across the channel from the banks' own, the top's
+  global route overflow fell from 8,434 to 2 edges (runs F1, F2), and the outline from the engine at 79.9 um tall is
+  221.4 x 248.4 um, 54,996 um2 (run F3, on a stand-in engine). Its clock tree now balances the partitions against the
+  top registers they talk to and repairs hold after global routing. The top has not been rebuilt around the reworked
+  engine, so its database is still the first pass's, and its LVS did not finish: signoff's own process was stopped by
+  the kernel for want of memory at about 40 GB.
+- Known weaknesses: the engine's link request and snoop acknowledge channels carry about one message every two cycles
+  in bursts, and with victim misses only 16 of 24 entries can be in use (DR27, DR29); the slice assumes an exact home
+  (DR20); a socket must not evict a line during its own upgrade of it, which the interface states and no run checks;
+  the SRAM has only a typical timing view, so every SRAM figure is an estimate; the bump field behind the top's IR
+  figure is an assumption of the specification; port budgets are still the first estimates, not derived from flat
+  timing.
 - The locked planned sizes (`cells` in the limits files: 42,000, 40,000 and 24,000) are twice the requirements'
   estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, and it stays as locked.
 
 ## Targets
 
-Routed figures come from the `signoff run` of each level at commit 5d3ca87 for the bank and at this commit's flow for
-the engine and the top (`runs/signoff.csv`, runs B2, E1 and T1); placement figures from commit 9fd0100 (run P3).
+Sign-off figures are from the first full pass (`runs/signoff.csv`, runs B2, E1 and T1). Later figures name their runs
+in runs/, all made on the commits of this README's branch up to the one that added run N10.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -4.7 ps, engine -54.2 ps, top -175.3 ps; flat -175.3 ps | sign-off, flat timing |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +5.5 ps, engine +1.9 ps, top -161.5 ps; flat -180.0 ps | sign-off, flat timing |
-| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0 | bench `test=latency` |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -4.7 ps, top -175.3 ps, flat -175.3 ps (first pass); reworked engine -324.3 ps at global route | sign-off, flat timing, run N10 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +5.5 ps, top -161.5 ps, flat -180.0 ps (first pass); reworked engine +0.9 ps at global route | sign-off, flat timing, run N10 |
+| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
-| cells as placed | about 116,000 | 119,817 at placement (4 x 15,685 + 34,662 + 22,415); routed with hold buffers, bank 21,440 and engine 41,328 | runs P3, sign-off |
+| cells as placed | about 116,000 | 112,275 (4 x 15,685 + 27,120 + 22,415) | runs P3, N9 |
 | SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 35% (missed) | floorplan reports |
-| top outline | aspect <= 1.25, channels <= 12 um | 221.4 x 275.4 um (1.24), channels 10.15 to 10.26 um | floorplan |
-| SLVT share | <= 35% at each level | bank 11.2% routed; 26.1% engine, 8.6% top at placement | floorplan check, run P3 |
-| routing layers | partitions M1 to M5, top M1 to M7 | as set; router markers 0 bank, 38,008 engine, top see its run | sign-off |
-| static IR drop | 1% per partition, 2% at the top | bank 0.38%, engine 0.22%, top 7.87% (missed) | sign-off |
-| mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 | runs, *Mutants* |
+| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 56% (57.3% placed) | floorplan reports, run N10 |
+| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 7,272, top 60,974 built (54,996 planned) | floorplan, runs N10, F3 |
+| top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
+| SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
+| routing | no overflow, no router marker | bank 0 markers (first pass); engine 859 overflowed edges (N10); top 8,563 (T1) | runs |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
+| mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 (before the rework) | runs, *Mutants* |
 | coverage | 90% of lines and branches | passes at every level | CI |
-| sign-off | SIGNOFF PASS at every level | FAIL at every level: bank 23 checks pass, engine 20, top 18 | sign-off |
+| sign-off | SIGNOFF PASS at every level | FAIL at every level on the first pass; not run since | sign-off |
 
 ## Tools
 
@@ -92,5 +101,4 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 | `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level into `build/handoff/` (see *Integration notes*) |
 
 `make signoff` has not yet been run from a clean checkout in one go. The figures above come from the stages run one by
-one, as recorded in runs/, and the top's database was built against the partitions' clock-tree views; a clean run
-builds it against their routed views. `build/` is a link to a folder under /var/cache, made by hand and never committed.
+one, as recorded in runs/. `build/` is a link to a folder under /var/cache, made by hand and never committed.
