@@ -23,7 +23,7 @@ through a whole sign-off run again, and `make signoff` has not yet run from a cl
 - Closed: the specification, interface and review table (DR1 to DR29); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases (each reset alone in traffic, at minimum length,
   together from a random start and in every cycle of the register crossing) and the directed cases in `tests/cases/`;
-  coverage and mutants in CI; the four-state reset check on the RTL and on every level's netlist; the bench's latency
+  the four-state reset check on the RTL and on every level's netlist; the bench's latency
   (9 cycles, spread 0) and workload (200 lookups per 100 cycles) on the RTL and on every level's first-pass netlist
   (runs, *Netlist bench*); constraints by mode; the flow from synthesis to GDS at every level; the scan flush; the
   hand-off views (`make handoff`) and the integration notes in draft.
@@ -34,7 +34,8 @@ through a whole sign-off run again, and `make signoff` has not yet run from a cl
   routing leaves 859 overflowed edges in the middle third of the block and setup reads -324 ps there (run N10), and
   its detailed route had not finished. A review of the reworked sections found five faults (DR25 to DR29). Bench
   cases cover all five; the one for late merges (DR29) fails on the RTL, so the bench fails at every level until the
-  engine's command input is fixed.
+  engine's command input is fixed, and signoff cannot measure coverage or mutants meanwhile (both stay in CI and are
+  listed in `signoff/pending`).
 - Bank: synthesis had merged a pool register with an equal one in the update stage, which broke the register
   comparison with the RTL; the pool now reads that bit from the update stage. Each SRAM has a clock leaf buffer of its
   own, and the timing ECO stage now repairs slew, setup and hold on extracted parasitics and routes again from the
@@ -75,8 +76,8 @@ in runs/, all made on the commits of this README's branch up to the one that add
 | SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
 | routing | no overflow, no router marker | bank 0 markers (first pass); engine 859 overflowed edges (N10); top 8,563 (T1) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
-| mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 (before the rework) | runs, *Mutants* |
-| coverage | 90% of lines and branches | passes at every level | CI |
+| mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 before the rework; not measurable while the late-merge case fails | runs, *Mutants*; CI |
+| coverage | 90% of lines and branches | passed at every level before the rework; not measurable while the late-merge case fails | CI |
 | sign-off | SIGNOFF PASS at every level | FAIL at every level on the first pass; not run since | sign-off |
 
 ## Tools
