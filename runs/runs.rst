@@ -303,3 +303,5 @@ Records
    2026-12-24_top_power_grid
    2026-12-24_top_floorplan
    2026-12-24_engine_rework
+   2026-12-24_bank_register_comparison
+   2026-12-24_bank_eco
