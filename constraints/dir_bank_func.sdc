@@ -27,25 +27,39 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Partition ports
-# A first estimate until flat timing gives the budgets: every port is registered on both sides,
-# so the outside gets half the period.
-set_input_delay {*}$core -max 500 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-
-# Table port
-# The lookup address leaves the bank from a register of its own (u_issue.lookup_addr) through the
-# pin buffer, and the engine compares it right behind its pin. Placed against this budget, the
-# slowest table output (tbl_lookup_valid) arrives 138 ps after the clock edge and the address bits
-# by 126 ps. The bank keeps 200 ps for that arrival, 30 ps of uncertainty and about 30 ps for the
-# clock tree and routing, so its output delay is 800 ps and the engine gets the other 800 ps.
-set table_outputs [get_ports tbl_lookup_*]
-set other_outputs {}
-foreach port [all_outputs] {
-  if {![string match tbl_lookup_* [get_name $port]]} {
-    lappend other_outputs $port
+# Budgets from flat timing (specification, Partition port budgets), each counted from the mean clock
+# arrival at the bank's registers. Every budget is an outside delay, so the bank keeps the rest.
+proc port_budget {patterns input output} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$::core -max $input $inputs
+    set_input_delay {*}$::core -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$::core -max $output $outputs
+    set_output_delay {*}$::core -min 0 $outputs
   }
 }
-set_output_delay {*}$core -max 500 $other_outputs
-set_output_delay {*}$core -min 0 $other_outputs
-set_output_delay {*}$core -max 800 $table_outputs
-set_output_delay {*}$core -min 0 $table_outputs
+
+# Crossbar requests and their credits
+port_budget {req_lf_msg[*] req_lf_valid req_rl_msg[*] req_rl_valid req_rp_msg[*] req_rp_valid req_lf_credit req_rl_credit req_rp_credit} 510 660
+
+# Responses and their credits
+# The response message takes the period less the bank's longest share, since its longest shares
+# at the top and in the bank come from different bits and add up to more than the period.
+port_budget {rsp_lf_credit rsp_rl_credit rsp_prx_credit rsp_msg[*]} 520 550
+port_budget {rsp_valid rsp_sink[*]} 0 920
+
+# Table port
+# The lookup goes straight to the engine's compare, which takes most of the period.
+port_budget {tbl_lookup_addr[*] tbl_lookup_valid} 0 860
+port_budget {tbl_alloc0_* tbl_alloc1_* tbl_retire_* tbl_match_* tbl_grant_*} 560 570
+
+# Status, errors and reset
+port_budget {csr_* err_*} 530 560
+port_budget {rst_n} 490 0
+
+# Scan ports
+# scan_en and scan_mode are 0 in this mode, so these keep the first estimate of half the period.
+port_budget {scan_en scan_mode scan_in[*] scan_out[*]} 500 500

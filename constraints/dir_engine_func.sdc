@@ -24,24 +24,47 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Partition ports
-# A first estimate until flat timing gives the budgets: every other port is registered on both
-# sides, so the outside gets half the period.
-set table_inputs [get_ports tbl_lookup_*]
-set other_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match tbl_lookup_* [get_name $port]]} {
-    lappend other_inputs $port
+# Budgets from flat timing (specification, Partition port budgets), each counted from the mean clock
+# arrival at the engine's registers. Every budget is an outside delay, so the engine keeps the rest.
+proc port_budget {patterns input output} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$::core -max $input $inputs
+    set_input_delay {*}$::core -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$::core -max $output $outputs
+    set_output_delay {*}$::core -min 0 $outputs
   }
 }
-set_input_delay {*}$core -max 500 $other_inputs
-set_input_delay {*}$core -min 0 $other_inputs
-set_output_delay {*}$core -max 500 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
 
 # Table port
-# The bank drives the lookup address from a register of its own through its pin buffer and keeps
-# 200 ps of the cycle for it (its output delay of 800 ps), and nothing else lies between the two
-# partitions. The engine compares the address right behind its pin, so it gets the other 800 ps
-# and its input delay is 1000 - 800 = 200 ps.
-set_input_delay {*}$core -max 200 $table_inputs
-set_input_delay {*}$core -min 0 $table_inputs
+# The banks drive the lookup from a register right behind their pins, and the engine compares it
+# right behind its own, so most of the period is the engine's.
+port_budget {tbl_lookup_addr[*] tbl_lookup_valid[*]} 200 0
+port_budget {tbl_alloc0_* tbl_alloc1_* tbl_retire_* tbl_match_* tbl_grant_*} 550 570
+
+# Proxy commands, responses and credits in
+port_budget {prx_cmd_msg[*] prx_cmd_valid} 480 0
+port_budget {prx_lf_in_msg[*] prx_lf_in_valid prx_rl_in_msg[*] prx_rl_in_valid} 430 0
+port_budget {prx_lf_out_credit prx_rl_ack_credit prx_rl_req_credit prx_rp_credit[*]} 510 0
+
+# Proxy messages out
+# Each channel's valid reaches more of the top's merge logic than its message, so each has its own.
+port_budget {prx_lf_out_msg[*]} 0 730
+port_budget {prx_lf_out_valid} 0 670
+port_budget {prx_rl_ack_msg[*]} 0 750
+port_budget {prx_rl_ack_valid} 0 840
+port_budget {prx_rl_req_msg[*]} 0 630
+port_budget {prx_rl_req_valid} 0 820
+port_budget {prx_rp_msg[*]} 0 660
+port_budget {prx_rp_valid} 0 690
+
+# Status, errors and reset
+port_budget {csr_* err_*} 510 540
+port_budget {rst_n} 510 0
+
+# Scan ports
+# scan_en and scan_mode are 0 in this mode, so these keep the first estimate of half the period.
+port_budget {scan_en scan_mode scan_in[*] scan_out[*]} 500 500

@@ -594,6 +594,87 @@ only a typical view and is derated by 10%.
 The remote link's register is the first flop, and the path from it to the farthest bank (about 150 um) has a whole
 cycle, because the correction and the crossbar register share edge 1.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' port budgets are derived from flat timing, with every level linked and its extracted parasitics read
+(run F2, on the top of run T2 and the partitions of runs B2 and E1). For each partition pin, the worst path through it
+at the slow corner is split at the pin, counted from the partition's mean register clock arrival, as its constraints
+count their budgets. The outside share is the time up to the pin for an input, and the time from the pin to the
+capturing register for an output. The inside share is the rest of the path, with setup and uncertainty. A port's
+budget (its input or output delay) is the outside share plus half of what the period leaves after both shares, so the
+top and the partition each keep half of the margin. The table gives the largest shares of each group over the four
+banks or the engine, and the budgets as written, rounded to 10 ps. Minimum delays stay at 0.
+
+.. list-table:: Port budgets (ps, slow corner, run F2)
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Outside share
+     - Inside share
+     - Budget
+   * - ``dir_bank``
+     - ``req_*`` in (``req_*_credit`` out)
+     - 235 (489)
+     - 308 (201)
+     - 510 (660)
+   * - ``dir_bank``
+     - ``rsp_msg`` out, ``rsp_*_credit`` in
+     - 799, 305
+     - 452, 271
+     - 550, 520
+   * - ``dir_bank``
+     - ``rsp_valid``, ``rsp_sink`` out
+     - 957
+     - 125
+     - 920
+   * - ``dir_bank``
+     - ``tbl_lookup_*`` out
+     - 892
+     - 201
+     - 860
+   * - ``dir_bank``
+     - other ``tbl_*`` in and out
+     - 396
+     - 336
+     - 560 in, 570 out
+   * - ``dir_bank``
+     - ``csr_*``, ``err_*``, ``rst_n``
+     - 426
+     - 368
+     - 530 in, 560 out, 490 reset
+   * - ``dir_engine``
+     - ``tbl_lookup_*`` in
+     - 277
+     - 852
+     - 200
+   * - ``dir_engine``
+     - other ``tbl_*`` in and out
+     - 372
+     - 384
+     - 550 in, 570 out
+   * - ``dir_engine``
+     - ``prx_*`` in
+     - 343
+     - 460
+     - 430 to 510
+   * - ``dir_engine``
+     - ``prx_*`` out
+     - 791
+     - 324
+     - 630 to 840, one for each port
+   * - ``dir_engine``
+     - ``csr_*``, ``err_*``, ``rst_n``
+     - 365
+     - 341
+     - 510 in, 540 out
+
+Two groups do not fit the period. The bank's responses, valid and sink, and the table lookup from bank to engine are
+missed in the flat run by 69 to 103 ps, so their budgets hand each side half of the miss. For ``rsp_msg`` the largest
+shares come from different bits and add up to more than the period, while every bit has at least 58 ps of slack, so its
+budget is the period less the bank's largest share.
+
 Clock trees
 -----------
 

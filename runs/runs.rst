@@ -192,6 +192,17 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 22,415 own at placement
      - 
 
+   * - T2
+     - ``dir_slice``
+     - 6_eco, sign-off slack and clocks; flat F2
+     - -107.5
+     - -5,561.8
+     - -7.4 (FF)
+     - not recorded
+     - 32,560
+     - 4,255 hold buffers at global route
+     - 50,640 at global route
+
 Records
 -------
 
@@ -208,3 +219,4 @@ Records
    2026-12-24_flat_timing_scripts
    2026-12-24_scan_flush
    2026-12-24_first_full_pass
+   2026-12-24_top_clock_tree

@@ -168,6 +168,92 @@ dict for {instance share} $shares {
   }
 }
 
+# Port shares
+# In the functional mode, the worst path through each partition pin at the slow corner is split
+# at the pin, counted from the partition's mean register clock arrival as its constraints count
+# their budgets. The outside share of an input is the arrival at its first cells inside, which
+# is what the input delay must cover; the outside share of an output is what remains of the
+# period after its driver inside, which is what the output delay must cover. The two shares and
+# the path's slack add up to the period. Each port is listed with the largest shares and the
+# smallest slack over its bits. Budgets are derived from these shares.
+if {$mode eq "func"} {
+  set period [get_property [get_clocks clk] period]
+  set clock_times [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set instance [$pin instance]
+    if {[get_property $instance ref_name] eq "fakeregfile_128x64"} {
+      continue
+    }
+    set level [owner [get_full_name $pin]]
+    set time [get_property $pin arrival_max_rise]
+    if {$level ne "top" && $time ne ""} {
+      dict lappend clock_times $level $time
+    }
+  }
+  set share_file [open $out/$mode/port_shares.txt w]
+  puts $share_file [format "%-9s %-22s %-6s %5s %9s %9s %9s %9s" instance port direction bits clock outside inside slack]
+  dict for {instance reference} $partitions {
+    set times [dict get $clock_times $instance]
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set groups [dict create]
+    foreach pin [get_pins $instance/*] {
+      set port [get_property $pin lib_pin_name]
+      set direction [get_property $pin direction]
+      if {[string match clk* $port] || [string match scan_* $port] || $direction ni {input output}} {
+        continue
+      }
+      set leaves {}
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $instance/$port]] {
+        if {![$leaf is_hierarchical] && [string first $instance/ [get_full_name $leaf]] == 0
+            && [get_property $leaf direction] eq $direction} {
+          lappend leaves $leaf
+        }
+      }
+      set arrival {}
+      set slack {}
+      foreach leaf $leaves {
+        foreach edge {rise fall} {
+          set value [get_property $leaf arrival_max_$edge]
+          if {$value ne "" && abs($value) < 1e20} {
+            lappend arrival $value
+          }
+        }
+        set value [get_property $leaf slack_max]
+        if {$value ne "" && abs($value) < 1e20} {
+          lappend slack $value
+        }
+      }
+      if {![llength $arrival] || ![llength $slack]} {
+        continue
+      }
+      set arrival [tcl::mathfunc::max {*}$arrival]
+      set slack [tcl::mathfunc::min {*}$slack]
+      if {$direction eq "input"} {
+        set outside [expr {$arrival - $mean}]
+      } else {
+        set outside [expr {$period - $slack - ($arrival - $mean)}]
+      }
+      set inside [expr {$period - $slack - $outside}]
+      set base [regsub {\[[0-9]+\]$} $port ""]
+      set key "$base $direction"
+      if {[dict exists $groups $key]} {
+        lassign [dict get $groups $key] bits worst_outside worst_inside worst_slack
+        dict set groups $key [list [incr bits] [expr {max($outside, $worst_outside)}] \
+          [expr {max($inside, $worst_inside)}] [expr {min($slack, $worst_slack)}]]
+      } else {
+        dict set groups $key [list 1 $outside $inside $slack]
+      }
+    }
+    foreach key [lsort [dict keys $groups]] {
+      lassign $key base direction
+      lassign [dict get $groups $key] bits outside inside slack
+      puts $share_file [format "%-9s %-22s %-6s %5d %9.1f %9.1f %9.1f %9.1f" $instance $base $direction $bits $mean $outside $inside $slack]
+    }
+  }
+  close $share_file
+  puts "flat: port shares of each partition in $out/$mode/port_shares.txt"
+}
+
 # Paths across partition boundaries
 # Path ends live only until the next search, so each is read at once. Its pins run from the
 # endpoint back through the clock tree, so the route starts at the launching pin.

@@ -18,20 +18,76 @@ sdc = ["constraints/dir_bank_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/fakeregfile_128x64.sv"]
 
-# Partition budgets, a first estimate until flat timing gives them
+# Partition budgets from flat timing (specification, Partition port budgets)
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rsp_msg*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_sink*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.92]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 [[timing.port]]
 name = ["tbl_lookup_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.8]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.86]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["tbl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["csr_*", "err_*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 

@@ -14,20 +14,132 @@ sdc = ["constraints/dir_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/dir_engine_shift.sdc"]
 
-# Partition budgets, a first estimate until flat timing gives them
+# Partition budgets from flat timing (specification, Partition port budgets)
 [[timing.port]]
 name = ["tbl_lookup_*"]
 modes = ["func"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["tbl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_cmd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_lf_in_*", "prx_rl_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_*_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_lf_out_msg*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.73]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_lf_out_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_rl_ack_msg*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_rl_ack_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.84]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_rl_req_msg*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.63]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_rl_req_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_rp_msg*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["prx_rp_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["csr_*", "err_*"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
