@@ -282,6 +282,17 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 1,153 + 366 hold buffers
      - 3,667 at the floorplan
 
+   * - T3
+     - ``dir_slice``, new clock tree, first-pass engine
+     - 6_eco, sign-off slack and clocks; flat F4
+     - -107.5
+     - -5,561.8
+     - -7.4 (FF)
+     - not recorded
+     - 32,560
+     - 4,255 hold buffers at global route
+     - 50,640 at global route
+
 Records
 -------
 
@@ -305,3 +316,4 @@ Records
    2026-12-24_engine_rework
    2026-12-24_bank_register_comparison
    2026-12-24_bank_eco
+   2026-12-24_top_clock_tree
