@@ -296,9 +296,12 @@ line is its own), and its update stage retires the entry, except a fill replay w
 Table and proxy
 ---------------
 
-The transient-transaction table has ``TABLE_DEPTH`` entries: 24, the smallest of the accepted 24 to 40. With it the
-slice comes to 112,275 placed cells against the planned 116,000 (run N9 of *Engine table rework* in runs/). A deeper
-table would come nearer, but the engine does not route at 56% after its clock tree even at 24 entries. An entry holds the line address, its kind (read, upgrade, eviction or snoop), the requester (node,
+The transient-transaction table has ``TABLE_DEPTH`` entries: 40, the largest of the accepted 24 to 40, which brings
+the slice nearest the planned 116,000 placed cells (run N11 of *Engine table rework* in runs/). Each bank owns a
+quarter of the entries, those whose index has the bank's number in its low two bits, so ten at 40. A line belongs to
+one bank, so an entry that can hold it is always one of that bank's. A shared table, in which any entry could serve any
+bank, brought every bank's lookup and write port to every entry, and that wiring did not fit M2 to M5 in the middle of
+the engine at 56% (run N10). An entry holds the line address, its kind (read, upgrade, eviction or snoop), the requester (node,
 socket, tag), the sockets still to be back-invalidated, a deferred or merged snoop, and the mark. Every lookup's line
 address is compared with all entries on the bank's own table port, and the hit (with index, kind and mark) is
 registered in the bank at B3.
@@ -344,14 +347,14 @@ the middle of the block, where horizontal tracks run short.
 Table compare and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each entry compares its line with the lookup of its own bank, and each bank's port collects the matching entry's
-index, kind and mark. An address is held by one entry at most, so the port simply ORs the fields of the entries that
+Each entry compares its line with the lookup of the bank that owns it, and each bank's port collects the matching
+entry's index, kind and mark from its own entries only. An address is held by one entry at most, so the port simply ORs the fields of the entries that
 match. The result is registered in the engine, and the bank samples it at B3.
 
 Each bank's write port carries the two allocations that one update stage can make. The second is always the victim of
 the same set, so the port carries the set once, the first allocation's tag and kind, and the victim's tag, each
-allocation with its granted index. An entry takes its set, bank and kind from the one port whose index names it, and
-its tag from that port's first or second allocation. A retire clears the entry's valid. The engine registers the
+allocation with its granted index. A port reaches only its own bank's entries. An entry takes its set and kind from
+its bank's port when an index there names it, and its tag from that port's first or second allocation. A retire clears the entry's valid. The engine registers the
 ports' allocations and retires and writes the entries on the next edge, so a lookup sees them two cycles after the
 update stage, as section *Table indices* assumes. An allocation to an entry already in use is a snoop replay that turns
 its own entry into a snoop entry, which changes only the kind and takes no granted index.
@@ -360,8 +363,8 @@ Table indices
 ~~~~~~~~~~~~~
 
 A bank allocates entries in its update stage from indices that the engine granted it beforehand, so allocation needs no
-round trip. The engine grants one free index a cycle to each bank that holds fewer than four, a bank that holds none
-first, so that a bank whose last index went to a snoop gets one back ahead of the others. A bank needs one index
+round trip. The engine grants one free index a cycle to each bank that holds fewer than four, always one of the
+bank's own entries, so an index that a bank frees never goes to another bank. A bank needs one index
 for a read, an upgrade, a local eviction or a snoop, and two for a miss with a victim.
 
 Remote snoops must always find an index, or two nodes whose tables are full of reads of each other's shared lines would

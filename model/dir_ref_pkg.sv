@@ -2,7 +2,7 @@
 package dir_ref_pkg;
 
   // sizes and fixed timing
-  localparam int TABLE_DEPTH    = 24;
+  localparam int TABLE_DEPTH    = 40;
   localparam int BANKS          = 4;
   localparam int SETS           = 256;
   localparam int WAYS           = 4;
@@ -330,7 +330,7 @@ package dir_ref_pkg;
     longint fill_at [bit [34:0]];
 
     int held [BANKS];
-    int pool;
+    int pool [BANKS];
 
     // each bank's output queue, as edges at which its messages leave, counted from the edge that samples the request
     longint out_last [BANKS];
@@ -384,7 +384,7 @@ package dir_ref_pkg;
         lat_rl_min[b] = 1000000;
         lat_rl_max[b] = 0;
       end
-      pool = TABLE_DEPTH - BANKS * BANK_INDICES;
+      for (int b = 0; b < BANKS; b++) pool[b] = TABLE_DEPTH / BANKS - BANK_INDICES;
       recs.delete();
       index_line.delete();
       lfx.delete();
@@ -442,19 +442,13 @@ package dir_ref_pkg;
       return 1;
     endfunction
 
-    // Table indices, estimated for a bank that has had time to refill. A freed index goes first to a bank that holds
-    // none, because that bank's last index went to a snoop and its next snoop cannot issue without one.
+    // Table indices, estimated for a bank that has had time to refill. Each bank owns a quarter of the table and is
+    // granted only its own free entries.
     function void refill();
       for (int b = 0; b < BANKS; b++) begin
-        if (held[b] == 0 && pool > 0) begin
+        while (held[b] < BANK_INDICES && pool[b] > 0) begin
           held[b]++;
-          pool--;
-        end
-      end
-      for (int b = 0; b < BANKS; b++) begin
-        while (held[b] < BANK_INDICES && pool > 0) begin
-          held[b]++;
-          pool--;
+          pool[b]--;
         end
       end
     endfunction
@@ -468,7 +462,7 @@ package dir_ref_pkg;
       if (!recs.exists(rec.line) || recs[rec.line] != rec) fail($sformatf("model retires a missing entry %h", rec.line));
       recs.delete(rec.line);
       if (rec.index >= 0) index_line.delete(rec.index);
-      pool++;
+      pool[rec.bank]++;
       refill();
     endfunction
 

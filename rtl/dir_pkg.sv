@@ -3,7 +3,7 @@ package dir_pkg;
 
   // sizes
   // The table depth was set from the placed cell count, within the accepted 24 to 40.
-  localparam int DEFAULT_TABLE_DEPTH = 24;
+  localparam int DEFAULT_TABLE_DEPTH = 40;
   localparam int MSG_BITS      = 64;
   localparam int CHECK_BITS    = 8;
   localparam int CHAN_BITS     = MSG_BITS + CHECK_BITS;

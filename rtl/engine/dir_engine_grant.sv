@@ -1,6 +1,6 @@
-// Free-list grants. Every cycle each bank that holds fewer than four granted indices gets one free index. The entries
-// are split into four subsets by the low two index bits, each bank searches one subset, and the pairing rotates every
-// cycle, so four grants need only four short searches and every bank reaches every entry within four cycles.
+// Free-list grants. Each bank owns the entries whose low two index bits are its number, so that its compare and
+// write port reach only its own entries. Every cycle each bank that holds fewer than four granted indices gets the
+// lowest free entry of its own subset.
 module dir_engine_grant
   import dir_pkg::*;
 #(
@@ -19,8 +19,6 @@ module dir_engine_grant
 
   logic [ENTRIES-1:0]             reserved;
   logic [3:0][2:0]                held;
-  logic [1:0]                     rotation;
-  logic [3:0]                     empty;
   logic [3:0]                     wants;
   logic [3:0][SUBSET-1:0]         subset_free;
   logic [3:0][SUBSET-1:0]         subset_pick;
@@ -31,11 +29,9 @@ module dir_engine_grant
   logic [3:0][INDEX_BITS-1:0]     bank_index;
   logic [ENTRIES-1:0]             granted;
 
-  // Banks below four held indices, but only those that hold none while any bank holds none. A bank whose reserved
-  // index went to a snoop would otherwise lose every freed index to the other banks and leave its next snoop waiting.
+  // banks below four held indices
   for (genvar b = 0; b < 4; b++) begin : g_wants
-    assign empty[b] = held[b] == 3'd0;
-    assign wants[b] = ~held[b][2] & (empty[b] | ~|empty);
+    assign wants[b] = ~held[b][2];
   end
 
   // lowest free index of each subset
@@ -62,15 +58,11 @@ module dir_engine_grant
       end
     end
 
-    // subset s serves bank s - rotation
-    assign subset_grant[s] = subset_any[s] & wants[2'(s) - rotation];
+    assign subset_grant[s] = subset_any[s] & wants[s];
   end
 
-  // bank b searches subset b + rotation
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign bank_grant[b] = subset_grant[2'(b) + rotation];
-    assign bank_index[b] = subset_index[2'(b) + rotation];
-  end
+  assign bank_grant = subset_grant;
+  assign bank_index = subset_index;
 
   // reservation until the allocation is written
   for (genvar i = 0; i < ENTRIES; i++) begin : g_granted
@@ -80,10 +72,8 @@ module dir_engine_grant
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reserved <= '0;
-      rotation <= '0;
     end else begin
       reserved <= (reserved | granted) & ~entry_written;
-      rotation <= rotation + 2'd1;
     end
   end
 

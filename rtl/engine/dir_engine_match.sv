@@ -1,5 +1,6 @@
-// Table compare for the four banks' lookups, registered here for the banks to sample at B3. Each entry belongs to one
-// bank, so it compares only that bank's lookup address, and its result goes to that bank's port.
+// Table compare for the four banks' lookups, registered here for the banks to sample at B3. Each entry belongs to the
+// bank named by its low two index bits, so it compares only that bank's lookup address, and its result goes to that
+// bank's port.
 module dir_engine_match
   import dir_pkg::*;
 #(
@@ -9,7 +10,6 @@ module dir_engine_match
   input  logic [3:0]                              lookup_valid,
   input  logic [3:0][LOCAL_ADDR_BITS-1:0]         lookup_addr,
   input  logic [ENTRIES-1:0]                      entry_valid,
-  input  logic [ENTRIES-1:0][1:0]                 entry_bank,
   input  logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr,
   input  logic [ENTRIES-1:0][1:0]                 entry_kind,
   input  logic [ENTRIES-1:0]                      entry_mark,
@@ -20,7 +20,6 @@ module dir_engine_match
 );
 
   logic [ENTRIES-1:0]         match;
-  logic [3:0]                 owner [ENTRIES];
   logic [3:0]                 port_hit;
   logic [3:0][INDEX_BITS-1:0] port_index;
   logic [3:0][1:0]            port_kind;
@@ -28,20 +27,7 @@ module dir_engine_match
 
   // compare with the lookup of the entry's own bank
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic                       own_valid;
-    logic [LOCAL_ADDR_BITS-1:0] own_addr;
-
-    always_comb begin
-      own_valid = 1'b0;
-      own_addr = '0;
-      for (int b = 0; b < 4; b++) begin
-        owner[i][b] = entry_valid[i] & (entry_bank[i] == 2'(b));
-        own_valid = own_valid | (lookup_valid[b] & owner[i][b]);
-        own_addr = own_addr | (lookup_addr[b] & {LOCAL_ADDR_BITS{owner[i][b]}});
-      end
-    end
-
-    assign match[i] = own_valid & (entry_addr[i] == own_addr);
+    assign match[i] = lookup_valid[i%4] & entry_valid[i] & (entry_addr[i] == lookup_addr[i%4]);
   end
 
   // An address is held by one entry at most, so the fields of the matching entry are simply ORed together.
@@ -51,13 +37,11 @@ module dir_engine_match
       port_index[b] = '0;
       port_kind[b] = '0;
       port_mark[b] = 1'b0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        logic own;
-        own = match[i] & owner[i][b];
-        port_hit[b] = port_hit[b] | own;
-        port_index[b] = port_index[b] | (INDEX_BITS'(i) & {INDEX_BITS{own}});
-        port_kind[b] = port_kind[b] | (entry_kind[i] & {2{own}});
-        port_mark[b] = port_mark[b] | (entry_mark[i] & own);
+      for (int i = b; i < ENTRIES; i += 4) begin
+        port_hit[b] = port_hit[b] | match[i];
+        port_index[b] = port_index[b] | (INDEX_BITS'(i) & {INDEX_BITS{match[i]}});
+        port_kind[b] = port_kind[b] | (entry_kind[i] & {2{match[i]}});
+        port_mark[b] = port_mark[b] | (entry_mark[i] & match[i]);
       end
     end
   end

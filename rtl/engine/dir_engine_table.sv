@@ -1,5 +1,6 @@
-// Table entry array with the banks' lookup compare. Each bank has one write port, which carries the set once, the
-// first allocation's tag and kind, and the victim's tag, each allocation with its granted index. The ports are
+// Table entry array with the banks' lookup compare. Each bank owns the entries whose low two index bits are its
+// number, and its one write port reaches only those. The port carries the set once, the first allocation's tag and
+// kind, and the victim's tag, each allocation with its granted index. The ports are
 // registered here and written on the next edge, so a lookup sees them two cycles after the bank's B4. An allocation to
 // an entry already in use is a snoop replay changing its own entry's kind and takes no granted index. The mark is set
 // when the entry's fill is accepted and cleared by any allocation.
@@ -88,7 +89,7 @@ module dir_engine_table
     for (int b = 0; b < 4; b++) begin
       logic in_use;
       in_use = 1'b0;
-      for (int i = 0; i < ENTRIES; i++) begin
+      for (int i = b; i < ENTRIES; i += 4) begin
         in_use = in_use | (entry_valid[i] & (alloc0_index_q[b] == INDEX_BITS'(i)));
       end
       consumed[b] = {1'b0, alloc0_valid_q[b] & ~in_use} + {1'b0, alloc1_valid_q[b]};
@@ -97,44 +98,23 @@ module dir_engine_table
 
   // entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic [3:0]               first;
-    logic [3:0]               second;
-    logic [3:0]               port;
-    logic [3:0]               retire;
+    localparam int OWNER = i % 4;
+
+    logic                     first;
+    logic                     second;
     logic                     write;
-    logic [1:0]               bank_new;
-    logic [1:0]               kind_new;
-    logic [LINE_SET_BITS-1:0] set_new;
-    logic [LINE_TAG_BITS-1:0] tag_new;
-    logic [1:0]               bank;
+    logic                     retire;
     logic [1:0]               kind;
     logic [LINE_SET_BITS-1:0] set;
     logic [LINE_TAG_BITS-1:0] tag;
 
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-      assign first[b] = alloc0_valid_q[b] & (alloc0_index_q[b] == INDEX_BITS'(i));
-      assign second[b] = alloc1_valid_q[b] & (alloc1_index_q[b] == INDEX_BITS'(i));
-      assign port[b] = first[b] | second[b];
-      assign retire[b] = retire_valid_q[b] & (retire_index_q[b] == INDEX_BITS'(i));
-    end
+    assign first = alloc0_valid_q[OWNER] & (alloc0_index_q[OWNER] == INDEX_BITS'(i));
+    assign second = alloc1_valid_q[OWNER] & (alloc1_index_q[OWNER] == INDEX_BITS'(i));
+    assign retire = retire_valid_q[OWNER] & (retire_index_q[OWNER] == INDEX_BITS'(i));
 
-    assign write = |port;
+    assign write = first | second;
     assign entry_written[i] = write;
-    assign entry_retired[i] = |retire;
-
-    // Granted indices are unique, so at most one port writes an entry in a cycle.
-    always_comb begin
-      bank_new = '0;
-      kind_new = KIND_EVICT & {2{|second}};
-      set_new = '0;
-      tag_new = '0;
-      for (int b = 0; b < 4; b++) begin
-        bank_new = bank_new | (2'(b) & {2{port[b]}});
-        kind_new = kind_new | (kind_q[b] & {2{first[b]}});
-        set_new = set_new | (set_q[b] & {LINE_SET_BITS{port[b]}});
-        tag_new = tag_new | (tag0_q[b] & {LINE_TAG_BITS{first[b]}}) | (tag1_q[b] & {LINE_TAG_BITS{second[b]}});
-      end
-    end
+    assign entry_retired[i] = retire;
 
     // state
     always_ff @(posedge clk) begin
@@ -144,7 +124,7 @@ module dir_engine_table
       end else if (write) begin
         entry_valid[i] <= 1'b1;
         entry_mark[i] <= 1'b0;
-      end else if (|retire) begin
+      end else if (retire) begin
         entry_valid[i] <= 1'b0;
         entry_mark[i] <= 1'b0;
       end else if (fill_mark[i]) begin
@@ -152,17 +132,17 @@ module dir_engine_table
       end
     end
 
-    // line, bank and kind, loaded only when written
+    // line and kind, loaded only when written
+    // A bank's two allocations of a cycle name different entries.
     always_ff @(posedge clk) begin
       if (write) begin
-        bank <= bank_new;
-        kind <= kind_new;
-        set <= set_new;
-        tag <= tag_new;
+        kind <= first ? kind_q[OWNER] : KIND_EVICT;
+        set <= set_q[OWNER];
+        tag <= first ? tag0_q[OWNER] : tag1_q[OWNER];
       end
     end
 
-    assign entry_bank[i] = bank;
+    assign entry_bank[i] = 2'(OWNER);
     assign entry_kind[i] = kind;
     assign entry_addr[i] = {tag, set};
   end
@@ -173,7 +153,6 @@ module dir_engine_table
     .lookup_valid (lookup_valid),
     .lookup_addr  (lookup_addr),
     .entry_valid  (entry_valid),
-    .entry_bank   (entry_bank),
     .entry_addr   (entry_addr),
     .entry_kind   (entry_kind),
     .entry_mark   (entry_mark),
