@@ -6,7 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # ring. It is as tall as the spine allows (80 um), because the horizontal layers M2 and M4 carry
 # most of the engine's wiring.
 export CORE_UTILIZATION_TARGET = 56
-export BLOCK_WIDTH = 103.0
+export BLOCK_WIDTH = 104.76
 export BLOCK_HEIGHT = 79.92
 export MAX_ROUTING_LAYER = M5
 export SUPPLY_PIN_LAYER = M5
