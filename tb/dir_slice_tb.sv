@@ -384,8 +384,9 @@ module dir_slice_tb;
   int alloc_last [4];
   int random_lf_pct = 60;
   int random_rl_pct = 25;
-  // Entries that the generators may keep live: those that no bank holds as a granted index, so that every bank can
-  // refill to its full count and the model's index count stays exact.
+  // Entries that the generators may keep live: each bank's ten less the four that it holds as granted indices, 24 in
+  // all. The limit is counted over the whole table, so a bank that takes more than its share holds fewer indices,
+  // which the model counts from that bank's own free entries.
   localparam int LIVE_MAX = TABLE_DEPTH - BANKS * BANK_INDICES;
 
   function automatic int owner_of(bit [34:0] line);
@@ -1296,7 +1297,8 @@ module dir_slice_tb;
     home_auto = 0;
     default_exact = 1;
 
-    // four misses take the four ways as victims in way order, the fifth finds every way pending
+    // Four misses take the four ways as victims in way order and eight of bank 1's ten entries. The fifth finds every
+    // way pending, and the bank holds only the two indices that a victim miss may not take.
     for (int k = 0; k < 4; k++) begin
       news.push_back(mk(1, 120, 10 + k));
       local_now(OP_RD_SHD, k, news[k]);
@@ -1554,8 +1556,9 @@ module dir_slice_tb;
     inv_max = 9;
     drain();
 
-    // Three snoops back-to-back in a bank that holds three indices and can get no more. The reserve lets each of them
-    // issue at once, so the two that miss are answered at the uncontended latency.
+    // Three snoops back-to-back in bank 0 while reads in the other banks wait at the home. Bank 0 is granted only its
+    // own entries, so it holds four indices after its local eviction. The reserve lets each snoop issue at once, so
+    // the two that miss are answered at the uncontended latency.
     begin
       bit [34:0] waiting[$];
       bit [34:0] evicted = mk(0, 240, 1);
