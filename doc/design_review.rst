@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
 cases through it and reported the faults that they could show. A second reading of the plan added DR15 to DR18, and
 the model-checking runs of *Model checking of the directory protocol* added DR19 and DR20. DR21 to DR24 were found
 while the engine's table was reworked (specification, section *Table and proxy*), and DR25 to DR29 by a review of
-the reworked sections by a reviewer who had only the requirements and those sections. Each row gives the failing case,
-its severity, the fix now in the specification, and the bench run or model-checking run that covers it. Bench runs are
-named by their plusargs.
+the reworked sections by a reviewer who had only the requirements and those sections. DR30 records the later change
+of the table to entries owned by bank, which removed the fault of DR25 with the shared table. Each row gives the
+failing case, its severity, the fix now in the specification, and the bench run or model-checking run that covers it.
+Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +129,9 @@ named by their plusargs.
      - serious
      - Each bank keeps one table index for snoops. A snoop is issued only when the bank holds more indices than snoops
        in flight, and local lookups may not take the last one.
-     - bench ``test=deadlock`` (a full table with snoops still served); case ``snoop_reserve`` of ``test=snoop`` (a
-       snoop takes a bank's last index, and the bank's next snoops are still served while reads elsewhere get
-       ``RETRY``)
+     - bench ``test=deadlock`` (a full table with snoops still served); case ``snoop_reserve`` of ``test=snoop`` (nine
+       reads in each bank leave it one index, a snoop takes it, and the bank's next snoops are still served while
+       reads in every bank get ``RETRY``)
    * - DR17
      - Requests and responses shared buffers and credits, so a full ``rl_in`` buffer of snoops blocked the home's fill,
        while our snoop acknowledges waited for ``rl_out`` credit behind our own link reads.
@@ -195,8 +196,9 @@ named by their plusargs.
      - After the table rework, a snoop that takes a bank's last index and retires could free that index to another
        bank, which spends it on a read to the same home, so the bank's next snoop could never issue.
      - serious
-     - None needed in the RTL. A freed index goes first to a bank that holds none, so the bank that gave its last
-       index to a snoop gets it back. The specification's *Table indices* now states the order.
+     - Gone with entries owned by bank (DR30). A bank is granted only its own free entries, so the index that its
+       snoop frees comes back to it whatever the order of grants. With the shared table a freed index went first to
+       a bank that held none.
      - bench ``test=snoop``, case ``snoop_reserve`` (passes)
    * - DR26
      - The plan's words "no back-invalidate is left" could be read as no socket left to invalidate, so a link request,
@@ -206,12 +208,14 @@ named by their plusargs.
        sent and acknowledged.
      - bench ``test=snoop``, case ``last_inv_ack`` (five sequences, each ``INV_ACK`` 40 cycles late, pass)
    * - DR27
-     - With victim misses only, a bank stops at two held indices once the pool is empty, so only 16 of 24 entries can
-       be in use (14 with one bank idle), and further misses get ``RETRY``.
+     - With victim misses only, a bank stops at two held indices once its other entries are in use, so only 8 of its
+       10 entries and 32 of the 40 can be in use, and further victim misses get ``RETRY``. A bank owns its entries,
+       so an idle bank's ten serve no other bank, and with one bank idle only 24 are in use.
      - minor
      - Open. The table depth is to be derived from the outstanding transactions wanted plus the indices that the
        banks keep, or the banks' holding is to be capped.
-     - bench ``test=snoop``, cases ``victim_occupancy`` and ``victim_idle_bank`` (figures only)
+     - bench ``test=snoop``, cases ``victim_occupancy`` (32 entries with victim misses, 36 with a plain miss added in
+       each bank) and ``victim_idle_bank`` (24 with one bank idle)
    * - DR28
      - A second snoop deferred on an entry after a merged one must carry its own node and tag.
      - serious
@@ -226,3 +230,14 @@ named by their plusargs.
      - Open. The credits are to be derived from the loop length, and late merges need room for as many as can be in
        flight, or a hold on the command input. The bench case fails on the RTL.
      - bench ``test=snoop``, cases ``link_burst`` and ``victim_burst`` (figures), ``late_merge`` (fails)
+   * - DR30
+     - In the shared table every bank's compare and write port reached every entry, which did not route in the
+       engine at 56% (run N10), and an index that a bank's snoop freed stayed with that bank only through the order of
+       grants (DR25).
+     - serious
+     - Each bank owns the entries whose index has the bank's number in its low two bits, ten at 40, and its port
+       reaches only those. The engine grants a bank only its own free entries, so a freed index never reaches
+       another bank.
+     - bench ``test=snoop``, case ``snoop_reserve`` (36 reads held at the home, nine in each bank, then snoops in
+       one bank and in two at once, with reads in every bank answered ``RETRY`` and 36 entries in use at the end);
+       the engine's placed and routed runs in runs/ for the wiring, none yet at 40 entries
