@@ -655,13 +655,14 @@ most 79.92 um (296 rows). With the engine at 91.0 x 79.9 um the die is 221.4 x 2
 The outlines are derived from the synthesized cell area after the scan flops are swapped in. A bank has 2,515 um2 of
 cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
 and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
-is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 24 entries, has
-3,667 um2 of cells with its scan flops, so 56% needs 6,549 um2 of core. Its wiring runs mostly on the horizontal
-layers, so it is as tall as the spine allows, and the die is 90.99 x 79.92 um. The first pass built the engine with
-about 1,100 placed cells an entry against the planned 300, and at 56% its wiring overflowed M2 to M5 by far (*Engine
-congestion at 56%* in runs/). Its table was rebuilt as section *Table and proxy* describes. At 56% the rebuilt engine
-comes close but does not route: after its clock tree, global routing leaves 766 overflowed edges on M2 to M5, all in
-the middle third of the block and nearly all short of horizontal tracks (run N9 of *Engine table rework* in runs/). The top is then
+is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 40 entries, has
+4,255 um2 of cells with its scan flops, so 56% needs 7,598 um2 of core. Its wiring runs mostly on the horizontal
+layers, so it is as tall as the spine allows, and the die is 104.76 x 79.92 um (8,372 um2). The first pass built the
+engine with about 1,100 placed cells an entry against the planned 300, and at 56% its wiring overflowed M2 to M5 by far
+(*Engine congestion at 56%* in runs/). Its table was rebuilt as section *Table and proxy* describes, first with a
+table that any bank could use, which still left 766 to 859 overflowed edges in the middle third of the block (runs N9
+and N10 of *Engine table rework* in runs/), and then with entries owned by bank, which left 15 (run N11 of *Engine
+entries owned by bank*). The top is then
 105.6 + 10.15 + 105.6 um across and 74 + 10.24 + 79.92 + 10.24 + 74 um up, with every partition snapped to the
 track and row grid.
 

@@ -281,6 +281,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 80,040 at 90% of the first iteration
      - 1,153 + 366 hold buffers
      - 3,667 at the floorplan
+   * - N11
+     - ``dir_engine``, entries owned by bank, 40 entries
+     - 5_1_grt at 56%, then detailed route
+     - -204.4 (+0.6 at the tree)
+     - -17,367
+     - +9.7
+     - 26, then 15 after repair
+     - see the record
+     - 29,564 placed, 1,550 + 232 hold buffers
+     - 4,255 at the floorplan
 
    * - T3
      - ``dir_slice``, new clock tree, first-pass engine
@@ -316,4 +326,5 @@ Records
    2026-12-24_engine_rework
    2026-12-24_bank_register_comparison
    2026-12-24_bank_eco
+   2026-12-24_engine_ownership
    2026-12-24_top_clock_tree
