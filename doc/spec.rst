@@ -264,6 +264,9 @@ kind and mark with the match. The mark is set when the entry's fill arrives at t
      - ``CMD_MERGE`` as for an eviction. The home serves one transaction per line at a time, so this is a protocol error
        of the home; it is counted in ``UNEXPECTED_COUNT`` and answered all the same.
 
+A merge that reaches the proxy after its entry has finished is answered from the command's own fields (section
+*Proxy*).
+
 The mark is exact for a snoop that follows the fill on ``rl_in``. A response goes from the port register (edge 0)
 through one spine register (edge 1) to the engine's input register (edge 2) and sets the mark at edge 3, a fixed
 latency, because the engine accepts a response every cycle. A request sampled one edge later goes through the crossbar
@@ -439,26 +442,49 @@ register.
      - 8 for each bank
    * - remote
      - link request (``prx_rl_req``)
-     - its link request is due, every back-invalidate is sent and acknowledged, and no merged acknowledge is due
-     - 2
+     - its link request is due, every back-invalidate is sent and acknowledged, no merged acknowledge is due, and
+       the late answer queue is empty
+     - 4
    * - remote
      - snoop acknowledge (``prx_rl_ack``)
-     - a merged acknowledge is due and every back-invalidate is sent and acknowledged; a late merge answer also
-       requests it
-     - 2
+     - a merged acknowledge is due and every back-invalidate is sent and acknowledged; the oldest late answer also
+       requests it, ahead of every entry
+     - 4
 
 Each channel sends at most one message a cycle, so back-invalidates and replays share one a cycle, and so do link
 requests and snoop acknowledges. The sustained workload needs a replay and a link request every other cycle. A run of
 ``INV_ACK`` holds the local channel only as long as the back-invalidates that it sent. A run of merges and deferrals
-holds the remote channel for at most about ``TABLE_DEPTH`` commands: each is the snoop of a different line in flight,
-since the home sends no second snoop of a line before our answer, and no command can start a new entry during the
-run.
+holds the remote channel's entries for at most about ``TABLE_DEPTH`` commands: each is the snoop of a different line
+in flight, since the home sends no second snoop of a line before our answer, and no command can start a new entry
+during the run.
 
-A ``CMD_MERGE`` can wait at the head of its bank's queue for ``lf_out`` credits. If its entry has meanwhile sent its
-last replay, retired or been reused for another line, the proxy answers the snoop at once with ``SNP_ACK`` (aux[0] =
-1) from the command's own node, tag and address. A merged ``SNP_ACK`` goes before the entry's link request when that has
-not been sent yet, and the entry's replay waits until the back-invalidates and the ``SNP_ACK`` are done. The engine's
-ports carry only the fields of a message that vary. The top adds the opcode where it is fixed, ``CONFIG.node_id`` in
+A credit of the remote channel comes back four cycles after the grant that spent it. The grant is registered in the
+winner register and then in the port register, the egress port returns the credit from a register when the message
+leaves its queue, and the engine registers the credit at its input before it can grant with it. Each of the two
+messages therefore has four credits, and the egress port holds four link requests and four of the proxy's
+``SNP_ACK``, so that a burst leaves one message a cycle. With two credits a burst of link requests left about one
+every other cycle (bench ``test=snoop``, case ``link_burst``: 52 per 100 cycles with two, 100 with four).
+
+A merged ``SNP_ACK`` goes before the entry's link request when that has not been sent yet, and the entry's replay waits
+until the back-invalidates and the ``SNP_ACK`` are done. A ``CMD_MERGE`` can wait at the head of its bank's queue for
+``lf_out`` credits. If its entry has meanwhile sent its last replay, retired or been reused for another line, the merge
+has come too late, and the proxy answers the snoop with ``SNP_ACK`` (aux[0] = 1) from the command's own node, tag and
+address. With an exact home this never happens, since the home acknowledges our link evict or sends our fill only
+after the transaction whose snoop we are answering, and our answer waits for the merge. It happens with a home that
+acknowledges a ``LINK_EVICT`` while its own snoop of the line is still unanswered. The engine cannot refuse a command,
+so the late answers wait in a queue, oldest first. While the queue holds an answer, that answer is granted ahead of
+every entry (also in the cycle before a check, because it reads no entry), and no link request is granted.
+
+The late answer queue holds ``TABLE_DEPTH`` + 42 answers, 66 at 24 entries. From the cycle in which the queue takes an
+answer until it is empty again, no link request leaves, so the only entries that can still get their response, send
+their replay and leave a merge too late are those whose link request was already out in that first cycle. Each holds
+one line, and the home snoops a line once until we answer, so they add at most ``TABLE_DEPTH`` late merges. Every
+other late merge of that period was already on its way in the first cycle: at most 8 in each bank's output queue,
+which counts the lookups in the bank's pipeline, 2 on each bank's proxy credits in the crossbar, and 2 in the engine's
+command registers, 42 in all. A late merge that finds the queue full is dropped and counted in ``UNEXPECTED_COUNT``.
+That can only follow a home that snoops a line again before our answer to its first snoop, for which no depth is
+enough. The bench counts every unexpected event and fails when the engine reports one that it did not cause. The
+engine's ports carry only the fields of a message that vary. The top adds the opcode where it is fixed, ``CONFIG.node_id`` in
 back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line address.
 
 Replays are taken by round robin like every other request of the local channel. The order between entries is free,
