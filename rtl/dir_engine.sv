@@ -110,6 +110,11 @@ module dir_engine
   localparam int LOCAL_BITS = 41 + SLICE_LINE_BITS;
   localparam int REMOTE_BITS = 21 + SLICE_LINE_BITS;
 
+  // Room for every late merge that can wait at once (specification, section Proxy): one for each entry, and one for
+  // each merge on its way from the banks, eight in a bank's output queue, two on its credits to the crossbar and two
+  // in the command registers.
+  localparam int LATE_ANSWERS = ENTRIES + 4 * (8 + 2) + 2;
+
   logic                                    reset_n;
 
   logic [ENTRIES-1:0]                      entry_valid;
@@ -159,7 +164,7 @@ module dir_engine
   logic [ENTRIES-1:0]                      link_grant;
   logic [ENTRIES-1:0]                      ack_request;
   logic [ENTRIES-1:0]                      ack_grant;
-  logic                                    direct_ack_grant;
+  logic                                    direct_ack_sent;
   logic [ENTRIES-1:0]                      replay_wanted;
   logic [ENTRIES-1:0]                      replay_issue;
 
@@ -274,7 +279,10 @@ module dir_engine
   );
 
   // bank commands and responses
-  dir_engine_command #(.ENTRIES(ENTRIES)) u_command (
+  dir_engine_command #(
+    .ENTRIES      (ENTRIES),
+    .LATE_ANSWERS (LATE_ANSWERS)
+  ) u_command (
     .clk                 (clk),
     .reset_n             (reset_n),
     .command_valid       (prx_cmd_valid),
@@ -311,7 +319,7 @@ module dir_engine
     .direct_ack_node     (direct_ack_node),
     .direct_ack_tag      (direct_ack_tag),
     .direct_ack_line     (direct_ack_line),
-    .direct_ack_grant    (direct_ack_grant),
+    .direct_ack_sent     (direct_ack_sent),
     .unexpected          (command_unexpected)
   );
 
@@ -526,7 +534,6 @@ module dir_engine
     .ack_credit     (prx_rl_ack_credit),
     .link_grant     (link_grant),
     .ack_grant      (ack_grant),
-    .direct_grant   (direct_ack_grant),
     .sent           (remote_sent),
     .sent_ack       (remote_sent_ack),
     .sent_direct    (remote_sent_direct),
@@ -535,6 +542,7 @@ module dir_engine
   );
 
   assign remote_select = remote_sent_select | command_check_select;
+  assign direct_ack_sent = remote_sent & remote_sent_direct;
 
   dir_engine_read #(
     .ENTRIES (ENTRIES),

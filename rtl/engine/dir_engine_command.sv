@@ -1,12 +1,14 @@
 // Bank commands. The command is registered at the input and again for the apply cycle, in which a merge or deferral
 // reads its entry's line through the remote channel's read port and is applied to the entry on the next edge. The
 // remote channel is held off the port in the cycle before. A merge whose entry no longer holds the line (its replay
-// has already been sent, or the entry was retired) is answered at once from the command's own fields, and a merge or
-// deferral that the entry cannot take is dropped and counted.
+// has already been sent, or the entry was retired) is answered from the command's own fields, which wait in the late
+// answer queue until the remote channel sends them. A merge or deferral that the entry cannot take, or a late merge
+// that finds the queue full, is dropped and counted.
 module dir_engine_command
   import dir_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES      = 32,
+  parameter int LATE_ANSWERS = 8
 ) (
   input  logic                                    clk,
   input  logic                                    reset_n,
@@ -49,12 +51,12 @@ module dir_engine_command
   output logic [3:0]                              inv_mask,
   output logic [3:0]                              victim_mask,
 
-  // answer to a merge that came too late
+  // answers to merges that came too late, the oldest first
   output logic                                    direct_ack_request,
   output logic [5:0]                              direct_ack_node,
   output logic [9:0]                              direct_ack_tag,
   output logic [SLICE_LINE_BITS-1:0]              direct_ack_line,
-  input  logic                                    direct_ack_grant,
+  input  logic                                    direct_ack_sent,
 
   // dropped commands
   output logic                                    unexpected
@@ -92,7 +94,16 @@ module dir_engine_command
   logic                       defer_in;
   logic                       direct_take;
 
-  logic                       direct_valid;
+  localparam int LATE_BITS = LATE_ANSWERS > 1 ? $clog2(LATE_ANSWERS) : 1;
+  localparam int ANSWER_BITS = 16 + SLICE_LINE_BITS;
+
+  logic [LATE_BITS:0]                       late_count;
+  logic [LATE_BITS-1:0]                     late_write;
+  logic [LATE_BITS-1:0]                     late_read;
+  logic                                     late_full;
+  logic [LATE_ANSWERS-1:0][ANSWER_BITS-1:0] late_answer;
+  logic [LATE_ANSWERS-1:0]                  late_read_select;
+  logic [ANSWER_BITS-1:0]                   late_head;
 
   // input register
   always_ff @(posedge clk) begin
@@ -171,7 +182,7 @@ module dir_engine_command
   assign is_defer = valid_apply & (opcode == CMD_DEFER);
   assign merge_late = ~held | ~live_a;
   assign merge_in = is_merge & ~merge_late & free_a;
-  assign direct_take = is_merge & merge_late & ~direct_valid;
+  assign direct_take = is_merge & merge_late & ~late_full;
   assign defer_in = is_defer & held & ready_a & free_a;
 
   // A merge into a snoop entry is a protocol error of the home. It is counted and answered all the same.
@@ -183,25 +194,47 @@ module dir_engine_command
   assign merge = select_a & {ENTRIES{merge_in}};
   assign defer = select_a & {ENTRIES{defer_in}};
 
-  // late merge answer
+  // late answer queue
+  assign late_full = late_count == (LATE_BITS + 1)'(LATE_ANSWERS);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      direct_valid <= 1'b0;
-    end else if (direct_take) begin
-      direct_valid <= 1'b1;
-    end else if (direct_ack_grant) begin
-      direct_valid <= 1'b0;
+      late_count <= '0;
+      late_write <= '0;
+      late_read <= '0;
+    end else begin
+      late_count <= late_count + (LATE_BITS + 1)'(direct_take) - (LATE_BITS + 1)'(direct_ack_sent);
+      if (direct_take) begin
+        late_write <= late_write == LATE_BITS'(LATE_ANSWERS - 1) ? '0 : late_write + 1'b1;
+      end
+      if (direct_ack_sent) begin
+        late_read <= late_read == LATE_BITS'(LATE_ANSWERS - 1) ? '0 : late_read + 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (direct_take) begin
-      direct_ack_node <= node;
-      direct_ack_tag <= tag;
-      direct_ack_line <= line_command;
+  for (genvar i = 0; i < LATE_ANSWERS; i++) begin : g_late
+    always_ff @(posedge clk) begin
+      if (direct_take & (late_write == LATE_BITS'(i))) begin
+        late_answer[i] <= {node, tag, line_command};
+      end
     end
+
+    assign late_read_select[i] = late_read == LATE_BITS'(i);
   end
 
-  assign direct_ack_request = direct_valid;
+  dir_engine_read #(
+    .ENTRIES (LATE_ANSWERS),
+    .WIDTH   (ANSWER_BITS)
+  ) u_late_read (
+    .select   (late_read_select),
+    .fields   (late_answer),
+    .selected (late_head)
+  );
+
+  assign {direct_ack_node, direct_ack_tag, direct_ack_line} = late_head;
+
+  // The head leaves the queue on the cycle after its grant, when the channel reads it, so it asks no second time.
+  assign direct_ack_request = late_count > (LATE_BITS + 1)'(direct_ack_sent);
 
 endmodule

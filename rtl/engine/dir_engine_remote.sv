@@ -1,7 +1,7 @@
 // Remote output channel: link requests and the proxy's own SNP_ACKs, both to rl_out. An entry requests at most one of
-// the two at a time, and the answer to a late merge is the last requester. One round-robin arbiter picks a requester
+// the two at a time, and the answers to late merges are the last requester. One round-robin arbiter picks a requester
 // whose request has a credit, and the winner is registered as a one-hot select and an index for the read on the next
-// cycle. The channel shares that read with the bank command's check, so it grants nothing in a cycle before the check
+// cycle. The channel shares that read with the bank command's check, so it grants no entry in a cycle before the check
 // reads.
 module dir_engine_remote
   import dir_pkg::*;
@@ -18,7 +18,6 @@ module dir_engine_remote
   input  logic                         ack_credit,
   output logic [ENTRIES-1:0]           link_grant,
   output logic [ENTRIES-1:0]           ack_grant,
-  output logic                         direct_grant,
   output logic                         sent,
   output logic                         sent_ack,
   output logic                         sent_direct,
@@ -32,10 +31,15 @@ module dir_engine_remote
   logic                  ack_take;
   logic [ENTRIES:0]      request;
   logic [ENTRIES:0]      grant;
+  logic                  direct_grant;
   logic [INDEX_BITS-1:0] grant_index;
 
+  // A credit comes back four cycles after its grant (winner register, port register, the egress port's credit
+  // register and the credit input register), so four of each let a burst leave one message a cycle.
+  localparam int CREDITS = 4;
+
   // credits
-  dir_engine_credit #(.DEPTH(2)) u_request_credit (
+  dir_engine_credit #(.DEPTH(CREDITS)) u_request_credit (
     .clk       (clk),
     .reset_n   (reset_n),
     .credit    (request_credit),
@@ -43,7 +47,7 @@ module dir_engine_remote
     .available (request_available)
   );
 
-  dir_engine_credit #(.DEPTH(2)) u_ack_credit (
+  dir_engine_credit #(.DEPTH(CREDITS)) u_ack_credit (
     .clk       (clk),
     .reset_n   (reset_n),
     .credit    (ack_credit),
@@ -51,15 +55,19 @@ module dir_engine_remote
     .available (ack_available)
   );
 
-  assign request = {direct_request & ack_available,
-                    (link_request & {ENTRIES{request_available}}) | (ack_request & {ENTRIES{ack_available}})};
+  // While a late answer waits it goes first, and no link request is granted, so that only the entries whose link
+  // request is already out can still finish and let a merge come too late. A late answer reads no entry, so a check
+  // does not hold it.
+  assign request = direct_request ? {ack_available, {ENTRIES{1'b0}}} :
+                                    {1'b0, (link_request & {ENTRIES{request_available}}) |
+                                           (ack_request & {ENTRIES{ack_available}})};
 
   // arbitration
   dir_engine_arbiter #(.WIDTH(ENTRIES + 1)) u_arbiter (
     .clk     (clk),
     .reset_n (reset_n),
     .request (request),
-    .enable  (~hold),
+    .enable  (~hold | direct_request),
     .grant   (grant)
   );
 

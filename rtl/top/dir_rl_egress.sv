@@ -1,7 +1,7 @@
 // Remote link egress port: responses and requests in turn
 //
 // Snoop acks from the banks and the proxy wait in one queue in arrival order and take no credit. The proxy's link
-// requests wait in a two-entry buffer and leave when the partner has a credit. When a response and a request can both
+// requests wait in a four-entry buffer and leave when the partner has a credit. When a response and a request can both
 // leave, the class that did not send last goes, so a home that snoops every cycle cannot hold back our link requests.
 // A request never passes a proxy snoop ack that reached the port before it, so that a merged ack still leaves ahead of
 // its entry's link request. Check bits are generated in front of the port register.
@@ -39,7 +39,7 @@ module dir_rl_egress
   logic [MSG_BITS-1:0]   request_head_msg;
   logic                  request_ready;
   logic                  request_turn;
-  logic [1:0]            proxy_acks;
+  logic [2:0]            proxy_acks;
   logic                  send_request;
   logic                  send_response;
   logic                  send;
@@ -47,7 +47,7 @@ module dir_rl_egress
   logic                  credit_in;
   logic [3:0]            partner_credits;
   logic [4:0]            partner_credits_next;
-  logic [1:0]            initial_credits;
+  logic [2:0]            initial_credits;
   logic [CHECK_BITS-1:0] check;
   logic                  out_clk;
 
@@ -56,11 +56,15 @@ module dir_rl_egress
     local_rst_n <= rst_n;
   end
 
+  // The proxy holds four credits for each of its two channels, as many as a credit's loop through the engine takes
+  // cycles, so that a burst can leave one message a cycle.
+  localparam int PROXY_CREDITS = 4;
+
   // response queue
   dir_arrival_queue #(
     .WIDTH       (MSG_BITS),
-    .DEPTH       (4),
-    .FIRST_LIMIT (2)
+    .DEPTH       (8),
+    .FIRST_LIMIT (8 - PROXY_CREDITS)
   ) u_responses (
     .clk          (clk),
     .rst_n        (local_rst_n),
@@ -79,7 +83,7 @@ module dir_rl_egress
   // request buffer
   dir_pass_queue #(
     .WIDTH (MSG_BITS),
-    .DEPTH (2)
+    .DEPTH (PROXY_CREDITS)
   ) u_requests (
     .clk        (clk),
     .rst_n      (local_rst_n),
@@ -92,7 +96,7 @@ module dir_rl_egress
   );
 
   // class select, the last class sent yields
-  assign request_ready = request_head_valid && partner_credits != 4'd0 && proxy_acks == 2'd0;
+  assign request_ready = request_head_valid && partner_credits != 4'd0 && proxy_acks == 3'd0;
   assign send_request = request_ready && (!response_valid || request_turn);
   assign send_response = response_valid && !send_request;
   assign send = send_response || send_request;
@@ -111,9 +115,9 @@ module dir_rl_egress
   // proxy acks queued from earlier cycles
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      proxy_acks <= 2'd0;
+      proxy_acks <= 3'd0;
     end else begin
-      proxy_acks <= proxy_acks + 2'(ack_valid) - 2'(send_response && response_proxy);
+      proxy_acks <= proxy_acks + 3'(ack_valid) - 3'(send_response && response_proxy);
     end
   end
 
@@ -133,15 +137,15 @@ module dir_rl_egress
   // proxy credits
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      initial_credits <= 2'd2;
+      initial_credits <= 3'(PROXY_CREDITS);
       ack_credit <= 1'b0;
       request_credit <= 1'b0;
     end else begin
-      if (initial_credits != 2'd0) begin
+      if (initial_credits != 3'd0) begin
         initial_credits <= initial_credits - 1'b1;
       end
-      ack_credit <= initial_credits != 2'd0 || (send_response && response_proxy);
-      request_credit <= initial_credits != 2'd0 || send_request;
+      ack_credit <= initial_credits != 3'd0 || (send_response && response_proxy);
+      request_credit <= initial_credits != 3'd0 || send_request;
     end
   end
 
