@@ -914,6 +914,16 @@ module dir_slice_tb;
     return 1;
   endfunction
 
+  // A command or response that the slice dropped, such as a late merge that found no room, leaves an answer missing
+  // and shows in the unexpected count, which is read first when the bench waits in vain.
+  task automatic expect_nothing_dropped(string what);
+    bit [31:0] counted;
+    reg_read(REG_UNEXPECTED, counted);
+    if (counted != model.reg_value(REG_UNEXPECTED))
+      fail($sformatf("%s, and UNEXPECTED_COUNT reads %0d where the bench caused %0d", what, counted,
+                     model.reg_value(REG_UNEXPECTED)));
+  endtask
+
   task automatic wait_quiet(int limit = 5000);
     int waited = 0;
     while (!quiet()) begin
@@ -921,6 +931,7 @@ module dir_slice_tb;
       waited++;
       if (waited > limit) begin
         string missing = "";
+        expect_nothing_dropped($sformatf("no quiet after %0d cycles", limit));
         foreach (model.snx[key]) missing = {missing, $sformatf(", snoop ack to node %0d tag %0d for %h", key[15:10], key[9:0], model.snx[key].line)};
         foreach (model.lfx[key]) missing = {missing, $sformatf(", answer to socket %0d tag %0d for %h", key[11:10], key[9:0], model.lfx[key].line)};
         fail($sformatf("no quiet after %0d cycles (%0d answers, %0d snoop acks, %0d entries outstanding%s)",
@@ -977,10 +988,12 @@ module dir_slice_tb;
              lf_out_avail == lf_out_depth && rl_out_avail == rl_out_depth)) begin
       tick();
       waited++;
-      if (waited > 8000)
+      if (waited > 8000) begin
+        expect_nothing_dropped("drain: no quiet after 8000 cycles");
         fail($sformatf("drain: %0d entries, %0d answers, %0d acks outstanding; credits lf %0d rl %0d, egress lf %0d/%0d rl %0d/%0d",
                        model.recs.num(), model.lfx.num(), model.snx.num(), lf_credits, rl_credits,
                        lf_out_avail, lf_out_depth, rl_out_avail, rl_out_depth));
+      end
     end
     tick(settle_cycles + 20);
     if (lf_in_credit || rl_in_credit || lf_out_valid || rl_out_valid) fail("drain: the slice is still active");
