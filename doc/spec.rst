@@ -483,9 +483,11 @@ other late merge of that period was already on its way in the first cycle: at mo
 which counts the lookups in the bank's pipeline, 2 on each bank's proxy credits in the crossbar, and 2 in the engine's
 command registers, 42 in all. A late merge that finds the queue full is dropped and counted in ``UNEXPECTED_COUNT``.
 That can only follow a home that snoops a line again before our answer to its first snoop, for which no depth is
-enough. The bench counts every unexpected event and fails when the engine reports one that it did not cause. The
-engine's ports carry only the fields of a message that vary. The top adds the opcode where it is fixed, ``CONFIG.node_id`` in
-back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line address.
+enough.
+
+The engine's ports carry only the fields of a message that vary. The top adds the opcode where it is fixed,
+``CONFIG.node_id`` in back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line
+address.
 
 Replays are taken by round robin like every other request of the local channel. The order between entries is free,
 because no two entries hold the same line. An entry with a deferred snoop makes its second replay due only once its
