@@ -227,9 +227,15 @@ Bench runs are named by their plusargs.
        arrives too late for its entry is answered from one holding register, and a second one while it is full is
        dropped, so its home never gets its ``SNP_ACK``.
      - serious
-     - Open. The credits are to be derived from the loop length, and late merges need room for as many as can be in
-       flight, or a hold on the command input. The bench case fails on the RTL.
-     - bench ``test=snoop``, cases ``link_burst`` and ``victim_burst`` (figures), ``late_merge`` (fails)
+     - A credit of either message comes back four cycles after its grant, so each now has four, in the engine and in
+       the remote egress port alike. Late merge answers wait in a queue of ``TABLE_DEPTH`` + 42 (82 at 40 entries),
+       granted ahead of every entry while no link request is granted. The specification's *Proxy* derives the depth
+       from the entries whose link request is out and the merges on their way from the banks. With an exact home no
+       merge comes late, and a home that snoops a line again before our answer can still fill the queue, in which
+       case the merge is dropped and counted as unexpected.
+     - bench ``test=snoop``, cases ``link_burst`` (100 per 100 cycles, 52 before), ``victim_burst`` (60, 50 before)
+       and ``late_merge`` (passes); the bench's check of unexpected events, seen failing in ``late_merge`` with the
+       queue forced to one entry
    * - DR30
      - In the shared table every bank's compare and write port reached every entry, which did not route in the
        engine at 56% (run N10), and an index that a bank's snoop freed stayed with that bank only through the order of
