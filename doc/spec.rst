@@ -475,7 +475,7 @@ acknowledges a ``LINK_EVICT`` while its own snoop of the line is still unanswere
 so the late answers wait in a queue, oldest first. While the queue holds an answer, that answer is granted ahead of
 every entry (also in the cycle before a check, because it reads no entry), and no link request is granted.
 
-The late answer queue holds ``TABLE_DEPTH`` + 42 answers, 66 at 24 entries. From the cycle in which the queue takes an
+The late answer queue holds ``TABLE_DEPTH`` + 42 answers, 82 at 40 entries. From the cycle in which the queue takes an
 answer until it is empty again, no link request leaves, so the only entries that can still get their response, send
 their replay and leave a merge too late are those whose link request was already out in that first cycle. Each holds
 one line, and the home snoops a line once until we answer, so they add at most ``TABLE_DEPTH`` late merges. Every
