@@ -228,11 +228,11 @@ Bench runs are named by their plusargs.
        dropped, so its home never gets its ``SNP_ACK``.
      - serious
      - A credit of either message comes back four cycles after its grant, so each now has four, in the engine and in
-       the remote egress port alike. Late merge answers wait in a queue of ``TABLE_DEPTH`` + 42 (82 at 40 entries),
-       granted ahead of every entry while no link request is granted. The specification's *Proxy* derives the depth
-       from the entries whose link request is out and the merges on their way from the banks. With an exact home no
-       merge comes late, and a home that snoops a line again before our answer can still fill the queue, in which
-       case the merge is dropped and counted as unexpected.
+       the remote egress port alike. With an exact home, which the specification assumes, no merge comes late. For a
+       home that acknowledges a link evict while its own snoop is unanswered, late merge answers wait in a queue of
+       two, granted ahead of every entry while no link request is granted, and a merge that finds it full is dropped
+       and counted as unexpected. Open: room for every late merge of such a home needs ``TABLE_DEPTH`` + 42 answers
+       (specification, *Proxy*), more than half of the engine, or a hold on the engine's command input, not built.
      - bench ``test=snoop``, cases ``link_burst`` (100 per 100 cycles, 52 before), ``victim_burst`` (60, 50 before)
        and ``late_merge`` (passes); the bench's check of unexpected events, seen failing in ``late_merge`` with the
        queue forced to one entry

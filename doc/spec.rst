@@ -475,15 +475,16 @@ acknowledges a ``LINK_EVICT`` while its own snoop of the line is still unanswere
 so the late answers wait in a queue, oldest first. While the queue holds an answer, that answer is granted ahead of
 every entry (also in the cycle before a check, because it reads no entry), and no link request is granted.
 
-The late answer queue holds ``TABLE_DEPTH`` + 42 answers, 82 at 40 entries. From the cycle in which the queue takes an
-answer until it is empty again, no link request leaves, so the only entries that can still get their response, send
-their replay and leave a merge too late are those whose link request was already out in that first cycle. Each holds
-one line, and the home snoops a line once until we answer, so they add at most ``TABLE_DEPTH`` late merges. Every
-other late merge of that period was already on its way in the first cycle: at most 8 in each bank's output queue,
-which counts the lookups in the bank's pipeline, 2 on each bank's proxy credits in the crossbar, and 2 in the engine's
-command registers, 42 in all. A late merge that finds the queue full is dropped and counted in ``UNEXPECTED_COUNT``.
-That can only follow a home that snoops a line again before our answer to its first snoop, for which no depth is
-enough.
+The late answer queue holds two answers. A home that snoops each line once until we answer could leave more waiting:
+from the cycle in which the queue takes an answer until it is empty again, no link request leaves, so the only
+entries that can still get their response, send their replay and leave a merge too late are those whose link request
+was already out in that first cycle, at most ``TABLE_DEPTH``. Every other late merge of that period was already on its
+way in the first cycle: at most 8 in each bank's output queue, which counts the lookups in the bank's pipeline, 2 on
+each bank's proxy credits in the crossbar, and 2 in the engine's command registers, 42 in all. A queue of
+``TABLE_DEPTH`` + 42 answers (82 at 40 entries) would add about 14,600 cells, more than half of the engine, for a home
+that the slice does not assume. A late merge that finds the queue full is dropped and counted in ``UNEXPECTED_COUNT``,
+so a home outside the assumption shows in the status registers. A hold on the engine's command input, which the
+proxy's command merge in the top would honour, would bound the queue for any home; it is not built.
 
 The engine's ports carry only the fields of a message that vary. The top adds the opcode where it is fixed,
 ``CONFIG.node_id`` in back-invalidates and link requests, and the slice bits of ``CONFIG.slice_id`` in every line

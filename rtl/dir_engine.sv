@@ -110,10 +110,8 @@ module dir_engine
   localparam int LOCAL_BITS = 41 + SLICE_LINE_BITS;
   localparam int REMOTE_BITS = 21 + SLICE_LINE_BITS;
 
-  // Room for every late merge that can wait at once (specification, section Proxy): one for each entry, and one for
-  // each merge on its way from the banks, eight in a bank's output queue, two on its credits to the crossbar and two
-  // in the command registers.
-  localparam int LATE_ANSWERS = ENTRIES + 4 * (8 + 2) + 2;
+  // Late merges come only from a home outside the specification's assumption (section Proxy), so two are held.
+  localparam int LATE_ANSWERS = 2;
 
   logic                                    reset_n;
 
