@@ -169,10 +169,9 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 # Spare bits of the engine's ports
 [[allow]]
 what = "constant_output"
-names = ["tbl_match_index[5]", "tbl_match_index[11]", "tbl_match_index[17]", "tbl_match_index[23]",
-         "tbl_grant_index[5]", "tbl_grant_index[11]", "tbl_grant_index[17]", "tbl_grant_index[23]",
-         "prx_lf_out_index[5]", "prx_rl_req_index[5]", "prx_rp_index[5]", "csr_occupancy[5]"]
-reason = "entry indices are six bits wide for tables of up to 40 entries, so with 24 entries bit 5 of every index, and of the count of entries in use, stays 0"
+names = ["tbl_grant_index[0]", "tbl_grant_index[1]", "tbl_grant_index[7]", "tbl_grant_index[12]",
+         "tbl_match_index[0]", "tbl_match_index[1]", "tbl_match_index[7]", "tbl_match_index[12]"]
+reason = "each bank owns the entries whose index has the bank's number in its low two bits, so the low bits of a bank's granted and matched indices that are 0 in its number stay 0 (specification, Table and proxy)"
 
 [[allow]]
 what = "unread_input"

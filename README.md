@@ -17,67 +17,72 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 
 Nothing is signed off: no level has `SIGNOFF PASS`. Every miss is listed in `signoff/pending` with its figure and
 cause. The full sign-off runs in `runs/signoff.csv` (B2, E1, T1) were made on the first full pass. Since then the
-engine's table has been reworked and the top's power grid, GDS merge and clock tree redone, but no level has been
-through a whole sign-off run again, and `make signoff` has not yet run from a clean checkout in one go.
+engine's table has been reworked twice, the port budgets derived from flat timing, and the top's power grid, GDS merge
+and clock tree redone, but no level has been through a whole sign-off run again, and `make signoff` has not yet run
+from a clean checkout in one go.
 
-- Closed: the specification, interface and review table (DR1 to DR29); both Murphi models; the full-size RTL of every
-  level; the self-checking bench with twelve runs, its reset cases (each reset alone in traffic, at minimum length,
-  together from a random start and in every cycle of the register crossing) and the directed cases in `tests/cases/`;
-  the four-state reset check on the RTL and on every level's netlist; the bench's latency
-  (9 cycles, spread 0) and workload (200 lookups per 100 cycles) on the RTL and on every level's first-pass netlist
-  (runs, *Netlist bench*); constraints by mode; the flow from synthesis to GDS at every level; the scan flush; the
-  hand-off views (`make handoff`) and the integration notes in draft.
-- Engine: the table was reworked so that entries hold state only, each bank has one write port and two output
-  channels read narrow fields and form their messages after the read (specification, *Table and proxy*; runs,
-  *Engine table rework*). It shrank from 33,679 to 26,227 synthesized cells at 24 entries and now stands at 56% in
-  91.0 x 79.9 um (7,272 um2 against the goal of 8,800). It still does not route: after its clock tree, global
-  routing leaves 859 overflowed edges in the middle third of the block and setup reads -324 ps there (run N10), and
-  its detailed route had not finished. A review of the reworked sections found five faults (DR25 to DR29). Bench
-  cases cover all five; the one for late merges (DR29) fails on the RTL, so the bench fails at every level until the
-  engine's command input is fixed, and signoff cannot measure coverage or mutants meanwhile (both stay in CI and are
-  listed in `signoff/pending`).
+- Closed: the specification, interface and review table (DR1 to DR30); both Murphi models; the full-size RTL of every
+  level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
+  every level with coverage (lines 97.1% to 99.8%, branches 97.2% to 98.9%) and mutants (bank 90% and 95%, engine
+  86.7% and 85%, top 90% and 90%) in CI; the four-state reset check on the RTL; the bench's latency (9 cycles, spread
+  0) and workload (200 lookups per 100 cycles) on the RTL; constraints by mode, with the partitions' port budgets
+  derived from flat timing (specification, *Partition port budgets*, run F4); the flow from synthesis to GDS at every
+  level; the scan flush; the hand-off views (`make handoff`) and the integration notes in draft.
+- Engine: the table's entries hold state only, and each bank now owns a quarter of them, so that a bank's lookup
+  compare and write port reach only its own entries (specification, *Table and proxy*; runs, *Engine entries owned by
+  bank*). With that, the table grew to 40 entries, which brings the slice to 115,515 placed cells against 116,000, and
+  the engine stands at 56% in 104.76 x 79.92 um (8,372 um2 against the goal of 8,800). Global routing leaves 15
+  overflowed edges of one track each (859 with the shared table at 24 entries), but setup reads -204.4 ps at global
+  route on the check of a merge or deferral, which reads its entry's line through the middle of the block and writes
+  its result back to every entry in the same cycle (run N11). Its detailed route was started on the commit before the
+  late-merge queue; no routed engine, sign-off run or views exist for the current RTL.
+- Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
+  cycle), and late merge answers wait in a queue of two. With an exact home, which the specification assumes, no merge
+  comes late; a home outside that assumption can send more than two, and those are counted as unexpected. Room for
+  all of them, or a hold on the engine's command input, is not built.
 - Bank: synthesis had merged a pool register with an equal one in the update stage, which broke the register
   comparison with the RTL; the pool now reads that bit from the update stage. Each SRAM has a clock leaf buffer of its
-  own, and the timing ECO stage now repairs slew, setup and hold on extracted parasitics and routes again from the
-  kept global routes. The bank has not been signed off again with these changes.
-- Top: the merged GDS now holds every cell at its database place (53,282 were off: the platform's cell LEFs had been
-  dropped, runs *Top GDS merge*). The new power grid gives 1.25% of drop at the top and 1.66% over the top and a bank
-  (run T2, against 2% and 3%). With the engine's table pins straight across the channel from the banks' own, the top's
-  global route overflow fell from 8,434 to 2 edges (runs F1, F2), and the outline from the engine at 79.9 um tall is
-  221.4 x 248.4 um, 54,996 um2 (run F3, on a stand-in engine). Its clock tree now balances the partitions against the
-  top registers they talk to and repairs hold after global routing. The top has not been rebuilt around the reworked
-  engine, so its database is still the first pass's, and its LVS did not finish: signoff's own process was stopped by
-  the kernel for want of memory at about 40 GB.
-- Known weaknesses: the engine's link request and snoop acknowledge channels carry about one message every two cycles
-  in bursts, and with victim misses only 16 of 24 entries can be in use (DR27, DR29); the slice assumes an exact home
-  (DR20); a socket must not evict a line during its own upgrade of it, which the interface states and no run checks;
-  the SRAM has only a typical timing view, so every SRAM figure is an estimate; the bump field behind the top's IR
-  figure is an assumption of the specification; port budgets are still the first estimates, not derived from flat
-  timing.
+  own, and the timing ECO stage repairs slew, setup and hold on extracted parasitics and routes again from the kept
+  global routes. Rebuilt with the new budgets and 40 table entries, the bank routed with 0 router markers; its ECO
+  stage and a full sign-off run had not finished when this README was written.
+- Top: the merged GDS holds every cell at its database place (runs, *Top GDS merge*). The new power grid gives 1.25% of
+  drop at the top and 1.66% over the top and a bank (run T2, against 2% and 3%). With the engine's table pins straight
+  across the channel from the banks' own, the top's global route overflow fell from 8,434 to 2 edges (runs F1, F2),
+  and the outline from the engine at 79.92 um tall is 221.4 x 248.4 um, 54,996 um2 (run F3, on a stand-in engine
+  wider than the real one). Its clock tree balances the partitions against the top registers they talk to and repairs
+  hold after global routing (run T3: setup -107.5 ps, hold -7.4 ps at FF). The top has not been rebuilt around the
+  reworked engine, so its database is still the first pass's, and its LVS did not finish: signoff's own process was
+  stopped by the kernel for want of memory at about 40 GB.
+- Known weaknesses: late merges from a home outside the specification's assumption (above, DR29); the slice assumes
+  an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
+  during its own upgrade of it, which the interface states and no run checks; the SRAM has only a typical timing view,
+  so every SRAM figure is an estimate; the bump field behind the top's IR figure is an assumption of the
+  specification; the owned table has had no independent review of its own.
 - The locked planned sizes (`cells` in the limits files: 42,000, 40,000 and 24,000) are twice the requirements'
   estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, and it stays as locked.
 
 ## Targets
 
 Sign-off figures are from the first full pass (`runs/signoff.csv`, runs B2, E1 and T1). Later figures name their runs
-in runs/, all made on the commits of this README's branch up to the one that added run N10.
+in runs/; the bench, coverage and mutant figures are from `make ci` on the commit that added run N11's record and the
+late-merge queue.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -4.7 ps, top -175.3 ps, flat -175.3 ps (first pass); reworked engine -324.3 ps at global route | sign-off, flat timing, run N10 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +5.5 ps, top -161.5 ps, flat -180.0 ps (first pass); reworked engine +0.9 ps at global route | sign-off, flat timing, run N10 |
-| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and first-pass netlists | bench `test=latency`, runs *Netlist bench* |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -4.7 ps, top -175.3 ps, flat -175.3 ps (first pass); top -107.5 ps, flat -107.5 ps (T3, F4); engine -204.4 ps at global route | sign-off, flat timing, runs T3, N11 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +5.5 ps (first pass); top -7.4 ps at FF (T3); engine +9.7 ps at global route | sign-off, runs T3, N11 |
+| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
-| cells as placed | about 116,000 | 112,275 (4 x 15,685 + 27,120 + 22,415) | runs P3, N9 |
+| cells as placed | about 116,000 | 115,515 (4 x 15,884 + 29,564 + 22,415) | runs N11, P3 (top) |
 | SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 56% (57.3% placed) | floorplan reports, run N10 |
-| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 7,272, top 60,974 built (54,996 planned) | floorplan, runs N10, F3 |
+| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 56.0% | floorplan reports, run N11 |
+| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,372, top 60,974 built (54,996 planned) | floorplan, runs N11, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
 | SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
-| routing | no overflow, no router marker | bank 0 markers (first pass); engine 859 overflowed edges (N10); top 8,563 (T1) | runs |
+| routing | no overflow, no router marker | bank 0 markers before its ECO (this commit's build); engine 15 overflowed edges (N11); top 8,563 (T1) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
-| mutants | 26 of 30, 14 of 20 | bank 28 and 20, engine 26 and 18, top 27 and 19 before the rework; not measurable while the late-merge case fails | runs, *Mutants*; CI |
-| coverage | 90% of lines and branches | passed at every level before the rework; not measurable while the late-merge case fails | CI |
+| mutants | 26 of 30, 14 of 20 | bank 90% and 95%, engine 86.7% and 85%, top 90% and 90% | CI |
+| coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.1% and 97.2%, top 99.8% and 98.9% | CI |
 | sign-off | SIGNOFF PASS at every level | FAIL at every level on the first pass; not run since | sign-off |
 
 ## Tools
