@@ -122,10 +122,17 @@ to every entry in one cycle, across the block both ways. One OA22 in the multipl
 load, so most of that is the wire into it, on a route that the repair did not see. The engine went on to detailed
 routing with these figures; the record of that run follows when it has finished.
 
+The twenty worst endpoints are of two kinds only: entries' ``replay_wanted`` (the check above) and the table's
+``entry_mark``, which the check of an incoming fill sets at a fixed latency after reading the named entry through that
+check's own multiplexer. Both are the same loop, from the entries to a multiplexer in the middle of the block, through
+a compare, and back to every entry in one cycle.
+
 What follows from it
 --------------------
 
 Ownership removed the overflow's cause (859 edges to 15) and let the table grow to the depth that brings the slice
 nearest 116,000. What remains is a timing loop through the middle: the check of a merge or deferral reads its entry
 through the shared read multiplexer and writes the result back in the same cycle. Registering the check's result
-and applying the merge a cycle later (with the entry's replay held for that cycle) would cut the loop in two.
+and applying the merge a cycle later (with the entry's replay held for that cycle) would cut the loop in two. The
+fill's mark needs the same change, and its fixed latency is part of the mark's exactness for snoops that follow a fill
+(specification, *Snoops against transactions in flight*), so that section changes with it.
