@@ -281,6 +281,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 80,040 at 90% of the first iteration
      - 1,153 + 366 hold buffers
      - 3,667 at the floorplan
+   * - B4
+     - ``dir_bank``, derived port budgets, 40 table entries
+     - 6_eco and GDS
+     - -64.4
+     - -142.0
+     - +6.6
+     - not recorded
+     - 0
+     - 15,884 placed
+     - 7,814 die
    * - N11
      - ``dir_engine``, entries owned by bank, 40 entries
      - 5_1_grt at 56%, then detailed route
@@ -327,4 +337,5 @@ Records
    2026-12-24_bank_register_comparison
    2026-12-24_bank_eco
    2026-12-24_engine_ownership
+   2026-12-24_bank_budgets
    2026-12-24_top_clock_tree

@@ -16,10 +16,10 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 ## Status
 
 Nothing is signed off: no level has `SIGNOFF PASS`. Every miss is listed in `signoff/pending` with its figure and
-cause. The full sign-off runs in `runs/signoff.csv` (B2, E1, T1) were made on the first full pass. Since then the
-engine's table has been reworked twice, the port budgets derived from flat timing, and the top's power grid, GDS merge
-and clock tree redone, but no level has been through a whole sign-off run again, and `make signoff` has not yet run
-from a clean checkout in one go.
+cause. The full sign-off runs in `runs/signoff.csv` are the first full pass's (B2, E1, T1) and the bank's B4. Since
+the first pass the engine's table has been reworked twice, the port budgets derived from flat timing, and the top's
+power grid, GDS merge and clock tree redone; the engine and the top have not been through a whole sign-off run again,
+and `make signoff` has not yet run from a clean checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR30); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
@@ -43,8 +43,13 @@ from a clean checkout in one go.
 - Bank: synthesis had merged a pool register with an equal one in the update stage, which broke the register
   comparison with the RTL; the pool now reads that bit from the update stage. Each SRAM has a clock leaf buffer of its
   own, and the timing ECO stage repairs slew, setup and hold on extracted parasitics and routes again from the kept
-  global routes. Rebuilt with the new budgets and 40 table entries, the bank routed with 0 router markers; its ECO
-  stage and a full sign-off run had not finished when this README was written.
+  global routes. Rebuilt with the derived budgets and 40 table entries (run B4), the bank routed with 0 router
+  markers and its full sign-off run passed every check but one, setup: -75.8 ps at SS on 6 output ports (rsp_sink,
+  rsp_valid and the lookup), whose budgets leave less time than the port register and its buffer take. The
+  derivation gave the bank half of the flat paths' shortfall in the first-pass top's response merge and the shared
+  table's compare, so the budgets are to be derived again on the rebuilt top and engine (runs, *Bank with the derived
+  port budgets*). DRC, LVS, IR, clocks, slew, the register comparison with the RTL, gate-level simulation, coverage and
+  mutants pass there.
 - Top: the merged GDS holds every cell at its database place (runs, *Top GDS merge*). The new power grid gives 1.25% of
   drop at the top and 1.66% over the top and a bank (run T2, against 2% and 3%). With the engine's table pins straight
   across the channel from the banks' own, the top's global route overflow fell from 8,434 to 2 edges (runs F1, F2),
@@ -69,8 +74,8 @@ late-merge queue.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -4.7 ps, top -175.3 ps, flat -175.3 ps (first pass); top -107.5 ps, flat -107.5 ps (T3, F4); engine -204.4 ps at global route | sign-off, flat timing, runs T3, N11 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +5.5 ps (first pass); top -7.4 ps at FF (T3); engine +9.7 ps at global route | sign-off, runs T3, N11 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -75.8 ps at 6 output ports (B4); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine -204.4 ps at global route | sign-off, flat timing, runs B4, T3, N11 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank passes (B4); top -7.4 ps at FF (T3); engine +9.7 ps at global route | sign-off, runs B4, T3, N11 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 115,515 (4 x 15,884 + 29,564 + 22,415) | runs N11, P3 (top) |
@@ -79,11 +84,11 @@ late-merge queue.
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,372, top 60,974 built (54,996 planned) | floorplan, runs N11, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
 | SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
-| routing | no overflow, no router marker | bank 0 markers before its ECO (this commit's build); engine 15 overflowed edges (N11); top 8,563 (T1) | runs |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4); engine 15 overflowed edges (N11); top 8,563 (T1) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 95%, engine 86.7% and 85%, top 90% and 90% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.1% and 97.2%, top 99.8% and 98.9% | CI |
-| sign-off | SIGNOFF PASS at every level | FAIL at every level on the first pass; not run since | sign-off |
+| sign-off | SIGNOFF PASS at every level | bank FAIL on setup only (B4); engine and top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
 
