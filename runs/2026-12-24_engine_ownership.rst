@@ -120,7 +120,10 @@ logic, which compares it with the command's line and sends the merge or deferral
 readiness is registered from its next state. The read goes from the entries to the multiplexer in the middle and back
 to every entry in one cycle, across the block both ways. One OA22 in the multiplexer shows 291 ps with 0.8 fF of
 load, so most of that is the wire into it, on a route that the repair did not see. The engine went on to detailed
-routing with these figures; the record of that run follows when it has finished.
+routing with these figures, on the commit before the late-merge queue. Its router reported 69,915, 55,739 and 58,071
+violations after its first three iterations, about 20 minutes each at four threads, and the run was stopped there at
+the end of the working session, so N11 has no routed database. The shared table's N10 had 80,040 at 90% of its first
+iteration.
 
 The twenty worst endpoints are of two kinds only: entries' ``replay_wanted`` (the check above) and the table's
 ``entry_mark``, which the check of an incoming fill sets at a fixed latency after reading the named entry through that

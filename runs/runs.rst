@@ -293,12 +293,12 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 7,814 die
    * - N11
      - ``dir_engine``, entries owned by bank, 40 entries
-     - 5_1_grt at 56%, then detailed route
+     - 5_1_grt at 56%; detailed route stopped after three iterations
      - -204.4 (+0.6 at the tree)
      - -17,367
      - +9.7
      - 26, then 15 after repair
-     - see the record
+     - 58,071 after three iterations (stopped)
      - 29,564 placed, 1,550 + 232 hold buffers
      - 4,255 at the floorplan
 

@@ -34,8 +34,9 @@ and `make signoff` has not yet run from a clean checkout in one go.
   the engine stands at 56% in 104.76 x 79.92 um (8,372 um2 against the goal of 8,800). Global routing leaves 15
   overflowed edges of one track each (859 with the shared table at 24 entries), but setup reads -204.4 ps at global
   route on the check of a merge or deferral, which reads its entry's line through the middle of the block and writes
-  its result back to every entry in the same cycle (run N11). Its detailed route was started on the commit before the
-  late-merge queue; no routed engine, sign-off run or views exist for the current RTL.
+  its result back to every entry in the same cycle (run N11). Its detailed route, on the commit before the late-merge
+  queue, still had 58,071 violations after three iterations and was stopped; no routed engine, sign-off run or views
+  exist for the current RTL.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
   cycle), and late merge answers wait in a queue of two. With an exact home, which the specification assumes, no merge
   comes late; a home outside that assumption can send more than two, and those are counted as unexpected. Room for
