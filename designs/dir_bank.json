@@ -31,6 +31,7 @@
     "rtl/engine/dir_engine_entry.sv",
     "rtl/engine/dir_engine_first_one.sv",
     "rtl/engine/dir_engine_grant.sv",
+    "rtl/engine/dir_engine_line_check.sv",
     "rtl/engine/dir_engine_local.sv",
     "rtl/engine/dir_engine_match.sv",
     "rtl/engine/dir_engine_occupancy.sv",

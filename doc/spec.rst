@@ -268,9 +268,10 @@ A merge that reaches the proxy after its entry has finished is answered from the
 *Proxy*).
 
 The mark is exact for a snoop that follows the fill on ``rl_in``. A response goes from the port register (edge 0)
-through one spine register (edge 1) to the engine's input register (edge 2) and sets the mark at edge 3, a fixed
-latency, because the engine accepts a response every cycle. A request sampled one edge later goes through the crossbar
-register and the bank's queue, and is compared with the table no earlier than the cycle after edge 4.
+through one spine register (edge 1) to the engine's input register (edge 2). Its line comparison is registered at
+edge 3 and it sets the mark at edge 4, a fixed latency, because the engine accepts a response every cycle. A request
+sampled one edge later goes through the crossbar register (edge 2) and the bank's queue (edge 3), is issued at edge 4 at the earliest
+and compared with the table in the cycle after edge 4, when the mark is already set.
 
 A snoop and a fill that are issued from one bank's queues in either order are exact too, because the bank's local
 window (section *Table indices*) shows each lookup the retires and allocations of the four lookups ahead of it.
@@ -409,11 +410,14 @@ arrives it makes the entry's replay due.
    * - snoop
      - back-invalidate the mask; ``RP_SNOOP``
 
-A fill or evict ack is registered at the engine's input together with the entry that its tag names, reads that
-entry's line, and is taken by the entry on the next edge, which also sets the mark of a fill. An ``INV_ACK`` is
-registered once more before it reads its entry's line, and a bank command is registered twice, so that a merge or
-deferral reads its entry's line in the cycle in which it is applied. Each is taken by its entry on the edge after its
-read.
+A fill or evict ack is registered at the engine's input together with the entry that its tag names and reads that
+entry's line. An ``INV_ACK`` is registered once more before it reads its entry's line, and a bank command twice. Each
+registers the comparison of the line that it carries with its entry's line, and is taken by its entry one cycle after
+the read, with the entry's state of that cycle. The take of a fill also sets its mark. The registered comparison
+allows for the table writing the entry in the cycle of the read: it then compares with the line being written, so it
+equals a comparison made in the cycle of the take. The entry's write therefore depends only on its own state, the
+registered comparison and the one-hot entry select, and no read multiplexer lies between one entry's state and
+another's.
 
 Two output channels send the proxy's messages. The local channel sends back-invalidates to ``lf_out`` and replays to
 the banks, and the remote channel sends link requests and the proxy's own ``SNP_ACK`` to ``rl_out``. An entry requests

@@ -119,7 +119,11 @@ module dir_engine
   logic [ENTRIES-1:0][1:0]                 entry_bank;
   logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr;
   logic [ENTRIES-1:0]                      entry_written;
+  logic [ENTRIES-1:0]                      entry_first;
   logic [ENTRIES-1:0]                      entry_retired;
+  logic [3:0][LINE_SET_BITS-1:0]           write_set;
+  logic [3:0][LINE_TAG_BITS-1:0]           write_tag0;
+  logic [3:0][LINE_TAG_BITS-1:0]           write_tag1;
   logic [3:0][1:0]                         consumed;
 
   logic [ENTRIES-1:0]                      init;
@@ -255,7 +259,11 @@ module dir_engine
     .entry_bank    (entry_bank),
     .entry_addr    (entry_addr),
     .entry_written (entry_written),
+    .entry_first   (entry_first),
     .entry_retired (entry_retired),
+    .write_set     (write_set),
+    .write_tag0    (write_tag0),
+    .write_tag1    (write_tag1),
     .consumed      (consumed)
   );
 
@@ -297,6 +305,11 @@ module dir_engine
     .check_next          (command_check_next),
     .check_select        (command_check_select),
     .check_line          (remote_selected[SLICE_LINE_BITS-1:0]),
+    .entry_written       (entry_written),
+    .entry_first         (entry_first),
+    .write_set           (write_set),
+    .write_tag0          (write_tag0),
+    .write_tag1          (write_tag1),
     .entry_valid         (entry_valid),
     .merge_live          (merge_live),
     .snoop_free          (snoop_free),
@@ -337,6 +350,11 @@ module dir_engine
     .lf_check_next    (lf_check_next),
     .lf_check_select  (lf_check_select),
     .lf_entry_line    (local_selected[SLICE_LINE_BITS-1:0]),
+    .entry_written    (entry_written),
+    .entry_first      (entry_first),
+    .write_set        (write_set),
+    .write_tag0       (write_tag0),
+    .write_tag1       (write_tag1),
     .waits_fill       (waits_fill),
     .waits_evict_ack  (waits_evict_ack),
     .waits_inv_ack    (waits_inv_ack),

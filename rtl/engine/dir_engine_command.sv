@@ -1,9 +1,10 @@
-// Bank commands. The command is registered at the input and again for the apply cycle, in which a merge or deferral
-// reads its entry's line through the remote channel's read port and is applied to the entry on the next edge. The
-// remote channel is held off the port in the cycle before. A merge whose entry no longer holds the line (its replay
-// has already been sent, or the entry was retired) is answered from the command's own fields, which wait in the late
-// answer queue until the remote channel sends them. A merge or deferral that the entry cannot take, or a late merge
-// that finds the queue full, is dropped and counted.
+// Bank commands. The command is registered at the input and again for the check cycle, in which a merge or deferral
+// reads its entry's line through the remote channel's read port and registers the comparison. Every command is applied
+// in the cycle after that and taken by its entries on the edge that ends it. The remote channel is held off the port
+// in the cycle before the read. A merge whose entry no longer holds the line (its replay has already been sent, or the
+// entry was retired) is answered from the command's own fields, which wait in the late answer queue until the remote
+// channel sends them. A merge or deferral that the entry cannot take, or a late merge that finds the queue full, is
+// dropped and counted.
 module dir_engine_command
   import dir_pkg::*;
 #(
@@ -30,6 +31,13 @@ module dir_engine_command
   output logic                                    check_next,
   output logic [ENTRIES-1:0]                      check_select,
   input  logic [SLICE_LINE_BITS-1:0]              check_line,
+
+  // table writes, for the line check
+  input  logic [ENTRIES-1:0]                      entry_written,
+  input  logic [ENTRIES-1:0]                      entry_first,
+  input  logic [3:0][LINE_SET_BITS-1:0]           write_set,
+  input  logic [3:0][LINE_TAG_BITS-1:0]           write_tag0,
+  input  logic [3:0][LINE_TAG_BITS-1:0]           write_tag1,
 
   // entry state
   input  logic [ENTRIES-1:0]                      entry_valid,
@@ -74,17 +82,25 @@ module dir_engine_command
   logic [3:0]                 inv_mask_q;
   logic [3:0]                 victim_mask_q;
 
+  logic                       valid_c;
+  logic [3:0]                 opcode_c;
+  logic [5:0]                 node_c;
+  logic [1:0]                 socket_c;
+  logic [9:0]                 tag_c;
+  logic [SLICE_LINE_BITS-1:0] line_c;
+  logic [2:0]                 aux_c;
+  logic [INDEX_BITS-1:0]      entry_a_c;
+  logic [INDEX_BITS-1:0]      entry_b_c;
+  logic [3:0]                 inv_mask_c;
+  logic [3:0]                 victim_mask_c;
+
   logic                       valid_apply;
-  logic                       held;
-  logic [INDEX_BITS-1:0]      entry_a;
+  logic                       same;
   logic [INDEX_BITS-1:0]      entry_b;
   logic [ENTRIES-1:0]         select_a;
   logic [ENTRIES-1:0]         select_b;
   logic [SLICE_LINE_BITS-1:0] line_command;
-  logic                       valid_a;
-  logic                       live_a;
-  logic                       free_a;
-  logic                       ready_a;
+  logic                       held_live;
   logic                       snoop_a;
   logic                       starts;
   logic                       is_merge;
@@ -132,58 +148,93 @@ module dir_engine_command
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_apply <= 1'b0;
+      valid_c <= 1'b0;
       check_select <= '0;
     end else begin
-      valid_apply <= valid_q;
+      valid_c <= valid_q;
       for (int i = 0; i < ENTRIES; i++) begin
         check_select[i] <= check_next & (entry_a_q == INDEX_BITS'(i));
       end
     end
   end
 
-  // fields for the apply cycle
+  // fields for the check cycle
   always_ff @(posedge clk) begin
-    opcode <= opcode_q;
-    node <= node_q;
-    socket <= socket_q;
-    tag <= tag_q;
-    aux <= aux_q;
-    line_command <= line_q;
-    entry_a <= entry_a_q;
-    entry_b <= entry_b_q;
-    inv_mask <= inv_mask_q;
-    victim_mask <= victim_mask_q;
+    opcode_c <= opcode_q;
+    node_c <= node_q;
+    socket_c <= socket_q;
+    tag_c <= tag_q;
+    aux_c <= aux_q;
+    line_c <= line_q;
+    entry_a_c <= entry_a_q;
+    entry_b_c <= entry_b_q;
+    inv_mask_c <= inv_mask_q;
+    victim_mask_c <= victim_mask_q;
   end
 
-  // state of entry A
-  always_comb begin
-    valid_a = 1'b0;
-    live_a = 1'b0;
-    free_a = 1'b0;
-    ready_a = 1'b0;
-    snoop_a = 1'b0;
+  // line check, registered for the apply cycle
+  dir_engine_line_check #(.ENTRIES(ENTRIES)) u_line_check (
+    .clk           (clk),
+    .select        (check_select),
+    .entry_line    (check_line),
+    .line          (line_c),
+    .entry_written (entry_written),
+    .entry_first   (entry_first),
+    .write_set     (write_set),
+    .write_tag0    (write_tag0),
+    .write_tag1    (write_tag1),
+    .same          (same)
+  );
+
+  // fields and entry A's one-hot select for the apply cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_apply <= 1'b0;
+    end else begin
+      valid_apply <= valid_c;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opcode <= opcode_c;
+    node <= node_c;
+    socket <= socket_c;
+    tag <= tag_c;
+    aux <= aux_c;
+    line_command <= line_c;
+    entry_b <= entry_b_c;
+    inv_mask <= inv_mask_c;
+    victim_mask <= victim_mask_c;
     for (int i = 0; i < ENTRIES; i++) begin
-      select_a[i] = entry_a == INDEX_BITS'(i);
+      select_a[i] <= entry_a_c == INDEX_BITS'(i);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
       select_b[i] = entry_b == INDEX_BITS'(i);
-      valid_a = valid_a | (entry_valid[i] & select_a[i]);
-      live_a = live_a | (merge_live[i] & select_a[i]);
-      free_a = free_a | (snoop_free[i] & select_a[i]);
-      ready_a = ready_a | (defer_ready[i] & select_a[i]);
-      snoop_a = snoop_a | (is_snoop[i] & select_a[i]);
     end
   end
 
   // decisions
-  assign held = valid_a & (check_line == line_command);
+  // Each entry decides a merge or deferral from its own state, so no multiplexer lies between the entry state and
+  // the entry's write. The selected entry's state is collected only for the late answer queue and the error count.
   assign starts = valid_apply & ((opcode == CMD_READ) | (opcode == CMD_READ_EVICT) | (opcode == CMD_LOCAL_EVICT) |
                                  (opcode == CMD_SNOOP));
   assign is_merge = valid_apply & (opcode == CMD_MERGE);
   assign is_defer = valid_apply & (opcode == CMD_DEFER);
-  assign merge_late = ~held | ~live_a;
-  assign merge_in = is_merge & ~merge_late & free_a;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_decide
+    assign merge[i] = select_a[i] & is_merge & same & entry_valid[i] & merge_live[i] & snoop_free[i];
+    assign defer[i] = select_a[i] & is_defer & same & entry_valid[i] & defer_ready[i] & snoop_free[i];
+  end
+
+  assign held_live = same & (|(select_a & entry_valid & merge_live));
+  assign snoop_a = |(select_a & is_snoop);
+  assign merge_in = |merge;
+  assign defer_in = |defer;
+  assign merge_late = ~held_live;
   assign direct_take = is_merge & merge_late & ~late_full;
-  assign defer_in = is_defer & held & ready_a & free_a;
 
   // A merge into a snoop entry is a protocol error of the home. It is counted and answered all the same.
   assign unexpected = (is_merge & ~merge_in & ~direct_take) | (merge_in & snoop_a) | (is_defer & ~defer_in);
@@ -191,8 +242,6 @@ module dir_engine_command
   // entry writes
   assign init = select_a & {ENTRIES{starts}};
   assign init_victim = select_b & {ENTRIES{starts & (opcode == CMD_READ_EVICT)}};
-  assign merge = select_a & {ENTRIES{merge_in}};
-  assign defer = select_a & {ENTRIES{defer_in}};
 
   // late answer queue
   assign late_full = late_count == (LATE_BITS + 1)'(LATE_ANSWERS);

@@ -1,8 +1,9 @@
 // Responses from the ingress ports, always accepted. Each is registered at the input (edge 2) together with the
-// one-hot entry that its tag names. A fill or evict ack is checked against that entry's line through its own read
-// port and taken by the entry on the next edge (edge 3), which is also when a fill sets the mark. An INV_ACK is
-// registered once more and read through the local channel's port, which is held off it in the cycle before, so it is
-// taken on edge 4. A response that its entry does not wait for is dropped and counted.
+// one-hot entry that its tag names. A fill or evict ack reads that entry's line through its own read port and registers
+// the comparison (edge 3), and is taken by the entry on the next edge (edge 4), which is also when a fill sets the mark.
+// An INV_ACK is registered once more and reads its entry's line through the local channel's port, which is held off it
+// in the cycle before, registers the comparison (edge 4) and is taken on edge 5. A response that its entry does not wait
+// for is dropped and counted. The entry's state is read in the cycle in which it takes the response.
 module dir_engine_response
   import dir_pkg::*;
 #(
@@ -29,6 +30,13 @@ module dir_engine_response
   output logic                                    lf_check_next,
   output logic [ENTRIES-1:0]                      lf_check_select,
   input  logic [SLICE_LINE_BITS-1:0]              lf_entry_line,
+
+  // table writes, for the line checks
+  input  logic [ENTRIES-1:0]                      entry_written,
+  input  logic [ENTRIES-1:0]                      entry_first,
+  input  logic [3:0][LINE_SET_BITS-1:0]           write_set,
+  input  logic [3:0][LINE_TAG_BITS-1:0]           write_tag0,
+  input  logic [3:0][LINE_TAG_BITS-1:0]           write_tag1,
 
   // entry state
   input  logic [ENTRIES-1:0]                      waits_fill,
@@ -59,6 +67,16 @@ module dir_engine_response
   logic                       rl_exclusive_q;
   logic [SLICE_LINE_BITS-1:0] rl_line_q;
 
+  logic                       rl_take;
+  logic [ENTRIES-1:0]         rl_take_select;
+  logic                       rl_take_fill;
+  logic                       rl_take_evict_ack;
+  logic                       rl_take_exclusive;
+  logic                       rl_same;
+  logic                       lf_take;
+  logic [ENTRIES-1:0]         lf_take_select;
+  logic [1:0]                 lf_take_socket;
+  logic                       lf_same;
   logic                       rl_line_ok;
   logic                       lf_line_ok;
   logic [ENTRIES-1:0]         lf_socket_ok;
@@ -108,27 +126,76 @@ module dir_engine_response
     lf_check_line <= lf_line_q;
   end
 
-  assign rl_line_ok = rl_valid_q & (rl_entry_line == rl_line_q);
-  assign lf_line_ok = lf_check & (lf_entry_line == lf_check_line);
+  // line checks, registered
+  dir_engine_line_check #(.ENTRIES(ENTRIES)) u_rl_check (
+    .clk           (clk),
+    .select        (rl_select),
+    .entry_line    (rl_entry_line),
+    .line          (rl_line_q),
+    .entry_written (entry_written),
+    .entry_first   (entry_first),
+    .write_set     (write_set),
+    .write_tag0    (write_tag0),
+    .write_tag1    (write_tag1),
+    .same          (rl_same)
+  );
 
-  // The line compare is the late signal, so the fill kind is offered to the entry without it. The entry keeps the
-  // kind only while it waits for its fill, and a later accepted fill writes it again.
-  assign fill_offer = rl_select & waits_fill & {ENTRIES{rl_fill_q}};
+  dir_engine_line_check #(.ENTRIES(ENTRIES)) u_lf_check (
+    .clk           (clk),
+    .select        (lf_check_select),
+    .entry_line    (lf_entry_line),
+    .line          (lf_check_line),
+    .entry_written (entry_written),
+    .entry_first   (entry_first),
+    .write_set     (write_set),
+    .write_tag0    (write_tag0),
+    .write_tag1    (write_tag1),
+    .same          (lf_same)
+  );
+
+  // take stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rl_take <= 1'b0;
+      lf_take <= 1'b0;
+      rl_take_select <= '0;
+      lf_take_select <= '0;
+    end else begin
+      rl_take <= rl_valid_q;
+      lf_take <= lf_check;
+      rl_take_select <= rl_select & {ENTRIES{rl_valid_q}};
+      lf_take_select <= lf_check_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rl_take_fill <= rl_fill_q;
+    rl_take_evict_ack <= rl_evict_ack_q;
+    rl_take_exclusive <= rl_exclusive_q;
+    lf_take_socket <= lf_check_socket;
+  end
+
+  assign rl_line_ok = rl_take & rl_same;
+  assign lf_line_ok = lf_take & lf_same;
+
+  // The line compare was made in the cycle before, so the fill kind is offered to the entry with the rest. The entry
+  // keeps the kind only while it waits for its fill, and a later accepted fill writes it again.
+  assign fill_offer = rl_take_select & waits_fill & {ENTRIES{rl_take_fill}};
 
   // remote link: fills and evict acks
   assign fill_accept = fill_offer & {ENTRIES{rl_line_ok}};
-  assign evict_ack_accept = rl_select & waits_evict_ack & {ENTRIES{rl_evict_ack_q & rl_line_ok}};
-  assign fill_exclusive = rl_exclusive_q;
+  assign evict_ack_accept = rl_take_select & waits_evict_ack & {ENTRIES{rl_take_evict_ack & rl_line_ok}};
+  assign fill_exclusive = rl_take_exclusive;
   assign rl_ok = |(fill_accept | evict_ack_accept);
-  assign rl_unexpected = rl_valid_q & ~rl_ok;
+  assign rl_unexpected = rl_take & ~rl_ok;
 
   // local fabric: invalidate acks from the socket that was back-invalidated
   for (genvar i = 0; i < ENTRIES; i++) begin : g_socket
-    assign lf_socket_ok[i] = inv_socket[i] == lf_check_socket;
+    assign lf_socket_ok[i] = inv_socket[i] == lf_take_socket;
   end
 
-  assign inv_ack_accept = lf_check_select & waits_inv_ack & lf_socket_ok & {ENTRIES{lf_line_ok}};
+  assign inv_ack_accept = lf_take_select & waits_inv_ack & lf_socket_ok & {ENTRIES{lf_line_ok}};
   assign lf_ok = |inv_ack_accept;
-  assign lf_unexpected = lf_check & ~lf_ok;
+  assign lf_unexpected = lf_take & ~lf_ok;
 
 endmodule

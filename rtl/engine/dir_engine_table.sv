@@ -37,7 +37,13 @@ module dir_engine_table
   output logic [ENTRIES-1:0][1:0]                 entry_bank,
   output logic [ENTRIES-1:0][LOCAL_ADDR_BITS-1:0] entry_addr,
   output logic [ENTRIES-1:0]                      entry_written,
+  output logic [ENTRIES-1:0]                      entry_first,
   output logic [ENTRIES-1:0]                      entry_retired,
+
+  // lines being written this cycle, for the registered line checks
+  output logic [3:0][LINE_SET_BITS-1:0]           write_set,
+  output logic [3:0][LINE_TAG_BITS-1:0]           write_tag0,
+  output logic [3:0][LINE_TAG_BITS-1:0]           write_tag1,
   output logic [3:0][1:0]                         consumed
 );
 
@@ -84,6 +90,10 @@ module dir_engine_table
     end
   end
 
+  assign write_set = set_q;
+  assign write_tag0 = tag0_q;
+  assign write_tag1 = tag1_q;
+
   // granted indices used, per bank
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -114,6 +124,7 @@ module dir_engine_table
 
     assign write = first | second;
     assign entry_written[i] = write;
+    assign entry_first[i] = first;
     assign entry_retired[i] = retire;
 
     // state
