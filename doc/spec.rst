@@ -270,8 +270,8 @@ A merge that reaches the proxy after its entry has finished is answered from the
 The mark is exact for a snoop that follows the fill on ``rl_in``. A response goes from the port register (edge 0)
 through one spine register (edge 1) to the engine's input register (edge 2). Its line comparison is registered at
 edge 3 and it sets the mark at edge 4, a fixed latency, because the engine accepts a response every cycle. A request
-sampled one edge later goes through the crossbar register (edge 2) and the bank's queue (edge 3), is issued at edge 4 at the earliest
-and compared with the table in the cycle after edge 4, when the mark is already set.
+sampled one edge later goes through the crossbar register (edge 2) and the bank's queue (edge 3), is issued at edge 4
+at the earliest and compared with the table in the cycle after edge 4, when the mark is already set.
 
 A snoop and a fill that are issued from one bank's queues in either order are exact too, because the bank's local
 window (section *Table indices*) shows each lookup the retires and allocations of the four lookups ahead of it.
@@ -316,7 +316,10 @@ multiplexers. A fill or evict ack on ``rl_in`` has one of its own, because it se
 The other two belong to the proxy's two output channels, and each is shared with the check of an incoming message that
 needs it only now and then: the local channel's with ``INV_ACK``, the remote channel's with merges and deferrals. An
 output channel has an arbiter that picks an entry index, and then reads only the fields that its messages need. A
-message is put together after that read, never inside the entries.
+message is put together after that read, never inside the entries. Each read multiplexer first collects each bank's
+ten entries and keeps those four partial results through synthesis, so that a bank's entries, its compare and write
+port and the first level of every read tree lie together on the bank's side of the engine, and only four partial
+results a field cross the block (run N13 of *Engine check stage and read ports by bank* in runs/).
 
 .. list-table:: Entry state
    :header-rows: 1
@@ -657,8 +660,8 @@ the engine and two 10 um channels up. The east banks stand on a 0.432 um column 
 the engine and the north banks on a 2.16 um row grid (eight rows, 45 M4 tracks), so every partition's pins land on the
 top's tracks and its edges on row boundaries. The rounding widens each channel by a few tenths of a micron. The die is
 168.48 um taller than the engine whatever the engine's width, so the area goal of 55,000 um2 holds for an engine of at
-most 79.92 um (296 rows). With the engine at 91.0 x 79.9 um the die is 221.4 x 248.4 um, 54,996 um2, at an aspect of
-1.12 against the limit of 1.25.
+most 79.92 um (296 rows). With the engine at 110.0 x 79.92 um (run F3 used a stand-in of that size) the die is
+221.4 x 248.4 um, 54,996 um2, at an aspect of 1.12 against the limit of 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +682,7 @@ most 79.92 um (296 rows). With the engine at 91.0 x 79.9 um the die is 221.4 x 2
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 91.0 x 79.9
+     - 110.0 x 79.92
      - centre of the spine
    * - channels
      - 10.15 to 10.24
@@ -688,14 +691,18 @@ most 79.92 um (296 rows). With the engine at 91.0 x 79.9 um the die is 221.4 x 2
 The outlines are derived from the synthesized cell area after the scan flops are swapped in. A bank has 2,515 um2 of
 cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
 and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
-is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 40 entries, has
-4,255 um2 of cells with its scan flops, so 56% needs 7,598 um2 of core. Its wiring runs mostly on the horizontal
-layers, so it is as tall as the spine allows, and the die is 104.76 x 79.92 um (8,372 um2). The first pass built the
+is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 40 entries with its
+registered line checks and late-merge queue, has 4,472.6 um2 of cells with its scan flops without the kept partial
+results of its read multiplexers, so 56% needs 7,987 um2 of core. Its wiring runs mostly on the horizontal layers, so
+it is as tall as the spine allows, and the die is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800). With the
+partial results kept the cells are 4,572.4 um2, 57.2% of that core, and 56% would need 8,975 um2, over the goal, so
+the engine starts at 57.2%. The first pass built the
 engine with about 1,100 placed cells an entry against the planned 300, and at 56% its wiring overflowed M2 to M5 by far
 (*Engine congestion at 56%* in runs/). Its table was rebuilt as section *Table and proxy* describes, first with a
 table that any bank could use, which still left 766 to 859 overflowed edges in the middle third of the block (runs N9
 and N10 of *Engine table rework* in runs/), and then with entries owned by bank, which left 15 (run N11 of *Engine
-entries owned by bank*). The top is then
+entries owned by bank*). With the read multiplexers collecting each bank's entries first, global routing has no
+overflow at 51.6% of the tracks (run N13 of *Engine check stage and read ports by bank*). The top is then
 105.6 + 10.15 + 105.6 um across and 74 + 10.24 + 79.92 + 10.24 + 74 um up, with every partition snapped to the
 track and row grid.
 
