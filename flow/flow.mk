@@ -84,6 +84,9 @@ flow_drt_settings = $(if $(filter dir_slice,$(1)),DRT_END_ITERATION=1)
 flow_top_gds_settings = GDS_PARTITION_LEFS='$(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/views/$(partition).lef)' \
   ADDITIONAL_GDS='$(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/6_eco.gds)'
 
+# Every stage that times the design reads the level's constraints, so a change to them redoes it.
+flow_sdc = constraints/$(1)_func.sdc constraints/$(1)_flow.sdc
+
 define flow_level
 
 # Synthesis
@@ -129,7 +132,7 @@ $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.key
 	@$$(call flow_openroad,$(1),flow/scripts/global_place.tcl,4_1_global)
 
 # Electrical repair and legal placement
-$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb flow/scripts/place.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
+$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb $(call flow_sdc,$(1)) flow/scripts/place.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key
@@ -137,7 +140,7 @@ $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key
 	@cat $(FLOW_BUILD)/$(1)/reports/place_slack.txt
 
 # Clock tree and timing repair
-$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb flow/scripts/cts.tcl flow/scripts/cts_top.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb $(call flow_sdc,$(1)) flow/scripts/cts.tcl flow/scripts/cts_top.tcl FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
@@ -145,7 +148,7 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
 	@cat $(FLOW_BUILD)/$(1)/reports/cts_slack.txt
 
 # Global routing and repair
-$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb flow/scripts/global_route.tcl $(if $(filter dir_slice,$(1)),flow/scripts/global_route_top.tcl flow/scripts/cts_top.tcl) FLOW_FORCE
+$(FLOW_BUILD)/$(1)/5_1_grt.key: $(FLOW_BUILD)/$(1)/5_cts.odb $(call flow_sdc,$(1)) flow/scripts/global_route.tcl $(if $(filter dir_slice,$(1)),flow/scripts/global_route_top.tcl flow/scripts/cts_top.tcl) FLOW_FORCE
 	@$$(call flow_key,$(call flow_grt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key
@@ -154,7 +157,7 @@ $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.key
 	@cat $(FLOW_BUILD)/$(1)/reports/grt_slack.txt
 
 # Detailed routing, antennas and fill, with the netlist, DEF and SPEF
-$(FLOW_BUILD)/$(1)/6_final.key: $(FLOW_BUILD)/$(1)/5_1_grt.odb flow/scripts/detail_route.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/6_final.key: $(FLOW_BUILD)/$(1)/5_1_grt.odb $(call flow_sdc,$(1)) flow/scripts/detail_route.tcl FLOW_FORCE
 	@$$(call flow_key,$(call flow_drt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
@@ -162,7 +165,7 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
 	@cat $(FLOW_BUILD)/$(1)/reports/route_slack.txt
 
 # Timing ECO on extracted parasitics
-$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/eco.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl FLOW_FORCE
 	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
@@ -176,7 +179,7 @@ $(FLOW_BUILD)/$(1)/6_eco.gds: $(FLOW_BUILD)/$(1)/6_eco.odb $(if $(filter dir_sli
 	cp $(call flow_orfs_results,$(1))/6_final.gds $$@
 
 # Views of the routed partition, one corner a session
-$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/6_eco.odb flow/scripts/views.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/6_eco.odb $(call flow_sdc,$(1)) flow/scripts/views.tcl FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
