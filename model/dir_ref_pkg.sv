@@ -84,6 +84,7 @@ package dir_ref_pkg;
   localparam int X_LAZY   = 1;
   localparam int X_FILL   = 2;
   localparam int X_LEVICT = 3;
+  localparam int X_REFUSED = 4;
   localparam int S_DIRECT = 0;
   localparam int S_MERGED = 1;
   localparam int S_REPLAY = 2;
@@ -245,6 +246,12 @@ package dir_ref_pkg;
     bit       live;
   endclass
 
+  // A remote snoop as its bank may still hold it, with the latest edge at which it can have been issued
+  class snoop_sample;
+    longint at_edge;
+    longint issued_by = 64'h7fff_ffff_ffff_ffff;
+  endclass
+
   class merged_t;
     bit [5:0]  node;
     bit [9:0]  tag;
@@ -278,6 +285,7 @@ package dir_ref_pkg;
     bit [5:0]  defer_node;
     bit [9:0]  defer_tag;
     motion_t   motion;
+    snoop_sample sample;
     longint    created;
     longint    inv_seq;
   endclass
@@ -297,6 +305,12 @@ package dir_ref_pkg;
     int        wait_cycles;
     bit        exact;
     motion_t   motion;
+    decision_t decision;
+    way_t      prior_way;
+    txn_rec    made;
+    txn_rec    victim;
+    int        spare_low;
+    bit        busy_may;
   endclass
 
   class snp_exp;
@@ -309,6 +323,7 @@ package dir_ref_pkg;
     int        wait_cycles;
     bit        exact;
     motion_t   motion;
+    snoop_sample sample;
   endclass
 
   class dir_model;
@@ -331,6 +346,9 @@ package dir_ref_pkg;
 
     int held [BANKS];
     int pool [BANKS];
+    longint returning [BANKS][$];
+    snoop_sample snoop_samples [BANKS][$];
+    lf_exp refusable [bit [11:0]];
 
     // each bank's output queue, as edges at which its messages leave, counted from the edge that samples the request
     longint out_last [BANKS];
@@ -373,6 +391,8 @@ package dir_ref_pkg;
           for (int w = 0; w < WAYS; w++) dir[b][s][w] = '0;
         end
         held[b] = BANK_INDICES;
+        returning[b].delete();
+        snoop_samples[b].delete();
         out_last[b] = -100;
         for (int k = 0; k < 3; k++) out_sink[b][k] = '{-100, -100};
         bank_ce[b] = 0;
@@ -388,6 +408,7 @@ package dir_ref_pkg;
       recs.delete();
       index_line.delete();
       lfx.delete();
+      refusable.delete();
       snx.delete();
       motion.delete();
       unstable.delete();
@@ -744,10 +765,90 @@ package dir_ref_pkg;
         lfx[key] = e;
         return;
       end
+      e.decision = d;
+      if (d.way >= 0) e.prior_way = dir[b][set_of(line)][d.way];
+      e.busy_may = unstable.exists(line) && unstable[line] > at_edge && find_way(line) < 0;
+      e.spare_low = lowest_held(b, at_edge) - d.alloc;
+      if (refusable.exists(key)) refusable.delete(key);
       if (apply_local(d, op, s, tag, line, token)) begin
         e.kind = X_DIRECT;
         e.expected = direct_message(d, op, s, tag, line);
         lfx[key] = e;
+      end else if (d.alloc > 0) begin
+        e.kind = X_REFUSED;
+        e.made = recs[line];
+        if (d.kind == D_MISS_EVICT) e.victim = recs[line_of(slice_id, b, set_of(line), e.prior_way.tag)];
+        refusable[key] = e;
+      end
+    endfunction
+
+    // Bank indices and the snoop reserve, where the bench sees them only through message times
+    //
+    // The model returns a victim's index when the home's EVICT_ACK is sent, but the bank gets it back only after the
+    // RP_EVICT replay's update stage retires the entry and the engine grants it again (specification, Replays and
+    // Table indices), which the bench cannot see. Until the line's settle time has passed the bank may hold fewer
+    // indices than the model counts.
+    function int lowest_held(int b, longint at_edge);
+      int pending = 0;
+      int low;
+      while (returning[b].size() > 0 && returning[b][0] <= at_edge) void'(returning[b].pop_front());
+      pending = returning[b].size();
+      low = held[b] + pool[b] - pending;
+      return (low < held[b]) ? low : held[b];
+    endfunction
+
+    // A local lookup in its update stage takes its indices only if the bank still holds more than there are remote
+    // snoops behind it in the pipeline, at most two (specification, Table indices). A snoop can be behind a lookup
+    // sampled at edge E and answered at edge R only if it was issued in the two cycles after the lookup's issue, so
+    // it was sampled by edge R - 7 and was not issued before edge E + 4. A snoop's earliest answer or back-invalidate
+    // comes six cycles after its issue (specification, Latency without contention), which bounds its issue edge.
+    function void snoop_answered(snoop_sample sample);
+      if (sample != null && sample.issued_by > now - 6) sample.issued_by = now - 6;
+    endfunction
+
+    function int snoops_maybe_behind(int b, longint at_edge);
+      int count = 0;
+      foreach (snoop_samples[b][k]) begin
+        if (snoop_samples[b][k].at_edge <= now - 7 && snoop_samples[b][k].issued_by >= at_edge + 4) count++;
+      end
+      return (count > 2) ? 2 : count;
+    endfunction
+
+    // A RETRY for a lookup that the model sent to the proxy: allowed only while its line may still be busy with a
+    // victim's entry, or when the indices that the bank may hold, less the lookup's own, are no more than the snoops
+    // that may be behind it. The lookup then changed nothing, so the model takes its allocation back.
+    function void refused_allocation(bit [11:0] key);
+      lf_exp e = refusable[key];
+      int b = bank_of(e.line);
+      int behind = snoops_maybe_behind(b, e.at_edge);
+      refusable.delete(key);
+      if (!e.busy_may && e.spare_low > behind)
+        fail($sformatf("lf_out: RETRY for socket %0d tag %0d (line %h), which the model sent to the proxy with %0d indices to spare and room for at most %0d snoops behind it",
+                       e.sock, e.tag, e.line, e.spare_low, behind));
+      if (!recs.exists(e.made.line) || recs[e.made.line] != e.made || e.made.index >= 0)
+        fail($sformatf("lf_out: RETRY for line %h after its transaction was seen", e.line));
+      recs.delete(e.made.line);
+      if (e.victim != null) begin
+        if (!recs.exists(e.victim.line) || recs[e.victim.line] != e.victim || e.victim.index >= 0)
+          fail($sformatf("lf_out: RETRY for line %h after its victim %h was seen", e.line, e.victim.line));
+        recs.delete(e.victim.line);
+      end
+      dir[b][set_of(e.line)][e.decision.way] = e.prior_way;
+      pool[b] += e.decision.alloc;
+      refill();
+      e.kind = X_REFUSED;
+      e.exact = 0;
+      e.expected = payload(OP_RETRY, node_id, e.sock, e.tag, e.line, 0);
+      lfx[key] = e;
+    endfunction
+
+    // An allocation is seen once its entry sends a message, so it can no longer be refused.
+    function void allocation_seen(txn_rec rec);
+      foreach (refusable[key]) begin
+        if (refusable[key].made == rec || refusable[key].victim == rec) begin
+          refusable.delete(key);
+          return;
+        end
       end
     endfunction
 
@@ -764,7 +865,11 @@ package dir_ref_pkg;
       seq++;
       bank_lookups[b]++;
       token = hold(line, gated);
+      while (snoop_samples[b].size() > 0 && snoop_samples[b][0].issued_by < now - 1000) void'(snoop_samples[b].pop_front());
       e = new;
+      e.sample = new;
+      e.sample.at_edge = at_edge;
+      snoop_samples[b].push_back(e.sample);
       e.line = line;
       e.shared = shared;
       e.at_edge = at_edge;
@@ -833,6 +938,7 @@ package dir_ref_pkg;
           e.wait_cycles = queue_wait(b, 1, 0, at_edge);
         end else begin
           txn_rec rec = new_rec(K_SNOOP, line);
+          rec.sample = e.sample;
           e.wait_cycles = queue_wait(b, 2, 1, at_edge);
           rec.snp_node = node;
           rec.snp_tag = tag;
@@ -925,6 +1031,7 @@ package dir_ref_pkg;
       end else begin
         retire(rec);
         unstable[line] = now + settle;
+        returning[rec.bank].push_back(now + settle);
       end
       return 1;
     endfunction
@@ -1079,10 +1186,19 @@ package dir_ref_pkg;
           bit [11:0] key = (f_op(m) == OP_FORWARD) ? {m[1:0], f_tag(m)} : {f_sock(m), f_tag(m)};
           lf_exp e;
           bit [63:0] expected;
+          if (!lfx.exists(key) && f_op(m) == OP_RETRY && refusable.exists(key)) refused_allocation(key);
           if (!lfx.exists(key)) fail($sformatf("lf_out: unexpected %s", show(m)));
           e = lfx[key];
           case (e.kind)
-            X_DIRECT, X_LEVICT: expected = e.expected;
+            X_DIRECT: begin
+              expected = e.expected;
+              // a line without a way may still be busy with its victim's entry
+              if (e.busy_may && f_op(m) == OP_RETRY && e.decision.kind == D_GRANT) begin
+                expected = payload(OP_RETRY, node_id, e.sock, e.tag, e.line, 0);
+                e.exact = 0;
+              end
+            end
+            X_LEVICT, X_REFUSED: expected = e.expected;
             X_LAZY: begin
               if (recs.exists(e.line) && recs[e.line] == e.rec) begin
                 expected = payload(OP_RETRY, node_id, e.sock, e.tag, e.line, 0);
@@ -1140,6 +1256,8 @@ package dir_ref_pkg;
             if (lfx[key].line == line && lfx[key].op == OP_EVICT && lfx[key].sock == s) lfx[key].invalidated = 1;
           end
           learn_index(rec, f_tag(m));
+          allocation_seen(rec);
+          snoop_answered(rec.sample);
           if (rec.inv_count[s] != 0) rec.inv_count[s]--;
           else rec.inv_spare[s] = 1'b0;
           if (rec.own_left[s]) rec.own_out[s] = 1'b1;
@@ -1181,6 +1299,7 @@ package dir_ref_pkg;
           if (m != payload(OP_LINK_READ, node_id, rec.sock, f_tag(m), line, {6'b0, rec.own}))
             fail($sformatf("rl_out: got %s, expected link read from socket %0d own %0d", show(m), rec.sock, rec.own));
           learn_index(rec, f_tag(m));
+          allocation_seen(rec);
           rec.phase = PH_WAIT;
           release_motion(rec.motion);
         end
@@ -1192,6 +1311,7 @@ package dir_ref_pkg;
           if (m != payload(OP_LINK_EVICT, node_id, 0, f_tag(m), line, {6'b0, rec.excl}))
             fail($sformatf("rl_out: got %s, expected link evict exclusive %0d", show(m), rec.excl));
           learn_index(rec, f_tag(m));
+          allocation_seen(rec);
           if (node_holds(line) && !lost.exists(line)) fail($sformatf("rl_out: link evict of %h while a socket holds it", line));
           perm[line] = 0;
           rec.phase = PH_WAIT;
@@ -1202,6 +1322,7 @@ package dir_ref_pkg;
           snp_exp e;
           if (!snx.exists(key)) fail($sformatf("rl_out: unexpected %s", show(m)));
           e = snx[key];
+          snoop_answered(e.sample);
           if (m != payload(OP_SNP_ACK, f_node(m), 0, f_tag(m), e.line, {6'b0, e.aux0}))
             fail($sformatf("rl_out: got %s, expected snoop ack of %h with aux %0d", show(m), e.line, e.aux0));
           if (e.kind == S_MERGED && !inv_done(e.rec))
