@@ -6,7 +6,8 @@ cases through it and reported the faults that they could show. A second reading 
 the model-checking runs of *Model checking of the directory protocol* added DR19 and DR20. DR21 to DR24 were found
 while the engine's table was reworked (specification, section *Table and proxy*), and DR25 to DR29 by a review of
 the reworked sections by a reviewer who had only the requirements and those sections. DR30 records the later change
-of the table to entries owned by bank, which removed the fault of DR25 with the shared table. Each row gives the
+of the table to entries owned by bank, which removed the fault of DR25 with the shared table, and DR31 the registered
+line checks of the engine. Each row gives the
 failing case, its severity, the fix now in the specification, and the bench run or model-checking run that covers it.
 Bench runs are named by their plusargs.
 
@@ -247,3 +248,20 @@ Bench runs are named by their plusargs.
      - bench ``test=snoop``, case ``snoop_reserve`` (36 reads held at the home, nine in each bank, then snoops in
        one bank and in two at once, with reads in every bank answered ``RETRY`` and 36 entries in use at the end);
        the engine's placed and routed runs in runs/ for the wiring, none yet at 40 entries
+   * - DR31
+     - The check of a merge or deferral read its entry's line through the remote channel's read multiplexer and wrote
+       the result into the entry in the same cycle, and a fill set its mark the same way. Those paths ran through the
+       middle of the engine at -204.4 ps at global route (run N11). Once the comparison is registered, a response or
+       merge whose entry is freed and allocated again in the cycle of its read is compared with the line that the
+       table is overwriting.
+     - serious
+     - Every command and response registers the comparison with its entry's line and is taken one cycle after the
+       read. When the table writes the entry in the read's cycle, the message is compared with the line being
+       written (specification, *Proxy*). A fill sets its mark at edge 4, still before a snoop that follows it on
+       ``rl_in`` reaches the table (specification, *Snoops against transactions in flight*). An entry written in the
+       read's cycle takes its starting command at least two cycles later, so at the take it waits for no response or
+       merge. The message is then dropped and counted, or answered as a late merge, whichever line it was compared
+       with, and the ports cannot show the write path of the comparison.
+     - bench ``test=snoop``, cases ``every_entry`` (a deferral and a merge into each entry that a bank can fill) and
+       ``replay_credit`` (nine replays for a bank that issues nothing); the engine's mutant run, in which the two
+       mutants of the write path survive
