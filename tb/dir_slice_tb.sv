@@ -2483,9 +2483,36 @@ module dir_slice_tb;
 
   bit [34:0] case_lines [string];
 
+  // snoops that a case sent, in order, with the cycle in which each was queued
+  typedef struct {
+    string     name;
+    bit [15:0] key;
+    longint    at;
+  } case_snoop_t;
+  case_snoop_t case_snoops [$];
+
   function automatic bit [34:0] case_line(string path, int number, string name);
     if (!case_lines.exists(name)) fail($sformatf("%s:%0d: no line %s", path, number, name));
     return case_lines[name];
+  endfunction
+
+  // the n-th snoop of a line in the case, counted from 1
+  function automatic case_snoop_t case_snoop(string path, int number, string name, int n);
+    int seen = 0;
+    case_snoop_t none;
+    foreach (case_snoops[k]) begin
+      if (case_snoops[k].name == name) begin
+        seen++;
+        if (seen == n) return case_snoops[k];
+      end
+    end
+    fail($sformatf("%s:%0d: the case sent no snoop %0d of %s", path, number, n, name));
+    return none;
+  endfunction
+
+  function automatic longint snoop_answered_at(case_snoop_t sent_snoop);
+    if (!snoop_answer_at.exists(sent_snoop.key) || snoop_answer_at[sent_snoop.key] < sent_snoop.at) return -1;
+    return snoop_answer_at[sent_snoop.key];
   endfunction
 
   function automatic bit [3:0] case_opcode(string path, int number, string name);
@@ -2551,6 +2578,7 @@ module dir_slice_tb;
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("case %s cannot be read", path));
     case_lines.delete();
+    case_snoops.delete();
     occupancy_peak = model.occupancy();
     while ($fgets(text, file) != 0) begin
       number++;
@@ -2587,7 +2615,13 @@ module dir_slice_tb;
         "withhold":  if (a == "lf_out") lf_withhold = 1; else rl_withhold = 1;
         "release":   if (a == "lf_out") lf_withhold = 0; else rl_withhold = 0;
         "request":   local_now(case_opcode(path, number, a), b.atoi(), case_line(path, number, c));
-        "snoop":     snoop_now(a == "SNP_SHD", case_line(path, number, b));
+        "snoop": begin
+          case_snoop_t sent_snoop;
+          snoop(a == "SNP_SHD", case_line(path, number, b), sent_snoop.key);
+          sent_snoop.name = b;
+          sent_snoop.at = cyc;
+          case_snoops.push_back(sent_snoop);
+        end
         "fill":      fill_now(case_line(path, number, a), b == "exclusive");
         "evict_ack": evict_ack_now(case_line(path, number, a));
         "link":      wait_link(case_line(path, number, a));
@@ -2604,6 +2638,16 @@ module dir_slice_tb;
         "expect": begin
           if (a == "held_ack") begin
             if (held_ack_count == held_before) fail($sformatf("%s:%0d: no INV_ACK was held for a read", path, number));
+          end else if (a == "answered_before") begin
+            case_snoop_t first = case_snoop(path, number, b, c.atoi());
+            case_snoop_t later = case_snoop(path, number, b, d.atoi());
+            longint first_at = snoop_answered_at(first);
+            longint later_at = snoop_answered_at(later);
+            if (first_at < 0 || later_at < 0)
+              fail($sformatf("%s:%0d: snoop %s of %s is not answered", path, number, (first_at < 0) ? c : d, b));
+            if (first_at >= later_at)
+              fail($sformatf("%s:%0d: snoop %s of %s answered on cycle %0d, not before snoop %s (cycle %0d)", path,
+                             number, c, b, first_at, d, later_at));
           end else if (a == "occupancy") begin
             if (model.occupancy() != b.atoi())
               fail($sformatf("%s:%0d: %0d entries in use, expected %0d", path, number, model.occupancy(), b.atoi()));
