@@ -101,7 +101,10 @@
       "tests/cases/victim_idle_bank.case",
       "tests/cases/link_burst.case",
       "tests/cases/victim_burst.case",
-      "tests/cases/late_merge.case"
+      "tests/cases/late_merge.case",
+      "tests/cases/every_entry.case",
+      "tests/cases/replay_credit.case",
+      "tests/cases/merged_snoop_ack.case"
     ],
     "seconds": 40,
     "plusargs": [
