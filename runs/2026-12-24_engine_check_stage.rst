@@ -89,3 +89,33 @@ inside the floorplan check's three points of 56%, and 56% exactly would need 8,9
 
 The clock tree inserted 1,620 hold buffers at setup +4.0 ps, and the repair after global routing 456 buffers for
 slew and capacitance, 48 for setup and 135 for hold, bringing the design area to 5,036 um2 (63%).
+
+Detailed route
+--------------
+
+``make flow-route-dir_engine`` on N13's global routes, at eight threads. The router's violation counts after each
+iteration:
+
+.. code-block:: text
+
+   36911 21102 20665 8573 5204 4043 3008 2331 1714 1420 1034 853 600 490 470
+
+N11 had 69,915, 55,739 and 58,071 after its first three. The first iterations took about 7 minutes each, the later
+ones 13 to 14, with under two threads busy, since the rest lie in a few small regions. After the fifteenth iteration
+the 470 were mostly shorts and end-of-line keep-outs on M2 (88 and 90), metal spacing on M3 (59) and keep-outs on M4
+(38):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     19      0      4      0
+   EOL                  0     28      0      8      0      3      0      1
+   Metal Spacing        4     12      0     59      0     10      0      1
+   Recheck              0     11      0      4      0      0      0      0
+   Short                0     88      1     24      1     25      1      3
+   eolKeepOut           0     90      0     28      0     38      0      6
+
+The router writes its database and marker report only when it ends, so where the last markers lie has not been read.
+At the end of the working session the run was still going, so there is no routed engine, ECO, views or sign-off run
+for this RTL yet. The next run caps the router's iterations, so that the markers' places can be read from the
+database, and clears those spots at placement before routing them incrementally.

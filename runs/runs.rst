@@ -312,6 +312,26 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 32,560
      - 4,255 hold buffers at global route
      - 50,640 at global route
+   * - N12
+     - ``dir_engine``, registered line checks
+     - 5_1_grt at 57.2%, stopped in repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,725 after the first pass (M4 1,148, M2 515)
+     - not routed
+     - 30,232 at synthesis
+     - 8,791 die
+   * - N13
+     - ``dir_engine``, and read ports collecting each bank's entries first
+     - 5_1_grt at 57.2%; detailed route still going after 15 iterations
+     - +12.4 (+4.0 at the tree)
+     - 0
+     - +8.7
+     - 0
+     - 470 after 15 iterations
+     - 31,801 at synthesis, 1,620 + 135 hold buffers
+     - 8,791 die
 
 Records
 -------
@@ -339,3 +359,4 @@ Records
    2026-12-24_engine_ownership
    2026-12-24_bank_budgets
    2026-12-24_top_clock_tree
+   2026-12-24_engine_check_stage

@@ -21,22 +21,23 @@ the first pass the engine's table has been reworked twice, the port budgets deri
 power grid, GDS merge and clock tree redone; the engine and the top have not been through a whole sign-off run again,
 and `make signoff` has not yet run from a clean checkout in one go.
 
-- Closed: the specification, interface and review table (DR1 to DR30); both Murphi models; the full-size RTL of every
+- Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
-  every level with coverage (lines 97.1% to 99.8%, branches 97.2% to 98.9%) and mutants (bank 90% and 95%, engine
-  86.7% and 85%, top 90% and 90%) in CI; the four-state reset check on the RTL; the bench's latency (9 cycles, spread
+  every level with coverage (lines 97.2% to 99.8%, branches 97.2% to 98.9%) and mutants (bank 90% and 100%, engine
+  86.7% and 85%, top 90% and 100%) in CI; the four-state reset check on the RTL; the bench's latency (9 cycles, spread
   0) and workload (200 lookups per 100 cycles) on the RTL; constraints by mode, with the partitions' port budgets
   derived from flat timing (specification, *Partition port budgets*, run F4); the flow from synthesis to GDS at every
   level; the scan flush; the hand-off views (`make handoff`) and the integration notes in draft.
-- Engine: the table's entries hold state only, and each bank now owns a quarter of them, so that a bank's lookup
-  compare and write port reach only its own entries (specification, *Table and proxy*; runs, *Engine entries owned by
-  bank*). With that, the table grew to 40 entries, which brings the slice to 115,515 placed cells against 116,000, and
-  the engine stands at 56% in 104.76 x 79.92 um (8,372 um2 against the goal of 8,800). Global routing leaves 15
-  overflowed edges of one track each (859 with the shared table at 24 entries), but setup reads -204.4 ps at global
-  route on the check of a merge or deferral, which reads its entry's line through the middle of the block and writes
-  its result back to every entry in the same cycle (run N11). Its detailed route, on the commit before the late-merge
-  queue, still had 58,071 violations after three iterations and was stopped; no routed engine, sign-off run or views
-  exist for the current RTL.
+- Engine: each bank owns a quarter of the table's 40 entries (run N11). The checks of an incoming message against its
+  entry's line are now registered, and the message is taken one cycle after the read, so no read multiplexer lies
+  between one entry's state and another's write (specification, *Proxy*; review row DR31). Each read multiplexer
+  collects each bank's entries first, which keeps a bank's entries together on its side of the block. With both,
+  global routing has no overflow at 51.6% of M2 to M5 (N11: 15 edges at 61.5%), setup is +12.4 ps and hold +8.7 ps at
+  global route (N11: -204.4 ps), and the detailed router came down from 36,911 violations to 470 in fifteen
+  iterations (N11: 58,071 after three) (runs, *Engine check stage and read ports by bank*, run N13). The router had
+  not finished when this was written, so no routed engine, views or sign-off run exist for the current RTL. The
+  engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800) and starts at 57.2% of its cells, since keeping
+  the read ports' partial results costs 1,569 cells and 56% would need 8,975 um2.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
   cycle), and late merge answers wait in a queue of two. With an exact home, which the specification assumes, no merge
   comes late; a home outside that assumption can send more than two, and those are counted as unexpected. Room for
@@ -63,7 +64,12 @@ and `make signoff` has not yet run from a clean checkout in one go.
   an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
   during its own upgrade of it, which the interface states and no run checks; the SRAM has only a typical timing view,
   so every SRAM figure is an estimate; the bump field behind the top's IR figure is an assumption of the
-  specification; the owned table has had no independent review of its own.
+  specification; the owned table has had no independent review of its own. The specification does not say whether a
+  merge that reaches a snoop entry after its replay is counted in `UNEXPECTED_COUNT`: in one trial outside the committed
+  cases the RTL answered two such merges without counting them and the bench's model counted them. The bench accepts a
+  RETRY from a bank's snoop reserve but cannot require one, since it cannot see the bank's pipeline. Two mutants of the
+  registered line check's write path survive, since an entry written in the read's cycle waits for nothing at the
+  take (DR31).
 - The locked planned sizes (`cells` in the limits files: 42,000, 40,000 and 24,000) are twice the requirements'
   estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, and it stays as locked.
 
@@ -75,20 +81,20 @@ late-merge queue.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank -75.8 ps at 6 output ports (B4); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine -204.4 ps at global route | sign-off, flat timing, runs B4, T3, N11 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank passes (B4); top -7.4 ps at FF (T3); engine +9.7 ps at global route | sign-off, runs B4, T3, N11 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank BANKSETUP; top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine +12.4 ps at global route | sign-off, flat timing, runs BANKRUN, T3, N13 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank BANKHOLD; top -7.4 ps at FF (T3); engine +8.7 ps at global route | sign-off, runs BANKRUN, T3, N13 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
-| cells as placed | about 116,000 | 115,515 (4 x 15,884 + 29,564 + 22,415) | runs N11, P3 (top) |
+| cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
 | SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 56.0% | floorplan reports, run N11 |
-| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,372, top 60,974 built (54,996 planned) | floorplan, runs N11, F3 |
+| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 57.2% (56% would need 8,975 um2, over the outline goal) | floorplan reports, run N13 |
+| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 60,974 built (54,996 planned) | floorplan, runs N13, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
 | SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4); engine 15 overflowed edges (N11); top 8,563 (T1) | runs |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (BANKRUN); engine no overflow, 470 router violations after 15 iterations and still going (N13); top 8,563 (T1) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
-| mutants | 26 of 30, 14 of 20 | bank 90% and 95%, engine 86.7% and 85%, top 90% and 90% | CI |
-| coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.1% and 97.2%, top 99.8% and 98.9% | CI |
+| mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
+| coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
 | sign-off | SIGNOFF PASS at every level | bank FAIL on setup only (B4); engine and top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
