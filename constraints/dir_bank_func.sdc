@@ -48,12 +48,15 @@ port_budget {req_lf_msg[*] req_lf_valid req_rl_msg[*] req_rl_valid req_rp_msg[*]
 # Responses and their credits
 # The response message takes the period less the bank's longest share, since its longest shares
 # at the top and in the bank come from different bits and add up to more than the period.
+# The valid and sink leave from a register behind the pin, which keeps its clock-to-pin time of
+# 126 ps at SS, so the flat run's miss on them falls to the top's merge logic, where it lies.
 port_budget {rsp_lf_credit rsp_rl_credit rsp_prx_credit rsp_msg[*]} 520 550
-port_budget {rsp_valid rsp_sink[*]} 0 920
+port_budget {rsp_valid rsp_sink[*]} 0 840
 
 # Table port
-# The lookup goes straight to the engine's compare, which takes most of the period.
-port_budget {tbl_lookup_addr[*] tbl_lookup_valid} 0 860
+# The lookup goes straight to the engine's compare, which takes most of the period. It leaves
+# from the issue register behind the pin, which keeps its clock-to-pin time as above.
+port_budget {tbl_lookup_addr[*] tbl_lookup_valid} 0 840
 port_budget {tbl_alloc0_* tbl_alloc1_* tbl_retire_* tbl_match_* tbl_grant_*} 560 570
 
 # Status, errors and reset

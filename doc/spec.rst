@@ -800,7 +800,9 @@ at the slow corner is split at the pin, counted from the partition's mean regist
 count their budgets. The outside share is the time up to the pin for an input, and the time from the pin to the
 capturing register for an output. The inside share is the rest of the path, with setup and uncertainty. A port's
 budget (its input or output delay) is the outside share plus half of what the period leaves after both shares, so the
-top and the partition each keep half of the margin. The table gives the largest shares of each group over the four
+top and the partition each keep half of the margin. A port that leaves from a register right behind its pin keeps at
+least that register's clock-to-pin time and the uncertainty, since no change inside the partition can shorten them,
+and a miss on such a port falls to the other side's logic. The table gives the largest shares of each group over the four
 banks or the engine, and the budgets as written, rounded to 10 ps. Minimum delays stay at 0.
 
 .. list-table:: Port budgets (ps, slow corner, run F4)
@@ -825,12 +827,12 @@ banks or the engine, and the budgets as written, rounded to 10 ps. Minimum delay
      - ``rsp_valid``, ``rsp_sink`` out
      - 957
      - 125
-     - 920
+     - 840
    * - ``dir_bank``
      - ``tbl_lookup_*`` out
      - 892
      - 201
-     - 860
+     - 840
    * - ``dir_bank``
      - other ``tbl_*`` in and out
      - 396
@@ -868,7 +870,10 @@ banks or the engine, and the budgets as written, rounded to 10 ps. Minimum delay
      - 510 in, 540 out
 
 Two groups do not fit the period. The bank's responses, valid and sink, and the table lookup from bank to engine are
-missed in the flat run by 69 to 103 ps, so their budgets hand each side half of the miss. For ``rsp_msg`` the largest
+missed in the flat run by 69 to 103 ps. Both leave the bank from a register behind the pin, whose clock-to-pin time
+at the slow corner is 126 ps in the bank's routed layout (run B4, with the buffer at the pin and the register's clock
+13 ps after the mean). Half of the miss left the bank less than that, so their budgets are the period less the
+uncertainty and that time, rounded down to 840 ps, and the top's merge logic and the engine's compare keep the miss. For ``rsp_msg`` the largest
 shares come from different bits and add up to more than the period, while every bit has at least 58 ps of slack, so its
 budget is the period less the bank's largest share.
 
