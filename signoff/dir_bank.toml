@@ -39,7 +39,7 @@ load_ff = 2
 name = ["rsp_valid", "rsp_sink*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.92]
+output_ns = [0.0, 0.84]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
@@ -55,7 +55,7 @@ load_ff = 2
 name = ["tbl_lookup_*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.86]
+output_ns = [0.0, 0.84]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
