@@ -98,10 +98,11 @@ iteration:
 
 .. code-block:: text
 
-   36911 21102 20665 8573 5204 4043 3008 2331 1714 1420 1034 853 600 490 470
+   36911 21102 20665 8573 5204 4043 3008 2331 1714 1420 1034 853 600 490 470 447 447 1950
 
 N11 had 69,915, 55,739 and 58,071 after its first three. The first iterations took about 7 minutes each, the later
-ones 13 to 14, with under two threads busy, since the rest lie in a few small regions. After the fifteenth iteration
+ones 13 to 14, with under two threads busy, since the rest lie in a few small regions. The count stalled at 447 and
+rose to 1,950 in the eighteenth iteration, in which the router rips up larger regions. After the fifteenth iteration
 the 470 were mostly shorts and end-of-line keep-outs on M2 (88 and 90), metal spacing on M3 (59) and keep-outs on M4
 (38):
 
@@ -116,6 +117,6 @@ the 470 were mostly shorts and end-of-line keep-outs on M2 (88 and 90), metal sp
    eolKeepOut           0     90      0     28      0     38      0      6
 
 The router writes its database and marker report only when it ends, so where the last markers lie has not been read.
-At the end of the working session the run was still going, so there is no routed engine, ECO, views or sign-off run
+When this record was written the run was still going, so there is no routed engine, ECO, views or sign-off run
 for this RTL yet. The next run caps the router's iterations, so that the markers' places can be read from the
 database, and clears those spots at placement before routing them incrementally.

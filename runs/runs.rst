@@ -324,14 +324,34 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 8,791 die
    * - N13
      - ``dir_engine``, and read ports collecting each bank's entries first
-     - 5_1_grt at 57.2%; detailed route still going after 15 iterations
+     - 5_1_grt at 57.2%; detailed route still going after 18 iterations
      - +12.4 (+4.0 at the tree)
      - 0
      - +8.7
      - 0
-     - 470 after 15 iterations
+     - 447 after 16 iterations, 1,950 after 18
      - 31,801 at synthesis, 1,620 + 135 hold buffers
      - 8,791 die
+   * - B4r
+     - ``dir_bank``, B4's layout judged with the 840 ps budgets
+     - sign-off, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +6.6
+     - not recorded
+     - 0
+     - 15,884 placed
+     - 7,814 die
+   * - B5
+     - ``dir_bank``, rebuilt with the 840 ps budgets
+     - 6_eco reroute still going
+     - +19.6 at the route
+     - 0
+     - not read per corner
+     - not recorded
+     - 1 after the route and after the ECO's last iteration
+     - not recorded
+     - 7,814 die
 
 Records
 -------
@@ -360,3 +380,4 @@ Records
    2026-12-24_bank_budgets
    2026-12-24_top_clock_tree
    2026-12-24_engine_check_stage
+   2026-12-24_bank_port_registers
