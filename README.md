@@ -58,8 +58,8 @@ still the first full pass's (E1, T1), and `make signoff` has not yet run from a 
   drop at the top and 1.66% over the top and a bank (run T2, against 2% and 3%). With the engine's table pins straight
   across the channel from the banks' own, the top's global route overflow fell from 8,434 to 2 edges (runs F1, F2),
   and the outline from the engine at 79.92 um tall is 221.4 x 248.4 um, 54,996 um2 (run F3, on a stand-in engine
-  of the engine's present size, 110.0 x 79.92 um). Its clock tree balances the partitions against the top registers they talk to and repairs
-  hold after global routing (run T3: setup -107.5 ps, hold -7.4 ps at FF). The top has not been rebuilt around the
+  of the engine's present size, 110.0 x 79.92 um). Its clock tree balances the partitions against the top registers
+  they talk to and repairs hold after global routing (run T3: setup -107.5 ps, hold -7.4 ps at FF). The top has not been rebuilt around the
   reworked engine, so its database is still the first pass's, and its LVS did not finish: signoff's own process was
   stopped by the kernel for want of memory at about 40 GB.
 - Known weaknesses: late merges from a home outside the specification's assumption (above, DR29); the slice assumes
