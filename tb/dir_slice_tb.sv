@@ -2283,30 +2283,65 @@ module dir_slice_tb;
     wait_retired();
   endtask
 
-  // A register write that the master starts while reg_rst_n is low, or raises for the first reg_clk edge after
-  // reg_rst_n ends, is taken as a new request once the register side leaves reset.
-  task automatic reg_write_across_reset(bit during, bit [31:0] value);
+  // One lookup of every set in every bank, an EVICT of a line that no socket holds, then every register. A set that
+  // the clear after reset missed still holds what it held before, which fails its check bits or matches where the
+  // model has only INV ways.
+  task automatic expect_cleared();
+    for (int set = 0; set < SETS; set++)
+      for (int b = 0; b < BANKS; b++) local_now(OP_EVICT, set % 4, mk(b, set, 21'h1F0F0));
+    wait_quiet(4 * SETS * BANKS);
+    check_registers();
+  endtask
+
+  // The master holds reg_req high from the moment a reset ends, so that the register side samples the request on
+  // its first reg_clk edge after the reset.
+  task automatic access_from_release(bit we, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
     int waited = 0;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 400) fail($sformatf("a register %0s raised as a reset ends is not acknowledged", we ? "write" : "read"));
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+  endtask
+
+  // rst_n alone at its minimum length, no access in flight, then a register access from the cycle it ends
+  task automatic core_reset_then_access(bit we, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    core_reset_assert();
+    core_reset_release(CORE_RESET_MIN);
+    access_from_release(we, addr, wdata, rdata);
+  endtask
+
+  // A register access that the master starts while reg_rst_n is low, or raises for the first reg_clk edge after
+  // reg_rst_n ends, is taken as a new request once the register side leaves reset.
+  task automatic reg_access_across_reset(bit during, bit we, bit [31:0] value);
+    bit [31:0] data;
     @(negedge reg_clk);
     #(1.1);
     reg_rst_n = 1'b0;
-    reg_we = 1'b1;
+    reg_we = we;
     reg_addr = REG_IRQ_ENABLE;
     reg_wdata = value;
     reg_req = during;
     reg_tick(REG_RESET_MIN);
     #(1.3);
     reg_rst_n = 1'b1;
-    reg_req = 1'b1;
-    while (reg_ack !== 1'b1) begin
-      @(negedge reg_clk);
-      waited++;
-      if (waited > 400) fail("a register write held across reg_rst_n is not acknowledged");
+    access_from_release(we, REG_IRQ_ENABLE, value, data);
+    if (we) begin
+      model.reg_write(REG_IRQ_ENABLE, value);
+      reg_expect(REG_IRQ_ENABLE);
+    end else if (data !== model.reg_value(REG_IRQ_ENABLE)) begin
+      fail($sformatf("a read from the first reg_clk edge after reg_rst_n returned %h, expected %h", data,
+                     model.reg_value(REG_IRQ_ENABLE)));
     end
-    reg_req = 1'b0;
-    while (reg_ack !== 1'b0) @(negedge reg_clk);
-    model.reg_write(REG_IRQ_ENABLE, value);
-    reg_expect(REG_IRQ_ENABLE);
   endtask
 
   // resets: each alone in mid-traffic, both at their minimum lengths, and the first access after each
@@ -2317,6 +2352,7 @@ module dir_slice_tb;
       for (int s = 0; s < 4; s++)
         for (int t = 0; t < 5; t++) pool_lines.push_back(mk(b, 20 + s, t + 1));
     check_first_credits();
+    expect_cleared();
     home_min = 2;
     home_max = 20;
     inv_min = 1;
@@ -2345,6 +2381,18 @@ module dir_slice_tb;
     join
     wait_quiet();
     check_first_credits();
+    check_registers();
+
+    // rst_n alone twice more, with a register write and then a read raised as it ends. The read must return the
+    // reset value, not the 5 written before the reset nor the ID that the core's read data register, which has no
+    // reset, still holds.
+    core_reset_then_access(1, REG_IRQ_ENABLE, 32'h5, data);
+    model.reg_write(REG_IRQ_ENABLE, 32'h5);
+    reg_expect(REG_IRQ_ENABLE);
+    reg_expect(REG_ID);
+    core_reset_then_access(0, REG_IRQ_ENABLE, 0, data);
+    if (data !== 32'h0) fail($sformatf("a read from the first reg_clk edge after rst_n returned %h, expected 0", data));
+    wait_clear();
     tick(10);
     reg_write(REG_IRQ_ENABLE, 32'h4);
     gen_mode = GEN_RANDOM;
@@ -2371,8 +2419,9 @@ module dir_slice_tb;
     join
     reg_expect(REG_IRQ_ENABLE);
     expect_irq();
-    reg_write_across_reset(1, 32'h1);
-    reg_write_across_reset(0, 32'h4);
+    reg_access_across_reset(0, 0, 0);
+    reg_access_across_reset(1, 1, 32'h1);
+    reg_access_across_reset(0, 1, 32'h4);
     expect_irq();
     tick(500);
 
@@ -2382,9 +2431,12 @@ module dir_slice_tb;
     reg_rst_n = 1'b0;
     core_reset_assert();
     gen_mode = GEN_NONE;
+    local_now(OP_RD_OWN, 3, mk(0, 51, 1));
+    snoop_now(1, mk(1, 51, 1));
     core_reset_release(CORE_RESET_MIN);
     reg_rst_n = 1'b1;
-    reg_expect(REG_CONFIG);
+    access_from_release(0, REG_CONFIG, 0, data);
+    if (data !== 32'h0) fail($sformatf("a read from the first reg_clk edge after both resets returned %h, expected 0", data));
     wait_clear();
     check_registers();
     check_first_credits();
@@ -2467,6 +2519,7 @@ module dir_slice_tb;
   // each reset and both in each reg_clk cycle of a register read and write, and the core reset alone and with the
   // register reset in each clk cycle of the crossing
   task automatic run_reset_crossing();
+    expect_cleared();
     for (int mode = 0; mode < 3; mode++)
       for (int k = 0; k < 12; k++)
         for (int we = 0; we < 2; we++) crossing_case(mode, we[0], k, 0);
