@@ -623,6 +623,69 @@ The 64 cycles cover the reset synchronizer and two distribution registers (4 cyc
 register side to see the core's reset through its synchronizer (30 ns), with margin. ``reg_rst_n`` needs two
 ``reg_clk`` edges for its synchronizer and two more to clear the register side.
 
+Reset runs
+^^^^^^^^^^
+
+The bench applies the resets in its runs ``test=reset`` and ``test=reset_crossing``. Both start with every flop and
+SRAM word at a random value (``+verilator+rand+reset+2``). A reset is held for its minimum length, counted as
+rising edges of its clock that sample it low (64 of ``clk``, 4 of ``reg_clk``), and both together for 64 edges of
+``clk``. The local-fabric and remote-link partners are reset with ``rst_n``, and the reference model is reset with
+them. Two checks hold through both runs. No credit or message leaves the slice from the fourth ``clk`` edge of
+``rst_n`` until the credits after reset, and ``reg_ack`` never rises on the fourth or a later ``reg_clk`` edge of
+``rst_n``.
+
+.. list-table:: Reset runs
+   :header-rows: 1
+
+   * - Case
+     - Run and step
+     - Check
+   * - ``rst_n`` alone in mid-traffic
+     - ``test=reset``, after random traffic on both ports, with a register read in flight
+     - Eight credits on each ingress port, sampled on edges 5 to 12. The read is acknowledged after the reset with
+       the reset value. Every register then matches the model, which was reset with the core, and so does the
+       traffic that follows.
+   * - ``reg_rst_n`` alone in mid-traffic
+     - ``test=reset``, during random traffic, with a register read in flight
+     - ``reg_ack`` and ``reg_irq`` are low from the fourth edge. The core's traffic goes on under the model, the
+       registers keep their values and ``reg_irq`` comes back.
+   * - First access after ``rst_n``
+     - ``test=reset``. A request on ``lf_in`` and a snoop on ``rl_in`` queued during the reset, the partners'
+       credits from edge 4, and a register write and read raised as the reset ends
+     - The request and snoop leave on the first credit and are answered as the model predicts. Every partner credit
+       is used. The write is performed, and the read returns the reset value, not the value before the reset nor
+       the data that the core's read data register still holds.
+   * - First access after ``reg_rst_n``
+     - ``test=reset``. A read and a write raised as the reset ends, and a write held through it
+     - The read returns the register's value and each write is performed.
+   * - ``rst_n`` alone from a random start
+     - ``test=reset``, at the start, after ``reg_rst_n`` alone
+     - One lookup of every set in every bank and then every register, compared with the model.
+   * - ``reg_rst_n`` alone from a random start
+     - ``test=reset``, at the start, with the core not yet reset
+     - ``reg_ack`` and ``reg_rdata`` stay low.
+   * - Both from a random start
+     - ``test=reset_crossing``, at the start
+     - One lookup of every set in every bank and then every register, compared with the model.
+   * - Both in mid-traffic
+     - ``test=reset``, with a request and a snoop queued during the reset and a register read raised as it ends
+     - Eight credits on each ingress port on edges 5 to 12, the request and snoop leave on the first credit, and
+       every partner credit is used. The read returns 0 and every register matches the model.
+   * - Either reset and both in each cycle of a register access
+     - ``test=reset_crossing``, in each of 12 ``reg_clk`` cycles of a read and of a write, and ``rst_n`` alone and
+       with ``reg_rst_n`` in each of 40 ``clk`` cycles of the core's side
+     - A read acknowledged before the core reset returns the value before it, and one acknowledged after it the
+       reset value. A write acknowledged before the core reset is not performed again, and one acknowledged after it
+       is performed. Under ``reg_rst_n`` alone, an acknowledged access is complete and a cut write is performed once
+       or not at all.
+
+Some cases are not run. ``reg_rst_n`` alone is stepped through the access by ``reg_clk`` cycles only, because it acts
+on ``reg_clk`` edges alone. Each run has one random start. ``reg_rst_n`` alone from a random start is checked only at
+the register port, because the core has not been reset and its outputs mean nothing yet. No run resets a partner
+without the core, or sends a response (which takes no credit) on an ingress port during ``rst_n`` or in the first
+cycles after it, because a partner reset with the core has none to send and the specification gives no outcome for
+one. Reset in shift mode is not run.
+
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
