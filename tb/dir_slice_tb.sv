@@ -2454,6 +2454,18 @@ module dir_slice_tb;
   bit [31:0] crossing_preset = 32'h0000_0A15;
   bit [31:0] crossing_written = 32'h0000_052A;
 
+  // A reset asserted in the time step of a clock edge leaves it to the simulator whether that edge sees it, so the
+  // assertion moves on by 0.1 ns until it is 50 ps clear of both clocks' edges. The clocks toggle every half period,
+  // clk from time 0 and reg_clk from reg_phase_ns.
+  function automatic bit near_edge(realtime since_start, realtime half);
+    realtime since_edge = since_start - half * $floor(since_start / half);
+    return since_edge < 0.05 || half - since_edge < 0.05;
+  endfunction
+
+  task automatic keep_off_edges();
+    while (near_edge($realtime, period_ns / 2.0) || near_edge($realtime - reg_phase_ns, reg_half_ns)) #(0.1);
+  endtask
+
   task automatic crossing_case(int mode, bit we, int k, bit fine);
     bit [31:0] data;
     bit [31:0] value;
@@ -2474,6 +2486,7 @@ module dir_slice_tb;
           reg_tick(k);
           #(0.9 + 0.75 * k);
         end
+        keep_off_edges();
         assert_time = $realtime;
         if (mode != 1) core_reset_assert();
         if (mode != 0) reg_rst_n = 1'b0;
@@ -2491,6 +2504,8 @@ module dir_slice_tb;
     // the read below acknowledges again, so the time of this access's acknowledge is kept first
     ack_time = reg_ack_time;
     if (mode != 1 && !fine) wait_clear();
+    // After reg_rst_n alone, an acknowledge left over from the cut access would answer this read with CONFIG.
+    if (mode == 1) reg_expect(REG_ID);
     reg_read(REG_CONFIG, value);
     if (mode == 0) begin
       // rst_n alone: the access is either finished before the register side sees the reset, or redone after it
@@ -2516,14 +2531,14 @@ module dir_slice_tb;
     model.slice_id = value[11:8];
   endtask
 
-  // each reset and both in each reg_clk cycle of a register read and write, and the core reset alone and with the
-  // register reset in each clk cycle of the crossing
+  // each reset and both in each reg_clk cycle of a register read and write, and in each clk cycle of the core's side
+  // of the crossing
   task automatic run_reset_crossing();
     expect_cleared();
     for (int mode = 0; mode < 3; mode++)
       for (int k = 0; k < 12; k++)
         for (int we = 0; we < 2; we++) crossing_case(mode, we[0], k, 0);
-    for (int mode = 0; mode < 3; mode += 2)
+    for (int mode = 0; mode < 3; mode++)
       for (int k = 0; k < CROSSING_CLK_CYCLES; k++)
         for (int we = 0; we < 2; we++) crossing_case(mode, we[0], k, 1);
     wait_clear();
