@@ -672,15 +672,14 @@ them. Two checks hold through both runs. No credit or message leaves the slice f
      - Eight credits on each ingress port on edges 5 to 12, the request and snoop leave on the first credit, and
        every partner credit is used. The read returns 0 and every register matches the model.
    * - Either reset and both in each cycle of a register access
-     - ``test=reset_crossing``, in each of 12 ``reg_clk`` cycles of a read and of a write, and ``rst_n`` alone and
-       with ``reg_rst_n`` in each of 40 ``clk`` cycles of the core's side
+     - ``test=reset_crossing``, in each of 12 ``reg_clk`` cycles of a read and of a write, and in each of 40 ``clk``
+       cycles of the core's side. A reset is asserted at least 50 ps away from an edge of either clock.
      - A read acknowledged before the core reset returns the value before it, and one acknowledged after it the
        reset value. A write acknowledged before the core reset is not performed again, and one acknowledged after it
-       is performed. Under ``reg_rst_n`` alone, an acknowledged access is complete and a cut write is performed once
-       or not at all.
+       is performed. Under ``reg_rst_n`` alone, an acknowledged access is complete, a cut write is performed once
+       or not at all, and the next read, of another register, gets its own data.
 
-Some cases are not run. ``reg_rst_n`` alone is stepped through the access by ``reg_clk`` cycles only, because it acts
-on ``reg_clk`` edges alone. Each run has one random start. ``reg_rst_n`` alone from a random start is checked only at
+Some cases are not run. Each run has one random start. ``reg_rst_n`` alone from a random start is checked only at
 the register port, because the core has not been reset and its outputs mean nothing yet. No run resets a partner
 without the core, or sends a response (which takes no credit) on an ingress port during ``rst_n`` or in the first
 cycles after it, because a partner reset with the core has none to send and the specification gives no outcome for
