@@ -125,7 +125,7 @@ $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.key
 	@$$(call flow_openroad,$(1),flow/scripts/pdn_$(if $(filter dir_slice,$(1)),top,partition).tcl,3_pdn)
 
 # Global placement and scan stitching
-$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/keepout.tcl) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.key

@@ -45,8 +45,19 @@ foreach net [$block getNets] {
 
 # A level whose detailed routing is capped keeps its markers anyway, so it goes to the hand-off
 # files unchanged.
+# So does a routed database with nothing to repair, which would otherwise be routed again in full
+# for nothing (two hours and more on the engine).
+# Either way the router's markers of the routed database stay this stage's markers.
+if {[info exists ::env(DRT_END_ITERATION)] || ($before_setup >= 0 && $before_hold >= 0 && $before_slew == 0)} {
+  if {[file exists $reports/route_drc.rpt]} {
+    file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+  }
+}
 if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: routing is capped at this level, the routed database goes to the hand-off files unchanged"
+  save_stage 6_eco
+} elseif {$before_setup >= 0 && $before_hold >= 0 && $before_slew == 0} {
+  puts "eco: no setup, hold or slew violation on the routed database, which goes to the hand-off files unchanged"
   save_stage 6_eco
 } else {
   # Cells before the repair

@@ -10,12 +10,19 @@ set_propagated_clock [all_clocks]
 # M1 holds the cells' pins and rails. The clock stays on M4 and above, where the tree was estimated.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The router keeps a share of each layer for pin access, 0.25 unless the level sets its own.
+# The router keeps a share of each layer for pin access, 0.25 unless the level sets its own:
+# one share for every layer, or pairs of layer and share (M2 0.45 M3 0.3 ...).
 set adjustment 0.25
 if {[info exists ::env(GRT_ADJUSTMENT)]} {
   set adjustment $::env(GRT_ADJUSTMENT)
 }
-set_global_routing_layer_adjustment M2-$top_layer $adjustment
+if {[llength $adjustment] == 1} {
+  set_global_routing_layer_adjustment M2-$top_layer $adjustment
+} else {
+  foreach {layer share} $adjustment {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 
 # Route
 set reports $build/reports
