@@ -77,6 +77,10 @@ flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15
 # and its markers stay listed.
 flow_drt_settings = $(if $(filter dir_slice,$(1)),DRT_END_ITERATION=1)
 
+# Wires that the ECO routes again: every one on the bank, whose SRAM channels did not converge
+# otherwise (eco.tcl), and only those of changed nets elsewhere
+flow_eco_settings = $(if $(filter dir_bank,$(1)),ECO_REROUTE_ALL=1)
+
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
 # ADDITIONAL_LEFS itself must not be set on the command line, because that drops the platform's
 # LEFs of the RVT and SLVT cells, and KLayout then places those cells as empty dummies without
@@ -166,10 +170,10 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
 
 # Timing ECO on extracted parasitics
 $(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl FLOW_FORCE
-	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)))
+	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
-	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)))
+	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
 	@cat $(FLOW_BUILD)/$(1)/reports/eco_slack.txt
 
 # GDS, merged with the cells' and the partitions' layouts by the stock KLayout step

@@ -60,10 +60,20 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: no setup, hold or slew violation on the routed database, which goes to the hand-off files unchanged"
   save_stage 6_eco
 } else {
-  # Cells before the repair
+  # Cells and nets before the repair
   set placed [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
   }
 
   remove_fillers
@@ -185,14 +195,23 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   # tree's nets held their pin-access vias beside the rails to their double-spacing rule (345
   # markers with no repair at all), and with the rule lifted, 126 changed nets still left 718
   # markers beside the SRAMs after 64 iterations, since the old wires around them stayed where they
-  # were. Every wire is therefore routed again from the global routes, which keep the placement.
+  # were. There every wire is routed again from the global routes, which keep the placement. A
+  # level without SRAMs, whose clock nets lost that rule before global routing, keeps its wires,
+  # and only the nets whose pins changed are routed again: on the engine a full route takes hours.
   puts "eco: [llength $changed_cells] cells changed"
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  set rerouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[info exists ::env(ECO_REROUTE_ALL)] || ![dict exists $pins [$net getName]]
+        || [dict get $pins [$net getName]] ne [net_pins $net]} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
+  puts "eco: $rerouted nets routed again"
 
   set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1]
   detailed_route {*}$route_args

@@ -33,20 +33,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 global_connect
 
-# Keep-outs of the level's own, which detailed placement and every repair respect as well
+# Keep-outs of the level's own
 set level_dir $::env(FLOW_DIR)/$level
 if {[file exists $level_dir/keepout.tcl]} {
   source $level_dir/keepout.tcl
 }
 
 # Global placement
-# A level may ask for routability-driven placement, which widens cells where the router's
-# estimate is crowded.
-set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
-if {[info exists ::env(GPL_ROUTABILITY_DRIVEN)]} {
-  lappend placement_args -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Partial keep-outs steer only the global placer, and legalization would take them for
+# obstructions.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
-global_placement {*}$placement_args
 
 # Scan chains
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
