@@ -1,21 +1,31 @@
 # Timing ECO on the routed database
 # Slew, setup and hold are repaired again on extracted parasitics, which can differ from the
 # estimates that the tree and global route were repaired on. Only new and resized cells move,
-# their nets are routed again, and the fill is put back.
+# their nets are routed again, and the fill is put back. A second round starts from the first
+# one's database and parasitics (ECO_SOURCE=6_eco), since routing every wire again changes the
+# clock tree's wiring as well, and with it the skew that hold was repaired against.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage $build/6_final.odb
+set source 6_final
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source $::env(ECO_SOURCE)
+}
+load_stage $build/$source.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
+set source_markers [expr {$source eq "6_final" ? "$reports/route_drc.rpt" : "$reports/eco_source_drc.rpt"}]
+if {$source ne "6_final" && [file exists $reports/eco_drc.rpt]} {
+  file rename -force $reports/eco_drc.rpt $source_markers
+}
 file delete $reports/eco_drc.rpt
 
 # Parasitics of the routed wires
 # The kit has one set of extraction rules, so both corners read the same file.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/$source.spef
 }
 
 proc slew_violations {} {
@@ -49,8 +59,8 @@ foreach net [$block getNets] {
 # for nothing (two hours and more on the engine).
 # Either way the router's markers of the routed database stay this stage's markers.
 if {[info exists ::env(DRT_END_ITERATION)] || ($before_setup >= 0 && $before_hold >= 0 && $before_slew == 0)} {
-  if {[file exists $reports/route_drc.rpt]} {
-    file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+  if {[file exists $source_markers]} {
+    file copy -force $source_markers $reports/eco_drc.rpt
   }
 }
 if {[info exists ::env(DRT_END_ITERATION)]} {
@@ -166,8 +176,20 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: $leaf_count clock leaf buffers added and [llength $moved_cells] moved across the SRAM row"
 
   # Repair
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 15
+  # A second round repairs only what the first one left, and setup by resizing alone: rebuffering
+  # a net needs its global route, which no longer matched every net of the bank's first round
+  # (RSZ-0074, with the routes made again as well).
+  if {$source eq "6_final"} {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 15
+  } else {
+    if {$before_slew > 0} {
+      repair_design -slew_margin 20 -cap_margin 20
+    }
+    if {$before_setup < 0} {
+      repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    }
+  }
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
   # Only new, resized and moved cells are legalized. The others are locked and get their own status
@@ -199,19 +221,33 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   # level without SRAMs, whose clock nets lost that rule before global routing, keeps its wires,
   # and only the nets whose pins changed are routed again: on the engine a full route takes hours.
   puts "eco: [llength $changed_cells] cells changed"
+  # A second round keeps the first one's wires wherever it can.
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  set rerouted 0
+  set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $source eq "6_final"}]
+  # The repair itself takes the wires off the nets that it changes.
+  set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[info exists ::env(ECO_REROUTE_ALL)] || ![dict exists $pins [$net getName]]
-        || [dict get $pins [$net getName]] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL" && ($reroute_all || ![dict exists $pins [$net getName]]
+        || [dict get $pins [$net getName]] ne [net_pins $net])} {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
   }
-  puts "eco: $rerouted nets routed again"
+  puts "eco: $unrouted nets to route"
+  # Kept clock wires are read back without their double-spacing rule, which their pin-access vias
+  # beside the rails would break.
+  if {!$reroute_all} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
 
   set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1]
   detailed_route {*}$route_args
@@ -282,7 +318,8 @@ if {[file exists $reports/eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
 }
-set report [open $reports/eco_slack.txt w]
+set report [open $reports/eco_slack.txt [expr {$source eq "6_final" ? "w" : "a"}]]
+puts $report "from $source"
 puts $report [format "before  setup %.1f ps  hold %.1f ps  slew violations %d" $before_setup $before_hold $before_slew]
 puts $report [format "after   setup %.1f ps  hold %.1f ps  slew violations %d  router markers %d" \
   [worst_slack -max] [worst_slack -min] [slew_violations] $markers]
