@@ -129,7 +129,7 @@ $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.key
 	@$$(call flow_openroad,$(1),flow/scripts/pdn_$(if $(filter dir_slice,$(1)),top,partition).tcl,3_pdn)
 
 # Global placement and scan stitching
-$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/keepout.tcl) FLOW_FORCE
+$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/density.tcl) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.key
@@ -169,7 +169,7 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
 	@cat $(FLOW_BUILD)/$(1)/reports/route_slack.txt
 
 # Timing ECO on extracted parasitics, in two rounds
-$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl $(wildcard flow/$(1)/keepout.tcl) FLOW_FORCE
 	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key

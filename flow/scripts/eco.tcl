@@ -16,6 +16,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
+
+# Keep-outs
+# The level's own keep-outs hold through every repair here, and are lifted only for the fill,
+# whose n-wells would otherwise end at them and leave a row's piece between them without a tap.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+set level_dir $::env(FLOW_DIR)/$level
+if {[file exists $level_dir/keepout.tcl]} {
+  source $level_dir/keepout.tcl
+}
+proc fill {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  remove_fillers
+  filler_placement $::env(FILL_CELLS)
+}
 set source_markers [expr {$source eq "6_final" ? "$reports/route_drc.rpt" : "$reports/eco_source_drc.rpt"}]
 if {$source ne "6_final" && [file exists $reports/eco_drc.rpt]} {
   file rename -force $reports/eco_drc.rpt $source_markers
@@ -65,9 +83,11 @@ if {[info exists ::env(DRT_END_ITERATION)] || ($before_setup >= 0 && $before_hol
 }
 if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: routing is capped at this level, the routed database goes to the hand-off files unchanged"
+  fill
   save_stage 6_eco
 } elseif {$before_setup >= 0 && $before_hold >= 0 && $before_slew == 0} {
   puts "eco: no setup, hold or slew violation on the routed database, which goes to the hand-off files unchanged"
+  fill
   save_stage 6_eco
 } else {
   # Cells and nets before the repair
@@ -296,7 +316,7 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
     error "unrouted nets after the ECO"
   }
 
-  filler_placement $::env(FILL_CELLS)
+  fill
   check_placement -verbose
   global_connect
   save_stage 6_eco

@@ -33,10 +33,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 global_connect
 
-# Keep-outs of the level's own
+# Keep-outs of the level's own, and partial ones for the global placer alone
 set level_dir $::env(FLOW_DIR)/$level
-if {[file exists $level_dir/keepout.tcl]} {
-  source $level_dir/keepout.tcl
+foreach script {keepout.tcl density.tcl} {
+  if {[file exists $level_dir/$script]} {
+    source $level_dir/$script
+  }
 }
 
 # Global placement
