@@ -352,6 +352,56 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 1 after the route and after the ECO's last iteration
      - not recorded
      - 7,814 die
+   * - N13r
+     - ``dir_engine``, N13's global route, router stopped after eight iterations
+     - 6_final with markers
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1,443, most in one 25 um square in the middle
+     - as N13
+     - 8,791 die
+   * - N14
+     - ``dir_engine``, partial keep-out at the table's crossroads
+     - 6_final, ECO running
+     - +31.4 at the route (+16.3 at global route)
+     - 0
+     - -4.45 at the route (+10.0 at global route)
+     - 0
+     - 0 after 22 iterations
+     - 1,657 + 136 hold buffers
+     - 8,791 die
+   * - B6
+     - ``dir_bank``, keep-out beside the SRAM pin edges, two ECO rounds
+     - sign-off, FAIL (lvs, slack)
+     - -2.0
+     - -2.0
+     - +10.0
+     - not recorded
+     - 0
+     - 4,151 + 645 + 252 + 38 hold buffers
+     - 7,814 die
+   * - B7
+     - ``dir_bank``, B6 with the fill lifted over the keep-outs
+     - rebuild running
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - 7,814 die
+   * - T4
+     - ``dir_slice`` on the derived outline, stand-in engine view
+     - detailed route stopped after 41 iterations
+     - +10.1 at global route
+     - 0
+     - -6.2 at global route
+     - 0
+     - 45 to 112 from the ninth iteration on
+     - not recorded
+     - 54,996 die
 
 Records
 -------
@@ -381,3 +431,4 @@ Records
    2026-12-24_top_clock_tree
    2026-12-24_engine_check_stage
    2026-12-24_bank_port_registers
+   2026-12-25_route_closure

@@ -48,7 +48,7 @@ foreach corner $::env(CORNERS) {
 
 proc slew_violations {} {
   with_output_to_variable report {
-    report_check_types -max_slew -violators
+    report_check_types -max_slew -max_capacitance -violators
   }
   return [regexp -all -line {\(VIOLATED\)$} $report]
 }
@@ -196,19 +196,18 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: $leaf_count clock leaf buffers added and [llength $moved_cells] moved across the SRAM row"
 
   # Repair
-  # A second round repairs only what the first one left, and setup by resizing alone: rebuffering
-  # a net needs its global route, which no longer matched every net of the bank's first round
-  # (RSZ-0074, with the routes made again as well).
-  if {$source eq "6_final"} {
+  # Only what the routed database violates is repaired, since every change costs wires: on the
+  # engine, slew and capacitance repair with its margins added 219 buffers to a route without a
+  # violation, and the router then started from 25,280 markers. A second round repairs setup by
+  # resizing alone, because rebuffering needs a net's global route, which no longer matched every
+  # net of the bank's first round (RSZ-0074, with the routes made again as well).
+  if {$before_slew > 0} {
     repair_design -slew_margin 20 -cap_margin 20
+  }
+  if {$before_setup < 0 && $source eq "6_final"} {
     repair_timing -setup -setup_margin 15
-  } else {
-    if {$before_slew > 0} {
-      repair_design -slew_margin 20 -cap_margin 20
-    }
-    if {$before_setup < 0} {
-      repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    }
+  } elseif {$before_setup < 0} {
+    repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
@@ -340,8 +339,8 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 set report [open $reports/eco_slack.txt [expr {$source eq "6_final" ? "w" : "a"}]]
 puts $report "from $source"
-puts $report [format "before  setup %.1f ps  hold %.1f ps  slew violations %d" $before_setup $before_hold $before_slew]
-puts $report [format "after   setup %.1f ps  hold %.1f ps  slew violations %d  router markers %d" \
+puts $report [format "before  setup %.1f ps  hold %.1f ps  slew and capacitance violations %d" $before_setup $before_hold $before_slew]
+puts $report [format "after   setup %.1f ps  hold %.1f ps  slew and capacitance violations %d  router markers %d" \
   [worst_slack -max] [worst_slack -min] [slew_violations] $markers]
 close $report
 report_tns >> $reports/eco_slack.txt
