@@ -1,26 +1,54 @@
 # Timing ECO on the routed database
 # Slew, setup and hold are repaired again on extracted parasitics, which can differ from the
 # estimates that the tree and global route were repaired on. Only new and resized cells move,
-# their nets are routed again, and the fill is put back.
+# their nets are routed again, and the fill is put back. A second round starts from the first
+# one's database and parasitics (ECO_SOURCE=6_eco), since routing every wire again changes the
+# clock tree's wiring as well, and with it the skew that hold was repaired against.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage $build/6_final.odb
+set source 6_final
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source $::env(ECO_SOURCE)
+}
+load_stage $build/$source.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
+
+# Keep-outs
+# The level's own keep-outs hold through every repair here, and are lifted only for the fill,
+# whose n-wells would otherwise end at them and leave a row's piece between them without a tap.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+set level_dir $::env(FLOW_DIR)/$level
+if {[file exists $level_dir/keepout.tcl]} {
+  source $level_dir/keepout.tcl
+}
+proc fill {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  remove_fillers
+  filler_placement $::env(FILL_CELLS)
+}
+set source_markers [expr {$source eq "6_final" ? "$reports/route_drc.rpt" : "$reports/eco_source_drc.rpt"}]
+if {$source ne "6_final" && [file exists $reports/eco_drc.rpt]} {
+  file rename -force $reports/eco_drc.rpt $source_markers
+}
 file delete $reports/eco_drc.rpt
 
 # Parasitics of the routed wires
 # The kit has one set of extraction rules, so both corners read the same file.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/$source.spef
 }
 
 proc slew_violations {} {
   with_output_to_variable report {
-    report_check_types -max_slew -violators
+    report_check_types -max_slew -max_capacitance -violators
   }
   return [regexp -all -line {\(VIOLATED\)$} $report]
 }
@@ -45,14 +73,37 @@ foreach net [$block getNets] {
 
 # A level whose detailed routing is capped keeps its markers anyway, so it goes to the hand-off
 # files unchanged.
+# So does a routed database with nothing to repair, which would otherwise be routed again in full
+# for nothing (two hours and more on the engine).
+# Either way the router's markers of the routed database stay this stage's markers.
+if {[info exists ::env(DRT_END_ITERATION)] || ($before_setup >= 0 && $before_hold >= 0 && $before_slew == 0)} {
+  if {[file exists $source_markers]} {
+    file copy -force $source_markers $reports/eco_drc.rpt
+  }
+}
 if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: routing is capped at this level, the routed database goes to the hand-off files unchanged"
+  fill
+  save_stage 6_eco
+} elseif {$before_setup >= 0 && $before_hold >= 0 && $before_slew == 0} {
+  puts "eco: no setup, hold or slew violation on the routed database, which goes to the hand-off files unchanged"
+  fill
   save_stage 6_eco
 } else {
-  # Cells before the repair
+  # Cells and nets before the repair
   set placed [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
   }
 
   remove_fillers
@@ -145,8 +196,19 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: $leaf_count clock leaf buffers added and [llength $moved_cells] moved across the SRAM row"
 
   # Repair
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 15
+  # Only what the routed database violates is repaired, since every change costs wires: on the
+  # engine, slew and capacitance repair with its margins added 219 buffers to a route without a
+  # violation, and the router then started from 25,280 markers. A second round repairs setup by
+  # resizing alone, because rebuffering needs a net's global route, which no longer matched every
+  # net of the bank's first round (RSZ-0074, with the routes made again as well).
+  if {$before_slew > 0} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
+  if {$before_setup < 0 && $source eq "6_final"} {
+    repair_timing -setup -setup_margin 15
+  } elseif {$before_setup < 0} {
+    repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
   # Only new, resized and moved cells are legalized. The others are locked and get their own status
@@ -174,12 +236,35 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   # tree's nets held their pin-access vias beside the rails to their double-spacing rule (345
   # markers with no repair at all), and with the rule lifted, 126 changed nets still left 718
   # markers beside the SRAMs after 64 iterations, since the old wires around them stayed where they
-  # were. Every wire is therefore routed again from the global routes, which keep the placement.
+  # were. There every wire is routed again from the global routes, which keep the placement. A
+  # level without SRAMs, whose clock nets lost that rule before global routing, keeps its wires,
+  # and only the nets whose pins changed are routed again: on the engine a full route takes hours.
   puts "eco: [llength $changed_cells] cells changed"
+  # A second round keeps the first one's wires wherever it can.
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $source eq "6_final"}]
+  # The repair itself takes the wires off the nets that it changes.
+  set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL" && ($reroute_all || ![dict exists $pins [$net getName]]
+        || [dict get $pins [$net getName]] ne [net_pins $net])} {
       odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route"
+  # Kept clock wires are read back without their double-spacing rule, which their pin-access vias
+  # beside the rails would break.
+  if {!$reroute_all} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
     }
   }
 
@@ -230,7 +315,7 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
     error "unrouted nets after the ECO"
   }
 
-  filler_placement $::env(FILL_CELLS)
+  fill
   check_placement -verbose
   global_connect
   save_stage 6_eco
@@ -252,9 +337,10 @@ if {[file exists $reports/eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
 }
-set report [open $reports/eco_slack.txt w]
-puts $report [format "before  setup %.1f ps  hold %.1f ps  slew violations %d" $before_setup $before_hold $before_slew]
-puts $report [format "after   setup %.1f ps  hold %.1f ps  slew violations %d  router markers %d" \
+set report [open $reports/eco_slack.txt [expr {$source eq "6_final" ? "w" : "a"}]]
+puts $report "from $source"
+puts $report [format "before  setup %.1f ps  hold %.1f ps  slew and capacitance violations %d" $before_setup $before_hold $before_slew]
+puts $report [format "after   setup %.1f ps  hold %.1f ps  slew and capacitance violations %d  router markers %d" \
   [worst_slack -max] [worst_slack -min] [slew_violations] $markers]
 close $report
 report_tns >> $reports/eco_slack.txt

@@ -33,8 +33,24 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 global_connect
 
+# Keep-outs of the level's own, and partial ones for the global placer alone
+set level_dir $::env(FLOW_DIR)/$level
+foreach script {keepout.tcl density.tcl} {
+  if {[file exists $level_dir/$script]} {
+    source $level_dir/$script
+  }
+}
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Partial keep-outs steer only the global placer, and legalization would take them for
+# obstructions.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Scan chains
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
