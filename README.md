@@ -15,11 +15,13 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 
 ## Status
 
-The design is not signed off. `dir_bank` has `SIGNOFF PASS` on the layout of run B4 with the budgets of commit
-f14157d (run B4r, `runs/signoff.csv`), but the flow's rebuild with those budgets has not finished, the engine has no
-routed layout of its current RTL, and the top has not been rebuilt around it. Every miss is listed in
-`signoff/pending` with its figure and cause. The engine's and the top's full sign-off runs in `runs/signoff.csv` are
-still the first full pass's (E1, T1), and `make signoff` has not yet run from a clean checkout in one go.
+The design is not signed off. `dir_bank` passed sign-off on the layout of run B4 with the present budgets (run B4r),
+but the flow's rebuild B6 failed LVS (n-wells between two keep-outs without a tap) and missed setup by 2.0 ps on one
+port, and the rebuild B7 with the fill corrected had not finished. The engine routed with no router marker (run N14),
+and its ECO had not finished, so sign-off has not judged it. The top has not been rebuilt around the routed
+partitions. Every miss is listed in `signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's
+run B6 and the first full pass's engine and top runs (E1, T1), and `make signoff` has not yet run from a clean
+checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
@@ -34,9 +36,12 @@ still the first full pass's (E1, T1), and `make signoff` has not yet run from a 
   collects each bank's entries first, which keeps a bank's entries together on its side of the block. With both,
   global routing has no overflow at 51.6% of M2 to M5 (N11: 15 edges at 61.5%), setup is +12.4 ps and hold +8.7 ps at
   global route (N11: -204.4 ps), and the detailed router came down from 36,911 violations to 447 in sixteen
-  iterations (N11: 58,071 after three), stalled there and rose to 1,950 in the eighteenth (runs, *Engine check stage
-  and read ports by bank*, run N13). The router had not finished when this was written, so no routed engine, views or
-  sign-off run exist for the current RTL. The
+  iterations (N11: 58,071 after three) and stalled there (runs, *Engine check stage and read ports by bank*, run N13).
+  Its markers lay in one 25 um square in the middle of the block, where the read ports and checks meet (run N13r). The
+  global placer now keeps its cells there at 70% of its density, and run N14 routed with no marker in 22 iterations
+  and 1.5 hours. On the extracted route the flow read 178 slew violations and setup -80.6 ps where global route had
+  read +16.3 ps; the ECO's repair brought setup to +15.0 ps, and its route of the changed nets had not finished when
+  this was written (runs, *Detailed routing of the engine and the bank*). The
   engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800) and starts at 57.2% of its cells, since keeping
   the read ports' partial results costs 1,569 cells and 56% would need 8,975 um2.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
@@ -51,17 +56,23 @@ still the first full pass's (E1, T1), and `make signoff` has not yet run from a 
   a register right behind the pin. The budget rule now keeps a port register's clock-to-pin time (126 ps) on its own
   side, so those ports have 840 ps outside instead of 920 and 860, and the flat miss on them falls to the top's merge
   logic and the engine's compare (specification, *Partition port budgets*). Judged with those budgets, B4's layout
-  passes setup at +3.0 ps, and its full sign-off run gives `SIGNOFF PASS` (run B4r). B4r is B4's layout, built with the old budgets: the flow's rebuild
-  with the new ones (B5) was still in the ECO stage's last reroute, at one marker, when this was written (runs, *Bank
-  budgets at the port registers*).
+  passes setup at +3.0 ps, and its full sign-off run gives `SIGNOFF PASS` (run B4r). B4r is B4's layout, built with the
+  old budgets. The flow's rebuild with the new ones (B5) kept one marker beside an SRAM's pin edge, so no cell now
+  stands within 4.32 um of a pin edge. That rebuild (B6) routed with no marker, and its ECO, now in two rounds, ended
+  with hold +10.0 ps, but sign-off failed LVS, since the fill had kept out of the keep-outs too and left 62 n-wells
+  without a tap, and setup missed by 2.0 ps at `tbl_lookup_valid`. The ECO now lifts the keep-outs for the fill; the
+  rebuild B7 had not finished (runs, *Detailed routing of the engine and the bank*).
 - Top: the merged GDS holds every cell at its database place (runs, *Top GDS merge*). The new power grid gives 1.25% of
   drop at the top and 1.66% over the top and a bank (run T2, against 2% and 3%). With the engine's table pins straight
   across the channel from the banks' own, the top's global route overflow fell from 8,434 to 2 edges (runs F1, F2),
   and the outline from the engine at 79.92 um tall is 221.4 x 248.4 um, 54,996 um2 (run F3, on a stand-in engine
   of the engine's present size, 110.0 x 79.92 um). Its clock tree balances the partitions against the top registers
-  they talk to and repairs hold after global routing (run T3: setup -107.5 ps, hold -7.4 ps at FF). The top has not been rebuilt around the
-  reworked engine, so its database is still the first pass's, and its LVS did not finish: signoff's own process was
-  stopped by the kernel for want of memory at about 40 GB.
+  they talk to and repairs hold after global routing (run T3: setup -107.5 ps, hold -7.4 ps at FF). On the derived
+  outline with a stand-in engine view (run T4), global routing has no overflow (the first pass had 8,563 overflowed M6
+  edges) and the detailed router came down from 17,944 violations to 88 in eight iterations, then stayed between 45
+  and 112 to the 41st, where it was stopped. The top has not been rebuilt around the routed partitions, so its
+  committed database is still the first pass's, and its LVS did not finish: signoff's own process was stopped by the
+  kernel for want of memory at about 40 GB.
 - Known weaknesses: late merges from a home outside the specification's assumption (above, DR29); the slice assumes
   an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
   during its own upgrade of it, which the interface states and no run checks; the SRAM has only a typical timing view,
@@ -77,14 +88,14 @@ still the first full pass's (E1, T1), and `make signoff` has not yet run from a 
 
 ## Targets
 
-Sign-off figures are from `runs/signoff.csv`: the bank's from run B4r, the engine's and the top's from the first full
+Sign-off figures are from sign-off runs B4r and B6 (B6 is the one in `runs/signoff.csv`), the engine's and the top's from the first full
 pass (E1, T1). Later figures name their runs in runs/; the bench, coverage and mutant figures are from `make ci` on
 commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +3.0 ps (B4r; -75.8 ps in B4 with the old budgets); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine +12.4 ps at global route | sign-off, flat timing, runs B4r, T3, N13 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps (B4r); top -7.4 ps at FF (T3); engine +8.7 ps at global route | sign-off, runs B4r, T3, N13 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +3.0 ps (B4r; -75.8 ps in B4 with the old budgets), -2.0 ps (B6); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine +16.3 ps at global route, -80.6 ps on the extracted route, +15.0 ps after the ECO's repair (N14) | sign-off, flat timing, runs B4r, B6, T3, N14 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps (B4r), +10.0 ps (B6); top -7.4 ps at FF (T3); engine +10.0 ps at global route, -4.5 ps on the extracted route (N14) | sign-off, runs B4r, B6, T3, N14 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
@@ -93,11 +104,11 @@ commit 1780b26.
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 60,974 built (54,996 planned) | floorplan, runs N13, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
 | SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4r); engine no overflow, router violations 447 after 16 iterations, 1,950 after 18, still going (N13); top 8,563 (T1) | runs |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4r), 0 markers and DRC pass, LVS fails on 62 n-wells (B6); engine no overflow and 0 markers after 22 iterations (N14); top 8,563 (T1), 0 overflow and 45 to 112 markers after 41 iterations on the derived outline (T4) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
-| sign-off | SIGNOFF PASS at every level | bank PASS on B4's layout (B4r); engine and top FAIL on the first pass, not run since | sign-off |
+| sign-off | SIGNOFF PASS at every level | bank PASS on B4's layout (B4r), FAIL on the rebuild B6 (LVS, setup -2.0 ps); engine and top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
 
