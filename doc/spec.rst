@@ -771,7 +771,9 @@ track and row grid.
 Inside a bank (drawn as the south-west copy) the port edge is the north edge. The four SRAMs (8.36 x 33.6 um, all 211
 signal pins on one long edge on M4) stand upright, R0 or MY only, along the south edge as two back-to-back pairs. The
 outer two face the row's ends and the inner two face each other across a 15 um gap, so each SRAM's pins have a channel
-of their own, which also holds the hold buffers that the SRAM inputs need. The row is about 64 x 33.6 um and leaves
+of their own, which also holds the hold buffers that the SRAM inputs need. No cell stands within 4.32 um of an SRAM's
+pin edge, over the macro's height, so that every pin keeps room for its stub and via (runs, *Detailed routing of the
+engine and the bank*). The row is about 64 x 33.6 um and leaves
 40 um of logic depth between it and the port edge, where the read, correct and update stages are placed. The table
 port pins are on the north edge at the end nearest the engine, and the crossbar pins next to them.
 

@@ -56,7 +56,9 @@ Bank keep-out (B6)
 B5's one marker was a short on M4 against the SRAM ``u_storage.g_pair[0].u_low``, whose pins face the channel
 between the inner pair: a repair buffer stood on the first site beyond the rows' 2 um halo, 2.2 um from the pin
 edge, and its net came down from M5 over the macro's edge. No cell is now placed within 4.32 um of an SRAM's pin
-edge, over the macro's full height (``flow/dir_bank/keepout.tcl``). The keep-out starts beyond the end caps.
+edge, over the macro's full height (``flow/dir_bank/keepout.tcl``). The keep-out starts beyond the end caps. The
+floorplan check (``make flow-check-dir_bank``) now holds it too, fill, taps and end caps aside: on B5's routed
+database it failed with 247 to 355 cells beside each SRAM, and on B6's first ECO round it passed.
 
 B6 is the bank rebuilt from global placement with the keep-out and the 840 ps budgets. Its router went 8,772, 1,616,
 1,327, 120, 14, 11, 11, 0. At route the flow read setup +12.6 ps and hold -33.4 ps (an SRAM write-data input, whose

@@ -126,6 +126,31 @@ foreach macro $macros {
   }
 }
 
+# Keep-out beside each SRAM's pin edge, the end caps aside
+# The pins lie on the master's west edge, which mirroring turns east.
+set pin_keepout 4.32
+foreach macro $macros {
+  if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  lassign [box_of $macro] x0 y0 x1 y1
+  if {[$macro getOrient] in {MY R180}} {
+    set keepout [list [expr {$x1 + 0.001}] $y0 [expr {$x1 + $pin_keepout - 0.001}] $y1]
+  } else {
+    set keepout [list [expr {$x0 - $pin_keepout + 0.001}] $y0 [expr {$x0 - 0.001}] $y1]
+  }
+  set intruders 0
+  foreach inst $cells {
+    if {[$inst isPlaced] && [[$inst getMaster] getType] ni {CORE_SPACER ENDCAP CORE_WELLTAP}
+        && ![string match TAPCELL* [[$inst getMaster] getName]] && [overlap $keepout [box_of $inst]]} {
+      incr intruders
+    }
+  }
+  if {$intruders} {
+    fail "$intruders cells lie within $pin_keepout um of the pin edge of [$macro getName]"
+  }
+}
+
 # Top outline and channels
 if {$level eq "dir_slice"} {
   set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
