@@ -48,6 +48,11 @@ write_verilog -include_pwr_gnd $build/6_final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/6_final.spef
+# The reports read the extracted parasitics back: without them they gave the engine +31.4 ps where
+# its extraction gave -80.6 ps.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_worst_slack -max > $reports/route_slack.txt
 report_worst_slack -min >> $reports/route_slack.txt
 report_tns >> $reports/route_slack.txt
