@@ -47,8 +47,26 @@ The detailed router (8 threads) converged in 22 iterations and 1 h 29 min, with 
    34707 18649 17446 5753 2875 1668 1097 773 596 403 163 68 52 52 6 4 4 4 4 1 1 0
 
 N13 on the same table had 36,911 21,102 20,665 8,573 5,204 4,043 3,008 2,331 1,714 in its first nine iterations.
-No antenna violation remained. On the extracted route the flow reads setup +31.4 ps and hold -4.45 ps (an input
-port's path into a credit register), which the ECO stage repairs.
+No antenna violation remained. The route stage's own report read setup +31.4 ps, but it had not read the extracted
+parasitics back (it does now). ``signoff run signoff/dir_engine.toml`` on this routed layout, before any ECO, passed
+routing, DRC, LVS, structure, equivalence, IR drop, power, the bench, gate-level simulation, coverage and mutants, and
+missed two checks (recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   fail slew/func/SS: 27 pins over; worst _53155_/D 0.3552 ns (at most 0.32)
+   fail setup/func/SS: -0.080568 ns (at least 0), u_remote.u_request_credit.credit_q$_SDFF_PN0_/QN to
+        g_entry[30].u_entry.replay_wanted$_SDFF_PN0_/D; 242 of 10084 endpoints miss, by 5.376 ns in all
+
+Hold was +5.1 ps. Global route had read +16.3 ps for setup, so its estimate was about 97 ps short of the extracted
+route on these paths, which cross the crowded middle of the block.
+
+The ECO's first round read the same -80.6 ps after its slew repair (219 buffers in 167 nets with its 20% margins) and
+reached +15.0 ps after setup repair, with 43 hold buffers. Its route of the 1,242 changed nets, with every other wire
+kept, went 25,280, 11,150, 9,575, 7,526, 6,568, 5,827, 5,372 and 4,853, about 10% an iteration at 8 minutes each, and
+was stopped. The new cells had been legalized into a placement whose other cells were locked, in the block's densest
+rows. A trial round that repairs setup by resizing alone and adds no buffer but the 43 for hold (277 cells changed,
+852 nets to route) was started next.
 
 Bank keep-out (B6)
 ------------------

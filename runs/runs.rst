@@ -364,12 +364,12 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 8,791 die
    * - N14
      - ``dir_engine``, partial keep-out at the table's crossroads
-     - 6_final, ECO running
-     - +31.4 at the route (+16.3 at global route)
+     - sign-off on the route before any ECO, FAIL (slack, slew)
+     - -80.6 (+16.3 at global route)
+     - -5,376
+     - +5.1
      - 0
-     - -4.45 at the route (+10.0 at global route)
-     - 0
-     - 0 after 22 iterations
+     - 0 after 22 iterations; DRC and LVS pass
      - 1,657 + 136 hold buffers
      - 8,791 die
    * - B6
