@@ -18,9 +18,9 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 The design is not signed off. `dir_bank` passed sign-off on the layout of run B4 with the present budgets (run B4r),
 but the flow's rebuild B6 failed LVS (n-wells between two keep-outs without a tap) and missed setup by 2.0 ps on one
 port, and the rebuild B7 with the fill corrected had not finished. The engine routed with no router marker (run N14),
-and its ECO had not finished, so sign-off has not judged it. The top has not been rebuilt around the routed
-partitions. Every miss is listed in `signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's
-run B6 and the first full pass's engine and top runs (E1, T1), and `make signoff` has not yet run from a clean
+and sign-off on that layout passed routing, DRC and LVS and missed setup by 80.6 ps and the slew limit at 27 pins;
+the ECO that repairs them did not finish. The top has not been rebuilt around the routed partitions. Every miss is listed in `signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's
+run B6, the engine's N14 and the first full pass's top run (T1), and `make signoff` has not yet run from a clean
 checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
@@ -39,9 +39,10 @@ checkout in one go.
   iterations (N11: 58,071 after three) and stalled there (runs, *Engine check stage and read ports by bank*, run N13).
   Its markers lay in one 25 um square in the middle of the block, where the read ports and checks meet (run N13r). The
   global placer now keeps its cells there at 70% of its density, and run N14 routed with no marker in 22 iterations
-  and 1.5 hours. On the extracted route the flow read 178 slew violations and setup -80.6 ps where global route had
-  read +16.3 ps; the ECO's repair brought setup to +15.0 ps, and its route of the changed nets had not finished when
-  this was written (runs, *Detailed routing of the engine and the bank*). The
+  and 1.5 hours. Its sign-off run passed routing, DRC and LVS, and missed setup by 80.6 ps (global route had read
+  +16.3 ps) and the slew limit at 27 pins. The ECO's repair brought setup to +15.0 ps, but the route of its 1,242
+  changed nets, with every other wire kept, came down only to 4,853 violations in eight iterations and was stopped
+  (runs, *Detailed routing of the engine and the bank*). The
   engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800) and starts at 57.2% of its cells, since keeping
   the read ports' partial results costs 1,569 cells and 56% would need 8,975 um2.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
@@ -94,8 +95,8 @@ commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +3.0 ps (B4r; -75.8 ps in B4 with the old budgets), -2.0 ps (B6); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine +16.3 ps at global route, -80.6 ps on the extracted route, +15.0 ps after the ECO's repair (N14) | sign-off, flat timing, runs B4r, B6, T3, N14 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps (B4r), +10.0 ps (B6); top -7.4 ps at FF (T3); engine +10.0 ps at global route, -4.5 ps on the extracted route (N14) | sign-off, runs B4r, B6, T3, N14 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +3.0 ps (B4r; -75.8 ps in B4 with the old budgets), -2.0 ps (B6); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine -80.6 ps (N14, before any ECO; +16.3 ps at global route) | sign-off, flat timing, runs B4r, B6, T3, N14 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps (B4r), +10.0 ps (B6); top -7.4 ps at FF (T3); engine +5.1 ps (N14) | sign-off, runs B4r, B6, T3, N14 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
@@ -104,11 +105,11 @@ commit 1780b26.
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 60,974 built (54,996 planned) | floorplan, runs N13, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
 | SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4r), 0 markers and DRC pass, LVS fails on 62 n-wells (B6); engine no overflow and 0 markers after 22 iterations (N14); top 8,563 (T1), 0 overflow and 45 to 112 markers after 41 iterations on the derived outline (T4) | runs |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4r), 0 markers and DRC pass, LVS fails on 62 n-wells (B6); engine no overflow, 0 markers after 22 iterations, DRC and LVS pass (N14); top 8,563 (T1), 0 overflow and 45 to 112 markers after 41 iterations on the derived outline (T4) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
-| sign-off | SIGNOFF PASS at every level | bank PASS on B4's layout (B4r), FAIL on the rebuild B6 (LVS, setup -2.0 ps); engine and top FAIL on the first pass, not run since | sign-off |
+| sign-off | SIGNOFF PASS at every level | bank PASS on B4's layout (B4r), FAIL on the rebuild B6 (LVS, setup -2.0 ps); engine FAIL on N14 (setup -80.6 ps, 27 slew pins; everything else passes); top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
 
