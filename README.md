@@ -89,9 +89,9 @@ checkout in one go.
 
 ## Targets
 
-Sign-off figures are from sign-off runs B4r and B6 (B6 is the one in `runs/signoff.csv`), the engine's and the top's from the first full
-pass (E1, T1). Later figures name their runs in runs/; the bench, coverage and mutant figures are from `make ci` on
-commit 1780b26.
+Sign-off figures are the bank's from runs B4r and B6 (B6 is the one in `runs/signoff.csv`), the engine's from run N14
+(in `runs/signoff.csv`) and the top's from the first full pass (T1). Other figures name their runs in runs/; the
+bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
