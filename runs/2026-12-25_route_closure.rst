@@ -117,3 +117,11 @@ at 17.8% of M2 to M7 (M6 10.7%), where the first pass overflowed 8,563 M6 edges 
 hold -6.2 ps after it. The router (4 threads, not capped) went 17,944, 4,141, 3,165, 575, 215, 129, 90, 88 and then
 stayed between 45 and 112 from the ninth iteration to the 41st, where it was stopped after 2 h 10 min, so it left no
 marker report. The top therefore routes to a few tens of markers on this outline, and where they lie is not known yet.
+
+How these runs were made
+------------------------
+
+B6 and B7 ran through ``make`` (``FLOW_THREADS=5``) in a working folder; B6's ECO rounds and sign-off were started by
+hand with the committed scripts of their time. N13r, N14 and T4 ran each stage's committed script by hand, with the
+level's settings from ``flow/flow.mk``, at 8 to 10 threads for the engine and 4 for the top, so their folders carry no
+stage keys, and ``make`` rebuilds them. None of these folders is the one that ``make signoff`` builds.
