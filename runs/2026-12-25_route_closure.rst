@@ -65,8 +65,10 @@ The ECO's first round read the same -80.6 ps after its slew repair (219 buffers 
 reached +15.0 ps after setup repair, with 43 hold buffers. Its route of the 1,242 changed nets, with every other wire
 kept, went 25,280, 11,150, 9,575, 7,526, 6,568, 5,827, 5,372 and 4,853, about 10% an iteration at 8 minutes each, and
 was stopped. The new cells had been legalized into a placement whose other cells were locked, in the block's densest
-rows. A trial round that repairs setup by resizing alone and adds no buffer but the 43 for hold (277 cells changed,
-852 nets to route) was started next.
+rows. A trial round that repairs setup by resizing alone and adds no buffer but the 43 for hold (279 resized cells
+and 35 pin swaps took setup from -80.6 to +15.0 ps; 852 nets to route) routed faster: 13,923, 4,308, 3,398, 1,936,
+1,170, 745, 580, 427, 309, 267, 136, 63, 30, 19, 19, 18, 18, still going at 06:10 UTC when this was written. It
+leaves the 27 slew pins unrepaired, since slew repair is what adds buffers. The trial's script is not committed.
 
 Bank keep-out (B6)
 ------------------
@@ -104,7 +106,10 @@ well joining them to a tap. The keep-outs now hold through the ECO's repairs and
 miss is the port register of B4's miss, 2 ps over the budget that the rule of *Partition port budgets* gives it.
 
 B7 is the flow's rebuild with the lifted fill, from global placement on (``make flow-gds-dir_bank
-flow-views-dir_bank``), started at 03:40 UTC.
+flow-views-dir_bank``), started at 03:40 UTC. Global placement ran again because its script had changed, and placed
+setup came out at +1.7 ps where B6 had +1.8 ps. Its router ended with 0 markers (8,752, 1,899, 1,428, 68, 11, 11, 1,
+1, 0) at setup +12.6 ps and hold -32.8 ps before extraction. The ECO's first round, which routes every wire again on
+the bank, was at 12 markers after six iterations at 06:10 UTC, so B7 has no sign-off run yet.
 
 Top on its derived outline (T4)
 -------------------------------

@@ -384,12 +384,12 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 7,814 die
    * - B7
      - ``dir_bank``, B6 with the fill lifted over the keep-outs
-     - rebuild running
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - 6_eco first round still routing
+     - +12.6 at the route, before extraction
+     - 0
+     - -32.8 at the route, before extraction
+     - not recorded
+     - 0 after the route; 12 in the ECO's sixth iteration
      - not yet
      - 7,814 die
    * - T4
