@@ -60,12 +60,14 @@ if {[info exists ::env(CORE_UTILIZATION_TARGET)]} {
   }
 }
 
-# Threshold voltage mix of the standard cells, taps aside
+# Threshold voltage mix of the standard cells, taps, fill and decaps aside (a routed database holds
+# them, and they would dilute the share)
 set vt_counts {L 0 R 0 SL 0}
 set logic_cells 0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP" || ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+  if {[$master getType] eq "CORE_WELLTAP" || [$master getName] in $::env(FILL_CELLS)
+      || ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
     continue
   }
   dict incr vt_counts $flavor

@@ -13,11 +13,13 @@ set reports $build/reports
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set route_args [list -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1]
+# The markers of every fifth iteration are written as well, to be read while the router runs.
+set step_args [list -drc_report_iter_step 5]
 # A level may cap the router's iterations, leaving the markers of the last one in the report.
 if {[info exists ::env(DRT_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
 }
-detailed_route {*}$route_args
+detailed_route {*}$route_args {*}$step_args
 
 # Antennas
 # Each repair needs another detailed route, so at most three rounds are run.

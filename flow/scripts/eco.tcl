@@ -11,8 +11,10 @@ set source 6_final
 if {[info exists ::env(ECO_SOURCE)]} {
   set source $::env(ECO_SOURCE)
 }
-load_stage $build/$source.odb
-set_dont_use $::env(DONT_USE_CELLS)
+load_stage $build/$source.odb $build/$source.spef
+# The scan flops are barred from the flow's own choices, since the flow swaps them in itself, but the
+# repair may size them: the bank's issue register drives a port with 130 ps to its pin.
+set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
@@ -40,11 +42,8 @@ if {$source ne "6_final" && [file exists $reports/eco_drc.rpt]} {
 }
 file delete $reports/eco_drc.rpt
 
-# Parasitics of the routed wires
-# The kit has one set of extraction rules, so both corners read the same file.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/$source.spef
-}
+# Parasitics of the routed wires were read with the database: the kit has one set of extraction
+# rules, so both corners read the same file.
 
 proc slew_violations {} {
   with_output_to_variable report {
@@ -54,6 +53,12 @@ proc slew_violations {} {
 }
 
 set before_setup [worst_slack -max]
+# Setup below this guard is repaired too. The port budgets count from the register nearest the mean
+# clock arrival at every corner loaded: with both corners here that register differs from the one
+# that sign-off takes with one corner at a time. On the bank the two lay 4.1 ps apart, and the
+# flow read +2.8 ps on the issue register's port where sign-off read -1.35 ps.
+set setup_guard 5.0
+set setup_short [expr {$before_setup < $setup_guard}]
 set before_hold [worst_slack -min]
 set before_slew [slew_violations]
 
@@ -76,7 +81,7 @@ foreach net [$block getNets] {
 # So does a routed database with nothing to repair, which would otherwise be routed again in full
 # for nothing (two hours and more on the engine).
 # Either way the router's markers of the routed database stay this stage's markers.
-if {[info exists ::env(DRT_END_ITERATION)] || ($before_setup >= 0 && $before_hold >= 0 && $before_slew == 0)} {
+if {[info exists ::env(DRT_END_ITERATION)] || (!$setup_short && $before_hold >= 0 && $before_slew == 0)} {
   if {[file exists $source_markers]} {
     file copy -force $source_markers $reports/eco_drc.rpt
   }
@@ -85,8 +90,8 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: routing is capped at this level, the routed database goes to the hand-off files unchanged"
   fill
   save_stage 6_eco
-} elseif {$before_setup >= 0 && $before_hold >= 0 && $before_slew == 0} {
-  puts "eco: no setup, hold or slew violation on the routed database, which goes to the hand-off files unchanged"
+} elseif {!$setup_short && $before_hold >= 0 && $before_slew == 0} {
+  puts "eco: setup at least $setup_guard ps, no hold or slew violation on the routed database, which goes to the hand-off files unchanged"
   fill
   save_stage 6_eco
 } else {
@@ -201,15 +206,20 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   # violation, and the router then started from 25,280 markers. A second round repairs setup by
   # resizing alone, because rebuffering needs a net's global route, which no longer matched every
   # net of the bank's first round (RSZ-0074, with the routes made again as well).
-  if {$before_slew > 0} {
-    repair_design -slew_margin 20 -cap_margin 20
+  # A level can bring its own repair (flow/LEVEL/eco_repair.tcl), run in place of this one.
+  if {[file exists $level_dir/eco_repair.tcl]} {
+    source $level_dir/eco_repair.tcl
+  } else {
+    if {$before_slew > 0} {
+      repair_design -slew_margin 20 -cap_margin 20
+    }
+    if {$setup_short && $source eq "6_final"} {
+      repair_timing -setup -setup_margin 15
+    } elseif {$setup_short} {
+      repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    }
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
   }
-  if {$before_setup < 0 && $source eq "6_final"} {
-    repair_timing -setup -setup_margin 15
-  } elseif {$before_setup < 0} {
-    repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  }
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
   # Only new, resized and moved cells are legalized. The others are locked and get their own status
   # back afterwards.
@@ -269,11 +279,57 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   }
 
   set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1]
-  detailed_route {*}$route_args
+  # The router can stop with DRT-1231 on a pin without an access point, on a net that the repair
+  # did not touch but whose old wires now block the pin (the bank's second round, at a scan enable
+  # pin beside a new hold buffer). Those nets lose their wires too, and the route starts again.
+  proc eco_route {route_args} {
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route {*}$route_args} message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
+        return
+      }
+      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+      if {![llength $pins] || $attempt == 4} {
+        error "eco: detailed routing stopped: $message"
+      }
+      # A third stop routes every signal net again from the global routes.
+      if {$attempt == 3} {
+        puts "eco: every signal net loses its wires after three stops on pin access"
+        foreach net [[ord::get_db_block] getNets] {
+          if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        continue
+      }
+      foreach {match pin} $pins {
+        # The database keeps the escapes of the message in some names and not in others.
+        set slash [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          set inst [[ord::get_db_block] findInst [string map [list \\ {}] [string range $pin 0 [expr {$slash - 1}]]]]
+        }
+        set name [string map [list \\ {}] $pin]
+        set slash [string last / $name]
+        if {$inst eq "NULL"} {
+          error "eco: detailed routing stopped at $pin, whose instance is not found"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          puts "eco: net [$net getName] loses its wires, since pin $pin had no access point"
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  eco_route $route_args
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas -ratio_margin 20
-    detailed_route {*}$route_args
+    eco_route $route_args
     incr round
   }
   # A few markers can stay through the last iterations, beside an SRAM's pin edge (one on the bank).
@@ -307,7 +363,7 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route {*}$route_args
+    eco_route $route_args
     incr round
   }
   check_antennas -report_file $reports/eco_antennas.log

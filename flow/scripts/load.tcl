@@ -33,7 +33,10 @@ foreach corner $::env(CORNERS) {
 }
 
 # Previous stage, or the netlist at the first one
-proc load_stage {source} {
+# With parasitics given, they are read before the SDC, whose port budgets count from the mean clock
+# arrival at the registers: measured before them, that mean differs from sign-off's, which reads the
+# extracted clock wires (4.6 ps on the bank's issue register, which the ECO then took for met).
+proc load_stage {source {spef ""}} {
   if {[file extension $source] eq ".odb"} {
     read_db $source
   } else {
@@ -47,6 +50,11 @@ proc load_stage {source} {
     }
     read_verilog $source
     link_design $::env(DESIGN_NAME)
+  }
+  if {$spef ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
   }
   # Messages of the SDC stay at hand, so that a stage can fail on a name that matches nothing.
   with_output_to_variable ::sdc_messages {
