@@ -169,7 +169,7 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
 	@cat $(FLOW_BUILD)/$(1)/reports/route_slack.txt
 
 # Timing ECO on extracted parasitics, in two rounds
-$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/eco_repair.tcl) FLOW_FORCE
+$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/eco_swap.tcl flow/$(1)/eco_repair.tcl) FLOW_FORCE
 	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key

@@ -100,10 +100,13 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
+  # A cell swapped to another threshold voltage keeps its footprint and pin shapes, so its nets
+  # keep their wires: the master's name counts without its Vt suffix.
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {
       set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+      set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+      list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation]
     }]
   }
   set pins [dict create]
@@ -112,6 +115,14 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   }
 
   remove_fillers
+
+  # Changes that keep every wire come first, from the level's flow/LEVEL/eco_swap.tcl (the engine's
+  # threshold-voltage swaps): once the incremental global route has started, its end takes the
+  # wires off the nets of every cell whose master changed, a Vt swap included (2,131 nets on the
+  # engine, run N14s).
+  if {[file exists $level_dir/eco_swap.tcl]} {
+    source $level_dir/eco_swap.tcl
+  }
 
   # Global routes follow every change from here on.
   set top_layer $::env(MAX_ROUTING_LAYER)
@@ -278,7 +289,10 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
     }
   }
 
-  set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1]
+  # The router stops after 30 iterations, and the nets of markers left then are routed again below:
+  # on the engine a single marker stayed from the 20th iteration on, through stubborn-tile
+  # iterations of up to 15 minutes each (run N14e).
+  set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 30]
   # The router can stop with DRT-1231 on a pin without an access point, on a net that the repair
   # did not touch but whose old wires now block the pin (the bank's second round, at a scan enable
   # pin beside a new hold buffer). Those nets lose their wires too, and the route starts again.
