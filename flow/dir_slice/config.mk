@@ -15,6 +15,9 @@ export MAX_ROUTING_LAYER = M7
 export SUPPLY_PIN_LAYER = M9
 # M7 supply straps (width, spacing between the nets, pitch, offset), which the south pins avoid
 export TOP_M7_STRAPS = 0.544 0.192 5.4 2.0
+# M6 supply straps (the same four figures; the offset is the first strap's centre), which the west
+# and east pins avoid
+export TOP_M6_STRAPS = 0.288 0.096 5.4 0.513
 export SCAN_MAX_LENGTH = 1250
 export SCAN_OWN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:clk 25:clk 26:reg_clk
 export PLACE_DENSITY = 0.60

@@ -14,11 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every bump lands on the same pattern of straps. M8 and M9 may be at most 2 um wide, and straps
 # of 1.7 um with 1 um between the nets cover 63% of each layer.
 lassign $::env(TOP_M7_STRAPS) m7_width m7_spacing m7_pitch m7_offset
+lassign $::env(TOP_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.0
