@@ -71,11 +71,12 @@ FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_
 # router's incremental mode (global_route.tcl).
 flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=1)$(if $(filter dir_slice,$(1)), GRT_ITERATIONS=10 GRT_SKIP_REPAIR=1)
 
-# Detailed routing of the top
-# The top's global route left 8,408 overflowed M6 edges on the first-pass floorplan, and its router
-# stops after the first iteration, so that every level reaches sign-off in one working session,
-# and its markers stay listed.
-flow_drt_settings = $(if $(filter dir_slice,$(1)),DRT_END_ITERATION=1)
+# Detailed routing
+# No level caps its router. The top's used to stop after the first iteration, when its global route
+# on the first-pass floorplan left 8,408 overflowed M6 edges. On the derived outline, with its pins
+# clear of the M6 straps, the router reached 0 markers in 28 iterations (run T6). A cap can still be
+# set as DRT_END_ITERATION=N for a level here.
+flow_drt_settings =
 
 # Wires that the ECO routes again: every one on the bank, whose SRAM channels did not converge
 # otherwise (eco.tcl), and only those of changed nets elsewhere

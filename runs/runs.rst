@@ -383,14 +383,14 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 4,151 + 645 + 252 + 38 hold buffers
      - 7,814 die
    * - B7
-     - ``dir_bank``, B6 with the fill lifted over the keep-outs
-     - 6_eco first round still routing
-     - +12.6 at the route, before extraction
+     - ``dir_bank``, B6 with the fill lifted over the keep-outs; three ECO rounds
+     - sign-off, SIGNOFF PASS
+     - +15.4
      - 0
-     - -32.8 at the route, before extraction
+     - +10.0
      - not recorded
-     - 0 after the route; 12 in the ECO's sixth iteration
-     - not yet
+     - 0; DRC and LVS pass
+     - 4,151 at the tree + 338 + 73 hold buffers in the ECO
      - 7,814 die
    * - T4
      - ``dir_slice`` on the derived outline, stand-in engine view
@@ -400,6 +400,56 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - -6.2 at global route
      - 0
      - 45 to 112 from the ninth iteration on
+     - not recorded
+     - 54,996 die
+   * - N14e
+     - ``dir_engine``, N14's route, ECO by resizing alone (904 nets routed again)
+     - stopped in the ECO's route after 3 h
+     - +15.0 before the route
+     - not read
+     - not read
+     - 0
+     - one marker from the 37th iteration to the 51st
+     - 43 hold buffers in the ECO
+     - 8,791 die
+   * - N14v
+     - ``dir_engine``, N14's route, resizer's Vt swaps first (979 nets routed again)
+     - stopped at the ECO's third iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,265 at the second iteration
+     - as N14
+     - 8,791 die
+   * - N14s
+     - ``dir_engine``, N14's route, Vt swaps by script before the incremental route, then resizing
+     - ECO second round still routing at this commit
+     - -13.7 after the first round (flow)
+     - -36.4 (flow)
+     - +5.1 (flow)
+     - 0
+     - 0 after the first round's 13 iterations
+     - none added in the ECO
+     - 8,791 die
+   * - T5
+     - ``dir_slice`` on the derived outline around the routed partitions' views
+     - detailed route stopped after 11 iterations
+     - +6.8 at global route
+     - 0
+     - +1.5 at global route
+     - 20
+     - 48 after the tenth iteration, 32 of them M6 shorts of edge pins under the supply straps
+     - not recorded
+     - 54,996 die
+   * - T6
+     - ``dir_slice``, T5 with the edge pins clear of the M6 straps
+     - 6_final (no ECO, not signed off)
+     - -66.7 (+10.3 at global route)
+     - -1,714
+     - -6.6
+     - 86
+     - 0 after 28 iterations
      - not recorded
      - 54,996 die
 
@@ -432,3 +482,4 @@ Records
    2026-12-24_engine_check_stage
    2026-12-24_bank_port_registers
    2026-12-25_route_closure
+   2026-12-25_partition_signoff

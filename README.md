@@ -7,7 +7,7 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![routed top level: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_routed.png)
+![routed top level, run T6: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_routed.png)
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
 freeze), *Directory slice interface* (ports, messages and registers), *Integration notes* (placing the slice and
@@ -15,13 +15,14 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 
 ## Status
 
-The design is not signed off. `dir_bank` passed sign-off on the layout of run B4 with the present budgets (run B4r),
-but the flow's rebuild B6 failed LVS (n-wells between two keep-outs without a tap) and missed setup by 2.0 ps on one
-port, and the rebuild B7 with the fill corrected had not finished. The engine routed with no router marker (run N14),
-and sign-off on that layout passed routing, DRC and LVS and missed setup by 80.6 ps and the slew limit at 27 pins;
-the ECO that repairs them did not finish. The top has not been rebuilt around the routed partitions. Every miss is listed in `signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's
-run B6, the engine's N14 and the first full pass's top run (T1), and `make signoff` has not yet run from a clean
-checkout in one go.
+The design is not signed off. `dir_bank` gives `SIGNOFF PASS` on the flow's rebuild B7 (setup +15.4 ps, hold
++10.0 ps; runs, *Partitions to sign-off, and the top around them*). The engine routed with no router marker (run N14),
+and its ECO now swaps the cells of failing paths to SLVT, which keeps their wires, before it resizes the rest (run
+N14s); its second round was still routing at the commit named below, so the engine has no passing sign-off run yet.
+The top, rebuilt around the routed partitions' views with its edge pins clear of the M6 straps (run T6), routed to 0
+markers in 28 iterations, and has had no ECO or sign-off run. Every miss is listed in `signoff/pending` with its
+figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N14 and the first full pass's top run (T1),
+and `make signoff` has not yet run from a clean checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
@@ -40,9 +41,14 @@ checkout in one go.
   Its markers lay in one 25 um square in the middle of the block, where the read ports and checks meet (run N13r). The
   global placer now keeps its cells there at 70% of its density, and run N14 routed with no marker in 22 iterations
   and 1.5 hours. Its sign-off run passed routing, DRC and LVS, and missed setup by 80.6 ps (global route had read
-  +16.3 ps) and the slew limit at 27 pins. The ECO's repair brought setup to +15.0 ps, but the route of its 1,242
-  changed nets, with every other wire kept, came down only to 4,853 violations in eight iterations and was stopped
-  (runs, *Detailed routing of the engine and the bank*). The
+  +16.3 ps) and the slew limit at 27 pins. Repaired by resizing alone, 904 nets had to be routed again, and the
+  router kept one marker through its last iterations, some of them over 20 minutes long (run N14e). The ECO now
+  swaps each slew-violating net's driver and every cell of the failing paths to SLVT with `replace_cell` before its
+  incremental global route, whose end would otherwise take the wires off every net of a swapped cell: that cleared
+  the slew pins and took setup from -80.6 to -25.5 ps with every wire kept (SLVT 18.3% of the cells), and resizing
+  then left 231 nets to route, which routed to 0 markers in 13 iterations (run N14s). On that route the flow read
+  setup -13.7 ps, hold +5.1 ps and no slew violation, and a second round was repairing and routing the rest (runs,
+  *Partitions to sign-off, and the top around them*). The
   engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800) and starts at 57.2% of its cells, since keeping
   the read ports' partial results costs 1,569 cells and 56% would need 8,975 um2.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
@@ -61,8 +67,13 @@ checkout in one go.
   old budgets. The flow's rebuild with the new ones (B5) kept one marker beside an SRAM's pin edge, so no cell now
   stands within 4.32 um of a pin edge. That rebuild (B6) routed with no marker, and its ECO, now in two rounds, ended
   with hold +10.0 ps, but sign-off failed LVS, since the fill had kept out of the keep-outs too and left 62 n-wells
-  without a tap, and setup missed by 2.0 ps at `tbl_lookup_valid`. The ECO now lifts the keep-outs for the fill; the
-  rebuild B7 had not finished (runs, *Detailed routing of the engine and the bank*).
+  without a tap, and setup missed by 2.0 ps at `tbl_lookup_valid`. The ECO now lifts the keep-outs for the fill.
+  The rebuild B7 passed LVS and missed setup by 1.35 ps at the same port, which the flow had read as met: the port
+  budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow took one 4.1
+  ps later than sign-off's. The ECO now repairs setup under 5 ps as well, and may resize scan flops; a third round
+  gave setup +15.4 ps and hold +10.0 ps, and `SIGNOFF PASS` with every check (run B7). The ECO's router also
+  recovers from a pin without an access point (DRT-1231), which stopped B7's second round. Scan flush passes on the
+  routed bank, and its Vt mix is LVT 26.4%, RVT 64.9%, SLVT 8.7%.
 - Top: the merged GDS holds every cell at its database place (runs, *Top GDS merge*). The new power grid gives 1.25% of
   drop at the top and 1.66% over the top and a bank (run T2, against 2% and 3%). With the engine's table pins straight
   across the channel from the banks' own, the top's global route overflow fell from 8,434 to 2 edges (runs F1, F2),
@@ -71,9 +82,14 @@ checkout in one go.
   they talk to and repairs hold after global routing (run T3: setup -107.5 ps, hold -7.4 ps at FF). On the derived
   outline with a stand-in engine view (run T4), global routing has no overflow (the first pass had 8,563 overflowed M6
   edges) and the detailed router came down from 17,944 violations to 88 in eight iterations, then stayed between 45
-  and 112 to the 41st, where it was stopped. The top has not been rebuilt around the routed partitions, so its
-  committed database is still the first pass's, and its LVS did not finish: signoff's own process was stopped by the
-  kernel for want of memory at about 40 GB.
+  and 112 to the 41st, where it was stopped. Rebuilt around the routed partitions' views (run T5), its router kept
+  32 M6 shorts between the supply straps and 11 west and east pins that the pin placer had put under them, since the
+  grid is built after the pins; the pins now keep out of the straps' bands. With that (run T6), global route left 86
+  overflowed edges, and the router came to 0 markers in 28 iterations, so the top's router is no longer capped. T6
+  read setup -66.7 ps and hold -6.6 ps on its extracted route, before any ECO, with over 1,000 pin names of its
+  parasitics not found when read back, and it has had no ECO or sign-off run. The top's sign-off record is still the
+  first pass's, and its LVS did not finish there: signoff's own process was stopped by the kernel for want of memory
+  at about 40 GB.
 - Known weaknesses: late merges from a home outside the specification's assumption (above, DR29); the slice assumes
   an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
   during its own upgrade of it, which the interface states and no run checks; the SRAM has only a typical timing view,
@@ -89,14 +105,14 @@ checkout in one go.
 
 ## Targets
 
-Sign-off figures are the bank's from runs B4r and B6 (B6 is the one in `runs/signoff.csv`), the engine's from run N14
-(in `runs/signoff.csv`) and the top's from the first full pass (T1). Other figures name their runs in runs/; the
+Sign-off figures are the bank's from run B7 (in `runs/signoff.csv`), the engine's from run N14 (in `runs/signoff.csv`)
+and the top's from the first full pass (T1). Other figures name their runs in runs/; the
 bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +3.0 ps (B4r; -75.8 ps in B4 with the old budgets), -2.0 ps (B6); top -175.3 ps (first pass), -107.5 ps (T3); flat -107.5 ps (F4); engine -80.6 ps (N14, before any ECO; +16.3 ps at global route) | sign-off, flat timing, runs B4r, B6, T3, N14 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps (B4r), +10.0 ps (B6); top -7.4 ps at FF (T3); engine +5.1 ps (N14) | sign-off, runs B4r, B6, T3, N14 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -66.7 ps (T6 at route, before any ECO); flat -107.5 ps (F4); engine -80.6 ps (N14, before any ECO; +16.3 ps at global route), -13.7 ps after the first ECO round (N14s, flow's figure) | sign-off, flat timing, runs B7, T3, T6, N14, N14s |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -7.4 ps at FF (T3), -6.6 ps (T6 at route); engine +5.1 ps (N14) | sign-off, runs B7, T3, T6, N14 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
@@ -104,12 +120,12 @@ bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 | starting utilization | bank 52%, engine 56% | bank 51.4%, engine 57.2% (56% would need 8,975 um2, over the outline goal) | floorplan reports, run N13 |
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 60,974 built (54,996 planned) | floorplan, runs N13, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
-| SLVT share | <= 35% at each level | bank 11.2% routed; 8.6% top at placement | floorplan check, run P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B4r), 0 markers and DRC pass, LVS fails on 62 n-wells (B6); engine no overflow, 0 markers after 22 iterations, DRC and LVS pass (N14); top 8,563 (T1), 0 overflow and 45 to 112 markers after 41 iterations on the derived outline (T4) | runs |
+| SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 18.3% after the ECO's swaps (N14s); 8.6% top at placement | floorplan check, runs B7, N14s, P3 |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow, 0 markers after 22 iterations, DRC and LVS pass (N14); top 8,563 (T1), 86 overflowed edges and 0 markers after 28 iterations around the routed partitions (T6) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
-| sign-off | SIGNOFF PASS at every level | bank PASS on B4's layout (B4r), FAIL on the rebuild B6 (LVS, setup -2.0 ps); engine FAIL on N14 (setup -80.6 ps, 27 slew pins; everything else passes); top FAIL on the first pass, not run since | sign-off |
+| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine FAIL on N14 (setup -80.6 ps, 27 slew pins; everything else passes), its ECO N14s not yet judged; top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
 
