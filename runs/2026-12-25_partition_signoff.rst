@@ -102,8 +102,26 @@ bank, one ``replace_cell`` from ``INVx1_ASAP7_75t_R`` to ``INVx1_ASAP7_75t_SL`` 
 
 The repair had read +15.0 ps with the changed nets' parasitics estimated, and the extracted route of those nets read
 -13.7 ps. The second round (from the first round's database and parasitics) swapped 18, 4 and 2 more cells (-12.4 ps), resized 6 and
-swapped the pins of 17 (+13.0 ps before routing), and routed 53 nets again: 1,242 369 248 97 50 45 in its first six
-iterations.
+swapped the pins of 17 (+13.0 ps before routing), and routed 53 nets again: 1,242 369 248 97 50 45 40 40 0. On
+its extracted route the flow read setup -24.8 ps (TNS -98.8 ps), hold +5.1 ps: the rerouted nets cross the crowded
+middle of the block, and their routes came out longer than the estimate the repair had used. The first round
+therefore stands as the engine's result; the level folder's ``6_eco`` files were copied from it before the second
+round wrote its own, and its GDS was streamed from that copy.
+
+``signoff run signoff/dir_engine.toml`` on the first round (recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   OPEN  slack   fail setup/func/SS: -0.0137 ns (at least 0), u_remote.sent$_SDFF_PN0_/QN to
+                 u_remote.sent_index[0]$_DFFE_PP_/D; 6 of 10084 endpoints miss, by 0.03644 ns in all
+   PASS  electrical, lvs, drc, routing, equiv, gatesim, bench, mutants, coverage, power, ir and the rest
+   SIGNOFF OPEN dir_engine (not signed off): 25 passed; open: slack
+   setup_slack_ns=-0.0137 hold_slack_ns=0.005138 power_mw=13.621 cell_area_um2=4993.1 wire_length_um=3.3006e+05
+
+The flow's figure and sign-off's agree to the tenth of a picosecond. The failing paths start at the remote proxy's
+credit and sent registers and fan out through the arbiter to the entries, 17 cells deep with buffer trees of fanout
+10 (slews up to 173 ps), every cell already SLVT; the last 13.7 ps need the logic or its placement changed, not more
+repair on the routed block.
 
 Top around the routed partitions (T5, T6)
 -----------------------------------------
@@ -140,6 +158,14 @@ no longer caps its router. On the extracted route, read back before the stage's 
 (``STA-1652 ... pin clkbuf_leaf_61_clk_regs_split6:42 not found``, the clock tree's split buffers), so that figure
 leaves some of the clock wires out and is not yet one to judge by. T6 has had no ECO, GDS or sign-off run; the
 partitions' final views (B7's third round, the engine's ECO) were not yet in it.
+
+Pictures
+--------
+
+``runs/img/dir_bank_routed.png`` is B7's final database, ``runs/img/dir_engine_routed.png`` the engine after N14s's
+first ECO round, and ``runs/img/dir_slice_routed.png`` T6's routed database, each drawn from its database's cells by
+``flow/scripts/layout_image.tcl`` and ``flow/scripts/layout_image.py`` (SLVT cells red, RVT blue, LVT yellow,
+registers green, macros and partitions grey, pins magenta).
 
 How these runs were made
 ------------------------

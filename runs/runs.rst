@@ -424,10 +424,10 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 8,791 die
    * - N14s
      - ``dir_engine``, N14's route, Vt swaps by script before the incremental route, then resizing
-     - ECO second round still routing at this commit
-     - -13.7 after the first round (flow)
-     - -36.4 (flow)
-     - +5.1 (flow)
+     - sign-off on the ECO's first round, SIGNOFF OPEN (slack); the second round read -24.8
+     - -13.7
+     - -36.4
+     - +5.1
      - 0
      - 0 after the first round's 13 iterations
      - none added in the ECO

@@ -18,10 +18,11 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 The design is not signed off. `dir_bank` gives `SIGNOFF PASS` on the flow's rebuild B7 (setup +15.4 ps, hold
 +10.0 ps; runs, *Partitions to sign-off, and the top around them*). The engine routed with no router marker (run N14),
 and its ECO now swaps the cells of failing paths to SLVT, which keeps their wires, before it resizes the rest (run
-N14s); its second round was still routing at the commit named below, so the engine has no passing sign-off run yet.
+N14s): sign-off on its first round is `SIGNOFF OPEN` with every check passing but setup, which misses by 13.7 ps on
+6 of 10,084 endpoints of one deep path in the remote proxy.
 The top, rebuilt around the routed partitions' views with its edge pins clear of the M6 straps (run T6), routed to 0
 markers in 28 iterations, and has had no ECO or sign-off run. Every miss is listed in `signoff/pending` with its
-figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N14 and the first full pass's top run (T1),
+figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N14s and the first full pass's top run (T1),
 and `make signoff` has not yet run from a clean checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
@@ -46,9 +47,12 @@ and `make signoff` has not yet run from a clean checkout in one go.
   swaps each slew-violating net's driver and every cell of the failing paths to SLVT with `replace_cell` before its
   incremental global route, whose end would otherwise take the wires off every net of a swapped cell: that cleared
   the slew pins and took setup from -80.6 to -25.5 ps with every wire kept (SLVT 18.3% of the cells), and resizing
-  then left 231 nets to route, which routed to 0 markers in 13 iterations (run N14s). On that route the flow read
-  setup -13.7 ps, hold +5.1 ps and no slew violation, and a second round was repairing and routing the rest (runs,
-  *Partitions to sign-off, and the top around them*). The
+  then left 231 nets to route, which routed to 0 markers in 13 iterations (run N14s). On that route sign-off passes
+  every check but setup: -13.7 ps on 6 endpoints of a 17-stage path from the remote proxy's credit to the entries,
+  every cell of it already SLVT; hold +5.1 ps, no slew pin over the limit, DRC and LVS clean. A second round (6
+  resized cells, 17 pin swaps, 53 nets routed again) read +13.0 ps before routing and -24.8 ps after, since those
+  nets cross the crowded middle of the block, so the first round stands (runs, *Partitions to sign-off, and the top
+  around them*). The
   engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800) and starts at 57.2% of its cells, since keeping
   the read ports' partial results costs 1,569 cells and 56% would need 8,975 um2.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
@@ -105,14 +109,14 @@ and `make signoff` has not yet run from a clean checkout in one go.
 
 ## Targets
 
-Sign-off figures are the bank's from run B7 (in `runs/signoff.csv`), the engine's from run N14 (in `runs/signoff.csv`)
-and the top's from the first full pass (T1). Other figures name their runs in runs/; the
+Sign-off figures are the bank's from run B7 and the engine's from run N14s (both in `runs/signoff.csv`), and the top's
+from the first full pass (T1). Other figures name their runs in runs/; the
 bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -66.7 ps (T6 at route, before any ECO); flat -107.5 ps (F4); engine -80.6 ps (N14, before any ECO; +16.3 ps at global route), -13.7 ps after the first ECO round (N14s, flow's figure) | sign-off, flat timing, runs B7, T3, T6, N14, N14s |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -7.4 ps at FF (T3), -6.6 ps (T6 at route); engine +5.1 ps (N14) | sign-off, runs B7, T3, T6, N14 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -66.7 ps (T6 at route, before any ECO); flat -107.5 ps (F4); engine -13.7 ps on 6 endpoints (N14s; -80.6 ps on N14 before any ECO, +16.3 ps at global route) | sign-off, flat timing, runs B7, T3, T6, N14, N14s |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -7.4 ps at FF (T3), -6.6 ps (T6 at route); engine +5.1 ps (N14s) | sign-off, runs B7, T3, T6, N14s |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
@@ -121,11 +125,11 @@ bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 60,974 built (54,996 planned) | floorplan, runs N13, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
 | SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 18.3% after the ECO's swaps (N14s); 8.6% top at placement | floorplan check, runs B7, N14s, P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow, 0 markers after 22 iterations, DRC and LVS pass (N14); top 8,563 (T1), 86 overflowed edges and 0 markers after 28 iterations around the routed partitions (T6) | runs |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow, 0 markers after 22 iterations (N14), 0 after its ECO, DRC and LVS pass (N14s); top 8,563 (T1), 86 overflowed edges and 0 markers after 28 iterations around the routed partitions (T6) | runs |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
-| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine FAIL on N14 (setup -80.6 ps, 27 slew pins; everything else passes), its ECO N14s not yet judged; top FAIL on the first pass, not run since | sign-off |
+| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine OPEN on N14s (setup -13.7 ps on 6 endpoints; everything else passes); top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
 
