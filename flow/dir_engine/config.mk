@@ -14,3 +14,6 @@ export SCAN_MAX_LENGTH = 1250
 export SCAN_OWN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 # The placer pads every cell by a site on each side, which leaves no feasible density below 0.77.
 export PLACE_DENSITY = 0.77
+# Synthesis's buffer chains are taken out before placement (floorplan stage), so that the repairs
+# after placement buffer the wide nets of the table's arbiters by where their loads are.
+export REMOVE_SYNTH_BUFFERS = 1

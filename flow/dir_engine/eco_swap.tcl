@@ -164,5 +164,26 @@ proc engine_vt_swap_slew {} {
   puts "eco: $swapped slew drivers to SLVT, [llength [engine_slew_pins]] pins over their limit left"
 }
 
+# The registers that end the paths under the target go to SLVT too, where their hold has room for it
+# (15 ps): an SLVT scan flop's setup time is 3 to 5 ps shorter than an LVT one's at the slow corner.
+proc engine_vt_swap_endpoints {target} {
+  set flops {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+    lappend flops [get_cells -of_objects [$end pin]] [$end pin]
+  }
+  set swapped 0
+  foreach {inst pin} $flops {
+    set faster [engine_faster_flavor [get_lib_cells -of_objects $inst]]
+    set hold [get_property $pin slack_min]
+    if {$faster eq "" || $hold eq "INF" || $hold < 15.0} {
+      continue
+    }
+    replace_cell $inst $faster
+    incr swapped
+  }
+  puts [format "eco: %d path-end registers to SLVT, setup now %.1f ps" $swapped [worst_slack -max]]
+}
+
 engine_vt_swap_slew
 engine_vt_swap_setup [expr {$setup_guard + 10.0}] 8
+engine_vt_swap_endpoints [expr {$setup_guard + 10.0}]

@@ -315,7 +315,9 @@ proc split_wide_leaves {} {
     foreach group $copied {
       set copy_name ${name}_split[incr ::top_delay_count]
       set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
-      set net [odb::dbNet_create $block $copy_name]
+      # The net takes a name of its own: a net and a cell of one name make the parasitics file's
+      # internal nodes of that net read back as pins of the cell (STA-1652 on 1,001 nodes, run T6).
+      set net [odb::dbNet_create $block ${copy_name}_net]
       $net setSigType CLOCK
       foreach iterm [$copy getITerms] {
         if {[$iterm isInputSignal]} {

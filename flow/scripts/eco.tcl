@@ -76,6 +76,84 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets named as a cell
+# The top's clock tree of databases from before gave its leaf copies and their nets one name. The
+# parasitics file then names both alike, and its internal nodes of such a net read back as pins of
+# the cell (STA-1652 on 1,001 nodes of run T6), so those nets' parasitics were incomplete. The nets
+# get names of their own, here and in the file's name map, which is read again. (Extracting the
+# parasitics again instead, before the router, was followed by 1,384,610 violations at the router's
+# first iteration, zero-length segments in kept wires and a crash, run T6f; no other ECO run, none
+# of which extracted before routing, had either.)
+# In the name map, a name given to two indices is changed on the one that has a net's parasitics.
+proc spef_rename_shared_names {in out} {
+  set file [open $in]
+  set text [read $file]
+  close $file
+  set start [string first "*NAME_MAP" $text]
+  set end [string first "\n*D_NET" $text]
+  if {$start < 0 || $end < 0} {
+    error "no name map or no nets in $in"
+  }
+  foreach mark {"\n*PORTS" "\n*POWER_NETS" "\n*GROUND_NETS"} {
+    set at [string first $mark $text $start]
+    if {$at >= 0 && $at < $end} {
+      set end $at
+    }
+  }
+  set map [string range $text $start $end]
+  set indices [dict create]
+  foreach {match index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $map] {
+    dict lappend indices $name $index
+  }
+  set count 0
+  dict for {name list} $indices {
+    if {[llength $list] < 2} {
+      continue
+    }
+    set nets [lmap index $list {
+      if {[string first "\n*D_NET *$index " $text] < 0} continue
+      set index
+    }]
+    if {[llength $nets] != 1} {
+      error "$name: [llength $nets] of its [llength $list] indices in the name map of $in are nets"
+    }
+    set index [lindex $nets 0]
+    set map [string map [list "\n*$index $name\n" "\n*$index ${name}_net\n"] $map]
+    incr count
+  }
+  set file [open $out w]
+  puts -nonewline $file [string range $text 0 [expr {$start - 1}]]
+  puts -nonewline $file $map
+  puts -nonewline $file [string range $text [expr {$end + 1}] end]
+  close $file
+  return $count
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]_net
+    if {[$block findNet $name] ne "NULL"} {
+      error "eco: net [$net getName] cannot take the name $name, which a net has"
+    }
+    $net rename $name
+    incr renamed
+  }
+}
+if {$renamed} {
+  set mapped [spef_rename_shared_names $build/$source.spef $build/${source}_names.spef]
+  if {$mapped != $renamed} {
+    error "eco: $renamed nets renamed that had a cell's name, but $mapped such names in the parasitics file"
+  }
+  puts "eco: $renamed nets renamed that had a cell's name, and in the parasitics file, which is read again"
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/${source}_names.spef
+  }
+  set before_setup [worst_slack -max]
+  set setup_short [expr {$before_setup < $setup_guard}]
+  set before_hold [worst_slack -min]
+  set before_slew [slew_violations]
+}
+
 # A level whose detailed routing is capped keeps its markers anyway, so it goes to the hand-off
 # files unchanged.
 # So does a routed database with nothing to repair, which would otherwise be routed again in full
@@ -142,10 +220,12 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   # Each group of a leaf's flops and clock gates that lies within the row, beyond an SRAM edge from
   # its buffer and far from it, gets a copy of that buffer at its centre, on the same net, so that
   # it stays at the same tree level.
+  # Only SRAMs count: the top's partitions are blocks too, and with them the top's first ECO took
+  # their edges for the row's and added 29 leaf buffers (run T6e, stopped).
   set edges {}
   set row_top 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::partitions} {
       lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
       set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
     }
@@ -262,7 +342,13 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   # and only the nets whose pins changed are routed again: on the engine a full route takes hours.
   puts "eco: [llength $changed_cells] cells changed"
   # A second round keeps the first one's wires wherever it can.
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  # A level that allows its global route some congestion allows it here too: the engine's second
+  # round stopped on GRT-0116 after two cells moved into its crowded middle.
+  set end_args [list -end_incremental -congestion_report_file $reports/congestion_eco.rpt]
+  if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+    lappend end_args -allow_congestion
+  }
+  global_route {*}$end_args
   set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $source eq "6_final"}]
   # The repair itself takes the wires off the nets that it changes.
   set unrouted 0

@@ -3,6 +3,16 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 load_stage $build/1_synth.v
 
+# Synthesis's buffers
+# The mapper buffers every wide net by fanout alone, into chains of buffers in series, each driving
+# ten loads and the next buffer, with no knowledge of where the loads will be. On the routed engine
+# such chains lay across its crowded middle and back, five buffers and about 300 ps on the grant
+# index's path (run N14s). A level that sets REMOVE_SYNTH_BUFFERS has them taken out here, and the
+# repairs after placement buffer those nets by where their loads are.
+if {[env_or_empty REMOVE_SYNTH_BUFFERS] eq "1"} {
+  remove_buffers
+}
+
 # Outline
 # The die snaps to the placement grid, and the core keeps a margin for the partition's supply ring.
 # A level with an outline script of its own derives the outline there instead.
