@@ -79,8 +79,10 @@ flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15
 flow_drt_settings =
 
 # Wires that the ECO routes again: every one on the bank, whose SRAM channels did not converge
-# otherwise (eco.tcl), and only those of changed nets elsewhere
-flow_eco_settings = $(if $(filter dir_bank,$(1)),ECO_REROUTE_ALL=1)
+# otherwise (eco.tcl), and on the top, whose 1,051 changed nets stayed at 2,216 markers in the
+# channels between the partitions for 25 iterations among the kept wires (run T6g); only those of
+# changed nets on the engine
+flow_eco_settings = $(if $(filter dir_bank dir_slice,$(1)),ECO_REROUTE_ALL=1)
 
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
 # ADDITIONAL_LEFS itself must not be set on the command line, because that drops the platform's

@@ -29,12 +29,15 @@ set level_dir $::env(FLOW_DIR)/$level
 if {[file exists $level_dir/keepout.tcl]} {
   source $level_dir/keepout.tcl
 }
+# The fill's supply pins are connected with it: the branches below that save the database unchanged
+# had left them on no net (72,806 pins at the engine's sign-off, run N15).
 proc fill {} {
   foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
   remove_fillers
   filler_placement $::env(FILL_CELLS)
+  global_connect
 }
 set source_markers [expr {$source eq "6_final" ? "$reports/route_drc.rpt" : "$reports/eco_source_drc.rpt"}]
 if {$source ne "6_final" && [file exists $reports/eco_drc.rpt]} {

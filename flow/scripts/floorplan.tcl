@@ -9,8 +9,54 @@ load_stage $build/1_synth.v
 # such chains lay across its crowded middle and back, five buffers and about 300 ps on the grant
 # index's path (run N14s). A level that sets REMOVE_SYNTH_BUFFERS has them taken out here, and the
 # repairs after placement buffer those nets by where their loads are.
+# Buffers at a port, and those of a tie cell's net, stay: removed, they joined several output ports
+# and a tie cell in one net, to which the scan stitching then tied the scan outputs (run N15, whose
+# sign-off found scan_out[0] and scan_out[1] driven twice, a loop, and 8 outputs and a register that
+# differed from the synthesized netlist).
+proc ports_per_net {} {
+  set counts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] > 1} {
+      dict set counts [$net getName] [llength [$net getBTerms]]
+    }
+  }
+  return $counts
+}
 if {[env_or_empty REMOVE_SYNTH_BUFFERS] eq "1"} {
+  set shared_before [ports_per_net]
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        set at_port 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set at_port 1
+        }
+      }
+    }
+    if {$at_port} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
   remove_buffers
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  puts "floorplan: [llength $kept] buffers at ports and tie cells kept"
+  if {[ports_per_net] ne $shared_before} {
+    error "removing synthesis's buffers joined ports in one net: [ports_per_net]"
+  }
 }
 
 # Outline
