@@ -62,7 +62,77 @@ hold: the counters sit on loops through the arbiters, so skew only moves the mis
 Engine: synthesis buffers taken out (N15)
 -----------------------------------------
 
-RESULTS_N15
+ORFS's own floorplan step takes synthesis's buffers out before placement (``remove_buffers``), and the flow had not.
+The engine now sets ``REMOVE_SYNTH_BUFFERS`` (``flow/dir_engine/config.mk``, ``flow/scripts/floorplan.tcl``) and was
+rebuilt from its floorplan with everything else as in N14 (``make flow-gds-dir_engine flow-views-dir_engine``, 6
+threads, in a build folder of its own):
+
+.. code-block:: text
+
+   floorplan    [INFO RSZ-0026] Removed 3550 buffers.
+   placement    555 nets over slew or capacitance: 2,378 buffers; setup +6.4 ps (utilization after repair 60.0%)
+   tree         +0.06 ps, hold +10.0 ps with 1,504 hold buffers
+   global route +17.9 ps, hold +9.6 ps (N14: +16.3 ps)
+   route        19,932 5,349 4,910 225 28 7 3 3 0 markers, 9 iterations (N14: 22 iterations)
+                setup -25.0 ps, hold +5.6 ps, TNS -615 ps on the extracted route (N14: -80.6 ps)
+   ECO round 1  Vt swaps of every cell on the paths under 15 ps, six passes (249 cells): setup +15.6 ps,
+                no resizing; one net routed again after DRT-1231; 0 markers
+   ECO round 2  nothing to repair: the database goes to the hand-off files unchanged
+
+Its sign-off passed setup (+15.6 ps) and hold, routing, DRC, LVS, electrical and timing at every corner, but failed
+three checks:
+
+.. code-block:: text
+
+   fail grid/pins: 72806 supply pins are on no net of their kind (global_connect ties cells that were added late):
+        FILLER_279_1954/VDD ...
+   fail structure/loop: 1 combinational loops not listed under [[allow]] what = "loop": (load_slew3059)
+   fail structure/drivers: 2 nets with drivers that can fight ...: scan_out[0], scan_out[1]
+   fail equiv/outputs: 8 of 265 outputs differ from the synthesised netlist: tbl_grant_index[0], ...
+   fail equiv/registers: 1 of 5042 registers' next states differ from the synthesised netlist:
+        g_entry[32].u_entry.inv_mask[0]
+
+Causes: synthesis ties its constant outputs (``tbl_grant_index[0]`` and others, and the scan outputs before stitching)
+to one tie cell through a buffer each; ``remove_buffers`` removed those too, which joined the tie cell and several
+output ports in one net, and the scan stitching then connected the scan outputs to it. And the ECO's branches that
+save a database unchanged placed the fill without connecting its supply pins. Now buffers at a port or on a tie cell's
+net are kept (151 of them), the floorplan stops if ports end up sharing a net, and the fill connects its supply pins.
+
+N16 is N15 with those fixes, rebuilt from the floorplan the same way (8 threads):
+
+.. code-block:: text
+
+   floorplan    [INFO RSZ-0026] Removed 3399 buffers.  floorplan: 151 buffers at ports and tie cells kept
+   placement    2,355 buffers in 549 nets for slew and capacitance, 63 for setup; setup +4.7 ps;
+                utilization after repair 60.1% (4,799.7 um2 of cells in a 7,989.3 um2 core)
+   tree         setup +0.6 ps, hold +10.0 ps with 1,584 hold buffers
+   global route no overflow at 42.2% of M2 to M5 (M2 58.0%, M3 53.6%, M4 40.8%, M5 12.4%; N14: 51.6%);
+                setup +18.5 ps, hold +10.0 ps; 327,343 um of global routes
+   route        20,628 5,189 4,994 387 47 9 8 8 0 markers, 9 iterations, 30 minutes, peak 14.4 GB
+                setup -36.8 ps, hold +6.5 ps, TNS -240 ps on the extracted route
+   ECO round 1  Vt swaps, six passes (195 cells): setup +17.5 ps; no resizing; one net routed again after
+                DRT-1231 on a scan enable pin; 0 markers
+   ECO round 2  nothing to repair, the database goes to the hand-off files unchanged
+
+Sign-off (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dir_engine: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.01746 hold_slack_ns=0.006559 power_mw=13.5 wire_length_um=2.6622e+05 cell_area_um2=5104.3
+
+Every check passed: structure, equivalence with the synthesized netlist and the RTL (6 of 15,074 compare points on
+20,000 random cycles, the rest proved), LVS, DRC (20,425 markers in 12 rules that stock blocks break too, not judged),
+electrical, IR, the bench and gate-level simulation, coverage and mutants. The routed wire is 266,215 um against N14t's
+330,061 um.
+
+The project's own checks on N16 (run by hand in its build folder): scan flush of the four chains passes
+(``scripts/scan_flush.sh``, 5,042 flops); the floorplan check fails on two targets. Utilization on the placed database
+is 60.1% against 56% +-3 points (N14: 57.2%): with the mapper's buffers gone, the repair after placement put 2,355
+buffers of its own sizes on 549 nets, and hold took 1,584 more at the tree. And each of the four chains holds 1,260 or
+1,261 flops against the flow's cap of 1,250 (``SCAN_MAX_LENGTH``), which the engine's 5,042 scan flops in four chains
+cannot meet; that was so on N14 as well, whose chains the check had not been run on after routing. Vt mix on the routed
+database: LVT 25.5%, RVT 64.2%, SLVT 10.3% of 34,195 cells.
 
 Top: ECO runs (T6e, T6f, T6g, T6h)
 ---------------------------------

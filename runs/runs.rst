@@ -452,6 +452,76 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 0 after 28 iterations
      - not recorded
      - 54,996 die
+   * - N14p
+     - ``dir_engine``, N14s's database, second ECO round with path fixes and resizing (255 nets routed again)
+     - 6_eco, not kept
+     - -147.6 (-3.8 read on the old wires)
+     - -4,926.6
+     - +3.3
+     - 0
+     - 0
+     - none added
+     - 8,791 die
+   * - N14t
+     - ``dir_engine``, N14s's database, second ECO round by Vt swaps alone (0 nets routed again)
+     - sign-off, SIGNOFF OPEN (slack)
+     - -7.9
+     - -18.3
+     - +4.3
+     - 0
+     - 0; DRC and LVS pass
+     - none added
+     - 8,791 die
+   * - N15
+     - ``dir_engine`` rebuilt from the floorplan with synthesis's 3,550 buffers removed
+     - sign-off, FAIL (grid, structure, equiv; slack passes)
+     - +15.6 after the ECO's Vt swaps (-25.0 at the route, +17.9 at global route)
+     - 0
+     - +5.6
+     - 0
+     - 0 after 9 iterations
+     - 2,378 buffers at placement, 1,504 hold buffers at the tree
+     - 8,791 die
+   * - N16
+     - ``dir_engine``, N15 with synthesis's buffers at ports and tie cells kept
+     - sign-off, SIGNOFF PASS
+     - +17.5 (-36.8 at the route, +18.5 at global route)
+     - 0
+     - +6.6
+     - 0 at 42.2% of M2 to M5
+     - 0 after 9 iterations; DRC and LVS pass
+     - 2,355 + 63 buffers at placement, 1,584 hold buffers at the tree; 31,557 cells in the floorplan check at placement
+     - 8,791 die
+   * - T6e
+     - ``dir_slice``, T6's route, ECO whose SRAM-row leaf split took the partitions for SRAMs
+     - stopped in the ECO's route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 29 leaf buffers added
+     - 54,996 die
+   * - T6f
+     - ``dir_slice``, T6's route, ECO that extracted parasitics again before routing
+     - crashed in the router's first iteration
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,384,610 at the first iteration
+     - 95 + 202 hold buffers
+     - 54,996 die
+   * - T6g
+     - ``dir_slice``, T6's route, ECO routing its 1,051 changed nets among the kept wires
+     - stopped in the ECO's route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2,216 from the tenth iteration to the thirtieth
+     - 95 + 202 hold buffers
+     - 54,996 die
 
 Records
 -------
@@ -483,3 +553,4 @@ Records
    2026-12-24_bank_port_registers
    2026-12-25_route_closure
    2026-12-25_partition_signoff
+   2026-12-25_engine_second_round_and_top_eco

@@ -15,15 +15,13 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 
 ## Status
 
-The design is not signed off. `dir_bank` gives `SIGNOFF PASS` on the flow's rebuild B7 (setup +15.4 ps, hold
-+10.0 ps; runs, *Partitions to sign-off, and the top around them*). The engine routed with no router marker (run N14),
-and its ECO now swaps the cells of failing paths to SLVT, which keeps their wires, before it resizes the rest (run
-N14s): sign-off on its first round is `SIGNOFF OPEN` with every check passing but setup, which misses by 13.7 ps on
-6 of 10,084 endpoints of one deep path in the remote proxy.
-The top, rebuilt around the routed partitions' views with its edge pins clear of the M6 straps (run T6), routed to 0
-markers in 28 iterations, and has had no ECO or sign-off run. Every miss is listed in `signoff/pending` with its
-figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N14s and the first full pass's top run (T1),
-and `make signoff` has not yet run from a clean checkout in one go.
+The design is not signed off at the top. `dir_bank` gives `SIGNOFF PASS` on the flow's rebuild B7 (setup +15.4 ps,
+hold +10.0 ps) and `dir_engine` on its rebuild N16 (setup +17.5 ps, hold +6.6 ps), each from the flow's own stages
+(runs, *Partitions to sign-off, and the top around them* and *The engine's second ECO round, synthesis buffer chains,
+and the top's ECO*). The top, rebuilt around the routed partitions' views (run T6), is in its ECO (run T6h) and has had
+no sign-off run since the first pass; flat timing has not been run on the signed-off partitions. Every miss is listed in
+`signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N16 and the first
+full pass's top run (T1), and `make signoff` has not yet run from a clean checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
@@ -32,29 +30,22 @@ and `make signoff` has not yet run from a clean checkout in one go.
   0) and workload (200 lookups per 100 cycles) on the RTL; constraints by mode, with the partitions' port budgets
   derived from flat timing (specification, *Partition port budgets*, run F4); the flow from synthesis to GDS at every
   level; the scan flush; the hand-off views (`make handoff`) and the integration notes in draft.
-- Engine: each bank owns a quarter of the table's 40 entries (run N11). The checks of an incoming message against its
-  entry's line are now registered, and the message is taken one cycle after the read, so no read multiplexer lies
-  between one entry's state and another's write (specification, *Proxy*; review row DR31). Each read multiplexer
-  collects each bank's entries first, which keeps a bank's entries together on its side of the block. With both,
-  global routing has no overflow at 51.6% of M2 to M5 (N11: 15 edges at 61.5%), setup is +12.4 ps and hold +8.7 ps at
-  global route (N11: -204.4 ps), and the detailed router came down from 36,911 violations to 447 in sixteen
-  iterations (N11: 58,071 after three) and stalled there (runs, *Engine check stage and read ports by bank*, run N13).
-  Its markers lay in one 25 um square in the middle of the block, where the read ports and checks meet (run N13r). The
-  global placer now keeps its cells there at 70% of its density, and run N14 routed with no marker in 22 iterations
-  and 1.5 hours. Its sign-off run passed routing, DRC and LVS, and missed setup by 80.6 ps (global route had read
-  +16.3 ps) and the slew limit at 27 pins. Repaired by resizing alone, 904 nets had to be routed again, and the
-  router kept one marker through its last iterations, some of them over 20 minutes long (run N14e). The ECO now
-  swaps each slew-violating net's driver and every cell of the failing paths to SLVT with `replace_cell` before its
-  incremental global route, whose end would otherwise take the wires off every net of a swapped cell: that cleared
-  the slew pins and took setup from -80.6 to -25.5 ps with every wire kept (SLVT 18.3% of the cells), and resizing
-  then left 231 nets to route, which routed to 0 markers in 13 iterations (run N14s). On that route sign-off passes
-  every check but setup: -13.7 ps on 6 endpoints of a 17-stage path from the remote proxy's credit to the entries,
-  every cell of it already SLVT; hold +5.1 ps, no slew pin over the limit, DRC and LVS clean. A second round (6
-  resized cells, 17 pin swaps, 53 nets routed again) read +13.0 ps before routing and -24.8 ps after, since those
-  nets cross the crowded middle of the block, so the first round stands (runs, *Partitions to sign-off, and the top
-  around them*). The
-  engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800) and starts at 57.2% of its cells, since keeping
-  the read ports' partial results costs 1,569 cells and 56% would need 8,975 um2.
+- Engine: each bank owns a quarter of the table's 40 entries (run N11); the checks of an incoming message against its
+  entry's line are registered, each read multiplexer collects each bank's entries first, and the global placer keeps
+  the block's middle at 70% of its density (runs N13, N14). The last misses on N14's route ran through chains of
+  synthesis buffers in series, five of them (about 300 ps) on the remote channel's grant index path, which the flow had
+  kept through placement. The floorplan stage now takes synthesis's buffers out for the engine (3,399 of them; those
+  at ports and on tie cells stay, since removing them had joined output ports in one net, run N15), and the repairs
+  after placement buffer those nets where their loads are. Rebuilt that way (run N16), the engine's global route has no
+  overflow at 42.2% of M2 to M5 (N14: 51.6%), the router reached 0 markers in 9 iterations and 30 minutes (N14: 22
+  and 1.5 hours), the extracted route read -36.8 ps, and the ECO's threshold-voltage swaps alone, which keep every wire,
+  took it to +17.5 ps: `SIGNOFF PASS`, with 266,215 um of wire against 330,061 um before. On the old route, a second
+  ECO round that rerouted 255 nets through the crowded middle fell to -147.6 ps (run N14p), so the engine's second
+  round changes no footprint. The engine is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800). Two of the
+  project's own floorplan targets fail on N16: utilization after placement is 60.1% against 56% +-3 points (the
+  repair's own buffers and 1,584 hold buffers), and its four scan chains hold 1,260 or 1,261 flops against the flow's
+  cap of 1,250, which four chains of its 5,042 flops cannot meet (so on N14 too). Scan flush passes on the routed
+  engine, and its Vt mix is LVT 25.5%, RVT 64.2%, SLVT 10.3%.
 - Late merges (DR29): the remote channel's credits are now four a message (a burst of link requests leaves one a
   cycle), and late merge answers wait in a queue of two. With an exact home, which the specification assumes, no merge
   comes late; a home outside that assumption can send more than two, and those are counted as unexpected. Room for
