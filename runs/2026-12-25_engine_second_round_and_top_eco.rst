@@ -103,6 +103,7 @@ N16 is N15 with those fixes, rebuilt from the floorplan the same way (8 threads)
 .. code-block:: text
 
    floorplan    [INFO RSZ-0026] Removed 3399 buffers.  floorplan: 151 buffers at ports and tie cells kept
+                utilization 54.1% (4,320.5 um2 of cells; 57.2% with synthesis's buffers)
    placement    2,355 buffers in 549 nets for slew and capacitance, 63 for setup; setup +4.7 ps;
                 utilization after repair 60.1% (4,799.7 um2 of cells in a 7,989.3 um2 core)
    tree         setup +0.6 ps, hold +10.0 ps with 1,584 hold buffers
@@ -166,4 +167,6 @@ to M4 in the channels between the partitions, where the top's own logic sits. Ro
 started from 14,000 violations, and the run was stopped. The top's ECO now routes every wire again from the global
 routes, as the bank's does (``flow/flow.mk``).
 
-RESULTS_T6H
+T6h: the same repair, then every wire routed again from the global routes (4 threads). The router went 19,344 4,938
+3,948 846 204 128 115 59 9 7 7 2 2 1 and then kept one marker; routing that marker's net again ended with one
+marker too, and a second such round was running when this was written. No sign-off run of T6h is recorded here.

@@ -100,27 +100,28 @@ full pass's top run (T1), and `make signoff` has not yet run from a clean checko
 
 ## Targets
 
-Sign-off figures are the bank's from run B7 and the engine's from run N14s (both in `runs/signoff.csv`), and the top's
+Sign-off figures are the bank's from run B7 and the engine's from run N16 (both in `runs/signoff.csv`), and the top's
 from the first full pass (T1). Other figures name their runs in runs/; the
 bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -66.7 ps (T6 at route, before any ECO); flat -107.5 ps (F4); engine -13.7 ps on 6 endpoints (N14s; -80.6 ps on N14 before any ECO, +16.3 ps at global route) | sign-off, flat timing, runs B7, T3, T6, N14, N14s |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -7.4 ps at FF (T3), -6.6 ps (T6 at route); engine +5.1 ps (N14s) | sign-off, runs B7, T3, T6, N14s |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -66.7 ps (T6 at route, before any ECO); flat -107.5 ps (F4, first-pass partitions); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps) | sign-off, flat timing, runs B7, T3, T6, N16 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -7.4 ps at FF (T3), -6.6 ps (T6 at route); engine +6.6 ps (N16) | sign-off, runs B7, T3, T6, N16 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
 | SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% | bank 51.4%, engine 57.2% (56% would need 8,975 um2, over the outline goal) | floorplan reports, run N13 |
+| starting utilization | bank 52%, engine 56% | bank 51.4% at the floorplan, 52.7% placed (B7); engine 54.1% at the floorplan with synthesis's buffers out (57.2% with them, N13), 60.1% placed (N16, a miss against 56% +-3) | floorplan reports and check, runs N13, B7, N16 |
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 60,974 built (54,996 planned) | floorplan, runs N13, F3 |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.24 built, 1.12 planned; channels 10.15 to 10.26 um | floorplan, run F3 |
-| SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 18.3% after the ECO's swaps (N14s); 8.6% top at placement | floorplan check, runs B7, N14s, P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow, 0 markers after 22 iterations (N14), 0 after its ECO, DRC and LVS pass (N14s); top 8,563 (T1), 86 overflowed edges and 0 markers after 28 iterations around the routed partitions (T6) | runs |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.22% (first pass), top 1.25%, top and bank 1.66% | sign-off, run T2 |
+| SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 10.3% routed (N16); 8.6% top at placement | floorplan check, runs B7, N16, P3 |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow at 42.2%, 0 markers after 9 iterations, 0 after its ECO, DRC and LVS pass (N16); top 8,563 (T1), 86 overflowed edges and 0 markers after 28 iterations around the routed partitions (T6) | runs |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.21% (N16), top 1.25%, top and bank 1.66% | sign-off, run T2 |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
-| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine OPEN on N14s (setup -13.7 ps on 6 endpoints; everything else passes); top FAIL on the first pass, not run since | sign-off |
+| scan chains | flush through every chain; at most 1,250 flops a chain (the flow's cap) | flush passes on the routed bank (B7) and engine (N16); bank chains 991 flops, engine chains 1,260 and 1,261 (a miss) | `scripts/scan_flush.sh`, floorplan check, runs B7, N16 |
+| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine PASS (N16); top FAIL on the first pass, not run since | sign-off |
 
 ## Tools
 
