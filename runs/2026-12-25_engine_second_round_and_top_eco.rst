@@ -168,5 +168,55 @@ started from 14,000 violations, and the run was stopped. The top's ECO now route
 routes, as the bank's does (``flow/flow.mk``).
 
 T6h: the same repair, then every wire routed again from the global routes (4 threads). The router went 19,344 4,938
-3,948 846 204 128 115 59 9 7 7 2 2 1 and then kept one marker; routing that marker's net again ended with one
-marker too, and a second such round was running when this was written. No sign-off run of T6h is recorded here.
+3,948 846 204 128 115 59 9 7 7 2 2 1 and then kept one marker; the two rounds that route the marker's net again ended
+with it too: a metal spacing on M2 between ``net1011`` and the engine's abstract at (55.7, 108.6) um. Its extracted
+parasitics gave:
+
+.. code-block:: text
+
+   before  setup -67.6 ps  hold -6.6 ps  slew and capacitance violations 57
+   after   setup -18.9 ps  hold -9.2 ps  slew and capacitance violations 4  router markers 1
+   tns max -126.07
+
+The worst setup path runs from ``u_bank1/rsp_valid`` (371 ps from the bank's clock pin in its view) through the
+top's merge logic to ``u_lf_merge.merge_msg[29]``, and still holds RVT and LVT cells (``_25686_`` AO222x2 RVT,
+``_25687_`` AO21x2 RVT, ``wire9510`` BUFx2 LVT at 124 ps of slew): the top's ECO has no threshold-voltage swaps of its
+own yet, which keep wires, as the engine's does. Hold fell from -6.6 to -9.2 ps at FF
+(``u_lf_merge.g_bank[0].u_buffer.g_entry[1].data[16]`` to ``u_prx_merge.g_bank[1].u_buffer.g_entry[0].data[56]``)
+once the clock tree's wires were routed again with everything else.
+
+Sign-off on T6h, with the final partitions (bank B7 and engine N16: their layouts merged, their views, and their
+passing runs for the check of levels), is the top's first since the first pass (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dir_slice (not signed off): 11 passed; failed: gatesim, equiv, rtl, structure, crossings, macros,
+   routing, power, ir, drc, lvs, constrained, levels, goals; open: slack, clocks, electrical
+   die_area_um2=54995.8 setup_slack_ns=-0.01887 hold_slack_ns=-0.009163 wire_length_um=3.5987e+05
+
+Six of the failed checks pass in fact and fail only on their stale pending rows (``nothing fails under the pending
+row``): routing, macros, DRC (169,794 markers in 17 rules that stock blocks break too, not judged), LVS (which
+finished this time, within the machine's memory), levels (both partitions' passing runs on the same layouts) and goals
+(54,996 um2). The rest has two causes:
+
+- Two scan chains' own nets kept their port's name. The clock-tree stage puts a buffer before a scan output whose
+  last flop has functional loads too, and moves the port to a new net; the chain's net stays ``scan_out[21]`` (and
+  ``scan_out[25]``), which the netlist writer gives as the port's bit itself. Sign-off then reads two drivers and a
+  loop on each (structure), 5 registers whose next state differs from the synthesized netlist and the RTL (equiv,
+  rtl), and the final netlist fails six bench runs with an ``lf_out`` address off in bit 6 (gatesim; power and IR
+  need the workload run and were not measured). The bank's and the engine's chain nets had names of synthesis's own.
+  ``cts.tcl`` now renames such a net (``scan_out_21_chain``), and the ECO renames it in older databases.
+- The engine's constant outputs (``tbl_grant_index[0]``, ``[1]``, ``[7]``, ``[12]``, ``tbl_match_index[0]`` and
+  others), driven by a tie cell since N16 kept the buffers at its ports, have no timing arc in its view, so the 8
+  bank inputs they feed are unconstrained (constrained) and taken as asynchronous (crossings). They need the top's
+  case analysis on those partition pins, or entries with their reasons; not done in this session.
+
+Open: setup -18.9 ps and hold -9.2 ps as above, clock slew 61.7 ps at one pin at TT (at most 60), and 4 pins over the
+slew limit at SS (``u_replay_router.g_bank[2].data[5]`` at 527.5 ps). The top's ECO now runs the engine's
+threshold-voltage swaps before its incremental route (``flow/dir_slice/eco_swap.tcl``), which stop at a partition's
+pin as at a register's clock pin.
+
+T6i, a second ECO round on T6h with those swaps and the renames, read on the old wires: Vt passes 77 cells, setup
+-18.9 to -10.2 ps; 7 path-end registers to SLVT, +10.7 ps; then 6 buffers for slew, 2 pin swaps, and 77 hold buffers
+for 71 endpoints under the 10 ps margin; 167 cells changed and 165 nets to route. Its router went 512 and 253 in its
+first two iterations; it was still routing when this record was written.

@@ -522,6 +522,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 2,216 from the tenth iteration to the thirtieth
      - 95 + 202 hold buffers
      - 54,996 die
+   * - T6h
+     - ``dir_slice``, T6's route, ECO routing every wire again, final partitions (B7, N16)
+     - sign-off, FAIL (scan output nets named as their ports; engine constants unconstrained)
+     - -18.9 (-67.6 before the ECO)
+     - -126.1
+     - -9.2 (FF)
+     - not read
+     - 1 router marker (M2 spacing to the engine's abstract); sign-off DRC and LVS pass
+     - 95 + 202 hold buffers in the ECO
+     - 54,996 die
 
 Records
 -------

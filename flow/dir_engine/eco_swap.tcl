@@ -124,7 +124,8 @@ proc engine_vt_swap_setup {target passes} {
         if {$inst eq ""} {
           continue
         }
-        if {[string match */CLK [get_full_name $pin]]} {
+        # The path's start: a register's clock pin, or a hardened partition's pin at the top
+        if {[string match */CLK [get_full_name $pin]] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
           break
         }
         dict set swaps [get_full_name $inst] $inst
@@ -151,7 +152,17 @@ proc engine_vt_swap_setup {target passes} {
 proc engine_vt_swap_slew {} {
   set swapped 0
   foreach name [engine_slew_pins] {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    # At the top a violating pin can be a port.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "eco: pin $name of the slew report is not found"
+    }
+    if {[catch {get_nets -quiet -of_objects $pin} net] || $net eq ""} {
+      continue
+    }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
       set faster [engine_faster_flavor [get_lib_cells -of_objects $inst]]
@@ -169,10 +180,14 @@ proc engine_vt_swap_slew {} {
 proc engine_vt_swap_endpoints {target} {
   set flops {}
   foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
-    lappend flops [get_cells -of_objects [$end pin]] [$end pin]
+    lappend flops [get_cells -quiet -of_objects [$end pin]] [$end pin]
   }
   set swapped 0
   foreach {inst pin} $flops {
+    # An output port at the top ends at no cell.
+    if {$inst eq ""} {
+      continue
+    }
     set faster [engine_faster_flavor [get_lib_cells -of_objects $inst]]
     set hold [get_property $pin slack_min]
     if {$faster eq "" || $hold eq "INF" || $hold < 15.0} {

@@ -57,6 +57,12 @@ foreach bterm [$block getBTerms] {
   set name [string map {[ _ ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_output_buffer]
   set port_net [odb::dbNet_create $block ${name}_port]
+  # The chain's own net loses the port's name: kept, it is written to the netlist as the port's bit
+  # itself, which then has two drivers and a loop through the buffer (the top's scan_out[21] and
+  # scan_out[25], run T6h, whose gate-level workload run failed on it).
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename ${name}_chain
+  }
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net

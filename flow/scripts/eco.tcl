@@ -79,6 +79,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets named as a port they are not on
+# The scan output buffers of databases from before left the chain's own net with its port's name,
+# which the netlist writer then gives as the port's bit itself (the top's scan_out[21] and
+# scan_out[25], run T6h: two drivers, a loop, and a failing gate-level workload run).
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set name [string map {[ _ ] ""} [$bterm getName]]_chain
+    puts "eco: net [$net getName], which is not on its port, is renamed $name"
+    $net rename $name
+  }
+}
+
 # Nets named as a cell
 # The top's clock tree of databases from before gave its leaf copies and their nets one name. The
 # parasitics file then names both alike, and its internal nodes of such a net read back as pins of
