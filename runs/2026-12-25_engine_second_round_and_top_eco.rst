@@ -220,3 +220,27 @@ T6i, a second ECO round on T6h with those swaps and the renames, read on the old
 -18.9 to -10.2 ps; 7 path-end registers to SLVT, +10.7 ps; then 6 buffers for slew, 2 pin swaps, and 77 hold buffers
 for 71 endpoints under the 10 ps margin; 167 cells changed and 165 nets to route. Its router went 512 and 253 in its
 first two iterations; it was still routing when this record was written.
+
+Flat timing on the signed-off partitions and T6h
+------------------------------------------------
+
+``scripts/flat_timing.tcl`` (``sta``, 2 threads) on sign-off's own netlists and parasitics of B7, N16 and T6h (each
+level's ``layout/final.v`` and ``parasitics/CORNER.spef``, through a folder of links given as ``FLAT_SIGNOFF``):
+
+.. code-block:: text
+
+   flat: func slow setup wns 0.0 tns -5.29e+39, hold wns 21.1 tns 0.0 ps
+   flat: func fast setup wns 145.6 tns 0.0, hold wns -9.2 tns -9.2 ps
+   flat: u_bank0  slow setup 19.4 hold 21.3 ps     (fast hold 10.0; the same in every bank)
+   flat: u_engine slow setup 15.4 hold 29.1 ps     (fast hold 4.9)
+   flat: shift slow setup wns 293.7, hold wns 29.1 ps; fast setup 539.6, hold 6.3 ps
+   ERROR: no setup path at slow
+   flat: func FAIL, 1 problem(s)
+
+The functional setup at SS could not be timed: the top's part read -9.4e38 ps and no setup path was reported, which
+the two loops through ``scan_out[21]`` and ``scan_out[25]`` in T6h's netlist explain (not shown separately), and the
+script fails on it as it should. Inside the partitions the flat figures now lie near their own runs (bank +19.4 ps
+flat against +15.4 ps alone, engine +15.4 against +17.5; the first pass had the bank at -43.8 against -4.7), and hold
+at FF is the top's -9.2 ps path. The reader left 2,030 drivers without parasitics (``Found 2030 unannotated
+drivers``) at each corner; which nets these are was not looked into.
+

@@ -21,8 +21,8 @@ hold +10.0 ps) and `dir_engine` on its rebuild N16 (setup +17.5 ps, hold +6.6 ps
 and the top's ECO*). The top, rebuilt around the routed partitions' views and through its ECO (run T6h), had its first
 sign-off run since the first pass: `SIGNOFF FAIL`, with LVS, DRC, routing, the partitions' runs (levels) and the outline
 passing, setup -18.9 ps and hold -9.2 ps, two scan output nets that the netlist writes as their ports (which breaks
-equivalence and the gate-level bench), and the engine's constant outputs unconstrained at the banks. Flat timing has
-not been run on the signed-off partitions. Every miss is listed in `signoff/pending` with its figure and cause.
+equivalence and the gate-level bench), and the engine's constant outputs unconstrained at the banks. Flat timing on the signed-off
+partitions and T6h gives hold -9.2 ps at FF and could not time setup at SS through the two scan output loops. Every miss is listed in `signoff/pending` with its figure and cause.
 `runs/signoff.csv` holds the bank's run B7, the engine's N16 and the top's T6h, and `make signoff` has not yet run
 from a clean checkout in one go.
 
@@ -115,7 +115,7 @@ bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -18.9 ps (T6h, sign-off; -67.6 ps before its ECO); flat -107.5 ps (F4, first-pass partitions); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps) | sign-off, flat timing, runs B7, T3, T6h, N16 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -18.9 ps (T6h, sign-off; -67.6 ps before its ECO); flat -107.5 ps (F4, first-pass partitions), not timed at SS on T6h with B7 and N16 (the two scan output loops); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps) | sign-off, flat timing, runs B7, T3, T6h, N16 |
 | hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -9.2 ps at FF (T6h); engine +6.6 ps (N16) | sign-off, runs B7, T6h, N16 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
