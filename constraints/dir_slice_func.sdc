@@ -24,17 +24,16 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 # No bank message uses aux bits 6:3, and command bits 111:105 are zero in the command format.
 set_case_analysis 0 $bank_constants
 
+# The engine interleaves its 40 entries over the banks (entry i belongs to bank i mod 4), so each
+# bank's index field has its two low bits fixed, and the engine ties the bits that are fixed at 0:
+# tbl_match_index and tbl_grant_index [0] and [1] (bank 0), [7] (bank 1) and [12] (bank 2). The
+# bits fixed at 1 come from logic that is 0 after reset, and are timed. Index bit 5 and occupancy
+# bit 5 are used with 40 entries (indices up to 39, occupancy up to 40), so they are timed too.
 set index_constants {}
-foreach bank {0 1 2 3} {
-  set bit [expr {6 * $bank + 5}]
+foreach bit {0 1 7 12} {
   lappend index_constants [get_pins "u_engine/tbl_match_index\[$bit\] u_engine/tbl_grant_index\[$bit\]"]
 }
-lappend index_constants [get_pins "u_engine/prx_lf_out_index\[5\] u_engine/prx_rl_req_index\[5\] u_engine/prx_rp_index\[5\]"]
-# Entry indices are six bits wide for tables of up to 40 entries, so bit 5 stays 0 with 24.
 set_case_analysis 0 $index_constants
-
-# The occupancy count of a table of 24 entries stays below 32, so its bit 5 stays 0.
-set_case_analysis 0 [get_pins {u_engine/csr_occupancy[5]}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
