@@ -216,10 +216,62 @@ slew limit at SS (``u_replay_router.g_bank[2].data[5]`` at 527.5 ps). The top's 
 threshold-voltage swaps before its incremental route (``flow/dir_slice/eco_swap.tcl``), which stop at a partition's
 pin as at a register's clock pin.
 
-T6i, a second ECO round on T6h with those swaps and the renames, read on the old wires: Vt passes 77 cells, setup
--18.9 to -10.2 ps; 7 path-end registers to SLVT, +10.7 ps; then 6 buffers for slew, 2 pin swaps, and 77 hold buffers
-for 71 endpoints under the 10 ps margin; 167 cells changed and 165 nets to route. Its router went 512 and 253 in its
-first two iterations; it was still routing when this record was written.
+T6i, a second ECO round on T6h (8 threads) with those swaps and the renames: ``scan_out[21]`` and ``scan_out[25]``'s
+chain nets renamed; read on the old wires, Vt passes put 77 cells on SLVT (setup -18.9 to -10.2 ps) and 7 path-end
+registers (+10.7 ps); then 6 buffers for slew, 2 pin swaps, and 77 hold buffers for 71 endpoints under the 10 ps
+margin; 167 cells changed and 165 nets to route among the kept wires. The router went 512 253 185 110 105 103 and
+stayed at 100 to its thirtieth iteration; the two rounds that route the marker nets (74) again came back to 100
+(M2 52, M3 30, M5 11, M6 5, M4 2; shorts 52, end-of-line keep-outs 33, spacing 9, end-of-line spacing 6), most in
+the channel north of the engine (y 160 to 180 um) and west of it. Extracted, with the constraints of the time:
+
+.. code-block:: text
+
+   before  setup -18.9 ps  hold -9.2 ps  slew and capacitance violations 4
+   after   setup 9.3 ps  hold -1.2 ps  slew and capacitance violations 4  router markers 100
+
+So on the top as on the engine, the changed nets do not find room among the kept wires in the crowded channels.
+
+Top constraints: case analysis from the 24-entry table
+------------------------------------------------------
+
+Reading the crossings of T6h against the engine's netlist: the engine gives each bank the entries whose two low index
+bits are its number (``dir_engine_grant``), and ties the index bits that stay 0, ``tbl_match_index`` and
+``tbl_grant_index`` [0], [1], [7] and [12]; its view has no arc for them, which is what left the 8 bank inputs
+unconstrained. The top's constraints instead held bit 5 of each bank's index, the proxy's index bit 5 and the occupancy
+count's bit 5 at 0, true of the 24-entry table they were written for and false with 40 entries (indices up to 39,
+occupancy up to 40), so paths through those bits were not timed at the top in any run since the table grew. The case
+analysis now names the tied bits only (``constraints/dir_slice_func.sdc`` and ``dir_slice_shift.sdc``).
+
+Sign-off on T6i, with the new case analysis, the same partitions and the pending rows written for T6h
+(``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dir_slice (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, power,
+   constrained; open: ir, slack, clocks, electrical
+   setup_slack_ns=0.009252 hold_slack_ns=-0.00116 power_mw=172.449 die_area_um2=54995.8 wire_length_um=3.6005e+05
+
+Every failed check fails only on its pending row, which T6h's faults had needed (``nothing fails under the pending
+row``): with the two nets renamed, structure, equivalence with the synthesized netlist and the RTL (1,696 of 19,133
+compare points on 20,000 random cycles, the rest proved), the gate-level bench and power pass, and with the case
+analysis on the tied bits, crossings and constraints pass. Setup passes at +9.3 ps, and the partitions' paths through
+index bit 5 and occupancy bit 5 are now timed. LVS, DRC (the deck's 115 of 575 windows; 169,818 markers in 17 rules
+that stock blocks break too, not judged), routing, levels and the outline pass; the router's own 100 markers were not
+among what sign-off judged in its windows. Open: hold -1.2 ps at FF on one endpoint, clock slew 61.8 ps at one pin at
+TT, 4 data pins over the slew limit, and IR, which was not measured: its feed points (``signoff/dir_slice_sources.toml``)
+were still those of the first pass's 275.4 um tall die (a source at y = 260.3 um ``lies on no wire of VDD``). They
+were generated again from the top's present grid (``make power-sources``; 15 VDD and 15 VSS bumps).
+
+The power and IR checks alone on T6i with the new feed points (``signoff run --only power,ir``, no sign-off):
+
+.. code-block:: text
+
+   drop/VDD pass: 1.351 % (at most 2), 9.46 mV at u_bank2 (52.948, 36.99)
+   drop/VSS pass: 1.5377 % (at most 2), 10.8 mV at max_length1879 (53.19, 104.22)
+   power_mw=172.45
+
+Both checks failed only on the pending rows of that run, which are gone now. The drop summed over the levels
+(``scripts/ir_levels.py``) was not run on these figures.
 
 Flat timing on the signed-off partitions and T6h
 ------------------------------------------------

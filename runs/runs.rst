@@ -532,6 +532,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 1 router marker (M2 spacing to the engine's abstract); sign-off DRC and LVS pass
      - 95 + 202 hold buffers in the ECO
      - 54,996 die
+   * - T6i
+     - ``dir_slice``, T6h with a second ECO round: Vt swaps, scan output nets renamed, 77 hold buffers (165 nets routed again)
+     - sign-off, FAIL on stale pending rows only; open: hold, clock and data slew, IR not measured
+     - +9.3
+     - 0
+     - -1.2 (FF)
+     - not read
+     - 100 router markers in the channels; sign-off routing, DRC and LVS pass
+     - 6 + 77 hold buffers in the round
+     - 54,996 die
 
 Records
 -------

@@ -18,13 +18,13 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 The design is not signed off at the top. `dir_bank` gives `SIGNOFF PASS` on the flow's rebuild B7 (setup +15.4 ps,
 hold +10.0 ps) and `dir_engine` on its rebuild N16 (setup +17.5 ps, hold +6.6 ps), each from the flow's own stages
 (runs, *Partitions to sign-off, and the top around them* and *The engine's second ECO round, synthesis buffer chains,
-and the top's ECO*). The top, rebuilt around the routed partitions' views and through its ECO (run T6h), had its first
-sign-off run since the first pass: `SIGNOFF FAIL`, with LVS, DRC, routing, the partitions' runs (levels) and the outline
-passing, setup -18.9 ps and hold -9.2 ps, two scan output nets that the netlist writes as their ports (which breaks
-equivalence and the gate-level bench), and the engine's constant outputs unconstrained at the banks. Flat timing on the signed-off
-partitions and T6h gives hold -9.2 ps at FF and could not time setup at SS through the two scan output loops. Every miss is listed in `signoff/pending` with its figure and cause.
-`runs/signoff.csv` holds the bank's run B7, the engine's N16 and the top's T6h, and `make signoff` has not yet run
-from a clean checkout in one go.
+and the top's ECO*). The top, rebuilt around the routed partitions' views and through two ECO rounds (runs T6h, T6i),
+was judged against both: on T6i everything passes (LVS, DRC, routing, equivalence, the gate-level bench, crossings,
+levels, the outline, setup +9.3 ps, IR 1.54%) but hold, -1.2 ps at FF on one endpoint, clock slew at one pin (61.8 ps
+at TT, at most 60) and 4 data pins over the slew limit; its record in `runs/signoff.csv` says FAIL because its
+pending rows, written for T6h's faults, no longer matched. Flat timing was run on T6h only. Every miss is listed in
+`signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N16 and the top's
+T6i, and `make signoff` has not yet run from a clean checkout in one go.
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
@@ -92,8 +92,12 @@ from a clean checkout in one go.
   -18.9 ps and hold -9.2 ps, and its sign-off passed LVS (within the machine's memory this time), DRC, routing,
   levels and the outline. Its failures: two scan chains' nets named as their ports (``scan_out[21]``, ``scan_out[25]``),
   now renamed by the clock-tree stage and the ECO, and 8 bank inputs fed by the engine's constant outputs, which are
-  unconstrained. A second round with the engine's threshold-voltage swaps (T6i) read +10.7 ps on the old wires before
-  its route.
+  unconstrained. A second round with the engine's threshold-voltage swaps and the
+  renames (T6i) gave setup +9.3 ps and hold -1.2 ps, with 100 router markers left in the channels among the kept
+  wires, which sign-off's DRC did not flag in its windows. The top's case analysis had held index and occupancy
+  bits at 0 that are used since the table grew to 40 entries, and none of the engine's actually tied bits; it now
+  names the tied bits only. The IR feed points were still the first pass's die and are generated again: 1.35% (VDD)
+  and 1.54% (VSS) on T6i, against 2%.
 - Known weaknesses: late merges from a home outside the specification's assumption (above, DR29); the slice assumes
   an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
   during its own upgrade of it, which the interface states and no run checks; the SRAM has only a typical timing view,
@@ -109,28 +113,28 @@ from a clean checkout in one go.
 
 ## Targets
 
-Sign-off figures are the bank's from run B7, the engine's from run N16 and the top's from run T6h (all in
+Sign-off figures are the bank's from run B7, the engine's from run N16 and the top's from run T6i (all in
 `runs/signoff.csv`). Other figures name their runs in runs/; the
 bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top -175.3 ps (first pass), -107.5 ps (T3), -18.9 ps (T6h, sign-off; -67.6 ps before its ECO); flat -107.5 ps (F4, first-pass partitions), not timed at SS on T6h with B7 and N16 (the two scan output loops); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps) | sign-off, flat timing, runs B7, T3, T6h, N16 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -9.2 ps at FF (T6h); engine +6.6 ps (N16) | sign-off, runs B7, T6h, N16 |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top +9.3 ps (T6i; -18.9 ps on T6h, -67.6 ps before the ECO); flat -107.5 ps (F4, first-pass partitions), not timed at SS on T6h with B7 and N16 (the two scan output loops); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps) | sign-off, flat timing, runs B7, T6h, T6i, N16 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -1.2 ps at FF on one endpoint (T6i); engine +6.6 ps (N16) | sign-off, runs B7, T6i, N16 |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
 | sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
 | SRAM macros | 16 | 16 | RTL |
 | starting utilization | bank 52%, engine 56% | bank 51.4% at the floorplan, 52.7% placed (B7); engine 54.1% at the floorplan with synthesis's buffers out (57.2% with them, N13), 60.1% placed (N16, a miss against 56% +-3) | floorplan reports and check, runs N13, B7, N16 |
-| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 54,996 (T6h) | floorplan, sign-off, runs N13, T6h |
+| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 54,996 (T6i) | floorplan, sign-off, runs N13, T6i |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.12 (221.4 x 248.4 um); channels 10.15 to 10.26 um | floorplan, runs F3, T6 |
 | SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 10.3% routed (N16); 8.6% top at placement | floorplan check, runs B7, N16, P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow at 42.2%, 0 markers after 9 iterations, 0 after its ECO, DRC and LVS pass (N16); top 86 overflowed edges and 0 markers after 28 iterations (T6), 1 marker after its ECO's full route, sign-off's routing, DRC and LVS pass (T6h) | runs |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.21% (N16), top 1.25%, top and bank 1.66% | sign-off, run T2 |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow at 42.2%, 0 markers after 9 iterations, 0 after its ECO, DRC and LVS pass (N16); top 86 overflowed edges and 0 markers after 28 iterations (T6), 100 router markers after its second ECO round, sign-off's routing, DRC and LVS pass (T6i) | runs |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.21% (N16), top 1.54% (T6i, power and IR checks alone); summed over the levels not run on them (1.66% in T2) | sign-off, runs T2, T6i |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
 | scan chains | flush through every chain; at most 1,250 flops a chain (the flow's cap) | flush passes on the routed bank (B7) and engine (N16); bank chains 991 flops, engine chains 1,260 and 1,261 (a miss) | `scripts/scan_flush.sh`, floorplan check, runs B7, N16 |
-| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine PASS (N16); top FAIL (T6h: scan output net names, engine constants unconstrained; setup, hold, clock and data slew open) | sign-off |
+| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine PASS (N16); top not signed off: on T6i hold -1.2 ps, one clock-slew pin and 4 data-slew pins open, every other check passing (its recorded FAIL is from stale pending rows) | sign-off |
 
 ## Tools
 
