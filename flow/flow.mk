@@ -171,13 +171,14 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.key
 	@$$(call flow_openroad,$(1),flow/scripts/detail_route.tcl,6_final,$(call flow_drt_settings,$(1)))
 	@cat $(FLOW_BUILD)/$(1)/reports/route_slack.txt
 
-# Timing ECO on extracted parasitics, in two rounds
-$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/eco_swap.tcl flow/$(1)/eco_repair.tcl) FLOW_FORCE
-	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
+# Timing ECO on extracted parasitics, in two rounds, and a third at the top
+$(FLOW_BUILD)/$(1)/6_eco.key: $(FLOW_BUILD)/$(1)/6_final.odb $(call flow_sdc,$(1)) flow/scripts/eco.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/eco_swap.tcl flow/$(1)/eco_repair.tcl) $(if $(filter dir_slice,$(1)),flow/dir_engine/eco_swap.tcl) FLOW_FORCE
+	@$$(call flow_key,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1))$(if $(filter dir_slice,$(1)), ECO_ROUNDS=3))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
 	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco,$(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
-	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco_2,ECO_SOURCE=6_eco $(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
+	@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco_2,ECO_SOURCE=6_eco ECO_ROUND=2 $(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1)))
+	$(if $(filter dir_slice,$(1)),@$$(call flow_openroad,$(1),flow/scripts/eco.tcl,6_eco_3,ECO_SOURCE=6_eco ECO_ROUND=3 $(call flow_grt_settings,$(1)) $(call flow_drt_settings,$(1)) $(call flow_eco_settings,$(1))))
 	@cat $(FLOW_BUILD)/$(1)/reports/eco_slack.txt
 
 # GDS, merged with the cells' and the partitions' layouts by the stock KLayout step

@@ -542,6 +542,36 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 100 router markers in the channels; sign-off routing, DRC and LVS pass
      - 6 + 77 hold buffers in the round
      - 54,996 die
+   * - T6j
+     - ``dir_slice``, T6i with a third ECO round: a clock leaf copy, ``prx_rp_index[5]`` buffered, the nets of the cells around the 100 markers routed again (1,871 nets)
+     - detailed route, stopped (1,087 markers from the 11th to the 14th iteration)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,087 router markers when stopped
+     - 1 hold buffer in the round
+     - 54,996 die
+   * - T6k
+     - ``dir_slice``, T6i with the third round's changes and every signal net routed again, the clock tree's wires kept
+     - ECO, not signed off (14 scan enable pins at 321 to 331 ps of slew at FF)
+     - +13.9
+     - 0
+     - +3.6 (FF)
+     - not read
+     - 0 router markers (21st iteration)
+     - 1 hold buffer in the round
+     - 54,996 die
+   * - T6l
+     - ``dir_slice``, T6i with the third round's changes and every net routed again
+     - sign-off, PASS
+     - +13.6
+     - 0
+     - +3.2 (FF)
+     - not read
+     - 1 router marker (M2 spacing to the engine's abstract); sign-off DRC (36 of 88 windows), routing and LVS pass
+     - 1 hold buffer in the round; 31,894 placed
+     - 54,996 die
 
 Records
 -------
@@ -574,3 +604,4 @@ Records
    2026-12-25_route_closure
    2026-12-25_partition_signoff
    2026-12-25_engine_second_round_and_top_eco
+   2026-12-25_top_third_eco_round

@@ -35,6 +35,7 @@ set die_height [um [$die dy]]
 set core [$block getCoreArea]
 
 # Utilization: cells, taps and macros over the core
+# The fill and decap cells of a routed database are left out (a routed engine read 100 %).
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -46,7 +47,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    if {[$master getName] ni $::env(FILL_CELLS)} {
+      set cell_area [expr {$cell_area + $area}]
+    }
     lappend cells $inst
   }
 }

@@ -7,7 +7,7 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![routed top level, run T6: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_routed.png)
+![routed top level, run T6l: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_routed.png)
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
 freeze), *Directory slice interface* (ports, messages and registers), *Integration notes* (placing the slice and
@@ -15,16 +15,17 @@ closing its boundary), *Design review* (the review table) and *Model checking of
 
 ## Status
 
-The design is not signed off at the top. `dir_bank` gives `SIGNOFF PASS` on the flow's rebuild B7 (setup +15.4 ps,
-hold +10.0 ps) and `dir_engine` on its rebuild N16 (setup +17.5 ps, hold +6.6 ps), each from the flow's own stages
-(runs, *Partitions to sign-off, and the top around them* and *The engine's second ECO round, synthesis buffer chains,
-and the top's ECO*). The top, rebuilt around the routed partitions' views and through two ECO rounds (runs T6h, T6i),
-was judged against both: on T6i everything passes (LVS, DRC, routing, equivalence, the gate-level bench, crossings,
-levels, the outline, setup +9.3 ps, IR 1.54%) but hold, -1.2 ps at FF on one endpoint, clock slew at one pin (61.8 ps
-at TT, at most 60) and 4 data pins over the slew limit; its record in `runs/signoff.csv` says FAIL because its
-pending rows, written for T6h's faults, no longer matched. Flat timing was run on T6h only. Every miss is listed in
-`signoff/pending` with its figure and cause. `runs/signoff.csv` holds the bank's run B7, the engine's N16 and the top's
-T6i, and `make signoff` has not yet run from a clean checkout in one go.
+Every level gives `SIGNOFF PASS` on a layout of the flow: `dir_bank` on B7 (setup +15.4 ps, hold +10.0 ps),
+`dir_engine` on N16 (setup +17.5 ps, hold +6.6 ps) and the `dir_slice` top on T6l (setup +13.6 ps at SS, hold +3.2 ps at
+FF, IR 1.53%, DRC and LVS passing), recorded in `runs/signoff.csv` (runs, *The top's third ECO round*). The design is
+still not signed off as a whole, because three items stay open, each listed in `signoff/pending` with its figure and
+cause: flat timing fails in func by 5.6 ps at SS on the remote link's inputs, where the flat netlist and the top's own
+run take the ports' reference register from different sets of registers; the engine misses two of the project's
+floorplan targets (utilization after placement, and the scan chain cap); and `make signoff` has not run from a clean
+checkout in one go. A rebuild of the partitions from a clean checkout of ba4f14c reproduced N16's figures exactly
+(`SIGNOFF PASS dir_engine`); the bank's rebuild and the top's had not finished when these figures were written. Each
+figure names its run; B7, N16 and T6l were made by the flow's own stages, T6l's third ECO round with this commit's
+`flow/dir_slice/eco_repair.tcl` in a trial form that takes the same nets' wires off (runs, *The top's third ECO round*).
 
 - Closed: the specification, interface and review table (DR1 to DR31); both Murphi models; the full-size RTL of every
   level; the self-checking bench with twelve runs, its reset cases and the directed cases in `tests/cases/`, passing at
@@ -97,8 +98,18 @@ T6i, and `make signoff` has not yet run from a clean checkout in one go.
   wires, which sign-off's DRC did not flag in its windows. The top's case analysis had held index and occupancy
   bits at 0 that are used since the table grew to 40 entries, and none of the engine's actually tied bits; it now
   names the tied bits only. The IR feed points were still the first pass's die and are generated again: 1.35% (VDD)
-  and 1.54% (VSS) on T6i, against 2%.
-- Known weaknesses: late merges from a home outside the specification's assumption (above, DR29); the slice assumes
+  and 1.54% (VSS) on T6i, against 2%. A third ECO round (`flow/dir_slice/eco_repair.tcl`) gives the two registers of
+  the slow clock pin a copy of their leaf buffer beside them, buffers the engine's `prx_rp_index[5]`, which the
+  stale case analysis had kept unrepaired (526 ps of slew at four registers), repairs hold to 3 ps, and routes every
+  net again: routing only the changed nets among kept wires had stalled at 100 markers (T6i), and with the nets of
+  the cells around those markers at 1,087 (T6j, stopped); every signal net with the clock wires kept reached 0
+  markers but left 14 scan enable pins over the slew limit at FF (T6k); every net reached one marker and no slew
+  violation, and passes sign-off (T6l). On T6l the scan flush of all 27 chains, the four-state reset check and the
+  bench figures (latency 9 cycles, spread 0, 200 lookups per 100 cycles) pass with the final netlists of every level,
+  and IR summed over the levels is 1.86% (at most 3%).
+- Known weaknesses: T6l's router keeps one marker, an M2 spacing between net `_10457_` and the engine's abstract at
+  (55.7, 153.6) um, which sign-off's DRC windows did not include; clock gate inputs on one trunk net of the top read
+  up to 156 ps of slew at TT on T6i (sign-off holds the registers' clock pins to 60 ps, and those pass); late merges from a home outside the specification's assumption (above, DR29); the slice assumes
   an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
   during its own upgrade of it, which the interface states and no run checks; the SRAM has only a typical timing view,
   so every SRAM figure is an estimate; the bump field behind the top's IR figure is an assumption of the
@@ -113,28 +124,28 @@ T6i, and `make signoff` has not yet run from a clean checkout in one go.
 
 ## Targets
 
-Sign-off figures are the bank's from run B7, the engine's from run N16 and the top's from run T6i (all in
+Sign-off figures are the bank's from run B7, the engine's from run N16 and the top's from run T6l (all in
 `runs/signoff.csv`). Other figures name their runs in runs/; the
 bench, coverage and mutant figures are from `make ci` on commit 1780b26.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); top +9.3 ps (T6i; -18.9 ps on T6h, -67.6 ps before the ECO); flat -107.5 ps (F4, first-pass partitions), not timed at SS on T6h with B7 and N16 (the two scan output loops); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps) | sign-off, flat timing, runs B7, T6h, T6i, N16 |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); top -1.2 ps at FF on one endpoint (T6i); engine +6.6 ps (N16) | sign-off, runs B7, T6i, N16 |
-| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL; 9 and 0 on the first-pass netlists | bench `test=latency`, runs *Netlist bench* |
-| sustained workload | >= 200 lookups per 100 cycles | 200 | bench `test=workload` |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +15.4 ps (B7); engine +17.5 ps (N16; -36.8 ps on its route before the ECO's Vt swaps); top +13.6 ps (T6l; +9.3 ps on T6i, -67.6 ps before the first ECO round); flat -5.6 ps on the remote link's inputs (B7, N16, T6l; the ports' reference register differs from the top's own run), a miss | sign-off, flat timing, runs B7, N16, T6l |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +10.0 ps (B7); engine +6.6 ps (N16); top +3.2 ps at FF (T6l); flat +3.2 ps at FF | sign-off, flat timing, runs B7, N16, T6l |
+| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with the final netlists of every level (B7, N16, T6l) | bench `test=latency`, `scripts/bench_figures.sh`, runs *The top's third ECO round* |
+| sustained workload | >= 200 lookups per 100 cycles | 200 on the RTL and with the final netlists of every level | bench `test=workload` |
 | cells as placed | about 116,000 | 118,699 (4 x 15,884 + 32,748 + 22,415) | runs B4, N13, P3 (top) |
 | SRAM macros | 16 | 16 | RTL |
 | starting utilization | bank 52%, engine 56% | bank 51.4% at the floorplan, 52.7% placed (B7); engine 54.1% at the floorplan with synthesis's buffers out (57.2% with them, N13), 60.1% placed (N16, a miss against 56% +-3) | floorplan reports and check, runs N13, B7, N16 |
-| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 54,996 (T6i) | floorplan, sign-off, runs N13, T6i |
+| outlines | bank 7,900, engine 8,800, top 55,000 um2 | bank 7,814, engine 8,791, top 54,996 (T6l) | floorplan, sign-off, runs N13, T6l |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.12 (221.4 x 248.4 um); channels 10.15 to 10.26 um | floorplan, runs F3, T6 |
-| SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 10.3% routed (N16); 8.6% top at placement | floorplan check, runs B7, N16, P3 |
-| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow at 42.2%, 0 markers after 9 iterations, 0 after its ECO, DRC and LVS pass (N16); top 86 overflowed edges and 0 markers after 28 iterations (T6), 100 router markers after its second ECO round, sign-off's routing, DRC and LVS pass (T6i) | runs |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.38%, engine 0.21% (N16), top 1.54% (T6i, power and IR checks alone); summed over the levels not run on them (1.66% in T2) | sign-off, runs T2, T6i |
+| SLVT share | <= 35% at each level | bank 8.7% routed (B7); engine 10.3% routed (N16); top 9.4% routed (T6l) | floorplan check, runs B7, N16, T6l |
+| routing | no overflow, no router marker | bank 0 markers, DRC and LVS pass (B7); engine no overflow at 42.2%, 0 markers after 9 iterations, 0 after its ECO, DRC and LVS pass (N16); top 86 overflowed edges and 0 markers after 28 iterations (T6), 1 router marker after its third ECO round (an M2 spacing to the engine's abstract, a miss), sign-off's routing, DRC and LVS pass (T6l) | runs |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.33% (B7), engine 0.21% (N16), top 1.53% (T6l); summed 1.86% (top and bank) and 1.73% (top and engine) | sign-off, `scripts/ir_levels.py`, runs B7, N16, T6l |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | CI |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | CI |
-| scan chains | flush through every chain; at most 1,250 flops a chain (the flow's cap) | flush passes on the routed bank (B7) and engine (N16); bank chains 991 flops, engine chains 1,260 and 1,261 (a miss) | `scripts/scan_flush.sh`, floorplan check, runs B7, N16 |
-| sign-off | SIGNOFF PASS at every level | bank PASS (B7, the flow's rebuild); engine PASS (N16); top not signed off: on T6i hold -1.2 ps, one clock-slew pin and 4 data-slew pins open, every other check passing (its recorded FAIL is from stale pending rows) | sign-off |
+| scan chains | flush through every chain; at most 1,250 flops a chain (the flow's cap) | flush passes on the routed bank (B7), engine (N16) and the whole slice (T6l, 27 chains, 26,696 flops); bank chains 991 flops, top 954 to 955 and 70, engine 1,260 and 1,261 (a miss) | `scripts/scan_flush.sh`, floorplan check, runs B7, N16, T6l |
+| sign-off | SIGNOFF PASS at every level | bank PASS (B7); engine PASS (N16, and again from a clean checkout with the same figures); top PASS (T6l) | sign-off |
 
 ## Tools
 
@@ -158,4 +169,7 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 | `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level into `build/handoff/` (see *Integration notes*) |
 
 `make signoff` has not yet been run from a clean checkout in one go. The figures above come from the stages run one by
-one, as recorded in runs/. `build/` is a link to a folder under /var/cache, made by hand and never committed.
+one, as recorded in runs/; the partitions' part (`make -j2 signoff-dir_bank signoff-dir_engine` on a fresh clone of
+ba4f14c) gave the engine's N16 figures again, and the rest of that run had not finished when they were written. At
+4 threads a stage, the engine took about 1 h 45 min from synthesis to its sign-off (its ECO stage was stopped once to free memory for T6k and T6l, and run again), and the top's third ECO round alone
+94 minutes at 7 threads. `build/` is a link to a folder under /var/cache, made by hand and never committed.
