@@ -10,14 +10,15 @@ slice specification*.
 Figures that follow the final run
 ---------------------------------
 
-The outline, power and drop figures and the timing models' requirements below are those of the first full pass
-(runs B2, E1 and T1 in runs/, built from the RTL of the specification's *RTL freeze*). They are marked *(first full
-pass)* where they appear, and they change with the release run. Everything else is fixed by the specification.
+The outline, power, drop and latency figures below are those of the signed-off layouts: the bank's run B7, the
+engine's run N16 and the top's run T6l (runs/, and their figures in ``runs/signoff.csv``). They change with the release
+run, as do the timing models' requirements, read from the timing models written from T6l's database. Everything
+else is fixed by the specification.
 
 Outline and pins
 ----------------
 
-The slice is a rectangle of 221.4 x 275.4 um *(first full pass)*, against a goal of 55,000 um2 in the
+The slice is a rectangle of 221.4 x 248.4 um (54,996 um2, run T6l), against a goal of 55,000 um2 in the
 specification's limits. The top keeps no margin between its core and the outline, so the chip places nothing of its
 own inside it. The slice routes signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wiring can cross it.
 
@@ -146,7 +147,9 @@ OCV and 30 ps of uncertainty, and hold at the slow and fast corners with 8 ps.
      - 6 ns in shift
 
 The timing models carry the slice's clock insertion, so the partners read their hold and setup requirements from
-them. They give hold requirements of 130 to 510 ps at the inputs clocked by ``clk`` at SS *(first full pass)*.
+them. Written from T6l's database, one corner a session, they give hold requirements of 117 to 325 ps at the
+inputs clocked by ``clk`` at SS and 79 to 220 ps at FF, and clock-to-output times of 525 to 1,120 ps at SS (the
+largest on the scan outputs).
 ``reg_addr`` and ``reg_wdata`` must be stable while ``reg_req`` is high, so the register port needs no timing
 relation to ``clk``. The request-to-response latency without contention is 9 ``clk`` cycles for every bank, against a
 limit of 10, counted from the edge that samples the request to the edge at which the partner samples the response.
@@ -175,14 +178,15 @@ limit of 10, counted from the edge that samples the request to the edge at which
      - 0
      - 200
 
-These come from ``make bench-figures`` on the netlists of the first full pass (``6_eco.v`` of runs B2, E1 and T1),
-simulated without delays.
+These come from the bench's runs on the final netlists (``6_eco.v`` of runs B7, N16 and T6l, by
+``scripts/bench_figures.sh``), simulated without delays; the first full pass's netlists gave the same figures.
 
 Test
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 27 scan chains of
-about 1,000 flops, each inside one partition and one clock domain: bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` in
+In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 27 scan chains, each
+inside one partition and one clock domain: 991 flops in each bank's four, 1,260 and 1,261 in the engine's four, 954
+and 955 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (26,696 in all, run T6l): bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` in
 bank ``b``, bits 19 to 16 in the engine, bits 25 to 20 in the top's ``clk`` domain and bit 26 in its ``reg_clk``
 domain. Every clock gate is open in shift mode. The reset synchronizers are not on the chains.
 
@@ -197,7 +201,7 @@ over the three M9 straps of its net beneath it, in as many rows and columns as k
 18 VDD and 17 VSS bumps on the first-pass outline and 15 of each on 221.4 x 248.4 um. Each SRAM is counted at 3 mW. A
 package with a coarser bump field must have the drop computed again.
 
-.. list-table:: Static drop and power *(first full pass; the top's drop from run T2)*
+.. list-table:: Static drop and power (runs B7, N16 and T6l)
    :header-rows: 1
 
    * - Level
@@ -205,17 +209,17 @@ package with a coarser bump field must have the drop computed again.
      - Limit
      - Power on ``test=workload`` at TT
    * - ``dir_bank``
-     - 0.38%
+     - 0.33%
      - 1%
-     - 37.5 mW
+     - 37.8 mW, of which 34.1 mW in its four SRAMs
    * - ``dir_engine``
-     - 0.22%
+     - 0.21%
      - 1%
-     - 7.2 mW
+     - 13.5 mW
    * - ``dir_slice``
-     - 1.28%
+     - 1.53%; 1.86% summed with a bank's and 1.73% with the engine's (at most 3%)
      - 2%
-     - 166 mW, with the partitions counted from their own runs
+     - 172.5 mW, of which 164.6 mW in the partitions and SRAMs, counted from their own runs
 
 The first full pass put the top's drop at 7.87%, on a mesh of 1.6 um straps every 21.6 um. Run T2 rebuilt the top
 with the mesh above (*Top power grid and static drop*, in runs/).
@@ -257,7 +261,11 @@ in its corner's session. The kit has one set of extraction rules, so the three S
 constraints are the ones that sign-off reads, written out after they are applied to the final database, so that they
 stand without the project's scripts. Their port delays refer to the clock pin of a register near the mean arrival of
 the slice's tree (``-reference_pin``), because the budgets follow the built tree (specification, section *Clock
-trees*).
+trees*). The top's constraints take that register from the top's own registers, since its partitions are timing
+models there. In the flat netlist, where the partitions' registers count too, the register nearest the mean lies
+later (515.9 ps at SS on runs B7, N16 and T6l), and against it the remote link's inputs miss their budget by up to
+5.6 ps while the top's own run passes them; until the specification settles which set of registers the slice's
+budgets count from, that difference stays open (runs, *The top's third ECO round*).
 
 Rebuilding
 ----------

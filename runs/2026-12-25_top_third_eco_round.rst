@@ -155,3 +155,12 @@ empty build folder (stopped once in the ECO stage to free memory for T6k and T6l
 stage from its start) rebuilt the engine from synthesis and gave ``SIGNOFF PASS dir_engine`` with the figures of N16
 exactly (setup 0.01746 ns, hold 0.006559 ns, 2.6622e+05 um of wire, 20 of 20 recorded figures equal). Its global route's
 key and report equal N16's too. The bank's rebuild was still in its ECO at the time of writing.
+
+The top's timing models
+-----------------------
+
+``flow/scripts/views.tcl`` on T6l's database, one corner a session (three OpenROAD runs by hand, as ``make
+flow-views-dir_slice`` runs them), wrote the top's abstract and its models at SS, TT and FF. At SS they give hold
+requirements of 117 to 325 ps at the 176 inputs timed against ``clk`` (the least at ``scan_in[16]``, the most at
+``scan_in[25]``), 79 to 220 ps at FF, and clock-to-output times of 525 to 1,120 ps at SS, the largest on the scan
+outputs. *Integration notes* now quotes these.

@@ -33,7 +33,7 @@ figure names its run; B7, N16 and T6l were made by the flow's own stages, T6l's 
   86.7% and 85%, top 90% and 100%) in CI; the four-state reset check on the RTL; the bench's latency (9 cycles, spread
   0) and workload (200 lookups per 100 cycles) on the RTL; constraints by mode, with the partitions' port budgets
   derived from flat timing (specification, *Partition port budgets*, run F4); the flow from synthesis to GDS at every
-  level; the scan flush; the hand-off views (`make handoff`) and the integration notes in draft.
+  level; the scan flush; the hand-off views (`make handoff`, not yet built from the final databases) and the integration notes, with the figures of B7, N16 and T6l.
 - Engine: each bank owns a quarter of the table's 40 entries (run N11); the checks of an incoming message against its
   entry's line are registered, each read multiplexer collects each bank's entries first, and the global placer keeps
   the block's middle at 70% of its density (runs N13, N14). The last misses on N14's route ran through chains of
