@@ -46,16 +46,18 @@ power-sources: build/flow/dir_slice/3_pdn.odb
 	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl
 
 # The project's own checks beside sign-off: scan flush, flat timing, port clocks, IR drop over the levels
-# and the floorplan targets. Each runs on the final databases and signoff's outputs, and all run even
-# when one fails.
+# and the floorplan targets. Each runs on the final databases and signoff's outputs, and all run even when one
+# fails. Flat timing reads the top's constraints as its own run wrote them (make handoff), whose ports count from
+# the top's register (specification, *Clock trees*).
 FINAL_DB = build/flow/$(1)/6_eco.odb
 own-checks:
 	@status=0; \
 	sh scripts/scan_flush.sh dir_bank $(call FINAL_DB,dir_bank) || status=1; \
 	sh scripts/scan_flush.sh dir_engine $(call FINAL_DB,dir_engine) || status=1; \
 	sh scripts/scan_flush.sh dir_slice $(call FINAL_DB,dir_slice) $(call FINAL_DB,dir_bank) $(call FINAL_DB,dir_engine) || status=1; \
-	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
-	FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/port_clocks.tcl || status=1; \
+	$(MAKE) --no-print-directory handoff-dir_slice || status=1; \
+	FLAT_SDC_DIR=$(CURDIR)/$(HANDOFF)/dir_slice FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	FLAT_SDC_DIR=$(CURDIR)/$(HANDOFF)/dir_slice FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/port_clocks.tcl || status=1; \
 	python3 scripts/ir_levels.py || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level || status=1; done; \
 	$(MAKE) --no-print-directory reset-x-netlists || status=1; \

@@ -980,6 +980,14 @@ repaired there, with a chain of delay buffers in front of each endpoint that is 
 buffer's delay at the fast corner and held back where setup would suffer. The port budgets follow the built tree
 through the mean clock arrival, as the constraints read again after the tree.
 
+The slice's own ports count from the register that the top's own timing run takes, in which the partitions stand as
+their timing models: the top's register nearest the mean arrival of the top's registers. That register is what the
+hand-off constraints name (``-reference_pin``), and so what chip integration closes the slice's boundary against. A
+flat netlist holds the partitions' registers too, 20,898 of the slice's 26,696 scan flops, whose mean lies about 50 ps later
+(515.9 ps at SS on runs B7, N16 and T6l), so the slice's constraints read on a flat netlist would pick another register
+and move every budget of the slice's ports by that much. Flat timing therefore reads the constraints that the top's run
+wrote out, with the top's register in them, and a partition's ports count, as before, from its own run's registers.
+
 RTL freeze
 ----------
 

@@ -164,3 +164,50 @@ flow-views-dir_slice`` runs them), wrote the top's abstract and its models at SS
 requirements of 117 to 325 ps at the 176 inputs timed against ``clk`` (the least at ``scan_in[16]``, the most at
 ``scan_in[25]``), 79 to 220 ps at FF, and clock-to-output times of 525 to 1,120 ps at SS, the largest on the scan
 outputs. *Integration notes* now quotes these.
+
+Flat timing against the top's written constraints
+-------------------------------------------------
+
+The specification now settles the reference of the slice's own port budgets (*Clock trees*): they count from the
+register that the top's own run takes, with its partitions as timing models, which is the register that the hand-off
+constraints name. ``flow/scripts/handoff.tcl`` writes those constraints with the extracted parasitics read, as
+sign-off reads them; on T6l it names ``u_csr.g_bank[3].u_ce_count.count[3]$_SDFF_PP0_/CLK`` for ``clk`` and
+``u_reg_port.reg_rdata[19]$_SDFFE_PN0P_/CLK`` for ``reg_clk`` at SS. ``scripts/flat_load.tcl`` reads them through
+``FLAT_SDC_DIR``, and ``make own-checks`` builds them first (``make handoff-dir_slice``). On the same three sign-off runs
+(the constraints written by hand with ``handoff.tcl`` into a folder of their own, as the Makefile's target does):
+
+.. code-block:: text
+
+   mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  cross_setup   cross_hold
+   func   slow         6.5          0.0       21.1          0.0          6.5         23.1
+   func   fast       159.3          0.0        3.2          0.0        232.7          4.9
+   shift  slow       292.3          0.0       29.1          0.0       5415.3         75.2
+   shift  fast       536.5          0.0        6.6          0.0       5625.4         10.1
+   dir_engine func   slow        17.5       17.5       29.1       29.1
+   dir_slice  func   slow        13.6        6.5       26.3       23.1
+   flat timing: PASS
+
+The engine's part now equals its own run. The top's worst flat path, +6.5 ps, runs from ``u_bank2``'s
+``rsp_valid`` register to ``u_lf_merge.merge_msg[6]``, which the top's own run, through the bank's timing model, reads
+at +13.6 ps or more: the bank's model is about 7 ps optimistic on that output, within the margin that the top keeps.
+The reader still finds 2,030 drivers without parasitics at each corner; which nets they are was not looked into.
+
+Port clocks
+-----------
+
+``scripts/port_clocks.tcl`` (flat, the same inputs and constraints) fails: the registers on partition port paths
+span 117.3 ps at SS, and 26 of 6,231 lie outside +-50 ps of the mean (480.3 ps over 26,628 registers).
+
+.. code-block:: text
+
+   port clocks: slow mean arrival 480.3 ps over 26628 registers; top 462.9 u_bank0 487.3 u_bank1 485.0 u_bank2 495.7 u_bank3 485.1 u_engine 475.0
+     top       3750 port registers, -61.0 to +52.4 ps from the mean
+     u_bank2    425 port registers, +2.7 to +56.3 ps from the mean
+     -60.7 ps  u_bank1/u_output.rsp_msg[33]$_DFF_P_ -> u_lf_merge.g_bank[1].u_buffer.g_entry[0].data[33]$_DFF_P_
+   port clocks: 26 port registers outside +-50.0 ps of the mean at slow
+   port clocks: 20 port registers outside +-50.0 ps of the mean at fast
+
+The top's tree balances its gated branches against its own registers' mean (462.9 ps), 17 ps before the slice's,
+and the merge buffers' gated entry registers sit at the early end of it; bank 2 sits about 10 ps after the other
+banks. Sign-off's port skew at the top, which sees the partitions as models, passes (49.5 ps). The miss is listed in
+``signoff/pending``; moving the top's gated branches later needs a new clock tree and route at the top.

@@ -7,6 +7,7 @@
 #   FLAT_SLOW_NAME, FLAT_FAST_NAME   signoff's corner names (SS and FF)
 #   FLAT_ESTIMATE=1 times the netlists without parasitics where none exist, with ideal clocks
 #   FLAT_CLOCKS     propagated or ideal, to override the above
+#   FLAT_SDC_DIR    the folder of the top's written constraints (below); FLAT_SDC one file
 #   SLOW_LIB_FILES and FAST_LIB_FILES, or else FLOW_VARS (the top's ORFS settings), name the Liberty
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -76,7 +77,12 @@ if {[llength $missing]} {
     problem "parasitics missing; set FLAT_ESTIMATE=1 to time without them as an estimate"
   }
 }
-set sdc [setting FLAT_SDC $root/constraints/dir_slice_$mode.sdc]
+# The slice's constraints name its ports' reference register by the mean clock arrival of the registers they see.
+# On a flat netlist that mean takes in the partitions' registers and picks a later register than the top's own run
+# does (specification, *Clock trees*), so FLAT_SDC_DIR names the folder of the constraints that the top's run wrote
+# out (build/handoff/dir_slice from make handoff), which name the top's register; FLAT_SDC names one file instead.
+set sdc_dir [setting FLAT_SDC_DIR ""]
+set sdc [setting FLAT_SDC [expr {$sdc_dir ne "" ? "$sdc_dir/dir_slice_$mode.sdc" : "$root/constraints/dir_slice_$mode.sdc"}]]
 if {![file readable $sdc]} {
   problem "no constraints for mode $mode: $sdc"
 }

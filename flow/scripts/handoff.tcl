@@ -6,10 +6,12 @@ file mkdir $handoff
 set ::clock_tree_built 1
 
 # Constraints, written out by the timer so that they stand without the project's scripts
+# They are read with the extracted parasitics, so that the register that the port budgets count from (nearest the mean
+# clock arrival) is the one of the level's own sign-off run at the slow corner. Flat timing reads the top's.
 if {[info exists ::env(HANDOFF_MODE)]} {
   set mode $::env(HANDOFF_MODE)
   set ::env(SDC_FILE) $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
-  load_stage $build/6_eco.odb
+  load_stage $build/6_eco.odb $build/6_eco.spef
   set_propagated_clock [all_clocks]
   write_sdc $handoff/${level}_$mode.sdc
   exit
