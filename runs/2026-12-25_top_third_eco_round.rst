@@ -190,7 +190,14 @@ sign-off reads them; on T6l it names ``u_csr.g_bank[3].u_ce_count.count[3]$_SDFF
 The engine's part now equals its own run. The top's worst flat path, +6.5 ps, runs from ``u_bank2``'s
 ``rsp_valid`` register to ``u_lf_merge.merge_msg[6]``, which the top's own run, through the bank's timing model, reads
 at +13.6 ps or more: the bank's model is about 7 ps optimistic on that output, within the margin that the top keeps.
-The reader still finds 2,030 drivers without parasitics at each corner; which nets they are was not looked into.
+The reader finds 2,030 drivers without parasitics at each corner (``report_parasitic_annotation -report_unannotated``
+by hand): 1,955 are the clock trees' dummy loads (``clkload*``, whose outputs drive no net), 24 the register port's
+inputs that no register reads (``reg_addr[1:0]``, ``reg_wdata[31:12]`` and ``reg_wdata[7:6]``), 40 engine cells
+with an unused output, and 11 clock buffers of the top that drive nothing: ``delaybuf_0_clk``, ``delaybuf_14_clk``,
+``delaybuf_20_clk``, ``clkbuf_leaf_5_clk``, ``clkbuf_leaf_15_clk``, ``clkbuf_1_0__f_reg_clk`` and five delay buffers
+that the tree put in front of clock gates (``u_rl_merge_..._CLK_delay*``, ``u_lf_in_u_response_gate_..._CLK_delay*``).
+Those eleven are left over from the top's tree, which moves late gates up the tree and re-roots the feeds after the
+buffers were placed; they cost area and clock power and time nothing, and are listed as a weakness.
 
 Port clocks
 -----------

@@ -110,7 +110,9 @@ figure names its run; B7, N16 and T6l were made by the flow's own stages, T6l's 
   violation, and passes sign-off (T6l). On T6l the scan flush of all 27 chains, the four-state reset check and the
   bench figures (latency 9 cycles, spread 0, 200 lookups per 100 cycles) pass with the final netlists of every level,
   and IR summed over the levels is 1.86% (at most 3%).
-- Known weaknesses: T6l's router keeps one marker, an M2 spacing between net `_10457_` and the engine's abstract at
+- Known weaknesses: the top's clock tree leaves 11 buffers that drive nothing (three delay buffers of the feeds, two
+  leaf buffers, one on `reg_clk` and five delay buffers in front of clock gates, runs, *The top's third ECO round*);
+  T6l's router keeps one marker, an M2 spacing between net `_10457_` and the engine's abstract at
   (55.7, 153.6) um, which sign-off's DRC windows did not include; clock gate inputs on one trunk net of the top read
   up to 156 ps of slew at TT on T6i (sign-off holds the registers' clock pins to 60 ps, and those pass); late merges from a home outside the specification's assumption (above, DR29); the slice assumes
   an exact home (DR20); with victim misses a bank can use 8 of its 10 entries (DR27); a socket must not evict a line
