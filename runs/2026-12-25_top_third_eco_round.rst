@@ -154,7 +154,12 @@ The engine from a clean checkout
 empty build folder (stopped once in the ECO stage to free memory for T6k and T6l, and started again, which redid that
 stage from its start) rebuilt the engine from synthesis and gave ``SIGNOFF PASS dir_engine`` with the figures of N16
 exactly (setup 0.01746 ns, hold 0.006559 ns, 2.6622e+05 um of wire, 20 of 20 recorded figures equal). Its global route's
-key and report equal N16's too. The bank's rebuild was still in its ECO at the time of writing.
+key and report equal N16's too. The bank's rebuild gave ``SIGNOFF PASS dir_bank: 28 passed`` with setup +7.5 ps and
+hold +9.9 ps, 169,236 um of wire and 22,829 placed cells (B7: +15.4 ps, +10.0 ps, 169,323 um, 22,838), so its layout
+is not B7's: B7's figures came from stages run by hand on earlier scripts, the rebuild's from the committed flow in
+one make. Both partitions took 1 h 48 min of wall time side by side (``/usr/bin/time``), the stopped ECO attempt
+excluded. The top's part of the clean run was started on commit e6c6547 and had not finished at the time of
+writing.
 
 The top's timing models
 -----------------------

@@ -25,8 +25,9 @@ the mean 50 ps later, the remote link's inputs missed by 5.6 ps. The design is s
 because three items stay open: the flat port-register check finds 26 of 6,231 registers on partition port paths
 outside +-50 ps of the mean clock arrival (worst -61.0 ps; sign-off's own port skew at the top passes), the engine
 misses two of the project's floorplan targets (utilization after placement, and the scan chain cap), each listed in
-`signoff/pending` with its figure and cause, and `make signoff` has not run from a clean checkout in one go. A rebuild of the partitions from a clean checkout of ba4f14c reproduced N16's figures exactly
-(`SIGNOFF PASS dir_engine`); the bank's rebuild and the top's had not finished when these figures were written. Each
+`signoff/pending` with its figure and cause, and `make signoff` has not run from a clean checkout in one go. The partitions rebuilt by `make` from a clean checkout of ba4f14c both give
+`SIGNOFF PASS`: the engine with N16's figures exactly, the bank with setup +7.5 ps and hold +9.9 ps (B7: +15.4 ps and
++10.0 ps); the top's part of that run had not finished when these figures were written. Each
 figure names its run; B7, N16 and T6l were made by the flow's own stages, T6l's third ECO round with
 `flow/dir_slice/eco_repair.tcl` in a trial form that takes the same nets' wires off (runs, *The top's third ECO round*).
 
@@ -176,6 +177,7 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 
 `make signoff` has not yet been run from a clean checkout in one go. The figures above come from the stages run one by
 one, as recorded in runs/; the partitions' part (`make -j2 signoff-dir_bank signoff-dir_engine` on a fresh clone of
-ba4f14c) gave the engine's N16 figures again, and the rest of that run had not finished when they were written. At
+ba4f14c) gave `SIGNOFF PASS` at both in 1 h 48 min, the engine with N16's figures again, and the top's part had not
+finished when they were written. At
 4 threads a stage, the engine took about 1 h 45 min from synthesis to its sign-off (its ECO stage was stopped once to free memory for T6k and T6l, and run again), and the top's third ECO round alone
 94 minutes at 7 threads. `build/` is a link to a folder under /var/cache, made by hand and never committed.
