@@ -157,8 +157,8 @@ exactly (setup 0.01746 ns, hold 0.006559 ns, 2.6622e+05 um of wire, 20 of 20 rec
 key and report equal N16's too. The bank's rebuild gave ``SIGNOFF PASS dir_bank: 28 passed`` with setup +7.5 ps and
 hold +9.9 ps, 169,236 um of wire and 22,829 placed cells (B7: +15.4 ps, +10.0 ps, 169,323 um, 22,838), so its layout
 is not B7's: B7's figures came from stages run by hand on earlier scripts, the rebuild's from the committed flow in
-one make. Both partitions took 1 h 48 min of wall time side by side (``/usr/bin/time``), the stopped ECO attempt
-excluded. The top's part of the clean run was started on commit e6c6547 and had not finished at the time of
+one make. Side by side, the two took 60 minutes of wall time from synthesis to their routed databases (the engine's),
+and, once started again after the stop, 1 h 48 min from the ECO stage to both sign-off runs (``/usr/bin/time``). The top's part of the clean run was started on commit e6c6547 and had not finished at the time of
 writing.
 
 The top's timing models

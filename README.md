@@ -177,7 +177,7 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 
 `make signoff` has not yet been run from a clean checkout in one go. The figures above come from the stages run one by
 one, as recorded in runs/; the partitions' part (`make -j2 signoff-dir_bank signoff-dir_engine` on a fresh clone of
-ba4f14c) gave `SIGNOFF PASS` at both in 1 h 48 min, the engine with N16's figures again, and the top's part had not
-finished when they were written. At
+ba4f14c) gave `SIGNOFF PASS` at both, the engine with N16's figures again, and the top's part had not finished
+when they were written. At
 4 threads a stage, the engine took about 1 h 45 min from synthesis to its sign-off (its ECO stage was stopped once to free memory for T6k and T6l, and run again), and the top's third ECO round alone
 94 minutes at 7 threads. `build/` is a link to a folder under /var/cache, made by hand and never committed.
