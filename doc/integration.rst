@@ -262,10 +262,11 @@ constraints are the ones that sign-off reads, written out after they are applied
 stand without the project's scripts. Their port delays refer to the clock pin of a register near the mean arrival of
 the slice's tree (``-reference_pin``), because the budgets follow the built tree (specification, section *Clock
 trees*). The top's constraints take that register from the top's own registers, since its partitions are timing
-models there. In the flat netlist, where the partitions' registers count too, the register nearest the mean lies
-later (515.9 ps at SS on runs B7, N16 and T6l), and against it the remote link's inputs miss their budget by up to
-5.6 ps while the top's own run passes them; until the specification settles which set of registers the slice's
-budgets count from, that difference stays open (runs, *The top's third ECO round*).
+models there, and the specification fixes that register as the reference of the slice's port budgets (section *Clock
+trees*). In a flat netlist, where the partitions' registers count too, the register nearest the mean lies later
+(515.9 ps at SS on runs B7, N16 and T6l), and the slice's constraints read afresh there would move every budget of the
+slice's ports by that much; against it the remote link's inputs read -5.6 ps. Chip integration closes the slice's
+boundary against the written constraints, as the project's flat timing does.
 
 Rebuilding
 ----------
