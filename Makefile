@@ -49,7 +49,7 @@ power-sources: build/flow/dir_slice/3_pdn.odb
 # and the floorplan targets. Each runs on the final databases and signoff's outputs, and all run even when one
 # fails. Flat timing reads the top's constraints as its own run wrote them (make handoff), whose ports count from
 # the top's register (specification, *Clock trees*).
-FINAL_DB = build/flow/$(1)/$(call flow_final,$(1)).odb
+FINAL_DB = build/flow/$(1)/6_eco.odb
 own-checks:
 	@status=0; \
 	sh scripts/scan_flush.sh dir_bank $(call FINAL_DB,dir_bank) || status=1; \

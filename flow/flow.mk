@@ -7,8 +7,7 @@
 #   make flow-grt-LEVEL        global routing and repair, 5_1_grt.odb
 #   make flow-route-LEVEL      detailed routing, antennas and fill, 6_final.odb with DEF, netlist and SPEF
 #   make flow-eco-LEVEL        timing ECO on extracted parasitics, 6_eco.odb with DEF, netlist and SPEF
-#   make flow-skew-dir_slice   the top's clock arrival at registers on partition port paths, 6_skew.odb
-#   make flow-gds-LEVEL        merged layout of the final database (6_eco, the top's 6_skew), as .gds
+#   make flow-gds-LEVEL        merged layout, 6_eco.gds
 #   make flow-views-LEVEL      abstract and timing views of a routed partition
 #   make flow-image-LEVEL      picture of the placed level, and the bank's congestion estimate
 #   make flow-check-LEVEL      floorplan and scan targets on the placed database
@@ -56,8 +55,6 @@ FLOW_FORCE:
 
 FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
 FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib
-# Final stage of each level: the ECO stage, and the skew stage at the top
-flow_final = $(if $(filter dir_slice,$(1)),6_skew,6_eco)
 
 # Stage that the floorplan check reads: the placed database in CI, the final one for sign-off
 CHECK_STAGE ?= 4_place
@@ -185,19 +182,19 @@ $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.key
 	@cat $(FLOW_BUILD)/$(1)/reports/eco_slack.txt
 
 # GDS, merged with the cells' and the partitions' layouts by the stock KLayout step
-$(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).gds: $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).odb $(if $(filter dir_slice,$(1)),$(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/6_eco.gds))
-	cp $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).def $(call flow_orfs_results,$(1))/6_final.def
+$(FLOW_BUILD)/$(1)/6_eco.gds: $(FLOW_BUILD)/$(1)/6_eco.odb $(if $(filter dir_slice,$(1)),$(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/6_eco.gds))
+	cp $(FLOW_BUILD)/$(1)/6_eco.def $(call flow_orfs_results,$(1))/6_final.def
 	$$(call flow_orfs,$(1)) $(if $(filter dir_slice,$(1)),$(flow_top_gds_settings)) do-gds > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1; }
 	cp $(call flow_orfs_results,$(1))/6_final.gds $$@
 
 # Views of the routed partition, one corner a session
-$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).odb $(call flow_sdc,$(1)) flow/scripts/views.tcl FLOW_FORCE
+$(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/6_eco.odb $(call flow_sdc,$(1)) flow/scripts/views.tcl FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow VIEW_SOURCE=$(call flow_final,$(1)))
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=$(call flow_final,$(1)))
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=$(call flow_final,$(1)))
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow VIEW_SOURCE=6_eco)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=6_eco)
+	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=6_eco)
 
 # The timing views come with the abstract.
 $(foreach view,_slow.lib _typical.lib _fast.lib,$(FLOW_BUILD)/$(1)/views/$(1)$(view)): $(FLOW_BUILD)/$(1)/views/$(1).lef
@@ -222,7 +219,7 @@ flow-cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
 flow-grt-$(1): $(FLOW_BUILD)/$(1)/5_1_grt.odb
 flow-route-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
 flow-eco-$(1): $(FLOW_BUILD)/$(1)/6_eco.odb
-flow-gds-$(1): $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).gds
+flow-gds-$(1): $(FLOW_BUILD)/$(1)/6_eco.gds
 flow-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
 flow-image-$(1): $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png
 
@@ -236,21 +233,6 @@ flow-early-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-
-# The top's skew stage: two rounds on the ECO stage's database that bring the clock arrival at the top's
-# registers on partition port paths to the slice's mean (flow/scripts/eco_skew.tcl); it reads the
-# partitions' final netlists and parasitics.
-$(FLOW_BUILD)/dir_slice/6_skew.key: $(FLOW_BUILD)/dir_slice/6_eco.odb $(call flow_sdc,dir_slice) flow/scripts/eco_skew.tcl \
-    flow/scripts/cts_top.tcl flow/scripts/partition_clock.tcl $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/6_eco.odb) FLOW_FORCE
-	@$(call flow_key,$(call flow_grt_settings,dir_slice))
-
-$(FLOW_BUILD)/dir_slice/6_skew.odb: $(FLOW_BUILD)/dir_slice/6_skew.key
-	@$(call flow_openroad,dir_slice,flow/scripts/eco_skew.tcl,6_skew_1,SKEW_SOURCE=6_eco $(call flow_grt_settings,dir_slice))
-	@$(call flow_openroad,dir_slice,flow/scripts/eco_skew.tcl,6_skew_2,SKEW_SOURCE=6_skew $(call flow_grt_settings,dir_slice))
-	@cat $(FLOW_BUILD)/dir_slice/reports/skew_slack.txt
-
-.PHONY: flow-skew-dir_slice
-flow-skew-dir_slice: $(FLOW_BUILD)/dir_slice/6_skew.odb
 
 # Synthesized netlists for an early run on a level that is not placed
 .PHONY: flow-early-synth-%

@@ -6,20 +6,20 @@ HANDOFF := build/handoff
 
 define handoff_level
 
-$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).gds $(FLOW_BUILD)/$(1)/views/$(1).lef flow/scripts/handoff.tcl \
+$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/$(1).lef flow/scripts/handoff.tcl \
     constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(FLOW_BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_slow.lib
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib $(HANDOFF)/$(1)/$(1)_typical.lib
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(HANDOFF)/$(1)/$(1)_fast.lib
-	cp $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).v $(HANDOFF)/$(1)/$(1).v
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_slow,HANDOFF_STAGE=$(call flow_final,$(1)) FLOW_CORNERS=slow HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_typical,HANDOFF_STAGE=$(call flow_final,$(1)) FLOW_CORNERS=typical HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_fast,HANDOFF_STAGE=$(call flow_final,$(1)) FLOW_CORNERS=fast HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_func,HANDOFF_STAGE=$(call flow_final,$(1)) FLOW_CORNERS=slow HANDOFF_MODE=func HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_shift,HANDOFF_STAGE=$(call flow_final,$(1)) FLOW_CORNERS=slow HANDOFF_MODE=shift HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	cp $(FLOW_BUILD)/$(1)/$(call flow_final,$(1)).gds $$@
+	cp $(FLOW_BUILD)/$(1)/6_eco.v $(HANDOFF)/$(1)/$(1).v
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_slow,FLOW_CORNERS=slow HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_typical,FLOW_CORNERS=typical HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_fast,FLOW_CORNERS=fast HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_func,FLOW_CORNERS=slow HANDOFF_MODE=func HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_shift,FLOW_CORNERS=slow HANDOFF_MODE=shift HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	cp $(FLOW_BUILD)/$(1)/6_eco.gds $$@
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/$(1).gds

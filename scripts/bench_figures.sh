@@ -15,7 +15,7 @@ case $level in
   dir_bank|dir_engine)
     sources="$(echo "$rtl" | tr ' ' '\n' | grep -vx "rtl/$level.sv") build/flow/$level/6_eco.v" ;;
   dir_slice)
-    sources="build/flow/dir_slice/6_skew.v build/flow/dir_bank/6_eco.v build/flow/dir_engine/6_eco.v" ;;
+    sources="build/flow/dir_slice/6_eco.v build/flow/dir_bank/6_eco.v build/flow/dir_engine/6_eco.v" ;;
   *)
     echo "usage: bench_figures.sh rtl|dir_bank|dir_engine|dir_slice"; exit 1 ;;
 esac

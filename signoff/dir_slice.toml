@@ -3,8 +3,8 @@ design = "designs/dir_slice.json"
 
 [files]
 synth = "build/flow/dir_slice/1_synth.v"
-odb = "build/flow/dir_slice/6_skew.odb"
-gds = "build/flow/dir_slice/6_skew.gds"
+odb = "build/flow/dir_slice/6_eco.odb"
+gds = "build/flow/dir_slice/6_eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,11 +1,9 @@
-# Hand-off SPEF of one corner, or constraints of one mode, from a level's final database (HANDOFF_STAGE, 6_eco
-# unless named)
+# Hand-off SPEF of one corner, or constraints of one mode, from a level's final database
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 set ::clock_tree_built 1
-set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_eco"}]
 
 # Constraints, written out by the timer so that they stand without the project's scripts
 # They are read with the extracted parasitics, so that the register that the port budgets count from (nearest the mean
@@ -13,7 +11,7 @@ set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6
 if {[info exists ::env(HANDOFF_MODE)]} {
   set mode $::env(HANDOFF_MODE)
   set ::env(SDC_FILE) $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
-  load_stage $build/$stage.odb $build/$stage.spef
+  load_stage $build/6_eco.odb $build/6_eco.spef
   set_propagated_clock [all_clocks]
   write_sdc $handoff/${level}_$mode.sdc
   exit
@@ -22,6 +20,6 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 # Parasitics
 # The kit has one set of extraction rules, so every corner's SPEF carries the same values.
 set corner $::env(FLOW_CORNERS)
-load_stage $build/$stage.odb
+load_stage $build/6_eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $handoff/${level}_$corner.spef
