@@ -572,6 +572,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 1 router marker (M2 spacing to the engine's abstract); sign-off DRC (36 of 88 windows), routing and LVS pass
      - 1 hold buffer in the round; 31,894 placed
      - 54,996 die
+   * - T6m
+     - ``dir_slice``, T6l with a skew round: 8 early gated branches delayed, one late gate's driver copied beside it, 197 hold buffers, 355 nets routed again (taken out of the flow)
+     - 6_eco (round 4), flat port clocks
+     - not read
+     - not read
+     - +3.0 (repair)
+     - not read
+     - 0 router markers after 5 iterations
+     - 250 cells changed
+     - 54,996 die
 
 Records
 -------
@@ -605,3 +615,4 @@ Records
    2026-12-25_partition_signoff
    2026-12-25_engine_second_round_and_top_eco
    2026-12-25_top_third_eco_round
+   2026-12-26_port_clocks
