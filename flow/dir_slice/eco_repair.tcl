@@ -36,14 +36,21 @@ proc top_register_clock_pins_over {guard} {
 }
 
 # A new buffer of the given master at a location, its input on one net and its output on a new net
+# Names carry the round, since each round adds its own: with the first round's names again, the
+# second round's cell came back empty from odb (the clean-checkout build of the top stopped there).
+set top_eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 proc top_new_buffer {master_name name in_net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
+  set name r${::top_eco_round}_$name
   set buffer [odb::dbInst_create $block $master $name]
   set out_net [odb::dbNet_create $block ${name}_net]
+  if {$buffer eq "NULL" || $out_net eq "NULL"} {
+    error "eco: cell or net $name cannot be made, its name is taken"
+  }
   $out_net setSigType [$in_net getSigType]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $out_net
