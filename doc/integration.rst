@@ -10,15 +10,16 @@ slice specification*.
 Figures that follow the final run
 ---------------------------------
 
-The outline, power, drop and latency figures below are those of the signed-off layouts: the bank's run B7, the
-engine's run N16 and the top's run T6l (runs/, and their figures in ``runs/signoff.csv``). They change with the release
-run, as do the timing models' requirements, read from the timing models written from T6l's database. Everything
-else is fixed by the specification.
+The outline, power, drop, latency and timing-model figures below are those of release 1.0, run R1: ``make signoff``
+on a fresh clone at commit 5ac9fb4, in which every level gives ``SIGNOFF PASS`` (runs, *Release 1.0*). Everything else
+is fixed by the specification. The design is not signed off as a whole: flat timing across the levels misses by 3.2 ps
+(setup) and 2.9 ps (hold) at the top's paths to and from bank 0, and the clock arrival at the registers on partition
+port paths is not within 50 ps of the slice's mean (see the README's open items).
 
 Outline and pins
 ----------------
 
-The slice is a rectangle of 221.4 x 248.4 um (54,996 um2, run T6l), against a goal of 55,000 um2 in the
+The slice is a rectangle of 221.4 x 248.4 um (54,996 um2, run R1), against a goal of 55,000 um2 in the
 specification's limits. The top keeps no margin between its core and the outline, so the chip places nothing of its
 own inside it. The slice routes signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wiring can cross it.
 
@@ -147,9 +148,9 @@ OCV and 30 ps of uncertainty, and hold at the slow and fast corners with 8 ps.
      - 6 ns in shift
 
 The timing models carry the slice's clock insertion, so the partners read their hold and setup requirements from
-them. Written from T6l's database, one corner a session, they give hold requirements of 117 to 325 ps at the
-inputs clocked by ``clk`` at SS and 79 to 220 ps at FF, and clock-to-output times of 525 to 1,120 ps at SS (the
-largest on the scan outputs).
+them. Written from R1's database, one corner a session, they give hold requirements of 127 to 345 ps at the
+inputs clocked by ``clk`` at SS and 106 to 236 ps at FF, and clock-to-output times of 547 to 1,146 ps at SS (the
+largest on the scan outputs; T6l's were 117 to 325, 79 to 220 and 525 to 1,120 ps).
 ``reg_addr`` and ``reg_wdata`` must be stable while ``reg_req`` is high, so the register port needs no timing
 relation to ``clk``. The request-to-response latency without contention is 9 ``clk`` cycles for every bank, against a
 limit of 10, counted from the edge that samples the request to the edge at which the partner samples the response.
@@ -178,7 +179,7 @@ limit of 10, counted from the edge that samples the request to the edge at which
      - 0
      - 200
 
-These come from the bench's runs on the final netlists (``6_eco.v`` of runs B7, N16 and T6l, by
+These come from the bench's runs on the final netlists (``6_eco.v`` of run R1, by
 ``scripts/bench_figures.sh``), simulated without delays; the first full pass's netlists gave the same figures.
 
 Test
@@ -186,7 +187,7 @@ Test
 
 In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 27 scan chains, each
 inside one partition and one clock domain: 991 flops in each bank's four, 1,260 and 1,261 in the engine's four, 954
-and 955 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (26,696 in all, run T6l): bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` in
+and 955 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (26,696 in all, run R1): bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` in
 bank ``b``, bits 19 to 16 in the engine, bits 25 to 20 in the top's ``clk`` domain and bit 26 in its ``reg_clk``
 domain. Every clock gate is open in shift mode. The reset synchronizers are not on the chains.
 
@@ -201,7 +202,7 @@ over the three M9 straps of its net beneath it, in as many rows and columns as k
 18 VDD and 17 VSS bumps on the first-pass outline and 15 of each on 221.4 x 248.4 um. Each SRAM is counted at 3 mW. A
 package with a coarser bump field must have the drop computed again.
 
-.. list-table:: Static drop and power (runs B7, N16 and T6l)
+.. list-table:: Static drop and power (run R1)
    :header-rows: 1
 
    * - Level
@@ -217,7 +218,7 @@ package with a coarser bump field must have the drop computed again.
      - 1%
      - 13.5 mW
    * - ``dir_slice``
-     - 1.53%; 1.86% summed with a bank's and 1.73% with the engine's (at most 3%)
+     - 1.54%; 1.88% summed with a bank's and 1.75% with the engine's (at most 3%)
      - 2%
      - 172.5 mW, of which 164.6 mW in the partitions and SRAMs, counted from their own runs
 

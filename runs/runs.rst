@@ -582,6 +582,36 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 0 router markers after 5 iterations
      - 250 cells changed
      - 54,996 die
+   * - R1
+     - ``dir_bank``, release 1.0: make signoff from a clean checkout (5ac9fb4)
+     - sign-off, PASS
+     - +7.5
+     - 0
+     - +9.9 (FF)
+     - not read
+     - 0
+     - 15,864 placed; 22,829 with fill and taps
+     - 7,814 die
+   * - R1
+     - ``dir_engine``, release 1.0
+     - sign-off, PASS
+     - +17.5
+     - 0
+     - +6.6 (FF)
+     - not read
+     - 0
+     - 31,557 placed; 34,195 with fill and taps
+     - 8,791 die
+   * - R1
+     - ``dir_slice``, release 1.0: ECO rounds 1 and 2 repaired, round 3 unchanged
+     - sign-off, PASS; flat timing -3.2 / -2.9 (FF); port clocks 206 outside
+     - +13.6
+     - 0
+     - +9.3 (FF)
+     - not read
+     - 0 router markers; DRC (115 of 575 windows) and LVS pass
+     - 22,431 placed; 31,565 with fill and taps
+     - 54,996 die
 
 Records
 -------
@@ -616,3 +646,4 @@ Records
    2026-12-25_engine_second_round_and_top_eco
    2026-12-25_top_third_eco_round
    2026-12-26_port_clocks
+   2026-12-26_release_1_0

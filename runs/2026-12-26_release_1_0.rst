@@ -1,0 +1,159 @@
+Release 1.0: make signoff from a clean checkout (R1)
+===================================================
+
+What was run
+------------
+
+Run R1 is the build of a fresh clone of the repository, with ``build/`` linked to an empty folder under /var/cache,
+by the Makefile's own targets. It was run in four invocations in the same clone and build folder, the clone moved
+forward between them; every stage is keyed on the content of its inputs, so a stage that an earlier invocation had
+built was reused only where its inputs at the later commit were the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - When (UTC)
+     - Commit
+     - Command
+     - What it did
+   * - 25 Dec 18:57 to 23:39
+     - ba4f14c
+     - ``make -j2 FLOW_THREADS=4 SIGNOFF_THREADS=4 signoff-dir_bank signoff-dir_engine``
+     - both partitions from synthesis to ``SIGNOFF PASS`` (stopped once in the engine's ECO stage to free memory and
+       started again; the second invocation took 1 h 48 min)
+   * - 25 Dec 23:39 to 26 Dec 00:31
+     - e6c6547, then a04d55a
+     - ``make FLOW_THREADS=8 flow-gds-dir_slice``, then ``FLOW_THREADS=12``
+     - the top from synthesis to global route in 12 minutes, and detailed route in 20 minutes (0 violations); the
+       first invocation was stopped at the session's end during the route
+   * - 26 Dec 00:41 to 01:25
+     - a04d55a
+     - ``make FLOW_THREADS=12 flow-eco-dir_slice``
+     - stopped in the top's second ECO round: ``Error: eco.tcl, 494 invalid command name "NULL"``, because the
+       round's first slew buffer took a name that the first round had given already and odb made no cell; fixed in
+       5ac9fb4 (names carry the round), which also takes the top's ECO scripts out of its floorplan's inputs
+   * - 26 Dec 02:14 to 04:45
+     - 5ac9fb4
+     - ``make -j3 FLOW_THREADS=10 SIGNOFF_THREADS=4 signoff``
+     - the top's floorplan again (its database came out identical, so placement, tree, global and detailed route
+       were reused), the top's three ECO rounds (73 minutes), the merged GDS, sign-off of the three levels and the own
+       checks; 2 h 33 min, ending with status 2 since own checks fail
+
+Release 1.0 is commit 5ac9fb4: every stage's key in the build folder equals the hash of its inputs at that commit,
+which the last invocation checked before it reused them. The partitions' part ran on ba4f14c, whose flow inputs for
+the partitions equal 5ac9fb4's. The machine has 15 cores and 47 GB; the top's router used about 20 GB.
+
+Sign-off (``build/signoff/LEVEL``)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dir_bank``
+     - ``dir_engine``
+     - ``dir_slice``
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS (func)
+     - +7.5 ps
+     - +17.5 ps
+     - +13.6 ps
+   * - hold (worst corner, FF)
+     - +9.9 ps
+     - +6.6 ps
+     - +9.3 ps
+   * - clock slew at TT (at most 60 ps)
+     - 43.7 ps
+     - 23.5 ps
+     - 44.7 ps
+   * - port skew on ``clk`` at SS (at most 50 ps)
+     - 36.3 ps
+     - 11.0 ps
+     - 34.9 ps (``reg_clk`` 73.2 ps, at most 500)
+   * - static IR drop (VDD, VSS)
+     - 0.30%, 0.33%
+     - 0.21%, 0.19%
+     - 1.35%, 1.54%
+   * - power at TT, workload run
+     - 37.8 mW
+     - 13.5 mW
+     - 172.5 mW (partitions from their own runs)
+   * - die
+     - 7,814 um2
+     - 8,791 um2
+     - 54,996 um2
+   * - placed cells (sign-off's count, fill and taps included)
+     - 22,829
+     - 34,195
+     - 31,565
+   * - wire
+     - 169,236 um
+     - 266,215 um
+     - 364,953 um
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+     - 0, 0 (the deck on 115 of 575 windows)
+
+The top's ECO (``build/flow/dir_slice/reports/eco_slack.txt``): round 1 from the route, setup -94.8 to +4.1 ps, hold
+-54.2 to -21.2 ps, 330 slew and capacitance violations to 2; round 2 to setup +13.6 ps, hold +9.3 ps, no violation,
+0 router markers (198 nets routed again among the kept wires: 1,240 violations after iteration 0, 0 after the
+router's last); round 3 found nothing to repair and left the database unchanged. So the release's top has no router
+marker, where T6l kept one.
+
+Signoff's release bars (``signoff run --release``, own ``--out``) are recorded below.
+
+The release bars were run after R1 on its databases; their verdicts are recorded in the next commit.
+
+Own checks (``make own-checks``, inside ``make signoff``)
+---------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan flush
+     - pass at every level: bank 4 chains of 991, engine 4 of 1,260 and 1,261, the slice's 27 chains and 26,696 flops
+   * - flat timing, func
+     - **fail**: setup -3.2 ps at SS (``u_bank0/u_output.rsp_valid`` to ``u_lf_merge.merge_msg[6]``), hold -2.9 ps at
+       FF on 12 endpoints, -23.0 ps in all (``u_rl_crossbar.g_bank[0].data`` to ``u_bank0/u_queue_rl.input_msg``)
+   * - flat timing, shift
+     - pass: setup +311.5 ps, hold +6.6 ps
+   * - port clocks
+     - **fail**: 206 of 6,231 registers outside +-50 ps of the mean at SS (mean 511.1 ps, span 140.1 ps, worst +73.3 ps
+       at ``u_prx_merge.g_bank[0].u_buffer.g_entry[0].data[42]``), 60 at FF (worst +63.7 ps)
+   * - IR over the levels (at most 3% per rail)
+     - pass: top and bank 1.875%, top and engine 1.751%
+   * - floorplan, bank (placed)
+     - pass: utilization 52.7%, SLVT 11.6% of 15,864 cells
+   * - floorplan, engine (placed)
+     - **fail**: utilization 60.1% (56% +-3), four chains of 1,260 and 1,261 flops (at most 1,250); SLVT 10.2% of
+       31,557 cells
+   * - floorplan, top (placed)
+     - pass: SLVT 9.1% of 22,431 cells
+   * - four-state reset check with each level's netlists
+     - pass at every level
+   * - bench figures on the RTL and each level's netlists
+     - pass: latency 9 cycles, spread 0, 200 lookups per 100 cycles on the RTL and with each level's netlists
+
+Cells as placed (the floorplan check's count at placement, fill and taps aside): 4 x 15,864 + 31,557 + 22,431 =
+117,444, against about 116,000.
+
+The misses
+----------
+
+- Flat timing. Each level's own run passes with the others as timing models, but on the flat netlist the top's
+  paths into and out of ``u_bank0`` miss by up to 3.2 ps. On T6l, with B7 and N16, flat timing passed (+6.5 ps and
+  +3.2 ps); the clean build's bank is another database than B7 (setup +7.5 ps against +15.4 ps alone), and the top's
+  tree came out differently around it. The difference between the bank's timing model and its netlist at the top's
+  bank 0 pins was not traced in this run.
+- Port clocks. The clean build's top tree spreads its port registers over 140 ps (T6l: 117 ps) and puts the mean at
+  511.1 ps; the gated merge-buffer entries are the latest, as on T6l (runs, *Clock arrival at the port registers
+  across the levels*).
+- The engine's floorplan targets, as on N16.
+
+The hand-off views (``make handoff``) were built from this build: see the table of files in *Integration notes*.
