@@ -149,8 +149,13 @@ The misses
 - Flat timing. Each level's own run passes with the others as timing models, but on the flat netlist the top's
   paths into and out of ``u_bank0`` miss by up to 3.2 ps. On T6l, with B7 and N16, flat timing passed (+6.5 ps and
   +3.2 ps); the clean build's bank is another database than B7 (setup +7.5 ps against +15.4 ps alone), and the top's
-  tree came out differently around it. The difference between the bank's timing model and its netlist at the top's
-  bank 0 pins was not traced in this run.
+  tree came out differently around it. Read on the flat netlist at FF (``report_checks -format
+  full_clock_expanded``, by hand), the hold miss's capture clock reaches bank 0's first clock buffer
+  (``u_bank0/delaybuf_5_clk``) from the top's last repeater (``wire1893``, BUFx16f) in 60.4 ps, the latest stage of
+  its path, and the launching register in the top's ``u_rl_crossbar`` sits 92 ps earlier; the setup miss's launch
+  from bank 0 rides the same stage. The likely cause is that the top's own run sees the bank's clock pin as the
+  timing model's pin capacitance, without the bank's wire from that pin to its first buffer; the top's own figure for
+  that stage was not read in this run, so the cause is not confirmed.
 - Port clocks. The clean build's top tree spreads its port registers over 140 ps (T6l: 117 ps) and puts the mean at
   511.1 ps; the gated merge-buffer entries are the latest, as on T6l (runs, *Clock arrival at the port registers
   across the levels*).
