@@ -106,7 +106,13 @@ marker, where T6l kept one.
 
 Signoff's release bars (``signoff run --release``, own ``--out``) are recorded below.
 
-The release bars were run after R1 on its databases; their verdicts are recorded in the next commit.
+After R1, ``signoff run signoff/LEVEL.toml --release`` ran on R1's databases in the same clone, each with its own
+``--out`` (``build/signoff_release/LEVEL``), the three side by side at 4, 4 and 6 cores: ``SIGNOFF PASS`` at
+``dir_bank`` (28 passed), ``dir_engine`` (27 passed) and ``dir_slice`` (29 passed; its DRC took 1,963 s). Their
+``lock`` check is not applicable in the clone, which has no copy of the specification's lock beside it;
+``signoff lock`` in the main checkout gives ``LOCK PASS`` (0 of 3 locked files missing or changed). The runs'
+``record`` check compared R1's figures with ``runs/signoff.csv``, which still holds B7's, N16's and T6l's, and passed
+at every level. R1 was not run with ``--record``, so the file is unchanged.
 
 Own checks (``make own-checks``, inside ``make signoff``)
 ---------------------------------------------------------
@@ -142,6 +148,105 @@ Own checks (``make own-checks``, inside ``make signoff``)
 
 Cells as placed (the floorplan check's count at placement, fill and taps aside): 4 x 15,864 + 31,557 + 22,431 =
 117,444, against about 116,000.
+
+Targets
+-------
+
+.. list-table:: Every target against its figure in R1
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured (R1, 5ac9fb4)
+     - source
+   * - setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty
+     - slack >= 0
+     - bank +7.5 ps, engine +17.5 ps, top +13.6 ps; flat **-3.2 ps** (a miss; T6l with B7 and N16: +6.5 ps)
+     - sign-off, ``scripts/flat_timing.tcl``
+   * - hold at SS and FF, 8 ps
+     - slack >= 0
+     - bank +9.9 ps, engine +6.6 ps, top +9.3 ps (FF); flat **-2.9 ps** at FF on 12 endpoints (a miss; T6l: +3.2 ps)
+     - sign-off, flat timing
+   * - shift mode, 100 MHz
+     - slack >= 0
+     - every level passes; flat setup +311.5 ps, hold +6.6 ps
+     - sign-off, flat timing
+   * - clock slew at TT
+     - at most 60 ps
+     - bank 43.7, engine 23.5, top 44.7 ps
+     - sign-off
+   * - port skew at each level
+     - within 50 ps of the mean
+     - bank 36.3, engine 11.0, top 34.9 ps
+     - sign-off
+   * - clock arrival at port registers across the levels
+     - within 50 ps of the slice's mean
+     - **206 of 6,231 outside at SS** (worst +73.3 ps), 60 at FF (a miss; T6l: 26 and 20)
+     - ``scripts/port_clocks.tcl``
+   * - request-to-response latency
+     - <= 10 cycles, same for every bank
+     - 9 cycles, spread 0, on the RTL and with each level's final netlists
+     - bench ``test=latency``, ``make bench-figures``
+   * - sustained workload
+     - >= 200 lookups per 100 cycles
+     - 200 on the RTL and with each level's final netlists
+     - bench ``test=workload``
+   * - cells as placed
+     - about 116,000
+     - 117,444 (4 x 15,864 + 31,557 + 22,431, fill and taps aside)
+     - floorplan check
+   * - SRAM macros
+     - 16
+     - 16
+     - RTL
+   * - starting utilization
+     - bank 52%, engine 56% (+-3 after placement)
+     - bank 52.7%; engine **60.1%** (a miss)
+     - floorplan check
+   * - outlines
+     - bank 7,900, engine 8,800, top 55,000 um2
+     - 7,814, 8,791, 54,996 um2
+     - sign-off
+   * - top outline
+     - aspect <= 1.25, channels <= 12 um
+     - 1.12 (221.4 x 248.4 um), channels 10.15 to 10.26 um
+     - floorplan
+   * - SLVT share
+     - <= 35% at each level
+     - bank 11.6%, engine 10.2%, top 9.1% (placed)
+     - floorplan check
+   * - routing
+     - no overflow, no router marker
+     - global route overflow: bank 0, engine 0, top 48 edges (5 on one layer), which the top's router clears; 0 router markers at every level; DRC and LVS pass
+     - flow logs, sign-off
+   * - static IR drop
+     - 1% per partition, 2% at the top, 3% summed
+     - bank 0.33%, engine 0.21%, top 1.54%; summed 1.88% and 1.75%
+     - sign-off, ``scripts/ir_levels.py``
+   * - power at TT, workload
+     - (reported)
+     - bank 37.8 mW, engine 13.5 mW, slice 172.5 mW
+     - sign-off
+   * - mutants
+     - 26 of 30, 14 of 20
+     - bank 90% and 100%, engine 86.7% and 85%, top 90% and 95%
+     - sign-off
+   * - coverage
+     - 90% of lines and branches
+     - bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9%
+     - sign-off
+   * - scan chains
+     - flush through every chain; at most 1,250 flops a chain
+     - flush passes: 27 chains, 26,696 flops; bank 991, top 954 to 955 and 70, engine **1,260 and 1,261** (a miss)
+     - ``scripts/scan_flush.sh``, floorplan check
+   * - four-state reset
+     - no control output unknown after reset
+     - passes on the RTL and with each level's netlists
+     - ``tb/reset_x.sh``
+   * - sign-off
+     - SIGNOFF PASS at every level
+     - PASS at every level
+     - sign-off
 
 The misses
 ----------

@@ -25,7 +25,8 @@ moved forward to 5ac9fb4; every stage is keyed on the content of its inputs, so 
 reused only where its inputs were the same at 5ac9fb4.
 
 Every level gives `SIGNOFF PASS`: `dir_bank` (setup +7.5 ps, hold +9.9 ps), `dir_engine` (+17.5 ps, +6.6 ps) and the
-`dir_slice` top (+13.6 ps at SS, +9.3 ps at FF, IR 1.54%, DRC and LVS passing, no router marker).
+`dir_slice` top (+13.6 ps at SS, +9.3 ps at FF, IR 1.54%, DRC and LVS passing, no router marker). signoff's release
+bars (`signoff run --release` on R1's databases) pass at every level too.
 
 **The design is not signed off as a whole.** Three of the project's own checks fail on the release build, each listed
 in `signoff/pending` with its figure and cause: flat timing across the levels (setup -3.2 ps and hold -2.9 ps at the
