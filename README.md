@@ -80,7 +80,7 @@ Misses, each in `signoff/pending` with its best figure and cause:
 - Clock arrival at the registers on partition port paths across the levels (own check): 206 of 6,231 outside +-50 ps
   of the slice's mean at SS on the release build (worst +73.3 ps), 26 on T6l (worst -61.0 ps). The causes: the top's
   gated merge-buffer branches are set by long wires, since their gates sit far from the tree and from their
-  registers, and the tree stage balances them against the top's own registers on placement estimates; bank 2's feed
+  registers, and the tree stage balances them against the top's own registers on placement estimates (read on T6l); bank 2's feed
   runs later than the other banks'. A skew round on T6l's routed database (T6m) brought the early branches inside but
   not the late one, and was taken out of the flow (runs, *Clock arrival at the port registers across the levels*).
 - The engine's floorplan targets: utilization after placement 60.1% against 56% +-3 (the repair's buffers and hold
