@@ -258,9 +258,12 @@ The misses
   full_clock_expanded``, by hand), the hold miss's capture clock reaches bank 0's first clock buffer
   (``u_bank0/delaybuf_5_clk``) from the top's last repeater (``wire1893``, BUFx16f) in 60.4 ps, the latest stage of
   its path, and the launching register in the top's ``u_rl_crossbar`` sits 92 ps earlier; the setup miss's launch
-  from bank 0 rides the same stage. The likely cause is that the top's own run sees the bank's clock pin as the
-  timing model's pin capacitance, without the bank's wire from that pin to its first buffer; the top's own figure for
-  that stage was not read in this run, so the cause is not confirmed.
+  from bank 0 rides the same stage. In the top's own run on R1's database (OpenROAD by hand, the
+  release's parasitics, both corners loaded), bank 0's clock pin reads 89.6 ps of slew at SS, against 44.4 to 44.9 ps
+  at the other banks', and is reached at 263.8 ps, against 285.0 to 292.8 ps. So bank 0's feed ends in a slow wire.
+  The likely cause of the miss is that the bank's timing model, which the top times it by, follows that slew less than
+  the bank's own netlist does in flat timing; the two were not compared stage by stage. The likely fix is a repeater beside bank 0's clock pin in the top's tree, with the feeds balanced again;
+  it needs the top's tree rebuilt.
 - Port clocks. The clean build's top tree spreads its port registers over 140 ps (T6l: 117 ps) and puts the mean at
   511.1 ps; the gated merge-buffer entries are the latest, as on T6l (runs, *Clock arrival at the port registers
   across the levels*).

@@ -74,9 +74,10 @@ Misses, each in `signoff/pending` with its best figure and cause:
   SS, `u_bank0/u_output.rsp_valid` to `u_lf_merge.merge_msg[6]`) and 2.9 ps (hold at FF, 12 endpoints from
   `u_rl_crossbar.g_bank[0]` into the bank's `rl` input queue), while each level's own run passes with the others as
   timing models. The best figure is T6l's, built stage by stage with B7 and N16 (setup +6.5 ps, hold +3.2 ps); the
-  release's bank is another database than B7 and the top's tree came out differently around it. In flat timing bank
-  0's clock reaches its first buffer from the top's last repeater in 60.4 ps at FF, likely a load that the bank's
-  timing model does not carry; this is not confirmed.
+  release's bank is another database than B7 and the top's tree came out differently around it. Bank 0's clock pin reads
+  89.6 ps of slew at SS in the top's own run (the other banks 44.4 to 44.9 ps), and in flat timing its clock reaches
+  the bank's first buffer in 60.4 ps at FF, which the bank's timing model likely follows less (not compared stage by
+  stage); a repeater beside the pin needs the top's tree rebuilt.
 - Clock arrival at the registers on partition port paths across the levels (own check): 206 of 6,231 outside +-50 ps
   of the slice's mean at SS on the release build (worst +73.3 ps), 26 on T6l (worst -61.0 ps). The causes: the top's
   gated merge-buffer branches are set by long wires, since their gates sit far from the tree and from their
