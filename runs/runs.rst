@@ -622,6 +622,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 5 router markers
      - not counted
      - 54,996 die
+   * - T8
+     - ``dir_slice`` from its floorplan on R1's partitions with their views written at the clock pin's slew and early views; T7's tree stage with its faults fixed (taken out of the flow again)
+     - sign-off FAIL on routing (1 M2 marker at the engine's edge; partial run); flat timing passes (+17.0 / +6.6 FF); port clocks 1 outside
+     - +13.7
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 215 router markers after ECO round 2 (sign-off's routing check: 1)
+     - not counted
+     - 54,996 die
 
 Records
 -------
@@ -658,3 +668,4 @@ Records
    2026-12-26_port_clocks
    2026-12-26_release_1_0
    2026-12-26_top_tree_t7
+   2026-12-26_top_views_t8

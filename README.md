@@ -35,18 +35,27 @@ partition port paths (206 of 6,231 outside +-50 ps of the mean at SS), and the e
 (utilization after placement 60.1% against 56% +-3, four scan chains of 1,260 and 1,261 flops against the cap of
 1,250).
 
-## Since release 1.0: a new top clock tree tried (run T7)
+## Since release 1.0: the partitions' timing views corrected and the top rebuilt (runs T7 and T8)
 
 Run T7 rebuilt the top from its tree stage on, around R1's partitions, with a changed tree stage: a buffer beside each
 partition's clock pin, the top's clock gates at the centre of their registers, gates that stay late fed from the clock
 port like the partitions, and early gated branches delayed again after global routing (runs, *The top's clock tree
 around the partitions' pins and the merge buffers' gates (T7)*). It brought the port-clock check from 206 registers
-outside the window to 4 at SS, but its top fails sign-off (IR drop 2.22% on VDD beside the clock port, where T7
-stacked its new feed buffers; one router marker; two pins up to 4 ps over the slew limit) and flat timing got worse (setup
--7.7 ps and hold -4.0 ps at SS, on bank 1's and bank 2's paths into the top's merge buffers). The paths read side by
-side place the flat misses in the partitions' timing views: on the banks' launch arcs they differ from the
-banks' netlists by about 12 ps, in the direction that hides the misses from the top's own run. Main's flow is the
-release's again (the tree procedures stay in commit dd8aeb2), so `make signoff` rebuilds release 1.0's design.
+outside the window to 4, but failed sign-off (drop 2.22% beside the clock port), and flat timing got worse. Read side
+by side, the flat misses lay in the partitions' timing views: their launch arcs were taken at an ideal clock edge and
+from the latest path, and served the early path too.
+
+Run T8 (runs, *The partitions' timing views at the clock pin's slew, early views, and the top rebuilt around them
+(T8)*) writes each view with the slew of the top's pin buffer at the clock pin and gives it an early twin for min
+delays, and rebuilds the top from its floorplan around R1's partitions with T7's tree stage, its faults fixed. On T8,
+**flat timing passes** (func setup +17.0 ps at SS, hold +6.6 ps at FF; shift passes) and the **port-clock check
+leaves 1 register outside the window** (+51.0 ps at SS, bank 1's scan-output register; 0 at FF). But T8's top is not
+signed off: of sign-off's checks, 27 pass (setup +13.7 ps at SS, hold +4.1 ps at FF, IR 1.35%, clocks, DRC, LVS,
+equivalence with its 33 clock-gate copies among them), and two fail: routing, on one M2 spacing marker between a scan
+net and the engine's abstract at its west edge, and the record of R1's figures, which T8 is not. The ECO stage also
+passed 215 router markers of its second round on, because the test that skips its third round looks at timing alone. Main's flow is the release's again (T8's flow is commit adf383a),
+so `make signoff` rebuilds release 1.0's design; the next step is that skip test, an M2 keep-out along the
+partitions' edges at the top, and one clean `make signoff` with T8's flow.
 
 ## Targets
 
@@ -88,22 +97,20 @@ Misses, each in `signoff/pending` with its best figure and cause:
 - Flat timing (own check). On the release build the top's paths into and out of `u_bank0` miss by 3.2 ps (setup at
   SS, `u_bank0/u_output.rsp_valid` to `u_lf_merge.merge_msg[6]`) and 2.9 ps (hold at FF, 12 endpoints from
   `u_rl_crossbar.g_bank[0]` into the bank's `rl` input queue), while each level's own run passes with the others as
-  timing models. The best figure is T6l's, built stage by stage with B7 and N16 (setup +6.5 ps, hold +3.2 ps). A
-  buffer beside each partition's clock pin (T7) did not close it: the misses moved to banks 1 and 2 (-7.7 ps and
-  -4.0 ps at SS). Read side by side on T7, the banks' timing views give launch arcs 12.2 ps shorter (setup) and
-  12.2 ps longer (hold) than the banks' netlists from the same feed, so the views hide misses of that size from the
-  top's own run. The cause is in how the flow writes them: each clock-to-output arc is one table over the output
-  load, taken at an ideal clock edge (the views' constraints have no input transition on `clk`) and from the latest
-  internal path, and it serves the early path too (on bank 2's `rsp_msg[73]` 17 ps later than its earliest path).
-  Views written with the pin's real slew, and an early view or a hold margin for the partitions' ports, change the
-  top's whole flow.
+  timing models. The cause was in the partitions' timing views: each clock-to-output arc was taken at an ideal clock
+  edge and from the latest internal path, and served the early path too, which hid misses of about 12 ps from the
+  top's own run (read side by side on T7). With views written at the clock pin's slew and early views for min delays,
+  and the top rebuilt against them (T8), flat timing passes (func setup +17.0 ps at SS, hold +6.6 ps at FF; shift
+  passes), but T8's top is not signed off (one routing marker), so the release's figures stand as the design's.
 - Clock arrival at the registers on partition port paths across the levels (own check): 206 of 6,231 outside +-50 ps
-  of the slice's mean at SS on the release build (worst +73.3 ps), 26 on T6l (worst -61.0 ps), 4 on T7 (worst
-  +99.9 ps), whose top fails sign-off. The causes: the top's gated merge-buffer branches are set by long wires, since
-  the tree builder hangs their gates on its upper nets, far from their drivers (read on R1's tree stage); T7 fed those
-  gates from the clock port and left three single registers 90 um from the rest of their entries, reached through
-  repeaters, and bank 1 24 ps after the slice's mean. Three attempts were made: T6l's tree, T6m's skew round on the
-  routed top, and T7's tree (runs, *Clock arrival at the port registers across the levels* and the T7 record).
+  of the slice's mean at SS on the release build (worst +73.3 ps), 26 on T6l, 4 on T7, **1 on T8** (+51.0 ps at SS,
+  `u_bank1/u_correct.correct_set[0]`, whose only port path is the bank's scan output; 0 at FF), whose top is not
+  signed off. Four attempts: T6l's tree, T6m's skew round on the routed top, T7's tree and T8's (runs, *Clock arrival
+  at the port registers across the levels* and the T7 and T8 records).
+- T8's top: sign-off's routing check fails on one M2 spacing marker between a scan net and the engine's abstract at
+  its west edge, and the ECO stage's test for skipping its third round looks at timing alone, so 215 router markers
+  of its second round went on (sign-off's own routing check reads one). Both are to be fixed before T8's flow goes
+  back to main.
 - The engine's floorplan targets: utilization after placement 60.1% against 56% +-3 (the repair's buffers and hold
   buffers in a die held to its 8,800 um2 goal), and four scan chains of 1,260 and 1,261 flops against the flow's cap
   of 1,250 (a fifth chain needs a scan port pair on the engine and the top). Both need an engine and top rebuild.
@@ -168,5 +175,7 @@ content of its inputs changes, never for a date alone, so a later `make` reuses 
 same inputs. The release run's last invocation (`make -j3 FLOW_THREADS=10 SIGNOFF_THREADS=4 signoff`, with
 the partitions and the top's stages up to detailed route already built) took 2 h 33 min on 15 cores and ended with status 2, since own checks fail; the partitions'
 part had taken 1 h 48 min at 4 threads a stage, and the top from synthesis to detailed route 32 minutes at 8 and 12.
-A stage's result repeats exactly only at the same `FLOW_THREADS`: the bank's and the engine's tree stages at 4 threads
-gave R1's databases byte for byte, and the bank's at 14 another one (runs, the T7 record).
+A stage's result repeats exactly only at the same `FLOW_THREADS`, and not always then: the bank's and the engine's tree
+stages at 4 threads gave R1's databases byte for byte in one run, and the bank's at 14 another one (runs, the T7
+record); in T8's build the bank's tree stage at 4 threads wrote a database whose bytes differ from R1's with the same
+log apart from run times, and the engine's gave R1's bytes again (runs, the T8 record).
