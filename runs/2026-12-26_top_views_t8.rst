@@ -134,7 +134,7 @@ Run on T8's final database while its sign-off ran: the top's netlist and parasit
 values at both and that run left no ``SS.spef``), R1's partitions from their sign-off runs, and the constraints that
 the top's own run writes (``make handoff-dir_slice``). The same two checks on the flow's netlist (fill and decap
 instances left out) with the hand-off parasitics gave the same figures. The reader leaves 2,041 drivers without
-parasitics at each corner, of the kinds listed in runs, *Top third ECO round* (2,030 there: the trees' dummy loads,
+parasitics at each corner, of the kinds listed in runs, *The top's third ECO round (T6j, T6k, T6l)* (2,030 there: the trees' dummy loads,
 unread register-port inputs, unused outputs).
 
 - Flat timing (``scripts/flat_timing.tcl``): **func passes**: setup +17.0 ps at SS (bank 1's ``rsp_sink[0]`` to
