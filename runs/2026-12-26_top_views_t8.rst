@@ -163,6 +163,12 @@ one batch of late gates is fed from the port; and branches that took delay buffe
 +41.8 ps late against the free registers on global-route parasitics, since the stage after global routing only adds
 delays. Neither took a register outside the port-clock window on T8.
 
+A probe of the keep-out on T8's final database (an OpenROAD script by hand, not committed): M2 and M3 obstructions
+0.1 um wide along the outside of each partition's outline, ``net6994``'s wires destroyed and the router run for at
+most 10 iterations at 4 threads. The strips lay over wires already routed there, so the router started from 506
+markers, reached 473 after its first iteration and stopped in its second with DRT-1231 (a pin without access point).
+It settled nothing; the keep-out belongs in the top's floorplan, before anything is routed.
+
 Main's flow stays the release's: the procedures are commit adf383a, taken back by the commit after it, so that
 ``make signoff`` on main still rebuilds release 1.0's design until a clean run of the new flow signs off. Next: the
 ECO stage's skip test made to see the markers, a keep-out of M2 wires along the partitions' edges at the top (the
