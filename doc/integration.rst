@@ -249,6 +249,8 @@ whatever is missing on the way. None of them is committed.
      - abstract, with pins and obstructions
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL_slow_early.lib``, ``LEVEL_typical_early.lib``, ``LEVEL_fast_early.lib``
+     - early timing models for min delays (``read_liberty -min``), with each clock-to-output arc from the earliest path
    * - ``LEVEL.v``
      - netlist
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
@@ -257,7 +259,10 @@ whatever is missing on the way. None of them is committed.
      - constraints of each mode, written out by the timer
 
 Each timing model is written in an OpenROAD session of its own with only its corner loaded, from the functional
-constraints without their driving cells, which the model would otherwise count into every arc. Each SPEF is extracted
+constraints without their driving cells, which the model would otherwise count into every arc, and with the slew of
+the top's buffer beside the clock pin as the clock's input transition (20 ps at SS, 16 ps at TT, 12 ps at FF). A
+model's clock-to-output arc comes from the latest path to its pin; the early model moves each such arc back by the
+pin's spread between its latest and earliest arrival, and serves min delays (specification, section *Clock trees*). Each SPEF is extracted
 in its corner's session. The kit has one set of extraction rules, so the three SPEF files carry the same values. The
 constraints are the ones that sign-off reads, written out after they are applied to the final database, so that they
 stand without the project's scripts. Their port delays refer to the clock pin of a register near the mean arrival of

@@ -964,21 +964,39 @@ and maximum clock-tree paths.
 At the top, both sides of a partition port must be clocked at about the same time. The tree builder treats the
 partitions and the clock gates as macro sinks and balances them coarsely, so it builds the top's tree for the top's
 own registers and clock gates alone, with the partitions' clock pins off the net. The top's clock gates are the
-four-times size, since the smallest one could not drive a routed wire to its branch. Leaves that spread over more than
-30 um are split into groups, each with a copy of the leaf buffer. A gated branch whose registers end early gets delay
-buffers in front of its gate, and one that ends late moves its gate one level up the tree, until every branch is
-within 12 ps of the free registers' mean at the slow corner. Each partition is then fed from the clock port through a
-root buffer, a buffer of its own and repeaters every 80 um, and delay buffers at its pin bring its registers to the
-mean of the top registers that launch into its pins or capture from them. A partition's registers are taken to sit at
-its pin arrival plus the middle of the shortest and longest clock-tree path of its slow view, which on the bank was
-3 ps from the mean register arrival of its own sign-off run (B2). If even the shortest feed arrives too late, the
-top's tree is delayed at its root instead.
+four-times size, since the smallest one could not drive a routed wire to its branch. Before the tree is built, a gate
+whose registers spread wider than a square of 60 um is copied: its registers are split in halves across their longer
+side until each group fits, the gate keeps the largest group and each other group gets a copy of the gate on the same
+clock, enable and test inputs. Each gate then moves to the centre of the pins that it drives, where the tree builder
+takes it as a sink among its registers' neighbours. Leaves that spread over more than 30 um are split into groups,
+each with a copy of the leaf buffer. A gated branch whose registers end early gets delay buffers in front of its gate,
+and one that ends late moves its gate one level up the tree, at most twice; a gate still late after that is fed from
+the clock port like a partition (a root for all such gates, a feed of its own part of the way to the gate, repeaters
+every 80 um), and delayed as needed, until every branch is within 12 ps of the free registers' mean at the slow
+corner. Each partition is fed from the clock port through a root buffer, a buffer of its own and repeaters every
+80 um, and ends in a buffer beside its clock pin, so that every partition's pin sees the slew that its timing views
+are written with (below). Delay buffers in front of that pin buffer bring the partition's registers to the mean of
+the top registers that launch into its pins or capture from them. A partition's registers are taken to sit at its pin
+arrival plus the middle of the shortest and longest clock-tree path of its slow view, which on the bank was 3 ps from
+the mean register arrival of its own sign-off run (B2). If even the shortest feed arrives too late, the top's tree is
+delayed at its root instead.
 
-The routed clock wires of the top come out slower than their placement estimate, so after global routing the
-partitions are measured again against their registers on the top and delayed further where needed. Hold is also
-repaired there, with a chain of delay buffers in front of each endpoint that is short of it, counted from one
+The routed clock wires of the top come out slower than their placement estimate, so after global routing the gated
+branches and the partitions are measured again: gated branches that end early get delay buffers in front of their
+gate, and then each partition, counted against its registers on the top with those delays included, gets delay
+buffers in front of its pin buffer where it is early or gives back as many as it has there where it is late. Hold is
+also repaired there, with a chain of delay buffers in front of each endpoint that is short of it, counted from one
 buffer's delay at the fast corner and held back where setup would suffer. The port budgets follow the built tree
 through the mean clock arrival, as the constraints read again after the tree.
+
+A partition's timing views are the top's picture of its netlist, and two of their properties decide whether the top's
+own run sees the paths that cross a partition's pins as a flat netlist has them. The views are written with the slew
+that the top's pin buffer gives at the partition's clock pin (20 ps at SS, 16 ps at TT, 12 ps at FF) as the clock's
+input transition; written at an ideal clock edge, the bank's clock-to-output arcs came out 12 ps shorter than its
+netlist with 45 ps at the pin (run T7). Each clock-to-output arc of a timing model is taken from the latest path to its
+pin and also serves the earliest, so each view has an early twin in which every such arc is moved back by the pin's
+spread between its latest and earliest arrival (up to 32 ps on the bank at SS); the top reads the early view for min
+delays alone. Setup and hold requirements at a partition's inputs are the worst over its paths in both.
 
 The slice's own ports count from the register that the top's own timing run takes, in which the partitions stand as
 their timing models: the top's register nearest the mean arrival of the top's registers. That register is what the

@@ -54,7 +54,7 @@ flow_key = mkdir -p $(@D) && { sha256sum $(filter-out FLOW_FORCE,$^); echo '$(1)
 FLOW_FORCE:
 
 FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
-FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib
+FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib _slow_early.lib _typical_early.lib _fast_early.lib
 
 # Stage that the floorplan check reads: the placed database in CI, the final one for sign-off
 CHECK_STAGE ?= 4_place
@@ -148,8 +148,8 @@ $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key
 	@$$(call flow_openroad,$(1),flow/scripts/place.tcl,4_place)
 	@cat $(FLOW_BUILD)/$(1)/reports/place_slack.txt
 
-# Clock tree and timing repair
-$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb $(call flow_sdc,$(1)) flow/scripts/cts.tcl flow/scripts/cts_top.tcl FLOW_FORCE
+# Clock tree and timing repair; the top's own tree procedures are its input alone
+$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.odb $(call flow_sdc,$(1)) flow/scripts/cts.tcl $(if $(filter dir_slice,$(1)),flow/scripts/cts_top.tcl) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key
@@ -199,7 +199,7 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
 	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=6_eco)
 
 # The timing views come with the abstract.
-$(foreach view,_slow.lib _typical.lib _fast.lib,$(FLOW_BUILD)/$(1)/views/$(1)$(view)): $(FLOW_BUILD)/$(1)/views/$(1).lef
+$(foreach view,$(filter-out .lef,$(FLOW_VIEW_FILES)),$(FLOW_BUILD)/$(1)/views/$(1)$(view)): $(FLOW_BUILD)/$(1)/views/$(1).lef
 	@:
 
 # Picture of the placed level, and for the bank the RUDY congestion estimate, which needs the GUI

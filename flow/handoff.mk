@@ -1,5 +1,5 @@
 # Hand-off views of every level from its final database, into build/handoff/LEVEL: layout, abstract, Liberty at the
-# slow, typical and fast corners (flow-views), netlist, SPEF at each corner and the constraints of each mode.
+# slow, typical and fast corners with an early view of each for min delays (flow-views), netlist, SPEF at each corner and the constraints of each mode.
 # None of them is committed.
 
 HANDOFF := build/handoff
@@ -13,6 +13,8 @@ $(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_slow.lib
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib $(HANDOFF)/$(1)/$(1)_typical.lib
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(HANDOFF)/$(1)/$(1)_fast.lib
+	cp $(FLOW_BUILD)/$(1)/views/$(1)_slow_early.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical_early.lib \
+	  $(FLOW_BUILD)/$(1)/views/$(1)_fast_early.lib $(HANDOFF)/$(1)/
 	cp $(FLOW_BUILD)/$(1)/6_eco.v $(HANDOFF)/$(1)/$(1).v
 	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_slow,FLOW_CORNERS=slow HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
 	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_typical,FLOW_CORNERS=typical HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))

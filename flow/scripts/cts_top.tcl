@@ -1,7 +1,13 @@
 # Top level's clock tree, partition feeds and hold, sourced by cts.tcl and global_route.tcl
 
 set top_feed_buffer BUFx24_ASAP7_75t_L
+set top_gate_feed_buffer BUFx12f_ASAP7_75t_L
+# The late gates' feed root stands this far into the core from the clock port, and each gate's
+# feed this far from the port on the way to its gate (or half way, if nearer).
+set top_feed_root_offset 12.0
+set top_feed_reach 30.0
 set top_delay_buffer BUFx4_ASAP7_75t_L
+set top_pin_buffer BUFx12f_ASAP7_75t_L
 set top_clock_gate ICGx4_ASAP7_75t_R
 # One delay buffer adds about 20 ps at the slow corner, so each branch ends within about half
 # of that from its target.
@@ -105,8 +111,15 @@ proc clock_fanout {net} {
 }
 
 # Late arrival at the slow corner, in ps
+# A register behind a gate whose delay buffers are counted but not yet inserted reads its arrival
+# plus their delay, so that the partitions are counted against the registers as they will be.
+set arrival_shift [dict create]
 proc clock_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {[dict exists $::arrival_shift $name]} {
+    set arrival [expr {$arrival + [dict get $::arrival_shift $name]}]
+  }
+  return $arrival
 }
 
 proc mean_arrival {names} {
@@ -175,18 +188,99 @@ proc detach_partition_clocks {} {
     }
   }
   puts "top clock: $swapped clock gates resized to $::top_clock_gate"
+  place_gates_at_registers
+}
+
+# Clock gates beside their registers
+# A gate placed by its logic alone can stand far from the registers it clocks. On T6l the late
+# merge-buffer gate hung at the end of a shared leaf net (41.7 ps of wire, 141.5 ps of slew at SS),
+# and the root buffer of its branch reached the registers over another 29.4 ps of wire, so that
+# branch stayed 50 to 55 ps behind the slice's mean however it was moved. Before the tree is built,
+# each gate moves to the centre of the pins that it drives, where the tree builder treats it as one
+# more sink among its registers' neighbours.
+# A gate whose pins spread wider than a square of 60 um is copied first: its pins are split in
+# halves across their longer side until each group fits, the gate keeps the largest group, and each
+# other group gets a copy of the gate on the same clock, enable and test inputs, at its centre. On
+# T7 three registers 90 um from the rest of their entry were reached from the entry's gate through a
+# leaf copy and three repeaters and ended 74 to 99 ps after the slice's mean at SS; a copy beside
+# them makes them a sink of the balanced tree instead.
+set top_gate_span 60.0
+
+proc copy_clock_gate {inst group} {
+  set block [ord::get_db_block]
+  set name [string map {\\ "" [ _ ] _ . _ / _} [$inst getName]]_copy[incr ::top_delay_count]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      set source [[$inst findITerm [$mterm getName]] getNet]
+      if {$source eq "NULL"} {
+        error "clock gate [$inst getName] has no net on [$mterm getName]"
+      }
+      $iterm connect $source
+    }
+  }
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[group_centre $group]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+proc place_gates_at_registers {} {
+  set moved 0
+  set copies 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set groups [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} \
+      [split_groups $sinks $::top_gate_span]]
+    foreach group [lrange $groups 1 end] {
+      set copy [copy_clock_gate $inst $group]
+      puts "top clock: [$copy getName] takes [llength $group] of [llength $sinks] pins of [$inst getName]"
+      incr copies
+    }
+    $inst setLocation {*}[group_centre [lindex $groups 0]]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "top clock: $moved clock gates moved to the centre of the pins they drive, $copies copies added"
+  detailed_placement
 }
 
 # Branches of the tree that end late or early
 # Each branch is a clock gate's input with the registers below it. One that
 # ends early gets delay buffers in front of it. One that ends late moves up the tree, onto the
-# net that feeds the buffer in front of it, at most twice, and is then delayed as needed.
+# net that feeds the buffer in front of it, at most twice, and is then delayed as needed. One that
+# is still late after that gets a feed of its own from the clock port and is then delayed.
 proc trim_clock_branches {label branches reference} {
   set moves [dict create]
+  set fed {}
   for {set round 0} {$round < $::top_rounds} {incr round} {
     set target [mean_arrival $reference]
     set early {}
     set late {}
+    set stuck {}
     set worst 0.0
     dict for {name entry} $branches {
       lassign $entry clock_input registers
@@ -200,10 +294,12 @@ proc trim_clock_branches {label branches reference} {
       } elseif {$offset > $::top_tolerance && (![dict exists $moves $name] || [dict get $moves $name] < 2)
                 && $driver ne "NULL" && [passes_clock $driver] && ![is_clock_gate $driver] && [input_net $driver] ne "NULL"} {
         lappend late [list $name $clock_input [input_net $driver]]
+      } elseif {$offset > $::top_tolerance && ![llength $fed]} {
+        lappend stuck [list $name $clock_input]
       }
     }
-    puts [format "top clock: %s, round %d, target %.1f ps, worst branch %+.1f ps, %d early, %d late" \
-      $label $round $target $worst [llength $early] [llength $late]]
+    puts [format "top clock: %s, round %d, target %.1f ps, worst branch %+.1f ps, %d early, %d late, %d to feed" \
+      $label $round $target $worst [llength $early] [llength $late] [llength $stuck]]
     # Moves are made in odb, which the resizer does not follow, so a round makes either moves or
     # insertions, and the parasitics are estimated again after it.
     if {[llength $late]} {
@@ -213,6 +309,11 @@ proc trim_clock_branches {label branches reference} {
         $clock_input connect $upper
         dict incr moves $name
       }
+    } elseif {[llength $stuck] && ![llength $fed]} {
+      set names [lmap entry $stuck { lindex $entry 0 }]
+      feed_clock_inputs $names [lmap entry $stuck { lindex $entry 1 }]
+      set fed $names
+      repair_clock_nets -max_wire_length 80
     } elseif {[llength $early]} {
       foreach clock_input $early {
         delay_clock_input $clock_input
@@ -222,6 +323,97 @@ proc trim_clock_branches {label branches reference} {
     }
     estimate_parasitics -placement
   }
+}
+
+# Feeds of their own for late branches
+# On T6l and on R1 the merge buffers' late gates hung at the end of the tree's upper nets, 50 to
+# 110 um from their drivers, with 80 to 160 ps of slew at their clock pins (a probe of R1's tree
+# stage), and no move up the tree brought them in. Such a gate is fed like a partition: a buffer
+# of its own at the clock port, under one root for all such gates, and repeaters on the way. The
+# root hangs on the port's net, so that a delay at the root of the top's tree delays it too.
+# The moves are made in odb, so the parasitics are estimated again before the buffers go in.
+proc feed_clock_inputs {names clock_inputs} {
+  set block [ord::get_db_block]
+  set port_net [lindex [clock_source_nets] 0]
+  set root_name [$port_net getName]_gate_root
+  if {[$block findInst $root_name] ne "NULL"} {
+    error "the late gates' feed root $root_name exists already"
+  }
+  set bterm [lindex [$port_net getBTerms] 0]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 2]
+  set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}]
+  set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+  foreach clock_input $clock_inputs {
+    $clock_input disconnect
+    $clock_input connect $port_net
+  }
+  estimate_parasitics -placement
+  # On T7 the root and nine BUFx24 feeds stood at the port beside the partitions' root and feeds,
+  # and sign-off read 2.22% of drop on VDD there (at most 2; R1 without them, 1.35%). The root now
+  # stands a little way into the core, and each feed, a BUFx12f, on the way to its gate, so that
+  # no two of them share the port's rows.
+  set root_x [ord::dbu_to_microns $port_x]
+  set root_y [ord::dbu_to_microns [expr {$port_y + [ord::microns_to_dbu $::top_feed_root_offset]}]]
+  set pins [get_pins [lmap clock_input $clock_inputs { pin_name $clock_input }]]
+  insert_buffer -buffer_cell $::top_feed_buffer -load_pins $pins -location [list $root_x $root_y] \
+    -buffer_name $root_name -net_name $root_name
+  foreach name $names clock_input $clock_inputs {
+    set feed_name [string map {\\ "" [ _ ] _ . _} $name]_clock_feed
+    lassign [$clock_input getAvgXY] found gate_x gate_y
+    set dx [expr {$gate_x - $port_x}]
+    set dy [expr {$gate_y - $port_y}]
+    set length [expr {max(1.0, hypot($dx, $dy))}]
+    set reach [expr {min($length / 2, [ord::microns_to_dbu $::top_feed_reach])}]
+    set x [ord::dbu_to_microns [expr {round($port_x + $dx * $reach / $length)}]]
+    set y [ord::dbu_to_microns [expr {round($port_y + $dy * $reach / $length)}]]
+    insert_buffer -buffer_cell $::top_gate_feed_buffer -load_pins [get_pins [pin_name $clock_input]] -location [list $x $y] \
+      -buffer_name $feed_name -net_name $feed_name
+    puts [format "top clock: %s fed from the clock port, feed at (%.1f, %.1f) um" $name $x $y]
+  }
+}
+
+# Gated branches still early on global-route parasitics: delay buffers that each gate's clock input
+# needs, counted at once from one buffer's delay, against the registers outside any gate
+proc gate_delays_needed {} {
+  collect_register_clock_pins
+  set needs [dict create]
+  foreach net [clock_source_nets] {
+    lassign [clock_fanout $net] registers gates
+    set behind_gates {}
+    set branches {}
+    foreach gate $gates {
+      set below [lindex [clock_fanout [output_net $gate]] 0]
+      lappend branches [list $gate $below]
+      lappend behind_gates {*}$below
+    }
+    set free {}
+    foreach register $registers {
+      if {$register ni $behind_gates} {
+        lappend free $register
+      }
+    }
+    if {![llength $free]} {
+      continue
+    }
+    set target [mean_arrival $free]
+    foreach branch $branches {
+      lassign $branch gate below
+      if {![llength $below]} {
+        continue
+      }
+      set early [expr {$target - [mean_arrival $below]}]
+      set count [expr {int(round($early / $::top_delay_step))}]
+      if {$early > $::top_tolerance && $count > 0} {
+        dict set needs [pin_name [clock_input $gate]] $count
+        foreach register $below {
+          dict set ::arrival_shift $register [expr {$count * $::top_delay_step}]
+        }
+      }
+    }
+  }
+  return $needs
 }
 
 # Wide leaves
@@ -234,12 +426,15 @@ proc trim_clock_branches {label branches reference} {
 # too keeps them, and its registers go to copies unless they form one group near it.
 set top_leaf_size 30.0
 
-proc split_groups {iterms} {
+proc split_groups {iterms {size ""}} {
+  if {$size eq ""} {
+    set size $::top_leaf_size
+  }
   set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
   set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
   set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
   set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {max($width, $height) <= $::top_leaf_size || [llength $iterms] < 2} {
+  if {max($width, $height) <= $size || [llength $iterms] < 2} {
     return [list $iterms]
   }
   set index [expr {$width >= $height ? 1 : 2}]
@@ -247,7 +442,7 @@ proc split_groups {iterms} {
   set half [expr {[llength $sorted] / 2}]
   set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
   set second [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
-  return [concat [split_groups $first] [split_groups $second]]
+  return [concat [split_groups $first $size] [split_groups $second $size]]
 }
 
 proc group_centre {iterms} {
@@ -429,7 +624,34 @@ proc start_partition_feeds {} {
   # Repeaters every 80 um rather than the default 151 um, since the routed clock wires came out
   # slower than their estimate on the long runs.
   repair_clock_nets -max_wire_length 80
+  # A buffer beside each partition's clock pin
+  # On the release build R1 bank 0's pin hung at the end of a 76 um wire from the last repeater and
+  # read 89.6 ps of slew at SS, where the other banks, with delay buffers at their pins, read 44 to
+  # 45 ps. Flat timing then found bank 0's clock later than its timing view had given the top's own
+  # run (setup -3.2 ps, hold -2.9 ps on bank 0's paths). The partitions' pins now see the slew of a
+  # buffer beside them, and delay buffers go in front of that buffer.
+  set ::pin_buffers [dict create]
+  foreach entry $::partition_clocks {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set name [[$iterm getInst] getName]_clock_pin_buffer
+    insert_buffer -buffer_cell $::top_pin_buffer -load_pins [get_pins [pin_name $iterm]] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name $name -net_name $name
+    dict set ::pin_buffers [pin_name $iterm] [[ord::get_db_block] findInst $name]
+  }
   estimate_parasitics -placement
+}
+
+# Where a partition's clock pin takes its delay buffers: in front of its pin buffer
+proc partition_delay_input {iterm} {
+  set driver [driver_inst [$iterm getNet]]
+  # insert_buffer appends a number to the name that it is given. On T7 this match lacked the number,
+  # so the delay buffers went between the pin buffer and the pin, and drove the pins of banks 1 to 3
+  # and the engine with 44 to 60 ps of slew at SS (bank 0, with none, read 19.6 ps).
+  if {$driver ne "NULL" && [string match *_clock_pin_buffer* [$driver getName]]} {
+    return [$driver findITerm A]
+  }
+  return $iterm
 }
 
 # Top registers that launch into a partition's pins or capture from them
@@ -582,7 +804,7 @@ proc delay_partition_feeds {} {
     dict for {partition iterm} $pins {
       set reach [expr {[clock_arrival [pin_name $iterm]] + [dict get $insertion $partition]}]
       if {$reach < [mean_arrival [dict get $talking $partition]] - $::top_tolerance} {
-        delay_clock_input $iterm
+        delay_clock_input [partition_delay_input $iterm]
         incr changes
       }
     }
@@ -595,20 +817,61 @@ proc delay_partition_feeds {} {
 }
 
 # Delay buffers that each partition's clock pin still needs on global-route parasitics, counted at
-# once from one buffer's delay
+# once from one buffer's delay, and of those that a late partition's pin can give up. The gates' delays are counted first,
+# so that the registers behind them read as they will be (arrival_shift).
+# On T7 bank 1 read 22.8 ps after the top registers it talks to on global-route parasitics, which
+# this stage did not take back, as it only delayed early partitions.
 proc partition_delays_needed {} {
-  collect_register_clock_pins
+  if {![info exists ::register_clock_pins]} {
+    collect_register_clock_pins
+  }
   set needs [dict create]
+  set removals [dict create]
   foreach entry $::partition_clocks {
     set iterm [lindex $entry 0]
     set inst [$iterm getInst]
     set reach [expr {[clock_arrival [pin_name $iterm]] + [partition_insertion [[$inst getMaster] getName]]}]
     set early [expr {[mean_arrival [partition_port_registers [$inst getName]]] - $reach}]
-    if {$early > $::top_tolerance} {
-      dict set needs [pin_name $iterm] [expr {int(round($early / $::top_delay_step))}]
+    set count [expr {int(round(abs($early) / $::top_delay_step))}]
+    if {$early > $::top_tolerance && $count > 0} {
+      dict set needs [pin_name [partition_delay_input $iterm]] $count
+    } elseif {$early < -$::top_tolerance && $count > 0} {
+      dict set removals [pin_name [partition_delay_input $iterm]] $count
+    }
+    puts [format "top clock: %s %+.1f ps from the top registers it talks to" [$inst getName] [expr {-$early}]]
+  }
+  return [list $needs $removals]
+}
+
+# Delay buffers taken out in front of a pin, from a dictionary of pin names and counts; only the
+# stage's own delay buffers go, and only as many as stand directly in front of the pin
+proc remove_delays {removals} {
+  set removed 0
+  dict for {name count} $removals {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set net [$iterm getNet]
+      set driver [driver_inst $net]
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::top_delay_buffer
+          || ![string match *_delay* [$driver getName]]} {
+        break
+      }
+      set upper [input_net $driver]
+      if {$upper eq "NULL"} {
+        break
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $upper
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
     }
   }
-  return $needs
+  return $removed
 }
 
 proc report_partition_clocks {} {
@@ -623,8 +886,9 @@ proc report_partition_clocks {} {
     set insertion [partition_insertion [[$inst getMaster] getName]]
     set talking [partition_port_registers $partition]
     set reach [expr {[clock_arrival $pin] + $insertion}]
-    puts [format "top clock: %s pin at %.1f ps, insertion %.1f ps, registers at %+.1f ps from the %d top registers it talks to and %+.1f ps from all %d" \
-      $partition [clock_arrival $pin] $insertion [expr {$reach - [mean_arrival $talking]}] [llength $talking] \
+    # The partitions' timing views are written with 20 ps of slew at the clock pin at SS (views.tcl).
+    puts [format "top clock: %s pin at %.1f ps with %.1f ps of slew (views: 20 at SS), insertion %.1f ps, registers at %+.1f ps from the %d top registers it talks to and %+.1f ps from all %d" \
+      $partition [clock_arrival $pin] [get_property [get_pins $pin] slew_max] $insertion [expr {$reach - [mean_arrival $talking]}] [llength $talking] \
       [expr {$reach - $mean}] [llength $registers]]
   }
 }

@@ -27,24 +27,38 @@ repair_timing -setup -setup_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion
 
-# Partitions and hold
-# The partitions are balanced again on the routed clock, and each endpoint short of hold gets a
-# chain of delay buffers at its pin. Both are counted on global-route parasitics, and the buffers go
-# in on placement estimates, since the router follows new nets only inside its incremental mode.
+# Gated branches and partitions, then hold
+# The gated branches that end early and the partitions are balanced again on the routed clock, and
+# then each endpoint short of hold gets a chain of delay buffers at its pin. Each is counted on
+# global-route parasitics, and the buffers go in on placement estimates, since the router follows
+# new nets only inside its incremental mode. Hold is counted after the clock's delays are in and
+# routed: on the first run of this order, counted together, 47 delay buffers at gates moved the
+# registers behind them after their hold delays had been counted, and hold read -42.7 ps after them.
 source $::env(FLOW_DIR)/scripts/cts_top.tcl
 find_partition_feeds
 estimate_parasitics -global_routing
-set partition_delays [partition_delays_needed]
+collect_register_clock_pins
+set gate_delays [gate_delays_needed]
+lassign [partition_delays_needed] partition_delays partition_removals
+global_route -start_incremental
+estimate_parasitics -placement
+detailed_placement
+puts "top clock: [insert_delays $gate_delays $top_delay_buffer] delay buffers at clock gates"
+puts "top clock: [insert_delays $partition_delays $top_delay_buffer] delay buffers at partition clock pins"
+puts "top clock: [remove_delays $partition_removals] delay buffers taken out at partition clock pins"
+set arrival_shift [dict create]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt {*}$congestion
+estimate_parasitics -global_routing
+report_partition_clocks
+
 set hold_delays [hold_delays_needed]
 global_route -start_incremental
 estimate_parasitics -placement
 detailed_placement
-puts "top clock: [insert_delays $partition_delays $top_delay_buffer] delay buffers at partition clock pins"
 puts "top hold: [insert_delays $hold_delays $hold_buffer] delay buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt {*}$congestion
-estimate_parasitics -global_routing
-report_partition_clocks
 
 # Setup again
 # Legalizing the delay chains moved their neighbours, which cost the merge paths 80 ps in a trial.

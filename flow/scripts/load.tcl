@@ -27,8 +27,10 @@ foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
+  # A partition's early view, with clock-to-output arcs from its earliest paths, serves min delays.
   foreach partition $partitions {
     read_liberty -corner $corner [partition_view $partition _$corner.lib]
+    read_liberty -corner $corner -min [partition_view $partition _${corner}_early.lib]
   }
 }
 
