@@ -20,7 +20,12 @@
 FLOW_LEVELS := dir_bank dir_engine dir_slice
 FLOW_PARTITIONS := dir_bank dir_engine
 FLOW_BUILD := build/flow
+# Threads of a level's stages: a stage's result repeats only at the same count, so each level has its
+# own, pinned here: the partitions 4 (their release build), the top 10 (run T8 and after).
+# FLOW_THREADS on make's command line sets every level's count at once.
 FLOW_THREADS ?= 4
+FLOW_THREADS_dir_slice ?= 10
+flow_threads = $(if $(filter command line,$(origin FLOW_THREADS)),$(FLOW_THREADS),$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)))
 FLOW_PYTHON ?= python3
 FLOW_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 FLOW_IMAGE_WIDTH := 800
@@ -31,7 +36,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_THREADS)
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(call flow_threads,$(1))
 flow_orfs_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 flow_vars = $(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl
 
@@ -43,7 +48,7 @@ flow_rtl = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load
 flow_openroad = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && \
   $(4) FLOW_VARS=$(CURDIR)/$(call flow_vars,$(1)) FLOW_DIR=$(CURDIR)/flow \
   FLOW_LEVEL_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(2) \
+  openroad -exit -no_init -no_splash -threads $(call flow_threads,$(1)) $(2) \
   > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
 
 # A key holds the hash of a stage's inputs and is rewritten only when that changes.

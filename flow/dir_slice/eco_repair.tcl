@@ -12,7 +12,7 @@
 #   since case analysis had held the bit at 0 when the tree and placement were repaired, and the
 #   resizer's buffering here, which has no estimate for the wires of the nets that it makes, put three
 #   buffers beside the driver and left 396 ps.
-# The third round then routes every net again (below). The procedures change the netlist through the
+# The second and third rounds then route every net again (below). The procedures change the netlist through the
 # database, as the stage's own clock leaf split does, so that the incremental global route and the
 # timer follow every change.
 
@@ -170,17 +170,19 @@ if {$setup_short && $source eq "6_final"} {
 set hold_margin [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 3 ? 3 : 10}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# The third round routes every net again from its global route, the clock tree's too. The stage
-# otherwise keeps the wires of every net whose pins did not change, which it reads from its list of the
-# nets' pins before the repair; every net is taken off that list here. Among kept wires the top's router
-# did not converge: the second round's 165 changed nets stayed at 100 markers in the channels for 24
-# iterations and two reroutes of the marker nets (run T6i), and a third round that routed again the
-# 1,864 nets of the cells around those markers stayed at 1,087 (run T6j, stopped). Routing every
-# signal net again with the clock tree's wires kept reached 0 markers but left 14 scan enable pins at
-# 321 to 331 ps of slew at the fast corner (run T6k); routing every net again reached one marker, on M2
-# beside the engine's abstract, and no slew violation (run T6l).
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 3} {
+# The second and third rounds route every net again from their global routes, the clock tree's too
+# (the first does so through ECO_REROUTE_ALL). The stage otherwise keeps the wires of every net whose
+# pins did not change, which it reads from its list of the nets' pins before the repair; every net is
+# taken off that list here. Among kept wires the top's router did not converge: the second round's 165
+# changed nets stayed at 100 markers in the channels for 24 iterations and two reroutes of the marker
+# nets (run T6i), a third round that routed again the 1,864 nets of the cells around those markers
+# stayed at 1,087 (run T6j, stopped), and the second round's 46 nets of five split slew nets stayed at
+# 213 for 30 iterations (run T8), whose third round, finding no timing fault, was skipped and passed
+# them on. Routing every signal net again with the clock tree's wires kept reached 0 markers but left
+# 14 scan enable pins at 321 to 331 ps of slew at the fast corner (run T6k); routing every net again
+# reached one marker, on M2 beside the engine's abstract, and no slew violation (run T6l).
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 2} {
   set count [dict size $pins]
   set pins [dict create]
-  puts "eco: the third round routes every net again, $count of them with wires before the repair"
+  puts "eco: round $::env(ECO_ROUND) routes every net again, $count of them with wires before the repair"
 }

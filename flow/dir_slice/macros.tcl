@@ -46,3 +46,40 @@ foreach row [[ord::get_db_block] getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# Routing keep-out along the partitions' edges
+# A partition's abstract obstructs M1 to M5 over its whole outline, and the router let top wires end
+# on M2 within a few nanometres of it: routing in run T8 (M2 spacing between the engine's abstract and
+# a scan net at x = 55.722 um, beside its west edge at 55.728), as on T6l, and its ECO rounds kept up
+# to four such markers through 30 iterations and two reroutes of their nets. A strip 0.1 um wide on M2
+# and M3 outside each partition's edge keeps the top's lower wires off it. The partitions' pins lie on
+# M4 and M5, and the top's cells stay 2.16 um from the partitions, so the strips block no pin. They go
+# in before anything is routed: laid over T8's routed wires, they stopped the router (DRT-1231).
+set keepout_width [ord::microns_to_dbu 0.1]
+set die [[ord::get_db_block] getDieArea]
+set strips 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {max([$box xMin] - $keepout_width, [$die xMin])}]
+  set x2 [expr {min([$box xMax] + $keepout_width, [$die xMax])}]
+  set y1 [expr {max([$box yMin] - $keepout_width, [$die yMin])}]
+  set y2 [expr {min([$box yMax] + $keepout_width, [$die yMax])}]
+  foreach layer_name {M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach rect [list \
+      [list $x1 $y1 [$box xMin] $y2] \
+      [list [$box xMax] $y1 $x2 $y2] \
+      [list $x1 $y1 $x2 [$box yMin]] \
+      [list $x1 [$box yMax] $x2 $y2]] {
+      lassign $rect a b c d
+      if {$c > $a && $d > $b} {
+        odb::dbObstruction_create [ord::get_db_block] $layer $a $b $c $d
+        incr strips
+      }
+    }
+  }
+}
+puts "floorplan: $strips routing keep-out strips on M2 and M3 along the partitions' edges"
