@@ -156,9 +156,11 @@ set before_slew_repair [slew_violations]
 puts "eco: $split_leaves clock leaves and $split_nets nets split, $before_slew_repair slew and capacitance violations left"
 
 # The stage's own repair
-if {$before_slew_repair > 0} {
-  repair_design -slew_margin 20 -cap_margin 20
-}
+# Slew and capacitance are repaired to the margin in every round, not only where a pin is over its
+# limit: every round here routes every net again, which moves the wires of nets close to the limit.
+# Run T9's third round, which repaired only pins over the limit, left 18 scan enable pins at up to
+# 331 ps on two nets (at most 320) that its second round's wires had kept under it.
+repair_design -slew_margin 20 -cap_margin 20
 if {$setup_short && $source eq "6_final"} {
   repair_timing -setup -setup_margin 15
 } elseif {$setup_short} {

@@ -55,6 +55,19 @@ proc slew_violations {} {
   return [regexp -all -line {\(VIOLATED\)$} $report]
 }
 
+# The router's markers on the routed database: a report that is missing or cannot be read counts as
+# markers, so that the database is routed again rather than passed on.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+set source_marker_count [router_markers $source_markers]
+
 set before_setup [worst_slack -max]
 # Setup below this guard is repaired too. The port budgets count from the register nearest the mean
 # clock arrival at every corner loaded: with both corners here that register differs from the one
@@ -173,9 +186,12 @@ if {$renamed} {
 # A level whose detailed routing is capped keeps its markers anyway, so it goes to the hand-off
 # files unchanged.
 # So does a routed database with nothing to repair, which would otherwise be routed again in full
-# for nothing (two hours and more on the engine).
+# for nothing (two hours and more on the engine): no setup, hold or slew fault, and no router marker.
+# The test read timing alone before, and the top's third round passed on the 215 markers that its
+# second round had left (run T8).
 # Either way the router's markers of the routed database stay this stage's markers.
-if {[info exists ::env(DRT_END_ITERATION)] || (!$setup_short && $before_hold >= 0 && $before_slew == 0)} {
+set nothing_to_repair [expr {!$setup_short && $before_hold >= 0 && $before_slew == 0 && $source_marker_count == 0}]
+if {[info exists ::env(DRT_END_ITERATION)] || $nothing_to_repair} {
   if {[file exists $source_markers]} {
     file copy -force $source_markers $reports/eco_drc.rpt
   }
@@ -184,8 +200,8 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   puts "eco: routing is capped at this level, the routed database goes to the hand-off files unchanged"
   fill
   save_stage 6_eco
-} elseif {!$setup_short && $before_hold >= 0 && $before_slew == 0} {
-  puts "eco: setup at least $setup_guard ps, no hold or slew violation on the routed database, which goes to the hand-off files unchanged"
+} elseif {$nothing_to_repair} {
+  puts "eco: setup at least $setup_guard ps, no hold or slew violation and no router marker on the routed database, which goes to the hand-off files unchanged"
   fill
   save_stage 6_eco
 } else {
