@@ -632,6 +632,26 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 215 router markers after ECO round 2 (sign-off's routing check: 1)
      - not counted
      - 54,996 die
+   * - T9
+     - ``dir_slice`` from its floorplan on R1's partitions with T8's views and flow, M2 and M3 keep-out strips along the partitions' edges, every ECO round routing every net again
+     - sign-off FAIL on electrical (18 scan enable pins at up to 331.2 ps at FF, at most 320; partial run); routing passes
+     - +23.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 after detailed route and after each ECO round
+     - not counted
+     - 54,996 die
+   * - T10
+     - ``dir_slice``: T9's routed database through the ECO stage again, with slew repaired to its margin in every round and the skip test reading the router's markers
+     - SIGNOFF PASS at every level (bank and engine as R1); flat timing passes (+11.6 / +4.1 FF); port clocks 1 outside (+52.2 ps)
+     - +11.6
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (rounds 2 and 3 skipped: nothing to repair)
+     - not counted
+     - 54,996 die
 
 Records
 -------
@@ -669,3 +689,4 @@ Records
    2026-12-26_release_1_0
    2026-12-26_top_tree_t7
    2026-12-26_top_views_t8
+   2026-12-26_top_keepout_t9_t10

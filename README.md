@@ -35,44 +35,58 @@ partition port paths (206 of 6,231 outside +-50 ps of the mean at SS), and the e
 (utilization after placement 60.1% against 56% +-3, four scan chains of 1,260 and 1,261 flops against the cap of
 1,250).
 
-## Since release 1.0: the partitions' timing views corrected and the top rebuilt (runs T7 and T8)
+## Since release 1.0: the partitions' timing views corrected and the top rebuilt (runs T7 to T10)
 
-Run T7 rebuilt the top from its tree stage on, around R1's partitions, with a changed tree stage: a buffer beside each
-partition's clock pin, the top's clock gates at the centre of their registers, gates that stay late fed from the clock
-port like the partitions, and early gated branches delayed again after global routing (runs, *The top's clock tree
-around the partitions' pins and the merge buffers' gates (T7)*). It brought the port-clock check from 206 registers
-outside the window to 4, but failed sign-off (drop 2.22% beside the clock port), and flat timing got worse. Read side
-by side, the flat misses lay in the partitions' timing views: their launch arcs were taken at an ideal clock edge and
-from the latest path, and served the early path too.
+Run T7 rebuilt the top's clock tree around R1's partitions (runs, *The top's clock tree around the partitions' pins
+and the merge buffers' gates (T7)*) and brought the port-clock check from 206 registers outside the window to 4, but
+failed sign-off, and flat timing got worse. Read side by side, the flat misses lay in the partitions' timing views:
+their launch arcs were taken at an ideal clock edge and from the latest path, and served the early path too. Run T8
+(runs, *The partitions' timing views at the clock pin's slew, early views, and the top rebuilt around them (T8)*)
+writes each view with the slew of the top's pin buffer at the clock pin and gives it an early twin for min delays,
+and rebuilt the top from its floorplan with T7's tree stage, its faults fixed: flat timing passed, but its top failed
+sign-off's routing check on one M2 marker beside the engine's abstract, and its ECO stage had passed 215 router
+markers on.
 
-Run T8 (runs, *The partitions' timing views at the clock pin's slew, early views, and the top rebuilt around them
-(T8)*) writes each view with the slew of the top's pin buffer at the clock pin and gives it an early twin for min
-delays, and rebuilds the top from its floorplan around R1's partitions with T7's tree stage, its faults fixed. On T8,
-**flat timing passes** (func setup +17.0 ps at SS, hold +6.6 ps at FF; shift passes) and the **port-clock check
-leaves 1 register outside the window** (+51.0 ps at SS, bank 1's scan-output register; 0 at FF). But T8's top is not
-signed off: of sign-off's checks, 27 pass (setup +13.7 ps at SS, hold +4.1 ps at FF, IR 1.35%, clocks, DRC, LVS,
-equivalence with its 33 clock-gate copies among them), and two fail: routing, on one M2 spacing marker between a scan
-net and the engine's abstract at its west edge, and the record of R1's figures, which T8 is not. The ECO stage also
-passed 215 router markers of its second round on, because the test that skips its third round looks at timing alone. Main's flow is the release's again (T8's flow is commit adf383a),
-so `make signoff` rebuilds release 1.0's design; the next step is that skip test, an M2 keep-out along the
-partitions' edges at the top, and one clean `make signoff` with T8's flow.
+Runs T9 and T10 (runs, *The top with routing keep-outs along the partitions' edges and the ECO stage's marker test
+(T9, T10)*) put 0.1 um routing keep-outs on M2 and M3 along the partitions' edges into the top's floorplan, route
+every net again in each ECO round at the top, repair slew to its margin in every such round, and make the ECO stage
+route a database with router markers again instead of passing it on. T9's top routed with no marker but left 18
+scan enable pins over the slew limit; T10 took T9's routed top through the changed ECO stage. **On the T10 build
+every level gives `SIGNOFF PASS`** (bank and engine as R1, whose ECO stages rerun with the new test gave their
+databases byte for byte; top setup +11.6 ps at SS, hold +4.1 ps at FF, IR 1.35%, DRC and LVS passing, 0 router
+markers), and **flat timing passes** (func setup +11.6 ps at SS, hold +4.1 ps at FF; shift passes).
+
+**The design is not signed off as a whole.** Two of the project's own checks still fail on the T10 build: the clock
+arrival at the registers on partition port paths (1 of 6,231 outside +-50 ps of the slice's mean at SS, bank 2's
+scan-output register at +52.2 ps; 0 at FF), and the engine's floorplan targets (as on R1). Main's flow is T10's
+(commit 54e4e37). The T10 build is not a clean-checkout run: its partitions are R1's, built by `make signoff` from an
+empty build folder, with their views written again (the bank's tree stage, rerun in T8's copy of that folder, wrote other bytes with
+the same log, and R1's database was kept; runs, the T8 record); its top was built by `make flow-gds-dir_slice` in
+that folder, every stage reused only where its inputs' content was the same; sign-off and the own checks ran as the targets that
+`make signoff` runs (`signoff-dir_bank`, `signoff-dir_engine`, the top's run with `--record`, `own-checks`). Release
+1.0 stays commit 5ac9fb4.
+
+![routed top level of run T10: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t10.png)
+
+The picture is T10's final top database, drawn as the release picture is.
 
 ## Targets
 
-Figures are from run R1 (commit 5ac9fb4) unless a run is named. The release record (runs, *Release 1.0*) carries them,
-read from sign-off's reports and the own checks' output of that run, which are not committed. `runs/signoff.csv` holds
-the figures that sign-off recorded on R1's databases: `signoff run --record` at each level, each with its own
-`--out`, in the release run's clone and build folder after the release run, gave `SIGNOFF PASS` at every level
-again.
+Figures are from the T10 build (flow of commit 54e4e37: R1's partitions, T10's top) unless a run is named; the
+partitions' figures are those of R1 (commit 5ac9fb4), whose databases they are. The T10 record (runs, *The top with
+routing keep-outs along the partitions' edges and the ECO stage's marker test (T9, T10)*) and the release record
+(runs, *Release 1.0*) carry them, read from sign-off's reports and the own checks' output, which are not committed.
+`runs/signoff.csv` holds the figures that sign-off recorded: the partitions' on R1's databases, the top's on T10's
+(`signoff run --record`, which gave `SIGNOFF PASS`).
 
-| target | limit | measured (R1, 5ac9fb4) | source |
+| target | limit | measured (T10 build) | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +7.5 ps, engine +17.5 ps, top +13.6 ps; flat **-3.2 ps** (a miss; T6l with B7 and N16: +6.5 ps) | sign-off, `scripts/flat_timing.tcl` |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.9 ps, engine +6.6 ps, top +9.3 ps (FF); flat **-2.9 ps** at FF on 12 endpoints (a miss; T6l: +3.2 ps) | sign-off, flat timing |
-| shift mode, 100 MHz | slack >= 0 | every level passes; flat setup +311.5 ps, hold +6.6 ps | sign-off, flat timing |
-| clock slew at TT | at most 60 ps | bank 43.7, engine 23.5, top 44.7 ps | sign-off |
-| port skew at each level | within 50 ps of the mean | bank 36.3, engine 11.0, top 34.9 ps | sign-off |
-| clock arrival at port registers across the levels | within 50 ps of the slice's mean | **206 of 6,231 outside at SS** (worst +73.3 ps), 60 at FF (a miss; T6l: 26 and 20) | `scripts/port_clocks.tcl` |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +7.5 ps, engine +17.5 ps, top +11.6 ps; flat +11.6 ps (R1: -3.2 ps) | sign-off, `scripts/flat_timing.tcl` |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.9 ps, engine +6.6 ps, top +4.1 ps (FF); flat +4.1 ps at FF (R1: -2.9 ps) | sign-off, flat timing |
+| shift mode, 100 MHz | slack >= 0 | every level passes; flat setup +348.7 ps, hold +6.6 ps | sign-off, flat timing |
+| clock slew at TT | at most 60 ps | bank 43.7, engine 23.5, top 42.1 ps | sign-off |
+| port skew at each level | within 50 ps of the mean | bank 36.3, engine 11.0, top 20.7 ps | sign-off |
+| clock arrival at port registers across the levels | within 50 ps of the slice's mean | **1 of 6,231 outside at SS** (+52.2 ps, `u_bank2/u_correct.correct_set[0]`, whose only port path is the scan output), 0 at FF (a miss; R1: 206 and 60) | `scripts/port_clocks.tcl` |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with each level's final netlists | bench `test=latency`, `make bench-figures` |
 | sustained workload | >= 200 lookups per 100 cycles | 200 on the RTL and with each level's final netlists | bench `test=workload` |
 | cells as placed | about 116,000 | 117,444 (4 x 15,864 + 31,557 + 22,431, fill and taps aside) | floorplan check |
@@ -81,10 +95,10 @@ again.
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | 7,814, 8,791, 54,996 um2 | sign-off |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.12 (221.4 x 248.4 um), channels 10.15 to 10.26 um | floorplan |
 | SLVT share | <= 35% at each level | bank 11.6%, engine 10.2%, top 9.1% (placed) | floorplan check |
-| routing | no overflow, no router marker | global route overflow: bank 0, engine 0, top 48 edges (5 on one layer), which the top's router clears; 0 router markers at every level; DRC and LVS pass | flow logs, sign-off |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.33%, engine 0.21%, top 1.54%; summed 1.88% and 1.75% | sign-off, `scripts/ir_levels.py` |
-| power at TT, workload | (reported) | bank 37.8 mW, engine 13.5 mW, slice 172.5 mW | sign-off |
-| mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 95% | sign-off |
+| routing | no overflow, no router marker | global route overflow: bank 0, engine 0, top 0 (T9's global route, which T10 keeps); 0 router markers at every level; DRC and LVS pass | flow logs, sign-off |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.33%, engine 0.21%, top 1.35%; summed 1.68% and 1.56% | sign-off, `scripts/ir_levels.py` |
+| power at TT, workload | (reported) | bank 37.8 mW, engine 13.5 mW, slice 172.8 mW | sign-off |
+| mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | sign-off |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | sign-off |
 | scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: 27 chains, 26,696 flops; bank 991, top 954 to 955 and 70, engine **1,260 and 1,261** (a miss) | `scripts/scan_flush.sh`, floorplan check |
 | four-state reset | no control output unknown after reset | passes on the RTL and with each level's netlists | `tb/reset_x.sh` |
@@ -94,31 +108,27 @@ again.
 
 Misses, each in `signoff/pending` with its best figure and cause:
 
-- Flat timing (own check). On the release build the top's paths into and out of `u_bank0` miss by 3.2 ps (setup at
-  SS, `u_bank0/u_output.rsp_valid` to `u_lf_merge.merge_msg[6]`) and 2.9 ps (hold at FF, 12 endpoints from
-  `u_rl_crossbar.g_bank[0]` into the bank's `rl` input queue), while each level's own run passes with the others as
-  timing models. The cause was in the partitions' timing views: each clock-to-output arc was taken at an ideal clock
-  edge and from the latest internal path, and served the early path too, which hid misses of about 12 ps from the
-  top's own run (read side by side on T7). With views written at the clock pin's slew and early views for min delays,
-  and the top rebuilt against them (T8), flat timing passes (func setup +17.0 ps at SS, hold +6.6 ps at FF; shift
-  passes), but T8's top is not signed off (one routing marker), so the release's figures stand as the design's.
-- Clock arrival at the registers on partition port paths across the levels (own check): 206 of 6,231 outside +-50 ps
-  of the slice's mean at SS on the release build (worst +73.3 ps), 26 on T6l, 4 on T7, **1 on T8** (+51.0 ps at SS,
-  `u_bank1/u_correct.correct_set[0]`, whose only port path is the bank's scan output; 0 at FF), whose top is not
-  signed off. Four attempts: T6l's tree, T6m's skew round on the routed top, T7's tree and T8's (runs, *Clock arrival
-  at the port registers across the levels* and the T7 and T8 records).
-- T8's top: sign-off's routing check fails on one M2 spacing marker between a scan net and the engine's abstract at
-  its west edge, and the ECO stage's test for skipping its third round looks at timing alone, so 215 router markers
-  of its second round went on (sign-off's own routing check reads one). Both are to be fixed before T8's flow goes
-  back to main.
+- Clock arrival at the registers on partition port paths across the levels (own check): 1 of 6,231 outside +-50 ps
+  of the slice's mean at SS on the T10 build (`u_bank2/u_correct.correct_set[0]`, +52.2 ps, whose only port path is
+  the bank's scan output; 0 at FF), where R1 had 206. Bank 2's port registers lie +5.4 to +52.2 ps from the mean, the
+  top's tree having balanced it against the top registers it talks to (+9.0 ps on global-route parasitics), not
+  against the slice's mean. Five attempts: T6l's tree, T6m's skew round on the routed top, T7's tree, T8's (1
+  outside, bank 1's scan-output register at +51.0 ps) and T10's (runs, *Clock arrival at the port registers across
+  the levels* and the T7, T8 and T9/T10 records).
 - The engine's floorplan targets: utilization after placement 60.1% against 56% +-3 (the repair's buffers and hold
   buffers in a die held to its 8,800 um2 goal), and four scan chains of 1,260 and 1,261 flops against the flow's cap
   of 1,250 (a fifth chain needs a scan port pair on the engine and the top). Both need an engine and top rebuild.
+- No `make signoff` of this flow from a clean checkout has run yet: the T10 build reused R1's partitions and built the
+  top by make stage by stage (see above).
 
 Known weaknesses:
 
 - The port-clock check follows the netlist, not case analysis, so in the functional mode it counts registers whose
   only partition port path runs through the scan output (one per bank, 45 to 56 ps after the mean on T6l).
+- The top's tree stage trims the gated branches with one batch of feeds from the clock port, so a late branch can
+  stay (+35.2 ps on placement estimates on T8), and after global routing it only adds delays, so branches that took
+  delays at the tree stage read up to +41.8 ps late on T8 (runs, the T8 record); neither put a register outside the
+  port-clock window there.
 - The top's clock tree leaves buffers that drive nothing (on T6l: three delay buffers of the feeds, two leaf
   buffers, one on `reg_clk` and five delay buffers in front of clock gates; runs, *The top's third ECO round*).
 - Late merges from a home outside the specification's assumption (DR29); the slice assumes an exact home (DR20); with
@@ -144,6 +154,9 @@ Known weaknesses:
   budgets*) and the slice's budgets counted from the top's register (*Clock trees*).
 - The flow from synthesis to GDS at every level, its ECO stage, scan insertion and the hand-off views, all rebuilt
   by `make` from committed files.
+- Flat timing across the levels (own check) on the T10 build: func setup +11.6 ps at SS and hold +4.1 ps at FF,
+  shift passing, with the partitions' views written at the clock pin's slew and early views for min delays (T8), and
+  `SIGNOFF PASS` at every level on that build (T10).
 - `SIGNOFF PASS` at every level from a clean checkout (run R1), with scan flush through all 27 chains, the four-state
   reset check and the bench's latency (9 cycles, spread 0) and workload (200 lookups per 100 cycles) figures on the
   RTL and with every level's final netlists, IR over the levels, and the hand-off views (`make handoff`) built from
@@ -175,7 +188,11 @@ content of its inputs changes, never for a date alone, so a later `make` reuses 
 same inputs. The release run's last invocation (`make -j3 FLOW_THREADS=10 SIGNOFF_THREADS=4 signoff`, with
 the partitions and the top's stages up to detailed route already built) took 2 h 33 min on 15 cores and ended with status 2, since own checks fail; the partitions'
 part had taken 1 h 48 min at 4 threads a stage, and the top from synthesis to detailed route 32 minutes at 8 and 12.
-A stage's result repeats exactly only at the same `FLOW_THREADS`, and not always then: the bank's and the engine's tree
+Each level's thread count is pinned in `flow/flow.mk` (the partitions 4, the top 10; `FLOW_THREADS` on make's command
+line sets every level's at once), since a stage's result repeats exactly only at the same count, and not always then: the bank's and the engine's tree
 stages at 4 threads gave R1's databases byte for byte in one run, and the bank's at 14 another one (runs, the T7
 record); in T8's build the bank's tree stage at 4 threads wrote a database whose bytes differ from R1's with the same
-log apart from run times, and the engine's gave R1's bytes again (runs, the T8 record).
+log apart from run times, and the engine's gave R1's bytes again (runs, the T8 record); with the ECO stage's new
+skip test both partitions' ECO stages at 4 threads gave R1's databases byte for byte (the T9/T10 record). T9's top
+took 3 h 3 min from its floorplan to its layout at 10 threads, with those two ECO stages running beside it, and
+T10's ECO stage 37 minutes.
