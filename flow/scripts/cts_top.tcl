@@ -749,7 +749,12 @@ proc find_partition_feeds {} {
 
 # Partition registers against the top's
 # Each partition's registers, its pin arrival plus its insertion delay, are brought to the mean of
-# the top registers that talk to its pins.
+# all the top's registers on the clock, which stands for the slice's mean once every partition is
+# there. Until T10 the target was the mean of the top registers that talk to the partition's pins:
+# on T10 those of bank 2 lay 10 ps after the mean of all, its pin took one more delay buffer (23 ps)
+# than the mean of all asked for, and at SS the bank's registers ended 15.8 ps after the slice's
+# mean, with its scan-output register 52.2 ps after it, outside the port registers' window of
+# +-50 ps (runs, T9 and T10).
 proc delay_partition_feeds {} {
   set block [ord::get_db_block]
   if {![info exists ::register_clock_pins]} {
@@ -779,12 +784,12 @@ proc delay_partition_feeds {} {
   }
   for {set round 0} {$round < $::top_rounds} {incr round} {
     set late 0.0
+    set target [mean_arrival $registers]
     dict for {partition iterm} $pins {
       set reach [expr {[clock_arrival [pin_name $iterm]] + [dict get $insertion $partition]}]
-      set late [expr {max($late, $reach - [mean_arrival [dict get $talking $partition]])}]
+      set late [expr {max($late, $reach - $target)}]
     }
-    puts [format "top clock: top registers at %.1f ps, partitions up to %.1f ps behind the registers they talk to" \
-      [mean_arrival $registers] $late]
+    puts [format "top clock: top registers at %.1f ps, partitions up to %.1f ps behind them" $target $late]
     if {$late <= $::top_tolerance} {
       break
     }
@@ -801,9 +806,10 @@ proc delay_partition_feeds {} {
   # Each partition at its pin
   for {set round 0} {$round < $::top_rounds} {incr round} {
     set changes 0
+    set target [mean_arrival $registers]
     dict for {partition iterm} $pins {
       set reach [expr {[clock_arrival [pin_name $iterm]] + [dict get $insertion $partition]}]
-      if {$reach < [mean_arrival [dict get $talking $partition]] - $::top_tolerance} {
+      if {$reach < $target - $::top_tolerance} {
         delay_clock_input [partition_delay_input $iterm]
         incr changes
       }
@@ -818,27 +824,30 @@ proc delay_partition_feeds {} {
 
 # Delay buffers that each partition's clock pin still needs on global-route parasitics, counted at
 # once from one buffer's delay, and of those that a late partition's pin can give up. The gates' delays are counted first,
-# so that the registers behind them read as they will be (arrival_shift).
-# On T7 bank 1 read 22.8 ps after the top registers it talks to on global-route parasitics, which
-# this stage did not take back, as it only delayed early partitions.
+# so that the registers behind them read as they will be (arrival_shift). The target is the mean of
+# all the top's registers, as at the tree stage. On T7 bank 1 read 22.8 ps after the top registers
+# it talks to on global-route parasitics, which this stage did not take back, as it only delayed
+# early partitions.
 proc partition_delays_needed {} {
   if {![info exists ::register_clock_pins]} {
     collect_register_clock_pins
   }
   set needs [dict create]
   set removals [dict create]
+  set clock_net [lindex [lindex $::partition_clocks 0] 1]
+  set target [mean_arrival [lindex [clock_fanout $clock_net] 0]]
   foreach entry $::partition_clocks {
     set iterm [lindex $entry 0]
     set inst [$iterm getInst]
     set reach [expr {[clock_arrival [pin_name $iterm]] + [partition_insertion [[$inst getMaster] getName]]}]
-    set early [expr {[mean_arrival [partition_port_registers [$inst getName]]] - $reach}]
+    set early [expr {$target - $reach}]
     set count [expr {int(round(abs($early) / $::top_delay_step))}]
     if {$early > $::top_tolerance && $count > 0} {
       dict set needs [pin_name [partition_delay_input $iterm]] $count
     } elseif {$early < -$::top_tolerance && $count > 0} {
       dict set removals [pin_name [partition_delay_input $iterm]] $count
     }
-    puts [format "top clock: %s %+.1f ps from the top registers it talks to" [$inst getName] [expr {-$early}]]
+    puts [format "top clock: %s %+.1f ps from the top's registers" [$inst getName] [expr {-$early}]]
   }
   return [list $needs $removals]
 }
