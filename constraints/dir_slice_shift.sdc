@@ -83,10 +83,10 @@ set_input_delay {*}$register -max 4000 [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
 # Scan chains
-# Chains 0 to 25 run on clk, and chain 26 is the register port's own, on reg_clk.
+# Chains 0 to 26 run on clk, and chain 27 is the register port's own, on reg_clk.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -94,10 +94,10 @@ set_input_delay {*}$core -max 4000 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 4000 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$register -max 4000 [get_ports {scan_in[26]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[26]}]
-set_output_delay {*}$register -max 4000 [get_ports {scan_out[26]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[26]}]
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[27]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[27]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[27]}]
 
 # Register-port crossing
 # The functional paths between the clocks still cross through synchronizers in this mode,

@@ -185,11 +185,12 @@ These come from the bench's runs on the final netlists (``6_eco.v`` of run R1, b
 Test
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 27 scan chains, each
-inside one partition and one clock domain: 991 flops in each bank's four, 1,260 and 1,261 in the engine's four, 954
-and 955 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (26,696 in all, run R1): bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` in
-bank ``b``, bits 19 to 16 in the engine, bits 25 to 20 in the top's ``clk`` domain and bit 26 in its ``reg_clk``
-domain. Every clock gate is open in shift mode. The reset synchronizers are not on the chains.
+In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 28 scan chains, each
+inside one partition and one clock domain: 991 flops in each bank's four, 1,008 and 1,009 in the engine's five (run
+N17), 954 and 955 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (T12's placement; 26,696 in all): bits
+4b+3 to 4b of ``scan_in`` and ``scan_out`` in bank ``b``, bits 20 to 16 in the engine, bits 26 to 21 in the top's
+``clk`` domain and bit 27 in its ``reg_clk`` domain. Every clock gate is open in shift mode. The reset synchronizers
+are not on the chains.
 
 Supply and power
 ----------------

@@ -706,7 +706,7 @@ Test
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, every
 clock gate is open through its test enable and the reset synchronizers pass their reset pin straight through. All
 flops but the reset synchronizers are on scan chains of about 1,000 flops, each inside one partition and one clock
-domain: four chains in each bank, four in the engine, six in the top's core domain and one in its register domain.
+domain: four chains in each bank, five in the engine, six in the top's core domain and one in its register domain.
 Clock gates (``ICGx*``), synchronizers, reset synchronizers and SRAMs stand behind wrappers.
 
 Floorplan

@@ -12,7 +12,7 @@ module dir_engine
   import dir_pkg::*;
 #(
   parameter int TABLE_DEPTH = DEFAULT_TABLE_DEPTH,
-  parameter int SCAN_CHAINS = 4
+  parameter int SCAN_CHAINS = 5
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

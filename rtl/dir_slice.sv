@@ -2,7 +2,7 @@
 module dir_slice
   import dir_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 27
+  parameter int SCAN_CHAINS = 28
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -724,8 +724,8 @@ module dir_slice
     .err_unexpected      (engine_unexpected),
     .scan_en             (scan_en),
     .scan_mode           (test_mode),
-    .scan_in             (scan_in[19:16]),
-    .scan_out            (scan_out[19:16])
+    .scan_in             (scan_in[20:16]),
+    .scan_out            (scan_out[20:16])
   );
 
   // proxy messages
@@ -740,6 +740,6 @@ module dir_slice
                        prx_rp_answer, prx_rp_index};
 
   // The flow stitches the top's own chains, in the core and register port domains.
-  assign scan_out[26:20] = 7'd0;
+  assign scan_out[27:21] = 7'd0;
 
 endmodule

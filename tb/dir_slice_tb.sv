@@ -67,8 +67,8 @@ module dir_slice_tb;
   logic        reg_irq;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [26:0] scan_in = '0;
-  logic [26:0] scan_out;
+  logic [27:0] scan_in = '0;
+  logic [27:0] scan_out;
 
   dir_slice dut (
     .clk           (clk),

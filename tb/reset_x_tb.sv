@@ -25,7 +25,7 @@ module reset_x_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_irq;
-  logic [26:0] scan_out;
+  logic [27:0] scan_out;
 
   dir_slice dut (
     .clk           (clk),
@@ -53,7 +53,7 @@ module reset_x_tb;
     .reg_irq       (reg_irq),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (27'b0),
+    .scan_in       (28'b0),
     .scan_out      (scan_out)
   );
 

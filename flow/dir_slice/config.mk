@@ -19,5 +19,5 @@ export TOP_M7_STRAPS = 0.544 0.192 5.4 2.0
 # and east pins avoid
 export TOP_M6_STRAPS = 0.288 0.096 5.4 0.513
 export SCAN_MAX_LENGTH = 1250
-export SCAN_OWN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:clk 25:clk 26:reg_clk
+export SCAN_OWN_CHAINS = 21:clk 22:clk 23:clk 24:clk 25:clk 26:clk 27:reg_clk
 export PLACE_DENSITY = 0.60

@@ -5,8 +5,21 @@ load_stage $build/4_1_global.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Electrical repair
+# A level may bar buffers from this repair alone (REPAIR_DONT_USE). On the engine, repair_design
+# buffered 549 nets with 2,355 buffers, 385 of them BUFx16f and 45 BUFx24 on nets of 9 to 24
+# loads, and utilization after placement read 60.1% against the starting 56% +-3. Barring
+# BUFx12f and BUFx16f alone, it took BUFx24 instead (60.4%); barring BUFx6f and every stronger
+# buffer, 58.3% with setup slack +6.2 ps after the stage (+4.7 ps before), on R1's global
+# placement. The clock tree and the later repairs keep every buffer.
 estimate_parasitics -placement
+if {[info exists ::env(REPAIR_DONT_USE)]} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
 repair_design
+if {[info exists ::env(REPAIR_DONT_USE)]} {
+  unset_dont_use $::env(REPAIR_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 global_connect
 
 # Legal placement

@@ -69,7 +69,7 @@ module dir_engine_unit_tb
   logic [3:0]                   prx_rp_credit = '0;
   logic [INDEX_BITS-1:0]        csr_occupancy;
   logic                         err_unexpected;
-  logic [3:0]                   scan_out;
+  logic [4:0]                   scan_out;
 
   for (genvar b = 0; b < 4; b++) begin : g_victim_tag
     assign tbl_alloc1_tag[b] = tbl_alloc1_addr[b][LINE_SET_BITS+:LINE_TAG_BITS];
@@ -110,7 +110,7 @@ module dir_engine_unit_tb
     .prx_rp_socket (prx_rp_socket), .prx_rp_tag (prx_rp_tag), .prx_rp_line (prx_rp_line),
     .prx_rp_answer (prx_rp_answer), .prx_rp_index (prx_rp_index), .prx_rp_credit (prx_rp_credit),
     .csr_occupancy (csr_occupancy), .err_unexpected (err_unexpected),
-    .scan_en (1'b0), .scan_mode (1'b0), .scan_in (4'b0), .scan_out (scan_out)
+    .scan_en (1'b0), .scan_mode (1'b0), .scan_in (5'b0), .scan_out (scan_out)
   );
 
   // whole messages, as the top forms them

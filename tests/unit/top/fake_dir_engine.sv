@@ -4,7 +4,7 @@ module dir_engine
   import top_unit_pkg::*;
 #(
   parameter int TABLE_DEPTH = 32,
-  parameter int SCAN_CHAINS = 4
+  parameter int SCAN_CHAINS = 5
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -27,7 +27,7 @@ module top_unit_tb;
   logic                 reg_ack;
   logic [31:0]          reg_rdata;
   logic                 reg_irq;
-  logic [24:0]          scan_out;
+  logic [27:0]          scan_out;
 
   logic [63:0]          lf_payload;
   logic [71:0]          lf_error;
@@ -75,7 +75,7 @@ module top_unit_tb;
     .reg_irq       (reg_irq),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       ({9'd0, 4'd3, 4'd2, 4'd1, 4'd0}),
+    .scan_in       ({12'd0, 4'd3, 4'd2, 4'd1, 4'd0}),
     .scan_out      (scan_out)
   );
 
