@@ -62,8 +62,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_hold.r
 
 # Setup again
 # Legalizing the delay chains moved their neighbours, which cost the merge paths 80 ps in a trial.
+# No buffer is removed here: the hold and clock delay buffers just placed are buffers too, and on
+# the top built with the engine's fifth scan chain (T12) a removal stopped the stage with GRT-0013
+# (a net of the incremental route's new ones missing from the router when it was to be merged).
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_setup.rpt {*}$congestion
 
