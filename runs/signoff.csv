@@ -23,18 +23,18 @@ dir_engine,bench_latency_spread_cycles,0
 dir_engine,bench_lookups_accepted_per_100_cycles,200
 dir_engine,bench_lookups_per_100_cycles,200
 dir_engine,bench_peak_lookups_per_100_cycles,110
-dir_engine,cell_area_um2,5104.34
+dir_engine,cell_area_um2,4957.9
 dir_engine,core_area_um2,7989.26
 dir_engine,die_area_um2,8791.04
 dir_engine,excepted_endpoints,0
 dir_engine,exceptions,4
-dir_engine,hold_slack_ns,0.006559
+dir_engine,hold_slack_ns,0.007177
 dir_engine,period_ns,1
-dir_engine,power_mw,13.4996
-dir_engine,setup_slack_ns,0.01746
-dir_engine,synth_cells,31801
-dir_engine,timed_endpoints,20690
-dir_engine,wire_length_um,266215
+dir_engine,power_mw,13.5349
+dir_engine,setup_slack_ns,0.01214
+dir_engine,synth_cells,31802
+dir_engine,timed_endpoints,20692
+dir_engine,wire_length_um,266377
 dir_slice,bench_cycles,5624
 dir_slice,bench_latency_max_cycles,9
 dir_slice,bench_latency_spread_cycles,0
