@@ -652,6 +652,36 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 0 (rounds 2 and 3 skipped: nothing to repair)
      - not counted
      - 54,996 die
+   * - T11
+     - ``dir_slice`` from the tree stage of the T10 build, partitions balanced against the mean of all the top's registers
+     - SIGNOFF PASS at every level (bank and engine as R1); flat timing passes (+17.5 / +2.5 FF); port clocks 0 outside
+     - +23.2
+     - 0
+     - +4.7 (FF)
+     - 26 at the first global route (M4 17, M6 9)
+     - 0 (rounds 2 and 3 skipped: nothing to repair)
+     - not counted
+     - 54,996 die
+   * - N17
+     - ``dir_engine`` with a fifth scan chain and the placement's repair held to BUFx5 and smaller (branch ``engine-five-chains``)
+     - SIGNOFF PASS (with ``--record``); floorplan check passes (58.3%, chains of 1,008 and 1,009)
+     - +12.1
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 31,549 placed
+     - 8,791 die
+   * - T12
+     - ``dir_slice`` from synthesis with N17's views (branch ``engine-five-chains``)
+     - global route, stopped: setup -68.0 at global route (tree -72.1); GRT-0013 in the first try
+     - -68.0
+     - -1,131
+     - +4.4
+     - 0
+     - not routed
+     - not counted
+     - 54,996 die
 
 Records
 -------
@@ -690,3 +720,4 @@ Records
    2026-12-26_top_tree_t7
    2026-12-26_top_views_t8
    2026-12-26_top_keepout_t9_t10
+   2026-12-27_port_clock_balance_t11
