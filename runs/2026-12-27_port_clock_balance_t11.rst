@@ -134,6 +134,27 @@ The top from synthesis with N17's views, at 10 threads, T11's tree stage.
   on bank 0's pin moved the path to -113.1 ps and bank 0's input ``req_lf_valid`` to +845.1 ps), so it is no fix by
   itself.
 
+Run T12b: the partitions' arcs stretched at placement
+----------------------------------------------------
+
+T12 from its floorplan again (commit 987f4f2 on the branch) with the placement's setup repair reading the partitions'
+timing arcs 1.6 times as long (``set_timing_derate -late -cell_delay`` on the partition instances, the placement
+stage only), so that bank 0's ``rsp_valid`` reads about 117 ps after an ideal edge instead of 73.
+
+- Placement: setup -158.8 ps, TNS -5,005.8 ps, the worst at the top's ``scan_out[0]``, which the stretched arc
+  feeds straight through to a port; the repair resized 949 cells and added 54 buffers.
+- Tree: setup **-78.8 ps** (T12: -72.1 ps) on the same path, bank 0's ``rsp_sink[0]`` to
+  ``u_lf_merge.merge_msg[9]``: the bank's pin at 258.4 ps, the merge register's clock at 433.2 ps (behind
+  ``u_lf_merge``'s merge gate, about 65 ps before the top's mean), 806 ps of data delay.
+- Global route: setup **-57.2 ps**, TNS -578.6 ps, hold -3.3 ps (T12: -68.0 / -1,131.4 / +4.4 ps), on
+  ``u_lf_merge``'s bank 0 entry gates and merge register; banks 0 to 3 and the engine at +0.8, -7.7, -29.6, +2.1 and
+  -26.7 ps from the top's registers before the balance (bank 2 and the engine took one delay buffer each), 46 delay
+  buffers at gates. Not routed.
+
+The stretched arcs took 11 ps off the worst path and half the negative slack at global route, not enough. The merge
+gate's early branch and the longer data path together cost more than the tree stage and the repairs after it give
+back.
+
 Outcome
 -------
 
@@ -141,6 +162,6 @@ T11 closes the port-clock check (0 of 6,231 outside at SS and FF) with ``SIGNOFF
 timing passing; its flow is main's (commit 48d5658). The engine with five chains and the narrower repair buffers meets
 its floorplan targets (N17), but the top built around it (T12) misses setup by 68 ps at global route on a new
 synthesis of the top, so main keeps the four-chain engine and the engine's floorplan stays in ``signoff/pending``.
-Next: time the partitions' outputs at placement as the tree will clock them (the views' late arcs, with the
-partitions' insertion, against the top's registers), or give the placement's repair a margin on the paths from
-partition outputs, and rebuild the top from synthesis with N17.
+Stretching the partitions' arcs at placement (T12b) gained 11 ps. Next: bring ``u_lf_merge``'s early gated branches
+to the top's mean at the tree stage itself rather than after global routing, shorten the banks' response paths into
+``u_lf_merge`` at placement, and rebuild the top from synthesis with N17.

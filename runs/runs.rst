@@ -682,6 +682,16 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - not routed
      - not counted
      - 54,996 die
+   * - T12b
+     - ``dir_slice`` as T12 from its floorplan, the partitions' arcs 1.6 times as long in the placement's setup repair (branch ``engine-five-chains``)
+     - global route, stopped: setup -57.2 (tree -78.8)
+     - -57.2
+     - -579
+     - -3.3
+     - not read
+     - not routed
+     - not counted
+     - 54,996 die
 
 Records
 -------

@@ -124,10 +124,13 @@ Misses, each in `signoff/pending` with its best figure and cause:
   engine then passes its floorplan check (58.3%, chains of 1,008 and 1,009) and sign-off. The top rebuilt around it
   (T12), a new synthesis of the top, missed setup by 68.0 ps at global route on the banks' outputs into
   `u_lf_merge`, which its placement had read at +16.9 ps with ideal clocks (the bank's view gives `rsp_valid` 73 ps
-  after an ideal edge, 377 ps after the bank's pin once the tree is built), and was stopped. Next: time the
-  partitions' outputs at placement as the tree will clock them, then rebuild the top with N17 (runs, the T11 record).
-- No `make signoff` of this flow from a clean checkout has run yet: the T11 build reused R1's partitions and built the
-  top by make stage by stage (see above).
+  after an ideal edge, 377 ps after the bank's pin once the tree is built), and was stopped; with the partitions'
+  arcs stretched 1.6 times in the placement's repair (T12b) it read -57.2 ps. Next: bring `u_lf_merge`'s early gated
+  branches to the mean at the tree stage itself and shorten the banks' response paths into it, then rebuild the top
+  with N17 (runs, the T11 record).
+- No `make signoff` of this flow from a clean checkout has finished yet: the T11 build reused R1's partitions and
+  built the top by make stage by stage (see above). One started on a fresh clone of commit 288008c with an empty build
+  folder had not finished when this was written.
 
 Known weaknesses:
 
