@@ -151,6 +151,12 @@ stage only), so that bank 0's ``rsp_valid`` reads about 117 ps after an ideal ed
   -26.7 ps from the top's registers before the balance (bank 2 and the engine took one delay buffer each), 46 delay
   buffers at gates. Not routed.
 
+Read in an OpenROAD session on both tree-stage databases (late arrivals at SS, placement parasitics), the 58
+``u_lf_merge.merge_msg`` registers sit at 526.5 to 531.7 ps on T12b against the top's mean of 539.9 ps, and at 551.0
+to 557.2 ps against 540.7 ps on T11: T11's tree clocked them 13 ps after the mean, T12b's 12 ps before it. The
+capture side of these paths takes the early arrival, and the banks are fed apart from the top's tree, so the 5% OCV
+derates act on the whole of both clock paths (the reports show no reconvergence credit on them).
+
 The stretched arcs took 11 ps off the worst path and half the negative slack at global route, not enough. The merge
 gate's early branch and the longer data path together cost more than the tree stage and the repairs after it give
 back.
