@@ -139,14 +139,14 @@ $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.key
 	@$$(call flow_openroad,$(1),flow/scripts/pdn_$(if $(filter dir_slice,$(1)),top,partition).tcl,3_pdn)
 
 # Global placement and scan stitching
-$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/density.tcl) FLOW_FORCE
+$(FLOW_BUILD)/$(1)/4_1_global.key: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/keepout.tcl flow/$(1)/density.tcl flow/$(1)/placement_clocks.tcl) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/4_1_global.odb: $(FLOW_BUILD)/$(1)/4_1_global.key
 	@$$(call flow_openroad,$(1),flow/scripts/global_place.tcl,4_1_global)
 
 # Electrical repair and legal placement
-$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb $(call flow_sdc,$(1)) flow/scripts/place.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
+$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/4_1_global.odb $(call flow_sdc,$(1)) flow/scripts/place.tcl $(wildcard flow/$(1)/placement_clocks.tcl) $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key

@@ -22,4 +22,3 @@ export SCAN_MAX_LENGTH = 1250
 export SCAN_OWN_CHAINS = 21:clk 22:clk 23:clk 24:clk 25:clk 26:clk 27:reg_clk
 export PLACE_DENSITY = 0.60
 # The placement's setup repair reads the partitions' arcs 1.6 times as long (flow/scripts/place.tcl).
-export PLACE_PARTITION_DERATE = 1.6

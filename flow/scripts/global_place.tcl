@@ -42,7 +42,18 @@ foreach script {keepout.tcl density.tcl} {
 }
 
 # Global placement
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# A level that gives its clocks for placement (placement_clocks.tcl) is placed timing-driven
+# against them. At the top, placed for wire length alone, the path from bank 0's rsp_valid into
+# u_lf_merge's merge register crossed the core five times between the channels on T12b, 100 um
+# at a time, and its data delay at global route differed by 154 ps from T11's placement of the
+# same cells.
+set placement_options {}
+if {[file exists $level_dir/placement_clocks.tcl]} {
+  source $level_dir/placement_clocks.tcl
+  model_placement_clocks
+  set placement_options -timing_driven
+}
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$placement_options
 
 # Partial keep-outs steer only the global placer, and legalization would take them for
 # obstructions.

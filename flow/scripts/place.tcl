@@ -26,19 +26,13 @@ global_connect
 detailed_placement
 
 # Setup repair
-# Hold is repaired after the clock tree, since ideal clocks give it nothing real to fix.
-# At the top, with ideal clocks, a partition's timing view gives its outputs without the clock's
-# path inside it: bank 0's rsp_valid read 73 ps after an ideal edge at placement and 377 ps after
-# the bank's pin once the tree was built (T12), whose path into u_lf_merge then lost 85 ps between
-# placement and the tree. PLACE_PARTITION_DERATE stretches the partitions' arcs late for this
-# repair (their setup arcs too, which only costs repair effort).
+# Hold is repaired after the clock tree, since ideal clocks give it nothing real to fix. A level
+# may give the placement stages its clocks as the tree will build them (placement_clocks.tcl).
 estimate_parasitics -placement
-if {[info exists ::env(PLACE_PARTITION_DERATE)] && [llength $partitions]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set_timing_derate -late -cell_delay $::env(PLACE_PARTITION_DERATE) [get_cells [$inst getName]]
-    }
-  }
+set level_dir $::env(FLOW_DIR)/$level
+if {[file exists $level_dir/placement_clocks.tcl]} {
+  source $level_dir/placement_clocks.tcl
+  model_placement_clocks
 }
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
