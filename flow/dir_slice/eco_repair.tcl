@@ -150,6 +150,96 @@ proc top_split_slew_nets {} {
   return $count
 }
 
+# Late registers on the top's port paths
+# Sign-off holds the registers on the top's port paths within 50 ps of the mean clock arrival of all
+# the registers on their clock, at every corner. After T13's first round u_reset.core_rst_n read
+# 56.0 ps after that mean at SS (+58.3 ps here, on the stage's own parasitics): its leaf, at the
+# south edge, hangs behind a repeater on a long wire below a branch that had taken two delay
+# buffers at the tree stage for the registers it clocks elsewhere. A register on a port path more
+# than the guard after the mean moves up the tree, onto the net that feeds its leaf buffer, where
+# its arrival is about that buffer's input's; one that would then land more than the guard before
+# the mean stays, and is reported. Port paths are the timer's: paths from the inputs that are not
+# clocks and paths to the outputs, so that case analysis (the scan enable) and exceptions hold.
+set top_port_skew_guard 40.0
+
+proc top_port_register_pins {} {
+  set pins [dict create]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![llength [get_clocks -quiet [get_full_name $port]]]} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set pins [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set pins [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+  }
+  return $pins
+}
+
+proc top_move_late_port_registers {guard} {
+  set at_ports [top_port_register_pins]
+  set moved 0
+  foreach clock [all_clocks] {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival < 1e6} {
+        dict set arrivals [get_full_name $pin] $arrival
+      }
+    }
+    if {![dict size $arrivals]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set count 0
+    dict for {name arrival} $arrivals {
+      if {![dict exists $at_ports $name]} {
+        continue
+      }
+      incr count
+      if {$arrival - $mean <= $guard} {
+        continue
+      }
+      set clock_iterm [sta::sta_to_db_pin [get_pins $name]]
+      set leaf [[$clock_iterm getNet] getFirstOutput]
+      if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+        puts [format "eco: port register %s at %+.1f ps from the mean stays: no buffer drives its clock net" \
+          $name [expr {$arrival - $mean}]]
+        continue
+      }
+      set leaf_input [[$leaf getInst] findITerm A]
+      set upper [get_property [get_pins "[string map {\\ {}} [[$leaf getInst] getName]]/A"] arrival_max_rise]
+      if {$upper - $mean < -$guard} {
+        puts [format "eco: port register %s at %+.1f ps from the mean stays: the net above reads %+.1f ps" \
+          $name [expr {$arrival - $mean}] [expr {$upper - $mean}]]
+        continue
+      }
+      $clock_iterm disconnect
+      $clock_iterm connect [$leaf_input getNet]
+      puts [format "eco: port register %s moved from %+.1f ps to about %+.1f ps from the mean, onto the input of %s" \
+        $name [expr {$arrival - $mean}] [expr {$upper - $mean}] [[$leaf getInst] getName]]
+      incr moved
+    }
+    puts [format "eco: %s: %d registers, mean clock arrival %.1f ps, %d of them on port paths" \
+      [get_name $clock] [dict size $arrivals] $mean $count]
+  }
+  puts "eco: $moved registers on port paths moved up the tree"
+  return $moved
+}
+
+top_move_late_port_registers $top_port_skew_guard
+
 set split_leaves [top_split_clock_leaves $top_clock_slew_guard]
 set split_nets [top_split_slew_nets]
 set before_slew_repair [slew_violations]
