@@ -692,6 +692,26 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - not routed
      - not counted
      - 54,996 die
+   * - T13
+     - ``dir_slice`` from synthesis with N17's views, placed timing-driven against the clocks as the tree builds them (clock gates 100 ps ahead, partitions +-54 ps)
+     - ECO round 1; sign-off fails port skew (``u_reset.core_rst_n`` 56.0 ps from the mean, at most 50) and levels (no run of the bank's own in that build folder)
+     - +10.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (rounds 2 and 3 skipped: nothing to repair)
+     - not counted
+     - 54,996 die
+   * - T13b
+     - ``dir_slice``: T13's ECO stage again, late registers on port paths moved up the tree
+     - SIGNOFF PASS at every level (bank R1, engine N17); every own check passes (flat +11.0 / +3.5 FF, port clocks 0 outside, engine floorplan 58.3% and five chains)
+     - +11.0
+     - 0
+     - +8.1 (FF)
+     - 0 (T13)
+     - 0
+     - not counted
+     - 54,996 die
 
 Records
 -------
@@ -731,3 +751,4 @@ Records
    2026-12-26_top_views_t8
    2026-12-26_top_keepout_t9_t10
    2026-12-27_port_clock_balance_t11
+   2026-12-27_placement_clocks_t13

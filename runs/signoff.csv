@@ -41,16 +41,16 @@ dir_slice,bench_latency_spread_cycles,0
 dir_slice,bench_lookups_accepted_per_100_cycles,200
 dir_slice,bench_lookups_per_100_cycles,200
 dir_slice,bench_peak_lookups_per_100_cycles,110
-dir_slice,cell_area_um2,4903.22
+dir_slice,cell_area_um2,4693.67
 dir_slice,core_area_um2,54995.8
 dir_slice,die_area_um2,54995.8
 dir_slice,excepted_endpoints,256
 dir_slice,exceptions,18
-dir_slice,hold_slack_ns,0.004742
+dir_slice,hold_slack_ns,0.008072
 dir_slice,max_delays_ns,1
 dir_slice,period_ns,1
-dir_slice,power_mw,172.829
-dir_slice,setup_slack_ns,0.023157
+dir_slice,power_mw,172.4
+dir_slice,setup_slack_ns,0.01103
 dir_slice,synth_cells,20655
-dir_slice,timed_endpoints,26646
-dir_slice,wire_length_um,358359
+dir_slice,timed_endpoints,26664
+dir_slice,wire_length_um,348819

@@ -35,7 +35,7 @@ partition port paths (206 of 6,231 outside +-50 ps of the mean at SS), and the e
 (utilization after placement 60.1% against 56% +-3, four scan chains of 1,260 and 1,261 flops against the cap of
 1,250).
 
-## Since release 1.0: the partitions' timing views corrected and the top rebuilt (runs T7 to T11)
+## Since release 1.0: the partitions' timing views corrected, the top rebuilt and the engine given a fifth scan chain (runs T7 to T13b)
 
 Run T7 rebuilt the top's clock tree around R1's partitions (runs, *The top's clock tree around the partitions' pins
 and the merge buffers' gates (T7)*) and brought the port-clock check from 206 registers outside the window to 4, but
@@ -64,79 +64,89 @@ passing, 0 router markers), **flat timing passes** (func setup +17.5 ps at SS, h
 **the port-clock check passes** (0 of 6,231 registers on partition port paths outside +-50 ps of the slice's mean at
 SS and FF; T10: 1, R1: 206).
 
-**The design is not signed off as a whole.** One of the project's own checks still fails on the T11 build: the
-engine's floorplan targets (as on R1). An engine with a fifth scan chain and a narrower placement repair meets them
-and signs off (run N17), but the top rebuilt around it (T12) missed setup by 68 ps at global route and was stopped,
-so that engine stays on the branch `engine-five-chains` and main keeps R1's. Main's flow is T11's (commit 48d5658).
-The T11 build is not a clean-checkout run: its partitions are R1's, built by `make signoff` from an empty build
-folder, with their views written again (the bank's tree stage, rerun in T8's copy of that folder, wrote other bytes
-with the same log, and R1's database was kept; runs, the T8 record); its top was built by make stage by stage in that
-folder (T9 from its floorplan, T10 its ECO stage, T11 from its tree stage), every stage reused only where its inputs'
-content was the same; sign-off and the own checks ran as the targets that `make signoff` runs (`signoff-dir_bank` and
-`signoff-dir_engine` with T10, the top's run with `--record`, `own-checks`). Release 1.0 stays commit 5ac9fb4.
+Runs N17 to T13b (runs, the T11 record and *The top placed against its clocks as the tree builds them, with the
+five-chain engine (T13)*) give the engine a fifth scan chain through new scan ports on the engine and the top, and
+hold the engine's placement repair to BUFx5 and smaller (N17: 58.3% placed, chains of 1,008 and 1,009 flops, where R1
+had 60.1% and four chains of 1,260 and 1,261). The top rebuilt around it missed setup by 57 to 68 ps at global route
+(T12, T12b): its placement, timed with ideal clocks and placed for wire length alone, read the banks' paths into
+`u_lf_merge` 130 to 220 ps better than the built tree did. The top's placement now times its clocks as the tree
+builds them (clock gates 100 ps ahead of their registers, the partitions' clock pins +-54 ps of derate, in
+`flow/dir_slice/placement_clocks.tcl`) and places timing-driven: T13 read -14.2 ps at global route with no overflow.
+Its first sign-off failed port skew on one register (`u_reset.core_rst_n`, 56.0 ps from the mean against 50), which
+the top's ECO stage now moves up the tree (T13b).
 
-![routed top level of run T11: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t11.png)
+**On the T13b build every level gives `SIGNOFF PASS` and every own check passes**: bank (R1's database, signed off
+again in that build folder: setup +7.5 ps, hold +9.9 ps), engine (N17: +12.1 ps, +7.2 ps) and top (setup +11.0 ps at
+SS, hold +8.1 ps at FF, IR 1.35%, DRC and LVS passing, 0 router markers); flat timing (func +11.0 ps at SS and +3.5 ps
+at FF, shift passing), port clocks (0 of 6,234 outside), scan flush of all 28 chains, IR over the levels, the
+floorplan checks of all three levels, the four-state reset check and the bench figures. Main's flow is T13b's (commit
+a669f88).
 
-The picture is T11's final top database, drawn as the release picture is.
+**The design is not yet signed off from one clean-checkout `make signoff` of this flow.** The T13b build is a
+stage-by-stage one: its bank is R1's database (built by `make signoff` from an empty build folder, and rebuilt byte
+for byte at every stage by a clean checkout in this round), its engine N17's (built by make from synthesis in a
+folder of its own), its top built by make from synthesis in that folder (T13), with its ECO stage run again (T13b);
+sign-off ran at each level with its own `--out` in that folder (the top's with `--record`), and the own checks as
+the steps of `make own-checks` one by one. A `make signoff` of this flow on a fresh clone had rebuilt the bank (byte
+for byte as R1's) and was routing the engine when this was written. Release 1.0 stays commit 5ac9fb4.
+
+![routed top level of run T13b: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t13.png)
+
+The picture is T13b's final top database, drawn as the release picture is.
 
 ## Targets
 
-Figures are from the T11 build (flow of commit 48d5658: R1's partitions, T11's top) unless a run is named; the
-partitions' figures are those of R1 (commit 5ac9fb4), whose databases they are. The T11 record (runs, *The top's tree
-balanced against the mean of all its registers (T11), and the five-chain engine (N17, T12)*), the T10 record and the
-release record (runs, *Release 1.0*) carry them, read from sign-off's reports and the own checks' output, which are not
-committed. `runs/signoff.csv` holds the figures that sign-off recorded: the partitions' on R1's databases, the top's
-on T11's (`signoff run --record`, which gave `SIGNOFF PASS`).
+Figures are from the T13b build (flow of commit a669f88: R1's bank, N17's engine, T13b's top) unless a run is named.
+The T13 record (runs, *The top placed against its clocks as the tree builds them, with the five-chain engine (T13)*),
+the T11 record (N17) and the release record (runs, *Release 1.0*) carry them, read from sign-off's reports and the own
+checks' output, which are not committed. `runs/signoff.csv` holds the figures that sign-off recorded: the bank's on
+R1's database, the engine's on N17's, the top's on T13b's (`signoff run --record`, each of which gave `SIGNOFF
+PASS`).
 
-| target | limit | measured (T11 build) | source |
+| target | limit | measured (T13b build) | source |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +7.5 ps, engine +17.5 ps, top +23.2 ps; flat +17.5 ps (R1: -3.2 ps) | sign-off, `scripts/flat_timing.tcl` |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.9 ps, engine +6.6 ps, top +4.7 ps (FF); flat +2.5 ps at FF (R1: -2.9 ps) | sign-off, flat timing |
-| shift mode, 100 MHz | slack >= 0 | every level passes; flat setup +302.8 ps, hold +6.6 ps | sign-off, flat timing |
-| clock slew at TT | at most 60 ps | bank 43.7, engine 23.5, top 44.3 ps | sign-off |
-| port skew at each level | within 50 ps of the mean | bank 36.3, engine 11.0, top 18.9 ps | sign-off |
-| clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of 6,231 outside at SS and at FF; span 73.1 ps at SS, worst -37.3 ps (T10: 1 outside; R1: 206 and 60) | `scripts/port_clocks.tcl` |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps | sign-off, `scripts/flat_timing.tcl` |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF | sign-off, flat timing |
+| shift mode, 100 MHz | slack >= 0 | every level passes; flat setup +483.1 ps, hold +7.2 ps | sign-off, flat timing |
+| clock slew at TT | at most 60 ps | bank 43.7, engine 19.3, top **58.5** ps (`u_reset.core_rst_n`, see Open) | sign-off |
+| port skew at each level | within 50 ps of the mean | bank 36.3, engine 7.9, top 36.7 ps (SS) | sign-off |
+| clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of 6,234 outside at SS and at FF; span 92.4 ps at SS, worst **+49.9 ps** (T11: 0 outside, worst -37.3 ps; R1: 206) | `scripts/port_clocks.tcl` |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with each level's final netlists | bench `test=latency`, `make bench-figures` |
 | sustained workload | >= 200 lookups per 100 cycles | 200 on the RTL and with each level's final netlists | bench `test=workload` |
-| cells as placed | about 116,000 | 117,444 (4 x 15,864 + 31,557 + 22,431, fill and taps aside) | floorplan check |
+| cells as placed | about 116,000 | 116,948 (4 x 15,864 + 31,549 + 21,943, fill and taps aside) | floorplan check |
 | SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% (+-3 after placement) | bank 52.7%; engine **60.1%** (a miss; N17 on the branch: 58.3%) | floorplan check |
+| starting utilization | bank 52%, engine 56% (+-3 after placement) | bank 52.7%, engine 58.3% (R1: 60.1%) | floorplan check |
 | outlines | bank 7,900, engine 8,800, top 55,000 um2 | 7,814, 8,791, 54,996 um2 | sign-off |
 | top outline | aspect <= 1.25, channels <= 12 um | 1.12 (221.4 x 248.4 um), channels 10.15 to 10.26 um | floorplan |
-| SLVT share | <= 35% at each level | bank 11.6%, engine 10.2%, top 9.1% (placed) | floorplan check |
-| routing | no overflow, no router marker | global route overflow: bank 0, engine 0, top **26** after the first global route of T11's stage (M4 17, M6 9; allowed at the top, and not read after the stage's repairs; T10: 0); 0 router markers at every level; DRC and LVS pass | flow logs, sign-off |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.33%, engine 0.21%, top 1.35%; summed 1.68% and 1.56% | sign-off, `scripts/ir_levels.py` |
-| power at TT, workload | (reported) | bank 37.8 mW, engine 13.5 mW, slice 172.8 mW | sign-off |
+| SLVT share | <= 35% at each level | bank 11.6%, engine 9.9%, top 5.4% (placed) | floorplan check |
+| routing | no overflow, no router marker | global route overflow 0 at every level at the stage's final congestion report; 0 router markers at every level; DRC and LVS pass | flow logs, sign-off |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.33%, engine 0.22%, top 1.35%; summed 1.68% and 1.58% | sign-off, `scripts/ir_levels.py` |
+| power at TT, workload | (reported) | bank 37.8 mW, engine 13.5 mW, slice 172.4 mW | sign-off |
 | mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | sign-off |
 | coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | sign-off |
-| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: 27 chains, 26,696 flops; bank 991, top 954 to 955 and 70, engine **1,260 and 1,261** (a miss; N17 on the branch: five chains of 1,008 and 1,009) | `scripts/scan_flush.sh`, floorplan check |
+| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: 28 chains, 26,696 flops; bank 991, engine 1,008 and 1,009, top 954 to 955 and 70 | `scripts/scan_flush.sh`, floorplan check |
 | four-state reset | no control output unknown after reset | passes on the RTL and with each level's netlists | `tb/reset_x.sh` |
 | sign-off | SIGNOFF PASS at every level | PASS at every level | sign-off |
 
 ## Open
 
-Misses, each in `signoff/pending` with its best figure and cause:
-
-- The engine's floorplan targets on main's engine (R1's): utilization after placement 60.1% against 56% +-3 (the
-  repair's buffers, 385 of them BUFx16f, in a die held to its 8,800 um2 goal), and four scan chains of 1,260 and
-  1,261 flops against the flow's cap of 1,250. Run N17, on the branch `engine-five-chains`, gives the engine a fifth
-  chain through new scan ports on the engine and the top and holds the placement's repair to BUFx5 and smaller: the
-  engine then passes its floorplan check (58.3%, chains of 1,008 and 1,009) and sign-off. The top rebuilt around it
-  (T12), a new synthesis of the top, missed setup by 68.0 ps at global route on the banks' outputs into
-  `u_lf_merge`, which its placement had read at +16.9 ps with ideal clocks (the bank's view gives `rsp_valid` 73 ps
-  after an ideal edge, 377 ps after the bank's pin once the tree is built), and was stopped; with the partitions'
-  arcs stretched 1.6 times in the placement's repair (T12b) it read -57.2 ps. Next: bring `u_lf_merge`'s early gated
-  branches to the mean at the tree stage itself and shorten the banks' response paths into it, then rebuild the top
-  with N17 (runs, the T11 record).
-- No `make signoff` of this flow from a clean checkout has finished yet: the T11 build reused R1's partitions and
-  built the top by make stage by stage (see above). One started on a fresh clone of commit 288008c with an empty build
-  folder had not finished when this was written.
+- No `make signoff` of this flow from a clean checkout has finished yet: the T13b build reused R1's bank and N17's
+  engine and built the top by make stage by stage (see above). One started on a fresh clone (commit a669f88's flow)
+  had rebuilt the bank, byte for byte as R1's at every stage, and was routing the engine when this was written.
+  `signoff/pending` lists no item.
 
 Known weaknesses:
 
-- T11's top was routed without reading the global router's overflow at the end of its stage: the stage's first
-  global route ended with 26 (M4 17, M6 9), which the flow allows at the top, and its incremental routes write no
-  report. Detailed routing ended with 0 markers, and DRC passes.
+- Two figures of the T13b build sit close to their bars: the top's clock slew, 58.5 ps at TT against 60, at
+  `u_reset.core_rst_n`, whose clock pin the ECO stage moved onto the long wire above its old leaf to bring it from
+  56.0 ps after the mean to within the port-skew bar (the stage's clock-slew split, which follows the move, read the
+  new connection without its wire); and the port-clock check's worst register, +49.9 ps from the slice's mean at SS
+  against +-50 (`u_prx_merge.g_bank[1].u_buffer.read_pointer`).
+- The top's placement times its clocks by two fixed figures read on earlier runs (the gates' lead of 100 ps, the
+  median over T11's gates, which spread from 26.5 to 156.2 ps; the partitions' derate of +-54 ps from T11's mean
+  insertion); a gate far from the median is timed too early or too late there.
+- The ECO stage's incremental global routes write no congestion report, so the overflow after the top's repairs is
+  not read; detailed routing ended with 0 markers, and DRC passes.
 - The port-clock check follows the netlist, not case analysis, so in the functional mode it counts registers whose
   only partition port path runs through the scan output (one per bank, 45 to 56 ps after the mean on T6l).
 - The top's tree stage trims the gated branches with one batch of feeds from the clock port, so a late branch can
@@ -168,13 +178,16 @@ Known weaknesses:
   budgets*) and the slice's budgets counted from the top's register (*Clock trees*).
 - The flow from synthesis to GDS at every level, its ECO stage, scan insertion and the hand-off views, all rebuilt
   by `make` from committed files.
-- Flat timing across the levels (own check) on the T11 build: func setup +17.5 ps at SS and hold +2.5 ps at FF,
-  shift passing, with the partitions' views written at the clock pin's slew and early views for min delays (T8), and
-  `SIGNOFF PASS` at every level on that build (T11; T10 before it).
-- Clock arrival at the registers on partition port paths across the levels (own check) on the T11 build: 0 of 6,231
-  outside +-50 ps of the slice's mean at SS and FF, with the top's tree balancing each partition against the mean of
-  all the top's registers (T11; five attempts before it, runs, *Clock arrival at the port registers across the levels*
-  and the T7 to T10 records).
+- Flat timing across the levels (own check): func setup +11.0 ps at SS and hold +3.5 ps at FF, shift passing, on
+  the T13b build (T11: +17.5 / +2.5 ps), with the partitions' views written at the clock pin's slew and early views
+  for min delays (T8).
+- Clock arrival at the registers on partition port paths across the levels (own check): 0 of 6,234 outside +-50 ps
+  of the slice's mean at SS and FF on the T13b build (T11: 0 of 6,231), with the top's tree balancing each partition
+  against the mean of all the top's registers (T11; five attempts before it, runs, *Clock arrival at the port
+  registers across the levels* and the T7 to T10 records).
+- The engine's floorplan targets (own check): 58.3% after placement and five scan chains of 1,008 and 1,009 flops on
+  N17 (R1: 60.1% and four chains of 1,260 and 1,261), with the top built around it closing at every check (T13b).
+- `SIGNOFF PASS` at every level and every own check passing on the T13b build (see above).
 - `SIGNOFF PASS` at every level from a clean checkout (run R1), with scan flush through all 27 chains, the four-state
   reset check and the bench's latency (9 cycles, spread 0) and workload (200 lookups per 100 cycles) figures on the
   RTL and with every level's final netlists, IR over the levels, and the hand-off views (`make handoff`) built from
@@ -215,4 +228,6 @@ skip test both partitions' ECO stages at 4 threads gave R1's databases byte for 
 took 3 h 3 min from its floorplan to its layout at 10 threads, with those two ECO stages running beside it, and
 T10's ECO stage 37 minutes; T11's top from its tree stage to its layout took about 1 h 40 min at 10 threads (tree 8
 minutes, global route and its repairs 12, detailed route 47, one ECO round and the GDS 39), with the engine's run
-N17 beside it at 4.
+N17 beside it at 4. T13's top from synthesis to its layout took about 1 h 45 min at 10 threads (synthesis to placement 7
+minutes, tree 7, global route and its repairs 8, detailed route 44, one ECO round and the GDS 39), with other runs
+beside it; T13b's ECO stage and GDS 41 minutes.
