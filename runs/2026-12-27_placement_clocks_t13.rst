@@ -141,6 +141,24 @@ five-chain top from -57.2 ps (T12b) to -14.2 ps at global route, and the ECO sta
 floorplan check included. Two figures sit close to their bars: the top's clock slew (58.5 ps against 60, at the
 register that the port-skew move put on a long wire) and the port-clock check's worst register (+49.9 ps against
 +-50). The build is a stage-by-stage one (the partitions' databases from earlier runs, the top built by make in that
-folder), not a clean-checkout ``make signoff``. One of this flow on a fresh clone (commit a669f88) had reached the
-engine's detailed route when this was written; its bank, built in that clone, matched R1's database byte for byte at
-every stage and gave ``SIGNOFF PASS`` in its own run there.
+folder), not a clean-checkout ``make signoff``; one is under way (below).
+
+Clean-checkout ``make signoff`` of this flow (under way)
+--------------------------------------------------------
+
+A fresh clone of the repository with an empty build folder (taken at commit 288008c, whose flow was main's), running
+``make -j3 SIGNOFF_THREADS=4 signoff``. It had built both partitions up to their ECO stages with main's flow of
+that time (four engine chains) when the clone was moved to commit a669f88 (05:57) and ``make -j3 SIGNOFF_THREADS=4 signoff`` started again in
+it; the clone moved on to 447bcc3 at 07:08, which changed records only (``README.md``, ``runs/``,
+``signoff/pending``), so that sign-off's record check compares with T13b's recorded figures. Every stage is keyed on
+the content of its inputs, so a stage built earlier in that folder was reused only where its inputs were the same.
+
+- Bank: global placement and placement ran again with the changed scripts; every stage's database (global
+  placement to ECO) equals R1's byte for byte (``cmp``). ``signoff run`` in the clone: **SIGNOFF PASS** (29 checks,
+  ``record`` 20 of 20 against R1's recorded figures).
+- Engine, from synthesis at 4 threads: every stage's database (global placement to ECO) equals N17's byte for
+  byte. ``signoff run`` in the clone: **SIGNOFF PASS** (28 checks, ``record`` 20 of 20).
+- Top, from synthesis at 10 threads: every database from the floorplan to detailed routing (``6_final.odb``) equals
+  T13's byte for byte; its ECO stage moved ``u_reset.core_rst_n`` as T13b's did and its router's marker counts
+  followed T13b's (14,244, 2,774, 1,957, 113, 9, 0), and the ECO stage's database (``6_eco.odb``) equals T13b's byte for byte.
+- The top's sign-off run, and after it the own checks, were running when this was written (09:05).
