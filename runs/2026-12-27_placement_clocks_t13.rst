@@ -141,10 +141,10 @@ five-chain top from -57.2 ps (T12b) to -14.2 ps at global route, and the ECO sta
 floorplan check included. Two figures sit close to their bars: the top's clock slew (58.5 ps against 60, at the
 register that the port-skew move put on a long wire) and the port-clock check's worst register (+49.9 ps against
 +-50). The build is a stage-by-stage one (the partitions' databases from earlier runs, the top built by make in that
-folder), not a clean-checkout ``make signoff``; one is under way (below).
+folder), not a clean-checkout ``make signoff``; run R2 (below) is one, under way.
 
-Clean-checkout ``make signoff`` of this flow (under way)
---------------------------------------------------------
+Clean-checkout ``make signoff`` of this flow (run R2, under way)
+---------------------------------------------------------------
 
 A fresh clone of the repository with an empty build folder (taken at commit 288008c, whose flow was main's), running
 ``make -j3 SIGNOFF_THREADS=4 signoff``. It had built both partitions up to their ECO stages with main's flow of
@@ -161,4 +161,7 @@ the content of its inputs, so a stage built earlier in that folder was reused on
 - Top, from synthesis at 10 threads: every database from the floorplan to detailed routing (``6_final.odb``) equals
   T13's byte for byte; its ECO stage moved ``u_reset.core_rst_n`` as T13b's did and its router's marker counts
   followed T13b's (14,244, 2,774, 1,957, 113, 9, 0), and the ECO stage's database (``6_eco.odb``) equals T13b's byte for byte.
-- The top's sign-off run, and after it the own checks, were running when this was written (09:05).
+- The top's sign-off run in the clone: **SIGNOFF PASS** (30 checks, ``record`` 21 of 21 against T13b's recorded
+  figures): setup +11.0 ps at SS, hold +8.1 ps at FF, power 172.4 mW, as T13b.
+- ``make own-checks``, which ``make signoff`` runs after the three sign-off runs, started at 09:47 and was running
+  when this was written (09:50).

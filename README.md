@@ -89,8 +89,9 @@ folder of its own), its top built by make from synthesis in that folder (T13), w
 sign-off ran at each level with its own `--out` in that folder (the top's with `--record`), and the own checks as
 the steps of `make own-checks` one by one. A `make signoff` of this flow on a fresh clone with an empty build folder
 (runs, the T13 record) has rebuilt every level's databases byte for byte as the T13b build's, from global placement
-to the top's ECO stage, and its bank and engine sign-off runs gave `SIGNOFF PASS`; its top sign-off and the own
-checks were running when this was written. Release 1.0 stays commit 5ac9fb4.
+to the top's ECO stage, and its sign-off runs gave `SIGNOFF PASS` at every level (the record checks passing against
+the recorded figures of R1's bank, N17's engine and T13b's top); its own checks were running when this was
+written (run R2). Release 1.0 stays commit 5ac9fb4.
 
 ![routed top level of run T13b: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t13.png)
 
@@ -133,8 +134,8 @@ PASS`).
 ## Open
 
 - No `make signoff` of this flow from a clean checkout has finished yet: the T13b build reused R1's bank and N17's
-  engine and built the top by make stage by stage (see above). One on a fresh clone has reproduced every level's
-  databases byte for byte and signed off both partitions; its top sign-off and own checks were running when this was
+  engine and built the top by make stage by stage (see above). One on a fresh clone (run R2) has reproduced every
+  level's databases byte for byte and gives `SIGNOFF PASS` at every level; its own checks were running when this was
   written. `signoff/pending` lists no item.
 
 Known weaknesses:
