@@ -59,7 +59,7 @@ own-checks:
 	FLAT_SDC_DIR=$(CURDIR)/$(HANDOFF)/dir_slice FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	FLAT_SDC_DIR=$(CURDIR)/$(HANDOFF)/dir_slice FLOW_VARS=$(CURDIR)/$(call flow_vars,dir_slice) sta -no_init -no_splash -exit scripts/port_clocks.tcl || status=1; \
 	python3 scripts/ir_levels.py || status=1; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory flow-check-$$level CHECK_STAGE=6_eco || status=1; done; \
 	$(MAKE) --no-print-directory reset-x-netlists || status=1; \
 	$(MAKE) --no-print-directory bench-figures || status=1; \
 	exit $$status

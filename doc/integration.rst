@@ -263,7 +263,11 @@ Each timing model is written in an OpenROAD session of its own with only its cor
 constraints without their driving cells, which the model would otherwise count into every arc, and with the slew of
 the top's buffer beside the clock pin as the clock's input transition (20 ps at SS, 16 ps at TT, 12 ps at FF). A
 model's clock-to-output arc comes from the latest path to its pin; the early model moves each such arc back by the
-pin's spread between its latest and earliest arrival, and serves min delays (specification, section *Clock trees*). Each SPEF is extracted
+pin's spread between its latest and earliest arrival, and serves min delays (specification, section *Clock trees*). The
+functional constraints hold ``scan_en`` and ``scan_mode`` at 0, so the models have no scan arcs and, at the slice, keep
+the hold exceptions of ``rst_n`` and ``reg_rst_n``. The top's flow and its sign-off time the partitions with models of
+their own, written the same way from the flow's constraints (``LEVEL_flow_CORNER.lib`` in the build folder), which leave
+``scan_en`` free so that the scan paths through a partition are timed in the shift mode. Those are not handed off. Each SPEF is extracted
 in its corner's session. The kit has one set of extraction rules, so the three SPEF files carry the same values. The
 constraints are the ones that sign-off reads, written out after they are applied to the final database, so that they
 stand without the project's scripts. Their port delays refer to the clock pin of a register near the mean arrival of

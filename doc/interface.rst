@@ -255,16 +255,17 @@ Check bits
 
 An ingress port corrects a single-bit error (counted in ``LF_CE_COUNT`` or ``RL_CE_COUNT``) and processes the corrected
 message. A message with a double-bit error is dropped, counted in ``LF_DROP_COUNT`` or ``RL_DROP_COUNT``, and sets
-``STATUS.fatal``, because it may have been a response whose table entry can now never complete. Its credit is
-returned, as for a request. A message dropped as illegal or misrouted returns a credit unless its opcode is one of that
-port's response opcodes. Egress messages carry check bits generated from their payload.
+``STATUS.fatal``, because it may have been a response whose table entry can now never complete. No credit is returned
+for it, since a response took none and the ingress buffer has no room for a ninth request. A request lost so costs its
+sender one credit of its window. A message dropped as illegal or misrouted returns a credit unless its opcode is one of
+that port's response opcodes. Egress messages carry check bits generated from their payload.
 
 Credits
 -------
 
 Each channel direction has a credit loop for requests. On an ingress port every message whose opcode is not one of
 that port's response opcodes takes a credit, illegal ones included, and the slice returns it when it drops or forwards
-the message. Responses (``INV_ACK``, ``FILL_SHD``, ``FILL_EXC``,
+the message, except after a double-bit error (*Check bits*). Responses (``INV_ACK``, ``FILL_SHD``, ``FILL_EXC``,
 ``EVICT_ACK`` inbound, and ``SNP_ACK`` outbound) take no credit: the receiver must accept one response every cycle
 whatever else it holds, so that a response can always pass blocked requests.
 
@@ -538,7 +539,8 @@ Bank ``dir_bank``
    * - ``rsp_lf_credit``, ``rsp_rl_credit``, ``rsp_prx_credit``
      - in
      - 1 each
-     - A credit back from the crossbar for that sink (two credits for each sink after reset)
+     - A credit back from the crossbar for that sink (after reset four each for the local fabric and remote link,
+       two for the proxy)
    * - ``tbl_lookup_valid``, ``tbl_lookup_addr``
      - out
      - 1, 29

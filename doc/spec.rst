@@ -521,7 +521,7 @@ The request side registers each source's message once for the bank that its addr
 each bank's queue of that source. Requests from ``lf_in`` and ``rl_in`` pass through an 8-entry ingress buffer, which
 returns the port's credits and passes a message straight through when it is empty. Responses bypass the buffer and go
 to the proxy with a fixed latency. The response side merges, for each sink, the four banks' messages into one a cycle
-by round robin, from a two-entry buffer for each bank. The proxy's messages join each egress port's queue, which takes
+by round robin, from a buffer for each bank with as many entries as the bank has credits for the sink. The proxy's messages join each egress port's queue, which takes
 messages in arrival order (a bank's message first when both arrive together).
 
 .. list-table:: Latency without contention
@@ -549,11 +549,13 @@ messages in arrival order (a bank's message first when both arrive together).
 The receiver samples the response on edge 9, so the latency is 9 cycles against the limit of 10, the same for every
 bank because every bank's path has the same registers.
 
-Each bank holds two credits for each sink, and a credit comes back four cycles after the message leaves the bank. A
-bank therefore sends at most two messages to one sink in any four cycles, and a third back-to-back lookup whose answer
-goes to the same sink waits in the bank's output queue (by two cycles for the third of a burst). Lookups keep issuing
-one a cycle meanwhile. The four banks together can send one message a cycle to each sink, which the sustained workload
-needs, because its lines are spread over the banks.
+A credit comes back four cycles after the message leaves the bank. Each bank holds four credits for the local fabric
+and four for the remote link, so that one bank can send one message a cycle to an egress port. Lines fall on the
+banks at random, and a burst of lookups in one bank would otherwise leave the merge idle while the other banks have
+nothing to send. The proxy gives each bank two credits, because a faster burst of late merges from one bank could
+overrun the engine's late answer queue (section *Proxy*). A bank therefore sends at most two commands to the proxy in
+any four cycles, and a third back-to-back lookup whose answer is a command waits in the bank's output queue, by two
+cycles for the third of a burst. Lookups keep issuing one a cycle meanwhile.
 
 Throughput
 ----------

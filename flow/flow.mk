@@ -21,9 +21,9 @@ FLOW_LEVELS := dir_bank dir_engine dir_slice
 FLOW_PARTITIONS := dir_bank dir_engine
 FLOW_BUILD := build/flow
 # Threads of a level's stages: a stage's result repeats only at the same count, so each level has its
-# own, pinned here: the partitions 4 (their release build), the top 10 (run T8 and after).
+# own, pinned here: the partitions 7, the top 10.
 # FLOW_THREADS on make's command line sets every level's count at once.
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 7
 FLOW_THREADS_dir_slice ?= 10
 flow_threads = $(if $(filter command line,$(origin FLOW_THREADS)),$(FLOW_THREADS),$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)))
 FLOW_PYTHON ?= python3
@@ -59,9 +59,10 @@ flow_key = mkdir -p $(@D) && { sha256sum $(filter-out FLOW_FORCE,$^); echo '$(1)
 FLOW_FORCE:
 
 FLOW_SETTINGS := flow/common.mk flow/scripts/load.tcl
-FLOW_VIEW_FILES := .lef _slow.lib _typical.lib _fast.lib _slow_early.lib _typical_early.lib _fast_early.lib
+FLOW_VIEW_FILES := .lef $(foreach mode,_ _flow_,$(foreach corner,slow typical fast,$(mode)$(corner).lib $(mode)$(corner)_early.lib))
 
-# Stage that the floorplan check reads: the placed database in CI, the final one for sign-off
+# Stage whose database the floorplan check reads besides the floorplan's: the placed one in CI, the final one
+# in make own-checks
 CHECK_STAGE ?= 4_place
 FLOW_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(foreach view,$(FLOW_VIEW_FILES),$(FLOW_BUILD)/$(partition)/views/$(partition)$(view)))
 
@@ -194,14 +195,14 @@ $(FLOW_BUILD)/$(1)/6_eco.gds: $(FLOW_BUILD)/$(1)/6_eco.odb $(if $(filter dir_sli
 	$$(call flow_orfs,$(1)) $(if $(filter dir_slice,$(1)),$(flow_top_gds_settings)) do-gds > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1; }
 	cp $(call flow_orfs_results,$(1))/6_final.gds $$@
 
-# Views of the routed partition, one corner a session
+# Views of the routed level, one corner and mode a session: the functional ones to hand off, the flow's for the top
 $(FLOW_BUILD)/$(1)/views.key: $(FLOW_BUILD)/$(1)/6_eco.odb $(call flow_sdc,$(1)) flow/scripts/views.tcl FLOW_FORCE
 	@$$(call flow_key)
 
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views.key
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow VIEW_SOURCE=6_eco)
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical VIEW_SOURCE=6_eco)
-	@$$(call flow_openroad,$(1),flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast VIEW_SOURCE=6_eco)
+	@for mode in func flow; do for corner in slow typical fast; do \
+	  $$(call flow_openroad,$(1),flow/scripts/views.tcl,views_$$$${mode}_$$$${corner},FLOW_CORNERS=$$$${corner} VIEW_MODE=$$$${mode} VIEW_SOURCE=6_eco) || exit 1; \
+	done; done
 
 # The timing views come with the abstract.
 $(foreach view,$(filter-out .lef,$(FLOW_VIEW_FILES)),$(FLOW_BUILD)/$(1)/views/$(1)$(view)): $(FLOW_BUILD)/$(1)/views/$(1).lef
@@ -230,8 +231,10 @@ flow-gds-$(1): $(FLOW_BUILD)/$(1)/6_eco.gds
 flow-views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
 flow-image-$(1): $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png
 
-flow-check-$(1): $(FLOW_BUILD)/$(1)/$$(CHECK_STAGE).odb
-	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/$$(CHECK_STAGE).odb)
+flow-check-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_BUILD)/$(1)/$$(CHECK_STAGE).odb
+	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_start,CHECK_PART=start CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/2_floorplan.odb)
+	@grep -E "^(starting utilization|floorplan check)" $(FLOW_BUILD)/$(1)/logs/check_start.log
+	@$$(call flow_openroad,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_PART=layout CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1)/$$(CHECK_STAGE).odb)
 	@grep -E "^(scan chain|utilization|vt mix|floorplan check)" $(FLOW_BUILD)/$(1)/logs/check_floorplan.log
 
 flow-early-$(1): $(FLOW_BUILD)/$(1)/4_place.odb

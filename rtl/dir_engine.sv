@@ -97,7 +97,7 @@ module dir_engine
 
   // status
   output logic [INDEX_BITS-1:0]        csr_occupancy,
-  output logic                         err_unexpected,
+  output logic [1:0]                   err_unexpected,
 
   // scan
   input  logic                         scan_en,
@@ -372,7 +372,7 @@ module dir_engine
     .clk     (clk),
     .reset_n (reset_n),
     .events  ({command_unexpected, lf_unexpected, rl_unexpected}),
-    .pulse   (err_unexpected)
+    .count   (err_unexpected)
   );
 
   // proxy sequencers

@@ -165,7 +165,7 @@ module dir_slice
   logic [5:0]               node_id;
   logic [3:0]               slice_id;
   logic [INDEX_BITS-1:0]    engine_occupancy;
-  logic                     engine_unexpected;
+  logic [1:0]               engine_unexpected;
 
   // register port crossing
   logic                     request_level;
@@ -300,8 +300,9 @@ module dir_slice
   end
 
   dir_response_merge #(
-    .WIDTH (MSG_BITS),
-    .SINK  (SINK_LF)
+    .WIDTH   (MSG_BITS),
+    .SINK    (SINK_LF),
+    .CREDITS (4)
   ) u_lf_merge (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -316,8 +317,9 @@ module dir_slice
   );
 
   dir_response_merge #(
-    .WIDTH (MSG_BITS),
-    .SINK  (SINK_RL)
+    .WIDTH   (MSG_BITS),
+    .SINK    (SINK_RL),
+    .CREDITS (4)
   ) u_rl_merge (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -331,10 +333,12 @@ module dir_slice
     .merge_take  (rl_merge_take)
   );
 
-  // The engine takes a command every cycle.
+  // The engine takes a command every cycle. Two credits a bank keep a burst of late merges within the engine's
+  // late answer queue.
   dir_response_merge #(
-    .WIDTH (CMD_BITS),
-    .SINK  (SINK_PRX)
+    .WIDTH   (CMD_BITS),
+    .SINK    (SINK_PRX),
+    .CREDITS (2)
   ) u_prx_merge (
     .clk         (clk),
     .rst_n       (core_rst_n),

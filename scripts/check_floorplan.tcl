@@ -1,6 +1,8 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets.
-# Usage: openroad -exit -no_init scripts/check_floorplan.tcl with CHECK_DB (the database) and
-# FLOW_VARS (the level's settings) in the environment. Exits with 1 on any failure.
+# Holds a level's databases and the flow's settings to the floorplan and scan targets.
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl with CHECK_DB (the database),
+# CHECK_PART and FLOW_VARS (the level's settings) in the environment. CHECK_PART start reads the
+# floorplan's database for the starting utilization alone; layout reads a placed or final database
+# for everything else. Exits with 1 on any failure.
 
 source $::env(FLOW_VARS)
 read_db $::env(CHECK_DB)
@@ -55,13 +57,34 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.1f %%" $utilization]
-if {[info exists ::env(CORE_UTILIZATION_TARGET)]} {
-  set target $::env(CORE_UTILIZATION_TARGET)
-  if {abs($utilization - $target) > 3.0} {
-    fail [format "utilization %.1f %% is outside the target %s %% +-3 points" $utilization $target]
+
+# Starting utilization
+# The requirement is a figure with no tolerance: the floorplan may not start above it, nor more
+# than half a point below it, which would be a larger core than the figure gives.
+if {$::env(CHECK_PART) eq "start"} {
+  if {![info exists ::env(CORE_UTILIZATION_TARGET)]} {
+    puts "starting utilization [format %.2f $utilization] % (no requirement at $level)"
+  } else {
+    set target $::env(CORE_UTILIZATION_TARGET)
+    puts [format "starting utilization %.2f %% (requirement %s %%), %.1f um2 of cells and macros in %.1f um2 of core" \
+      $utilization $target [expr {$cell_area + $macro_area}] $core_area]
+    if {$utilization > $target + 0.005} {
+      fail [format "starting utilization %.2f %% is over the required %s %%" $utilization $target]
+    } elseif {$utilization < $target - 0.5} {
+      fail [format "starting utilization %.2f %% is more than half a point under the required %s %%" $utilization $target]
+    }
   }
+  if {[llength $failures]} {
+    puts "floorplan check of $level: [llength $failures] failures"
+    exit 1
+  }
+  puts "floorplan check of $level (start): pass"
+  exit 0
+} elseif {$::env(CHECK_PART) ne "layout"} {
+  puts "FAIL CHECK_PART is '$::env(CHECK_PART)', neither start nor layout"
+  exit 1
 }
+puts [format "utilization %.1f %% at [file rootname [file tail $::env(CHECK_DB)]]" $utilization]
 
 # Threshold voltage mix of the standard cells, taps, fill and decaps aside (a routed database holds
 # them, and they would dilute the share)

@@ -23,7 +23,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 # Outline
-# The outline at the 56% starting utilization of the engine's synthesized cells at RTL freeze (4,488 um2), with the ring.
+# Room for the 56% starting utilization of the engine's synthesized cells with the kept partial results of its read
+# multiplexers (4,572.4 um2, 8,975 um2 with the ring). The top's outline depends on the engine's height alone.
 [[goal]]
 figure = "die_area_um2"
-max = 8800
+max = 9000

@@ -18,17 +18,19 @@ sdc = ["constraints/dir_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/fakeregfile_128x64.sv"]
 
+# The partitions are timed by their views of the flow's constraints, which keep scan_en free, so that the shift
+# mode times the scan paths through them too.
 [[macro]]
 name = "dir_bank"
 lef = "build/flow/dir_bank/views/dir_bank.lef"
 gds = "build/flow/dir_bank/6_eco.gds"
-lib = { slow = "build/flow/dir_bank/views/dir_bank_slow.lib", fast = "build/flow/dir_bank/views/dir_bank_fast.lib", typical = "build/flow/dir_bank/views/dir_bank_typical.lib" }
+lib = { slow = "build/flow/dir_bank/views/dir_bank_flow_slow.lib", fast = "build/flow/dir_bank/views/dir_bank_flow_fast.lib", typical = "build/flow/dir_bank/views/dir_bank_flow_typical.lib" }
 
 [[macro]]
 name = "dir_engine"
 lef = "build/flow/dir_engine/views/dir_engine.lef"
 gds = "build/flow/dir_engine/6_eco.gds"
-lib = { slow = "build/flow/dir_engine/views/dir_engine_slow.lib", fast = "build/flow/dir_engine/views/dir_engine_fast.lib", typical = "build/flow/dir_engine/views/dir_engine_typical.lib" }
+lib = { slow = "build/flow/dir_engine/views/dir_engine_flow_slow.lib", fast = "build/flow/dir_engine/views/dir_engine_flow_fast.lib", typical = "build/flow/dir_engine/views/dir_engine_flow_typical.lib" }
 
 # Port budgets beyond the specification's: scan in both modes, and the functional ports in shift
 [[timing.port]]

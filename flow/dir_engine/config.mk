@@ -2,11 +2,11 @@ export DESIGN_NAME = dir_engine
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Outline and grid
-# The core is 56% of the synthesized cells with scan flops at 40 entries (4,472.6 um2 with the
-# registered line checks and the late-merge queue), inside the supply ring. It is as tall as the spine allows (80 um), because the horizontal layers M2 and M4 carry
-# most of the engine's wiring.
+# The core is 56% of the synthesized cells with scan flops, once synthesis's buffers are taken out
+# (4,298.4 um2), inside the supply ring. It is as tall as the spine allows (80 um), because the
+# horizontal layers M2 and M4 carry most of the engine's wiring.
 export CORE_UTILIZATION_TARGET = 56
-export BLOCK_WIDTH = 110.0
+export BLOCK_WIDTH = 105.9
 export BLOCK_HEIGHT = 79.92
 export MAX_ROUTING_LAYER = M5
 export SUPPLY_PIN_LAYER = M5

@@ -146,7 +146,7 @@ proc delay_clock_input {iterm} {
 # The middle of the slow view's shortest and longest clock-tree path. On the bank it was within
 # 4 ps of the mean over its registers in its own sign-off run.
 proc partition_insertion {master} {
-  set handle [open [partition_view $master _slow.lib]]
+  set handle [open [partition_view $master _flow_slow.lib]]
   set text [read $handle]
   close $handle
   foreach kind {min max} {

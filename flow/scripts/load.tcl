@@ -28,9 +28,10 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib
   }
   # A partition's early view, with clock-to-output arcs from its earliest paths, serves min delays.
+  # The flow's views time the scan paths through the partition as well.
   foreach partition $partitions {
-    read_liberty -corner $corner [partition_view $partition _$corner.lib]
-    read_liberty -corner $corner -min [partition_view $partition _${corner}_early.lib]
+    read_liberty -corner $corner [partition_view $partition _flow_$corner.lib]
+    read_liberty -corner $corner -min [partition_view $partition _flow_${corner}_early.lib]
   }
 }
 

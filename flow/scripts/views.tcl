@@ -1,16 +1,20 @@
-# Abstract and timing views of a routed partition, for one corner a session
+# Abstract and timing views of a routed level, for one corner and one mode a session
 # With several corners loaded, every view would get the slow clock-to-output. The views are
-# written from the functional SDC without its driving cells, which write_timing_model would
-# otherwise count into every arc.
+# written from the mode's SDC without its driving cells, which write_timing_model would
+# otherwise count into every arc. The functional views (LEVEL_CORNER.lib) are the ones handed
+# off. The flow's views (LEVEL_flow_CORNER.lib) keep scan_en free, so that the top's flow and
+# sign-off time the scan paths through a partition too.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set corner $::env(FLOW_CORNERS)
+set mode $::env(VIEW_MODE)
+set view [expr {$mode eq "flow" ? "${level}_flow_$corner" : "${level}_$corner"}]
 set views $build/views
 file mkdir $views
 
-foreach mode {func flow} {
-  set source [open $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc]
-  set copy [open $views/${level}_$mode.sdc w]
+foreach sdc {func flow} {
+  set source [open $::env(PROJECT_ROOT)/constraints/${level}_$sdc.sdc]
+  set copy [open $views/${level}_$sdc.sdc w]
   foreach line [split [read $source] "\n"] {
     if {![string match set_driving_cell* $line]} {
       puts $copy $line
@@ -19,7 +23,7 @@ foreach mode {func flow} {
   close $source
   close $copy
 }
-set ::env(SDC_FILE) $views/${level}_flow.sdc
+set ::env(SDC_FILE) $views/${level}_$mode.sdc
 
 set ::clock_tree_built 1
 load_stage $build/$::env(VIEW_SOURCE).odb
@@ -35,8 +39,8 @@ read_spef $build/$::env(VIEW_SOURCE).spef
 set clock_pin_slew [dict create slow 20.0 typical 16.0 fast 12.0]
 set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name $view -cell_name $level $views/$view.lib
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
@@ -76,17 +80,17 @@ foreach port [all_outputs] {
   }
 }
 
-set handle [open $views/${level}_$corner.lib]
+set handle [open $views/$view.lib]
 set lines [split [read $handle] "\n"]
 close $handle
-set out [open $views/${level}_${corner}_early.lib w]
+set out [open $views/${view}_early.lib w]
 set pin ""
 set clocked 0
 set table ""
 set moved 0
 foreach line $lines {
   if {[regexp {^\s*library\s*\(} $line]} {
-    regsub {\(.*\)} $line "(${level}_${corner}_early)" line
+    regsub {\(.*\)} $line "(${view}_early)" line
   } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
     set pin $name
     set clocked 0

@@ -36,7 +36,8 @@ module dir_bank_output_queue
 
   localparam int DEPTH        = 8;
   localparam int POINTER_BITS = 3;
-  localparam int SINK_CREDITS = 2;
+  // credits of the local fabric, remote link and proxy sinks
+  localparam logic [2:0][2:0] SINK_CREDITS = {3'd2, 3'd4, 3'd4};
 
   typedef struct packed {
     logic [1:0]          sink;
@@ -55,8 +56,8 @@ module dir_bank_output_queue
   logic [2:0]              spent_last;
   logic [POINTER_BITS-1:0] tail_now;
   logic [3:0]              count_now;
-  logic [2:0][1:0]         credits;
-  logic [2:0][1:0]         credits_now;
+  logic [2:0][2:0]         credits;
+  logic [2:0][2:0]         credits_now;
   logic                    stored;
   logic                    head_ready;
   logic                    pass;
@@ -93,7 +94,7 @@ module dir_bank_output_queue
   // A credit from the crossbar counts in the cycle after it arrives, so that
   // the loop through the merge register takes four cycles.
   for (genvar s = 0; s < 3; s++) begin : g_credit_now
-    assign credits_now[s] = credits[s] - {1'b0, spent_last[s]} + {1'b0, credit_in[s]};
+    assign credits_now[s] = credits[s] - {2'b00, spent_last[s]} + {2'b00, credit_in[s]};
   end
 
   // entries
@@ -121,13 +122,13 @@ module dir_bank_output_queue
 
   // sink readiness
   function automatic logic ready(input logic [1:0] sink, input logic back_invalidate,
-                                 input logic [2:0][1:0] credit_state);
+                                 input logic [2:0][2:0] credit_state);
     logic result;
     unique case (sink)
-      SINK_LF:  result = credit_state[0] != 2'd0;
-      SINK_RL:  result = credit_state[1] != 2'd0;
-      SINK_PRX: result = credit_state[2] != 2'd0
-                      && (!back_invalidate || credit_state[0] == 2'(SINK_CREDITS));
+      SINK_LF:  result = credit_state[0] != 3'd0;
+      SINK_RL:  result = credit_state[1] != 3'd0;
+      SINK_PRX: result = credit_state[2] != 3'd0
+                      && (!back_invalidate || credit_state[0] == SINK_CREDITS[0]);
       default:  result = 1'b0;
     endcase
     return result;
@@ -139,10 +140,10 @@ module dir_bank_output_queue
   // The update stage's message comes with one valid per sink, so that its
   // credit check is an AND-OR with the credit state.
   for (genvar s = 0; s < 3; s++) begin : g_available
-    assign available[s] = credits_now[s] != 2'd0;
+    assign available[s] = credits_now[s] != 3'd0;
   end
 
-  assign proxy_clear = !message_back_invalidate || credits_now[0] == 2'(SINK_CREDITS);
+  assign proxy_clear = !message_back_invalidate || credits_now[0] == SINK_CREDITS[0];
   assign pass_to     = message_to & available & {proxy_clear, 2'b11} & {3{!stored}};
   assign pass        = |pass_to;
   assign push        = message_valid && !pass;
@@ -172,7 +173,7 @@ module dir_bank_output_queue
   for (genvar s = 0; s < 3; s++) begin : g_credit
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        credits[s] <= 2'd0;
+        credits[s] <= 3'd0;
       end else begin
         credits[s] <= credits_now[s];
       end

@@ -1,7 +1,8 @@
 // Write stage. After reset every set is written as four free ways, both SRAM
 // pairs together, and lookups start once that is done. Afterwards the new set
 // registered at B4 is encoded and written, and an armed error injection inverts
-// bit 0, or bits 0 and 1, of the next set written.
+// bit 0, or bits 0 and 1, of the next set that a lookup writes. The clear takes
+// no error, since it writes two sets at once.
 module dir_bank_write (
   input  logic         clk,
   input  logic         reset_n,
@@ -29,7 +30,6 @@ module dir_bank_write (
   logic         inject_double_q;
   logic         armed;
   logic         armed_double;
-  logic         writing;
   logic [7:0]   check;
 
   // clearing after reset
@@ -58,7 +58,7 @@ module dir_bank_write (
       if (inject_valid_q) begin
         armed        <= 1'b1;
         armed_double <= inject_double_q;
-      end else if (writing) begin
+      end else if (update_valid) begin
         armed        <= 1'b0;
         armed_double <= 1'b0;
       end
@@ -66,7 +66,6 @@ module dir_bank_write (
   end
 
   // encode; a set of free ways is all zeros with zero check bits
-  assign writing = clearing || update_valid;
 
   dir_secded_enc #(
     .DATA_BITS (120)
@@ -78,6 +77,6 @@ module dir_bank_write (
   assign write_enable  = {clearing || (update_valid && update_set_index[7]),
                           clearing || (update_valid && !update_set_index[7])};
   assign write_address = clearing ? clear_address : update_set_index[6:0];
-  assign write_set     = ({check, update_set} & {128{!clearing}}) ^ {126'd0, armed && armed_double, armed};
+  assign write_set     = ({check, update_set} ^ {126'd0, armed && armed_double, armed}) & {128{!clearing}};
 
 endmodule

@@ -34,7 +34,7 @@ module dir_csr (
   input  logic [3:0][7:0] bank_err_set,
 
   // engine status
-  input  logic            engine_unexpected,
+  input  logic [1:0]      engine_unexpected,
   input  logic [5:0]      engine_occupancy,
 
   // configuration and controls
@@ -80,7 +80,7 @@ module dir_csr (
   logic [3:0]      bank_ce_q;
   logic [3:0]      bank_ue_q;
   logic [3:0][7:0] bank_err_set_q;
-  logic            unexpected_q;
+  logic [1:0]      unexpected_q;
   logic [5:0]      occupancy;
 
   logic [2:0]      irq_enable;
@@ -127,7 +127,7 @@ module dir_csr (
       bank_ce_q <= 4'd0;
       bank_ue_q <= 4'd0;
       bank_err_set_q <= '0;
-      unexpected_q <= 1'b0;
+      unexpected_q <= 2'd0;
       occupancy <= 6'd0;
     end else begin
       lf_corrected_q <= lf_corrected;
@@ -167,7 +167,7 @@ module dir_csr (
   // status and fatal cause
   assign status_set[0] = lf_double_q || rl_double_q || bank_ue_q != 4'd0;
   assign status_set[1] = lf_corrected_q || rl_corrected_q || bank_ce_q != 4'd0;
-  assign status_set[2] = lf_misrouted_q || rl_misrouted_q || unexpected_q;
+  assign status_set[2] = lf_misrouted_q || rl_misrouted_q || unexpected_q != 2'd0;
   assign fatal_cause_set = {bank_ue_q != 4'd0, rl_double_q, lf_double_q};
 
   always_ff @(posedge clk) begin
@@ -320,7 +320,7 @@ module dir_csr (
 
   dir_event_counter #(
     .WIDTH     (16),
-    .STEP_BITS (1),
+    .STEP_BITS (2),
     .SATURATE  (1'b1)
   ) u_unexpected_count (
     .clk   (clk),

@@ -3,7 +3,8 @@
 // The port register takes the channel straight from the pins. In the next cycle the message is corrected, checked
 // against the slice and the port's opcodes, and split: a request goes on to the ingress buffer in that cycle, and a
 // response is registered once on the spine for the proxy. A message with a double-bit error, an opcode foreign to the
-// port or another slice's address is dropped, and its credit is returned unless it is one of the port's responses.
+// port or another slice's address is dropped. Its credit is returned unless it is one of the port's responses or has a
+// double-bit error, whose class is unknown: a response took no credit, and the buffer has no room for a ninth request.
 module dir_ingress_port
   import dir_pkg::*;
 #(
@@ -113,7 +114,7 @@ module dir_ingress_port
 
   assign request_valid = checked && request_code && slice_match;
   assign request_msg = payload;
-  assign drop_credit = port_valid && (uncorrectable || (misrouted && !response_code));
+  assign drop_credit = misrouted && !response_code;
 
   // spine register for responses
   assign response_load = checked && response_code && slice_match;

@@ -1,11 +1,13 @@
 // Response merge for one sink: the four banks' messages into one register by round robin
 //
-// Each bank has a two-entry buffer for this sink with pass-through, filled by credit. The merge register is loaded
-// whenever it is empty or its message leaves this cycle. A bank's credit goes back when its message leaves the merge
-// register, which for an egress port is when it enters the egress queue. Two credits go to each bank after reset.
+// Each bank has a buffer of CREDITS entries for this sink with pass-through, filled by credit. The merge register is
+// loaded whenever it is empty or its message leaves this cycle. A bank's credit goes back when its message leaves the
+// merge register, which for an egress port is when it enters the egress queue. CREDITS credits go to each bank after
+// reset. The credit loop takes four cycles, so four credits let one bank send one message a cycle.
 module dir_response_merge #(
-  parameter int         WIDTH = 64,
-  parameter logic [1:0] SINK  = 2'd0
+  parameter int         WIDTH   = 64,
+  parameter logic [1:0] SINK    = 2'd0,
+  parameter int         CREDITS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -32,7 +34,7 @@ module dir_response_merge #(
   logic                  advance;
   logic                  load;
   logic [1:0]            merge_bank;
-  logic [1:0]            initial_credits;
+  logic [2:0]            initial_credits;
   logic                  merge_clk;
   logic [WIDTH-1:0]      merged_msg;
 
@@ -45,7 +47,7 @@ module dir_response_merge #(
   for (genvar b = 0; b < 4; b++) begin : g_bank
     dir_pass_queue #(
       .WIDTH (WIDTH),
-      .DEPTH (2)
+      .DEPTH (CREDITS)
     ) u_buffer (
       .clk        (clk),
       .rst_n      (local_rst_n),
@@ -116,14 +118,14 @@ module dir_response_merge #(
   // credits back to the banks
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      initial_credits <= 2'd2;
+      initial_credits <= 3'(CREDITS);
       bank_credit <= 4'd0;
     end else begin
-      if (initial_credits != 2'd0) begin
+      if (initial_credits != 3'd0) begin
         initial_credits <= initial_credits - 1'b1;
       end
       for (int b = 0; b < 4; b++) begin
-        bank_credit[b] <= initial_credits != 2'd0 || (merge_valid && merge_take && merge_bank == 2'(b));
+        bank_credit[b] <= initial_credits != 3'd0 || (merge_valid && merge_take && merge_bank == 2'(b));
       end
     end
   end

@@ -68,7 +68,7 @@ module dir_engine_unit_tb
   logic [MSG_BITS-1:0]          prx_rp_msg;
   logic [3:0]                   prx_rp_credit = '0;
   logic [INDEX_BITS-1:0]        csr_occupancy;
-  logic                         err_unexpected;
+  logic [1:0]                   err_unexpected;
   logic [4:0]                   scan_out;
 
   for (genvar b = 0; b < 4; b++) begin : g_victim_tag
@@ -158,7 +158,7 @@ module dir_engine_unit_tb
   int pool[4][$];
   bit in_use[ENTRIES];
   bit held_somewhere[ENTRIES];
-  int unexpected_pulses = 0;
+  int unexpected_events = 0;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -173,7 +173,7 @@ module dir_engine_unit_tb
           if (pool[b].size() > 4) fail($sformatf("bank %0d holds %0d indices", b, pool[b].size()));
         end
       end
-      if (err_unexpected) unexpected_pulses++;
+      unexpected_events += int'(err_unexpected);
     end
   end
 
@@ -440,9 +440,9 @@ module dir_engine_unit_tb
 
   task automatic expect_unexpected(int count, string text);
     tick(8);
-    if (unexpected_pulses != count) fail($sformatf("%s: %0d unexpected pulses, expected %0d", text, unexpected_pulses,
+    if (unexpected_events != count) fail($sformatf("%s: %0d unexpected events, expected %0d", text, unexpected_events,
                                                    count));
-    unexpected_pulses = 0;
+    unexpected_events = 0;
   endtask
 
   function automatic logic [63:0] back_inv(int socket, int index, logic [34:0] addr);

@@ -71,7 +71,7 @@ module dir_engine
   output logic [INDEX_BITS-1:0]        prx_rp_index,
   input  logic [3:0]                   prx_rp_credit,
   output logic [INDEX_BITS-1:0]        csr_occupancy,
-  output logic                         err_unexpected,
+  output logic [1:0]                   err_unexpected,
   input  logic                         scan_en,
   input  logic                         scan_mode,
   input  logic [SCAN_CHAINS-1:0]       scan_in,
@@ -90,7 +90,7 @@ module dir_engine
   assign tbl_grant_valid = '0;
   assign tbl_grant_index = '0;
   assign csr_occupancy = engine_occupancy;
-  assign err_unexpected = 1'b0;
+  assign err_unexpected = 2'd0;
   assign scan_out = '0;
 
   always_ff @(posedge clk) begin
