@@ -36,16 +36,18 @@ own inside it. The slice routes signals on M1 to M7 and its supply mesh on M8 an
      - ``rl_in_*``, ``rl_out_*``, within the same band
      - M6
    * - south
-     - ``reg_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[26:0]``, ``scan_out[26:0]``
+     - ``reg_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[27:0]``, ``scan_out[27:0]``
      - M7
    * - north
      - none
      -
 
-The local-fabric partner sits west of the slice and the remote-link partner east of it. The remote link's registers
-are placed within 15 um of their pins, because its budget leaves 350 ps inside the slice, so the chip should keep the
-link layer's own wires to these pins short as well. The abstract view (``dir_slice.lef``) gives the exact pin
-positions.
+The local-fabric partner sits west of the slice and the remote-link partner east of it. The remote link delivers a
+request only after every response that the home sent before it, while a response may pass a blocked request. The slice
+takes a fill and a snoop of one line in their order on ``rl_in``, and a link that let the snoop overtake the fill sent
+before it would lose the line. The remote link's registers are placed within 15 um of their pins, because its budget
+leaves 350 ps inside the slice, so the chip should keep the link layer's own wires to these pins short as well. The
+abstract view (``dir_slice.lef``) gives the exact pin positions.
 
 Clocks
 ------

@@ -97,9 +97,9 @@ synchronous to ``reg_clk``, which is asynchronous to ``clk``.
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 27, 27
-     - Scan chains: bits 4b+3 to 4b in bank ``b``, 19 to 16 in the engine, 25 to 20 in the top's ``clk`` domain and
-       26 in its ``reg_clk`` domain
+     - 28, 28
+     - Scan chains: bits 4b+3 to 4b in bank ``b``, 20 to 16 in the engine, 26 to 21 in the top's ``clk`` domain and
+       27 in its ``reg_clk`` domain
 
 Message format
 --------------
@@ -213,7 +213,7 @@ dropped the same way. Inbound ``aux`` is ignored.
      - ``FORWARD``
      - ``lf_out``
      - ordered
-     - socket = forwarding socket, tag = the requester's, aux[1:0] = requester socket, aux[2] = 1 when the
+     - socket = forwarding socket, tag = the requester's, addr, aux[1:0] = requester socket, aux[2] = 1 when the
        forwarding socket must give up its copy (the requester becomes the only holder)
    * - 2
      - ``BACK_INV``
@@ -224,12 +224,12 @@ dropped the same way. Inbound ``aux`` is ignored.
      - ``GRANT``
      - ``lf_out``
      - ordered
-     - socket and tag = the requester's, aux[1:0] = 0 shared, 1 exclusive, 2 eviction complete
+     - socket and tag = the requester's, addr, aux[1:0] = 0 shared, 1 exclusive, 2 eviction complete
    * - 4
      - ``RETRY``
      - ``lf_out``
      - ordered
-     - socket and tag = the requester's
+     - socket and tag = the requester's, addr
    * - 8
      - ``LINK_READ``
      - ``rl_out``
@@ -239,12 +239,14 @@ dropped the same way. Inbound ``aux`` is ignored.
      - ``LINK_EVICT``
      - ``rl_out``
      - request
-     - node = ``CONFIG.node_id``, tag = table entry index, addr, aux[0] = 1 when the node held the line exclusive
+     - node = ``CONFIG.node_id``, socket unused (any value), tag = table entry index, addr, aux[0] = 1 when the node
+       held the line exclusive
    * - 10
      - ``SNP_ACK``
      - ``rl_out``
      - response
-     - node and tag = the snoop's, addr, aux[0] = 1 when the node held the line when the snoop was performed
+     - node and tag = the snoop's, socket unused (any value), addr, aux[0] = 1 when the node held the line when the
+       snoop was performed
 
 Code 11 (``LINK_RETRY``) is reserved on ``rl_out`` and never sent, because a remote snoop is never retried. Every message on
 ``lf_out`` carries ``CONFIG.node_id`` in its node field, because every requester on the local fabric is in this
@@ -332,9 +334,12 @@ Requests that meet
      - Never retried; the outcome for each kind of transaction is in the specification, section *Snoops against
        transactions in flight*.
    * - A fill followed on ``rl_in`` by a snoop to the same line
-     - The snoop is performed after the fill has been installed and granted.
+     - The snoop is performed after the fill has been installed and granted. The remote link delivers a request only
+       after every response that the home sent before it. A response may pass a blocked request, but a request never
+       passes a response.
    * - A snoop followed on ``rl_in`` by a fill of the same line
-     - The snoop is performed on the state before the fill.
+     - With the bank idle, the snoop is performed on the state before the fill. A snoop that waits in its bank's queue
+       may be performed after the fill, so that order is free. An exact home sends the fill only after our answer.
    * - A request and a response on ``lf_in`` for one line
      - Free order; the response goes to the proxy and the request to the bank.
    * - An ``EVICT`` from a socket that is being back-invalidated for the line
@@ -349,6 +354,9 @@ Requests that meet
        waits for this ``INV_ACK``, so the two would wait on each other. A socket therefore does not evict a line
        while its own upgrade of it is outstanding. The bench's sockets follow this, and no run checks the slice
        against a socket that breaks it.
+   * - A ``FORWARD`` to a socket whose own read of the line is unanswered
+     - The socket serves it once its read has been answered, and keeps taking later messages meanwhile, as for a
+       ``BACK_INV``.
    * - Two register accesses
      - One at a time, by the four-phase handshake.
    * - A register write and traffic that updates the same counter
@@ -356,7 +364,7 @@ Requests that meet
    * - ``INJECT`` armed while the bank writes
      - The error goes into the first set that the bank writes after the arming reaches it.
    * - ``INJECT`` written again before the bank writes a set
-     - The later write replaces the arming, so one set gets one error, of the later kind.
+     - A later write that arms an error replaces the arming, so one set gets one error, of the later kind.
    * - A register read and traffic that updates the same register
      - The read may return the value from before or after an event of the same cycle, so that order is free.
    * - A ``CONFIG`` write and messages in the slice
@@ -404,8 +412,8 @@ reset, exactly once for a write, and acknowledged then.
      - ``STATUS``
      - RW1C
      - 0
-     - [0] ``fatal``, [1] ``corrected`` (a single-bit error was corrected anywhere), [2] ``dropped`` (a message was
-       dropped as illegal, misrouted or unexpected)
+     - [0] ``fatal``, [1] ``corrected`` (a single-bit error was corrected anywhere), [2] ``dropped`` (an illegal,
+       misrouted or unexpected message)
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -417,12 +425,14 @@ reset, exactly once for a write, and acknowledged then.
      - 0
      - [0] arm a single-bit error, [1] arm a double-bit error (wins when both are set), [5:4] bank. The write sends
        a one-shot arming to that bank, which inverts bit 0 (single) or bits 0 and 1 (double) of the next encoded set
-       it writes. Bits 1:0 always read 0; bits 5:4 read back.
+       it writes. A write with bits 1:0 both 0 arms nothing and leaves an earlier arming. Bits 1:0 always read 0;
+       bits 5:4 read back.
    * - 0x014
      - ``OCCUPANCY``
      - RO
      - 0
-     - [5:0] table entries in use
+     - [5:0] table entries allocated to a transaction and not yet retired (indices that a bank holds but has not
+       allocated are not counted)
    * - 0x018
      - ``FATAL_CAUSE``
      - RO
@@ -478,7 +488,8 @@ reset, exactly once for a write, and acknowledged then.
      - ``UNEXPECTED_COUNT``
      - RW0
      - 0
-     - [15:0] responses dropped because no table entry was waiting for them
+     - [15:0] responses that no table entry waits for, snoops merged into a snoop entry, and snoops and late answers
+       that are dropped
    * - 0x080
      - ``RETRY_COUNT``
      - RW0
@@ -494,8 +505,8 @@ RW0 registers are cleared by any write. RW1C bits are cleared by writing 1. Coun
 several in one cycle (two misrouted messages, or retries and forwards from four banks). A write to a counter wins over
 an event in the same cycle. An error event in the same cycle as a write that clears ``STATUS`` or ``FATAL_CAUSE`` wins,
 so no error is lost. ``FATAL_CAUSE`` is cleared together with ``STATUS.fatal``. ``STATUS.dropped`` is set by illegal and
-misrouted messages and by unexpected responses; a double-bit error sets only ``fatal``. 16-bit counters saturate and
-32-bit counters wrap.
+misrouted messages and by every event that ``UNEXPECTED_COUNT`` counts. A double-bit error sets only ``fatal``. 16-bit
+counters saturate and 32-bit counters wrap. Bits that no field names read 0 and ignore writes.
 
 Partition ports
 ---------------
@@ -662,7 +673,7 @@ that the engine reads.
    * - ``err_unexpected``
      - out
      - 1
-     - One-cycle pulse per dropped unexpected response
+     - One-cycle pulse per event that ``UNEXPECTED_COUNT`` counts
 
 Internal formats
 ~~~~~~~~~~~~~~~~

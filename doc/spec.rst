@@ -244,12 +244,13 @@ kind and mark with the match. The mark is set when the entry's fill arrives at t
    * - upgrade
      - 0
      - ``SNP_INV``
-     - ``CMD_MERGE``: the proxy back-invalidates every socket in the way's ``V``, the requester included, sends
-       ``SNP_ACK`` with aux[0] = 1, and goes on with the upgrade. The fill then grants the requester as a new owner.
+     - ``CMD_MERGE``: the proxy back-invalidates every socket that the way's ``V`` lists, also those that the upgrade
+       has already invalidated, and the requester only when ``V`` lists it. It then sends ``SNP_ACK`` with aux[0] = 1
+       and goes on with the upgrade. The fill then grants the requester as a new owner.
    * - read or upgrade
      - 1
      - either
-     - ``CMD_DEFER``: the fill has arrived, so the home sent the snoop after it. The bank keeps the entry past the
+     - ``CMD_DEFER``: the fill has arrived, and the snoop is performed after it. The bank keeps the entry past the
        fill's replay, and the proxy replays the snoop (``RP_SNP_INV`` or ``RP_SNP_SHD``) after the fill's replay.
        The snoop is then performed on the installed line as in the table above, reusing the entry as its snoop entry if
        it needs back-invalidates, or retiring it otherwise.
@@ -262,7 +263,10 @@ kind and mark with the match. The mark is set when the entry's fill arrives at t
      - 
      - either
      - ``CMD_MERGE`` as for an eviction. The home serves one transaction per line at a time, so this is a protocol error
-       of the home; it is counted in ``UNEXPECTED_COUNT`` and answered all the same.
+       of the home, and it is counted in ``UNEXPECTED_COUNT``.
+
+An entry holds one merged or deferred snoop until it has been answered or replayed. A further snoop of its line before
+that, which only a home outside the assumption sends, is dropped and counted in ``UNEXPECTED_COUNT``.
 
 A merge that reaches the proxy after its entry has finished is answered from the command's own fields (section
 *Proxy*).
@@ -273,8 +277,9 @@ edge 3 and it sets the mark at edge 4, a fixed latency, because the engine accep
 sampled one edge later goes through the crossbar register (edge 2) and the bank's queue (edge 3), is issued at edge 4
 at the earliest and compared with the table in the cycle after edge 4, when the mark is already set.
 
-A snoop and a fill that are issued from one bank's queues in either order are exact too, because the bank's local
-window (section *Table indices*) shows each lookup the retires and allocations of the four lookups ahead of it.
+A snoop that is compared with the table after the mark is set is performed after the fill, whichever of the snoop and
+the fill's replay its bank issues first, because the bank's local window (section *Table indices*) shows each lookup
+the retires and allocations of the four lookups ahead of it.
 
 Replays
 ~~~~~~~
@@ -371,7 +376,8 @@ Table indices
 
 A bank allocates entries in its update stage from indices that the engine granted it beforehand, so allocation needs no
 round trip. The engine grants one free index a cycle to each bank that holds fewer than four, always one of the
-bank's own entries, so an index that a bank frees never goes to another bank. A bank needs one index
+bank's own entries, so an index that a bank frees never goes to another bank. A bank holds an index again five cycles
+after the update stage that took it, one a cycle, while one of its own entries is free. A bank needs one index
 for a read, an upgrade, a local eviction or a snoop, and two for a miss with a victim.
 
 Remote snoops must always find an index, or two nodes whose tables are full of reads of each other's shared lines would
@@ -476,8 +482,9 @@ A merged ``SNP_ACK`` goes before the entry's link request when that has not been
 until the back-invalidates and the ``SNP_ACK`` are done. A ``CMD_MERGE`` can wait at the head of its bank's queue for
 ``lf_out`` credits. If its entry has meanwhile sent its last replay, retired or been reused for another line, the merge
 has come too late, and the proxy answers the snoop with ``SNP_ACK`` (aux[0] = 1) from the command's own node, tag and
-address. With an exact home this never happens, since the home acknowledges our link evict or sends our fill only
-after the transaction whose snoop we are answering, and our answer waits for the merge. It happens with a home that
+address, and does not count it in ``UNEXPECTED_COUNT``, whatever its entry was. With an exact home this never happens,
+since the home acknowledges our link evict or sends our fill only after the transaction whose snoop we are answering,
+and our answer waits for the merge. It happens with a home that
 acknowledges a ``LINK_EVICT`` while its own snoop of the line is still unanswered. The engine cannot refuse a command,
 so the late answers wait in a queue, oldest first. While the queue holds an answer, that answer is granted ahead of
 every entry (also in the cycle before a check, because it reads no entry), and no link request is granted.
@@ -500,9 +507,9 @@ address.
 Replays are taken by round robin like every other request of the local channel. The order between entries is free,
 because no two entries hold the same line. An entry with a deferred snoop makes its second replay due only once its
 fill's replay has been granted, so the fill's replay always reaches the bank first. A response that
-no entry waits for (wrong index, wrong line, or an entry in another step) is dropped and counted in
-``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves its entry busy for good, which is why that error is
-fatal.
+no entry waits for (wrong index, wrong line, an ``INV_ACK`` from a socket that the entry did not back-invalidate, or
+an entry in another step) is dropped and counted in ``UNEXPECTED_COUNT``. A response lost to a double-bit error leaves
+its entry busy for good, which is why that error is fatal.
 
 Message order
 ~~~~~~~~~~~~~
@@ -695,10 +702,10 @@ reset, and raises an acknowledge level. The register side synchronizes that with
 is stable by then), raises ``reg_ack`` and drops the request level at once. This keeps a core reset that arrives after
 the acknowledge from performing the access twice. ``reg_ack`` falls once ``reg_req`` is low and the core's acknowledge
 is seen low. With the core running at 1 GHz, ``reg_ack`` rises on the third ``reg_clk`` edge after the edge that
-samples ``reg_req`` high and falls on the second edge after the edge that samples it low. A ``reg_req`` that is still
-high after ``reg_rst_n`` is taken as a new request. Because the core's read data register has no reset, an
-acknowledged read never returns partly cleared data. ``reg_irq`` is the core's interrupt level through a two-flop
-synchronizer.
+samples ``reg_req`` high, and falls on the first edge that samples it low, but not before the third edge after its
+rise. A ``reg_req`` that is still high after ``reg_rst_n`` is taken as a new request. Because the core's read data
+register has no reset, an acknowledged read never returns partly cleared data. ``reg_irq`` is the core's interrupt
+level through a two-flop synchronizer.
 
 Test
 ~~~~

@@ -163,11 +163,8 @@ Known weaknesses:
   it, which the interface states and no run checks.
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate; the bump field behind the top's IR
   figure is an assumption of the specification; the owned table has had no independent review of its own.
-- The specification does not say whether a merge that reaches a snoop entry after its replay is counted in
-  `UNEXPECTED_COUNT`: in one trial outside the committed cases the RTL answered two such merges without counting them
-  and the bench's model counted them. The bench accepts a RETRY from a bank's snoop reserve but cannot require one.
-  Two mutants of the registered line check's write path survive, since an entry written in the read's cycle waits
-  for nothing at the take (DR31).
+- The bench accepts a RETRY from a bank's snoop reserve but cannot require one. Two mutants of the registered line
+  check's write path survive, since an entry written in the read's cycle waits for nothing at the take (DR31).
 - The locked planned sizes (`cells` in the limits files: 42,000, 40,000 and 24,000) are twice the requirements'
   estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, and it stays as locked.
 
