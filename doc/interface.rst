@@ -363,7 +363,9 @@ Requests that meet
    * - A register write and traffic that updates the same counter
      - The write wins in the cycle it is performed; later events count from the written value.
    * - ``INJECT`` armed while the bank writes
-     - The error goes into the first set that the bank writes after the arming reaches it.
+     - The error goes into the first set that a lookup writes after the arming reaches the bank. The clear after a
+       reset writes no error, since it writes two sets at once, so an arming that reaches the bank during the clear
+       waits for the first lookup.
    * - ``INJECT`` written again before the bank writes a set
      - A later write that arms an error replaces the arming, so one set gets one error, of the later kind.
    * - A register read and traffic that updates the same register
@@ -426,8 +428,8 @@ reset, exactly once for a write, and acknowledged then.
      - 0
      - [0] arm a single-bit error, [1] arm a double-bit error (wins when both are set), [5:4] bank. The write sends
        a one-shot arming to that bank, which inverts bit 0 (single) or bits 0 and 1 (double) of the next encoded set
-       it writes. A write with bits 1:0 both 0 arms nothing and leaves an earlier arming. Bits 1:0 always read 0;
-       bits 5:4 read back.
+       that a lookup writes. A write with bits 1:0 both 0 arms nothing and leaves an earlier arming. Bits 1:0 always
+       read 0; bits 5:4 read back.
    * - 0x014
      - ``OCCUPANCY``
      - RO
@@ -674,8 +676,8 @@ that the engine reads.
      - Entries in use
    * - ``err_unexpected``
      - out
-     - 1
-     - One-cycle pulse per event that ``UNEXPECTED_COUNT`` counts
+     - 2
+     - Number of events that ``UNEXPECTED_COUNT`` counts, 0 to 3 each cycle
 
 Internal formats
 ~~~~~~~~~~~~~~~~

@@ -731,7 +731,7 @@ the engine and two 10 um channels up. The east banks stand on a 0.432 um column 
 the engine and the north banks on a 2.16 um row grid (eight rows, 45 M4 tracks), so every partition's pins land on the
 top's tracks and its edges on row boundaries. The rounding widens each channel by a few tenths of a micron. The die is
 168.48 um taller than the engine whatever the engine's width, so the area goal of 55,000 um2 holds for an engine of at
-most 79.92 um (296 rows). With the engine at 110.0 x 79.92 um (run F3 used a stand-in of that size) the die is
+most 79.92 um (296 rows). With the engine 79.92 um tall (run F3 used a stand-in of that height) the die is
 221.4 x 248.4 um, 54,996 um2, at an aspect of 1.12 against the limit of 1.25.
 
 .. list-table::
@@ -753,21 +753,20 @@ most 79.92 um (296 rows). With the engine at 110.0 x 79.92 um (run F3 used a sta
      - 105.6 x 74.0
      - south-east, MY
    * - ``u_engine``
-     - 110.0 x 79.92
+     - 105.9 x 79.92
      - centre of the spine
    * - channels
      - 10.15 to 10.24
      - between each bank row and the spine, and between the two banks of a row
 
-The outlines are derived from the synthesized cell area after the scan flops are swapped in. A bank has 2,515 um2 of
-cells and 1,124 um2 of SRAM, so 52% utilization needs 6,998 um2 of core. Its height is set by the 33.6 um SRAM row
-and about 40 um of logic depth (274 rows of 0.27 um with the ring), which gives a core 100.5 um wide. One more point
-is left for port buffers and repair, and the die is 105.6 um wide (52.4% placed). The engine, at 40 entries with its
-registered line checks and late-merge queue, has 4,472.6 um2 of cells with its scan flops without the kept partial
-results of its read multiplexers, so 56% needs 7,987 um2 of core. Its wiring runs mostly on the horizontal layers, so
-it is as tall as the spine allows, and the die is 110.0 x 79.92 um (8,791 um2 against the goal of 8,800). With the
-partial results kept the cells are 4,572.4 um2, 57.2% of that core, and 56% would need 8,975 um2, over the goal, so
-the engine starts at 57.2%. The first pass built the
+The outlines are derived from the cell area at the floorplan, after the scan flops are swapped in and synthesis's
+buffers are taken out, which the placement's repair puts back where the loads are. A bank has 2,540.7 um2 of cells and
+1,123.6 um2 of SRAM, so 52% utilization needs 7,047 um2 of core. Its height is set by the 33.6 um SRAM row and about
+40 um of logic depth (274 rows of 0.27 um with the ring), and the die is 105.6 um wide, which starts at 51.9%. The
+engine, at 40 entries with its registered line checks, late-merge queue and the kept partial results of its read
+multiplexers, has 4,298.4 um2 of cells, so 56% needs 7,676 um2 of core. Its wiring runs mostly on the horizontal
+layers, so it is as tall as the spine allows, and the die is 105.9 x 79.92 um (8,463 um2 against the goal of 9,000),
+which starts at 56.0%. The first pass built the
 engine with about 1,100 placed cells an entry against the planned 300, and at 56% its wiring overflowed M2 to M5 by far
 (*Engine congestion at 56%* in runs/). Its table was rebuilt as section *Table and proxy* describes, first with a
 table that any bank could use, which still left 766 to 859 overflowed edges in the middle third of the block (runs N9
