@@ -114,8 +114,8 @@
       "+test=same_set",
       "+test=evict",
       "+test=snoop +cases=tests/cases/engine_review.list",
-      "+test=errors",
-      "+test=registers",
+      "+test=errors,inject_clear,drop_credit",
+      "+test=registers,counters",
       "+test=reset +seed=5 +verilator+rand+reset+2",
       "+test=ordering +cases=tests/cases/model_checking.list",
       "+test=deadlock",

@@ -573,10 +573,15 @@ therefore forwarded local reads on ``lf_in`` at one a cycle, and on ``rl_in`` a 
 sharers and fills at one a cycle, with the lines spread over the four banks. The fills answer misses that the workload
 makes on ``lf_in`` at the same rate. It is counted after a warm-up, and must reach 200 lookups in 100 cycles.
 
-The figure has no margin, and it holds only when the lines take the banks in turn. A bank's two credits for a sink
-come back four cycles after use (section *Crossbar and ports*), so one bank sends at most one message to a sink every
-two cycles. With the banks chosen at random, bursts to one bank leave a few egress cycles idle, and the same workload
-gives 199.
+The figure has no margin, since each egress port then sends a message every cycle. The bench picks the bank of every
+line at random. A burst of messages into one bank delays their answers for a while, because a bank looks up one a
+cycle, but with four credits for each egress port the bank then sends one message a cycle until it has caught up
+(section *Crossbar and ports*). The slice therefore takes every message offered on both ports and holds no partner
+off. The answers counted within a window differ from the lookups taken by the few that are in flight at its ends.
+
+At the peak, a local miss, a remote snoop and a fill's replay looked up in one cycle in three different banks are each
+answered at the latency that they have alone: ``LINK_READ`` 15 cycles after the miss, ``SNP_ACK`` 9 after the snoop and
+``GRANT`` 15 after the fill. The bench checks this for one such cycle and for three in a row.
 
 Clocks, resets and test
 -----------------------

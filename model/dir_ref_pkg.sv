@@ -15,6 +15,8 @@ package dir_ref_pkg;
   localparam int CORE_RESET_MIN = 64;
   localparam int REG_RESET_MIN  = 4;
   localparam int CLEAR_CYCLES   = 128;
+  // each bank's credits for the local fabric, remote link and proxy sinks
+  localparam int BANK_CREDITS [3] = '{4, 4, 2};
 
   // inbound opcodes
   localparam bit [3:0] OP_RD_SHD    = 4'd1;
@@ -230,6 +232,21 @@ package dir_ref_pkg;
   function automatic int set_of(bit [34:0] line);    return int'(line[13:6]); endfunction
   function automatic bit [9:0] set_key(bit [34:0] line); return line[13:4]; endfunction
 
+  // Ingress credits. A request takes one, and gets it back unless the slice drops it for a double-bit error, whose
+  // class the slice cannot know. A response takes none.
+  function automatic bit is_response(bit rl_port, bit [3:0] op);
+    if (rl_port) return op == OP_FILL_SHD || op == OP_FILL_EXC || op == OP_EVICT_ACK;
+    return op == OP_INV_ACK;
+  endfunction
+
+  function automatic bit takes_credit(bit rl_port, bit [3:0] op);
+    return !is_response(rl_port, op);
+  endfunction
+
+  function automatic bit returns_credit(bit rl_port, bit [3:0] op, bit uncorrectable);
+    return takes_credit(rl_port, op) && !uncorrectable;
+  endfunction
+
   function automatic int lowest(bit [3:0] mask);
     for (int k = 0; k < 4; k++) if (mask[k]) return k;
     return -1;
@@ -347,12 +364,14 @@ package dir_ref_pkg;
     int held [BANKS];
     int pool [BANKS];
     longint returning [BANKS][$];
+    longint refilling [BANKS][$];
     snoop_sample snoop_samples [BANKS][$];
     lf_exp refusable [bit [11:0]];
 
-    // each bank's output queue, as edges at which its messages leave, counted from the edge that samples the request
+    // each bank's output queue, as edges at which its messages leave, counted from the edge that samples the request;
+    // for each sink the messages that hold its credits, oldest first
     longint out_last [BANKS];
-    longint out_sink [BANKS][3][2];
+    longint out_sink [BANKS][3][$];
 
     // registers
     bit [31:0] config_value;
@@ -392,9 +411,10 @@ package dir_ref_pkg;
         end
         held[b] = BANK_INDICES;
         returning[b].delete();
+        refilling[b].delete();
         snoop_samples[b].delete();
         out_last[b] = -100;
-        for (int k = 0; k < 3; k++) out_sink[b][k] = '{-100, -100};
+        for (int k = 0; k < 3; k++) out_sink[b][k].delete();
         bank_ce[b] = 0;
         bank_ue[b] = 0;
         bank_err[b] = 0;
@@ -474,8 +494,13 @@ package dir_ref_pkg;
       end
     endfunction
 
+    // A bank holds a taken index again five cycles after the update stage that took it, one a cycle, and the
+    // lookup may have waited in its queue, so for a while the bank may hold fewer than the model counts.
+    localparam int REFILL_WINDOW = 16;
+
     function void take_indices(int bank, int count);
       held[bank] -= count;
+      for (int k = 0; k < count; k++) refilling[bank].push_back(now + REFILL_WINDOW);
       refill();
     endfunction
 
@@ -509,16 +534,19 @@ package dir_ref_pkg;
       return recs.num();
     endfunction
 
-    // A bank's messages leave in lookup order, one a cycle, and each takes one of the two credits of its sink, which is
-    // back four cycles after the message left. A command that can cause back-invalidates also waits for both local
-    // fabric credits. Returns how many cycles the message of a lookup sampled at at_edge waits in the queue.
+    // A bank's messages leave in lookup order, one a cycle, and each takes one of its sink's credits (four for each
+    // egress port, two for the proxy), which is back four cycles after the message left. A command that can cause
+    // back-invalidates also waits for every local fabric credit. Returns how many cycles the message of a lookup
+    // sampled at at_edge waits in the queue.
     function int queue_wait(int bank, int sink, bit back_invalidate, longint at_edge);
       longint leave = at_edge;
       if (leave < out_last[bank] + 1) leave = out_last[bank] + 1;
-      if (leave < out_sink[bank][sink][0] + 4) leave = out_sink[bank][sink][0] + 4;
-      if (back_invalidate && leave < out_sink[bank][0][1] + 4) leave = out_sink[bank][0][1] + 4;
-      out_sink[bank][sink][0] = out_sink[bank][sink][1];
-      out_sink[bank][sink][1] = leave;
+      if (out_sink[bank][sink].size() == BANK_CREDITS[sink] && leave < out_sink[bank][sink][0] + 4)
+        leave = out_sink[bank][sink][0] + 4;
+      if (back_invalidate && out_sink[bank][0].size() > 0 && leave < out_sink[bank][0][$] + 4)
+        leave = out_sink[bank][0][$] + 4;
+      out_sink[bank][sink].push_back(leave);
+      if (out_sink[bank][sink].size() > BANK_CREDITS[sink]) void'(out_sink[bank][sink].pop_front());
       out_last[bank] = leave;
       return int'(leave - at_edge);
     endfunction
@@ -792,9 +820,11 @@ package dir_ref_pkg;
       int pending = 0;
       int low;
       while (returning[b].size() > 0 && returning[b][0] <= at_edge) void'(returning[b].pop_front());
+      while (refilling[b].size() > 0 && refilling[b][0] <= at_edge) void'(refilling[b].pop_front());
       pending = returning[b].size();
       low = held[b] + pool[b] - pending;
-      return (low < held[b]) ? low : held[b];
+      if (low > held[b]) low = held[b];
+      return low - refilling[b].size();
     endfunction
 
     // A local lookup in its update stage takes its indices only if the bank still holds more than there are remote
@@ -1308,7 +1338,7 @@ package dir_ref_pkg;
           rec = recs[line];
           if (!(rec.kind == K_VICTIM || rec.kind == K_LOCAL_EVICT) || rec.phase != PH_LINK || !inv_done(rec))
             fail($sformatf("rl_out: link evict out of step (kind %0d phase %0d), %s", rec.kind, rec.phase, show(m)));
-          if (m != payload(OP_LINK_EVICT, node_id, 0, f_tag(m), line, {6'b0, rec.excl}))
+          if (m != payload(OP_LINK_EVICT, node_id, f_sock(m), f_tag(m), line, {6'b0, rec.excl}))
             fail($sformatf("rl_out: got %s, expected link evict exclusive %0d", show(m), rec.excl));
           learn_index(rec, f_tag(m));
           allocation_seen(rec);
@@ -1323,7 +1353,7 @@ package dir_ref_pkg;
           if (!snx.exists(key)) fail($sformatf("rl_out: unexpected %s", show(m)));
           e = snx[key];
           snoop_answered(e.sample);
-          if (m != payload(OP_SNP_ACK, f_node(m), 0, f_tag(m), e.line, {6'b0, e.aux0}))
+          if (m != payload(OP_SNP_ACK, f_node(m), f_sock(m), f_tag(m), e.line, {6'b0, e.aux0}))
             fail($sformatf("rl_out: got %s, expected snoop ack of %h with aux %0d", show(m), e.line, e.aux0));
           if (e.kind == S_MERGED && !inv_done(e.rec))
             fail($sformatf("rl_out: merged snoop ack of %h before the back-invalidates were acknowledged", e.line));

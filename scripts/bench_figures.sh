@@ -1,5 +1,5 @@
 #!/bin/sh
-# Latency and workload runs of the top bench on the RTL (rtl) or with one level's final netlists (dir_bank,
+# Latency, workload and peak runs of the top bench on the RTL (rtl) or with one level's final netlists (dir_bank,
 # dir_engine, dir_slice); prints the FIGURE lines and fails when a run does not pass or prints no figure.
 set -e
 cd "$(dirname "$0")/.."
@@ -35,7 +35,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   || { tail -20 "$out/build.log"; echo "FAIL $level: the bench does not build"; exit 1; }
 
 status=0
-for test in latency workload; do
+for test in latency workload peak; do
   "$out/obj/bench" +test=$test +period_ns=1.0 > "$out/$test.log" 2>&1 || true
   if [ "$(grep -v '^- ' "$out/$test.log" | tail -1)" != "BENCH PASS" ]; then
     grep -m5 -E "FAIL|Error|error" "$out/$test.log" || true
@@ -44,8 +44,8 @@ for test in latency workload; do
   fi
 done
 
-grep -h '^FIGURE' "$out/latency.log" "$out/workload.log" | sed "s/^FIGURE /$level /" > "$out/figures.txt" || true
-for figure in latency_max_cycles latency_spread_cycles lookups_per_100_cycles; do
+grep -h '^FIGURE' "$out/latency.log" "$out/workload.log" "$out/peak.log" | sed "s/^FIGURE /$level /" > "$out/figures.txt" || true
+for figure in latency_max_cycles latency_spread_cycles lookups_per_100_cycles peak_lookups_per_cycle; do
   grep -q " $figure " "$out/figures.txt" || { echo "FAIL $level: no $figure"; status=1; }
 done
 cat "$out/figures.txt"

@@ -129,6 +129,9 @@ module dir_slice_tb;
 
   int lf_credits;
   int rl_credits;
+  // credits that the partner holds or has lent to the slice, less those lost with dropped requests
+  int lf_window;
+  int rl_window;
   int lf_out_depth = 8;
   int rl_out_depth = 8;
   int lf_out_avail;
@@ -172,6 +175,8 @@ module dir_slice_tb;
   longint data_due [bit [36:0]];
   held_ack_t held_acks[$];
   int held_ack_count;
+  // cycle in which each message was driven, by port and payload
+  longint sent_at [bit [64:0]];
 
   int occupancy_peak;
 
@@ -202,6 +207,8 @@ module dir_slice_tb;
     rl_free_q.delete();
     lf_credits = 0;
     rl_credits = 0;
+    lf_window = INGRESS_DEPTH;
+    rl_window = INGRESS_DEPTH;
     lf_out_avail = 0;
     rl_out_avail = 0;
     lf_init_left = lf_out_depth;
@@ -217,6 +224,7 @@ module dir_slice_tb;
     back_inv_seen.delete();
     data_due.delete();
     held_acks.delete();
+    sent_at.delete();
     model.reset();
   endfunction
 
@@ -280,12 +288,14 @@ module dir_slice_tb;
     return $countones(flip);
   endfunction
 
-  // Every message but the port's own responses takes a credit, illegal ones included. The slice also returns a
-  // credit for every message that it drops for a double-bit error, so the partner counts one for those.
-  function automatic bit takes_credit(send_t o, bit rl_port);
-    bit [3:0] op = f_op(o.m);
-    bit response = rl_port ? (op == OP_FILL_SHD || op == OP_FILL_EXC || op == OP_EVICT_ACK) : (op == OP_INV_ACK);
-    return !response || flips(o.flip) >= 2;
+  // Every message but the port's own responses takes a credit, illegal ones included. A request that the slice drops
+  // for a double-bit error keeps its credit, so the partner's window shrinks by one.
+  function automatic bit spends_credit(send_t o, bit rl_port);
+    return takes_credit(rl_port, f_op(o.m));
+  endfunction
+
+  function automatic bit loses_credit(send_t o, bit rl_port);
+    return spends_credit(o, rl_port) && !returns_credit(rl_port, f_op(o.m), flips(o.flip) >= 2);
   endfunction
 
   // what the slice does with a message, told to the model on the cycle that it is driven
@@ -293,6 +303,7 @@ module dir_slice_tb;
     bit [3:0] op = f_op(o.m);
     bit [34:0] line = f_addr(o.m);
     model.now = cyc;
+    sent_at[{rl_port, o.m}] = cyc;
     if (flips(o.flip) >= 2) begin
       model.ingress_error(rl_port, 1);
       return;
@@ -375,10 +386,10 @@ module dir_slice_tb;
   // generators, run on each edge before the senders
   bit [34:0] work_lines [$];
   bit [34:0] miss_lines [$];
-  int work_miss_next;
+  int work_miss_next [4];
+  int work_misses;
   int work_phase;
   int work_miss_due;
-  int work_bank;
   int work_snoop_set;
   bit [34:0] pool_lines [$];
   int alloc_last [4];
@@ -389,6 +400,12 @@ module dir_slice_tb;
   // which the model counts from that bank's own free entries.
   localparam int LIVE_MAX = TABLE_DEPTH - BANKS * BANK_INDICES;
 
+  function automatic int live_in_bank(int b);
+    int count = 0;
+    foreach (model.recs[line]) if (model.recs[line].bank == b) count++;
+    return count;
+  endfunction
+
   function automatic int owner_of(bit [34:0] line);
     for (int k = 0; k < 4; k++) if (model.socket_state(line, k) == SK_E) return k;
     return -1;
@@ -396,38 +413,42 @@ module dir_slice_tb;
 
   function automatic void gen_workload();
     if (lf_req_q.size() < 2) begin
-      // Requests take the banks in turn, as the snoops do, so that the lines are spread over the banks in every
-      // stretch of four cycles. A miss is due every fourth request. It waits for its bank's turn and while the table
-      // has no room to spare, so that the banks keep their indices, and goes at the next chance after that.
-      int b = work_bank % 4;
+      // Every request takes a bank at random. A miss is due every fourth request. It goes while its bank has entries
+      // to spare and its set is still, so that the bank keeps its indices, and at the next chance otherwise.
+      int b = $urandom_range(3);
+      int next = 4 * work_miss_next[b] + b;
+      int per_bank = work_lines.size() / 4;
+      int start;
       bit pushed = 0;
       work_phase++;
       if (work_phase % 4 == 0) work_miss_due++;
-      if (work_miss_due > 0 && work_miss_next < miss_lines.size() && bank_of(miss_lines[work_miss_next]) == b &&
-          model.recs.num() < LIVE_MAX && model.set_quiet(miss_lines[work_miss_next])) begin
-        bit [34:0] line = miss_lines[work_miss_next];
-        int s = work_miss_next % 4;
-        lf_req_q.push_back(request_msg((work_miss_next % 2) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
-        work_miss_next++;
+      if (work_miss_due > 0 && next < miss_lines.size() && live_in_bank(b) < LIVE_MAX / BANKS &&
+          model.set_quiet(miss_lines[next])) begin
+        bit [34:0] line = miss_lines[next];
+        int s = work_misses % 4;
+        lf_req_q.push_back(request_msg((work_misses % 2) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
+        work_miss_next[b]++;
+        work_misses++;
         work_miss_due--;
         pushed = 1;
-      end else begin
-        for (int tries = 0; tries < 8 && !pushed; tries++) begin
-          bit [34:0] line = work_lines[4 * $urandom_range(work_lines.size() / 4 - 1) + b];
-          int owner = owner_of(line);
-          if (owner >= 0 && model.set_quiet(line) && model.line_stable(line)) begin
-            int s = (owner + 1 + int'($urandom_range(2))) % 4;
-            lf_req_q.push_back(request_msg(($urandom_range(1) == 1) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
-            pushed = 1;
-          end
+      end
+      // A forwarded read otherwise, of a line of that bank whose set is still. Only when every line of the bank is
+      // in flight does the read take another bank, so that lf_in never idles.
+      start = $urandom_range(per_bank - 1);
+      for (int k = 0; k < work_lines.size() && !pushed; k++) begin
+        bit [34:0] line = work_lines[4 * ((start + k) % per_bank) + (b + k / per_bank) % 4];
+        int owner = owner_of(line);
+        if (owner >= 0 && model.set_quiet(line) && model.line_stable(line)) begin
+          int s = (owner + 1 + int'($urandom_range(2))) % 4;
+          lf_req_q.push_back(request_msg(($urandom_range(1) == 1) ? OP_RD_OWN : OP_RD_SHD, s, line, take_tag(s)));
+          pushed = 1;
         end
       end
-      if (pushed) work_bank++;
     end
     if (rl_req_q.size() < 2) begin
       bit [34:0] line;
       work_snoop_set++;
-      line = mk(work_snoop_set % 4, (work_snoop_set / 4) % 256, 21'h100000 | work_snoop_set);
+      line = mk($urandom_range(3), (work_snoop_set / 4) % 256, 21'h100000 | work_snoop_set);
       rl_req_q.push_back(snoop_msg($urandom_range(1) == 1, line, other_node(), next_snoop_tag));
       rl_req_q[rl_req_q.size() - 1].gated = 0;
       next_snoop_tag++;
@@ -532,11 +553,11 @@ module dir_slice_tb;
     // credits from the slice
     if (lf_in_credit) begin
       lf_credits++;
-      if (lf_credits > INGRESS_DEPTH) fail($sformatf("lf_in_credit: the partner holds %0d credits for a buffer of 8", lf_credits));
+      if (lf_credits > lf_window) fail($sformatf("lf_in_credit: the partner holds %0d credits for a window of %0d", lf_credits, lf_window));
     end
     if (rl_in_credit) begin
       rl_credits++;
-      if (rl_credits > INGRESS_DEPTH) fail($sformatf("rl_in_credit: the partner holds %0d credits for a buffer of 8", rl_credits));
+      if (rl_credits > rl_window) fail($sformatf("rl_in_credit: the partner holds %0d credits for a window of %0d", rl_credits, rl_window));
     end
 
     // local fabric egress
@@ -673,10 +694,10 @@ module dir_slice_tb;
       int chosen = -1;
       bit from_requests = 0;
       foreach (lf_rsp_q[k]) begin
-        if (chosen < 0 && lf_rsp_q[k].at <= cyc && (!takes_credit(lf_rsp_q[k], 0) || lf_credits > 0)) chosen = k;
+        if (chosen < 0 && lf_rsp_q[k].at <= cyc && (!spends_credit(lf_rsp_q[k], 0) || lf_credits > 0)) chosen = k;
       end
       if (chosen < 0 && lf_req_q.size() > 0 && lf_req_q[0].at <= cyc && !lf_hold_requests &&
-          (!takes_credit(lf_req_q[0], 0) || lf_credits > 0)) begin
+          (!spends_credit(lf_req_q[0], 0) || lf_credits > 0)) begin
         chosen = 0;
         from_requests = 1;
       end
@@ -684,7 +705,8 @@ module dir_slice_tb;
         send_t o = from_requests ? lf_req_q[0] : lf_rsp_q[chosen];
         if (from_requests) void'(lf_req_q.pop_front());
         else lf_rsp_q.delete(chosen);
-        if (takes_credit(o, 0)) lf_credits--;
+        if (spends_credit(o, 0)) lf_credits--;
+        if (loses_credit(o, 0)) lf_window--;
         lf_in_valid <= 1'b1;
         lf_in_msg <= encode64(o.m) ^ o.flip;
         sent(o, 0);
@@ -698,7 +720,7 @@ module dir_slice_tb;
     begin
       bit have = 0;
       send_t o;
-      if (rl_rsp_q.size() > 0 && rl_rsp_q[0].at <= cyc && (!takes_credit(rl_rsp_q[0], 1) || rl_credits > 0)) begin
+      if (rl_rsp_q.size() > 0 && rl_rsp_q[0].at <= cyc && (!spends_credit(rl_rsp_q[0], 1) || rl_credits > 0)) begin
         o = rl_rsp_q.pop_front();
         have = 1;
       end
@@ -714,12 +736,13 @@ module dir_slice_tb;
         end
       end
       if (!have && rl_req_q.size() > 0 && rl_req_q[0].at <= cyc && !rl_hold_requests &&
-          (!takes_credit(rl_req_q[0], 1) || rl_credits > 0)) begin
+          (!spends_credit(rl_req_q[0], 1) || rl_credits > 0)) begin
         o = rl_req_q.pop_front();
         have = 1;
       end
       if (have) begin
-        if (takes_credit(o, 1)) rl_credits--;
+        if (spends_credit(o, 1)) rl_credits--;
+        if (loses_credit(o, 1)) rl_window--;
         rl_in_valid <= 1'b1;
         rl_in_msg <= encode64(o.m) ^ o.flip;
         sent(o, 1);
@@ -984,7 +1007,7 @@ module dir_slice_tb;
       end
     end
     while (!(quiet() && model.recs.num() == 0 && lf_free_q.size() == 0 && rl_free_q.size() == 0 &&
-             lf_credits == INGRESS_DEPTH && rl_credits == INGRESS_DEPTH &&
+             lf_credits == lf_window && rl_credits == rl_window &&
              lf_out_avail == lf_out_depth && rl_out_avail == rl_out_depth)) begin
       tick();
       waited++;
@@ -997,8 +1020,8 @@ module dir_slice_tb;
     end
     tick(settle_cycles + 20);
     if (lf_in_credit || rl_in_credit || lf_out_valid || rl_out_valid) fail("drain: the slice is still active");
-    if (lf_credits != INGRESS_DEPTH || rl_credits != INGRESS_DEPTH)
-      fail($sformatf("drain: ingress credits lf %0d rl %0d, expected 8 each", lf_credits, rl_credits));
+    if (lf_credits != lf_window || rl_credits != rl_window)
+      fail($sformatf("drain: ingress credits lf %0d rl %0d, expected %0d and %0d", lf_credits, rl_credits, lf_window, rl_window));
     model.check_quiet();
     if (check_regs) check_registers_body();
   endtask
@@ -1176,12 +1199,17 @@ module dir_slice_tb;
     $display("FIGURE latency_spread_cycles %0d", worst - best);
   endtask
 
-  // sustained workload: forwarded reads on lf_in, fills and snoops without sharers on rl_in
+  // sustained workload: forwarded reads on lf_in, fills and snoops without sharers on rl_in, every line in a bank
+  // chosen at random
+  localparam int WORK_WARMUP = 300;
+  localparam int WORK_WINDOW = 2000;
+
   task automatic run_workload();
     bit [34:0] lines[$];
     int owners[$];
     longint start;
-    longint accepted;
+    longint counted[$];
+    longint lowest;
     lf_out_depth = 8;
     rl_out_depth = 8;
     for (int k = 0; k < 64; k++) begin
@@ -1195,16 +1223,32 @@ module dir_slice_tb;
     home_max = 0;
     home_excl_pct = 50;
     gen_mode = GEN_WORKLOAD;
-    tick(400);
+    tick(WORK_WARMUP);
     measuring = 1;
     start = cyc;
-    tick(2000);
+    counted.push_back(0);
+    for (int k = 0; k < WORK_WINDOW; k++) begin
+      tick();
+      counted.push_back(egress_count);
+    end
     measuring = 0;
     window_cycles = cyc - start;
     gen_mode = GEN_NONE;
+
+    // Sustained rate
+    // Both ports offer a lookup message every cycle, so the slice keeps up only if it takes every one, which
+    // holds no partner off. Each is answered by one egress message, checked at the drain. Answers counted in
+    // the window itself differ from that by the lookups in flight at its two ends, which a burst into one
+    // bank lengthens for a while.
+    lowest = counted[100];
+    for (int k = 100; k < counted.size(); k++)
+      if (counted[k] - counted[k - 100] < lowest) lowest = counted[k] - counted[k - 100];
     $display("workload window %0d cycles: %0d lookup messages accepted, %0d answers sent", window_cycles, ingress_count, egress_count);
-    $display("FIGURE lookups_per_100_cycles %0d", egress_count * 100 / window_cycles);
-    $display("FIGURE lookups_accepted_per_100_cycles %0d", ingress_count * 100 / window_cycles);
+    $display("FIGURE lookups_per_100_cycles %0d", ingress_count * 100 / window_cycles);
+    $display("FIGURE answers_in_window_per_1000_cycles %0d", egress_count * 1000 / window_cycles);
+    $display("FIGURE lowest_answers_per_100_cycles %0d", lowest);
+    if (ingress_count * 100 < 200 * window_cycles)
+      fail($sformatf("workload: %0d lookups taken in %0d cycles, below 200 in 100", ingress_count, window_cycles));
     drain();
     $display("FIGURE cycles %0d", cyc);
   endtask
@@ -1680,7 +1724,7 @@ module dir_slice_tb;
     inv_max = 2;
     wait_retired();
 
-    // double-bit errors: a request on each port is dropped with its credit returned
+    // double-bit errors: a request on each port is dropped, and its credit is lost
     begin
       send_t o = request_msg(OP_RD_SHD, 1, mk(0, 183, 1), take_tag(1));
       o.flip[3] = 1'b1;
@@ -1935,44 +1979,296 @@ module dir_slice_tb;
     drain();
   endtask
 
-  // peak traffic from all three sources, then random traffic
-  task automatic run_peak();
-    bit [34:0] lines[$];
-    int owners[$];
-    bit [34:0] misses[$];
-    longint start;
-    longint lookups_before;
-    for (int k = 0; k < 32; k++) begin
-      lines.push_back(mk(k % 4, 8 + k / 4, 3));
-      owners.push_back(k % 4);
-    end
-    make_lines(lines, owners, 1);
-    home_auto = 0;
-    for (int k = 0; k < 16; k++) begin
-      misses.push_back(mk(k % 4, 180 + k / 4, 4));
-      local_now(OP_RD_SHD, k % 4, misses[k]);
-      tick(4);
-    end
-    wait_quiet();
-    foreach (misses[k]) wait_link(misses[k]);
-
-    // burst: reads on lf_in each cycle, fills and snoops alternating on rl_in, replays from the fills
-    lookups_before = model.bank_lookups[0] + model.bank_lookups[1] + model.bank_lookups[2] + model.bank_lookups[3];
-    start = cyc;
-    for (int k = 0; k < 32; k++) begin
-      int owner = owner_of(lines[k]);
-      local_now(OP_RD_SHD, (owner + 1) % 4, lines[k]);
-      if (k % 2 == 0) fill_now(misses[k / 2], k % 4 == 0);
-      else begin
-        bit [15:0] key;
-        snoop(k % 3 == 0, mk(k % 4, 230 + k, 21'h100000 | k), key);
+  // UNEXPECTED_COUNT counts both ports' unexpected responses of one cycle: an INV_ACK on lf_in and a fill, then an
+  // evict ack, on rl_in, on each of n edges in a row
+  task automatic run_counters();
+    int runs [4] = '{8, 16, 32, 64};
+    bit [31:0] data;
+    for (int kind = 0; kind < 2; kind++) begin
+      bit [3:0] op = kind ? OP_EVICT_ACK : OP_FILL_SHD;
+      string name = kind ? "EVICT_ACK" : "FILL_SHD";
+      foreach (runs[r]) begin
+        int n = runs[r];
+        longint at;
+        send_t pairs[$];
+        reg_write(REG_UNEXPECTED, 32'h0);
+        reg_write(REG_STATUS, 32'h7);
+        at = cyc + 4;
+        for (int k = 0; k < n; k++) begin
+          send_t o = response_msg(OP_INV_ACK, k % 4, 10'(k % TABLE_DEPTH), mk(k % 4, 60 + k, 21'h5500 + k), at);
+          o.effect = E_UNEXPECTED;
+          lf_rsp_q.push_back(o);
+          pairs.push_back(o);
+          o = response_msg(op, 0, 10'((k + 7) % TABLE_DEPTH), mk((k + 1) % 4, 130 + k, 21'h5600 + k), at);
+          o.effect = E_UNEXPECTED;
+          rl_rsp_q.push_back(o);
+          pairs.push_back(o);
+        end
+        wait_quiet();
+        tick(20);
+        for (int k = 0; k < n; k++)
+          if (sampled_at(0, pairs[2 * k].m) != at + k + 1 || sampled_at(1, pairs[2 * k + 1].m) != at + k + 1)
+            fail($sformatf("bench: unexpected response pair %0d did not go on edge %0d", k, at + k + 1));
+        reg_read(REG_UNEXPECTED, data);
+        $display("counters: %0d cycles each with an unexpected INV_ACK and %0s, UNEXPECTED_COUNT %0d", n, name, data);
+        if (data != 2 * n)
+          fail($sformatf("UNEXPECTED_COUNT reads %0d after %0d cycles each with an unexpected INV_ACK and %0s, expected %0d",
+                         data, n, name, 2 * n));
+        reg_read(REG_STATUS, data);
+        if (data != 32'h4) fail($sformatf("STATUS reads %h after unexpected responses, expected 4 (dropped)", data));
+        check_registers();
       end
     end
+  endtask
+
+  // INJECT written while the core is in reset, and performed while the banks clear their sets. The clear writes no
+  // error, so the arming waits for the first lookup of the bank, of set 0, and a second lookup of every set finds
+  // that one set.
+  task automatic run_inject_clear();
+    for (int k = 0; k < 4; k++) begin
+      int b = (k + 1) % 4;
+      bit double = (k >= 2);
+      bit [15:0] counter = double ? REG_BANK_UE + 16'(b * 16) : REG_BANK_CE + 16'(b * 16);
+      string name = double ? "BANK_UE_COUNT" : "BANK_CE_COUNT";
+      bit [31:0] count;
+      bit [31:0] where;
+      int acknowledged;
+      @(negedge clk);
+      #(period_ns * 0.2);
+      core_reset_assert();
+      fork
+        begin
+          reg_tick(2);
+          reg_write(REG_INJECT, {26'b0, 2'(b), 2'b00, double, !double});
+        end
+        core_reset_release(CORE_RESET_MIN);
+      join
+      acknowledged = int'((reg_ack_time - core_release_time) / period_ns);
+      if (acknowledged >= CLEAR_CYCLES)
+        fail($sformatf("bench: INJECT acknowledged %0d cycles after rst_n, after the clear", acknowledged));
+      wait_clear();
+      configure(6'd42, 4'd6);
+
+      // first lookups: the clear left no error
+      for (int set = 0; set < SETS; set++) local_now(OP_EVICT, set % 4, mk(b, set, 21'h1F0F0));
+      wait_quiet(4 * SETS);
+      tick(10);
+      reg_read(counter, count);
+      if (count != 0)
+        fail($sformatf("%0s of bank %0d reads %0d after one lookup of every set, with a %0s-bit error armed during the clear, expected 0",
+                       name, b, count, double ? "double" : "single"));
+
+      // second lookups: the error is in set 0, which the first lookup wrote
+      for (int set = 0; set < SETS; set++) local_now(OP_EVICT, set % 4, mk(b, set, 21'h1F0F1));
+      wait_quiet(4 * SETS);
+      tick(10);
+      reg_read(counter, count);
+      reg_read(REG_BANK_ERR + 16'(b * 16), where);
+      $display("inject_clear: bank %0d, %0s-bit error armed, acknowledged %0d cycles after rst_n, %0d sets counted, last set %0d",
+               b, double ? "double" : "single", acknowledged, count, where[7:0]);
+      if (count != 1)
+        fail($sformatf("%0s of bank %0d reads %0d after two lookups of every set, with a %0s-bit error armed during the clear, expected 1",
+                       name, b, count, double ? "double" : "single"));
+      if (where != {23'b0, double, 8'd0})
+        fail($sformatf("BANK_ERR_ADDR of bank %0d reads %h, expected %h (set 0)", b, where, {23'b0, double, 8'd0}));
+      model.bank_error(b, 0, double);
+      check_registers();
+    end
+  endtask
+
+  // A message dropped for a double-bit error returns no credit: a response took none, and a request's credit is lost.
+  // After each, lf_out is held while the partners send requests of one bank as fast as their credits allow, and
+  // every request must be answered once.
+  task automatic hold_and_flood(bit snoops);
+    lf_withhold = 1;
+    for (int k = 0; k < 60; k++) begin
+      local_now(OP_EVICT, k % 4, mk(1, 16 + k / 4, 21'h6100 + k));
+      if (snoops) snoop_now(k % 2, mk(1, 100 + k, 21'h6200 + k));
+    end
+    tick(600);
+    lf_withhold = 0;
     wait_quiet();
-    $display("FIGURE peak_lookups_per_100_cycles %0d",
-             (model.bank_lookups[0] + model.bank_lookups[1] + model.bank_lookups[2] + model.bank_lookups[3] - lookups_before) * 100 / (cyc - start));
-    home_auto = 1;
-    wait_retired();
+  endtask
+
+  task automatic run_drop_credit();
+    send_t o;
+
+    // lf_in: an INV_ACK, then a request
+    if (lf_credits != INGRESS_DEPTH) fail($sformatf("bench: the lf_in partner holds %0d credits after reset", lf_credits));
+    o = response_msg(OP_INV_ACK, 1, 10'd3, mk(2, 70, 21'h6000), 0);
+    o.flip[20] = 1'b1;
+    o.flip[33] = 1'b1;
+    lf_rsp_q.push_back(o);
+    tick(40);
+    reg_expect(REG_LF_DROP);
+    reg_expect(REG_STATUS);
+    reg_expect(REG_FATAL_CAUSE);
+    hold_and_flood(0);
+    o = request_msg(OP_EVICT, 2, mk(1, 71, 21'h6001), take_tag(2));
+    o.flip[9] = 1'b1;
+    o.flip[44] = 1'b1;
+    lf_req_q.push_back(o);
+    tick(40);
+    if (lf_credits != INGRESS_DEPTH - 1)
+      fail($sformatf("lf_in: the partner holds %0d credits after a request lost to a double-bit error, expected 7", lf_credits));
+    hold_and_flood(0);
+
+    // rl_in: a FILL_SHD, then a snoop
+    if (rl_credits != INGRESS_DEPTH) fail($sformatf("bench: the rl_in partner holds %0d credits", rl_credits));
+    o = response_msg(OP_FILL_SHD, 0, 10'd5, mk(3, 72, 21'h6002), 0);
+    o.flip[50] = 1'b1;
+    o.flip[61] = 1'b1;
+    rl_rsp_q.push_back(o);
+    tick(40);
+    reg_expect(REG_RL_DROP);
+    hold_and_flood(1);
+    o = snoop_msg(0, mk(1, 73, 21'h6003), other_node(), next_snoop_tag);
+    next_snoop_tag++;
+    o.flip[12] = 1'b1;
+    o.flip[30] = 1'b1;
+    rl_req_q.push_back(o);
+    tick(40);
+    if (rl_credits != INGRESS_DEPTH - 1)
+      fail($sformatf("rl_in: the partner holds %0d credits after a snoop lost to a double-bit error, expected 7", rl_credits));
+    hold_and_flood(1);
+    check_registers();
+  endtask
+
+  // Uncontended answers, counted from the edge that samples the message: a miss's LINK_READ through the proxy, and a
+  // fill's GRANT from its replay. A request is issued three edges after it is sampled, and every lookup is answered
+  // six edges after its issue (the snoop's SNP_ACK after LATENCY).
+  localparam int LINK_LATENCY = 15;
+  localparam int FILL_LATENCY = 15;
+  localparam int ISSUE_EDGE = 3;
+  localparam int ISSUE_TO_ANSWER = LATENCY - ISSUE_EDGE;
+
+  function automatic longint sampled_at(bit rl_port, bit [63:0] m);
+    if (!sent_at.exists({rl_port, m})) fail($sformatf("bench sent no %s", show(m)));
+    return sent_at[{rl_port, m}] + 1;
+  endfunction
+
+  function automatic int link_latency(send_t request);
+    bit [34:0] line = f_addr(request.m);
+    if (!link_at.exists(line)) fail($sformatf("no link request for %s", show(request.m)));
+    return int'(link_at[line] - sampled_at(0, request.m));
+  endfunction
+
+  function automatic int snoop_latency(send_t snoop_sent);
+    bit [15:0] key = {f_node(snoop_sent.m), f_tag(snoop_sent.m)};
+    if (!snoop_answer_at.exists(key)) fail($sformatf("no snoop ack for %s", show(snoop_sent.m)));
+    return int'(snoop_answer_at[key] - sampled_at(1, snoop_sent.m));
+  endfunction
+
+  function automatic int fill_latency(send_t fill, send_t request);
+    bit [11:0] key = {f_sock(request.m), f_tag(request.m)};
+    if (!answer_at.exists(key)) fail($sformatf("no grant for %s", show(request.m)));
+    return int'(answer_at[key] - sampled_at(1, fill.m));
+  endfunction
+
+  // Peak: three lookups issued in one cycle, a local miss, a remote snoop and a fill's replay in three banks, in three
+  // cycles in a row. Each is answered at the latency that it has alone, so each was issued at its earliest edge.
+  task automatic run_peak();
+    send_t waiting[$];
+    send_t misses[$];
+    send_t snoops[$];
+    send_t fills[$];
+    bit [3:0] issued [longint];
+    int best = 0;
+    int run = 0;
+    int longest = 0;
+    longint first;
+    home_auto = 0;
+    default_exact = 1;
+
+    // each alone
+    begin
+      send_t request = request_msg(OP_RD_SHD, 2, mk(1, 30, 21'h4000), take_tag(2));
+      send_t fill;
+      send_t snoop_sent = snoop_msg(0, mk(2, 31, 21'h4001), other_node(), next_snoop_tag);
+      next_snoop_tag++;
+      lf_req_q.push_back(request);
+      wait_link(f_addr(request.m));
+      if (link_latency(request) != LINK_LATENCY)
+        fail($sformatf("peak: a miss alone gives its LINK_READ after %0d cycles, expected %0d", link_latency(request), LINK_LATENCY));
+      tick(10);
+      fill = response_msg(OP_FILL_SHD, 0, link_tag[f_addr(request.m)], f_addr(request.m), 0);
+      rl_rsp_q.push_back(fill);
+      wait_quiet();
+      if (fill_latency(fill, request) != FILL_LATENCY)
+        fail($sformatf("peak: a fill alone is granted after %0d cycles, expected %0d", fill_latency(fill, request), FILL_LATENCY));
+      tick(10);
+      rl_req_q.push_back(snoop_sent);
+      wait_quiet();
+      if (snoop_latency(snoop_sent) != LATENCY)
+        fail($sformatf("peak: a snoop alone is answered after %0d cycles, expected %0d", snoop_latency(snoop_sent), LATENCY));
+      wait_retired();
+    end
+
+    // three misses wait at the home, in banks 2, 3 and 0
+    for (int j = 0; j < 3; j++) begin
+      send_t request = request_msg(OP_RD_SHD, j, mk((j + 2) % 4, 32 + j, 21'h4100 + j), take_tag(j));
+      waiting.push_back(request);
+      lf_req_q.push_back(request);
+      tick(4);
+    end
+    foreach (waiting[j]) wait_link(f_addr(waiting[j].m));
+    wait_quiet();
+    tick(20);
+
+    // In cycle j of the peak bank j takes the miss, bank j + 1 the snoop and bank j + 2 the replay. The fill goes
+    // early by as much as its replay takes longer to issue.
+    first = cyc + 20;
+    for (int j = 0; j < 3; j++) begin
+      send_t o = request_msg(OP_RD_SHD, 3 - j, mk(j, 40 + j, 21'h4200 + j), take_tag(3 - j));
+      o.at = first + j;
+      lf_req_q.push_back(o);
+      misses.push_back(o);
+      o = snoop_msg(j == 1, mk((j + 1) % 4, 44 + j, 21'h4300 + j), other_node(), next_snoop_tag);
+      next_snoop_tag++;
+      o.at = first + j;
+      rl_req_q.push_back(o);
+      snoops.push_back(o);
+      o = response_msg((j == 2) ? OP_FILL_EXC : OP_FILL_SHD, 0, link_tag[f_addr(waiting[j].m)], f_addr(waiting[j].m),
+                       first + j + ISSUE_EDGE + ISSUE_TO_ANSWER - FILL_LATENCY);
+      rl_rsp_q.push_back(o);
+      fills.push_back(o);
+    end
+    foreach (misses[j]) wait_link(f_addr(misses[j].m));
+    wait_quiet();
+
+    // issue cycle of every lookup, from its answer
+    for (int j = 0; j < 3; j++) begin
+      longint issue = first + j + 1 + ISSUE_EDGE;
+      int banks [3];
+      if (sampled_at(0, misses[j].m) != first + j + 1 || sampled_at(1, snoops[j].m) != first + j + 1 ||
+          sampled_at(1, fills[j].m) != first + j + 1 + ISSUE_EDGE + ISSUE_TO_ANSWER - FILL_LATENCY)
+        fail($sformatf("bench: the messages of peak cycle %0d left the partners late", j));
+      if (link_latency(misses[j]) != LINK_LATENCY)
+        fail($sformatf("peak: miss %0d gives its LINK_READ after %0d cycles, %0d alone", j, link_latency(misses[j]), LINK_LATENCY));
+      if (snoop_latency(snoops[j]) != LATENCY)
+        fail($sformatf("peak: snoop %0d is answered after %0d cycles, %0d alone", j, snoop_latency(snoops[j]), LATENCY));
+      if (fill_latency(fills[j], waiting[j]) != FILL_LATENCY)
+        fail($sformatf("peak: fill %0d is granted after %0d cycles, %0d alone", j, fill_latency(fills[j], waiting[j]), FILL_LATENCY));
+      banks[0] = bank_of(f_addr(misses[j].m));
+      banks[1] = bank_of(f_addr(snoops[j].m));
+      banks[2] = bank_of(f_addr(fills[j].m));
+      if (!issued.exists(issue)) issued[issue] = 0;
+      foreach (banks[k]) begin
+        if (issued[issue][banks[k]]) fail($sformatf("bench: two lookups of peak cycle %0d in bank %0d", j, banks[k]));
+        issued[issue][banks[k]] = 1'b1;
+      end
+    end
+    for (longint issue = first; issue < first + 3 + 2 * ISSUE_EDGE; issue++) begin
+      int count = issued.exists(issue) ? $countones(issued[issue]) : 0;
+      if (count > best) best = count;
+      run = (count == 3) ? run + 1 : 0;
+      if (run > longest) longest = run;
+    end
+    $display("FIGURE peak_lookups_per_cycle %0d", best);
+    $display("FIGURE peak_cycles_in_a_row %0d", longest);
+    if (best < 3 || longest < 3) fail($sformatf("peak: %0d lookups in one cycle and %0d such cycles in a row, expected 3 and 3", best, longest));
+    default_exact = 0;
+    drain(0);
 
     // random traffic over a small pool of sets, so that sets fill and lines collide
     for (int b = 0; b < BANKS; b++)
@@ -2753,13 +3049,105 @@ module dir_slice_tb;
   endtask
 
   // ------------------------------------------------------------------ main
+
+  // partner depths of each run, and the partners reset with them
+  function automatic void partner_depths(string name);
+    lf_out_depth = 8;
+    rl_out_depth = 8;
+    if (name == "reset") rl_out_depth = 4;
+    if (name == "ordering") lf_out_depth = EGRESS_CREDITS;
+    if (name == "deadlock") rl_out_depth = 4;
+    if (name == "peak") lf_out_depth = 3 + seed % 13;
+    reset_partners();
+  endfunction
+
+  // bench settings as a run starts
+  function automatic void bench_defaults();
+    gen_mode = GEN_NONE;
+    measuring = 0;
+    home_auto = 1;
+    home_min = 1;
+    home_max = 1;
+    home_excl_pct = 0;
+    inv_min = 2;
+    inv_max = 2;
+    fwd_min = 0;
+    fwd_max = 0;
+    default_exact = 0;
+    default_gated = 1;
+    lf_withhold = 0;
+    rl_withhold = 0;
+    lf_release = 0;
+    rl_release = 0;
+    lf_hold_requests = 0;
+    rl_hold_requests = 0;
+    lf_free_min = 0;
+    lf_free_max = 0;
+    rl_free_min = 0;
+    rl_free_max = 0;
+    random_lf_pct = 60;
+    random_rl_pct = 25;
+    pool_lines.delete();
+  endfunction
+
+  // A later run of a list starts from both resets at their minimum lengths, as the first does.
+  task automatic restart(string name);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    reg_rst_n = 1'b0;
+    rst_n = 1'b0;
+    core_assert_time = $realtime;
+    bench_defaults();
+    partner_depths(name);
+    repeat (CORE_RESET_MIN) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "peak":           run_peak();
+      "same_set":       run_same_set();
+      "evict":          run_evict();
+      "snoop":          run_snoop();
+      "errors":         run_errors();
+      "registers":      run_registers();
+      "reset":          run_reset();
+      "ordering":       run_ordering();
+      "deadlock":       run_deadlock();
+      "reset_crossing": run_reset_crossing();
+      "counters":       run_counters();
+      "inject_clear":   run_inject_clear();
+      "drop_credit":    run_drop_credit();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+    if (name != "workload") drain();
+  endtask
+
+  // +test takes one run or several separated by commas
+  string tests[$];
   initial begin
+    string list;
+    string name = "";
     model = new;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
+    if (!$value$plusargs("test=%s", list)) list = "latency";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (name != "") tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(list[k])};
+      end
+    end
+    test_name = tests[0];
     reg_phase_ns = 0.37 + 0.011 * (seed % 50);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
@@ -2777,7 +3165,6 @@ module dir_slice_tb;
     if (test_name == "reset") begin
       core_unreset = 1;
       partner_start = 4;
-      rl_out_depth = 4;
       reg_rst_n = 1'b0;
       repeat (REG_RESET_MIN) @(posedge reg_clk);
       #(2.1);
@@ -2790,45 +3177,23 @@ module dir_slice_tb;
       reg_rst_n = 1'b0;
     end
     rst_n = 1'b0;
-    reset_partners();
-    if (test_name == "ordering") begin
-      lf_out_depth = EGRESS_CREDITS;
-      reset_partners();
-    end
-    if (test_name == "deadlock") begin
-      rl_out_depth = 4;
-      reset_partners();
-    end
-    if (test_name == "peak") begin
-      lf_out_depth = 2 + seed % 14;
-      reset_partners();
-    end
+    bench_defaults();
+    partner_depths(test_name);
     repeat (CORE_RESET_MIN) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    if (test_name == "reset") configure(6'd42, 4'd6);
-    wait_clear();
-    if (test_name != "registers") configure(6'd42, 4'd6);
 
-    case (test_name)
-      "workload":       run_workload();
-      "latency":        run_latency();
-      "peak":           run_peak();
-      "same_set":       run_same_set();
-      "evict":          run_evict();
-      "snoop":          run_snoop();
-      "errors":         run_errors();
-      "registers":      run_registers();
-      "reset":          run_reset();
-      "ordering":       run_ordering();
-      "deadlock":       run_deadlock();
-      "reset_crossing": run_reset_crossing();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
-    if (test_name != "workload") drain();
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      if (k > 0) restart(test_name);
+      if (test_name == "reset") configure(6'd42, 4'd6);
+      wait_clear();
+      if (test_name != "registers") configure(6'd42, 4'd6);
+      run_test(test_name);
+    end
     if ($value$plusargs("cases=%s", case_list)) run_cases(case_list);
-    $display("test %s: %0d cycles, %0d exact latencies checked, lookups %0d %0d %0d %0d, %0d INV_ACKs held for a read", test_name,
+    $display("test %s: %0d cycles, %0d exact latencies checked, lookups %0d %0d %0d %0d, %0d INV_ACKs held for a read", list,
              cyc, model.exact_latency_seen, model.bank_lookups[0], model.bank_lookups[1], model.bank_lookups[2],
              model.bank_lookups[3], held_ack_count);
     $display("BENCH PASS");
