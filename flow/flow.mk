@@ -84,11 +84,12 @@ flow_grt_settings = $(if $(filter dir_engine dir_slice,$(1)),GRT_ADJUSTMENT=0.15
 # set as DRT_END_ITERATION=N for a level here.
 flow_drt_settings =
 
-# Wires that the ECO routes again: every one on the bank, whose SRAM channels did not converge
-# otherwise (eco.tcl), and on the top, whose 1,051 changed nets stayed at 2,216 markers in the
-# channels between the partitions for 25 iterations among the kept wires (run T6g); only those of
-# changed nets on the engine
-flow_eco_settings = $(if $(filter dir_bank dir_slice,$(1)),ECO_REROUTE_ALL=1)
+# Wires that the ECO routes again: every one at every level. On the bank the SRAM channels did not
+# converge otherwise (eco.tcl); on the top 1,051 changed nets stayed at 2,216 markers in the channels
+# between the partitions for 25 iterations among the kept wires (run T6g); on the engine at 56%
+# 260 changed cells left 100 markers for 20 iterations among the kept wires, and 109 after their
+# nets were routed again (run L1).
+flow_eco_settings = ECO_REROUTE_ALL=1
 
 # The top's layout takes the partitions' abstracts and layouts as it takes a macro's.
 # ADDITIONAL_LEFS itself must not be set on the command line, because that drops the platform's

@@ -141,10 +141,10 @@ five-chain top from -57.2 ps (T12b) to -14.2 ps at global route, and the ECO sta
 floorplan check included. Two figures sit close to their bars: the top's clock slew (58.5 ps against 60, at the
 register that the port-skew move put on a long wire) and the port-clock check's worst register (+49.9 ps against
 +-50). The build is a stage-by-stage one (the partitions' databases from earlier runs, the top built by make in that
-folder), not a clean-checkout ``make signoff``; run R2 (below) is one, under way.
+folder), not a clean-checkout ``make signoff``; run R2 (below) is one, whose own checks did not finish.
 
-Clean-checkout ``make signoff`` of this flow (run R2, under way)
----------------------------------------------------------------
+Clean-checkout ``make signoff`` of this flow (run R2, own checks unfinished)
+---------------------------------------------------------------------------
 
 A fresh clone of the repository with an empty build folder (taken at commit 288008c, whose flow was main's), running
 ``make -j3 SIGNOFF_THREADS=4 signoff``. It had built both partitions up to their ECO stages with main's flow of
@@ -163,5 +163,7 @@ the content of its inputs, so a stage built earlier in that folder was reused on
   followed T13b's (14,244, 2,774, 1,957, 113, 9, 0), and the ECO stage's database (``6_eco.odb``) equals T13b's byte for byte.
 - The top's sign-off run in the clone: **SIGNOFF PASS** (30 checks, ``record`` 21 of 21 against T13b's recorded
   figures): setup +11.0 ps at SS, hold +8.1 ps at FF, power 172.4 mW, as T13b.
-- ``make own-checks``, which ``make signoff`` runs after the three sign-off runs, started at 09:47 and was running
-  when this was written (09:50).
+- ``make own-checks``, which ``make signoff`` runs after the three sign-off runs, started at 09:47. By 10:12 the scan
+  flush, flat timing (func and shift), port clocks and IR over the levels had passed; the floorplan checks, the
+  four-state reset check and the bench figures were still running when the session ended, which stopped the run.
+  The machine was then replaced and the build folder is gone, so R2's own checks have no result.

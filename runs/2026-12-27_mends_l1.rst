@@ -1,0 +1,47 @@
+Mends of the counters, the clear, the ingress credits and the egress credits, laid out once (L1)
+================================================================================================
+
+Why
+---
+
+Four faults and three eased targets were found on the T13b design:
+
+- ``UNEXPECTED_COUNT`` lost every event past one a cycle: the engine turned up to three events a cycle into one pulse
+  a cycle, drained from a backlog that saturates at 15 (64 cycles of an unexpected ``INV_ACK`` and ``FILL_SHD`` read 79
+  against 128).
+- An ``INJECT`` performed during a bank's clear after ``rst_n`` put its error into two sets, since the clear writes
+  set i and set i + 128 together with one write word.
+- A double-bit error on a response returned a credit that the response had never taken, so the partner held nine
+  credits for the eight-entry ingress buffer, and a ninth request overwrote an entry still in use (a ``GRANT`` twice
+  for one tag, none for another).
+- The hand-off timing models were written from the flow's constraints (``scan_en`` free and, at the slice, the reset
+  hold exceptions lifted), where the integration notes promise the functional ones.
+- The workload run took the banks in strict turn. With the bank of every line at random, each bank's two credits for
+  a sink, back four cycles after use, held a burst into one bank to one message every other cycle: 3,963 to 3,971
+  answers in 2,000 cycles on the bench (lowest 100-cycle window 187 to 192), and the ``lf_in`` partner was held off.
+  The peak run measured no peak.
+- ``make signoff`` ran the floorplan check on the placed databases, and the check held the utilization after
+  placement to a band of +-3 points.
+- The engine's floorplan was sized from its cell area before synthesis's buffers were taken out.
+
+What changed
+------------
+
+- RTL (commit 70a2268): the engine sends the number of unexpected events each cycle (0 to 3) on a two-bit
+  ``err_unexpected``, which the CSR counter adds; the bank's write stage keeps an arming through the clear and puts it
+  into the first set that a lookup writes; an ingress port returns no credit for a message dropped with a double-bit
+  error; each bank holds four credits for the local-fabric and remote-link sinks, whose merge buffers hold four
+  entries, and two for the proxy, as before.
+- With four proxy credits too, the bench's ``test=snoop`` failed in case ``late_merge`` (``no quiet after 5000 cycles,
+  and UNEXPECTED_COUNT reads 36 where the bench caused 35``): three late merges from one bank then reach the engine on
+  consecutive cycles and the third finds the late answer queue full. The proxy therefore keeps two credits a bank. In
+  a trial build of the bench whose workload took random banks (not kept), four proxy credits gave the same answer
+  counts as two on four seeds (3,991 to 3,996 in 2,000 cycles).
+- Bench (commit 1ba8cdd): tests ``counters``, ``inject_clear`` and ``drop_credit``; the
+  workload on random banks; a peak run of three lookups in one cycle. Each new test failed on the RTL before the mends
+  with the lines quoted in that commit and passes after them.
+- Flow: ``views.tcl`` writes the functional views that ``make handoff`` delivers and the flow's views
+  (``LEVEL_flow_CORNER.lib``) that the top's flow and sign-off read, each corner and mode in a session of its own;
+  ``make own-checks`` runs the floorplan check on the final databases, and the check reads the starting utilization
+  from the floorplan's database; the engine's die is 105.9 um wide (56.0% at the start); the partitions' stages run
+  at 7 threads.
