@@ -37,7 +37,7 @@ module dir_bank_output_queue
   localparam int DEPTH        = 8;
   localparam int POINTER_BITS = 3;
   // credits of the local fabric, remote link and proxy sinks
-  localparam logic [2:0][2:0] SINK_CREDITS = {3'd2, 3'd4, 3'd4};
+  localparam logic [8:0] SINK_CREDITS = {3'd2, 3'd4, 3'd4};
 
   typedef struct packed {
     logic [1:0]          sink;
@@ -128,7 +128,7 @@ module dir_bank_output_queue
       SINK_LF:  result = credit_state[0] != 3'd0;
       SINK_RL:  result = credit_state[1] != 3'd0;
       SINK_PRX: result = credit_state[2] != 3'd0
-                      && (!back_invalidate || credit_state[0] == SINK_CREDITS[0]);
+                      && (!back_invalidate || credit_state[0] == SINK_CREDITS[2:0]);
       default:  result = 1'b0;
     endcase
     return result;
@@ -143,7 +143,7 @@ module dir_bank_output_queue
     assign available[s] = credits_now[s] != 3'd0;
   end
 
-  assign proxy_clear = !message_back_invalidate || credits_now[0] == SINK_CREDITS[0];
+  assign proxy_clear = !message_back_invalidate || credits_now[0] == SINK_CREDITS[2:0];
   assign pass_to     = message_to & available & {proxy_clear, 2'b11} & {3{!stored}};
   assign pass        = |pass_to;
   assign push        = message_valid && !pass;
