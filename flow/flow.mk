@@ -21,10 +21,10 @@ FLOW_LEVELS := dir_bank dir_engine dir_slice
 FLOW_PARTITIONS := dir_bank dir_engine
 FLOW_BUILD := build/flow
 # Threads of a level's stages: a stage's result repeats only at the same count, so each level has its
-# own, pinned here: the partitions 7, the top 10.
+# own, pinned here: the partitions 7, the top 14.
 # FLOW_THREADS on make's command line sets every level's count at once.
 FLOW_THREADS ?= 7
-FLOW_THREADS_dir_slice ?= 10
+FLOW_THREADS_dir_slice ?= 14
 flow_threads = $(if $(filter command line,$(origin FLOW_THREADS)),$(FLOW_THREADS),$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)))
 FLOW_PYTHON ?= python3
 FLOW_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
