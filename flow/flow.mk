@@ -118,12 +118,12 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(if $(FLOW_HOLD_SYNTH),,$(FLOW_BUILD)/$(1)/1_synt
 	mv $$@.new $$@
 
 # Floorplan: outline, macros, pins, taps and scan flops
-# The top's ECO scripts in its folder are left out of this stage's inputs, so that a change to them
-# redoes the ECO stage alone.
+# The top's and the bank's ECO scripts in their folders are left out of this stage's inputs, so that a
+# change to them redoes the ECO stage alone. The engine's count, as they did when its floorplan was built.
 # The engine's table pins face the banks' own, so the engine reads the bank's floorplan.
 $(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v flow/$(1)/config.mk $(FLOW_SETTINGS) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc \
     flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/utilization.tcl \
-    $(filter-out $(if $(filter dir_slice,$(1)),flow/dir_slice/eco_%.tcl),$(wildcard flow/$(1)/*.tcl)) flow/scripts/slice_outline.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) \
+    $(filter-out $(if $(filter dir_slice dir_bank,$(1)),flow/$(1)/eco_%.tcl),$(wildcard flow/$(1)/*.tcl)) flow/scripts/slice_outline.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) \
     $(if $(filter dir_engine,$(1)),$(FLOW_BUILD)/dir_bank/2_floorplan.odb) FLOW_FORCE
 	@$$(call flow_key)
 
