@@ -45,3 +45,51 @@ What changed
   ``make own-checks`` runs the floorplan check on the final databases, and the check reads the starting utilization
   from the floorplan's database; the engine's die is 105.9 um wide (56.0% at the start); the partitions' stages run
   at 7 threads.
+
+Run L1
+------
+
+Both partitions from synthesis at 7 threads, ``make -j3 SIGNOFF_THREADS=4 signoff`` in a new worktree with an empty
+build folder. The figures are the flow's own reports (slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``dir_bank``
+     - ``dir_engine``
+   * - floorplan (start, floorplan check)
+     - 51.93% (3,664.3 um2 with the SRAMs in 7,056.8 um2)
+     - 55.98% (4,298.4 um2 in 7,679.0 um2; 53.8% in the 110.0 um die)
+   * - placement
+     - -8.9 ps, 52.8%
+     - +3.9 ps, 60.4%
+   * - tree
+     - -12.5 / +10.0 ps
+     - -7.8 / +10.0 ps
+   * - global route
+     - -5.5 / +9.9 ps, overflow 0
+     - +19.1 / +10.0 ps, overflow 0 (M2 59.5% used)
+   * - detailed route
+     - -14.0 ps, 7,668 to 0 markers in 7 iterations
+     - -28.4 ps, 21,302 to 0 markers in 15 iterations
+   * - ECO
+     - +15.3 / +6.9 ps, 0 markers (every wire routed again)
+     - Vt swaps to +3.5 ps (estimate); the incremental route of 25 nets left 100 markers for 20 iterations (44
+       end-of-line keep-outs and 40 shorts, scattered), and 109 once their 55 nets were routed again; stopped
+
+The bank's first sign-off run failed ``clocks``: ``slew/func/TT: 91.386 ps (at most 60),
+u_correct.u_forward.write_set[95]$_DFF_P_/CLK; 6 of 3967 pins over``. Read on its routed database, that flop's leaf
+``clknet_4_5__leaf_u_correct.u_forward.u_write_gate.gated_clk`` is driven by a BUFx24 at x = 78.2 um and reaches its
+six flops at x = 48.4 to 53.8 um, beside the SRAM row. The tree stage had left five leaves of the write buffer's two
+gated clocks 30 to 33 um from their flops (8 to 14 um for every other leaf). The bank's ECO stage now moves any clock
+leaf more than 20 um from the centre of its loads to that centre (``flow/dir_bank/eco_repair.tcl``), and the stage ran
+again (L1b). The engine's ECO stage now routes every wire again, as the bank's and the top's do, and ran again (L1b):
+the same 15 router iterations as its detailed route, to 0 markers, setup +15.0 ps and hold +5.8 ps, and a second round
+with nothing to repair.
+
+At the time of writing the engine's sign-off run (``--record``) had passed every check that had finished (setup
++15.0 ps at SS, hold +5.8 ps at FF, clocks, DRC, LVS, IR, bench, gate-level runs), the bank's ECO stage was running
+again, and the top waited for the bank's views. The engine's floorplan check, scan flush (five chains of 1,007 and
+1,008 flops), four-state reset check and bench figures (latency 9 cycles, 200 lookups per 100 cycles, peak 3) pass on
+its final database and netlist, as the same steps did on the RTL.

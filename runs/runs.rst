@@ -712,6 +712,46 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 0
      - not counted
      - 54,996 die
+   * - L1
+     - ``dir_bank`` from synthesis with the mends (commit 70a2268): four credits a bank for each egress port
+     - ECO; sign-off (stopped) fails clock slew: 91.4 ps at TT on six pins of five clock leaves 30 to 33 um from their flops
+     - +15.3 (ECO report)
+     - 0
+     - +6.9 (ECO report)
+     - 0
+     - 0 (7,668 to 0 in 7 iterations)
+     - 16,035 placed
+     - 7,814 die, 51.9% at the start
+   * - L1
+     - ``dir_engine`` from synthesis with the mends, die 105.9 x 79.92 um (56.0% at the start, 60.4% placed)
+     - ECO, stopped: the incremental route left 100 markers for 20 iterations and 109 once their nets were routed again
+     - -28.4 (route report)
+     - -304
+     - +5.8 (route report)
+     - 0
+     - 0 after detailed route (21,302 to 0 in 15 iterations)
+     - 31,468 placed
+     - 8,463 die
+   * - L1b
+     - ``dir_engine``: L1's ECO stage again, every wire routed again
+     - ECO, views and layout; sign-off (``--record``) passing every check that had finished at the time of writing
+     - +15.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (the same sequence as the detailed route)
+     - 31,468 placed
+     - 8,463 die
+   * - L1b
+     - ``dir_bank``: L1's ECO stage again, far clock leaves moved to their flops
+     - ECO running at the time of writing (2 leaves moved, 3 more copied or moved across the SRAM row)
+     - running
+     - 0
+     - running
+     - 0
+     - running
+     - 16,035 placed
+     - 7,814 die
 
 Records
 -------
@@ -752,3 +792,4 @@ Records
    2026-12-26_top_keepout_t9_t10
    2026-12-27_port_clock_balance_t11
    2026-12-27_placement_clocks_t13
+   2026-12-27_mends_l1

@@ -17,24 +17,26 @@ dir_bank,setup_slack_ns,0.007544
 dir_bank,synth_cells,15314
 dir_bank,timed_endpoints,17046
 dir_bank,wire_length_um,169236
-dir_engine,bench_cycles,5624
+dir_engine,bench_answers_in_window_per_1000_cycles,1999
+dir_engine,bench_cycles,5524
 dir_engine,bench_latency_max_cycles,9
 dir_engine,bench_latency_spread_cycles,0
-dir_engine,bench_lookups_accepted_per_100_cycles,200
 dir_engine,bench_lookups_per_100_cycles,200
-dir_engine,bench_peak_lookups_per_100_cycles,110
-dir_engine,cell_area_um2,4957.9
-dir_engine,core_area_um2,7989.26
-dir_engine,die_area_um2,8791.04
+dir_engine,bench_lowest_answers_per_100_cycles,199
+dir_engine,bench_peak_cycles_in_a_row,3
+dir_engine,bench_peak_lookups_per_cycle,3
+dir_engine,cell_area_um2,4935.64
+dir_engine,core_area_um2,7678.99
+dir_engine,die_area_um2,8463.05
 dir_engine,excepted_endpoints,0
 dir_engine,exceptions,4
-dir_engine,hold_slack_ns,0.007177
+dir_engine,hold_slack_ns,0.005825
 dir_engine,period_ns,1
-dir_engine,power_mw,13.5349
-dir_engine,setup_slack_ns,0.01214
-dir_engine,synth_cells,31802
-dir_engine,timed_endpoints,20692
-dir_engine,wire_length_um,266377
+dir_engine,power_mw,13.4001
+dir_engine,setup_slack_ns,0.015035
+dir_engine,synth_cells,31555
+dir_engine,timed_endpoints,20682
+dir_engine,wire_length_um,264969
 dir_slice,bench_cycles,5624
 dir_slice,bench_latency_max_cycles,9
 dir_slice,bench_latency_spread_cycles,0

@@ -7,155 +7,104 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![routed top level of the release run: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_release.png)
+![routed top level of run T13b: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t13.png)
 
-The picture is the release run's final top database, drawn by `flow/scripts/layout_image.tcl` and
-`flow/scripts/layout_image.py` (SLVT cells red, RVT blue, LVT yellow, registers green, partitions grey).
+The picture is run T13b's final top database, the last top laid out (RTL before this round's mends), drawn by
+`flow/scripts/layout_image.tcl` and `flow/scripts/layout_image.py` (SLVT cells red, RVT blue, LVT yellow, registers
+green, partitions grey).
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
 freeze), *Directory slice interface* (ports, messages and registers), *Integration notes* (placing the slice and
 closing its boundary), *Design review* (the review table) and *Model checking of the directory protocol*. The run table
 and run records are in runs/.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 5ac9fb4. Its figures come from `make signoff` on a fresh clone of the repository with an empty
-build folder (run R1, runs, *Release 1.0*), made in four invocations of the Makefile's targets in that clone while it
-moved forward to 5ac9fb4; every stage is keyed on the content of its inputs, so what an earlier invocation built was
-reused only where its inputs were the same at 5ac9fb4.
+Main's RTL has four mends of this round, each with a bench test that failed before it and passes after it:
+`UNEXPECTED_COUNT` adds every event of a cycle (up to three), an `INJECT` performed during a bank's SRAM clear reaches
+exactly one set, a message dropped with a double-bit error returns no credit, and each bank holds four credits for each
+egress port (two for the proxy, as before). The bench's workload takes the bank of every line at random, and its peak
+run issues three lookups in one cycle. The hand-off timing models are written from the functional constraints, `make
+signoff` runs the floorplan check on each level's final database, and the engine's floorplan starts at the required
+56%. The run record is runs, *Mends of the counters, the clear, the ingress credits and the egress credits, laid out
+once (L1)*.
 
-Every level gives `SIGNOFF PASS`: `dir_bank` (setup +7.5 ps, hold +9.9 ps), `dir_engine` (+17.5 ps, +6.6 ps) and the
-`dir_slice` top (+13.6 ps at SS, +9.3 ps at FF, IR 1.54%, DRC and LVS passing, no router marker). signoff's release
-bars (`signoff run --release` on R1's databases) pass at every level too.
+Run L1 lays this design out from synthesis: every stage of the partitions up to detailed routing ran on the flow and RTL of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte for byte), the engine's ECO stage on d48b7a3's and the bank's on a48afd3's. At the time of writing:
 
-**The design is not signed off as a whole.** Three of the project's own checks fail on the release build, each listed
-in `signoff/pending` with its figure and cause: flat timing across the levels (setup -3.2 ps and hold -2.9 ps at the
-top's paths into and out of bank 0, where each level's own run passes), the clock arrival at the registers on
-partition port paths (206 of 6,231 outside +-50 ps of the mean at SS), and the engine's floorplan targets
-(utilization after placement 60.1% against 56% +-3, four scan chains of 1,260 and 1,261 flops against the cap of
-1,250).
+- `dir_engine` (from synthesis; its ECO stage routed every wire again after the incremental route had left 100
+  markers): final database, views and layout built, and its sign-off run (`--record`, own folder) had passed every
+  check that had finished, setup +15.0 ps at SS and hold +5.8 ps at FF, DRC, LVS, IR, the bench and the gate-level
+  runs among them, with the mutant and record checks still running.
+- `dir_bank`: its first ECO stage gave setup +15.3 ps and hold +6.9 ps with 0 router markers, but sign-off failed
+  clock slew (91.4 ps at TT against 60, on six flops behind five clock leaves 30 to 33 um from them). Its ECO stage,
+  which now moves such a leaf to its flops, was running again.
+- `dir_slice`: waits for the bank's views.
 
-## Since release 1.0: the partitions' timing views corrected, the top rebuilt and the engine given a fifth scan chain (runs T7 to T13b)
-
-Run T7 rebuilt the top's clock tree around R1's partitions (runs, *The top's clock tree around the partitions' pins
-and the merge buffers' gates (T7)*) and brought the port-clock check from 206 registers outside the window to 4, but
-failed sign-off, and flat timing got worse. Read side by side, the flat misses lay in the partitions' timing views:
-their launch arcs were taken at an ideal clock edge and from the latest path, and served the early path too. Run T8
-(runs, *The partitions' timing views at the clock pin's slew, early views, and the top rebuilt around them (T8)*)
-writes each view with the slew of the top's pin buffer at the clock pin and gives it an early twin for min delays,
-and rebuilt the top from its floorplan with T7's tree stage, its faults fixed: flat timing passed, but its top failed
-sign-off's routing check on one M2 marker beside the engine's abstract, and its ECO stage had passed 215 router
-markers on.
-
-Runs T9 and T10 (runs, *The top with routing keep-outs along the partitions' edges and the ECO stage's marker test
-(T9, T10)*) put 0.1 um routing keep-outs on M2 and M3 along the partitions' edges into the top's floorplan, route
-every net again in each ECO round at the top, repair slew to its margin in every such round, and make the ECO stage
-route a database with router markers again instead of passing it on. T9's top routed with no marker but left 18
-scan enable pins over the slew limit; T10 took T9's routed top through the changed ECO stage. **On the T10 build
-every level gives `SIGNOFF PASS`** (bank and engine as R1, whose ECO stages rerun with the new test gave their
-databases byte for byte; top setup +11.6 ps at SS, hold +4.1 ps at FF, IR 1.35%, DRC and LVS passing, 0 router
-markers), and **flat timing passes** (func setup +11.6 ps at SS, hold +4.1 ps at FF; shift passes).
-
-Run T11 (runs, *The top's tree balanced against the mean of all its registers (T11), and the five-chain engine
-(N17, T12)*) took the T10 build from the top's tree stage again, with the partitions balanced against the mean of all
-the top's registers instead of the top registers that talk to each partition's pins. **On the T11 build every level
-gives `SIGNOFF PASS`** (bank and engine as R1; top setup +23.2 ps at SS, hold +4.7 ps at FF, IR 1.35%, DRC and LVS
-passing, 0 router markers), **flat timing passes** (func setup +17.5 ps at SS, hold +2.5 ps at FF; shift passes) and
-**the port-clock check passes** (0 of 6,231 registers on partition port paths outside +-50 ps of the slice's mean at
-SS and FF; T10: 1, R1: 206).
-
-Runs N17 to T13b (runs, the T11 record and *The top placed against its clocks as the tree builds them, with the
-five-chain engine (T13)*) give the engine a fifth scan chain through new scan ports on the engine and the top, and
-hold the engine's placement repair to BUFx5 and smaller (N17: 58.3% placed, chains of 1,008 and 1,009 flops, where R1
-had 60.1% and four chains of 1,260 and 1,261). The top rebuilt around it missed setup by 57 to 68 ps at global route
-(T12, T12b): its placement, timed with ideal clocks and placed for wire length alone, read the banks' paths into
-`u_lf_merge` 130 to 220 ps better than the built tree did. The top's placement now times its clocks as the tree
-builds them (clock gates 100 ps ahead of their registers, the partitions' clock pins +-54 ps of derate, in
-`flow/dir_slice/placement_clocks.tcl`) and places timing-driven: T13 read -14.2 ps at global route with no overflow.
-Its first sign-off failed port skew on one register (`u_reset.core_rst_n`, 56.0 ps from the mean against 50), which
-the top's ECO stage now moves up the tree (T13b).
-
-**On the T13b build every level gives `SIGNOFF PASS` and every own check passes**: bank (R1's database, signed off
-again in that build folder: setup +7.5 ps, hold +9.9 ps), engine (N17: +12.1 ps, +7.2 ps) and top (setup +11.0 ps at
-SS, hold +8.1 ps at FF, IR 1.35%, DRC and LVS passing, 0 router markers); flat timing (func +11.0 ps at SS and +3.5 ps
-at FF, shift passing), port clocks (0 of 6,234 outside), scan flush of all 28 chains, IR over the levels, the
-floorplan checks of all three levels, the four-state reset check and the bench figures. Main's flow is T13b's (commit
-a669f88).
-
-**The design is not yet signed off from one clean-checkout `make signoff` of this flow.** The T13b build is a
-stage-by-stage one: its bank is R1's database (built by `make signoff` from an empty build folder, and rebuilt byte
-for byte at every stage by a clean checkout in this round), its engine N17's (built by make from synthesis in a
-folder of its own), its top built by make from synthesis in that folder (T13), with its ECO stage run again (T13b);
-sign-off ran at each level with its own `--out` in that folder (the top's with `--record`), and the own checks as
-the steps of `make own-checks` one by one. A `make signoff` of this flow on a fresh clone with an empty build folder
-(runs, the T13 record) has rebuilt every level's databases byte for byte as the T13b build's, from global placement
-to the top's ECO stage, and its sign-off runs gave `SIGNOFF PASS` at every level (the record checks passing against
-the recorded figures of R1's bank, N17's engine and T13b's top); its own checks were running when this was
-written (run R2). Release 1.0 stays commit 5ac9fb4.
-
-![routed top level of run T13b: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t13.png)
-
-The picture is T13b's final top database, drawn as the release picture is.
+**This commit's design is not signed off**: the top (`dir_slice`) has no layout of this RTL yet, so neither the top's
+sign-off, flat timing, the port-clock check, the top's scan flush and floorplan check, nor the bench on the top's
+netlist has run on it. The last full layout, T13b (RTL before the mends, commit 8cb4027; runs, *The top placed against
+its clocks as the tree builds them, with the five-chain engine (T13)*), gave `SIGNOFF PASS` at every level with every
+own check passing; its figures stand in the last column below and do not hold for this RTL. Release 1.0 is commit
+5ac9fb4 (runs, *Release 1.0*).
 
 ## Targets
 
-Figures are from the T13b build (flow of commit a669f88: R1's bank, N17's engine, T13b's top) unless a run is named.
-The T13 record (runs, *The top placed against its clocks as the tree builds them, with the five-chain engine (T13)*),
-the T11 record (N17) and the release record (runs, *Release 1.0*) carry them, read from sign-off's reports and the own
-checks' output, which are not committed. `runs/signoff.csv` holds the figures that sign-off recorded: the bank's on
-R1's database, the engine's on N17's, the top's on T13b's (`signoff run --record`, each of which gave `SIGNOFF
-PASS`).
+The L1 column is read from the flow's reports and sign-off's output in the L1 build folder (not committed), the bench
+column from the bench on this commit's RTL, and the T13b column from the T13 record. `runs/signoff.csv` holds the
+figures that sign-off recorded (`signoff run --record`): the bank's and engine's figures there are still those of R1 and N17, and the top's T13b's, until L1's runs record theirs.
 
-| target | limit | measured (T13b build) | source |
+| target | limit | this RTL (bench, run L1) | RTL before the mends (T13b build) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps | sign-off, `scripts/flat_timing.tcl` |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF | sign-off, flat timing |
-| shift mode, 100 MHz | slack >= 0 | every level passes; flat setup +483.1 ps, hold +7.2 ps | sign-off, flat timing |
-| clock slew at TT | at most 60 ps | bank 43.7, engine 19.3, top **58.5** ps (`u_reset.core_rst_n`, see Open) | sign-off |
-| port skew at each level | within 50 ps of the mean | bank 36.3, engine 7.9, top 36.7 ps (SS) | sign-off |
-| clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of 6,234 outside at SS and at FF; span 92.4 ps at SS, worst **+49.9 ps** (T11: 0 outside, worst -37.3 ps; R1: 206) | `scripts/port_clocks.tcl` |
-| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with each level's final netlists | bench `test=latency`, `make bench-figures` |
-| sustained workload | >= 200 lookups per 100 cycles | 200 on the RTL and with each level's final netlists | bench `test=workload` |
-| cells as placed | about 116,000 | 116,948 (4 x 15,864 + 31,549 + 21,943, fill and taps aside) | floorplan check |
-| SRAM macros | 16 | 16 | RTL |
-| starting utilization | bank 52%, engine 56% (+-3 after placement) | bank 52.7%, engine 58.3% (R1: 60.1%) | floorplan check |
-| outlines | bank 7,900, engine 8,800, top 55,000 um2 | 7,814, 8,791, 54,996 um2 | sign-off |
-| top outline | aspect <= 1.25, channels <= 12 um | 1.12 (221.4 x 248.4 um), channels 10.15 to 10.26 um | floorplan |
-| SLVT share | <= 35% at each level | bank 11.6%, engine 9.9%, top 5.4% (placed) | floorplan check |
-| routing | no overflow, no router marker | global route overflow 0 at every level at the stage's final congestion report; 0 router markers at every level; DRC and LVS pass | flow logs, sign-off |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.33%, engine 0.22%, top 1.35%; summed 1.68% and 1.58% | sign-off, `scripts/ir_levels.py` |
-| power at TT, workload | (reported) | bank 37.8 mW, engine 13.5 mW, slice 172.4 mW | sign-off |
-| mutants | 26 of 30, 14 of 20 | bank 90% and 100%, engine 86.7% and 85%, top 90% and 100% | sign-off |
-| coverage | 90% of lines and branches | bank 99.8% and 98.9%, engine 97.2% and 97.2%, top 99.8% and 98.9% | sign-off |
-| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: 28 chains, 26,696 flops; bank 991, engine 1,008 and 1,009, top 954 to 955 and 70 | `scripts/scan_flush.sh`, floorplan check |
-| four-state reset | no control output unknown after reset | passes on the RTL and with each level's netlists | `tb/reset_x.sh` |
-| sign-off | SIGNOFF PASS at every level | PASS at every level | sign-off |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | engine +15.0 ps (sign-off); bank +15.3 ps (first ECO's report, its ECO running again); top not laid out | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps |
+| hold at SS and FF, 8 ps | slack >= 0 | engine +5.8 ps at FF (sign-off); bank +6.9 ps (first ECO's report) | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF |
+| clock slew at TT | at most 60 ps | engine passes (sign-off); bank **91.4 ps** after its first ECO (fails), ECO running again | bank 43.7, engine 19.3, top 58.5 ps |
+| port skew at each level | within 50 ps of the mean | engine passes (sign-off); bank passed on its first ECO | bank 36.3, engine 7.9, top 36.7 ps (SS) |
+| clock arrival at port registers across the levels | within 50 ps of the slice's mean | not run (no top) | 0 of 6,234 outside at SS and FF, worst +49.9 ps |
+| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with the engine's final netlist and the bank's first | 9 cycles, spread 0 |
+| sustained workload, lines on random banks | >= 200 lookups per 100 cycles | 200: all 4,000 messages offered in 2,000 cycles taken, on the RTL and with the engine's and bank's netlists; answers within the window 1,999 per 1,000 cycles, lowest 100-cycle window 199 (seed 1; see weaknesses) | banks taken in strict turn: 200 (not the requirement's traffic) |
+| peak | three lookups a cycle | 3 in one cycle (a local miss, a remote snoop and a fill's replay in three banks), and in 3 cycles in a row, each answered at its latency alone (15, 9 and 15 cycles), on the RTL and with the partitions' netlists | not measured |
+| cells as placed | about 116,000 | bank 16,035, engine 31,468 (placement); top not placed | 116,948 |
+| SRAM macros | 16 | 16 | 16 |
+| starting utilization | bank 52%, engine 56% | bank 51.93%, engine 55.98% (floorplan databases) | not read at the floorplan (the check held the placed figure to +-3 points: engine 58.3%) |
+| outlines | bank 7,900, engine 9,000, top 55,000 um2 | 7,814, 8,463 um2; top not built | 7,814, 8,791, 54,996 um2 |
+| SLVT share | <= 35% at each level | engine 10.2% (final database); bank 11.4% (first ECO) | bank 11.6%, engine 9.9%, top 5.4% (placed) |
+| routing | no overflow, no router marker | overflow 0 at both partitions' global routes; 0 markers after detailed route and after the engine's ECO; engine DRC and LVS pass | 0 and 0 at every level; DRC and LVS pass |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | engine passes (sign-off); top not built | bank 0.33%, engine 0.22%, top 1.35%; summed 1.68% and 1.58% |
+| mutants and coverage | 26 of 30, 14 of 20; 90% of lines and branches | pass at every level (`make ci-bench` on this RTL) | pass at every level |
+| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: engine 5 chains of 1,007 and 1,008 (final), bank 4 chains of 991 and 992 (first ECO); top not built | 28 chains, 26,696 flops |
+| four-state reset | no control output unknown after reset | passes on the RTL and with the engine's netlist; the bank's netlist run pending | passes on the RTL and every level's netlists |
+| sign-off | SIGNOFF PASS at every level | engine passing so far; bank and top open | PASS at every level |
 
 ## Open
 
-- No `make signoff` of this flow from a clean checkout has finished yet: the T13b build reused R1's bank and N17's
-  engine and built the top by make stage by stage (see above). One on a fresh clone (run R2) has reproduced every
-  level's databases byte for byte and gives `SIGNOFF PASS` at every level; its own checks were running when this was
-  written. `signoff/pending` lists no item.
+- The top's layout of this RTL, and with it the top's sign-off and every own check that reads the top: flat timing,
+  port clocks, IR over the levels, the top's scan flush and floorplan check, the four-state reset check and the bench
+  figures with the top's netlist. The partitions' final databases and views of L1 are what it is to be built against.
+- The bank's layout of this RTL: its ECO stage again, its views, its sign-off and its own checks on the final
+  database.
+- The engine's sign-off run was still running (mutants, record).
 
 Known weaknesses:
 
-- Two figures of the T13b build sit close to their bars: the top's clock slew, 58.5 ps at TT against 60, at
-  `u_reset.core_rst_n`, whose clock pin the ECO stage moved onto the long wire above its old leaf to bring it from
-  56.0 ps after the mean to within the port-skew bar (the stage's clock-slew split, which follows the move, read the
-  new connection without its wire); and the port-clock check's worst register, +49.9 ps from the slice's mean at SS
-  against +-50 (`u_prx_merge.g_bank[1].u_buffer.read_pointer`).
+- The sustained workload's figure counts the lookups that the slice takes, all 4,000 offered in the 2,000 counted
+  cycles. Answers counted within the same window are 1,999 to 2,000 per 1,000 cycles on seeds 1 to 3, and the lowest
+  100-cycle window of answers is 199, since a random burst into one bank delays some answers past the window's end.
+  The stream makes one miss in four local requests.
+- The proxy keeps two credits for each bank, so a third command from one bank within four cycles waits in the bank's
+  output queue behind which the bank's other messages wait too; four let a burst of late merges overrun the engine's
+  late answer queue.
+- The top's flow and its sign-off time the partitions with the flow's views (`scan_en` free), which carry the scan
+  paths; the functional views are the ones handed off.
 - The top's placement times its clocks by two fixed figures read on earlier runs (the gates' lead of 100 ps, the
   median over T11's gates, which spread from 26.5 to 156.2 ps; the partitions' derate of +-54 ps from T11's mean
   insertion); a gate far from the median is timed too early or too late there.
-- The ECO stage's incremental global routes write no congestion report, so the overflow after the top's repairs is
-  not read; detailed routing ended with 0 markers, and DRC passes.
+- The ECO stage's incremental global routes write no congestion report, so the overflow after the ECO's repairs is
+  not read; detailed routing ends with 0 markers, and DRC passes.
 - The port-clock check follows the netlist, not case analysis, so in the functional mode it counts registers whose
   only partition port path runs through the scan output (one per bank, 45 to 56 ps after the mean on T6l).
 - The top's tree stage trims the gated branches with one batch of feeds from the clock port, so a late branch can
   stay (+35.2 ps on placement estimates on T8), and after global routing it only adds delays, so branches that took
-  delays at the tree stage read up to +41.8 ps late on T8 (runs, the T8 record); neither put a register outside the
-  port-clock window there.
+  delays at the tree stage read up to +41.8 ps late on T8 (runs, the T8 record).
 - The top's clock tree leaves buffers that drive nothing (on T6l: three delay buffers of the feeds, two leaf
   buffers, one on `reg_clk` and five delay buffers in front of clock gates; runs, *The top's third ECO round*).
 - Late merges from a home outside the specification's assumption (DR29); the slice assumes an exact home (DR20); with
@@ -171,27 +120,17 @@ Known weaknesses:
 ## Closed
 
 - The specification, the interface and the review table (DR1 to DR31); both Murphi models (`make model`).
-- The full-size RTL of every level, frozen at commit bba3ddd apart from the changes named in their commits; the
-  self-checking bench with twelve runs, the reset cases and the directed cases in `tests/cases/`, passing at every
-  level with its coverage and mutant bars in CI.
+- The full-size RTL of every level with this round's mends; the self-checking bench with twelve runs (some carrying
+  several tests), the reset cases and the directed cases in `tests/cases/`, passing at every level with its coverage
+  and mutant bars.
 - Constraints by mode, with the partitions' port budgets derived from flat timing (specification, *Partition port
   budgets*) and the slice's budgets counted from the top's register (*Clock trees*).
 - The flow from synthesis to GDS at every level, its ECO stage, scan insertion and the hand-off views, all rebuilt
-  by `make` from committed files.
-- Flat timing across the levels (own check): func setup +11.0 ps at SS and hold +3.5 ps at FF, shift passing, on
-  the T13b build (T11: +17.5 / +2.5 ps), with the partitions' views written at the clock pin's slew and early views
-  for min delays (T8).
-- Clock arrival at the registers on partition port paths across the levels (own check): 0 of 6,234 outside +-50 ps
-  of the slice's mean at SS and FF on the T13b build (T11: 0 of 6,231), with the top's tree balancing each partition
-  against the mean of all the top's registers (T11; five attempts before it, runs, *Clock arrival at the port
-  registers across the levels* and the T7 to T10 records).
-- The engine's floorplan targets (own check): 58.3% after placement and five scan chains of 1,008 and 1,009 flops on
-  N17 (R1: 60.1% and four chains of 1,260 and 1,261), with the top built around it closing at every check (T13b).
-- `SIGNOFF PASS` at every level and every own check passing on the T13b build (see above).
-- `SIGNOFF PASS` at every level from a clean checkout (run R1), with scan flush through all 27 chains, the four-state
-  reset check and the bench's latency (9 cycles, spread 0) and workload (200 lookups per 100 cycles) figures on the
-  RTL and with every level's final netlists, IR over the levels, and the hand-off views (`make handoff`) built from
-  that build.
+  by `make` from committed files. No ECO script or patch stands outside the flow: every repair is a step of the ECO
+  stage (`flow/scripts/eco.tcl` and the levels' `eco_*.tcl`).
+- The engine's floorplan at the required 56% (55.98% at the start), placed at 60.4% and routed with no overflow and
+  no router marker, with five scan chains of 1,007 and 1,008 flops; its floorplan check, scan flush, four-state reset
+  check and bench figures pass on its final database and netlist.
 
 ## Tools
 
@@ -208,26 +147,13 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-STAGE-LEVEL` | one stage of one level: synth, floorplan, place, cts, grt, route, eco, gds, views |
-| `make flow-check-LEVEL` | the floorplan and scan targets on the placed database |
-| `make signoff` | every level rebuilt to GDS and judged in full, partitions first, then the own checks (scan flush, flat timing, port clocks, IR over the levels, floorplan targets, the four-state reset check and the bench figures on every level's netlists) |
-| `make bench-figures` | the bench's latency and workload runs on the RTL and with each level's final netlists |
+| `make flow-check-LEVEL` | the starting utilization on the floorplan's database, and the floorplan, Vt and scan targets on the placed database (`CHECK_STAGE=6_eco` for the final one) |
+| `make signoff` | every level rebuilt to GDS and judged in full, partitions first, then the own checks (scan flush, flat timing, port clocks, IR over the levels, the floorplan checks on the final databases, the four-state reset check and the bench figures on every level's netlists) |
+| `make bench-figures` | the bench's latency, workload and peak runs on the RTL and with each level's final netlists |
 | `make reset-x-netlists` | the four-state reset check with each level's final netlists |
-| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level into `build/handoff/` (see *Integration notes*) |
+| `make handoff` | GDS, abstract, functional Liberty at SS, TT and FF, netlist, SPEF and SDC of every level into `build/handoff/` (see *Integration notes*) |
 
 `build/` is a link to a folder under /var/cache, made by hand and never committed; every stage is redone when the
 content of its inputs changes, never for a date alone, so a later `make` reuses what an earlier one built from the
-same inputs. The release run's last invocation (`make -j3 FLOW_THREADS=10 SIGNOFF_THREADS=4 signoff`, with
-the partitions and the top's stages up to detailed route already built) took 2 h 33 min on 15 cores and ended with status 2, since own checks fail; the partitions'
-part had taken 1 h 48 min at 4 threads a stage, and the top from synthesis to detailed route 32 minutes at 8 and 12.
-Each level's thread count is pinned in `flow/flow.mk` (the partitions 4, the top 10; `FLOW_THREADS` on make's command
-line sets every level's at once), since a stage's result repeats exactly only at the same count, and not always then: the bank's and the engine's tree
-stages at 4 threads gave R1's databases byte for byte in one run, and the bank's at 14 another one (runs, the T7
-record); in T8's build the bank's tree stage at 4 threads wrote a database whose bytes differ from R1's with the same
-log apart from run times, and the engine's gave R1's bytes again (runs, the T8 record); with the ECO stage's new
-skip test both partitions' ECO stages at 4 threads gave R1's databases byte for byte (the T9/T10 record). T9's top
-took 3 h 3 min from its floorplan to its layout at 10 threads, with those two ECO stages running beside it, and
-T10's ECO stage 37 minutes; T11's top from its tree stage to its layout took about 1 h 40 min at 10 threads (tree 8
-minutes, global route and its repairs 12, detailed route 47, one ECO round and the GDS 39), with the engine's run
-N17 beside it at 4. T13's top from synthesis to its layout took about 1 h 45 min at 10 threads (synthesis to placement 7
-minutes, tree 7, global route and its repairs 8, detailed route 44, one ECO round and the GDS 39), with other runs
-beside it; T13b's ECO stage and GDS 41 minutes.
+same inputs. Each level's thread count is pinned in `flow/flow.mk` (the partitions 7, the top 10; `FLOW_THREADS` on
+make's command line sets every level's at once), since a stage's result repeats exactly only at the same count.
