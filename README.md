@@ -29,7 +29,9 @@ signoff` runs the floorplan check on each level's final database, and the engine
 56%. The run record is runs, *Mends of the counters, the clear, the ingress credits and the egress credits, laid out
 once (L1)*.
 
-Run L1 lays this design out from synthesis: every stage of the partitions up to detailed routing ran on the flow and RTL of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte for byte), the engine's ECO stage on d48b7a3's and the bank's on a48afd3's. At the time of writing:
+Run L1 lays this design out from synthesis: every stage of the partitions up to detailed routing ran on the flow and RTL
+of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte for byte), the engine's ECO stage on
+d48b7a3's and the bank's on a48afd3's. At the time of writing:
 
 - `dir_engine` (from synthesis; its ECO stage routed every wire again after the incremental route had left 100
   markers): final database, views and layout built, and its sign-off run (`--record`, own folder) had passed every
@@ -51,7 +53,8 @@ own check passing; its figures stand in the last column below and do not hold fo
 
 The L1 column is read from the flow's reports and sign-off's output in the L1 build folder (not committed), the bench
 column from the bench on this commit's RTL, and the T13b column from the T13 record. `runs/signoff.csv` holds the
-figures that sign-off recorded (`signoff run --record`): the bank's and engine's figures there are still those of R1 and N17, and the top's T13b's, until L1's runs record theirs.
+figures that sign-off recorded (`signoff run --record`): the bank's and engine's figures there are still those of R1 and
+N17, and the top's T13b's, until L1's runs record theirs.
 
 | target | limit | this RTL (bench, run L1) | RTL before the mends (T13b build) |
 |---|---|---|---|
