@@ -88,8 +88,9 @@ again (L1b). The engine's ECO stage now routes every wire again, as the bank's a
 the same 15 router iterations as its detailed route, to 0 markers, setup +15.0 ps and hold +5.8 ps, and a second round
 with nothing to repair.
 
-At the time of writing the engine's sign-off run (``--record``) had passed every check that had finished (setup
-+15.0 ps at SS, hold +5.8 ps at FF, clocks, DRC, LVS, IR, bench, gate-level runs), the bank's ECO stage was running
-again, and the top waited for the bank's views. The engine's floorplan check, scan flush (five chains of 1,007 and
+The engine's sign-off run (``signoff run signoff/dir_engine.toml -j 4 --record``): **SIGNOFF PASS**, 27 checks,
+setup +15.0 ps at SS, hold +5.8 ps at FF, power 13.4 mW; seven mutants survive among those drawn, as its notes list,
+within the bar. At the time of writing the bank's ECO stage was running again, and the top waited for the bank's
+views. The engine's floorplan check, scan flush (five chains of 1,007 and
 1,008 flops), four-state reset check and bench figures (latency 9 cycles, 200 lookups per 100 cycles, peak 3) pass on
 its final database and netlist, as the same steps did on the RTL.

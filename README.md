@@ -34,9 +34,9 @@ of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte
 d48b7a3's and the bank's on a48afd3's. At the time of writing:
 
 - `dir_engine` (from synthesis; its ECO stage routed every wire again after the incremental route had left 100
-  markers): final database, views and layout built, and its sign-off run (`--record`, own folder) had passed every
-  check that had finished, setup +15.0 ps at SS and hold +5.8 ps at FF, DRC, LVS, IR, the bench and the gate-level
-  runs among them, with the mutant and record checks still running.
+  markers): final database, views and layout built, and **`SIGNOFF PASS`** (27 checks, run with `--record`): setup
+  +15.0 ps at SS, hold +5.8 ps at FF, clocks, DRC, LVS, IR, bench, gate-level runs, coverage and mutants, power
+  13.4 mW.
 - `dir_bank`: its first ECO stage gave setup +15.3 ps and hold +6.9 ps with 0 router markers, but sign-off failed
   clock slew (91.4 ps at TT against 60, on six flops behind five clock leaves 30 to 33 um from them). Its ECO stage,
   which now moves such a leaf to its flops, was running again.
@@ -53,8 +53,8 @@ own check passing; its figures stand in the last column below and do not hold fo
 
 The L1 column is read from the flow's reports and sign-off's output in the L1 build folder (not committed), the bench
 column from the bench on this commit's RTL, and the T13b column from the T13 record. `runs/signoff.csv` holds the
-figures that sign-off recorded (`signoff run --record`): the bank's and engine's figures there are still those of R1 and
-N17, and the top's T13b's, until L1's runs record theirs.
+figures that sign-off recorded (`signoff run --record`): the engine's are L1's, the bank's still R1's and the top's
+T13b's.
 
 | target | limit | this RTL (bench, run L1) | RTL before the mends (T13b build) |
 |---|---|---|---|
@@ -76,7 +76,7 @@ N17, and the top's T13b's, until L1's runs record theirs.
 | mutants and coverage | 26 of 30, 14 of 20; 90% of lines and branches | pass at every level (`make ci-bench` on this RTL) | pass at every level |
 | scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: engine 5 chains of 1,007 and 1,008 (final), bank 4 chains of 991 and 992 (first ECO); top not built | 28 chains, 26,696 flops |
 | four-state reset | no control output unknown after reset | passes on the RTL and with the engine's netlist; the bank's netlist run pending | passes on the RTL and every level's netlists |
-| sign-off | SIGNOFF PASS at every level | engine passing so far; bank and top open | PASS at every level |
+| sign-off | SIGNOFF PASS at every level | engine PASS; bank and top open | PASS at every level |
 
 ## Open
 
@@ -85,7 +85,6 @@ N17, and the top's T13b's, until L1's runs record theirs.
   figures with the top's netlist. The partitions' final databases and views of L1 are what it is to be built against.
 - The bank's layout of this RTL: its ECO stage again, its views, its sign-off and its own checks on the final
   database.
-- The engine's sign-off run was still running (mutants, record).
 
 Known weaknesses:
 
