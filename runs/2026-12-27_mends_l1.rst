@@ -90,7 +90,23 @@ with nothing to repair.
 
 The engine's sign-off run (``signoff run signoff/dir_engine.toml -j 4 --record``): **SIGNOFF PASS**, 27 checks,
 setup +15.0 ps at SS, hold +5.8 ps at FF, power 13.4 mW; seven mutants survive among those drawn, as its notes list,
-within the bar. At the time of writing the bank's ECO stage was running again, and the top waited for the bank's
-views. The engine's floorplan check, scan flush (five chains of 1,007 and
+within the bar.
+
+The bank's ECO stage again (L1b): ``eco: 2 clock leaf buffers moved to their registers``, besides the three that the
+stage copies or moves across the SRAM row; every wire routed again, setup +15.4 ps and hold -2.3 ps, so a second
+round repaired hold (19 cells, 39 nets routed again, 26 to 0 markers): setup +19.7 ps, hold +9.3 ps. Sign-off
+(``--record``): **SIGNOFF PASS**, 28 checks, setup +22.2 ps at SS, hold +9.3 ps at FF, power 37.6 mW, the clock slew
+within its bar. Its floorplan check (51.93% at the start, SLVT 11.4%), scan flush (four chains of 991 and 992 flops),
+four-state reset check and bench figures pass on its final database and netlist.
+
+The top from synthesis at 14 threads, against both partitions' final views: the outline as before (221.4 x 248.4 um),
+placement +7.6 ps (against the placement clocks), tree -1.5 ps, and at global route, before its repair, **-396.0 ps**
+(TNS -20,832 ps, hold -34.5 ps), with no overflow. The worst path runs from ``u_bank1/rsp_sink[0]`` into
+``u_prx_merge.merge_msg[40]``: a BUFx6f at x = 165.9 um, against the engine's east edge (163.8 um), drives 46.8 fF to
+multiplexer cells at x = 52.7 to 53.2 um across the engine (336.8 ps on that wire), and two more such nets follow
+(210.4 and 246.0 ps). A column of the merge's AO32 cells stands at x = 165.9 um from y = 99.9 to 132 um, while the
+merge register lies west of the engine, where the proxy's command pins are. The repair after global routing
+(``global_route_top.tcl``) read -119.8 ps after its first pass and was running at the time of writing. T13b's top,
+with two-entry lf and rl merge buffers and the 110 um engine, read -14.2 ps after that repair. The engine's floorplan check, scan flush (five chains of 1,007 and
 1,008 flops), four-state reset check and bench figures (latency 9 cycles, 200 lookups per 100 cycles, peak 3) pass on
 its final database and netlist, as the same steps did on the RTL.

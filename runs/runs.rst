@@ -744,14 +744,24 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 8,463 die
    * - L1b
      - ``dir_bank``: L1's ECO stage again, far clock leaves moved to their flops
-     - ECO running at the time of writing (2 leaves moved, 3 more copied or moved across the SRAM row)
-     - running
+     - SIGNOFF PASS (28 checks, ``--record``); clock slew within 60 ps; power 37.6 mW
+     - +22.2
      - 0
-     - running
+     - +9.3 (FF)
      - 0
-     - running
+     - 0 (second round: 26 to 0)
      - 16,035 placed
      - 7,814 die
+   * - L1
+     - ``dir_slice`` from synthesis at 14 threads with L1b's partition views
+     - global route before its repair: setup -396.0 (tree -1.5, placement +7.6), overflow 0; the repair was running at the time of writing
+     - -396.0
+     - -20,832
+     - -34.5
+     - 0
+     - not routed
+     - not counted
+     - 54,996 die
 
 Records
 -------

@@ -1,22 +1,24 @@
 name,figure,value
-dir_bank,bench_cycles,5624
+dir_bank,bench_answers_in_window_per_1000_cycles,1999
+dir_bank,bench_cycles,5524
 dir_bank,bench_latency_max_cycles,9
 dir_bank,bench_latency_spread_cycles,0
-dir_bank,bench_lookups_accepted_per_100_cycles,200
 dir_bank,bench_lookups_per_100_cycles,200
-dir_bank,bench_peak_lookups_per_100_cycles,110
-dir_bank,cell_area_um2,3311.57
+dir_bank,bench_lowest_answers_per_100_cycles,199
+dir_bank,bench_peak_cycles_in_a_row,3
+dir_bank,bench_peak_lookups_per_cycle,3
+dir_bank,cell_area_um2,3183.69
 dir_bank,core_area_um2,7056.84
 dir_bank,die_area_um2,7814.06
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,4
-dir_bank,hold_slack_ns,0.009893
+dir_bank,hold_slack_ns,0.009344
 dir_bank,period_ns,1
-dir_bank,power_mw,37.7654
-dir_bank,setup_slack_ns,0.007544
-dir_bank,synth_cells,15314
-dir_bank,timed_endpoints,17046
-dir_bank,wire_length_um,169236
+dir_bank,power_mw,37.5703
+dir_bank,setup_slack_ns,0.019828
+dir_bank,synth_cells,15466
+dir_bank,timed_endpoints,17058
+dir_bank,wire_length_um,157633
 dir_engine,bench_answers_in_window_per_1000_cycles,1999
 dir_engine,bench_cycles,5524
 dir_engine,bench_latency_max_cycles,9

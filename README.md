@@ -39,10 +39,16 @@ d48b7a3's and the bank's on a48afd3's. At the time of writing:
   13.4 mW.
 - `dir_bank`: its first ECO stage gave setup +15.3 ps and hold +6.9 ps with 0 router markers, but sign-off failed
   clock slew (91.4 ps at TT against 60, on six flops behind five clock leaves 30 to 33 um from them). Its ECO stage,
-  which now moves such a leaf to its flops, was running again.
-- `dir_slice`: waits for the bank's views.
+  which now moves such a leaf to its flops, ran again (setup +19.7 ps, hold +9.3 ps after its second round, 0
+  markers): **`SIGNOFF PASS`** (28 checks, run with `--record`): setup +22.2 ps at SS, hold +9.3 ps at FF, clocks,
+  DRC, LVS, IR, bench, gate-level runs, coverage and mutants, power 37.6 mW.
+- `dir_slice`, from synthesis against both partitions' final views: the same outline (221.4 x 248.4 um), placement
+  +7.6 ps and tree -1.5 ps, but the global route read **-396.0 ps** before its repair, on paths from the banks into
+  `u_prx_merge`'s merge register: their multiplexer cells were placed in a column against the engine's east edge,
+  113 um from that register west of the engine. The repair after global routing was running at the time of writing
+  (-119.8 ps after its first pass).
 
-**This commit's design is not signed off**: the top (`dir_slice`) has no layout of this RTL yet, so neither the top's
+**This commit's design is not signed off**: the top (`dir_slice`) has no routed layout of this RTL yet, so neither the top's
 sign-off, flat timing, the port-clock check, the top's scan flush and floorplan check, nor the bench on the top's
 netlist has run on it. The last full layout, T13b (RTL before the mends, commit 8cb4027; runs, *The top placed against
 its clocks as the tree builds them, with the five-chain engine (T13)*), gave `SIGNOFF PASS` at every level with every
@@ -53,38 +59,39 @@ own check passing; its figures stand in the last column below and do not hold fo
 
 The L1 column is read from the flow's reports and sign-off's output in the L1 build folder (not committed), the bench
 column from the bench on this commit's RTL, and the T13b column from the T13 record. `runs/signoff.csv` holds the
-figures that sign-off recorded (`signoff run --record`): the engine's are L1's, the bank's still R1's and the top's
-T13b's.
+figures that sign-off recorded (`signoff run --record`): the bank's and engine's are L1's, the top's T13b's.
 
 | target | limit | this RTL (bench, run L1) | RTL before the mends (T13b build) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | engine +15.0 ps (sign-off); bank +15.3 ps (first ECO's report, its ECO running again); top not laid out | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | engine +5.8 ps at FF (sign-off); bank +6.9 ps (first ECO's report) | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF |
-| clock slew at TT | at most 60 ps | engine passes (sign-off); bank **91.4 ps** after its first ECO (fails), ECO running again | bank 43.7, engine 19.3, top 58.5 ps |
-| port skew at each level | within 50 ps of the mean | engine passes (sign-off); bank passed on its first ECO | bank 36.3, engine 7.9, top 36.7 ps (SS) |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +22.2 ps, engine +15.0 ps (sign-off); top -396.0 ps at global route before repair (see Status) | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps at FF (sign-off) | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF |
+| clock slew at TT | at most 60 ps | bank and engine pass (sign-off; the bank's first ECO read 91.4 ps) | bank 43.7, engine 19.3, top 58.5 ps |
+| port skew at each level | within 50 ps of the mean | bank and engine pass (sign-off) | bank 36.3, engine 7.9, top 36.7 ps (SS) |
 | clock arrival at port registers across the levels | within 50 ps of the slice's mean | not run (no top) | 0 of 6,234 outside at SS and FF, worst +49.9 ps |
-| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with the engine's final netlist and the bank's first | 9 cycles, spread 0 |
+| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with the bank's and engine's final netlists | 9 cycles, spread 0 |
 | sustained workload, lines on random banks | >= 200 lookups per 100 cycles | 200: all 4,000 messages offered in 2,000 cycles taken, on the RTL and with the engine's and bank's netlists; answers within the window 1,999 per 1,000 cycles, lowest 100-cycle window 199 (seed 1; see weaknesses) | banks taken in strict turn: 200 (not the requirement's traffic) |
 | peak | three lookups a cycle | 3 in one cycle (a local miss, a remote snoop and a fill's replay in three banks), and in 3 cycles in a row, each answered at its latency alone (15, 9 and 15 cycles), on the RTL and with the partitions' netlists | not measured |
-| cells as placed | about 116,000 | bank 16,035, engine 31,468 (placement); top not placed | 116,948 |
+| cells as placed | about 116,000 | bank 16,035, engine 31,468 (placement); top not read | 116,948 |
 | SRAM macros | 16 | 16 | 16 |
 | starting utilization | bank 52%, engine 56% | bank 51.93%, engine 55.98% (floorplan databases) | not read at the floorplan (the check held the placed figure to +-3 points: engine 58.3%) |
-| outlines | bank 7,900, engine 9,000, top 55,000 um2 | 7,814, 8,463 um2; top not built | 7,814, 8,791, 54,996 um2 |
-| SLVT share | <= 35% at each level | engine 10.2% (final database); bank 11.4% (first ECO) | bank 11.6%, engine 9.9%, top 5.4% (placed) |
-| routing | no overflow, no router marker | overflow 0 at both partitions' global routes; 0 markers after detailed route and after the engine's ECO; engine DRC and LVS pass | 0 and 0 at every level; DRC and LVS pass |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | engine passes (sign-off); top not built | bank 0.33%, engine 0.22%, top 1.35%; summed 1.68% and 1.58% |
+| outlines | bank 7,900, engine 9,000, top 55,000 um2 | 7,814, 8,463, 54,996 um2 | 7,814, 8,791, 54,996 um2 |
+| SLVT share | <= 35% at each level | bank 11.4%, engine 10.2% (final databases) | bank 11.6%, engine 9.9%, top 5.4% (placed) |
+| routing | no overflow, no router marker | overflow 0 at every level's global route; 0 markers at both partitions' final databases, DRC and LVS pass there; top not routed | 0 and 0 at every level; DRC and LVS pass |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank and engine pass (sign-off); top not built | bank 0.33%, engine 0.22%, top 1.35%; summed 1.68% and 1.58% |
 | mutants and coverage | 26 of 30, 14 of 20; 90% of lines and branches | pass at every level (`make ci-bench` on this RTL) | pass at every level |
-| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes: engine 5 chains of 1,007 and 1,008 (final), bank 4 chains of 991 and 992 (first ECO); top not built | 28 chains, 26,696 flops |
-| four-state reset | no control output unknown after reset | passes on the RTL and with the engine's netlist; the bank's netlist run pending | passes on the RTL and every level's netlists |
-| sign-off | SIGNOFF PASS at every level | engine PASS; bank and top open | PASS at every level |
+| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes on the final databases: bank 4 chains of 991 and 992, engine 5 chains of 1,007 and 1,008; top not built | 28 chains, 26,696 flops |
+| four-state reset | no control output unknown after reset | passes on the RTL and with the bank's and engine's netlists | passes on the RTL and every level's netlists |
+| sign-off | SIGNOFF PASS at every level | bank and engine PASS; top open | PASS at every level |
 
 ## Open
 
 - The top's layout of this RTL, and with it the top's sign-off and every own check that reads the top: flat timing,
   port clocks, IR over the levels, the top's scan flush and floorplan check, the four-state reset check and the bench
   figures with the top's netlist. The partitions' final databases and views of L1 are what it is to be built against.
-- The bank's layout of this RTL: its ECO stage again, its views, its sign-off and its own checks on the final
-  database.
+- The top's placement of this RTL: at global route its paths from the banks into `u_prx_merge` crossed the engine
+  (-396.0 ps before repair), where T13b's read -14.2 ps after repair. The lf and rl merges' buffers, now four entries
+  for each bank, add cells to the spine, and the placer put the proxy merge's multiplexers against the engine's east
+  edge; that placement is the next thing to read.
 
 Known weaknesses:
 
