@@ -107,6 +107,8 @@ multiplexer cells at x = 52.7 to 53.2 um across the engine (336.8 ps on that wir
 (210.4 and 246.0 ps). A column of the merge's AO32 cells stands at x = 165.9 um from y = 99.9 to 132 um, while the
 merge register lies west of the engine, where the proxy's command pins are. The repair after global routing
 (``global_route_top.tcl``) read -119.8 ps after its first pass and was running at the time of writing. T13b's top,
-with two-entry lf and rl merge buffers and the 110 um engine, read -14.2 ps after that repair. The engine's floorplan check, scan flush (five chains of 1,007 and
+with two-entry lf and rl merge buffers and the 110 um engine, read -14.2 ps after that repair.
+
+The engine's floorplan check, scan flush (five chains of 1,007 and
 1,008 flops), four-state reset check and bench figures (latency 9 cycles, 200 lookups per 100 cycles, peak 3) pass on
 its final database and netlist, as the same steps did on the RTL.

@@ -48,8 +48,8 @@ d48b7a3's and the bank's on a48afd3's. At the time of writing:
   113 um from that register west of the engine. The repair after global routing was running at the time of writing
   (-119.8 ps after its first pass).
 
-**This commit's design is not signed off**: the top (`dir_slice`) has no routed layout of this RTL yet, so neither the top's
-sign-off, flat timing, the port-clock check, the top's scan flush and floorplan check, nor the bench on the top's
+**This commit's design is not signed off**: the top (`dir_slice`) has no routed layout of this RTL yet, so neither the
+top's sign-off, flat timing, the port-clock check, the top's scan flush and floorplan check, nor the bench on the top's
 netlist has run on it. The last full layout, T13b (RTL before the mends, commit 8cb4027; runs, *The top placed against
 its clocks as the tree builds them, with the five-chain engine (T13)*), gave `SIGNOFF PASS` at every level with every
 own check passing; its figures stand in the last column below and do not hold for this RTL. Release 1.0 is commit
