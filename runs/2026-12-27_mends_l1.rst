@@ -90,7 +90,9 @@ with nothing to repair.
 
 The engine's sign-off run (``signoff run signoff/dir_engine.toml -j 4 --record``): **SIGNOFF PASS**, 27 checks,
 setup +15.0 ps at SS, hold +5.8 ps at FF, power 13.4 mW; seven mutants survive among those drawn, as its notes list,
-within the bar.
+within the bar. The engine's floorplan check, scan flush (five chains of 1,007 and 1,008 flops), four-state reset
+check and bench figures (latency 9 cycles, 200 lookups per 100 cycles, peak 3) pass on its final database and
+netlist, as the same steps did on the RTL.
 
 The bank's ECO stage again (L1b): ``eco: 2 clock leaf buffers moved to their registers``, besides the three that the
 stage copies or moves across the SRAM row; every wire routed again, setup +15.4 ps and hold -2.3 ps, so a second
@@ -108,7 +110,3 @@ multiplexer cells at x = 52.7 to 53.2 um across the engine (336.8 ps on that wir
 merge register lies west of the engine, where the proxy's command pins are. The repair after global routing
 (``global_route_top.tcl``) read -119.8 ps after its first pass and was running at the time of writing. T13b's top,
 with two-entry lf and rl merge buffers and the 110 um engine, read -14.2 ps after that repair.
-
-The engine's floorplan check, scan flush (five chains of 1,007 and
-1,008 flops), four-state reset check and bench figures (latency 9 cycles, 200 lookups per 100 cycles, peak 3) pass on
-its final database and netlist, as the same steps did on the RTL.
