@@ -108,5 +108,8 @@ placement +7.6 ps (against the placement clocks), tree -1.5 ps, and at global ro
 multiplexer cells at x = 52.7 to 53.2 um across the engine (336.8 ps on that wire), and two more such nets follow
 (210.4 and 246.0 ps). A column of the merge's AO32 cells stands at x = 165.9 um from y = 99.9 to 132 um, while the
 merge register lies west of the engine, where the proxy's command pins are. The repair after global routing
-(``global_route_top.tcl``) read -119.8 ps after its first pass and was running at the time of writing. T13b's top,
-with two-entry lf and rl merge buffers and the 110 um engine, read -14.2 ps after that repair.
+(``global_route_top.tcl``) read -119.8 ps after its electrical pass, and its setup pass (358 cells resized, 138
+buffers inserted) and hold pass ended at **-1.4 ps** and hold +9.1 ps, with no overflow (T13: -14.2 and +3.8 ps).
+Detailed routing of the top was running at the time of writing; the session's end stops it, and the stages are
+keyed on their inputs' content, so a later run in the same build folder takes up from the last stage that was
+saved.

@@ -754,10 +754,10 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 7,814 die
    * - L1
      - ``dir_slice`` from synthesis at 14 threads with L1b's partition views
-     - global route before its repair: setup -396.0 (tree -1.5, placement +7.6), overflow 0; the repair was running at the time of writing
-     - -396.0
-     - -20,832
-     - -34.5
+     - global route: setup -1.4 after its repair (-396.0 before; tree -1.5, placement +7.6), overflow 0; detailed route running at the time of writing
+     - -1.4
+     - -1.4
+     - +9.1
      - 0
      - not routed
      - not counted

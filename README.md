@@ -43,10 +43,9 @@ d48b7a3's and the bank's on a48afd3's. At the time of writing:
   markers): **`SIGNOFF PASS`** (28 checks, run with `--record`): setup +22.2 ps at SS, hold +9.3 ps at FF, clocks,
   DRC, LVS, IR, bench, gate-level runs, coverage and mutants, power 37.6 mW.
 - `dir_slice`, from synthesis against both partitions' final views: the same outline (221.4 x 248.4 um), placement
-  +7.6 ps and tree -1.5 ps, but the global route read **-396.0 ps** before its repair, on paths from the banks into
-  `u_prx_merge`'s merge register: their multiplexer cells were placed in a column against the engine's east edge,
-  113 um from that register west of the engine. The repair after global routing was running at the time of writing
-  (-119.8 ps after its first pass).
+  +7.6 ps, tree -1.5 ps, global route -1.4 ps and hold +9.1 ps after its repair (T13: -14.2 and +3.8 ps), with no
+  overflow. Before that repair it read -396.0 ps, on paths from the banks into `u_prx_merge`'s merge register that
+  cross the engine. Its detailed routing was running at the time of writing.
 
 **This commit's design is not signed off**: the top (`dir_slice`) has no routed layout of this RTL yet, so neither the
 top's sign-off, flat timing, the port-clock check, the top's scan flush and floorplan check, nor the bench on the top's
@@ -63,7 +62,7 @@ figures that sign-off recorded (`signoff run --record`): the bank's and engine's
 
 | target | limit | this RTL (bench, run L1) | RTL before the mends (T13b build) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +22.2 ps, engine +15.0 ps (sign-off); top -396.0 ps at global route before repair (see Status) | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +22.2 ps, engine +15.0 ps (sign-off); top -1.4 ps at global route after its repair | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps |
 | hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps at FF (sign-off) | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF |
 | clock slew at TT | at most 60 ps | bank and engine pass (sign-off; the bank's first ECO read 91.4 ps) | bank 43.7, engine 19.3, top 58.5 ps |
 | port skew at each level | within 50 ps of the mean | bank and engine pass (sign-off) | bank 36.3, engine 7.9, top 36.7 ps (SS) |
@@ -88,10 +87,8 @@ figures that sign-off recorded (`signoff run --record`): the bank's and engine's
 - The top's layout of this RTL, and with it the top's sign-off and every own check that reads the top: flat timing,
   port clocks, IR over the levels, the top's scan flush and floorplan check, the four-state reset check and the bench
   figures with the top's netlist. The partitions' final databases and views of L1 are what it is to be built against.
-- The top's placement of this RTL: at global route its paths from the banks into `u_prx_merge` crossed the engine
-  (-396.0 ps before repair), where T13b's read -14.2 ps after repair. The lf and rl merges' buffers, now four entries
-  for each bank, add cells to the spine, and the placer put the proxy merge's multiplexers against the engine's east
-  edge; that placement is the next thing to read.
+- The top's layout of this RTL from its detailed route on (it had reached -1.4 ps after the repair at global route),
+  then its sign-off and every own check that reads the top.
 
 Known weaknesses:
 
