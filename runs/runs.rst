@@ -745,7 +745,7 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
    * - L1b
      - ``dir_bank``: L1's ECO stage again, far clock leaves moved to their flops
      - SIGNOFF PASS (28 checks, ``--record``); clock slew within 60 ps; power 37.6 mW
-     - +22.2
+     - +19.8
      - 0
      - +9.3 (FF)
      - 0
@@ -754,13 +754,23 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 7,814 die
    * - L1
      - ``dir_slice`` from synthesis at 14 threads with L1b's partition views
-     - global route: setup -1.4 after its repair (-396.0 before; tree -1.5, placement +7.6), overflow 0; detailed route running at the time of writing
+     - global route: setup -1.4 after its repair (-396.0 before; tree -1.5, placement +7.6), overflow 0; detailed route (taken up by a later session from its saved global route): -44.0, hold -10.1, 0 markers
      - -1.4
      - -1.4
      - +9.1
      - 0
-     - not routed
-     - not counted
+     - 0 (ninth iteration)
+     - 24,278 placed
+     - 54,996 die
+   * - L1
+     - ``dir_slice``: ECO stage, three rounds (the third with nothing to repair), then sign-off with ``--record``
+     - SIGNOFF PASS (29 checks); flat timing misses hold by 0.6 ps at fast (``reg_wdata[11]``), every other own check passes
+     - +16.1
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 34,720 final
      - 54,996 die
 
 Records

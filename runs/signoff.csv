@@ -39,22 +39,24 @@ dir_engine,setup_slack_ns,0.015035
 dir_engine,synth_cells,31555
 dir_engine,timed_endpoints,20682
 dir_engine,wire_length_um,264969
-dir_slice,bench_cycles,5624
+dir_slice,bench_answers_in_window_per_1000_cycles,1999
+dir_slice,bench_cycles,5524
 dir_slice,bench_latency_max_cycles,9
 dir_slice,bench_latency_spread_cycles,0
-dir_slice,bench_lookups_accepted_per_100_cycles,200
 dir_slice,bench_lookups_per_100_cycles,200
-dir_slice,bench_peak_lookups_per_100_cycles,110
-dir_slice,cell_area_um2,4693.67
+dir_slice,bench_lowest_answers_per_100_cycles,199
+dir_slice,bench_peak_cycles_in_a_row,3
+dir_slice,bench_peak_lookups_per_cycle,3
+dir_slice,cell_area_um2,5404.59
 dir_slice,core_area_um2,54995.8
 dir_slice,die_area_um2,54995.8
 dir_slice,excepted_endpoints,256
 dir_slice,exceptions,18
-dir_slice,hold_slack_ns,0.008072
+dir_slice,hold_slack_ns,0.00807
 dir_slice,max_delays_ns,1
 dir_slice,period_ns,1
-dir_slice,power_mw,172.4
-dir_slice,setup_slack_ns,0.01103
-dir_slice,synth_cells,20655
-dir_slice,timed_endpoints,26664
-dir_slice,wire_length_um,348819
+dir_slice,power_mw,171.749
+dir_slice,setup_slack_ns,0.016125
+dir_slice,synth_cells,23333
+dir_slice,timed_endpoints,30532
+dir_slice,wire_length_um,357121

@@ -7,11 +7,10 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![routed top level of run T13b: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_t13.png)
+![routed top level of run L1: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_l1.png)
 
-The picture is run T13b's final top database, the last top laid out (RTL before this round's mends), drawn by
-`flow/scripts/layout_image.tcl` and `flow/scripts/layout_image.py` (SLVT cells red, RVT blue, LVT yellow, registers
-green, partitions grey).
+The picture is run L1's final top database, drawn by `flow/scripts/layout_image.tcl` and `flow/scripts/layout_image.py`
+(SLVT cells red, RVT blue, LVT yellow, registers green, partitions grey).
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
 freeze), *Directory slice interface* (ports, messages and registers), *Integration notes* (placing the slice and
@@ -29,66 +28,61 @@ signoff` runs the floorplan check on each level's final database, and the engine
 56%. The run record is runs, *Mends of the counters, the clear, the ingress credits and the egress credits, laid out
 once (L1)*.
 
-Run L1 lays this design out from synthesis: every stage of the partitions up to detailed routing ran on the flow and RTL
-of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte for byte), the engine's ECO stage on
-d48b7a3's and the bank's on a48afd3's. At the time of writing:
+Run L1 laid this design out once, from synthesis, at every level: the partitions' stages up to detailed routing ran on
+the flow and RTL of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte for byte), the
+engine's ECO stage on d48b7a3's flow, the bank's on a48afd3's, and the top's stages on 945fee9's flow (the same flow
+files as this commit). Every level gives **`SIGNOFF PASS`**, each run with `--record`:
 
-- `dir_engine` (from synthesis; its ECO stage routed every wire again after the incremental route had left 100
-  markers): final database, views and layout built, and **`SIGNOFF PASS`** (27 checks, run with `--record`): setup
-  +15.0 ps at SS, hold +5.8 ps at FF, clocks, DRC, LVS, IR, bench, gate-level runs, coverage and mutants, power
-  13.4 mW.
-- `dir_bank`: its first ECO stage gave setup +15.3 ps and hold +6.9 ps with 0 router markers, but sign-off failed
-  clock slew (91.4 ps at TT against 60, on six flops behind five clock leaves 30 to 33 um from them). Its ECO stage,
-  which now moves such a leaf to its flops, ran again (setup +19.7 ps, hold +9.3 ps after its second round, 0
-  markers): **`SIGNOFF PASS`** (28 checks, run with `--record`): setup +22.2 ps at SS, hold +9.3 ps at FF, clocks,
-  DRC, LVS, IR, bench, gate-level runs, coverage and mutants, power 37.6 mW.
-- `dir_slice`, from synthesis against both partitions' final views: the same outline (221.4 x 248.4 um), placement
-  +7.6 ps, tree -1.5 ps, global route -1.4 ps and hold +9.1 ps after its repair (T13: -14.2 and +3.8 ps), with no
-  overflow. Before that repair it read -396.0 ps, on paths from the banks into `u_prx_merge`'s merge register that
-  cross the engine. Its detailed routing was running at the time of writing.
+- `dir_bank`: 28 checks; setup +19.8 ps at SS, hold +9.3 ps at FF, power 37.6 mW.
+- `dir_engine`: 27 checks; setup +15.0 ps at SS, hold +5.8 ps at FF, power 13.4 mW.
+- `dir_slice`: 29 checks; setup +16.1 ps at SS, hold +8.1 ps at FF, port skew 39.2 ps, clock slew 31.8 ps, IR 1.34%,
+  DRC and LVS passing, power 171.7 mW.
 
-**This commit's design is not signed off**: the top (`dir_slice`) has no routed layout of this RTL yet, so neither the
-top's sign-off, flat timing, the port-clock check, the top's scan flush and floorplan check, nor the bench on the top's
-netlist has run on it. The last full layout, T13b (RTL before the mends, commit 8cb4027; runs, *The top placed against
-its clocks as the tree builds them, with the five-chain engine (T13)*), gave `SIGNOFF PASS` at every level with every
-own check passing; its figures stand in the last column below and do not hold for this RTL. Release 1.0 is commit
-5ac9fb4 (runs, *Release 1.0*).
+Every own check passes on the L1 build except one: **flat timing misses hold by 0.6 ps** in the functional mode at the
+fast corner, on the register port's input `reg_wdata[11]` into `u_reg_port.held_wdata[11]`, timed against the top's
+written constraints (see Open and `signoff/pending`). The design is therefore not closed at every target. Release 1.0
+is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
 
 ## Targets
 
-The L1 column is read from the flow's reports and sign-off's output in the L1 build folder (not committed), the bench
-column from the bench on this commit's RTL, and the T13b column from the T13 record. `runs/signoff.csv` holds the
-figures that sign-off recorded (`signoff run --record`): the bank's and engine's are L1's, the top's T13b's.
+The L1 column is read from sign-off's output (`signoff run --record`, also in `runs/signoff.csv`), the own checks
+(`make own-checks`, and `scripts/ir_levels.py` once more after the top's sign-off had written its report) and the
+flow's reports in the L1 build folder (not committed), the bench column from the bench on this commit's RTL.
 
-| target | limit | this RTL (bench, run L1) | RTL before the mends (T13b build) |
-|---|---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +22.2 ps, engine +15.0 ps (sign-off); top -1.4 ps at global route after its repair | bank +7.5 ps, engine +12.1 ps, top +11.0 ps; flat +11.0 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps at FF (sign-off) | bank +9.9 ps, engine +7.2 ps, top +8.1 ps (FF); flat +3.5 ps at FF |
-| clock slew at TT | at most 60 ps | bank and engine pass (sign-off; the bank's first ECO read 91.4 ps) | bank 43.7, engine 19.3, top 58.5 ps |
-| port skew at each level | within 50 ps of the mean | bank and engine pass (sign-off) | bank 36.3, engine 7.9, top 36.7 ps (SS) |
-| clock arrival at port registers across the levels | within 50 ps of the slice's mean | not run (no top) | 0 of 6,234 outside at SS and FF, worst +49.9 ps |
-| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with the bank's and engine's final netlists | 9 cycles, spread 0 |
-| sustained workload, lines on random banks | >= 200 lookups per 100 cycles | 200: all 4,000 messages offered in 2,000 cycles taken, on the RTL and with the engine's and bank's netlists; answers within the window 1,999 per 1,000 cycles, lowest 100-cycle window 199 (seed 1; see weaknesses) | banks taken in strict turn: 200 (not the requirement's traffic) |
-| peak | three lookups a cycle | 3 in one cycle (a local miss, a remote snoop and a fill's replay in three banks), and in 3 cycles in a row, each answered at its latency alone (15, 9 and 15 cycles), on the RTL and with the partitions' netlists | not measured |
-| cells as placed | about 116,000 | bank 16,035, engine 31,468 (placement); top not read | 116,948 |
-| SRAM macros | 16 | 16 | 16 |
-| starting utilization | bank 52%, engine 56% | bank 51.93%, engine 55.98% (floorplan databases) | not read at the floorplan (the check held the placed figure to +-3 points: engine 58.3%) |
-| outlines | bank 7,900, engine 9,000, top 55,000 um2 | 7,814, 8,463, 54,996 um2 | 7,814, 8,791, 54,996 um2 |
-| SLVT share | <= 35% at each level | bank 11.4%, engine 10.2% (final databases) | bank 11.6%, engine 9.9%, top 5.4% (placed) |
-| routing | no overflow, no router marker | overflow 0 at every level's global route; 0 markers at both partitions' final databases, DRC and LVS pass there; top not routed | 0 and 0 at every level; DRC and LVS pass |
-| static IR drop | 1% per partition, 2% at the top, 3% summed | bank and engine pass (sign-off); top not built | bank 0.33%, engine 0.22%, top 1.35%; summed 1.68% and 1.58% |
-| mutants and coverage | 26 of 30, 14 of 20; 90% of lines and branches | pass at every level (`make ci-bench` on this RTL) | pass at every level |
-| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes on the final databases: bank 4 chains of 991 and 992, engine 5 chains of 1,007 and 1,008; top not built | 28 chains, 26,696 flops |
-| four-state reset | no control output unknown after reset | passes on the RTL and with the bank's and engine's netlists | passes on the RTL and every level's netlists |
-| sign-off | SIGNOFF PASS at every level | bank and engine PASS; top open | PASS at every level |
+| target | limit | this RTL (bench, run L1) |
+|---|---|---|
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +19.8 ps, engine +15.0 ps, top +16.1 ps (sign-off); flat +15.1 ps |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.1 ps at FF (sign-off); **flat -0.6 ps at FF** (`reg_wdata[11]`, a miss), +16.6 ps at SS; shift passes |
+| clock slew at TT | at most 60 ps | bank 32.3, engine 22.9, top 31.8 ps (sign-off) |
+| port skew at each level | within 50 ps of the mean | bank 19.3, engine 7.3, top 39.2 ps (sign-off) |
+| clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of the port registers outside at SS and FF; worst -41.8 ps at SS, -32.8 ps at FF |
+| request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with every level's final netlists |
+| sustained workload, lines on random banks | >= 200 lookups per 100 cycles | 200: all 4,000 messages offered in 2,000 cycles taken, on the RTL and with every level's final netlists; answers within the window 1,999 per 1,000 cycles, lowest 100-cycle window 199 (seed 1; see weaknesses) |
+| peak | three lookups a cycle | 3 in one cycle (a local miss, a remote snoop and a fill's replay in three banks), and in 3 cycles in a row, each answered at its latency alone (15, 9 and 15 cycles), on the RTL and with every level's final netlists |
+| cells as placed | about 116,000 | 119,886 (4 x 16,035 + 31,468 + 24,278 at placement, fill, taps and macros aside) |
+| SRAM macros | 16 | 16 |
+| starting utilization | bank 52%, engine 56% | bank 51.93%, engine 55.98% (floorplan databases); top 79.74% with macros |
+| outlines | bank 7,900, engine 9,000, top 55,000 um2 | 7,814, 8,463, 54,996 um2 |
+| SLVT share | <= 35% at each level | bank 11.4%, engine 10.2%, top 6.2% (final databases) |
+| routing | no overflow, no router marker | overflow 0 at every level's global route; 0 router markers on every level's final database; DRC and LVS pass at every level |
+| static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.40%, engine 0.20%, top 1.34%; summed 1.74% (top and bank) and 1.55% (top and engine) |
+| mutants and coverage | 26 of 30, 14 of 20; 90% of lines and branches | pass at every level (sign-off) |
+| scan chains | flush through every chain; at most 1,250 flops a chain | flush passes on every level's final database: bank 4 chains of 991 and 992, engine 5 of 1,007 and 1,008, the slice 28 chains (the top's own of up to 1,122 flops, and 70 on `reg_clk`), 27,709 flops |
+| four-state reset | no control output unknown after reset | passes on the RTL and with every level's final netlists |
+| sign-off | SIGNOFF PASS at every level | PASS at every level |
 
 ## Open
 
-- The top's layout of this RTL, and with it the top's sign-off and every own check that reads the top: flat timing,
-  port clocks, IR over the levels, the top's scan flush and floorplan check, the four-state reset check and the bench
-  figures with the top's netlist. The partitions' final databases and views of L1 are what it is to be built against.
-- The top's layout of this RTL from its detailed route on (it had reached -1.4 ps after the repair at global route),
-  then its sign-off and every own check that reads the top.
+- **Flat timing, hold at the fast corner: -0.6 ps** (own check, `scripts/flat_timing.tcl`, `signoff/pending`). The
+  path runs from the register port's input `reg_wdata[11]` (minimum input delay 0) to `u_reg_port.held_wdata[11]`.
+  The slice's constraints count the register port's inputs from the register at the mean clock arrival of `reg_clk`
+  (*Clock trees*), and each tool session finds that register itself: the top's written constraints, which flat timing
+  reads, name `u_reg_port.held_address[6]` (clock at 147.4 ps at FF), while sign-off's session takes
+  `u_reg_port.reg_rdata[3]` (156.3 ps) and reads +8.3 ps on the same path. The capture register's gated branch
+  arrives 13.5 ps after the written reference. Every other figure of flat timing passes (setup +15.1 ps at SS, hold
+  +16.6 ps at SS, paths across the partitions' edges +22.0 and +9.0 ps, shift mode). Next: name the reference register
+  once, in the constraints that the flow, sign-off and the hand-off share, and repair the top's hold against it in an
+  ECO round.
 
 Known weaknesses:
 
@@ -107,10 +101,9 @@ Known weaknesses:
 - The ECO stage's incremental global routes write no congestion report, so the overflow after the ECO's repairs is
   not read; detailed routing ends with 0 markers, and DRC passes.
 - The port-clock check follows the netlist, not case analysis, so in the functional mode it counts registers whose
-  only partition port path runs through the scan output (one per bank, 45 to 56 ps after the mean on T6l).
+  only partition port path runs through the scan output.
 - The top's tree stage trims the gated branches with one batch of feeds from the clock port, so a late branch can
-  stay (+35.2 ps on placement estimates on T8), and after global routing it only adds delays, so branches that took
-  delays at the tree stage read up to +41.8 ps late on T8 (runs, the T8 record).
+  stay, and after global routing it only adds delays.
 - The top's clock tree leaves buffers that drive nothing (on T6l: three delay buffers of the feeds, two leaf
   buffers, one on `reg_clk` and five delay buffers in front of clock gates; runs, *The top's third ECO round*).
 - Late merges from a home outside the specification's assumption (DR29); the slice assumes an exact home (DR20); with
@@ -122,6 +115,8 @@ Known weaknesses:
   check's write path survive, since an entry written in the read's cycle waits for nothing at the take (DR31).
 - The locked planned sizes (`cells` in the limits files: 42,000, 40,000 and 24,000) are twice the requirements'
   estimates (21,000, 20,000 and 12,000). This only widens the synthesis size bar, and it stays as locked.
+- `make own-checks` runs the IR check over the levels from the top's sign-off report, so it fails when run beside the
+  top's sign-off before that has written its report (as in L1, where it passed when run once more afterwards).
 
 ## Closed
 
@@ -137,6 +132,10 @@ Known weaknesses:
 - The engine's floorplan at the required 56% (55.98% at the start), placed at 60.4% and routed with no overflow and
   no router marker, with five scan chains of 1,007 and 1,008 flops; its floorplan check, scan flush, four-state reset
   check and bench figures pass on its final database and netlist.
+- Run L1, this RTL laid out once at every level: `SIGNOFF PASS` at `dir_bank`, `dir_engine` and `dir_slice`, and every
+  own check but flat timing's hold at the fast corner (scan flush of all 28 chains, port clocks, IR over the levels,
+  the floorplan checks on the floorplan and final databases, the four-state reset check and the bench figures on every
+  level's final netlists).
 
 ## Tools
 
@@ -161,5 +160,5 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 
 `build/` is a link to a folder under /var/cache, made by hand and never committed; every stage is redone when the
 content of its inputs changes, never for a date alone, so a later `make` reuses what an earlier one built from the
-same inputs. Each level's thread count is pinned in `flow/flow.mk` (the partitions 7, the top 10; `FLOW_THREADS` on
+same inputs. Each level's thread count is pinned in `flow/flow.mk` (the partitions 7, the top 14; `FLOW_THREADS` on
 make's command line sets every level's at once), since a stage's result repeats exactly only at the same count.
