@@ -48,7 +48,7 @@ power-sources: build/flow/dir_slice/3_pdn.odb
 # The project's own checks beside sign-off: scan flush, flat timing, port clocks, IR drop over the levels
 # and the floorplan targets. Each runs on the final databases and signoff's outputs, and all run even when one
 # fails. Flat timing reads the top's constraints as its own run wrote them (make handoff), whose ports count from
-# the top's register (specification, *Clock trees*).
+# the registers that the slice's constraints name (specification, *Clock trees*).
 FINAL_DB = build/flow/$(1)/6_eco.odb
 own-checks:
 	@status=0; \

@@ -272,14 +272,14 @@ their own, written the same way from the flow's constraints (``LEVEL_flow_CORNER
 ``scan_en`` free so that the scan paths through a partition are timed in the shift mode. Those are not handed off. Each SPEF is extracted
 in its corner's session. The kit has one set of extraction rules, so the three SPEF files carry the same values. The
 constraints are the ones that sign-off reads, written out after they are applied to the final database, so that they
-stand without the project's scripts. Their port delays refer to the clock pin of a register near the mean arrival of
-the slice's tree (``-reference_pin``), because the budgets follow the built tree (specification, section *Clock
-trees*). The top's constraints take that register from the top's own registers, since its partitions are timing
-models there, and the specification fixes that register as the reference of the slice's port budgets (section *Clock
-trees*). In a flat netlist, where the partitions' registers count too, the register nearest the mean lies later
-(515.9 ps at SS on runs B7, N16 and T6l), and the slice's constraints read afresh there would move every budget of the
-slice's ports by that much; against it the remote link's inputs read -5.6 ps. Chip integration closes the slice's
-boundary against the written constraints, as the project's flat timing does.
+stand without the project's scripts. Their port delays refer to the clock pin of one named register of each clock
+(``-reference_pin``), the same in the flow, in sign-off at every corner and in flat timing:
+``u_lf_merge.g_bank[1].u_buffer.g_entry[3].data[43]`` for ``clk`` and ``u_reg_port.reg_rdata[22]`` for ``reg_clk``.
+Each lies near the mean clock arrival of the top's registers at every corner, and every budget is widened by 5 ps on
+both sides so that it holds against that mean too (specification, section *Clock trees*). Chip integration closes the
+slice's boundary against the written constraints, as the project's flat timing does. A partition's written
+constraints take the register that its session at the slow corner finds nearest its mean, which its sign-off at the
+fast corner may not take (a partition is timed at the slice through its timing models, not its constraints).
 
 Rebuilding
 ----------

@@ -999,8 +999,8 @@ branches and the partitions are measured again: gated branches that end early ge
 gate, and then each partition, counted against its registers on the top with those delays included, gets delay
 buffers in front of its pin buffer where it is early or gives back as many as it has there where it is late. Hold is
 also repaired there, with a chain of delay buffers in front of each endpoint that is short of it, counted from one
-buffer's delay at the fast corner and held back where setup would suffer. The port budgets follow the built tree
-through the mean clock arrival, as the constraints read again after the tree.
+buffer's delay at the fast corner and held back where setup would suffer. The port budgets follow the built tree,
+as the constraints read again after the tree (below).
 
 A partition's timing views are the top's picture of its netlist, and two of their properties decide whether the top's
 own run sees the paths that cross a partition's pins as a flat netlist has them. The views are written with the slew
@@ -1011,13 +1011,20 @@ pin and also serves the earliest, so each view has an early twin in which every 
 spread between its latest and earliest arrival (up to 32 ps on the bank at SS); the top reads the early view for min
 delays alone. Setup and hold requirements at a partition's inputs are the worst over its paths in both.
 
-The slice's own ports count from the register that the top's own timing run takes, in which the partitions stand as
-their timing models: the top's register nearest the mean arrival of the top's registers. That register is what the
-hand-off constraints name (``-reference_pin``), and so what chip integration closes the slice's boundary against. A
-flat netlist holds the partitions' registers too, 20,898 of the slice's 26,696 scan flops, whose mean lies about 50 ps later
-(515.9 ps at SS on runs B7, N16 and T6l), so the slice's constraints read on a flat netlist would pick another register
-and move every budget of the slice's ports by that much. Flat timing therefore reads the constraints that the top's run
-wrote out, with the top's register in them, and a partition's ports count, as before, from its own run's registers.
+Port budgets count from the mean clock arrival at the registers. The slice's constraints name, for each clock, one
+register of the top that lies near that mean at every corner, and every port of that clock counts from its clock pin
+(``-reference_pin``): ``u_lf_merge.g_bank[1].u_buffer.g_entry[3].data[43]`` for ``clk`` and
+``u_reg_port.reg_rdata[22]`` for ``reg_clk``. So the flow's stages, sign-off at each corner, the written hand-off
+constraints and flat timing all count the slice's ports from the same two registers, and chip integration closes the
+slice's boundary against what the slice was signed off with. On the sign-off run of L1's layout they were the registers
+nearest the mean at all three corners, within 0.6 ps of it for ``clk`` (6,734 registers) and 3.9 ps for ``reg_clk``
+(72 registers). Once the tree is built each budget is widened by 5 ps on both sides (a minimum of -5 ps, a maximum 5 ps
+above the budget), so that it holds against the mean too while the named register lies within that of it. Before the
+tree every register takes the ideal clock edge, which is the mean, so the constraints then count from the clock alone
+and the budgets stand unwidened. The mean is the top's own registers', since the partitions stand as their timing
+models in the top's flow and sign-off; a flat netlist's mean, with the partitions' registers, lies about 50 ps later
+(515.9 ps at SS on runs B7, N16 and T6l), and flat timing still counts from the named registers. A partition's ports
+count from the register that each of its own sessions finds nearest its mean.
 
 RTL freeze
 ----------

@@ -99,12 +99,12 @@ flow_top_gds_settings = GDS_PARTITION_LEFS='$(foreach partition,$(FLOW_PARTITION
   ADDITIONAL_GDS='$(foreach partition,$(FLOW_PARTITIONS),$(CURDIR)/$(FLOW_BUILD)/$(partition)/6_eco.gds)'
 
 # Every stage that times the design reads the level's constraints, so a change to them redoes it.
-flow_sdc = constraints/$(1)_func.sdc constraints/$(1)_flow.sdc
+flow_sdc = constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(wildcard constraints/$(1)_references.tcl)
 
 define flow_level
 
 # Synthesis
-$(FLOW_BUILD)/$(1)/1_synth.key: $(call flow_rtl,$(1)) designs/$(1).json flow/$(1)/config.mk flow/common.mk flow/scripts/strip_parameters.py constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FLOW_FORCE
+$(FLOW_BUILD)/$(1)/1_synth.key: $(call flow_rtl,$(1)) designs/$(1).json flow/$(1)/config.mk flow/common.mk flow/scripts/strip_parameters.py $(call flow_sdc,$(1)) FLOW_FORCE
 	@$$(call flow_key,$(FLOW_DONT_USE))
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(if $(FLOW_HOLD_SYNTH),,$(FLOW_BUILD)/$(1)/1_synth.key)
@@ -121,7 +121,7 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(if $(FLOW_HOLD_SYNTH),,$(FLOW_BUILD)/$(1)/1_synt
 # The top's and the bank's ECO scripts in their folders are left out of this stage's inputs, so that a
 # change to them redoes the ECO stage alone. The engine's count, as they did when its floorplan was built.
 # The engine's table pins face the banks' own, so the engine reads the bank's floorplan.
-$(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v flow/$(1)/config.mk $(FLOW_SETTINGS) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc \
+$(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v flow/$(1)/config.mk $(FLOW_SETTINGS) $(call flow_sdc,$(1)) \
     flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/utilization.tcl \
     $(filter-out $(if $(filter dir_slice dir_bank,$(1)),flow/$(1)/eco_%.tcl),$(wildcard flow/$(1)/*.tcl)) flow/scripts/slice_outline.tcl $(if $(filter dir_slice,$(1)),$(FLOW_VIEWS)) \
     $(if $(filter dir_engine,$(1)),$(FLOW_BUILD)/dir_bank/2_floorplan.odb) FLOW_FORCE

@@ -7,7 +7,7 @@ HANDOFF := build/handoff
 define handoff_level
 
 $(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/$(1).lef flow/scripts/handoff.tcl \
-    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_references.tcl)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(FLOW_BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	cp $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_slow.lib

@@ -77,10 +77,9 @@ if {[llength $missing]} {
     problem "parasitics missing; set FLAT_ESTIMATE=1 to time without them as an estimate"
   }
 }
-# The slice's constraints name its ports' reference register by the mean clock arrival of the registers they see.
-# On a flat netlist that mean takes in the partitions' registers and picks a later register than the top's own run
-# does (specification, *Clock trees*), so FLAT_SDC_DIR names the folder of the constraints that the top's run wrote
-# out (build/handoff/dir_slice from make handoff), which name the top's register; FLAT_SDC names one file instead.
+# The constraints timed are the ones handed off: FLAT_SDC_DIR names the folder of the constraints that the top's run
+# wrote out (build/handoff/dir_slice from make handoff), whose port budgets count from the registers that the slice's
+# constraints name (specification, *Clock trees*); FLAT_SDC names one file instead.
 set sdc_dir [setting FLAT_SDC_DIR ""]
 set sdc [setting FLAT_SDC [expr {$sdc_dir ne "" ? "$sdc_dir/dir_slice_$mode.sdc" : "$root/constraints/dir_slice_$mode.sdc"}]]
 if {![file readable $sdc]} {
