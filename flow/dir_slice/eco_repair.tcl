@@ -240,10 +240,284 @@ proc top_move_late_port_registers {guard} {
 
 top_move_late_port_registers $top_port_skew_guard
 
+# The named reference registers
+# The slice's constraints count each clock's port budgets from one named register, widened by 5 ps on
+# both sides so that they hold against the mean clock arrival too (constraints/dir_slice_references.tcl).
+# Sign-off restates every budget against the mean at each corner, so the named register has to stay
+# within that of the mean at every corner. On run L2b's routed top u_reg_port.reg_rdata[22] read -0.3 ps
+# from the mean of reg_clk's 72 registers at SS and +7.5 ps at FF (sign-off's sdc check failed), while
+# the leaf of u_reg_port.reg_rdata[2] read -4.2 and +3.9 ps. Here a named register further than the
+# guard from the mean, late at the slow corner or early at the fast one, moves to the leaf net nearest
+# the mean at both: a leaf of the same gated or free branch (the same clock gate or port above its
+# buffers), within 50 um of the register. Each round's routing moves the clock wires again by a few ps.
+set top_reference_guard 2.0
+
+# The clock gate or port above a clock net, through its buffers
+proc top_clock_branch_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return unconnected
+    }
+  }
+}
+
+proc top_center_reference_registers {guard} {
+  set moved 0
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    if {![dict exists $::slice_references::registers $clock_name]} {
+      continue
+    }
+    set reference [dict get $::slice_references::registers $clock_name]/CLK
+    set late [dict create]
+    set early [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set late_arrival [get_property $pin arrival_max_rise]
+      set early_arrival [get_property $pin arrival_min_rise]
+      if {[string is double -strict $late_arrival] && [string is double -strict $early_arrival] && $late_arrival < 1e6} {
+        dict set late [get_full_name $pin] $late_arrival
+        dict set early [get_full_name $pin] $early_arrival
+      }
+    }
+    if {![dict exists $late $reference]} {
+      error "eco: reference register pin $reference of $clock_name has no clock arrival"
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}[dict values $late]] / [dict size $late]}]
+    set early_mean [expr {[tcl::mathop::+ {*}[dict values $early]] / [dict size $early]}]
+    set reference_late [expr {[dict get $late $reference] - $late_mean}]
+    set reference_early [expr {[dict get $early $reference] - $early_mean}]
+    set reference_off [expr {max(abs($reference_late), abs($reference_early))}]
+    if {$reference_off <= $guard} {
+      puts [format "eco: reference %s at %+.1f ps (slow, late) and %+.1f ps (fast, early) from the mean stays" \
+        $reference $reference_late $reference_early]
+      continue
+    }
+    set reference_iterm [sta::sta_to_db_pin [get_pins $reference]]
+    set reference_net [$reference_iterm getNet]
+    set source [top_clock_branch_source $reference_net]
+    lassign [$reference_iterm getAvgXY] found x y
+    # Leaf nets of the same branch near the register, with their registers' offsets
+    set leaves [dict create]
+    dict for {name late_arrival} $late {
+      if {$name eq $reference} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > 50000} {
+        continue
+      }
+      dict lappend leaves [$net getName] [list [expr {$late_arrival - $late_mean}] [expr {[dict get $early $name] - $early_mean}]]
+    }
+    set best ""
+    set best_off $reference_off
+    dict for {net_name offsets} $leaves {
+      set net [[ord::get_db_block] findNet $net_name]
+      if {[top_clock_branch_source $net] ne $source} {
+        continue
+      }
+      set n [llength $offsets]
+      set leaf_late [expr {[tcl::mathop::+ {*}[lmap o $offsets {lindex $o 0}]] / $n}]
+      set leaf_early [expr {[tcl::mathop::+ {*}[lmap o $offsets {lindex $o 1}]] / $n}]
+      set off [expr {max(abs($leaf_late), abs($leaf_early))}]
+      if {$off < $best_off} {
+        set best $net
+        set best_off $off
+        set best_late $leaf_late
+        set best_early $leaf_early
+      }
+    }
+    if {$best eq "" || $best eq $reference_net} {
+      puts [format "eco: reference %s at %+.1f and %+.1f ps from the mean stays: no leaf nearer the mean" \
+        $reference $reference_late $reference_early]
+      continue
+    }
+    $reference_iterm disconnect
+    $reference_iterm connect $best
+    puts [format "eco: reference %s moved from %+.1f and %+.1f ps to the leaf %s at about %+.1f and %+.1f ps from the mean (slow late, fast early)" \
+      $reference $reference_late $reference_early [$best getName] $best_late $best_early]
+    incr moved
+  }
+  return $moved
+}
+
+top_center_reference_registers $top_reference_guard
+
+# Repeaters on the long wires of failing paths
+# The paths that failed after routing in run L2 cross the die between the partitions three times, and on
+# each crossing one wire, driven at one end by a strong buffer, loses 40 to 70 ps and reaches its gate
+# at 170 to 210 ps of slew at the slow corner (u_bank1/rsp_sink[0] to u_prx_merge.merge_msg[80], -66.3
+# ps after routing). No resizing at either end mends such a wire. Each wire on a path under the target
+# whose delay from its driver to the path's load exceeds the bar (paths under 40 ps, 25 ps a wire) gets a repeater halfway between the
+# driver and that load, which drives the loads that lie nearer to it than to the driver. A repeater that
+# would fall on a partition goes to the nearest point outside it, where the placement legalizes it.
+set top_repeater BUFx12f_ASAP7_75t_SL
+set top_repeat_target 40.0
+set top_repeat_wire_delay 25.0
+
+proc top_pin_arrival {pin} {
+  set arrival ""
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && ($arrival eq "" || $value > $arrival)} {
+      set arrival $value
+    }
+  }
+  return $arrival
+}
+
+# The point moved off every partition that holds it, 1 um past the nearest edge
+proc top_point_outside_blocks {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set step 1000
+    set moves [list \
+      [list [expr {$x - [$box xMin] + $step}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x + $step}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin] + $step}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y + $step}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc top_repeat_long_nets {target bar} {
+  set block [ord::get_db_block]
+  # Net name: driver and the loads on failing paths
+  set wires [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+    # The pins run from the endpoint back to the clock source.
+    set pins [[$end path] pins]
+    for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+      set load [lindex $pins $i]
+      set driver [lindex $pins [expr {$i + 1}]]
+      # The path's start: what lies behind a clock pin is the clock tree.
+      if {[string match */CLK [get_full_name $load]] || [string match */clk [get_full_name $load]]} {
+        break
+      }
+      if {[get_property $driver is_port] || [get_property $load is_port]
+          || [get_property $load direction] ne "input" || [get_property $driver direction] ne "output"} {
+        continue
+      }
+      set load_arrival [top_pin_arrival $load]
+      set driver_arrival [top_pin_arrival $driver]
+      if {$load_arrival eq "" || $driver_arrival eq "" || $load_arrival - $driver_arrival < $bar} {
+        continue
+      }
+      set load_iterm [sta::sta_to_db_pin $load]
+      set net [$load_iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set wires [$net getName] driver [sta::sta_to_db_pin $driver]
+      dict set wires [$net getName] loads [$load_iterm getId] $load_iterm
+      dict set wires [$net getName] delay [expr {max([expr {$load_arrival - $driver_arrival}],
+        [expr {[dict exists $wires [$net getName] delay] ? [dict get $wires [$net getName] delay] : 0}])}]
+    }
+  }
+  set count 0
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    set driver [dict get $wire driver]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set critical [dict values [dict get $wire loads]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $critical {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $critical]}]
+    set load_y [expr {$sum_y / [llength $critical]}]
+    lassign [top_point_outside_blocks [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] x y
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      set to_repeater [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      set to_driver [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      if {$iterm in $critical || $to_repeater < $to_driver} {
+        lappend moved $iterm
+      }
+    }
+    set out [top_new_buffer $::top_repeater repeater_$count $net $x $y]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    puts [format "eco: net %s, %.1f ps from its driver to a failing path's load, gets a repeater at (%.1f, %.1f) um for %d of its %d loads" \
+      $name [dict get $wire delay] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $moved] [expr {[llength [$net getITerms]] + [llength $moved] - 1}]]
+    incr count
+  }
+  return $count
+}
+
 set split_leaves [top_split_clock_leaves $top_clock_slew_guard]
 set split_nets [top_split_slew_nets]
+set repeaters [top_repeat_long_nets $top_repeat_target $top_repeat_wire_delay]
 set before_slew_repair [slew_violations]
-puts "eco: $split_leaves clock leaves and $split_nets nets split, $before_slew_repair slew and capacitance violations left"
+puts "eco: $split_leaves clock leaves and $split_nets nets split, $repeaters repeaters, $before_slew_repair slew and capacitance violations left"
+
+# Estimates for the nets that change
+# The parasitics of the routed wires come from the extraction, and a net whose pins change loses them.
+# With no estimate the timer gives such a net no wire at all, and the resizer took that for a repair:
+# in run L2's first round five resizes, ten pin swaps and a clone on the cross-die merge paths read
+# +15.1 ps, and the routed result -40.4 ps; its next two rounds read -0.8 and +3.5 ps and routed -46.9
+# and -49.0 ps. Here every net is first estimated from its placement, which readies the estimator and
+# makes it the source for the nets that the resizer changes below; the extraction is read again over
+# it, and the nets that the steps above changed are then estimated from their placement once more, so
+# that only they and the resizer's nets carry estimates. (With the estimator readied before the steps
+# above, their changes stopped the resizer with EST-0104; with it not readied at all, a net's estimate
+# crashed the session.) On L2's routed database the placement estimate of the worst path's three long
+# wires, 120 to 140 um between their pins, was still optimistic, so the repair keeps its margin.
+estimate_parasitics -placement
+set extracted [expr {$renamed ? "$build/${source}_names.spef" : "$build/$source.spef"}]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $extracted
+}
+set estimated 0
+set not_found {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [net_pins $net]} {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "" || $sta_net eq "NULL"} {
+      lappend not_found [$net getName]
+      continue
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+}
+puts [format "eco: %d changed nets estimated from their placement, setup %.1f ps" $estimated [worst_slack -max]]
+if {[llength $not_found]} {
+  puts "eco: [llength $not_found] changed nets not found by the timer, left without wires: [lrange $not_found 0 9]"
+}
 
 # The stage's own repair
 # Slew and capacitance are repaired to the margin in every round, not only where a pin is over its
