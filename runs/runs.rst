@@ -772,6 +772,36 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 0
      - 34,720 final
      - 54,996 die
+   * - L2
+     - ``dir_slice`` with the named reference registers, from synthesis at 14 threads with L1b's partition views (netlist, floorplan, placement and tree as L1's)
+     - ECO, three rounds that did not converge: +15.1, -0.8 and +3.5 ps estimated, -40.4, -46.9 and -49.0 ps routed (changed nets timed with no wire)
+     - -66.3 (route), -49.0 (ECO)
+     - -662.7 (route)
+     - -2.9 (route)
+     - 16 (M4 12, M6 4; passed on to detailed routing)
+     - 0
+     - 24,278 placed
+     - 54,996 die
+   * - L2b
+     - ``dir_slice``: L2's ECO stage again, repeaters on the failing paths' long wires, changed nets estimated from their placement
+     - sign-off (stopped at 27 minutes): ``sdc`` fails at FF (``reg_clk``'s named register +7.5 ps from the mean, beyond the 5 ps widening); every finished check else passes; scan flush passes
+     - +15.1 (ECO report)
+     - 0
+     - +8.5 (ECO report)
+     - 16 (L2)
+     - 0
+     - 24,278 placed
+     - 54,996 die
+   * - L2c
+     - ``dir_slice``: L2's ECO stage again, the named registers moved to the leaves nearest the mean, repeaters on paths under 40 ps
+     - SIGNOFF PASS (29 checks, ``--record``); flat timing, scan flush, port clocks, IR over the levels, floorplan and reset checks pass
+     - +19.8 (ECO report)
+     - 0
+     - +7.2 (ECO report)
+     - 16 (L2)
+     - 0
+     - 24,278 placed
+     - 54,996 die
 
 Records
 -------
@@ -813,3 +843,4 @@ Records
    2026-12-27_port_clock_balance_t11
    2026-12-27_placement_clocks_t13
    2026-12-27_mends_l1
+   2026-12-28_port_references_l2
