@@ -176,5 +176,5 @@ across the partitions' edges +22.4 ps setup at SS and +4.1 ps hold at FF; shift:
 FF); port clocks pass (0 port registers outside 50 ps of the slice's mean, worst -37.7 ps at SS and -32.6 ps at FF);
 the floorplan checks pass on every level (the top at 82.4% with macros at 6_eco, SLVT 6.8% of its cells); the
 four-state reset check passes with every level's netlists. ``scripts/ir_levels.py``, run once more after sign-off had written its report, passes (top 1.34%, summed 1.74% with the
-bank and 1.55% with the engine). The bench figures with every level's final netlists (``make bench-figures``) had
-passed on the RTL and were still running on the netlists when this record was written; they are not counted here.
+bank and 1.55% with the engine). The bench figures (``make bench-figures``) pass on the RTL and with every level's final
+netlists: latency 9 cycles with spread 0, 200 lookups per 100 cycles, peak 3 in one cycle and in 3 cycles in a row.

@@ -42,10 +42,9 @@ clock of the slice's ports (L2, L2b, L2c)*). Every level gives **`SIGNOFF PASS`*
 - `dir_slice` (L2c): 29 checks; setup +19.8 ps at SS, hold +7.1 ps at FF, port skew 40.5 ps, clock slew 31.5 ps, IR 1.34%,
   DRC and LVS passing, power 171.9 mW.
 
-Every own check passes on the L1b partitions and the L2c top but one, which was still running when this was written:
-the bench figures with the levels' final netlists (`make bench-figures`; sign-off's own netlist bench of the top
-passed, latency 9 cycles, 200 lookups per 100 cycles, peak 3). Flat timing passes in both modes with the constraints
-that are handed off. Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
+Every own check passes on the L1b partitions and the L2c top (`make own-checks`, and `scripts/ir_levels.py` once more
+after the top's sign-off had written its report), flat timing in both modes with the constraints that are handed off
+among them. Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
 
 ## Targets
 
@@ -78,10 +77,8 @@ the bench column from the bench on this commit's RTL.
 
 ## Open
 
-No target is open: every level gives `SIGNOFF PASS` on the layout described under Status, and flat timing, scan
-flush, port clocks, IR over the levels, the floorplan checks and the four-state reset check pass on it
-(`signoff/pending` is empty). The bench figures with the L2c top's final netlist had not finished when this was
-written (see Status); the partitions' netlists are L1b's, on which they passed.
+No target is open: every level gives `SIGNOFF PASS` on the layout described under Status, and every own check passes
+on it (`signoff/pending` is empty). What remains is listed below as known weaknesses.
 
 Known weaknesses:
 
@@ -146,8 +143,8 @@ Known weaknesses:
   check and bench figures pass on its final database and netlist.
 - Runs L1b (partitions) and L2c (top), this RTL laid out at every level: `SIGNOFF PASS` at `dir_bank`, `dir_engine`
   and `dir_slice`, and the own checks (scan flush of all 28 chains, flat timing in both modes, port clocks, IR over
-  the levels, the floorplan checks on the floorplan and final databases, the four-state reset check; the bench
-  figures on the final netlists passed on L1's and were not finished on L2c's top).
+  the levels, the floorplan checks on the floorplan and final databases, the four-state reset check and the bench
+  figures on every level's final netlists).
 
 ## Tools
 
