@@ -14,5 +14,5 @@ set_false_path -setup -from [get_ports scan_en]
 # asynchronous pins straight from their ports in either mode. The flow gives those pins the shift
 # mode's hold bound so that repair meets their removal check.
 unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core -min [expr {-$widen}] [get_ports rst_n]
-set_input_delay {*}$register -min [expr {-$widen}] [get_ports reg_rst_n]
+set_input_delay {*}$core -min [input_min clk] [get_ports rst_n]
+set_input_delay {*}$register -min [input_min reg_clk] [get_ports reg_rst_n]

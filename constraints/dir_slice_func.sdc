@@ -49,36 +49,35 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Each clock's budgets count from its named register and are widened by the same few picoseconds on both sides
-# once the tree is built (references file).
+# Each clock's budgets count from its named register; once the tree is built, each is moved by that register's
+# offsets from the mean clock arrival and widened by a margin of 5 ps (references file).
 source [file dirname [info script]]/dir_slice_references.tcl
 set core [port_clock clk]
 set register [port_clock reg_clk]
-set widen [port_widening]
 
 # Local fabric, west
 set lf_inputs [get_ports {lf_in_valid lf_in_msg[*] lf_out_credit}]
 set lf_outputs [get_ports {lf_in_credit lf_out_valid lf_out_msg[*]}]
-set_input_delay {*}$core -max [expr {450 + $widen}] $lf_inputs
-set_input_delay {*}$core -min [expr {-$widen}] $lf_inputs
-set_output_delay {*}$core -max [expr {450 + $widen}] $lf_outputs
-set_output_delay {*}$core -min [expr {-$widen}] $lf_outputs
+set_input_delay {*}$core -max [input_max clk 450] $lf_inputs
+set_input_delay {*}$core -min [input_min clk] $lf_inputs
+set_output_delay {*}$core -max [output_max clk 450] $lf_outputs
+set_output_delay {*}$core -min [output_min clk] $lf_outputs
 
 # Remote link, east
 set rl_inputs [get_ports {rl_in_valid rl_in_msg[*] rl_out_credit}]
 set rl_outputs [get_ports {rl_in_credit rl_out_valid rl_out_msg[*]}]
-set_input_delay {*}$core -max [expr {650 + $widen}] $rl_inputs
-set_input_delay {*}$core -min [expr {-$widen}] $rl_inputs
-set_output_delay {*}$core -max [expr {650 + $widen}] $rl_outputs
-set_output_delay {*}$core -min [expr {-$widen}] $rl_outputs
+set_input_delay {*}$core -max [input_max clk 650] $rl_inputs
+set_input_delay {*}$core -min [input_min clk] $rl_inputs
+set_output_delay {*}$core -max [output_max clk 650] $rl_outputs
+set_output_delay {*}$core -min [output_min clk] $rl_outputs
 
 # Register port, south
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
-set_input_delay {*}$register -max [expr {4000 + $widen}] $reg_inputs
-set_input_delay {*}$register -min [expr {-$widen}] $reg_inputs
-set_output_delay {*}$register -max [expr {4000 + $widen}] $reg_outputs
-set_output_delay {*}$register -min [expr {-$widen}] $reg_outputs
+set_input_delay {*}$register -max [input_max reg_clk 4000] $reg_inputs
+set_input_delay {*}$register -min [input_min reg_clk] $reg_inputs
+set_output_delay {*}$register -max [output_max reg_clk 4000] $reg_outputs
+set_output_delay {*}$register -min [output_min reg_clk] $reg_outputs
 
 # Scan, south
 # Chains 0 to 26 run on clk, and chain 27 is the register port's own, on reg_clk.
@@ -88,14 +87,14 @@ for {set chain 0} {$chain < 27} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max [expr {400 + $widen}] $core_scan_inputs
-set_input_delay {*}$core -min [expr {-$widen}] $core_scan_inputs
-set_output_delay {*}$core -max [expr {400 + $widen}] $core_scan_outputs
-set_output_delay {*}$core -min [expr {-$widen}] $core_scan_outputs
-set_input_delay {*}$register -max [expr {4000 + $widen}] [get_ports {scan_in[27]}]
-set_input_delay {*}$register -min [expr {-$widen}] [get_ports {scan_in[27]}]
-set_output_delay {*}$register -max [expr {4000 + $widen}] [get_ports {scan_out[27]}]
-set_output_delay {*}$register -min [expr {-$widen}] [get_ports {scan_out[27]}]
+set_input_delay {*}$core -max [input_max clk 400] $core_scan_inputs
+set_input_delay {*}$core -min [input_min clk] $core_scan_inputs
+set_output_delay {*}$core -max [output_max clk 400] $core_scan_outputs
+set_output_delay {*}$core -min [output_min clk] $core_scan_outputs
+set_input_delay {*}$register -max [input_max reg_clk 4000] [get_ports {scan_in[27]}]
+set_input_delay {*}$register -min [input_min reg_clk] [get_ports {scan_in[27]}]
+set_output_delay {*}$register -max [output_max reg_clk 4000] [get_ports {scan_out[27]}]
+set_output_delay {*}$register -min [output_min reg_clk] [get_ports {scan_out[27]}]
 
 # Resets
 # Both resets are asserted asynchronously and released through two-flop synchronizers,

@@ -275,8 +275,9 @@ constraints are the ones that sign-off reads, written out after they are applied
 stand without the project's scripts. Their port delays refer to the clock pin of one named register of each clock
 (``-reference_pin``), the same in the flow, in sign-off at every corner and in flat timing:
 ``u_lf_merge.g_bank[1].u_buffer.g_entry[3].data[43]`` for ``clk`` and ``u_reg_port.reg_rdata[22]`` for ``reg_clk``.
-Each lies near the mean clock arrival of the top's registers at every corner, and every budget is widened by 5 ps on
-both sides so that it holds against that mean too (specification, section *Clock trees*). Chip integration closes the
+They are written with all three corners loaded, and each budget in them is moved by the named register's offsets
+from the mean clock arrival of the top's registers at those corners and widened by 5 ps, so that it holds against
+that mean at every corner (specification, section *Clock trees*). Chip integration closes the
 slice's boundary against the written constraints, as the project's flat timing does. A partition's written
 constraints take the register that its session at the slow corner finds nearest its mean, which its sign-off at the
 fast corner may not take (a partition is timed at the slice through its timing models, not its constraints).

@@ -1012,18 +1012,25 @@ spread between its latest and earliest arrival (up to 32 ps on the bank at SS); 
 delays alone. Setup and hold requirements at a partition's inputs are the worst over its paths in both.
 
 Port budgets count from the mean clock arrival at the registers. The slice's constraints name, for each clock, one
-register of the top that lies near that mean at every corner, and every port of that clock counts from its clock pin
-(``-reference_pin``): ``u_lf_merge.g_bank[1].u_buffer.g_entry[3].data[43]`` for ``clk`` and
-``u_reg_port.reg_rdata[22]`` for ``reg_clk``. So the flow's stages, sign-off at each corner, the written hand-off
-constraints and flat timing all count the slice's ports from the same two registers, and chip integration closes the
-slice's boundary against what the slice was signed off with. On the sign-off run of L1's layout they were the registers
-nearest the mean at all three corners, within 0.6 ps of it for ``clk`` (6,734 registers) and 3.9 ps for ``reg_clk``
-(72 registers). Once the tree is built each budget is widened by 5 ps on both sides (a minimum of -5 ps, a maximum 5 ps
-above the budget), so that it holds against the mean too while the named register lies within that of it. Before the
-tree every register takes the ideal clock edge, which is the mean, so the constraints then count from the clock alone
-and the budgets stand unwidened. The mean is the top's own registers', since the partitions stand as their timing
-models in the top's flow and sign-off; a flat netlist's mean, with the partitions' registers, lies about 50 ps later
-(515.9 ps at SS on runs B7, N16 and T6l), and flat timing still counts from the named registers. A partition's ports
+register of the top, and every port of that clock counts from its clock pin (``-reference_pin``):
+``u_lf_merge.g_bank[1].u_buffer.g_entry[3].data[43]`` for ``clk`` and ``u_reg_port.reg_rdata[22]`` for ``reg_clk``. So
+the flow's stages, sign-off at each corner, the written hand-off constraints and flat timing all count the slice's
+ports from the same two clock pins, and chip integration closes the slice's boundary against what the slice was signed
+off with. On the sign-off run of L1's layout they were the registers nearest the mean at all three corners, within 0.6
+ps of it for ``clk`` (6,734 registers) and 3.9 ps for ``reg_clk`` (72 registers); another tree puts them elsewhere.
+Once the tree is built, each session that reads the constraints measures the named register's offset from its clock's
+mean at each corner that it has loaded, and moves every budget by it, with a margin of 5 ps on top: with offsets from
+the lowest to the highest over those corners, an input's maximum is the budget plus the margin less the lowest offset
+and its minimum minus the margin less the highest, an output's maximum the budget plus the margin plus the highest
+offset and its minimum minus the margin plus the lowest. Counted from the mean at each of those corners, every maximum
+is then at least the budget plus 5 ps and every minimum at most -5 ps, wherever the tree has put the named register.
+Sign-off loads one corner in each session, the flow's stages the slow and the fast corner, and the hand-off
+constraints are written with all three loaded. In a round that repairs, the top's ECO stage moves a named register
+that lies more than 2 ps from the mean towards it, which keeps the moves small. Before the tree every register takes
+the ideal clock edge, which is the mean, so the constraints then count from the clock alone and the budgets stand as
+given. The mean is the top's own registers', since the partitions stand as their timing models in the top's flow and
+sign-off; a flat netlist's mean, with the partitions' registers, lies about 50 ps later (515.9 ps at SS on runs B7,
+N16 and T6l), and flat timing still counts from the named registers with the written budgets. A partition's ports
 count from the register that each of its own sessions finds nearest its mean.
 
 RTL freeze

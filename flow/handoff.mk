@@ -4,6 +4,11 @@
 
 HANDOFF := build/handoff
 
+# The slice's constraints are written with all three corners loaded, since its port budgets follow its named
+# registers' offsets from the mean clock arrival at each corner that the session has (constraints/dir_slice_references.tcl);
+# a partition's at the slow corner.
+handoff_sdc_corners = $(if $(filter dir_slice,$(1)),slow typical fast,slow)
+
 define handoff_level
 
 $(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/$(1).lef flow/scripts/handoff.tcl \
@@ -19,8 +24,8 @@ $(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/
 	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_slow,FLOW_CORNERS=slow HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
 	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_typical,FLOW_CORNERS=typical HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
 	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_fast,FLOW_CORNERS=fast HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_func,FLOW_CORNERS=slow HANDOFF_MODE=func HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
-	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_shift,FLOW_CORNERS=slow HANDOFF_MODE=shift HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_func,FLOW_CORNERS='$(call handoff_sdc_corners,$(1))' HANDOFF_MODE=func HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
+	@$$(call flow_openroad,$(1),flow/scripts/handoff.tcl,handoff_shift,FLOW_CORNERS='$(call handoff_sdc_corners,$(1))' HANDOFF_MODE=shift HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1))
 	cp $(FLOW_BUILD)/$(1)/6_eco.gds $$@
 
 .PHONY: handoff-$(1)

@@ -241,15 +241,15 @@ proc top_move_late_port_registers {guard} {
 top_move_late_port_registers $top_port_skew_guard
 
 # The named reference registers
-# The slice's constraints count each clock's port budgets from one named register, widened by 5 ps on
-# both sides so that they hold against the mean clock arrival too (constraints/dir_slice_references.tcl).
-# Sign-off restates every budget against the mean at each corner, so the named register has to stay
-# within that of the mean at every corner. On run L2b's routed top u_reg_port.reg_rdata[22] read -0.3 ps
-# from the mean of reg_clk's 72 registers at SS and +7.5 ps at FF (sign-off's sdc check failed), while
-# the leaf of u_reg_port.reg_rdata[2] read -4.2 and +3.9 ps. Here a named register further than the
-# guard from the mean, late at the slow corner or early at the fast one, moves to the leaf net nearest
-# the mean at both: a leaf of the same gated or free branch (the same clock gate or port above its
-# buffers), within 50 um of the register. Each round's routing moves the clock wires again by a few ps.
+# The slice's constraints count each clock's port budgets from one named register, moved by that register's
+# offsets from the mean clock arrival at the session's corners and widened by a margin of 5 ps, so that they hold
+# against the mean wherever the register lies (constraints/dir_slice_references.tcl). The further the register lies
+# from the mean, the further the budgets move, and a spread of its offsets over the corners tightens every budget
+# by that spread at some corner. Here a named register further than the guard from the mean, late at the slow
+# corner or early at the fast one, moves to the leaf net nearest the mean at both: a leaf of the same gated or free
+# branch (the same clock gate or port above its buffers), within 50 um of the register. The constraints of this
+# session were measured before the move; the next round's session, and sign-off, measure after it. Each round's
+# routing moves the clock wires again by a few ps.
 set top_reference_guard 2.0
 
 # The clock gate or port above a clock net, through its buffers

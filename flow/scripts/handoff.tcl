@@ -6,9 +6,10 @@ file mkdir $handoff
 set ::clock_tree_built 1
 
 # Constraints, written out by the timer so that they stand without the project's scripts
-# They are read with the extracted parasitics. The slice's name the registers that its port budgets count from; a
-# partition's take the register nearest the mean clock arrival, here the one of its own sign-off run at the slow
-# corner. Flat timing reads the slice's.
+# They are read with the extracted parasitics. The slice's count its port budgets from the registers that they name,
+# moved by those registers' offsets from the mean clock arrival at all three corners, which this session loads for
+# the constraints (constraints/dir_slice_references.tcl); a partition's take the register nearest the mean clock
+# arrival, here the one of its own session at the slow corner. Flat timing reads the slice's.
 if {[info exists ::env(HANDOFF_MODE)]} {
   set mode $::env(HANDOFF_MODE)
   set ::env(SDC_FILE) $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
