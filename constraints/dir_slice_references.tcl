@@ -42,8 +42,12 @@ namespace eval ::slice_references {
   # in the session's time unit
   proc measure {clock pin} {
     lassign [::clock_arrival::measure $clock] name pins means
+    # A session that keeps the clock ideal (signoff's early runs) puts every register at the ideal edge, the mean.
+    if {![dict size $means] && ![[sta::find_clock $clock] is_propagated]} {
+      return {0.0 0.0}
+    }
     if {![dict size $means]} {
-      error "slice references: $clock has no propagated clock arrival at its registers once the tree is built"
+      error "slice references: $clock has no clock arrival at its registers once the tree is built"
     }
     set wanted [sta::get_full_name $pin]
     set arrivals {}
