@@ -19,8 +19,21 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
   set congestion -allow_congestion
 }
 
+# The slice's port budgets follow its named registers' offsets from the mean clock arrival, which its
+# constraints measure as they are read (constraints/dir_slice_references.tcl). Read at the start of this
+# session, before any parasitics, they measure the tree with no wire: on run L3 clk's register read -35.8
+# to -22.7 ps from the mean here, and on the stage's saved routes -41.6 to -26.1 ps with no wire against
+# -18.1 to -11.0 ps on the routes' estimates. So they are read again on the global routes' estimates here,
+# and once more after the clock's delays below.
+proc read_constraints_on_estimates {} {
+  estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
 # Electrical and setup repair
-estimate_parasitics -global_routing
+read_constraints_on_estimates
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20
@@ -49,7 +62,7 @@ puts "top clock: [remove_delays $partition_removals] delay buffers taken out at 
 set arrival_shift [dict create]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt {*}$congestion
-estimate_parasitics -global_routing
+read_constraints_on_estimates
 report_partition_clocks
 
 set hold_delays [hold_delays_needed]
