@@ -802,6 +802,36 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 0
      - 24,278 placed
      - 54,996 die
+   * - L3
+     - ``dir_bank`` and ``dir_engine`` from an empty build folder, 7 threads each
+     - SIGNOFF PASS at both (28 and 27 checks, ``--record``), L1b's figures
+     - +19.8 and +15.0
+     - 0
+     - +9.3 and +5.8 (FF)
+     - 0
+     - 0
+     - 16,035 and 31,468 placed
+     - 7,814 and 8,463 die
+   * - L3
+     - ``dir_slice`` from synthesis, port budgets moved by the named registers' measured offsets, 14 threads
+     - stopped in detailed routing: read before any parasitics, the constraints measured ``clk``'s register 22 to 33 ps off
+     - -13.4 (global route)
+     - -26.1
+     - +2.3
+     - not read
+     - not routed
+     - 24,278 placed
+     - 54,996 die
+   * - L3b
+     - ``dir_slice``: L3 from global route on, the constraints read again on the routes' estimates
+     - ECO closes in two rounds (third with nothing to repair); SIGNOFF PASS (29 checks, ``--record``, ``sdc`` 21 of 21); flat timing fails in the shift mode (hold -130.3 ps, written shift constraints without port budgets), every other own check passes
+     - +14.9 (ECO report)
+     - 0
+     - +8.0 (ECO report)
+     - 0
+     - 0 (eighth iteration)
+     - 24,278 placed
+     - 54,996 die
 
 Records
 -------
@@ -844,3 +874,4 @@ Records
    2026-12-27_placement_clocks_t13
    2026-12-27_mends_l1
    2026-12-28_port_references_l2
+   2026-12-29_measured_references_l3

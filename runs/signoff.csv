@@ -47,16 +47,16 @@ dir_slice,bench_lookups_per_100_cycles,200
 dir_slice,bench_lowest_answers_per_100_cycles,199
 dir_slice,bench_peak_cycles_in_a_row,3
 dir_slice,bench_peak_lookups_per_cycle,3
-dir_slice,cell_area_um2,5477.37
+dir_slice,cell_area_um2,5465.4
 dir_slice,core_area_um2,54995.8
 dir_slice,die_area_um2,54995.8
 dir_slice,excepted_endpoints,256
 dir_slice,exceptions,18
-dir_slice,hold_slack_ns,0.007107
+dir_slice,hold_slack_ns,0.008007
 dir_slice,max_delays_ns,1
 dir_slice,period_ns,1
-dir_slice,power_mw,171.906
-dir_slice,setup_slack_ns,0.0198
+dir_slice,power_mw,171.828
+dir_slice,setup_slack_ns,0.014892
 dir_slice,synth_cells,23333
 dir_slice,timed_endpoints,30532
-dir_slice,wire_length_um,359664
+dir_slice,wire_length_um,357974

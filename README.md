@@ -7,9 +7,9 @@ as three levels: four `dir_bank` partitions (256 sets of 4 ways in four `fakereg
 `dir_engine` partition (the transient-transaction table and the remote-request proxy) and the `dir_slice` top (ports,
 message crossbar, register port and CSRs).
 
-![routed top level of run L2c: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_l2c.png)
+![routed top level of run L3b: the four banks in the corners, the engine at the centre of the spine, port logic east and west](runs/img/dir_slice_l3b.png)
 
-The picture is run L2c's final top database, drawn by `flow/scripts/layout_image.tcl` and `flow/scripts/layout_image.py`
+The picture is run L3b's final top database (`6_eco.odb`), drawn by `flow/scripts/layout_image.tcl` and `flow/scripts/layout_image.py`
 (SLVT cells red, RVT blue, LVT yellow, registers green, partitions grey).
 
 The documents, in doc/: *Coherence directory slice specification* (the plan, with its floorplan, clocking and RTL
@@ -28,38 +28,42 @@ signoff` runs the floorplan check on each level's final database, and the engine
 56%. The run record is runs, *Mends of the counters, the clear, the ingress credits and the egress credits, laid out
 once (L1)*.
 
-Run L1 laid this design out once, from synthesis, at every level: the partitions' stages up to detailed routing ran on
-the flow and RTL of commit 70a2268 (the RTL change of 8acabdd gave the bank the same netlist byte for byte), the
-engine's ECO stage on d48b7a3's flow and the bank's on a48afd3's. Run L2 laid the top out again, from synthesis, with
-this commit's constraints, which count the slice's port budgets from one named register of each clock: its netlist
-(but for the source paths in its attributes), floorplan and legal placement came out as L1's, its clock tree stage,
-whose repair reads the new budgets, did not, and its stages up to detailed routing ran on this commit's flow
-but for the top's ECO repair, whose stage ran on this commit's flow as run L2c (runs, *One reference register for each
-clock of the slice's ports (L2, L2b, L2c)*). Every level gives **`SIGNOFF PASS`**, each run with `--record`:
+Run L3 laid this commit's design out at every level from an empty build folder, as `make signoff` does: both
+partitions (their figures are L1b's, since nothing that they read changed), then the top, whose global route stage and
+everything after it ran again as L3b once that stage read the constraints on its routes' estimates (runs, *Port
+budgets moved by the named registers' measured offsets, every level from an empty build folder (L3, L3b)*). The
+slice's constraints count each clock's port budgets from one named register, and once the tree is built every session
+moves each budget by that register's measured offsets from the mean clock arrival at its corners, with a margin of
+5 ps, so that the budgets hold against the mean wherever the tree puts the register (specification, *Clock trees*).
+Each level was judged with `--record`:
 
-- `dir_bank` (L1b): 28 checks; setup +19.8 ps at SS, hold +9.3 ps at FF, power 37.6 mW.
-- `dir_engine` (L1b): 27 checks; setup +15.0 ps at SS, hold +5.8 ps at FF, power 13.4 mW.
-- `dir_slice` (L2c): 29 checks; setup +19.8 ps at SS, hold +7.1 ps at FF, port skew 40.5 ps, clock slew 31.5 ps, IR 1.34%,
-  DRC and LVS passing, power 171.9 mW.
+- `dir_bank` (L3): **`SIGNOFF PASS`**, 28 checks; setup +19.8 ps at SS, hold +9.3 ps at FF, power 37.6 mW.
+- `dir_engine` (L3): **`SIGNOFF PASS`**, 27 checks; setup +15.0 ps at SS, hold +5.8 ps at FF, power 13.4 mW.
+- `dir_slice` (L3b): **`SIGNOFF PASS`**, 29 checks; setup +14.9 ps at SS, hold +8.0 ps at FF, port skew 36.4 ps, clock
+  slew 32.6 ps, IR 1.34%, DRC and LVS passing, power 171.8 mW; `sdc` passes all 21 items.
 
-Every own check passes on the L1b partitions and the L2c top (`make own-checks`, and `scripts/ir_levels.py` once more
-after the top's sign-off had written its report), flat timing in both modes with the constraints that are handed off
-among them. Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
+On the L3 and L3b build (`make own-checks`, and `scripts/ir_levels.py` once more after the top's sign-off had written
+its report) every own check passes but one: **flat timing fails in the shift mode** (hold -130.3 ps at SS and
+-89.5 ps at FF, one endpoint at the top). The slice's written shift constraints carry no port budget. The hand-off
+session for that mode, with three corners loaded, stopped its constraints at the named register of `clk`, which it
+found on no clock path ("is no register of clk"), and the flow's loader did not stop on that error. The functional
+mode passes (setup +15.1 ps at SS, hold +8.0 ps at SS and +5.8 ps at FF). This is a pending row and is open below.
+Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
 
 ## Targets
 
 The run column is read from sign-off's output (`signoff run --record`, also in `runs/signoff.csv`; the partitions
-from run L1b, the top from L2c), the own checks on the L2c build (`make own-checks`, and `scripts/ir_levels.py` once
+from run L3, the top from L3b), the own checks on the L3b build (`make own-checks`, and `scripts/ir_levels.py` once
 more after the top's sign-off had written its report) and the flow's reports in that build folder (not committed),
 the bench column from the bench on this commit's RTL.
 
-| target | limit | this RTL (bench; runs L1b and L2c) |
+| target | limit | this RTL (bench; runs L3 and L3b) |
 |---|---|---|
-| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +19.8 ps, engine +15.0 ps, top +19.8 ps (sign-off); flat +15.1 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +7.1 ps at FF (sign-off); flat +4.1 ps at FF (inside `u_bank2`), +8.8 ps at SS; shift passes (+4.1 ps at FF) |
-| clock slew at TT | at most 60 ps | bank 32.3, engine 22.9, top 31.5 ps (sign-off) |
-| port skew at each level | within 50 ps of the mean | bank 19.3, engine 7.3, top 40.5 ps (sign-off) |
-| clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of the port registers outside at SS and FF; worst -37.7 ps at SS, -32.6 ps at FF |
+| setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +19.8 ps, engine +15.0 ps, top +14.9 ps (sign-off); flat +15.1 ps |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; **flat shift fails: -130.3 ps at SS, -89.5 ps at FF** (its written constraints carry no port budget; see Open) |
+| clock slew at TT | at most 60 ps | bank 32.3, engine 22.9, top 32.6 ps (sign-off) |
+| port skew at each level | within 50 ps of the mean | bank 19.3, engine 7.3, top 36.4 ps (sign-off) |
+| clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of the port registers outside at SS and FF; worst -46.5 ps at SS, -35.3 ps at FF |
 | request-to-response latency | <= 10 cycles, same for every bank | 9 cycles, spread 0, on the RTL and with every level's final netlists |
 | sustained workload, lines on random banks | >= 200 lookups per 100 cycles | 200: all 4,000 messages offered in 2,000 cycles taken, on the RTL and with every level's final netlists; answers within the window 1,999 per 1,000 cycles, lowest 100-cycle window 199 (seed 1; see weaknesses) |
 | peak | three lookups a cycle | 3 in one cycle (a local miss, a remote snoop and a fill's replay in three banks), and in 3 cycles in a row, each answered at its latency alone (15, 9 and 15 cycles), on the RTL and with every level's final netlists |
@@ -67,18 +71,28 @@ the bench column from the bench on this commit's RTL.
 | SRAM macros | 16 | 16 |
 | starting utilization | bank 52%, engine 56% | bank 51.93%, engine 55.98% (floorplan databases); top 79.74% with macros |
 | outlines | bank 7,900, engine 9,000, top 55,000 um2 | 7,814, 8,463, 54,996 um2 |
-| SLVT share | <= 35% at each level | bank 11.4%, engine 10.2%, top 6.8% (final databases) |
-| routing | no overflow, no router marker | overflow 0 at the partitions' global routes, a total of 16 at the top's (L2; see weaknesses); 0 router markers on every level's final database; DRC and LVS pass at every level |
+| SLVT share | <= 35% at each level | bank 11.4%, engine 10.2%, top 6.4% (final databases) |
+| routing | no overflow, no router marker | overflow 0 at every level's global route; 0 router markers on every level's final database; DRC and LVS pass at every level |
 | static IR drop | 1% per partition, 2% at the top, 3% summed | bank 0.40%, engine 0.20%, top 1.34%; summed 1.74% (top and bank) and 1.55% (top and engine) |
 | mutants and coverage | 26 of 30, 14 of 20; 90% of lines and branches | pass at every level (sign-off) |
 | scan chains | flush through every chain; at most 1,250 flops a chain | flush passes on every level's final database: bank 4 chains of 991 and 992, engine 5 of 1,007 and 1,008, the slice 28 chains (the top's own of up to 1,122 flops, and 70 on `reg_clk`), 27,709 flops |
 | four-state reset | no control output unknown after reset | passes on the RTL and with every level's final netlists |
-| sign-off | SIGNOFF PASS at every level | PASS at every level |
+| sign-off | SIGNOFF PASS at every level | PASS at every level (L3, L3b) |
 
 ## Open
 
-No target is open: every level gives `SIGNOFF PASS` on the layout described under Status, and every own check passes
-on it (`signoff/pending` is empty). What remains is listed below as known weaknesses.
+Every level gives `SIGNOFF PASS` on the layout described under Status (L3 and L3b, built from an empty build folder).
+One own check is open, and stands in `signoff/pending`:
+
+- Flat timing in the shift mode (`scripts/flat_timing.tcl` on L3b): hold -130.3 ps at SS and -89.5 ps at FF, one
+  endpoint of the top. The written shift constraints (`make handoff`) carry no port budget: in the hand-off session
+  for that mode, with three corners loaded, the constraints stopped at line 55 (`port_clock clk`) with "is no register
+  of clk", since the signoff helper's arrivals held no clock path for the named register of `clk`, and the flow's
+  loader, which holds the constraints' messages to print them, went on without stopping. Sign-off's own shift
+  sessions, one corner each, found the register, and its `sdc` check passes. Why the three-corner session finds no
+  clock path there was not found; a session at one corner was not tried.
+
+What remains is listed below as known weaknesses.
 
 Known weaknesses:
 
@@ -115,16 +129,20 @@ Known weaknesses:
   clock arrival, so a partition's written constraints (slow corner) can name another register than its sign-off
   takes at the fast corner. The slice times its partitions by their timing models, not their constraints; naming
   the partitions' registers would change every stage of both partitions and was not run.
-- The top's ECO stage estimates the nets that it changes from their placement, which read 20 to 25 ps optimistic
-  on its long wires in L2b and L2c (+25.0 and +23.7 ps before the first round's repair, +1.7 and -2.8 ps routed), so
-  it closes setup in its second round and not its first.
-- The named reference registers are held near the mean by the ECO stage from each round's arrivals before that
-  round's routing, which moves the clock wires again by a few ps; only sign-off's `sdc` check reads the result. No
-  register of `reg_clk` lies within 3.5 ps of the mean at FF on L2's tree.
-- The top's global route of L2 ends with a total overflow of 16 (at most 2 tracks on one edge; M4 12, M6 4), which the flow passes on
-  to detailed routing; every level's routed database has 0 router markers and passes DRC.
+- The top's ECO stage estimates the nets that it changes from their placement, which read optimistic on its long
+  wires: +25.0, +23.7 and +13.2 ps before the first round's repair in L2b, L2c and L3b, and +1.7, -2.8 and -4.3 ps
+  once routed. So it closes setup in its second round and not its first.
+- The slice's constraints measure the named registers' offsets from the mean when they are read, and the budgets stay
+  at those figures for the rest of the session. A session that reads them before its parasitics counts the ports
+  from offsets taken with no wire. The detailed routing stage's own report is one such session: for `clk`, -41.6 to
+  -26.1 ps on L3b against -5.9 to -2.4 ps in the ECO stage's first round. The repair on the global routes reads the
+  constraints again on its estimates. An ECO round that moves a named register times its ports, for the rest of
+  that round, with the offsets from before the move; the next round and sign-off measure again.
+- The budgets move with the named registers' offsets, and their spread over the corners tightens every budget by
+  that spread at some corner. On L3b's last ECO round that is up to 4.4 ps for `clk` (-7.65 to -3.25 ps) and 8.0 ps
+  for `reg_clk` (-3.61 to +4.37 ps), on top of the 5 ps margin.
 - `make own-checks` runs the IR check over the levels from the top's sign-off report, so it fails when run beside the
-  top's sign-off before that has written its report (as in L1 and L2c, where it passed when run once more afterwards).
+  top's sign-off before that has written its report (as in L1, L2c and L3b, where it passed when run once more afterwards).
 
 ## Closed
 
@@ -133,18 +151,19 @@ Known weaknesses:
   several tests), the reset cases and the directed cases in `tests/cases/`, passing at every level with its coverage
   and mutant bars.
 - Constraints by mode, with the partitions' port budgets derived from flat timing (specification, *Partition port
-  budgets*) and the slice's budgets counted from one named register of each clock, the same in the flow, sign-off,
-  the hand-off and flat timing (*Clock trees*).
+  budgets*). The slice's budgets count from one named register of each clock, the same in the flow, sign-off, the
+  hand-off and flat timing, and move by that register's measured offsets from the mean clock arrival, so that they
+  hold against the mean wherever the tree puts it (*Clock trees*).
 - The flow from synthesis to GDS at every level, its ECO stage, scan insertion and the hand-off views, all rebuilt
   by `make` from committed files. No ECO script or patch stands outside the flow: every repair is a step of the ECO
   stage (`flow/scripts/eco.tcl` and the levels' `eco_*.tcl`).
 - The engine's floorplan at the required 56% (55.98% at the start), placed at 60.4% and routed with no overflow and
   no router marker, with five scan chains of 1,007 and 1,008 flops; its floorplan check, scan flush, four-state reset
   check and bench figures pass on its final database and netlist.
-- Runs L1b (partitions) and L2c (top), this RTL laid out at every level: `SIGNOFF PASS` at `dir_bank`, `dir_engine`
-  and `dir_slice`, and the own checks (scan flush of all 28 chains, flat timing in both modes, port clocks, IR over
-  the levels, the floorplan checks on the floorplan and final databases, the four-state reset check and the bench
-  figures on every level's final netlists).
+- Runs L3 (partitions) and L3b (top), this RTL laid out at every level from an empty build folder: `SIGNOFF PASS` at
+  `dir_bank`, `dir_engine` and `dir_slice`, and the own checks but flat timing in the shift mode (scan flush of all
+  28 chains, flat timing in the functional mode, port clocks, IR over the levels, the floorplan checks on the
+  floorplan and final databases, the four-state reset check and the bench figures on every level's final netlists).
 
 ## Tools
 
