@@ -182,5 +182,19 @@ hold +8.0 ps at FF, port skew 36.4 ps, clock slew 32.6 ps at TT, IR 1.34%, DRC a
   helper finds the register's active edge (rise) but no clock path at it, and ``report_checks`` through its output
   finds no path. The flow's loader holds the constraints' messages and prints them, and it went on to write the
   constraints without stopping. Sign-off's shift sessions, each at one corner, time the same register and pass
-  ``sdc``. Why the three-corner shift session finds no clock path at the register was not found. This stands in
-  ``signoff/pending``.
+  ``sdc``.
+
+The hand-off session for the shift mode at the slow corner alone stops the same way. In it, ``report_disabled_edges``
+lists the clock gate in front of the register (``u_lf_merge.g_bank[1].u_buffer.g_entry[3].u_gate.u_cell``, ICGx4)
+with ``CLK GCLK constant SE=1``, and so every other clock gate's. So in the flow's sessions the timer disables the
+clock gates' CLK to GCLK arcs under the constant SE=1 of the shift mode, and no clock reaches the registers behind
+them, the named register of ``clk`` among them: the clock reaches the gate's CLK pin (361.5 ps at SS) but not its
+GCLK pin. Sign-off's shift sessions give the register an arrival (-7.65 ps from the mean at SS, -3.25 ps at FF). Why
+the two kinds of session differ there was not found; sign-off reads the RVT libraries first and the flow the LVT
+ones, and they read different partition views.
+
+The hand-off script now loads the database with empty constraints and reads the mode's constraints itself, so that an
+error in them stops the session, and it first removes the file of an earlier run. ``make handoff-dir_slice`` then
+stops on the shift constraints with that error, after it has written the functional ones (the same 208,500 bytes).
+Flat timing, run again, passes the functional mode (setup +15.1 ps at SS, hold +8.0 ps at SS and +5.8 ps at FF) and
+fails with ``no constraints for mode shift``. This stands in ``signoff/pending``.

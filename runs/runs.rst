@@ -824,7 +824,7 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 54,996 die
    * - L3b
      - ``dir_slice``: L3 from global route on, the constraints read again on the routes' estimates
-     - ECO closes in two rounds (third with nothing to repair); SIGNOFF PASS (29 checks, ``--record``, ``sdc`` 21 of 21); flat timing fails in the shift mode (hold -130.3 ps, written shift constraints without port budgets), every other own check passes
+     - ECO closes in two rounds (third with nothing to repair); SIGNOFF PASS (29 checks, ``--record``, ``sdc`` 21 of 21); no shift hand-off constraints (the flow's sessions find no clock at ``clk``'s named register in that mode), so flat timing fails in the shift mode; every other own check passes
      - +14.9 (ECO report)
      - 0
      - +8.0 (ECO report)

@@ -10,10 +10,17 @@ set ::clock_tree_built 1
 # moved by those registers' offsets from the mean clock arrival at all three corners, which this session loads for
 # the constraints (constraints/dir_slice_references.tcl); a partition's take the register nearest the mean clock
 # arrival, here the one of its own session at the slow corner. Flat timing reads the slice's.
+# The stages' loader holds the constraints' messages, and an error inside them leaves the rest unread without
+# stopping the session (the slice's shift constraints on run L3b, written with no port budget). So the database and
+# its parasitics are loaded with empty constraints, and the mode's are read here, where an error stops the session
+# before anything is written; the file of an earlier run is removed first.
 if {[info exists ::env(HANDOFF_MODE)]} {
   set mode $::env(HANDOFF_MODE)
-  set ::env(SDC_FILE) $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
+  file delete $handoff/${level}_$mode.sdc
+  set ::env(SDC_FILE) $build/handoff_none.sdc
+  close [open $::env(SDC_FILE) w]
   load_stage $build/6_eco.odb $build/6_eco.spef
+  read_sdc $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc $handoff/${level}_$mode.sdc
   exit

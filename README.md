@@ -43,11 +43,10 @@ Each level was judged with `--record`:
   slew 32.6 ps, IR 1.34%, DRC and LVS passing, power 171.8 mW; `sdc` passes all 21 items.
 
 On the L3 and L3b build (`make own-checks`, and `scripts/ir_levels.py` once more after the top's sign-off had written
-its report) every own check passes but one: **flat timing fails in the shift mode** (hold -130.3 ps at SS and
--89.5 ps at FF, one endpoint at the top). The slice's written shift constraints carry no port budget. The hand-off
-session for that mode, with three corners loaded, stopped its constraints at the named register of `clk`, which it
-found on no clock path ("is no register of clk"), and the flow's loader did not stop on that error. The functional
-mode passes (setup +15.1 ps at SS, hold +8.0 ps at SS and +5.8 ps at FF). This is a pending row and is open below.
+its report) every own check passes but one: **flat timing in the shift mode**, since `make handoff` writes no shift
+constraints for the slice (see Open). The functional mode passes (setup +15.1 ps at SS, hold +8.0 ps at SS and
++5.8 ps at FF). This is a pending row.
+
 Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
 
 ## Targets
@@ -60,7 +59,7 @@ the bench column from the bench on this commit's RTL.
 | target | limit | this RTL (bench; runs L3 and L3b) |
 |---|---|---|
 | setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +19.8 ps, engine +15.0 ps, top +14.9 ps (sign-off); flat +15.1 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; **flat shift fails: -130.3 ps at SS, -89.5 ps at FF** (its written constraints carry no port budget; see Open) |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; **flat shift not timed: no shift hand-off constraints for the slice** (see Open) |
 | clock slew at TT | at most 60 ps | bank 32.3, engine 22.9, top 32.6 ps (sign-off) |
 | port skew at each level | within 50 ps of the mean | bank 19.3, engine 7.3, top 36.4 ps (sign-off) |
 | clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of the port registers outside at SS and FF; worst -46.5 ps at SS, -35.3 ps at FF |
@@ -84,13 +83,16 @@ the bench column from the bench on this commit's RTL.
 Every level gives `SIGNOFF PASS` on the layout described under Status (L3 and L3b, built from an empty build folder).
 One own check is open, and stands in `signoff/pending`:
 
-- Flat timing in the shift mode (`scripts/flat_timing.tcl` on L3b): hold -130.3 ps at SS and -89.5 ps at FF, one
-  endpoint of the top. The written shift constraints (`make handoff`) carry no port budget: in the hand-off session
-  for that mode, with three corners loaded, the constraints stopped at line 55 (`port_clock clk`) with "is no register
-  of clk", since the signoff helper's arrivals held no clock path for the named register of `clk`, and the flow's
-  loader, which holds the constraints' messages to print them, went on without stopping. Sign-off's own shift
-  sessions, one corner each, found the register, and its `sdc` check passes. Why the three-corner session finds no
-  clock path there was not found; a session at one corner was not tried.
+- Flat timing in the shift mode (`scripts/flat_timing.tcl` on L3b), and with it the slice's hand-off shift
+  constraints: `make handoff-dir_slice` stops on the shift constraints, and flat timing fails with no constraints for
+  that mode. In the flow's sessions, at one corner or three, the shift constraints stop at line 55 (`port_clock clk`)
+  with "is no register of clk": the timer there disables every clock gate's CLK to GCLK arc under the constant SE=1
+  that the shift mode sets (`report_disabled_edges`: "CLK GCLK constant SE=1"), so no clock reaches the named register
+  of `clk`, which sits behind a clock gate, and its offset can't be measured. Sign-off's shift sessions time the same
+  register (its offset -7.65 ps at SS) and its `sdc` check passes; why the two sessions differ there was not found.
+  Before the hand-off stopped on that error, it wrote the shift constraints without port budgets, and flat timing
+  read hold -130.3 ps at SS and -89.5 ps at FF on them. A named register of `clk` on no clock gate would change the
+  top's constraints, and with them every stage of the top from synthesis; that was not run.
 
 What remains is listed below as known weaknesses.
 
