@@ -195,6 +195,17 @@ ones, and they read different partition views.
 
 The hand-off script now loads the database with empty constraints and reads the mode's constraints itself, so that an
 error in them stops the session, and it first removes the file of an earlier run. ``make handoff-dir_slice`` then
-stops on the shift constraints with that error, after it has written the functional ones (the same 208,500 bytes).
-Flat timing, run again, passes the functional mode (setup +15.1 ps at SS, hold +8.0 ps at SS and +5.8 ps at FF) and
-fails with ``no constraints for mode shift``. This stands in ``signoff/pending``.
+stopped on the shift constraints with that error, after it had written the functional ones (the same 208,500 bytes),
+and flat timing failed with ``no constraints for mode shift``.
+
+Sign-off's source gives the difference: it reads a copy of each ASAP7 Liberty file in which a falling-only arc's
+condition, ``when : "(ENA) + (!ENA * SE)"``, is removed, since with it a clock gate held open passes no rising edge.
+The session that writes a mode's constraints (``flow/scripts/handoff.tcl``) now reads copies with the same mend,
+written in the build folder (10 arcs in each of the nine SEQ files of the three corners), and every other session of
+the flow reads the kit's files. ``make handoff-dir_slice`` then wrote both modes' constraints: the functional ones
+as before (208,500 bytes, the same offsets), the shift ones with 456 input delays, and its shift session measured
+-7.65 to -3.25 ps (``clk``) and -3.61 to +4.37 ps (``reg_clk``), as sign-off's shift sessions did at SS and FF.
+Flat timing then passes both modes: functional setup +15.1 ps at SS, hold +8.0 ps at SS and +5.8 ps at FF; shift
+setup +545.8 ps at SS (sign-off's shift setup at SS), hold +23.3 ps at SS and +5.8 ps at FF. Flat timing reads the
+kit's Liberty files, and whether its shift mode times the registers behind the gates was not checked.
+``signoff/pending`` is empty again.

@@ -824,7 +824,7 @@ router's markers. Cells exclude taps; the bank's area includes its four SRAMs.
      - 54,996 die
    * - L3b
      - ``dir_slice``: L3 from global route on, the constraints read again on the routes' estimates
-     - ECO closes in two rounds (third with nothing to repair); SIGNOFF PASS (29 checks, ``--record``, ``sdc`` 21 of 21); no shift hand-off constraints (the flow's sessions find no clock at ``clk``'s named register in that mode), so flat timing fails in the shift mode; every other own check passes
+     - ECO closes in two rounds (third with nothing to repair); SIGNOFF PASS (29 checks, ``--record``, ``sdc`` 21 of 21); every own check passes once the hand-off's shift session reads the clock gates' Liberty mended as sign-off does (flat shift hold +5.8 ps at FF)
      - +14.9 (ECO report)
      - 0
      - +8.0 (ECO report)

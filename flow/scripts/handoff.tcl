@@ -1,5 +1,56 @@
 # Hand-off SPEF of one corner, or constraints of one mode, from a level's final database
 
+# The kit's clock gates carry a falling-only arc from CLK to GCLK with the condition "(ENA) + (!ENA * SE)", which
+# disables their default arc once SE is held at 1, so in the shift mode the timer passes no rising clock edge through
+# any gate, and the slice's constraints would find no clock at the named register of clk, which sits behind one, and
+# stop. Sign-off mends the same fault in copies of the Liberty files that it reads. The session
+# that writes a mode's constraints reads copies with that condition removed, written in the build folder, through a
+# copy of the level's settings that names them; every other session of the flow reads the kit's files.
+proc mended_settings {} {
+  uplevel #0 [list source $::env(FLOW_VARS)]
+  set folder $::env(FLOW_LEVEL_DIR)/handoff_liberty
+  file mkdir $folder
+  set settings [open $::env(FLOW_VARS)]
+  set text [read $settings]
+  close $settings
+  set mended 0
+  foreach corner $::env(FLOW_CORNERS) {
+    set name [string toupper $corner]_LIB_FILES
+    set files {}
+    foreach lib $::env($name) {
+      set stream [open $lib rb]
+      set content [read $stream]
+      close $stream
+      if {[file extension $lib] eq ".gz"} {
+        set content [zlib gunzip $content]
+      }
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $content {\1} content]
+      if {$count} {
+        set copy $folder/[regsub {\.gz$} [file tail $lib] {}]
+        set stream [open $copy wb]
+        puts -nonewline $stream $content
+        close $stream
+        puts "handoff: $count clock gate arcs mended in [file tail $lib]"
+        incr mended $count
+        set lib $copy
+      }
+      lappend files $lib
+    }
+    append text "\nset env($name) {$files}\n"
+  }
+  if {!$mended} {
+    error "handoff: no clock gate arc to mend in the Liberty files of $::env(FLOW_CORNERS)"
+  }
+  set path $folder/vars.tcl
+  set settings [open $path w]
+  puts -nonewline $settings $text
+  close $settings
+  set ::env(FLOW_VARS) $path
+}
+if {[info exists ::env(HANDOFF_MODE)]} {
+  mended_settings
+}
+
 source $::env(FLOW_DIR)/scripts/load.tcl
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
@@ -11,7 +62,7 @@ set ::clock_tree_built 1
 # the constraints (constraints/dir_slice_references.tcl); a partition's take the register nearest the mean clock
 # arrival, here the one of its own session at the slow corner. Flat timing reads the slice's.
 # The stages' loader holds the constraints' messages, and an error inside them leaves the rest unread without
-# stopping the session (the slice's shift constraints on run L3b, written with no port budget). So the database and
+# stopping the session. So the database and
 # its parasitics are loaded with empty constraints, and the mode's are read here, where an error stops the session
 # before anything is written; the file of an earlier run is removed first.
 if {[info exists ::env(HANDOFF_MODE)]} {

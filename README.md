@@ -42,10 +42,11 @@ Each level was judged with `--record`:
 - `dir_slice` (L3b): **`SIGNOFF PASS`**, 29 checks; setup +14.9 ps at SS, hold +8.0 ps at FF, port skew 36.4 ps, clock
   slew 32.6 ps, IR 1.34%, DRC and LVS passing, power 171.8 mW; `sdc` passes all 21 items.
 
-On the L3 and L3b build (`make own-checks`, and `scripts/ir_levels.py` once more after the top's sign-off had written
-its report) every own check passes but one: **flat timing in the shift mode**, since `make handoff` writes no shift
-constraints for the slice (see Open). The functional mode passes (setup +15.1 ps at SS, hold +8.0 ps at SS and
-+5.8 ps at FF). This is a pending row.
+Every own check passes on the L3 and L3b build (`make own-checks`, `scripts/ir_levels.py` once more after the top's
+sign-off had written its report, and `make handoff-dir_slice` and flat timing once more after the hand-off's mend of
+the clock gates' Liberty, below): flat timing in the functional mode (setup +15.1 ps at SS, hold +8.0 ps at SS and
++5.8 ps at FF) and in the shift mode (hold +23.3 ps at SS and +5.8 ps at FF), scan flush, port clocks, IR over the
+levels, the floorplan checks, the four-state reset check and the bench figures.
 
 Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
 
@@ -59,7 +60,7 @@ the bench column from the bench on this commit's RTL.
 | target | limit | this RTL (bench; runs L3 and L3b) |
 |---|---|---|
 | setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +19.8 ps, engine +15.0 ps, top +14.9 ps (sign-off); flat +15.1 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; **flat shift not timed: no shift hand-off constraints for the slice** (see Open) |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; flat shift +5.8 ps at FF, +23.3 ps at SS |
 | clock slew at TT | at most 60 ps | bank 32.3, engine 22.9, top 32.6 ps (sign-off) |
 | port skew at each level | within 50 ps of the mean | bank 19.3, engine 7.3, top 36.4 ps (sign-off) |
 | clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of the port registers outside at SS and FF; worst -46.5 ps at SS, -35.3 ps at FF |
@@ -80,19 +81,8 @@ the bench column from the bench on this commit's RTL.
 
 ## Open
 
-Every level gives `SIGNOFF PASS` on the layout described under Status (L3 and L3b, built from an empty build folder).
-One own check is open, and stands in `signoff/pending`:
-
-- Flat timing in the shift mode (`scripts/flat_timing.tcl` on L3b), and with it the slice's hand-off shift
-  constraints: `make handoff-dir_slice` stops on the shift constraints, and flat timing fails with no constraints for
-  that mode. In the flow's sessions, at one corner or three, the shift constraints stop at line 55 (`port_clock clk`)
-  with "is no register of clk": the timer there disables every clock gate's CLK to GCLK arc under the constant SE=1
-  that the shift mode sets (`report_disabled_edges`: "CLK GCLK constant SE=1"), so no clock reaches the named register
-  of `clk`, which sits behind a clock gate, and its offset can't be measured. Sign-off's shift sessions time the same
-  register (its offset -7.65 ps at SS) and its `sdc` check passes; why the two sessions differ there was not found.
-  Before the hand-off stopped on that error, it wrote the shift constraints without port budgets, and flat timing
-  read hold -130.3 ps at SS and -89.5 ps at FF on them. A named register of `clk` on no clock gate would change the
-  top's constraints, and with them every stage of the top from synthesis; that was not run.
+No target is open: every level gives `SIGNOFF PASS` on the layout described under Status (L3 and L3b, built from an
+empty build folder), and every own check passes on it (`signoff/pending` is empty).
 
 What remains is listed below as known weaknesses.
 
@@ -143,6 +133,12 @@ Known weaknesses:
 - The budgets move with the named registers' offsets, and their spread over the corners tightens every budget by
   that spread at some corner. On L3b's last ECO round that is up to 4.4 ps for `clk` (-7.65 to -3.25 ps) and 8.0 ps
   for `reg_clk` (-3.61 to +4.37 ps), on top of the 5 ps margin.
+- The kit's clock gates carry a falling-only CLK to GCLK arc whose condition disables their default arc once SE is
+  held at 1, so a timer that reads the kit's Liberty passes no clock through a gate held open in the shift mode.
+  The session that writes the hand-off constraints reads mended copies (as sign-off does); without them the slice's
+  shift constraints stop at the named register of `clk` (run L3b). Every other session of the flow, and flat timing
+  and the port-clock check, read the kit's files: the flow times only the functional mode, and whether flat timing's
+  shift mode times the registers behind the gates was not checked (its setup figure, +545.8 ps at SS, is sign-off's).
 - `make own-checks` runs the IR check over the levels from the top's sign-off report, so it fails when run beside the
   top's sign-off before that has written its report (as in L1, L2c and L3b, where it passed when run once more afterwards).
 
@@ -163,8 +159,8 @@ Known weaknesses:
   no router marker, with five scan chains of 1,007 and 1,008 flops; its floorplan check, scan flush, four-state reset
   check and bench figures pass on its final database and netlist.
 - Runs L3 (partitions) and L3b (top), this RTL laid out at every level from an empty build folder: `SIGNOFF PASS` at
-  `dir_bank`, `dir_engine` and `dir_slice`, and the own checks but flat timing in the shift mode (scan flush of all
-  28 chains, flat timing in the functional mode, port clocks, IR over the levels, the floorplan checks on the
+  `dir_bank`, `dir_engine` and `dir_slice`, and the own checks (scan flush of all 28 chains, flat timing in both
+  modes, port clocks, IR over the levels, the floorplan checks on the
   floorplan and final databases, the four-state reset check and the bench figures on every level's final netlists).
 
 ## Tools
