@@ -64,6 +64,27 @@ own-checks:
 	$(MAKE) --no-print-directory bench-figures || status=1; \
 	exit $$status
 
+# Clock reach of a level's placed database in the shift mode (scripts/clock_reach_check.tcl): with the clock
+# gates' mended Liberty every register clock pin takes a clock; with the kit's files the gates held open by
+# scan_en pass none, so that run must fail, or the check could not see the fault. Not phony, so that the
+# pattern applies.
+REACH_STAGE ?= 4_place
+clock-reach-%: $(FLOW_BUILD)/%/$(REACH_STAGE).odb
+	@mkdir -p $(FLOW_BUILD)/$*/logs
+	@for liberty in mended kit; do \
+	  FLOW_VARS=$(CURDIR)/$(call flow_vars,$*) REACH_DB=$(CURDIR)/$< REACH_SDC=$(CURDIR)/constraints/$*_shift.sdc \
+	    REACH_LIBERTY=$$liberty openroad -exit -no_init -no_splash -threads 1 scripts/clock_reach_check.tcl \
+	    > $(FLOW_BUILD)/$*/logs/clock_reach_$$liberty.log 2>&1; \
+	  echo $$? > $(FLOW_BUILD)/$*/logs/clock_reach_$$liberty.status; \
+	  grep "^clock reach" $(FLOW_BUILD)/$*/logs/clock_reach_$$liberty.log | grep -v ":   unclocked " | head -4; \
+	done; \
+	if [ "$$(cat $(FLOW_BUILD)/$*/logs/clock_reach_mended.status)" != 0 ]; then \
+	  echo "clock reach: FAIL, register clock pins of $* unclocked in shift with the mended Liberty"; exit 1; fi; \
+	if [ "$$(cat $(FLOW_BUILD)/$*/logs/clock_reach_kit.status)" = 0 ] || \
+	   ! grep -q "unclocked" $(FLOW_BUILD)/$*/logs/clock_reach_kit.log; then \
+	  echo "clock reach: FAIL, the check found no unclocked pin with the kit's Liberty, so it cannot see the fault"; exit 1; fi; \
+	echo "clock reach: PASS, $* clocked in shift with the mended Liberty, and the check fails on the kit's files"
+
 # Four-state reset check in Icarus, on the RTL and with each level's final netlists
 reset-x:
 	sh tb/reset_x.sh rtl
@@ -86,6 +107,7 @@ ci-bench:
 ci-flow:
 	@$(MAKE) --no-print-directory flow-ci
 	@$(MAKE) --no-print-directory flow-check-dir_bank
+	@$(MAKE) --no-print-directory clock-reach-dir_bank
 	@$(MAKE) --no-print-directory -j 2 flow-early-dir_bank flow-early-synth-dir_engine flow-early-synth-dir_slice
 
 clean:

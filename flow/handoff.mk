@@ -11,7 +11,7 @@ handoff_sdc_corners = $(if $(filter dir_slice,$(1)),slow typical fast,slow)
 
 define handoff_level
 
-$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/$(1).lef flow/scripts/handoff.tcl \
+$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_eco.gds $(FLOW_BUILD)/$(1)/views/$(1).lef flow/scripts/handoff.tcl flow/scripts/liberty_mend.tcl scripts/clock_reach.tcl \
     constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_references.tcl)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(FLOW_BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef

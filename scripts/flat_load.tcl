@@ -8,7 +8,9 @@
 #   FLAT_ESTIMATE=1 times the netlists without parasitics where none exist, with ideal clocks
 #   FLAT_CLOCKS     propagated or ideal, to override the above
 #   FLAT_SDC_DIR    the folder of the top's written constraints (below); FLAT_SDC one file
-#   SLOW_LIB_FILES and FAST_LIB_FILES, or else FLOW_VARS (the top's ORFS settings), name the Liberty
+#   SLOW_LIB_FILES and FAST_LIB_FILES, or else FLOW_VARS (the top's ORFS settings), name the Liberty,
+#                   read through the clock gates' mended copies in build/liberty
+# It stops, and the check that sources it fails, when any register clock pin takes no clock in the mode.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -108,6 +110,18 @@ foreach corner $corners {
     if {![file readable $lib]} {
       problem "Liberty file missing: $lib"
     }
+  }
+}
+stop_on_problems
+
+# The clock gates' cells are read from copies with their falling-only arc condition removed, the
+# copies that every session timing the shift mode reads (flow/scripts/liberty_mend.tcl).
+source $root/flow/scripts/liberty_mend.tcl
+foreach corner $corners {
+  if {[catch {mend_liberty $libraries($corner) $root/build/liberty} mended]} {
+    problem "the $corner Liberty list: $mended"
+  } else {
+    set libraries($corner) $mended
   }
 }
 stop_on_problems
@@ -216,4 +230,11 @@ if {$clocks eq "propagated"} {
 }
 stop_on_problems
 puts "flat: [file tail $sdc] read, clocks $clocks"
+
+# Every register clock pin must take both edges of a clock in the mode timed, or its register has no check.
+source $root/scripts/clock_reach.tcl
+if {[report_clock_reach flat]} {
+  problem "register clock pins that no clock reaches in mode $mode"
+}
+stop_on_problems
 set estimated [expr {[llength $missing] > 0 || $clocks eq "ideal"}]

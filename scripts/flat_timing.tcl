@@ -3,7 +3,8 @@
 # Settings are those of scripts/flat_load.tcl, with FLAT_MODES (func shift), FLAT_PATHS (10 paths
 # listed across partition boundaries), FLAT_OUT (build/flat_timing) and FLAT_THREADS (2). With
 # FLAT_MODE set, only that mode runs, in this session and without the summary.
-# Exits with 1 when any slack is negative or any input is missing.
+# Exits with 1 when any slack is negative, any register clock pin takes no clock in a mode, or any
+# input is missing.
 
 set script [file normalize [info script]]
 set root [file normalize [file join [file dirname $script] ..]]

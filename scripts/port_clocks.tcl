@@ -2,7 +2,8 @@
 # Usage: sta -no_init -no_splash -exit scripts/port_clocks.tcl
 # Settings are those of scripts/flat_load.tcl (FLAT_MODE is func unless set), with FLAT_OUT
 # (build/flat_timing) and FLAT_PORT_WINDOW_PCT (5, of the period). Exits with 1 when a port
-# register lies outside the window around the mean, or the clocks are ideal.
+# register lies outside the window around the mean, any register clock pin takes no clock, or the
+# clocks are ideal.
 
 source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 set out [file normalize [setting FLAT_OUT $root/build/flat_timing]]

@@ -1,47 +1,21 @@
 # Hand-off SPEF of one corner, or constraints of one mode, from a level's final database
 
-# The kit's clock gates carry a falling-only arc from CLK to GCLK with the condition "(ENA) + (!ENA * SE)", which
-# disables their default arc once SE is held at 1, so in the shift mode the timer passes no rising clock edge through
-# any gate, and the slice's constraints would find no clock at the named register of clk, which sits behind one, and
-# stop. Sign-off mends the same fault in copies of the Liberty files that it reads. The session
-# that writes a mode's constraints reads copies with that condition removed, written in the build folder, through a
-# copy of the level's settings that names them; every other session of the flow reads the kit's files.
+# The session that writes a mode's constraints reads the clock gates' mended Liberty copies
+# (liberty_mend.tcl), through a copy of the level's settings that names them: with the kit's files the
+# shift mode's SE=1 passes no clock through any gate, and the slice's constraints would find no clock at
+# the named register of clk, which sits behind one. The other hand-off sessions read the kit's files.
 proc mended_settings {} {
   uplevel #0 [list source $::env(FLOW_VARS)]
-  set folder $::env(FLOW_LEVEL_DIR)/handoff_liberty
-  file mkdir $folder
+  source $::env(FLOW_DIR)/scripts/liberty_mend.tcl
   set settings [open $::env(FLOW_VARS)]
   set text [read $settings]
   close $settings
-  set mended 0
   foreach corner $::env(FLOW_CORNERS) {
     set name [string toupper $corner]_LIB_FILES
-    set files {}
-    foreach lib $::env($name) {
-      set stream [open $lib rb]
-      set content [read $stream]
-      close $stream
-      if {[file extension $lib] eq ".gz"} {
-        set content [zlib gunzip $content]
-      }
-      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $content {\1} content]
-      if {$count} {
-        set copy $folder/[regsub {\.gz$} [file tail $lib] {}]
-        set stream [open $copy wb]
-        puts -nonewline $stream $content
-        close $stream
-        puts "handoff: $count clock gate arcs mended in [file tail $lib]"
-        incr mended $count
-        set lib $copy
-      }
-      lappend files $lib
-    }
+    set files [mend_liberty $::env($name) $::env(PROJECT_ROOT)/build/liberty]
     append text "\nset env($name) {$files}\n"
   }
-  if {!$mended} {
-    error "handoff: no clock gate arc to mend in the Liberty files of $::env(FLOW_CORNERS)"
-  }
-  set path $folder/vars.tcl
+  set path $::env(FLOW_LEVEL_DIR)/handoff_vars.tcl
   set settings [open $path w]
   puts -nonewline $settings $text
   close $settings
@@ -73,6 +47,10 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   load_stage $build/6_eco.odb $build/6_eco.spef
   read_sdc $::env(PROJECT_ROOT)/constraints/${level}_$mode.sdc
   set_propagated_clock [all_clocks]
+  source $::env(PROJECT_ROOT)/scripts/clock_reach.tcl
+  if {[report_clock_reach handoff]} {
+    error "handoff: register clock pins that no clock reaches in mode $mode"
+  }
   write_sdc $handoff/${level}_$mode.sdc
   exit
 }

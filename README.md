@@ -133,12 +133,6 @@ Known weaknesses:
 - The budgets move with the named registers' offsets, and their spread over the corners tightens every budget by
   that spread at some corner. On L3b's last ECO round that is up to 4.4 ps for `clk` (-7.65 to -3.25 ps) and 8.0 ps
   for `reg_clk` (-3.61 to +4.37 ps), on top of the 5 ps margin.
-- The kit's clock gates carry a falling-only CLK to GCLK arc whose condition disables their default arc once SE is
-  held at 1, so a timer that reads the kit's Liberty passes no clock through a gate held open in the shift mode.
-  The session that writes the hand-off constraints reads mended copies (as sign-off does); without them the slice's
-  shift constraints stop at the named register of `clk` (run L3b). Every other session of the flow, and flat timing
-  and the port-clock check, read the kit's files: the flow times only the functional mode, and whether flat timing's
-  shift mode times the registers behind the gates was not checked (its setup figure, +545.8 ps at SS, is sign-off's).
 - `make own-checks` runs the IR check over the levels from the top's sign-off report, so it fails when run beside the
   top's sign-off before that has written its report (as in L1, L2c and L3b, where it passed when run once more afterwards).
 
@@ -155,6 +149,15 @@ Known weaknesses:
 - The flow from synthesis to GDS at every level, its ECO stage, scan insertion and the hand-off views, all rebuilt
   by `make` from committed files. No ECO script or patch stands outside the flow: every repair is a step of the ECO
   stage (`flow/scripts/eco.tcl` and the levels' `eco_*.tcl`).
+- The kit's clock gates carry a falling-only CLK to GCLK arc whose condition disables their default arc once SE is
+  held at 1, so a timer reading the kit's files passes no clock through a gate held open in the shift mode. Every
+  session that times the shift mode reads copies with that condition removed, which `flow/scripts/liberty_mend.tcl`
+  writes into `build/liberty/`: the hand-off session of a mode's constraints, flat timing and the port-clock check
+  (sign-off mends the files that it reads in the same way; the flow's stages leave `scan_en` free and read the kit's
+  files). Flat timing, the port-clock check and the hand-off stop when a register clock pin takes no clock in the
+  mode that they time (`scripts/clock_reach.tcl`). `make clock-reach-dir_bank`, part of `make ci`, requires every
+  register clock pin of the placed bank to take a clock in the shift mode with the copies, and the same check to fail
+  with the kit's files, where 494 of the bank's 3,971 register clock pins take one.
 - The engine's floorplan at the required 56% (55.98% at the start), placed at 60.4% and routed with no overflow and
   no router marker, with five scan chains of 1,007 and 1,008 flops; its floorplan check, scan flush, four-state reset
   check and bench figures pass on its final database and netlist.
@@ -174,12 +177,13 @@ needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD an
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` with an empty HOME |
-| `make ci` | lock, design, bench, mutants and coverage at every level, the bank through placement with its own checks, early sign-off runs on every level, the four-state reset check |
+| `make ci` | lock, design, bench, mutants and coverage at every level, the bank through placement with its own checks and its clock reach in the shift mode, early sign-off runs on every level, the four-state reset check |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-STAGE-LEVEL` | one stage of one level: synth, floorplan, place, cts, grt, route, eco, gds, views |
 | `make flow-check-LEVEL` | the starting utilization on the floorplan's database, and the floorplan, Vt and scan targets on the placed database (`CHECK_STAGE=6_eco` for the final one) |
 | `make signoff` | every level rebuilt to GDS and judged in full, partitions first, then the own checks (scan flush, flat timing, port clocks, IR over the levels, the floorplan checks on the final databases, the four-state reset check and the bench figures on every level's netlists) |
+| `make clock-reach-LEVEL` | every register clock pin of the level's placed database clocked in the shift mode with the clock gates' mended Liberty, and the same check failing with the kit's files |
 | `make bench-figures` | the bench's latency, workload and peak runs on the RTL and with each level's final netlists |
 | `make reset-x-netlists` | the four-state reset check with each level's final netlists |
 | `make handoff` | GDS, abstract, functional Liberty at SS, TT and FF, netlist, SPEF and SDC of every level into `build/handoff/` (see *Integration notes*) |
