@@ -42,11 +42,13 @@ Each level was judged with `--record`:
 - `dir_slice` (L3b): **`SIGNOFF PASS`**, 29 checks; setup +14.9 ps at SS, hold +8.0 ps at FF, port skew 36.4 ps, clock
   slew 32.6 ps, IR 1.34%, DRC and LVS passing, power 171.8 mW; `sdc` passes all 21 items.
 
-Every own check passes on the L3 and L3b build (`make own-checks`, `scripts/ir_levels.py` once more after the top's
-sign-off had written its report, and `make handoff-dir_slice` and flat timing once more after the hand-off's mend of
-the clock gates' Liberty, below): flat timing in the functional mode (setup +15.1 ps at SS, hold +8.0 ps at SS and
-+5.8 ps at FF) and in the shift mode (hold +23.3 ps at SS and +5.8 ps at FF), scan flush, port clocks, IR over the
-levels, the floorplan checks, the four-state reset check and the bench figures.
+On the L3 and L3b build these own checks pass (`make own-checks`, `scripts/ir_levels.py` once more after the top's
+sign-off had written its report): flat timing in the functional mode (setup +15.1 ps at SS, hold +8.0 ps at SS and
++5.8 ps at FF), scan flush, port clocks, IR over the levels, the floorplan checks, the four-state reset check and the
+bench figures. Flat timing in the shift mode is open: on that build it read the kit's Liberty, under which no clock
+passes a clock gate held open by `scan_en`, so it timed 8,008 of the slice's 27,713 register clock pins. It now reads
+the clock gates' mended copies and stops on any unclocked register clock pin, and has not yet run so on the final
+layout.
 
 Release 1.0 is commit 5ac9fb4 (runs, *Release 1.0*); it predates this round's mends.
 
@@ -60,7 +62,7 @@ the bench column from the bench on this commit's RTL.
 | target | limit | this RTL (bench; runs L3 and L3b) |
 |---|---|---|
 | setup at SS, 1.0 GHz, OCV 5%, 30 ps uncertainty | slack >= 0 | bank +19.8 ps, engine +15.0 ps, top +14.9 ps (sign-off); flat +15.1 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; flat shift +5.8 ps at FF, +23.3 ps at SS |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +9.3 ps, engine +5.8 ps, top +8.0 ps at FF (sign-off); flat functional +5.8 ps at FF (inside `u_engine`), +8.0 ps at SS; flat shift open: not run with every register clocked on this layout |
 | clock slew at TT | at most 60 ps | bank 32.3, engine 22.9, top 32.6 ps (sign-off) |
 | port skew at each level | within 50 ps of the mean | bank 19.3, engine 7.3, top 36.4 ps (sign-off) |
 | clock arrival at port registers across the levels | within 50 ps of the slice's mean | 0 of the port registers outside at SS and FF; worst -46.5 ps at SS, -35.3 ps at FF |
@@ -81,8 +83,10 @@ the bench column from the bench on this commit's RTL.
 
 ## Open
 
-No target is open: every level gives `SIGNOFF PASS` on the layout described under Status (L3 and L3b, built from an
-empty build folder), and every own check passes on it (`signoff/pending` is empty).
+Every level gives `SIGNOFF PASS` on the layout described under Status (L3 and L3b, built from an empty build
+folder; `signoff/pending` is empty). Open:
+
+- Flat timing in the shift mode, with every register clocked (see Status): not run on the final layout.
 
 What remains is listed below as known weaknesses.
 
@@ -162,8 +166,8 @@ Known weaknesses:
   no router marker, with five scan chains of 1,007 and 1,008 flops; its floorplan check, scan flush, four-state reset
   check and bench figures pass on its final database and netlist.
 - Runs L3 (partitions) and L3b (top), this RTL laid out at every level from an empty build folder: `SIGNOFF PASS` at
-  `dir_bank`, `dir_engine` and `dir_slice`, and the own checks (scan flush of all 28 chains, flat timing in both
-  modes, port clocks, IR over the levels, the floorplan checks on the
+  `dir_bank`, `dir_engine` and `dir_slice`, and the own checks (scan flush of all 28 chains, flat timing in the
+  functional mode, port clocks, IR over the levels, the floorplan checks on the
   floorplan and final databases, the four-state reset check and the bench figures on every level's final netlists).
 
 ## Tools
