@@ -10,16 +10,18 @@ slice specification*.
 Figures that follow the final run
 ---------------------------------
 
-The outline, power, drop, latency and timing-model figures below are those of release 1.0, run R1: ``make signoff``
-on a fresh clone at commit 5ac9fb4, in which every level gives ``SIGNOFF PASS`` (runs, *Release 1.0*). Everything else
-is fixed by the specification. The design is not signed off as a whole: flat timing across the levels misses by 3.2 ps
-(setup) and 2.9 ps (hold) at the top's paths to and from bank 0, and the clock arrival at the registers on partition
-port paths is not within 50 ps of the slice's mean (see the README's open items).
+The figures below are those of the layout that ``make handoff`` delivers: the partitions of run L3 and the top of
+run L3b, at commit c1d382c, whose flow this commit leaves unchanged (runs, *Port budgets moved by the named registers'
+measured offsets, every level from an empty build folder (L3, L3b)*). Everything else is fixed by the specification.
+
+Sign-off status: every level gives ``SIGNOFF PASS`` on that layout. Flat timing across the levels passes in the
+functional mode. Flat timing in the scan-shift mode with every register clocked has not run on that layout, so the
+slice is not signed off as a whole in the shift mode (see the README's open items).
 
 Outline and pins
 ----------------
 
-The slice is a rectangle of 221.4 x 248.4 um (54,996 um2, run R1), against a goal of 55,000 um2 in the
+The slice is a rectangle of 221.4 x 248.4 um (54,996 um2, run L3b), against a goal of 55,000 um2 in the
 specification's limits. The top keeps no margin between its core and the outline, so the chip places nothing of its
 own inside it. The slice routes signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wiring can cross it.
 
@@ -150,9 +152,9 @@ OCV and 30 ps of uncertainty, and hold at the slow and fast corners with 8 ps.
      - 6 ns in shift
 
 The timing models carry the slice's clock insertion, so the partners read their hold and setup requirements from
-them. Written from R1's database, one corner a session, they give hold requirements of 127 to 345 ps at the
-inputs clocked by ``clk`` at SS and 106 to 236 ps at FF, and clock-to-output times of 547 to 1,146 ps at SS (the
-largest on the scan outputs; T6l's were 117 to 325, 79 to 220 and 525 to 1,120 ps).
+them. The models of L3b's top were not read for figures here; ``python3 scripts/view_figures.py LIB`` prints the
+range of hold and setup requirements at the inputs and of clock-to-output times at the outputs of a model that
+``make handoff`` has written.
 ``reg_addr`` and ``reg_wdata`` must be stable while ``reg_req`` is high, so the register port needs no timing
 relation to ``clk``. The request-to-response latency without contention is 9 ``clk`` cycles for every bank, against a
 limit of 10, counted from the edge that samples the request to the edge at which the partner samples the response.
@@ -181,15 +183,16 @@ limit of 10, counted from the edge that samples the request to the edge at which
      - 0
      - 200
 
-These come from the bench's runs on the final netlists (``6_eco.v`` of run R1, by
-``scripts/bench_figures.sh``), simulated without delays; the first full pass's netlists gave the same figures.
+These come from the bench's runs on the final netlists (``6_eco.v`` of runs L3 and L3b, by
+``scripts/bench_figures.sh``), simulated without delays.
 
 Test
 ----
 
 In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The slice has 28 scan chains, each
-inside one partition and one clock domain: 991 flops in each bank's four, 1,008 and 1,009 in the engine's five (run
-N17), 954 and 955 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (T12's placement; 26,696 in all): bits
+inside one partition and one clock domain: 991 and 992 flops in each bank's four, 1,007 and 1,008 in the engine's
+five, up to 1,122 in the top's six on ``clk`` and 70 in its one on ``reg_clk`` (27,709 in all; the scan flush on runs L3
+and L3b's final databases): bits
 4b+3 to 4b of ``scan_in`` and ``scan_out`` in bank ``b``, bits 20 to 16 in the engine, bits 26 to 21 in the top's
 ``clk`` domain and bit 27 in its ``reg_clk`` domain. Every clock gate is open in shift mode. The reset synchronizers
 are not on the chains.
@@ -202,10 +205,10 @@ and M9, and the bumps land on the M9 straps, so the chip's grid does not need to
 drop is shared out as 1% inside each partition and 2% at the top, 3% in all. It was computed for a flip-chip bump field
 in which VDD and VSS bumps alternate in a checkerboard on a 43.2 um pitch, eight M9 strap pitches, each bump a 16 um pad
 over the three M9 straps of its net beneath it, in as many rows and columns as keep the pads on the slice. That is
-18 VDD and 17 VSS bumps on the first-pass outline and 15 of each on 221.4 x 248.4 um. Each SRAM is counted at 3 mW. A
+15 VDD and 15 VSS bumps on 221.4 x 248.4 um. Each SRAM is counted at 3 mW. A
 package with a coarser bump field must have the drop computed again.
 
-.. list-table:: Static drop and power (run R1)
+.. list-table:: Static drop and power (runs L3 and L3b)
    :header-rows: 1
 
    * - Level
@@ -213,20 +216,17 @@ package with a coarser bump field must have the drop computed again.
      - Limit
      - Power on ``test=workload`` at TT
    * - ``dir_bank``
-     - 0.33%
+     - 0.40%
      - 1%
-     - 37.8 mW, of which 34.1 mW in its four SRAMs
+     - 37.6 mW
    * - ``dir_engine``
-     - 0.21%
+     - 0.20%
      - 1%
-     - 13.5 mW
+     - 13.4 mW
    * - ``dir_slice``
-     - 1.54%; 1.88% summed with a bank's and 1.75% with the engine's (at most 3%)
+     - 1.34%; 1.74% summed with a bank's and 1.55% with the engine's (at most 3%)
      - 2%
-     - 172.5 mW, of which 164.6 mW in the partitions and SRAMs, counted from their own runs
-
-The first full pass put the top's drop at 7.87%, on a mesh of 1.6 um straps every 21.6 um. Run T2 rebuilt the top
-with the mesh above (*Top power grid and static drop*, in runs/).
+     - 171.8 mW, with the partitions and SRAMs counted from their own runs
 
 SRAM views
 ----------
